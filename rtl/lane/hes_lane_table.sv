@@ -1,0 +1,167 @@
+// Table bus of the lane. Two STAGE pieces fill a 128-bit staging register, and
+// WRITE, READ and CLEAR then use the template memory in cycles where no lookup
+// reads it. READ data and the SNAPSHOT counters are loaded into the staging
+// register and sent from there one word a cycle, followed by tbl_done.
+module hes_lane_table
+  import hes_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+
+  input  logic                     tbl_valid,
+  input  logic [2:0]               tbl_op,
+  input  logic [7:0]               tbl_index,
+  input  logic                     tbl_piece,
+  input  logic [63:0]              tbl_data,
+  output logic                     tbl_rvalid,
+  output logic [31:0]              tbl_rdata,
+  output logic                     tbl_done,
+
+  input  logic                     lookup_valid,
+  input  logic [TEMPLATE_BITS-1:0] lookup_template,
+  input  logic [15:0]              rewrites,
+  input  logic [15:0]              bad_lengths,
+  input  logic [15:0]              overflows,
+
+  output logic                     sram_enable,
+  output logic                     sram_write,
+  output logic [7:0]               sram_address,
+  output logic [127:0]             sram_write_data,
+  input  logic [127:0]             sram_read_data
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    ACCESS,
+    CAPTURE,
+    SEND,
+    FINISH
+  } state_t;
+
+  logic         command_valid;
+  logic [2:0]   command_op;
+  logic [7:0]   command_index;
+  logic         command_piece;
+  logic [63:0]  command_data;
+
+  state_t       state;
+  logic         access_write;
+  logic         clearing;
+  logic         snapshot;
+  logic [7:0]   address;
+  logic [1:0]   word;
+  logic [127:0] staging;
+  logic         start;
+  logic         granted;
+  logic         last_word;
+
+  // bus capture
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_valid <= 1'b0;
+      command_op <= '0;
+      command_index <= '0;
+      command_piece <= 1'b0;
+      command_data <= '0;
+    end else begin
+      command_valid <= tbl_valid;
+      command_op <= tbl_op;
+      command_index <= tbl_index;
+      command_piece <= tbl_piece;
+      command_data <= tbl_data;
+    end
+  end
+
+  assign start = command_valid && state == IDLE;
+
+  // template memory port, lookups first
+  assign granted = state == ACCESS && !lookup_valid;
+  assign sram_enable = lookup_valid || state == ACCESS;
+  assign sram_write = granted && access_write;
+  assign sram_address = lookup_valid ? lookup_template : address;
+  assign sram_write_data = staging;
+
+  // staging register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staging <= '0;
+    end else if (start && command_op == TBL_STAGE) begin
+      if (command_piece) begin
+        staging[127:64] <= command_data;
+      end else begin
+        staging[63:0] <= command_data;
+      end
+    end else if (start && command_op == TBL_CLEAR) begin
+      staging <= '0;
+    end else if (start && command_op == TBL_SNAPSHOT) begin
+      staging[63:0] <= {16'b0, overflows, bad_lengths, rewrites};
+    end else if (state == CAPTURE) begin
+      staging <= sram_read_data;
+    end
+  end
+
+  // command sequence
+  assign last_word = snapshot ? word == 2'd1 : word == 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      access_write <= 1'b0;
+      clearing <= 1'b0;
+      snapshot <= 1'b0;
+      address <= '0;
+      word <= '0;
+      tbl_rvalid <= 1'b0;
+      tbl_rdata <= '0;
+      tbl_done <= 1'b0;
+    end else begin
+      tbl_rvalid <= state == SEND;
+      tbl_done <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (command_valid) begin
+            access_write <= command_op != TBL_READ;
+            clearing <= command_op == TBL_CLEAR;
+            snapshot <= command_op == TBL_SNAPSHOT;
+            address <= command_op == TBL_CLEAR ? 8'd0 : command_index;
+            word <= '0;
+            case (command_op)
+              TBL_WRITE,
+              TBL_READ,
+              TBL_CLEAR: state <= ACCESS;
+              TBL_SNAPSHOT: state <= SEND;
+              default: state <= IDLE;
+            endcase
+          end
+        end
+        ACCESS: begin
+          if (granted) begin
+            address <= address + 1'b1;
+            if (!access_write) begin
+              state <= CAPTURE;
+            end else if (!clearing || address == 8'hff) begin
+              state <= IDLE;
+              tbl_done <= 1'b1;
+            end
+          end
+        end
+        CAPTURE: begin
+          state <= SEND;
+        end
+        SEND: begin
+          tbl_rdata <= staging[word * 32 +: 32];
+          word <= word + 1'b1;
+          if (last_word) begin
+            state <= FINISH;
+          end
+        end
+        // FINISH
+        default: begin
+          state <= IDLE;
+          tbl_done <= 1'b1;
+        end
+      endcase
+    end
+  end
+
+endmodule
