@@ -1,0 +1,61 @@
+// One bank pair of the list table, uSIDs 0 to 7 in the even bank and the rest in the odd one
+module hes_policy_list_pair
+  import hes_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic [4:0]           grant,
+  input  logic [4:0][7:0]      row,
+  input  logic                 table_write,
+  input  logic [LIST_BITS-1:0] write_list,
+  output logic [LIST_BITS-1:0] read_list
+);
+
+  logic         enable;
+  logic         write;
+  logic [7:0]   address;
+  logic [7:0]   address_next;
+  logic [127:0] odd_word;
+
+  // grant
+  always_comb begin
+    address_next = '0;
+    for (int i = 0; i < 5; i++) begin
+      address_next |= grant[i] ? row[i] : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable <= 1'b0;
+      write <= 1'b0;
+      address <= '0;
+    end else begin
+      enable <= |grant;
+      write <= grant[4] && table_write;
+      address <= address_next;
+    end
+  end
+
+  // both banks take a table write on the same edge
+  hes_sram_256x128 u_even (
+    .clk        (clk),
+    .enable     (enable),
+    .write      (write),
+    .address    (address),
+    .write_data (write_list[127:0]),
+    .read_data  (read_list[127:0])
+  );
+
+  hes_sram_256x128 u_odd (
+    .clk        (clk),
+    .enable     (enable),
+    .write      (write),
+    .address    (address),
+    .write_data (128'(write_list[LIST_BITS-1:128])),
+    .read_data  (odd_word)
+  );
+
+  assign read_list[LIST_BITS-1:128] = odd_word[LIST_BITS-129:0];
+
+endmodule

@@ -1,0 +1,100 @@
+// List grant and response registers of one lane
+module hes_policy_response
+  import hes_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+  input  logic                          granted,
+  input  logic [1:0]                    pair,
+  input  logic [1:0]                    status,
+  input  logic [LENGTH_BITS-1:0]        length,
+  input  logic [CHANGE_BITS-1:0]        change,
+  input  logic [TEMPLATE_BITS-1:0]      template_index,
+  input  logic [3:0][LIST_BITS-1:0]     pair_list,
+  output logic                          credit,
+  output logic                          resp_valid,
+  output logic [1:0]                    resp_status,
+  output logic [LENGTH_BITS-1:0]        resp_length,
+  output logic [CHANGE_BITS-1:0]        resp_change,
+  output logic [TEMPLATE_BITS-1:0]      resp_template,
+  output logic [LIST_BITS-1:0]          resp_list
+);
+
+  logic [1:0]               granted_status;
+  logic [LENGTH_BITS-1:0]   granted_length;
+  logic [CHANGE_BITS-1:0]   granted_change;
+  logic [TEMPLATE_BITS-1:0] granted_template;
+  logic [3:0]               granted_pair;
+  logic                     read_valid;
+  logic [LIST_BITS-1:0]     selected_list;
+  logic                     response_enable;
+  logic                     response_clk;
+
+  // List grant, edge 8. The fields stay put until the response register takes
+  // them at edge 10, because the lane is masked for the cycle after a grant.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit <= 1'b0;
+      read_valid <= 1'b0;
+      granted_status <= '0;
+      granted_length <= '0;
+      granted_change <= '0;
+      granted_template <= '0;
+      granted_pair <= '0;
+    end else begin
+      credit <= granted;
+      read_valid <= credit;
+      if (granted) begin
+        granted_status <= status;
+        granted_length <= length;
+        granted_change <= change;
+        granted_template <= template_index;
+        granted_pair <= 4'b0001 << pair;
+      end
+    end
+  end
+
+  // pair select
+  always_comb begin
+    selected_list = '0;
+    for (int p = 0; p < 4; p++) begin
+      selected_list |= granted_pair[p] ? pair_list[p] : '0;
+    end
+  end
+
+  // response, edge 10
+  assign response_enable = read_valid || !rst_n;
+
+  hes_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (response_enable),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resp_valid <= 1'b0;
+    end else begin
+      resp_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge response_clk) begin
+    if (!rst_n) begin
+      resp_status <= '0;
+      resp_length <= '0;
+      resp_change <= '0;
+      resp_template <= '0;
+      resp_list <= '0;
+    end else begin
+      resp_status <= granted_status;
+      resp_length <= granted_length;
+      resp_change <= granted_change;
+      resp_template <= granted_template;
+      resp_list <= selected_list;
+    end
+  end
+
+endmodule
