@@ -1,0 +1,71 @@
+// Intake station of one lane: descriptor register, credits and ready
+module hes_intake
+  import hes_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 ready_rst_n,
+  input  logic                 scan_en,
+
+  input  logic                 desc_valid,
+  output logic                 desc_ready,
+  input  logic [DESC_BITS-1:0] desc_data,
+
+  output logic                 lane_valid,
+  output logic [DESC_BITS-1:0] lane_data,
+  input  logic                 lane_credit
+);
+
+  localparam int CREDIT_BITS = $clog2(CREDITS + 1);
+
+  logic                   ready;
+  logic                   transfer;
+  logic [CREDIT_BITS-1:0] credits;
+  logic                   data_clk;
+
+  // Ready is a register that is only high when the descriptor taken at the
+  // next edge moves on to the lane at that edge with a credit spent, so the
+  // station never has to hold a second descriptor and needs no skid entry.
+  // ready_rst_n comes straight from the reset synchronizer and asserts
+  // asynchronously, a cycle before rst_n reaches our registers. It pulls ready
+  // low in the cycle the reset arrives, and the transfer uses the gated ready
+  // so that the station and the source agree on every transfer.
+  assign desc_ready = ready && ready_rst_n;
+  assign transfer = desc_valid && desc_ready;
+
+  // credits and ready
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits <= CREDIT_BITS'(CREDITS);
+      ready <= 1'b0;
+    end else begin
+      credits <= credits - CREDIT_BITS'(transfer) + CREDIT_BITS'(lane_credit);
+      ready <= !transfer && (credits != '0 || lane_credit);
+    end
+  end
+
+  // descriptor to the lane
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_valid <= 1'b0;
+    end else begin
+      lane_valid <= transfer;
+    end
+  end
+
+  hes_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (transfer || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    if (!rst_n) begin
+      lane_data <= '0;
+    end else begin
+      lane_data <= desc_data;
+    end
+  end
+
+endmodule
