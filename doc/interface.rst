@@ -139,6 +139,11 @@ Ports
      -
      - scan chain outputs
 
+Scan chains: ``scan_in[4I+3:4I]`` and ``scan_out[4I+3:4I]`` are the chains of
+lane I, bits [21:16] the policy's, bits [24:22] the top's ``clk`` chains and bit
+25 its ``hclk`` chain. Chains hold at most 1,000 flops. While shifting,
+``scan_en`` is high, both resets are high and both clocks run at 100 MHz.
+
 Descriptor
 ----------
 
@@ -318,7 +323,7 @@ Status codes
      - the list needs more than three carriers
      - lane overflow
 
-Where several apply, the lowest non-zero code in the order 2, 1, 3, 4 is given
+Where several apply, the first that applies in the order 2, 1, 3, 4 is given
 (uncorrectable first). A corrected single error gives status 0 and counts in
 the policy's corrected counter. Every rewrite counts in the lane's rewrites
 counter. Counters are 16 bits, saturate, and are cleared by a core reset.
@@ -425,8 +430,8 @@ the first L uSIDs u0 to u(L-1), in order, into carriers.
   b, where b is the number of block changes among u1 to the first uSID of
   carrier k. A carrier opened only because six uSIDs were placed keeps the
   block of the carrier before it.
-- If the list needs a fourth carrier, or a third block change, the status is
-  4 (overflow).
+- If the list needs a fourth carrier, the status is 4 (overflow).
+- Bits of the block change map at or beyond the list length are ignored.
 
 A carrier is 128 bits: the 32-bit locator block in [127:96] and uSID slots 0 to
 5 in [95:80], [79:64], [63:48], [47:32], [31:16] and [15:0], filled in order.
@@ -453,14 +458,16 @@ lookup a cycle. When lanes want the same bank or pair in the same cycle, the
 one with the highest rank goes first and the others wait, in order, so the
 rewrites of a lane still leave in order and two cycles apart at least. A lane
 that waits may hold its ready low for longer, because each lane has six
-credits, one for each lookup between intake and its list read.
+credits, one for each lookup between intake and its list grant.
 
 Rank. Every request waiting at a bank has an age, the number of cycles it has
 waited at that bank (0 in its first cycle there), counted to 127 and then
-held. Its rank is the class weight of its class plus its age shifted right by
-the age shift. A request whose age is 127 wins over any request whose age is
-lower. Ties go to the lowest requester number: lanes 0 to 3, then the table
-port as requester 4. A lane that was granted a bank in one cycle does not
+held. A request that waits behind others of its own lane starts its age when
+it reaches the head of its queue. Its rank is the class weight of its class
+plus its age shifted right by the age shift. A request whose age is 127 wins
+over any request whose age is lower; among requests aged 127 the rank decides.
+Ties go to the lowest requester number: lanes 0 to 3, then the table port as
+requester 4. The table port is never masked. A lane that was granted a bank in one cycle does not
 compete at any bank of that stage in the next cycle.
 
 This bounds every wait: no request waits more than 127 cycles plus four grants
@@ -500,8 +507,8 @@ high.
    * - 0x40 to 0x5C
      - RDATA0 to RDATA7
      - read
-     - data of the last READ or SNAPSHOT; reads get ERROR while STATUS.flag
-       is 1
+     - data of the last READ or SNAPSHOT that ended normally; reads get ERROR
+       while STATUS.flag is 1, writes are ignored
 
 CMD:
 
@@ -599,7 +606,8 @@ Commands:
        class 3, [14:12] table port weight, [17:16] age shift
    * -
      -
-     - RDATA words that a command does not fill read 0
+     - a READ or SNAPSHOT sets the RDATA words that it does not fill to 0;
+       other commands leave RDATA as it was
 
 After a core reset, the CONFIG settings are: class weights 0, 2, 4, 6, table
 port weight 1, age shift 2.
@@ -621,7 +629,9 @@ Resets
 ``rst_n`` resets the core domain: lanes, policy, intake and output stations and
 the core side of the table port. ``hresetn`` resets the fabric domain: the AHB
 slave and its registers. Each is asserted asynchronously and released
-synchronously inside the block. Table contents survive both resets.
+synchronously inside the block. Table contents survive both resets. Both clocks
+must run while either reset is low, because the minimum lengths count edges of
+both clocks.
 
 .. list-table::
    :header-rows: 1
@@ -644,8 +654,9 @@ cycles after ``rst_n`` rises, and ``descI_ready`` rises in the cycle after
 that. A descriptor offered in that first cycle is taken.
 
 A rewrite is never cut. When the core reset takes effect between its two
-beats, beat 1 is still sent in the next cycle; no beat 0 is sent once the
-reset has been seen.
+beats, beat 1 is still sent in the next cycle. The output stations see the
+reset one edge after ``rst_n`` falls, so a beat 0 may still start at that edge
+(and its beat 1 follows); no beat 0 starts after it.
 
 While the core domain is in reset, and until software clears the flag, CMD
 writes get ERROR. If a command is running when the core reset is seen, it ends
@@ -653,11 +664,13 @@ with result 1 (aborted by reset); whether its write took place is free.
 STATUS.flag is set by the core reset and stays set until software writes 1 to
 it.
 
-``hresetn`` alone leaves the core working: lookups and rewrites go on. A command
+While ``hresetn`` is low and for two ``hclk`` edges after it rises, the slave
+answers every transfer with OKAY (``ahb_hreadyout`` high), takes no action and
+reads 0. ``hresetn`` alone leaves the core working: lookups and rewrites go on. A command
 that the core has already taken runs to its end. After ``hresetn``, busy reads
 1 and CMD and DATA writes get ERROR until the core has finished any such
 command and the handshake is idle. DATA, CMD and RDATA have no reset and keep
 their contents.
 
-Both resets together: the block starts as after power-up, with tables
-unknown until written or cleared.
+Both resets together reset both domains as each does alone. Tables keep their
+contents; they are unknown only after power-up, until written or cleared.

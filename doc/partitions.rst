@@ -55,7 +55,8 @@ bank conflict.
      - list SRAM pair read
    * - 10
      - policy
-     - response register of the lane
+     - response register of the lane, through a one-hot select of the four
+       pairs' read data
    * - 11
      - lane
      - response input; template SRAM address
@@ -96,6 +97,18 @@ of every descriptor from edge 1 until its beat 0 (edge 15): at most 6 before
 their list grant and at most 4 after it (responses to a lane are at least two
 cycles apart, and the store entry leaves 7 cycles after the grant), so
 ``STORE_DEPTH`` = 10.
+
+Resets
+------
+
+The top synchronizes ``rst_n`` and registers the result twice before the
+partitions' ``rst_n`` ports, and every partition registers it once more. The
+lanes and the policy therefore leave reset four ``clk`` edges after ``rst_n``
+rises, together with the intake stations' ready.
+
+Error headers (invalid or uncorrectable) take their place in the list queue,
+win a list grant like any other, return their credit at that grant and count
+for the mask. The list data that they read is ignored.
 
 Lane ports
 ----------

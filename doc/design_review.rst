@@ -1,0 +1,157 @@
+Design review
+=============
+
+Each row is a case that broke the plan when the reviewers worked it through
+step by step, with the fix now in the plan and the test or run that covers it.
+Rows R1 to R11 are from the review of the first architecture, and rows S1 to
+S3 from a second review of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Four lanes take a descriptor for policy 0x2C5 (header bank 1) at edge 0.
+       The bank grants one a cycle, so lanes 2 and 3 still hold their first
+       request when the second arrives at edge 5, and one is lost. Waiting for
+       a grant before each request halves the rate. A corrected header that
+       loses its list pair has nowhere to wait either.
+     - serious
+     - In-order request and list queues for each lane, in which only the head
+       competes and which are bypassed when empty. Credits come back at the
+       list grant.
+     - test=conflicts
+   * - R2
+     - Lanes 0 and 1 meet at header bank 1 and lane 0 wins. Lane 1's
+       descriptor A1 slips a cycle but its next one, B1, does not, and B1's
+       beat 0 reaches lane 1's output in the same cycle as A1's beat 1. The
+       port has no ready, and one beat is lost. A table write that wins a bank
+       does the same.
+     - serious
+     - A lane granted by any arbiter of a stage does not compete at that stage
+       in the next cycle. Responses go through the in-order list queue, error
+       responses included.
+     - test=conflicts, test=updates
+   * - R3
+     - The platform's SRAM models OR a write into the old word, give X when
+       the macro is not enabled and start as X. Moving policy 0x2C5 from list
+       0x1A6 to list 0x059 stores a merged word, a clear changes nothing, and
+       later lookups read X.
+     - serious
+     - The project's own model for each macro name: a write replaces the
+       word, the old word is on the output during a write, the output is X
+       when not enabled and the contents are unknown at power-up. It is used
+       in every simulation. Read data is captured at the edge after the read.
+     - test=updates, on RTL and on netlists
+   * - R4
+     - Software rewrites list 0x1B6 in place while policy 0x025 points at it.
+       A lookup reads the old header at edge 5 and the new list at edge 9 and
+       sends carriers that match neither policy. An entry sent over the narrow
+       table bus in several writes tears the same way.
+     - serious
+     - Whole entries are staged in the owning partition and committed in one
+       SRAM cycle. A policy changes by a new list at an unused address and
+       then its header, and a header write ends only after older lookups have
+       read their lists. Headers are cleared before lists. Read data returns
+       on its own bus.
+     - test=updates
+   * - R5
+     - A source holds valid high and fills the two-entry intake skid. From the
+       third descriptor on, each waits two cycles after acceptance, and the
+       latency is 20 cycles (23 with three stations) at full rate.
+     - serious
+     - The intake station takes a descriptor only in a cycle in which it
+       moves to the lane at the next edge.
+     - test=workload (FIGURE latency_max_cycles)
+   * - R6
+     - ``hresetn`` falls while a list crosses to the core. The request and the
+       staging registers clear together, and the core, still sampling for 2 to
+       3 ns, stores zeroed uSIDs 8 to 15. A header would get fresh check bits
+       over a torn word. A core reset in the middle of a read clears held data
+       that the fabric may still return with OKAY.
+     - serious
+     - Staging registers, command fields and held read data have no reset,
+       and a reset clears only the handshake control. The core copies a
+       command once. After its reset the fabric waits for the acknowledge to
+       be low. Reads of held data get ERROR while the core is seen in reset.
+     - test=reset_core, test=reset_fabric, test=reset_both
+   * - R7
+     - A command gets OKAY, ``rst_n`` pulses for its minimum length, and
+       200 ns later STATUS looks as after a good write. The entry and the
+       settings are lost without a trace.
+     - serious
+     - A sticky core-reset flag in the fabric domain, cleared by writing 1 and
+       reset only by ``hresetn``, a result code for each command, and ERROR
+       for commands that need the core while the flag is set.
+     - test=reset_core, test=ahb
+   * - R8
+     - Beat 0 is on ``rw0`` from edge 16 and the core reset takes effect at
+       edge 17. Beat 1 never leaves, and after the reset the next beat 0 is
+       taken as the rest of the cut rewrite.
+     - serious
+     - The output station finishes a beat pair that has started and starts
+       none once the reset is seen.
+     - test=reset_core
+   * - R9
+     - Header 37 has two list-address bits flipped and its lookups report
+       uncorrectable. A partial write of its template index reads, merges and
+       rewrites the word with fresh check bits, after which lookups use list
+       address XOR 0x24 without an error.
+     - serious
+     - Only whole-entry writes, which do not read first. A read that finds a
+       double error reports and counts it.
+     - test=ecc
+   * - R10
+     - The clock budget of 250 + 300 + 40 ps is 590 ps before the 5% late
+       derate, so the deepest sink of a south lane reads about 619 ps. The
+       derate also adds about 48 ps of skew.
+     - serious
+     - 230 + 280 + 25 = 535 ps before the derate (562 ps derated), with the
+       top's leaf trees inside the spread and 50 ps of skew before the derate.
+       The clock script reports derated figures at SS with extracted
+       parasitics.
+     - clock script on every routed level and flat (not yet run)
+   * - R11
+     - The policy's macro rows stack to 126 um in a 127 um outline, with no
+       halo or row margin between them, and the pin channels have no room for
+       the hold buffers, about five per SRAM input.
+     - minor
+     - A policy outline of about 160 x 132 um with 2 um between the rows, 1 um
+       halos and 4.8 um pin channels, redone from the first synthesis.
+     - first floorplan and placement of the policy
+   * - S1
+     - A long CLEAR runs in the core and ``hresetn`` pulses. The fabric sees
+       the acknowledge low and takes a header WRITE. The CLEAR then ends, and
+       its acknowledge completes the WRITE, which never ran.
+     - serious
+     - The core's busy level is synchronized into ``hclk``. After ``hresetn``
+       no command and no staging write is taken until busy and the
+       acknowledge are both seen low. The minimum length of ``hresetn`` covers
+       the path from a request to busy seen in the fabric.
+     - test=reset_fabric
+   * - S2
+     - With free class weights, say 15 and 0, the saturated age of a low-class
+       request cannot reach the rank of a fresh high-class one. Two high-class
+       lanes taking turns on one bank then starve the low-class lane, and the
+       table port, last in every tie, never writes.
+     - serious
+     - Weights are 3 bits, and a request whose age has saturated at 127 wins
+       over every request with a lower age. Every wait is then bounded at 127
+       cycles plus four grants, whatever the settings.
+     - test=arbitration
+   * - S3
+     - Four credits do not cover the credit loop. A descriptor accepted at
+       edge 0 wins its list pair at edge 8, its credit reaches the intake at
+       edge 10 and the next acceptance is at edge 11. Each lane takes 4
+       descriptors per 11 cycles, about 1,455 per 1,000 cycles for the block.
+     - serious
+     - Six credits (ceil(11 / 2)), queues of six and a field store of ten,
+       worked out again for every station added on the loop.
+     - test=workload (FIGURE headers_per_kcycle at least 2000)
+
+The test names are those of the runs of the bench in tb/guayas_hes_tb.sv.

@@ -1,0 +1,803 @@
+Guayas-HES plan
+===============
+
+Guayas-HES is the micro-SID headend of one ingress pipeline of the gateway
+ASIC. Four lanes each take a header descriptor from the parser every two
+cycles, look up the policy that it names in a shared policy partition, pack the
+policy's list of micro-SIDs (uSIDs) into at most three 128-bit carriers and
+send the deparser the outer IPv6 header and a reduced SRH as two beats. A
+lookup is two dependent SRAM reads, a header word protected by SEC-DED and then
+the list that the header points to. Lanes that want the same bank in the same
+cycle are ranked by an age-weighted arbiter. Software fills the tables through
+an AHB-Lite port on the fabric clock. The block is built in ASAP7 at 1.0 GHz as
+three levels: the lane ``hes_lane`` (hardened once, placed four times), the
+policy partition ``hes_policy`` and the top ``guayas_hes``. It holds about
+122,000 cells and 16 SRAM macros, and the chip carries two copies.
+
+Bit layouts, the register map and the ordering rules that verification works
+from are in "Guayas-HES interface". Partition ports, pipeline registers and the
+table bus are in "Partition interfaces". Neither is repeated here.
+
+Function
+--------
+
+From descriptor to rewrite
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A descriptor carries the policy number (10 bits), an arbitration class (2 bits)
+and the fields that go into the outer header (inner next header, payload
+length, flow label, hop limit). The lane sends the policy number and class to
+the policy partition, which reads the policy's header word, decodes it, reads
+the list that it points to and returns the list together with the header fields
+in one response. The lane then reads its own template entry, packs the list
+into carriers and builds the two beats. Beat 0 holds the destination address,
+the SRH fixed part and the copied fields, and beat 1 holds the rest of the
+segment list.
+
+Every descriptor gives exactly one rewrite, also when the tables are wrong. An
+empty header, an uncorrectable header word, an illegal length or a list that
+needs a fourth carrier gives a rewrite with a status code, no carriers and the
+usual two beats. The deparser does not have to resynchronize, and the rate and
+order of a lane do not depend on what the tables hold. The codes and their
+counters are in Guayas-HES interface, section Status codes.
+
+Header word
+~~~~~~~~~~~
+
+Each of the 1,024 header entries is a 64-bit (64,57) SEC-DED code word, an
+extended Hamming code. The data bits are numbered with the integers from 3 to
+63 that are not powers of two. There are 57 of them, which is why the data
+field is 57 bits wide. Check bits c0 to c5 each cover the data bits whose
+number has that bit set, and c6 makes the parity of the whole word even. On a
+read we recompute c0 to c5 and XOR them with the stored ones. A zero syndrome
+with even parity is a clean word. Odd parity means one flipped bit, and the
+syndrome gives its number (zero or a power of two points at a check bit, which
+leaves the data alone). A nonzero syndrome with even parity is a double error.
+The layout and the decoding table are in Guayas-HES interface, section Header
+table.
+
+The decode is six XOR trees of about 32 inputs, a 64-input parity and a 57-way
+compare, which fits the cycle between the raw code word (edge 6) and the
+corrected header (edge 7).
+
+A double error cannot be written back as good data. The table port writes only
+whole entries, with check bits computed from the staged data, and does not
+read, merge and rewrite a word. A header WRITE can XOR a mask into the check
+bits as stored, which is how the testbench makes single and double errors.
+
+Lists and templates
+~~~~~~~~~~~~~~~~~~~
+
+A list is ``LIST_DEPTH`` uSIDs of 16 bits, 256 bits at the planned depth of
+16. The 1,024 lists are spread over four bank pairs by list address[1:0], with
+uSIDs 0 to 7 in the even bank and 8 to 15 in the odd bank. One list is then one
+read of a pair. The header table is spread over four banks by policy[1:0]. The
+architects accept a depth of 12 to 16 once trial synthesis is in. It moves the
+list banks' width, the response bus and the crossbar, but not the rate.
+
+Each lane has its own template table of 256 entries, each with three 32-bit
+locator blocks, the SRH flags and the SRH tag. The template is private to the
+lane, and the third read of a lookup does not wait for a shared bank.
+
+Carrier packing
+~~~~~~~~~~~~~~~
+
+A carrier is a 32-bit locator block followed by six 16-bit uSID slots. The lane
+places the uSIDs in order and opens a new carrier when the current one holds
+six or when the header's block change map says that the next uSID starts the
+next locator block. Unused slots are zero, which ends the container. Three
+carriers are 24 slots of 16 bits (two halves of a block and six uSIDs each),
+and the packer is a crossbar from 16 uSID inputs to 24 slots, where each slot
+takes a uSID, half of a locator block or zero. The slot map works out the
+selects from the length and the change map (edge 12), and the crossbar is two
+register stages (edges 13 and 14).
+
+Two examples. A list of 14 uSIDs with no block change fills carrier 0 with u0
+to u5 and carrier 1 with u6 to u11, and carrier 2 gets u12 and u13 and four
+zero slots, all three with locator block 0. A list of 16 with a block change at
+u3 gives u0 to u2 in carrier 0 (block 0), u3 to u8 in carrier 1 (block 1), u9
+to u14 in carrier 2 (block 1), and u15 would need a fourth carrier. That
+rewrite gets status 4 (overflow). Software never installs such a list, but the
+hardware must still answer it.
+
+The first carrier becomes the outer destination address. As in H.Encaps.Red
+(RFC 8986, SRv6 Network Programming, Section 5.2), the first segment is not
+repeated in the SRH, and n carriers give an SRH with n - 1 segments. They are
+in reverse order, as RFC 8754 (IPv6 Segment Routing Header), Section 2 lays out
+the segment list, with the last carrier as segment list [0]. A rewrite with one
+carrier has no SRH and keeps the descriptor's next header. The values of the
+fixed part and the layout of beat 1 are in Guayas-HES interface, section
+Rewrite.
+
+Arbitration
+-----------
+
+Each of the four header banks and each of the four list pairs has its own
+arbiter with five requesters: lanes 0 to 3 and the table port as requester 4.
+The rank follows the dynamically weighted priority of "Priority scheduling and
+buffer management for ATM traffic shaping", Section 4. There a queue's priority
+index is its fixed priority number less a weight times the time that its oldest
+cell has waited, and the lowest index is served. A cell of a low class that has
+waited long enough thus passes fresh cells of a high class. We use the same
+idea in integer form, with the sign turned so that the highest rank wins::
+
+    rank = class_weight[class] + (age >> age_shift)
+
+``class_weight`` is 3 bits for each of the four classes and for the table port.
+``age`` counts the cycles that a request has waited at that arbiter, starting
+at 0, and stops at 127. ``age_shift`` (0 to 3) plays the part of the paper's
+weight on waiting time as a power of two. Forming a rank then costs one small
+add and no multiplier, and the decision fits one cycle. Ties go to the lowest
+requester number. The settings are written with the CONFIG command, and the
+reset values are weights 0, 2, 4 and 6 for classes 0 to 3, 1 for the table
+port, and a shift of 2. With those, a class 0 request ties with a fresh class 3
+request once its age reaches 24 (age >> 2 = 6) and beats it from age 28.
+
+The age saturates, and that alone would break the scheme. At a shift of 3 the
+age term can only reach 127 >> 3 = 15. If a high class started 15 or more ahead
+(with free weights, such as 15 and 0), two lanes of that class taking turns on
+one bank would always have a fresh request there, each being masked only in the
+cycle after its own grant. A low-class request would then not win, and the
+table port, always last in a tie, would not get its write in. A table command
+would not end (second review, S2). Two rules close this. The weights are 3
+bits, and no class starts more than 7 ahead. And a request whose age has
+reached 127 wins over every request with a lower age, whatever the ranks. From
+then on only other saturated requests can beat it, and there are at most four
+of them. Each wins at most once, since a requester's next request starts again
+at age 0. Every request is therefore granted within 127 cycles plus four grants
+at its arbiter, whatever the settings, and every lookup and table command ends.
+
+Queues, credits and the mask
+----------------------------
+
+A lane sends at most one request every other cycle, and each bank serves one
+request a cycle. A conflict therefore costs time but loses nothing, because
+waiting is elastic and keeps order. In the policy each lane has a request queue
+in front of the header arbiters and a list queue of corrected headers in front
+of the list arbiters. Only the head of a queue competes. An empty queue is
+bypassed and costs no cycle when there is no conflict.
+
+The intake station holds the lane's credits and raises ``descI_ready`` only
+when it has one free. A credit spent at edge 0 comes back when the request wins
+its list pair at edge 8, reaches the intake station at edge 10, and allows the
+next transfer at edge 11 (Partition interfaces, section Credits). At one
+descriptor every two cycles that loop of 11 cycles needs ceil(11 / 2) = 6
+credits. The first plan had four, which lets a lane take four descriptors per
+11 cycles, 4 x 4 / 11 x 1,000 = 1,455 headers per 1,000 cycles for the block
+against the 2,000 required (S3). A lane cannot have more requests in the policy
+than credits, and each queue holds six entries. The lane's field store keeps
+the descriptor fields from edge 1 until beat 0 (edge 15): at most six before
+the list grant and at most four in the seven cycles after it, ten in all. A
+station added on the descriptor, request or credit path lengthens the loop by
+one cycle, and the credits, queue depths and store depth must then be worked
+out again.
+
+A lane granted by any arbiter of a stage does not compete at any arbiter of
+that stage in the next cycle. This is what keeps a lane's output legal. After
+the list grant the path to the lane's output has a fixed length, and the output
+has no ready. With the mask, list grants to one lane are at least two cycles
+apart. Its responses then arrive at least two cycles apart, and each fills the
+two beat cycles of its rewrite. Without it, a request that lost one cycle at a
+header bank would be granted in the cycle just before the lane's next request,
+and their beats would meet at the output (design review R2). Order follows from
+the queues. Every request passes both stages through an in-order queue in which
+only the head competes, and the fixed-length path after the list grant keeps
+that order to the port. A header that carries an error status goes through the
+list queue in its turn like any other and cannot overtake an older lookup.
+
+Pipeline and latency
+--------------------
+
+The register at each edge is listed in Partition interfaces, section Pipeline.
+Edge 0 is the transfer at the descriptor port, beat 0 is presented after edge
+16 and beat 1 after edge 17. Without a conflict, the second beat leaves 17
+cycles after its descriptor, against the bound of 21. We give three of the four
+spare cycles to the bus plan for stations and keep the fourth, because the
+deparser takes beat 1 at edge 18 and the bound must hold however the last edge
+is counted. Every lane has the same number of cycles, and a station that one
+lane's bus needs is added to all four.
+
+The cycles that are full by themselves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from edge
+     - to edge
+     - work
+   * - 3
+     - 4
+     - rank compare of five requesters and the grant
+   * - 5
+     - 6
+     - header SRAM read (data about 0.24 ns after the edge) and capture
+   * - 6
+     - 7
+     - ECC decode and correction
+   * - 7
+     - 8
+     - list arbitration
+   * - 9
+     - 10
+     - list pair read, pair select and the response register
+   * - 10
+     - 11
+     - response bus across the channel
+   * - 12
+     - 14
+     - crossbar, 16 inputs to 24 slots, in two stages
+
+``descI_ready`` is a register and does not depend on ``descI_valid``. The
+intake station raises it only in a cycle in which the descriptor that it takes
+moves on to the lane at the next edge. A source that holds valid high therefore
+waits before acceptance and not after it, and the count from acceptance is not
+stretched (design review R5).
+
+A station on the descriptor, request or credit path costs a cycle of latency
+and a credit. One on the response path costs a cycle of latency and one entry
+of the field store. One on the rewrite path costs a cycle of latency only.
+
+Table updates
+-------------
+
+Every table write is a whole entry in one SRAM cycle. The table controller
+sends the entry over the table bus as 64-bit STAGE pieces into a staging
+register in the partition that owns the table (64 bits with the check-bit mask
+for a header, 256 for a list, 128 in a lane for a template) and then one WRITE.
+The policy commits a header or list after winning the bank as requester 4, and
+a list writes both banks of its pair on the same edge. A lane writes its
+template in a cycle in which no lookup reads the template memory, which comes
+at least every other cycle. Nothing reads, merges and writes back. A lookup
+that meets a write to the same entry therefore sees the whole old entry or the
+whole new one, and the pieces on the narrow table bus are seen by the staging
+register alone.
+
+A lookup reads its header at edge 5 and its list at edge 9, or later if it
+waits. A lookup that read the old header just before a header write may still
+be on its way to the old list. If software reused that list address at once,
+the lookup would read new uSIDs under its old header. The policy therefore ends
+a header WRITE or CLEAR (its ``tbl_done``, and busy falling at the AHB port)
+only after every lookup that read its header before the write has done its list
+read.
+
+A policy is changed by writing its new list at an unused address and then its
+header. For example, policy 0x2C5 (header bank 1) points at list 0x1A6 (pair
+2). Software writes the new uSIDs to list 0x059 (pair 1, unused), then writes
+header 0x2C5 with list address 0x059 and the new length and change map. Every
+lookup sees either the old policy or the new one, whole. Once that header write
+has ended, list 0x1A6 is free. Tables are cleared headers first. Clearing a
+list first could leave a valid header pointing at an all-zero list, which would
+give a rewrite with zero uSIDs and status 0.
+
+Clock domains and the table port handshake
+------------------------------------------
+
+``clk`` (1.0 GHz) runs the lanes, the policy partition, the stations and the
+core side of the table port. ``hclk`` (400 MHz, asynchronous to ``clk``) runs
+only the AHB-Lite slave and its registers in the north channel. One command at
+a time crosses between them in a four-phase handshake:
+
+1. Software writes DATA0 to DATA7 and then CMD. The fabric side latches the
+   command, sets STATUS.busy and raises its request.
+2. The core sees the request through a two-flop synchronizer. The table
+   controller copies the command and the staging words once and raises its busy
+   level.
+3. The controller runs the command over the table bus, gathers any read words
+   in a held register and raises the acknowledge.
+4. The fabric sees the acknowledge through its synchronizer, copies the held
+   data into RDATA, records the result and drops the request.
+5. The core sees the request low and drops the acknowledge and busy together.
+6. The fabric sees both low, and STATUS.busy falls.
+
+Only the request, the acknowledge, the core's busy level and the core's
+in-reset level pass through synchronizers. The command fields and staging words
+stay still from step 1 to step 5 (DATA and CMD writes get ERROR while busy),
+and the held read data stays still while the acknowledge is high. Both cross as
+qualified data. In the constraints every path between the domains is bounded at
+1.0 ns, a maximum delay without clock latency and with no hold check. Data
+launched with or before its qualifying level has then settled before that level
+has passed the second flop of its synchronizer, which takes at least one more
+edge of the receiving clock. The arbitration settings are written with CONFIG
+through the same path, and no signal crosses as a static level.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``hresetn`` the fabric domain. Each is
+asserted asynchronously and released synchronously by a two-flop reset
+synchronizer, and the flops behind it reset synchronously. A reset clears the
+handshake control on its own side only. The staging registers, the command
+fields and the held read data have no reset, and a reset on one side never
+touches data that the other side may be sampling (design review R6). While a
+domain is in reset, no port behind it takes a transfer. SRAM contents survive
+every reset.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+Pipelines, queues, credits, counters and settings return to their reset state,
+descriptors in flight are lost and the sequence numbers restart at 0.
+``descI_ready`` is low from the cycle in which the core sees the reset. The
+output station finishes a beat pair that has started and starts none after
+that, so the deparser does not get half a rewrite (R8). On the fabric side the
+synchronized core reset sets the sticky STATUS.flag, ends a running command
+with result 1 (aborted by reset) and drops the request. CMD writes and RDATA
+reads then get ERROR until software clears the flag, and a short core reset
+cannot pass unseen (R7).
+
+The minimum length has a core part and a fabric part. The synchronized reset
+reaches the partitions through two registered stages. Every core flop has been
+cleared by the third ``clk`` edge, and the output station has finished its pair
+by then. The fabric part is longer. The core's in-reset level needs up to three
+``hclk`` edges to pass the fabric's synchronizer (the first edge may miss it),
+and the fourth edge registers the abort and drops the request. The core's own
+request synchronizer is held in reset and samples again only two ``clk`` edges
+after ``rst_n`` rises. A request dropped within those four ``hclk`` cycles is
+therefore not taken as a new command. The need is the longer of 3 ``clk`` and 4
+``hclk`` cycles, 10 ns at 400 MHz. The specification asks for the longer of 32
+``clk`` and 4 ``hclk`` cycles. The 32-cycle floor leaves room for reset stages
+that layout may add to the tree.
+
+Fabric reset alone
+~~~~~~~~~~~~~~~~~~
+
+The AHB slave and its registers other than DATA, CMD and RDATA return to their
+reset state. The core keeps working, and a command that it has already taken
+runs to its end. After ``hresetn`` the fabric takes no command and no staging
+write until it has seen the core's busy and acknowledge both low. Its
+synchronizers of those two levels are reset with it, and it believes a low only
+once both of their flops have been loaded after the release.
+
+The rule exists because of the second review's case S1. A long CLEAR is running
+in the core when ``hresetn`` pulses. Without a busy level, the fabric would see
+the acknowledge low after its reset and take a header WRITE. The CLEAR then
+ends, and its acknowledge completes the WRITE, which never ran. With the rule,
+the fabric sees busy high, answers CMD and DATA writes with ERROR, and waits
+until the CLEAR has finished its handshake.
+
+The minimum length covers the fabric's own clearing and the request-to-busy
+path. The fabric flops are cleared at the first ``hclk`` edge after its
+synchronizer asserts, which 2 ``hclk`` cycles cover. A request raised just
+before ``hresetn`` lasts at least one ``hclk`` cycle, longer than two ``clk``
+cycles, and the core may still take it. The core then needs up to 3 ``clk``
+edges to see it and one more to register busy, and busy needs up to 3 ``hclk``
+edges to pass the fabric's synchronizer. The reset covers that whole path, 4
+``clk`` and 3 ``hclk`` cycles or 11.5 ns, without counting on the release and
+refill of the fabric's own synchronizers. The specification asks for the longer
+of 8 ``hclk`` and 8 ``clk`` cycles (20 ns). That covers the path at any ratio
+of the two clocks, since 4 ``clk`` plus 3 ``hclk`` is at most seven of the
+longer period.
+
+Both resets
+~~~~~~~~~~~
+
+Each reset must meet its own minimum length, and the order in which they are
+asserted and released is free. If the fabric leaves reset while the core is
+still in it, the fabric sees the core reset and sets STATUS.flag. If the core
+leaves reset well before the fabric, the flag stays clear. In either case
+software reads STATUS and clears the flag before its first command. Both clocks
+must run during a reset, because the flops reset on clock edges. After power-up
+the tables are unknown until they are written or cleared.
+
+Floorplan
+---------
+
+Sizes
+~~~~~
+
+The first estimates count 0.12 um2 a cell with scan. The synthesized counts
+will replace them in a later revision, and the outlines and utilizations below
+will be redone from those.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells (estimate)
+     - cell area (um2)
+     - SRAM area (um2)
+     - outline (um)
+     - utilization at the floorplan
+   * - ``hes_lane`` (each of four)
+     - 23,000
+     - 2,760
+     - 1,404
+     - 76 x 97
+     - 48%
+   * - ``hes_policy``
+     - 19,000
+     - 2,280
+     - 14,045
+     - 160 x 132
+     - 52%
+   * - ``guayas_hes``, own logic
+     - 11,000
+     - 1,320
+     -
+     - 182 x 364 (die)
+     - channels of 12 um at most
+   * - block
+     - 122,000
+     - 14,640
+     - 19,663
+     -
+     -
+
+Utilization is standard-cell area over the core less the SRAMs and their 1 um
+halos. The locked cell ceilings are twice these estimates.
+
+Die and channels
+~~~~~~~~~~~~~~~~
+
+The die is a 2:1 rectangle with the long edges west and east. Descriptors enter
+on the west edge, rewrites leave on the east edge, and AHB, clocks, resets and
+scan come in on the north edge. The policy partition is a band across the
+middle, with two lanes above it and two below. The south lanes are the same
+block mirrored about the x axis (MX). Their policy pins face north, and lane
+data flows west to east in all four.
+
+::
+
+                north: ahb_*, clk, hclk, rst_n, hresetn, scan_*
+    +----------------------------------------------------------------+
+    |     north channel: AHB slave, handshake, table controller      |
+    |                                                                |
+    | W  +-------------------------+  +-------------------------+  E |
+    | E  |      u_lane0 (NW)       |  |      u_lane1 (NE)       |  A |
+    | S  +-------------------------+  +-------------------------+  S |
+    | T    channel: request, response, credit of lanes 0 and 1     T |
+    |    +------------------------------------------------------+    |
+    |    | u_policy  list row: 8 x 256x128 in four facing pairs |    |
+    |    |           header row: 4 x 256x64, arbiters, ECC      |    |
+    |    +------------------------------------------------------+    |
+    |      channel: request, response, credit of lanes 2 and 3       |
+    |    +-------------------------+  +-------------------------+    |
+    |    |    u_lane2 (SW, MX)     |  |    u_lane3 (SE, MX)     |    |
+    |    +-------------------------+  +-------------------------+    |
+    +----------------------------------------------------------------+
+
+The policy's width sets the die. The policy (160 um) and an 11 um channel on
+each side give 182 um, and the 2:1 shape gives 364 um. Height is then shared
+out from the south:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from the south
+     - height (um)
+     - holds
+   * - margin
+     - 2
+     - nothing
+   * - south lane row
+     - 97
+     - ``u_lane2``, ``u_lane3``
+   * - channel
+     - 12
+     - request, response and credit buses of lanes 2 and 3
+   * - policy band
+     - 132
+     - ``u_policy``
+   * - channel
+     - 12
+     - request, response and credit buses of lanes 0 and 1
+   * - north lane row
+     - 97
+     - ``u_lane0``, ``u_lane1``
+   * - north channel
+     - 12
+     - AHB slave, staging registers, handshake, table controller
+
+Across a lane row the width is 11 (west channel, intake stations) + 76 + 8
+(middle channel, table bus and clock trunk) + 76 + 11 (east channel, output
+stations) = 182 um. The top's own 1,320 um2 of cells take about 8% of the
+15,640 um2 of channel, and the rest is for repeaters, hold buffers and bus
+stations.
+
+Lane
+~~~~
+
+The lane outline comes from the die: 76 x 97 um is 7,372 um2. The template
+macro (16.72 x 84 um) with its 1 um halo takes 1,610 um2, which leaves 5,762
+um2 for 2,760 um2 of cells, 48%. The macro stands upright with its pins toward
+the east, where the slot map and crossbar are. The descriptor input, field
+store and request logic lie west of it, and the response input, crossbar and
+beat registers east of it. Data crosses the lane once. The template macro's 138
+inputs need about 690 hold buffers (50 um2), which raise the lane to about 49%.
+
+Policy
+~~~~~~
+
+The policy outline comes from its two macro rows, since its SRAMs take 14,045
+of its 21,120 um2. The list row holds the eight 256x128 banks (84 um tall) in
+four pairs. The two banks of a pair face each other across a pin channel, one
+of them mirrored about the y axis (MY), and the pairs stand back to back. The
+header row (42 um tall) holds the four 256x64 banks, the arbiters, the ECC, the
+queues and the response registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - dimension
+     - sum (um)
+   * - height
+     - 84 (list row) + 42 (header row) + 2 (between the rows) + 2 + 2 (long
+       edges) = 132
+   * - width
+     - 8 x 16.72 (banks) + 4 x 4.8 (pin channels) + 3 x 1 (between pairs) +
+       2 x 2 (ends) = 160
+   * - room for cells
+     - 1,613 (pin channels) + 3,911 (header row beside its banks) less 1,142 of
+       1 um halos = 4,382
+
+The 19,000 cells (2,280 um2) fill that room to 52%. The first plan stacked the
+rows to 126 um in a 127 um outline and had no room for hold buffers (R11). A
+256x128 macro has 138 inputs and a 256x64 macro 74. At five hold buffers an
+input we need about 7,000 buffers, 510 um2 at the size of a BUFx2. A pair's pin
+channel offers 2.8 x 84 = 235 um2 between the halos for its 1,380 buffers (100
+um2), 43%, and the header banks' buffers go in the header row. After hold
+repair the policy will be at about 64%, which is why its outline is not made
+any smaller.
+
+The response registers sit in the header row. The lane pair on the list-row
+side of the band therefore receives its responses over the list row on M5 and
+M6, above the macros.
+
+Every macro stays upright (R0, MX, MY or R180). A turn of 90 degrees would
+cross the fin direction.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - west
+     - east
+     - north
+     - south
+   * - ``guayas_hes``
+     - ``desc0_*`` to ``desc3_*``, each beside its lane row (M6)
+     - ``rw0_*`` to ``rw3_*``, each beside its lane row (M6)
+     - ``ahb_*``, ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``scan_*`` (M7)
+     - none
+   * - ``hes_lane``, as placed north
+     - ``desc_*`` (M4)
+     - ``rw_*`` (M4)
+     - none
+     - ``req_*`` (west part), ``resp_*`` (east part), ``tbl_*``, ``clk``,
+       ``rst_n``, ``scan_*`` (middle), all on M5
+   * - ``hes_policy``
+     - none
+     - none
+     - lanes 0 and 1, each under its lane's pins, then ``tbl_*``, ``clk``,
+       ``rst_n``, ``scan_*`` in the middle (M5)
+     - lanes 2 and 3, each over its lane's pins (M5)
+
+Pins on west and east edges use a horizontal layer and those on north and south
+edges a vertical one. The lane's ``clk`` pin sits at the middle of its policy
+side, which puts the four lane pins symmetrically about the centre of the
+policy.
+
+Layers
+~~~~~~
+
+The lanes route signals and supplies on M1 to M5 and the policy on M1 to M6.
+The top routes its long buses on M6 and M7, over the lanes on both and over the
+policy on M7 alone, and uses the lower layers only for its own cells in the
+channels. M8 and M9 carry power only. Lane 1 receives its descriptors over lane
+0 on M6 and lane 0 sends its rewrites over lane 1 on M6, and lanes 2 and 3 do
+the same. The table bus and the clock trunk run down the middle channel and
+over the policy on M7.
+
+Buses
+~~~~~
+
+Every partition port is registered inside its partition, and each bus between
+partitions is one register-to-register stage. No station is placed in the first
+cut beyond the intake and output stations, and the stage slacks will be filled
+in from the first placed top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - width
+     - route and layers
+     - stations
+     - worst stage slack
+   * - descriptor
+     - 65 a lane, and the credit back
+     - lanes 0 and 2 straight from the west channel, lanes 1 and 3 over lanes 0
+       and 2 on M6
+     - intake station
+     - not yet measured
+   * - request
+     - 13 a lane, and the credit back
+     - straight across the policy channel
+     - none
+     - not yet measured
+   * - response
+     - 287 a lane
+     - straight across the policy channel, and over the list row inside the
+       policy for one lane pair
+     - none
+     - not yet measured
+   * - rewrite
+     - 258 a lane
+     - lanes 1 and 3 straight to the east channel, lanes 0 and 2 over lanes 1
+       and 3 on M6
+     - output station
+     - not yet measured
+   * - table write
+     - 80 shared, and one valid for each partition
+     - north channel, middle channel, M7 over the policy, then along the
+       policy channels
+     - none yet, a station costs only command time
+     - not yet measured
+   * - table read
+     - 35 from the policy, 34 from each lane
+     - as the write bus
+     - as the write bus
+     - not yet measured
+
+Clocks
+------
+
+Both clocks enter on the north edge. ``hclk`` serves only the north channel.
+For ``clk`` the top drives one trunk of LVT buffers down the middle channel and
+over the policy on M7 to a branch point over the centre of the policy, from
+which the four lane pins and the policy pin are reached. The top's own leaf
+trees for the stations and the table controller hang off the same trunk.
+
+Insertion delay must stay within 590 ps at every flop and SRAM clock pin and
+skew within 100 ps over both levels, both read at SS with extracted parasitics
+and the 5% late derate. The first plan split 590 ps as 250 + 300 + 40 ps before
+the derate, and a south lane's deepest sink read about 619 ps once derated
+(R10). The budget now is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - before derate (ps)
+     - derated (ps)
+   * - top trunk, clock port to partition clock pin
+     - 230
+     -
+   * - partition tree, pin to the deepest flop or SRAM clock pin
+     - 280
+     -
+   * - spread between partitions (the top's leaf trees lie inside it)
+     - 25
+     -
+   * - insertion
+     - 535
+     - 562, against 590
+   * - skew over both levels
+     - 50
+     - 98, against 100
+
+The skew figure allows for the derate acting in opposite directions on the
+unshared parts of two sinks' paths, about 480 ps each. That is 5% late on one
+and 5% early on the other, 48 ps. With a margin of 2 ps, the clock script
+reports derated figures on every routed level and flat. It has not been run
+yet.
+
+The parser and deparser balance their registers to the same 590 ps, so the
+clock tree cannot lend time to the long buses. Hold across a partition boundary
+has to close inside the skew, and boundary buses get their hold buffers on the
+receiving side.
+
+Power grid
+----------
+
+The top's grid is an M8 and M9 mesh fed from bump rows above the block. It
+reaches the lanes' M5 straps and the policy's M6 straps through M7 and M6, and
+straps at each partition's top layer cross its macros. Drops along that path
+add, and the 3% static IR limit is split into 2.0% in the top's grid and 1.0%
+inside each partition.
+
+For IR analysis each 256x128 macro counts 2.0 mW and each 256x64 macro 1.2 mW.
+That is 2.0 mW in each lane, 20.8 mW in the policy and 28.8 mW in all. Cell
+power comes from the activity of the testbench's workload run. The SRAM Liberty
+is typical-corner only, so every power and IR figure that includes the macros
+is an estimate.
+
+Scan
+----
+
+Every core and fabric flop is a scan flop except those of the reset
+synchronizers, which have an asynchronous reset and are kept off the chains.
+There are 26 chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - clock
+   * - ``hes_lane``
+     - 4 in each lane, 16 in all
+     - ``clk``
+   * - ``hes_policy``
+     - 6
+     - ``clk``
+   * - ``guayas_hes``, core
+     - 3
+     - ``clk``
+   * - ``guayas_hes``, fabric
+     - 1
+     - ``hclk``
+
+A chain holds at most 1,000 flops, does not mix ``clk`` and ``hclk`` flops and
+does not end on a synchronizer's first stage. The four lanes are one hardened
+block, and their chains are identical. In the ``shift`` mode ``scan_en`` is
+high and both clocks run at 100 MHz. ``scan_en`` is also the test enable of
+every clock gate, which lets gated registers shift. ASAP7's scan flop has only
+an inverted output, so the data inverts at each stage. A chain with an odd
+number of flops returns its pattern inverted, and the scan shift simulation
+must expect that.
+
+Targets
+-------
+
+These are the specification's targets, at the slow corner (SS, 0.63 V, 100 C,
+5% OCV) with hold also at FF. None has been measured yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - value
+     - checked by
+   * - core clock ``clk``
+     - 1.0 GHz, setup uncertainty 30 ps, hold uncertainty 8 ps
+     - sign-off timing
+   * - fabric clock ``hclk``
+     - 400 MHz, asynchronous to ``clk``
+     - sign-off timing and crossings
+   * - crossings
+     - at most 1.0 ns
+     - sign-off constraints
+   * - scan shift
+     - 100 MHz on both clocks
+     - sign-off timing in ``shift``, scan shift simulation
+   * - descriptor inputs
+     - 400 ps input delay on ``clk``
+     - sign-off port budgets
+   * - descriptor ready and rewrite outputs
+     - 450 ps output delay on ``clk``
+     - sign-off port budgets
+   * - AHB
+     - 1.25 ns each way on ``hclk``
+     - sign-off port budgets
+   * - rate
+     - at least 2,000 headers per 1,000 cycles with no bank conflict
+     - testbench, FIGURE headers_per_kcycle
+   * - latency
+     - at most 21 cycles from acceptance to the second beat, with no bank
+       conflict
+     - testbench, FIGURE latency_max_cycles
+   * - clock insertion
+     - at most 590 ps at every flop and SRAM clock pin
+     - clock script
+   * - clock skew
+     - at most 100 ps over both levels
+     - clock script
+   * - SLVT share
+     - at most 28% of cells, LVT free
+     - project's own check
+   * - utilization
+     - 48% in the lanes, 52% in the policy, at the floorplan
+     - project's floorplan check
+   * - channels
+     - at most 12 um
+     - project's floorplan check
+   * - static IR drop
+     - at most 3% per rail, 2.0% top and 1.0% in each partition
+     - sign-off IR
+   * - cells
+     - at most twice the estimate at each level
+     - sign-off
