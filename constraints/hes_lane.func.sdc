@@ -1,0 +1,16 @@
+# hes_lane in functional mode
+
+create_clock -name clk -period 1000 [get_ports clk]
+
+source [file join [file dirname [info script]] common.sdc]
+
+# The template SRAM has a typical-corner view only, so its delays get 10% each way.
+set sram [get_lib_cells */fakeram_256x128]
+set_timing_derate -early -cell_delay 0.90 $sram
+set_timing_derate -late -cell_delay 1.10 $sram
+
+# scan_en is low whenever the block does its job, so the scan muxes and the clock
+# gates' test enables are timed in their functional state.
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] partition_ports.sdc]

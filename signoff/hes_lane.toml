@@ -1,0 +1,44 @@
+include = "signoff/hes_lane.limits.toml"
+design = "designs/hes_lane.json"
+
+[files]
+synth = "build/synth/hes_lane/synth.v"
+def = "build/pnr/hes_lane/final.def"
+gds = "build/pnr/hes_lane/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/sram/fakeram_256x128.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hes_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hes_lane.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Port budget of the partition: a bus between partitions is one register stage,
+# 40% of the period for the sending partition, 20% for the top wire and the
+# skew between partitions, 40% for the receiving one (constraints, partition ports).
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [-0.02, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [-0.02, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
