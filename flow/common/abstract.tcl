@@ -1,0 +1,26 @@
+# LEF and Liberty views of a placed partition for the top, one corner a session
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
+
+# The timing model would count the outside driver of the clock port into every arc, and
+# its library is only loaded at the slow corner, so the views are written without it.
+set source [open $::env(RESULTS_DIR)/2_floorplan.sdc]
+set constraints [open $::env(OBJECTS_DIR)/abstract.sdc w]
+foreach line [split [read $source] "\n"] {
+  if {![string match "set_driving_cell *" $line]} {
+    puts $constraints $line
+  }
+}
+close $source
+close $constraints
+read_sdc $::env(OBJECTS_DIR)/abstract.sdc
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+set corner [lindex $::env(CORNERS) 0]
+write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef

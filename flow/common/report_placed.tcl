@@ -1,0 +1,26 @@
+# Timing of the placed design at the slow corner, and its DEF for the pictures and checks
+
+set ::env(CORNERS) slow
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_3_place_gp.odb 2_floorplan.sdc
+estimate_parasitics -placement
+
+set report $::env(REPORTS_DIR)/3_placed_timing.rpt
+report_worst_slack -max -digits 3 > $report
+report_tns -max -digits 3 >> $report
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew capacitance fanout} -digits 3 >> $report
+report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack \
+  -format end -digits 3 >> $report
+
+# Every endpoint must be constrained and every supply must reach its cells.
+set setup_report $::env(REPORTS_DIR)/3_placed_check_setup.rpt
+check_setup -verbose > $setup_report
+if {[file size $setup_report] > 0} {
+  error "constraints leave gaps, listed in $setup_report"
+}
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
+
+write_def $::env(RESULTS_DIR)/3_place.def

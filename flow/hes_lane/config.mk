@@ -1,0 +1,42 @@
+# Lane partition, hardened once and placed four times
+
+include $(dir $(DESIGN_CONFIG))../common.mk
+
+export DESIGN_NAME = hes_lane
+export PLATFORM = asap7
+export SDC_FILE = $(HES_FLOW_DIR)/common/constraints.sdc
+
+# libraries
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan: two rows of margin at the north and south edges keep the M5 straps off the pins
+export DIE_AREA = 0 0 $(LANE_WIDTH) $(LANE_HEIGHT)
+export CORE_AREA = 0 0.54 $(LANE_WIDTH) $(shell echo "$(LANE_HEIGHT) - 0.54" | bc)
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M5
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export POST_FLOORPLAN_TCL = $(HES_FLOW_DIR)/common/post_floorplan.tcl
+export IO_CONSTRAINTS = $(HES_FLOW_DIR)/hes_lane/pins.tcl
+export MACRO_PLACEMENT_TCL = $(HES_FLOW_DIR)/hes_lane/macros.tcl
+export MACRO_ROWS_HALO_X = $(SRAM_HALO)
+export MACRO_ROWS_HALO_Y = $(SRAM_HALO)
+
+# The macros are placed by script. A halo for the macro placer would also become a soft
+# blockage around every fixed macro.
+export MACRO_PLACE_HALO = 0 0
+export TAPCELL_TCL = $(HES_FLOW_DIR)/common/tapcell.tcl
+export PDN_TCL = $(HES_FLOW_DIR)/hes_lane/pdn.tcl
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HES_FLOW_DIR)/common/post_global_place.tcl
+export PRE_IO_PLACEMENT_TCL = $(HES_FLOW_DIR)/hes_lane/pins.tcl
+export PLACE_DENSITY = 0.60

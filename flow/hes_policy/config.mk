@@ -1,0 +1,42 @@
+# Policy partition, the band across the middle of the block
+
+include $(dir $(DESIGN_CONFIG))../common.mk
+
+export DESIGN_NAME = hes_policy
+export PLATFORM = asap7
+export SDC_FILE = $(HES_FLOW_DIR)/common/constraints.sdc
+
+# libraries
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan: two rows of margin at the north and south edges keep the M5 straps off the pins
+export DIE_AREA = 0 0 $(POLICY_WIDTH) $(POLICY_HEIGHT)
+export CORE_AREA = 0 0.54 $(POLICY_WIDTH) $(shell echo "$(POLICY_HEIGHT) - 0.54" | bc)
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export POST_FLOORPLAN_TCL = $(HES_FLOW_DIR)/common/post_floorplan.tcl
+export IO_CONSTRAINTS = $(HES_FLOW_DIR)/hes_policy/pins.tcl
+export MACRO_PLACEMENT_TCL = $(HES_FLOW_DIR)/hes_policy/macros.tcl
+export MACRO_ROWS_HALO_X = $(SRAM_HALO)
+export MACRO_ROWS_HALO_Y = $(SRAM_HALO)
+
+# The macros are placed by script. A halo for the macro placer would also become a soft
+# blockage around every fixed macro.
+export MACRO_PLACE_HALO = 0 0
+export TAPCELL_TCL = $(HES_FLOW_DIR)/common/tapcell.tcl
+export PDN_TCL = $(HES_FLOW_DIR)/hes_policy/pdn.tcl
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HES_FLOW_DIR)/common/post_global_place.tcl
+export PRE_IO_PLACEMENT_TCL = $(HES_FLOW_DIR)/hes_policy/pins.tcl
+export PLACE_DENSITY = 0.70
