@@ -34,7 +34,17 @@
     "seconds": 40,
     "instance": "dut.u_policy",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=conflicts",
+      "+test=updates",
+      "+test=ecc",
+      "+test=packing",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_both",
+      "+test=ahb",
+      "+test=arbitration",
+      "+test=mixed"
     ]
   },
   "spec": "doc/plan.rst",
