@@ -3,8 +3,8 @@ Design review
 
 Each row is a case that broke the plan when the reviewers worked it through
 step by step, with the fix now in the plan and the test or run that covers it.
-Rows R1 to R11 are from the review of the first architecture, and rows S1 to
-S3 from a second review of the plan.
+Rows R1 to R11 are from the review of the first architecture, rows S1 to S3
+from a second review of the plan, and row A1 from the first synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -153,5 +153,17 @@ S3 from a second review of the plan.
      - Six credits (ceil(11 / 2)), queues of six and a field store of ten,
        worked out again for every station added on the loop.
      - test=workload (FIGURE headers_per_kcycle at least 2000)
+   * - A1
+     - The first synthesis gives 7,158 cells a lane (1,454 um2 with scan)
+       against the 23,000 planned. At 48% the lane would be about 48 x 96 um,
+       and two lanes with three channels of at most 12 um are then narrower
+       than the policy band, whose eight list banks in one row set the die
+       width at about 180 um. A 2:1 die, channels of at most 12 um and a lane
+       at 48% cannot all hold.
+     - minor
+     - None that keeps every target. The lanes take the width that the die
+       leaves (76 x 96 um, 25.5% at the start), and the utilization target
+       stands as a listed miss.
+     - floorplan check of the placed lane
 
 The test names are those of the runs of the bench in tb/guayas_hes_tb.sv.

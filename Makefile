@@ -1,0 +1,91 @@
+# Guayas-HES build, checks and sign-off
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/synth.mk
+include tools/pnr.mk
+-include tools/sim.mk
+
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 4
+CHECK_DIR := build/checks
+
+.PHONY: help test model-check cases bench-all early-all ci-floorplan-hes_lane
+
+help:
+	@echo "make test               the checks that CI runs on every landing"
+	@echo "make model-check        the reference model against its worked examples"
+	@echo "make cases              regenerate tests/cases from the model"
+	@echo "make bench-LEVEL        sign-off lock, design and bench of one level"
+	@echo "make mutants-LEVEL      sign-off mutants of one level"
+	@echo "make early-LEVEL        early sign-off of constraints and taps"
+	@echo "make synth-LEVEL, place-LEVEL, abstract-LEVEL, picture-LEVEL"
+	@echo "LEVEL is hes_lane, hes_policy or guayas_hes"
+
+# reference model and generated cases
+model-check:
+	python3 -m pytest -q model
+
+cases:
+	python3 model/make_cases.py --seed 1
+
+# sign-off of the sources
+bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/$*.bench
+
+mutants-%:
+	$(SIGNOFF) run signoff/$*.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/$*.mutants
+
+coverage-%:
+	$(SIGNOFF) run signoff/$*.toml --only coverage -j $(SIGNOFF_CORES) --out build/signoff/$*.coverage
+
+bench-all: bench-guayas_hes bench-hes_lane bench-hes_policy
+
+# early sign-off: the lane on its placed layout, the others on their netlists
+early-hes_lane: place-hes_lane
+	$(SIGNOFF) run signoff/hes_lane.toml --early build/pnr/hes_lane/placed.def -j $(SIGNOFF_CORES)
+
+early-hes_policy: synth-hes_policy
+	$(SIGNOFF) run signoff/hes_policy.toml --early build/synth/hes_policy/synth.v -j $(SIGNOFF_CORES)
+
+early-guayas_hes: synth-guayas_hes
+	$(SIGNOFF) run signoff/guayas_hes.toml --early build/synth/guayas_hes/synth.v -j $(SIGNOFF_CORES)
+
+early-all: early-hes_lane early-hes_policy early-guayas_hes
+
+# The floorplan check fails on every item it can't pass. An item that stands
+# in signoff/pending as LEVEL_floorplan_ITEM is reported and let through, so
+# that a known miss does not hide a new one.
+ci-floorplan-hes_lane: place-hes_lane
+	@mkdir -p $(CHECK_DIR)
+	@$(MAKE) --no-print-directory check-floorplan-hes_lane > $(CHECK_DIR)/floorplan_hes_lane.txt 2>&1; \
+	cat $(CHECK_DIR)/floorplan_hes_lane.txt; \
+	grep -q '^hes_lane: \(PASS\|FAIL\)$$' $(CHECK_DIR)/floorplan_hes_lane.txt || { echo "floorplan check did not finish"; exit 1; }; \
+	unlisted=0; \
+	for item in $$(sed -n 's/^FAIL \([a-z_ ]*\):.*/\1/p' $(CHECK_DIR)/floorplan_hes_lane.txt | tr ' ' '_'); do \
+	  if grep -q "^hes_lane_floorplan_$$item[[:space:]]" signoff/pending; then \
+	    echo "open, listed in signoff/pending: hes_lane_floorplan_$$item"; \
+	  else \
+	    echo "not listed in signoff/pending: hes_lane_floorplan_$$item"; unlisted=1; \
+	  fi; \
+	done; \
+	exit $$unlisted
+
+# what CI runs: every step, even after a failure, then a count
+TEST_STEPS := model-check bench-guayas_hes bench-hes_lane bench-hes_policy \
+  place-hes_lane eqcheck-hes_lane early-hes_lane early-hes_policy early-guayas_hes \
+  ci-floorplan-hes_lane
+
+test:
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	  echo "=== make $$step"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "=== $$step passed in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    failed=$$((failed + 1)); echo "=== $$step FAILED in $$(( $$(date +%s) - start )) s"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
