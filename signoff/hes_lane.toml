@@ -10,6 +10,11 @@ gds = "build/pnr/hes_lane/final.gds"
 name = "fakeram_256x128"
 model = ["tb/sram/fakeram_256x128.sv"]
 
+# the policy's header banks, simulated with the rest of the design around the lane
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/sram/fakeram_256x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hes_lane.func.sdc"]

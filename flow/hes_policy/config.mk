@@ -15,6 +15,7 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(HES_FLOW_DIR)/common/parasitics.tcl
 
 # floorplan: two rows of margin at the north and south edges keep the M5 straps off the pins
 export DIE_AREA = 0 0 $(POLICY_WIDTH) $(POLICY_HEIGHT)
@@ -40,3 +41,23 @@ export PDN_TCL = $(HES_FLOW_DIR)/hes_policy/pdn.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HES_FLOW_DIR)/common/post_global_place.tcl
 export PRE_IO_PLACEMENT_TCL = $(HES_FLOW_DIR)/hes_policy/pins.tcl
 export PLACE_DENSITY = 0.70
+
+# clock tree, LVT like the top's trunk
+export PRE_CTS_TCL = $(HES_FLOW_DIR)/common/pre_cts.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 20
+export CLOCK_SKEW_AIM = 25
+export CLOCK_SLEW_AIM = 70
+
+# Timing repair waits for POST_CTS_TCL, which reads the constraints again so that the
+# port budgets count from the tree's mean arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HES_FLOW_DIR)/common/post_cts.tcl
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# clock report limits (ps), the partition's 280 ps of insertion with the 5% late derate
+export CLOCK_INSERTION_LIMIT = 294
+export CLOCK_SKEW_LIMIT = 100
