@@ -1,4 +1,5 @@
-# Floorplan and placement of every level, laypnr under OpenROAD-flow-scripts
+# Floorplan, placement, clock tree and routing of every level, laypnr under
+# OpenROAD-flow-scripts
 
 PNR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 include $(PNR_ROOT)/flow/common.mk
@@ -17,6 +18,16 @@ PNR_CORNERS = slow fast typical
 pnr_settings = FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(PNR_EXE) \
   DONT_USE_CELLS='$(HES_DONT_USE)'
 
+# The partitions' trees are bounded in skew and slew by laypnr's own options, which the
+# stock list of arguments lacks. The values come from the level's config.mk, where the
+# flow's make expands them.
+# Each $$$$ reaches the flow's make as one $, after the rules below have expanded it twice.
+PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$$$$(CTS_BUF_LIST)} \
+  -root_buf $$$$(CTS_ROOT_BUF) -sink_clustering_size $$$$(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $$$$(CTS_CLUSTER_DIAMETER) \
+  -max_skew $$$$(CLOCK_SKEW_AIM) -max_slew $$$$(CLOCK_SLEW_AIM)
+pnr_tree_settings = CTS_ARGS='$(PNR_CTS_ARGS)'
+
 pnr_work = $(PNR_ROOT)/build/pnr/$1
 pnr_results = $(call pnr_work,$1)/results/asap7/$1/base
 pnr_logs = $(call pnr_work,$1)/logs/asap7/$1/base
@@ -24,8 +35,9 @@ pnr_stamp = $(call pnr_work,$1)/stamps/$2.sum
 pnr_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PNR_ROOT)/flow/$1/config.mk WORK_HOME=$(call pnr_work,$1) \
   SYNTH_NETLIST_FILES=$(PNR_NETLISTS)/$1/synth.v NUM_CORES=$(PNR_CORES) \
-  $(pnr_settings)
-pnr_script = $(call pnr_flow,$1) run RUN_SCRIPT=$(PNR_ROOT)/flow/common/$2.tcl
+  $(pnr_settings) $(if $(filter $1,$(PNR_PARTITIONS)),$(pnr_tree_settings))
+pnr_run = $(call pnr_flow,$1) run RUN_SCRIPT=$2
+pnr_script = $(call pnr_run,$1,$(PNR_ROOT)/flow/common/$2.tcl)
 
 # cell and macro views for the floorplan check
 asap7_lef = $(FLOW_HOME)/platforms/asap7/lef
@@ -43,7 +55,7 @@ pnr_constraints = $(filter-out $(foreach level,$(PNR_LEVELS),%/$(level).func.sdc
 # when that list changes, so make redoes the stage only then.
 define pnr_sum
 @mkdir -p $(dir $@)
-@{ echo "$(FLOW_HOME) $(HES_DONT_USE)"; sha256sum $(filter-out FORCE,$^); } >$@.new
+@{ echo '$(FLOW_HOME) $(HES_DONT_USE) $(pnr_tool_settings)'; sha256sum $(filter-out FORCE,$^); } >$@.new
 @cmp -s $@.new $@ || mv $@.new $@
 @rm -f $@.new
 endef
@@ -60,7 +72,7 @@ endef
 # $1 level
 define pnr_level
 pnr_settings_$1 = $(PNR_ROOT)/flow/common.mk $(PNR_ROOT)/flow/$1/config.mk \
-  $(PNR_ROOT)/flow/common/plan.tcl
+  $(PNR_ROOT)/flow/common/plan.tcl $(PNR_ROOT)/flow/common/parasitics.tcl
 pnr_pins_$1 = $(PNR_ROOT)/flow/$1/pins.tcl $(PNR_ROOT)/flow/common/bus_pins.tcl
 
 # netlist and constraints into the flow's database
@@ -92,7 +104,8 @@ picture-$1: $(PNR_ROOT)/runs/$1_placed.png
 
 $(PNR_ROOT)/runs/$1_placed.png: $(call pnr_work,$1)/placed.def $(PNR_ROOT)/flow/common/picture.tcl
 	+QT_QPA_PLATFORM=offscreen $(call pnr_script,$1,picture) OPENROAD_EXE=$(PICTURE_EXE) \
-	  RUN_LOG_NAME_STEM=3_10_picture PICTURE_FILE=$$@
+	  RUN_LOG_NAME_STEM=3_10_picture PICTURE_FILE=$$@ \
+	  PICTURE_DEF=$(call pnr_results,$1)/3_place.def PICTURE_WIDTH=1000
 
 check-floorplan-$1: $(call pnr_work,$1)/placed.def $$(pnr_lefs_$1)
 	python3 $(PNR_ROOT)/flow/check_floorplan.py $1 $$< $(pnr_lefs) $$(pnr_lefs_$1)
@@ -117,8 +130,12 @@ $(eval $(call pnr_stage,$1,3_2_place_iop,$(call pnr_results,$1)/3_1_place_gp_ski
 $(eval $(call pnr_stage,$1,3_3_place_gp,$(call pnr_results,$1)/3_2_place_iop.odb,$(call pnr_flow,$1) do-3_3_place_gp))
 endef
 
-# Views of a placed partition for the top: its LEF and one Liberty file a corner, each
-# written in a session of its own and copied to build/pnr/LEVEL.
+# Views of a partition for the top: its LEF and one Liberty file a corner, each written
+# in a session of its own and copied to build/pnr/LEVEL. They come from the routed
+# database, or from the placed one with PNR_VIEWS_FROM=placed.
+PNR_VIEWS_FROM ?= routed
+pnr_views_source = $(call pnr_work,$1)/$(if $(filter placed,$(PNR_VIEWS_FROM)),placed,final).def
+
 define pnr_abstract
 pnr_views_$1 = $(call pnr_work,$1)/$1.lef \
   $(foreach corner,$(PNR_CORNERS),$(call pnr_work,$1)/$1_$(corner).lib)
@@ -126,12 +143,78 @@ pnr_views_$1 = $(call pnr_work,$1)/$1.lef \
 .PHONY: abstract-$1
 abstract-$1: $$(pnr_views_$1)
 
-$$(pnr_views_$1) &: $(call pnr_work,$1)/placed.def $(PNR_ROOT)/flow/common/abstract.tcl
-	+$(call pnr_script,$1,abstract) RUN_LOG_NAME_STEM=3_11_abstract_slow CORNERS=slow
-	+$(call pnr_script,$1,abstract) RUN_LOG_NAME_STEM=3_11_abstract_fast CORNERS=fast
-	+$(call pnr_script,$1,abstract) RUN_LOG_NAME_STEM=3_11_abstract_typical CORNERS=typical
+$$(pnr_views_$1) &: $(call pnr_views_source,$1) $(PNR_ROOT)/flow/common/abstract.tcl
+	+$(call pnr_script,$1,abstract) RUN_LOG_NAME_STEM=6_4_abstract_slow CORNERS=slow VIEWS_FROM=$(PNR_VIEWS_FROM)
+	+$(call pnr_script,$1,abstract) RUN_LOG_NAME_STEM=6_4_abstract_fast CORNERS=fast VIEWS_FROM=$(PNR_VIEWS_FROM)
+	+$(call pnr_script,$1,abstract) RUN_LOG_NAME_STEM=6_4_abstract_typical CORNERS=typical VIEWS_FROM=$(PNR_VIEWS_FROM)
 	cp $(call pnr_results,$1)/$1.lef $(foreach corner,$(PNR_CORNERS), \
 	  $(call pnr_results,$1)/$1_$(corner).lib) $(call pnr_work,$1)
+endef
+
+# Placement repair, clock tree, routing, fill and the final report of a partition, then
+# its timing with extracted parasitics at each corner, its GDS and its clock report.
+
+# $1 level
+define pnr_route_stages
+$(eval $(call pnr_stage,$1,3_4_place_resized,$(call pnr_results,$1)/3_3_place_gp.odb,$(call pnr_flow,$1) do-3_4_place_resized))
+$(eval $(call pnr_stage,$1,3_5_place_dp,$(call pnr_results,$1)/3_4_place_resized.odb,$(call pnr_flow,$1) do-3_5_place_dp do-3_place do-3_place.sdc))
+$(eval $(call pnr_stage,$1,4_1_cts,$(call pnr_results,$1)/3_5_place_dp.odb \
+  $(PNR_ROOT)/flow/common/pre_cts.tcl $(PNR_ROOT)/flow/common/post_cts.tcl \
+  $(PNR_ROOT)/flow/common/constraints.sdc $(PNR_ROOT)/constraints/$1.flow.sdc \
+  $(PNR_ROOT)/constraints/$1.func.sdc $(pnr_constraints),$(call pnr_flow,$1) do-4_1_cts do-4_cts))
+$(eval $(call pnr_stage,$1,5_1_grt,$(call pnr_results,$1)/4_1_cts.odb,$(call pnr_flow,$1) do-5_1_grt))
+$(eval $(call pnr_stage,$1,5_2_route,$(call pnr_results,$1)/5_1_grt.odb,$(call pnr_flow,$1) do-5_2_route))
+$(eval $(call pnr_stage,$1,5_3_fillcell,$(call pnr_results,$1)/5_2_route.odb,$(call pnr_flow,$1) \
+  do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call pnr_stage,$1,6_final,$(call pnr_results,$1)/5_3_fillcell.odb,$(call pnr_flow,$1) \
+  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
+endef
+
+# $1 level
+define pnr_route
+$(call pnr_stamp,$1,4_1_cts): private pnr_tool_settings = $(PNR_CTS_ARGS)
+
+# timing of the routed design, one corner a session, and the DEF for sign-off
+$(call pnr_stamp,$1,6_2_routed): $(call pnr_results,$1)/6_final.odb \
+  $(PNR_ROOT)/flow/common/report_routed.tcl $$(pnr_settings_$1) FORCE
+	$$(pnr_sum)
+
+$(call pnr_work,$1)/final.def: $(call pnr_stamp,$1,6_2_routed)
+	+$(call pnr_script,$1,report_routed) RUN_LOG_NAME_STEM=6_2_routed_slow CORNERS=slow
+	+$(call pnr_script,$1,report_routed) RUN_LOG_NAME_STEM=6_2_routed_fast CORNERS=fast
+	cp $(call pnr_results,$1)/6_final.def $$@
+
+# GDS merged by KLayout from the final DEF and the cells' layouts
+$(call pnr_stamp,$1,6_3_gds): $(call pnr_results,$1)/6_final.odb $$(pnr_settings_$1) FORCE
+	$$(pnr_sum)
+
+$(call pnr_work,$1)/final.gds: $(call pnr_stamp,$1,6_3_gds)
+	+$(call pnr_flow,$1) do-gds
+	cp $(call pnr_results,$1)/6_final.gds $$@
+
+# Insertion delay and skew at the slow corner in func, and the slew of the clock tree at
+# each corner and mode where the constraints limit it. Every session writes its part,
+# and the target fails after the last one if any part is over its limit.
+.PHONY: route-$1 gds-$1 clock-report-$1 picture-routed-$1
+route-$1: $(call pnr_work,$1)/final.def
+
+gds-$1: $(call pnr_work,$1)/final.gds
+
+# picture of the routed layout, small enough to commit
+picture-routed-$1: $(PNR_ROOT)/runs/$1_routed.png
+
+$(PNR_ROOT)/runs/$1_routed.png: $(call pnr_work,$1)/final.def $(PNR_ROOT)/flow/common/picture.tcl
+	+QT_QPA_PLATFORM=offscreen $(call pnr_script,$1,picture) OPENROAD_EXE=$(PICTURE_EXE) \
+	  RUN_LOG_NAME_STEM=6_6_picture PICTURE_FILE=$$@ PICTURE_DEF=$$< PICTURE_WIDTH=400
+
+clock-report-$1: $(call pnr_work,$1)/final.def
+	@rm -f $(call pnr_work,$1)/clock_report.txt
+	@status=0; for mode in func shift; do for corner in slow fast typical; do \
+	  $(call pnr_run,$1,$(PNR_ROOT)/flow/clock_report.tcl) RUN_LOG_NAME_STEM=6_5_clock_$$$${mode}_$$$${corner} \
+	    CORNERS=$$$$corner CLOCK_MODE=$$$$mode CLOCK_REPORT=$(call pnr_work,$1)/clock_report.txt \
+	    $(if $(CLOCK_INSERTION_LIMIT),CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT)) \
+	    $(if $(CLOCK_SKEW_LIMIT),CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT)) || status=1; \
+	done; done; cat $(call pnr_work,$1)/clock_report.txt; exit $$$$status
 endef
 
 pnr_views_of_guayas_hes = $(foreach level,$(PNR_PARTITIONS),$(pnr_views_$(level)))
@@ -139,6 +222,8 @@ pnr_views_of_guayas_hes = $(foreach level,$(PNR_PARTITIONS),$(pnr_views_$(level)
 $(foreach level,$(PNR_PARTITIONS),$(eval $(call pnr_abstract,$(level))))
 $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
 $(foreach level,$(PNR_LEVELS),$(call pnr_stages,$(level)))
+$(foreach level,$(PNR_PARTITIONS),$(call pnr_route_stages,$(level)))
+$(foreach level,$(PNR_PARTITIONS),$(eval $(call pnr_route,$(level))))
 
 # netlists from the synthesis rules, which keep a netlist whose inputs are unchanged
 $(PNR_ROOT)/build/synth/%/synth.v: FORCE
