@@ -50,7 +50,6 @@ module guayas_hes
 );
 
   logic core_sync_rst_n;
-  logic core_rst_n;
   logic partition_rst_n;
   logic core_in_reset;
   logic fabric_rst_n;
@@ -113,19 +112,17 @@ module guayas_hes
     .sync_rst_n  (fabric_rst_n)
   );
 
-  // The synchronized core reset is registered once for the top's own logic
-  // and once for the partitions, which register it again. The partition copy
-  // drives only five long wires and stays off the top's reset tree. Only the
-  // ready gates see the synchronizer output itself, so the ports drop ready
-  // as soon as the reset arrives. core_in_reset is the level that the fabric
-  // synchronizes for STATUS.
+  // The stations and the table controller each register the synchronized
+  // core reset in their own channel, so only the synchronizer output, with a
+  // few loads, crosses the die. The partitions take the copy below and
+  // register it once more. The intake ready gates also see the synchronizer
+  // output itself, so the ports drop ready as soon as the reset arrives.
+  // core_in_reset is the level that the fabric synchronizes for STATUS.
   always_ff @(posedge clk) begin
     if (!core_sync_rst_n) begin
-      core_rst_n <= 1'b0;
       partition_rst_n <= 1'b0;
       core_in_reset <= 1'b1;
     end else begin
-      core_rst_n <= 1'b1;
       partition_rst_n <= 1'b1;
       core_in_reset <= 1'b0;
     end
@@ -134,8 +131,7 @@ module guayas_hes
   // lane 0
   hes_intake u_intake0 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
-    .ready_rst_n (core_sync_rst_n),
+    .sync_rst_n  (core_sync_rst_n),
     .scan_en     (scan_en),
     .desc_valid  (desc0_valid),
     .desc_ready  (desc0_ready),
@@ -179,7 +175,7 @@ module guayas_hes
 
   hes_output_station u_output0 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .sync_rst_n (core_sync_rst_n),
     .lane_valid (lane_rw_valid[0]),
     .lane_last  (lane_rw_last[0]),
     .lane_data  (lane_rw_data[0]),
@@ -191,8 +187,7 @@ module guayas_hes
   // lane 1
   hes_intake u_intake1 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
-    .ready_rst_n (core_sync_rst_n),
+    .sync_rst_n  (core_sync_rst_n),
     .scan_en     (scan_en),
     .desc_valid  (desc1_valid),
     .desc_ready  (desc1_ready),
@@ -236,7 +231,7 @@ module guayas_hes
 
   hes_output_station u_output1 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .sync_rst_n (core_sync_rst_n),
     .lane_valid (lane_rw_valid[1]),
     .lane_last  (lane_rw_last[1]),
     .lane_data  (lane_rw_data[1]),
@@ -248,8 +243,7 @@ module guayas_hes
   // lane 2
   hes_intake u_intake2 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
-    .ready_rst_n (core_sync_rst_n),
+    .sync_rst_n  (core_sync_rst_n),
     .scan_en     (scan_en),
     .desc_valid  (desc2_valid),
     .desc_ready  (desc2_ready),
@@ -293,7 +287,7 @@ module guayas_hes
 
   hes_output_station u_output2 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .sync_rst_n (core_sync_rst_n),
     .lane_valid (lane_rw_valid[2]),
     .lane_last  (lane_rw_last[2]),
     .lane_data  (lane_rw_data[2]),
@@ -305,8 +299,7 @@ module guayas_hes
   // lane 3
   hes_intake u_intake3 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
-    .ready_rst_n (core_sync_rst_n),
+    .sync_rst_n  (core_sync_rst_n),
     .scan_en     (scan_en),
     .desc_valid  (desc3_valid),
     .desc_ready  (desc3_ready),
@@ -350,7 +343,7 @@ module guayas_hes
 
   hes_output_station u_output3 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .sync_rst_n (core_sync_rst_n),
     .lane_valid (lane_rw_valid[3]),
     .lane_last  (lane_rw_last[3]),
     .lane_data  (lane_rw_data[3]),
@@ -421,7 +414,7 @@ module guayas_hes
   // table port, core side
   hes_table_controller u_table_controller (
     .clk                      (clk),
-    .rst_n                    (core_rst_n),
+    .sync_rst_n               (core_sync_rst_n),
     .scan_en                  (scan_en),
     .request                  (request),
     .command_op               (command[2:0]),

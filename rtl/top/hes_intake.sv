@@ -3,8 +3,7 @@ module hes_intake
   import hes_pkg::*;
 (
   input  logic                 clk,
-  input  logic                 rst_n,
-  input  logic                 ready_rst_n,
+  input  logic                 sync_rst_n,
   input  logic                 scan_en,
 
   input  logic                 desc_valid,
@@ -18,19 +17,30 @@ module hes_intake
 
   localparam int CREDIT_BITS = $clog2(CREDITS + 1);
 
+  logic                   rst_n;
   logic                   ready;
   logic                   transfer;
   logic [CREDIT_BITS-1:0] credits;
   logic                   data_clk;
 
+  // We keep our own copy of the synchronized reset, one edge behind the
+  // synchronizer, so that the reset net of the station stays in its channel.
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
+      rst_n <= 1'b0;
+    end else begin
+      rst_n <= 1'b1;
+    end
+  end
+
   // Ready is a register that is only high when the descriptor taken at the
   // next edge moves on to the lane at that edge with a credit spent, so the
   // station never has to hold a second descriptor and needs no skid entry.
-  // ready_rst_n comes straight from the reset synchronizer and asserts
-  // asynchronously, a cycle before rst_n reaches our registers. It pulls ready
-  // low in the cycle the reset arrives, and the transfer uses the gated ready
-  // so that the station and the source agree on every transfer.
-  assign desc_ready = ready && ready_rst_n;
+  // sync_rst_n asserts asynchronously, a cycle before rst_n reaches our
+  // registers. It pulls ready low in the cycle the reset arrives, and the
+  // transfer uses the gated ready so that the station and the source agree
+  // on every transfer.
+  assign desc_ready = ready && sync_rst_n;
   assign transfer = desc_valid && desc_ready;
 
   // credits and ready

@@ -3,7 +3,7 @@ module hes_output_station
   import hes_pkg::*;
 (
   input  logic                 clk,
-  input  logic                 rst_n,
+  input  logic                 sync_rst_n,
 
   input  logic                 lane_valid,
   input  logic                 lane_last,
@@ -14,7 +14,19 @@ module hes_output_station
   output logic [BEAT_BITS-1:0] rw_data
 );
 
+  logic rst_n;
+  logic pass;
   logic completing;
+
+  // We keep our own copy of the synchronized reset, one edge behind the
+  // synchronizer, so that the reset net of the station stays in its channel.
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
+      rst_n <= 1'b0;
+    end else begin
+      rst_n <= 1'b1;
+    end
+  end
 
   // The lane registers the reset once more and sees it a cycle after this
   // station, so when beat 0 is on the port as the reset arrives, the lane
@@ -26,10 +38,32 @@ module hes_output_station
     if (!rst_n) begin
       rw_valid <= completing;
       rw_last <= completing;
-      rw_data <= completing ? lane_data : '0;
     end else begin
       rw_valid <= lane_valid;
       rw_last <= lane_last;
+    end
+  end
+
+  // Beat 1 always follows beat 0 in the next cycle, so whether the data
+  // passes is known an edge ahead. It is held in pass, which keeps the late
+  // lane valid and last off the select of the wide data register.
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
+      pass <= rst_n && lane_valid && !lane_last;
+    end else begin
+      pass <= 1'b1;
+    end
+  end
+
+  // The lane's beat pair, checked only between resets because the state is
+  // unknown until the first reset has acted.
+  beat_pair: assert property (@(posedge clk) disable iff (sync_rst_n !== 1'b1 || rst_n !== 1'b1)
+    !(rw_valid && !rw_last && !(lane_valid && lane_last)));
+
+  always_ff @(posedge clk) begin
+    if (!pass) begin
+      rw_data <= '0;
+    end else begin
       rw_data <= lane_data;
     end
   end

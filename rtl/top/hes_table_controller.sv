@@ -10,7 +10,7 @@ module hes_table_controller
   import hes_pkg::*;
 (
   input  logic             clk,
-  input  logic             rst_n,
+  input  logic             sync_rst_n,
   input  logic             scan_en,
 
   // fabric side of the handshake
@@ -60,6 +60,7 @@ module hes_table_controller
   controller_state_t state;
   controller_state_t state_next;
 
+  logic             rst_n;
   logic             request_seen;
   logic             copy;
   logic             copy_clk;
@@ -90,6 +91,17 @@ module hes_table_controller
   logic [31:0]      word;
   logic             done;
   logic [2:0]       word_count;
+
+  // We keep our own copy of the synchronized reset, one edge behind the
+  // synchronizer, so that the reset net of the controller stays in the north
+  // channel.
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
+      rst_n <= 1'b0;
+    end else begin
+      rst_n <= 1'b1;
+    end
+  end
 
   // request from the fabric
   hes_sync u_request_sync (
@@ -232,21 +244,24 @@ module hes_table_controller
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       policy_rvalid <= 1'b0;
-      policy_rdata <= '0;
       policy_done <= 1'b0;
       policy_uncorrectable <= 1'b0;
       lane_rvalid <= '0;
-      lane_rdata <= '0;
       lane_done <= '0;
     end else begin
       policy_rvalid <= policy_tbl_rvalid;
-      policy_rdata <= policy_tbl_rdata;
       policy_done <= policy_tbl_done;
       policy_uncorrectable <= policy_tbl_uncorrectable;
       lane_rvalid <= lane_tbl_rvalid;
-      lane_rdata <= lane_tbl_rdata;
       lane_done <= lane_tbl_done;
     end
+  end
+
+  // The read words arrive over the longest wires of the block and are only
+  // looked at with their valid, so they are captured without a reset.
+  always_ff @(posedge clk) begin
+    policy_rdata <= policy_tbl_rdata;
+    lane_rdata <= lane_tbl_rdata;
   end
 
   assign word_valid = state == WAIT && (to_policy ? policy_rvalid : lane_rvalid[lane]);
