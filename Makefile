@@ -72,9 +72,13 @@ ci-floorplan-hes_lane: place-hes_lane
 	done; \
 	exit $$unlisted
 
+# equivalence of the lane's last netlist in CI, the placed and scanned one
+equiv-placed-hes_lane: place-hes_lane
+	$(MAKE) --no-print-directory equiv-hes_lane EQ_NETLIST=build/pnr/hes_lane/placed.v
+
 # what CI runs: every step, even after a failure, then a count
 TEST_STEPS := model-check bench-guayas_hes bench-hes_lane bench-hes_policy \
-  place-hes_lane eqcheck-hes_lane early-hes_lane early-hes_policy early-guayas_hes \
+  place-hes_lane equiv-placed-hes_lane early-hes_lane early-hes_policy early-guayas_hes \
   ci-floorplan-hes_lane
 
 test:

@@ -14,8 +14,10 @@ the raw word, so that the next cycle only decodes six bits.
 
 At the top one reset register drove every station across the die, and the
 far output station missed by 81 ps; the table controller's capture of the
-lanes' read words missed by 71 ps. The fix is a reset register for each
-station region and a capture register near each source.
+lanes' read words missed by 71 ps. The second miss was the reset reaching the
+read-word registers, not the data. The fix (commit after 6841cb0) gives each
+station region its own reset register and takes the reset off the read words,
+which are only read with their valid; the top then placed with +4.2 ps.
 
 The lane met timing with 91 ps to spare. Its starting utilization is 25.5%
 against the 48% target, because the synthesized lane is far smaller than

@@ -24,3 +24,4 @@ foreach net {VDD VSS} {
 }
 
 write_def $::env(RESULTS_DIR)/3_place.def
+write_verilog $::env(RESULTS_DIR)/3_place.v
