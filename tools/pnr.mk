@@ -96,6 +96,7 @@ $(call pnr_stamp,$1,3_9_placed): $(call pnr_results,$1)/3_3_place_gp.odb \
 $(call pnr_work,$1)/placed.def: $(call pnr_stamp,$1,3_9_placed)
 	+$(call pnr_script,$1,report_placed) RUN_LOG_NAME_STEM=3_9_placed
 	cp $(call pnr_results,$1)/3_place.def $$@
+	cp $(call pnr_results,$1)/3_place.v $(call pnr_work,$1)/placed.v
 
 .PHONY: place-$1 picture-$1 check-floorplan-$1
 place-$1: $(call pnr_work,$1)/placed.def

@@ -123,3 +123,7 @@ $(addprefix scan-flush-,$(synth_levels)): scan-flush-%:
 	  > $(SCAN_DIR)/$*/flush/sim.log 2>&1; status=$$?; \
 	grep -E '^(ERROR|SCAN FLUSH)' $(SCAN_DIR)/$*/flush/sim.log | head -20; \
 	[ $$status -eq 0 ] && grep -q '^SCAN FLUSH PASS' $(SCAN_DIR)/$*/flush/sim.log
+
+# Tool-neutral names for the equivalence targets, used outside tools/.
+.PHONY: $(addprefix equiv-,$(synth_levels))
+$(addprefix equiv-,$(synth_levels)): equiv-%: eqcheck-%
