@@ -83,25 +83,34 @@ module hes_policy
   logic [3:0]                   request_valid;
   logic [3:0][POLICY_BITS-1:0]  request_policy;
   logic [3:0][CLASS_BITS-1:0]   request_class;
+  logic [3:0][WEIGHT_BITS-1:0]  request_weight;
+  logic [3:0][WEIGHT_BITS-1:0]  class_weight_next;
 
+  // The weight of each request's class is looked up on the way in, so that a
+  // request that goes straight to the arbiter competes with a rank from a flop.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       request_valid <= '0;
       request_policy <= '0;
       request_class <= '0;
+      request_weight <= '0;
     end else begin
       request_valid[0] <= req0_valid;
       request_policy[0] <= req0_policy;
       request_class[0] <= req0_class;
+      request_weight[0] <= class_weight_next[req0_class];
       request_valid[1] <= req1_valid;
       request_policy[1] <= req1_policy;
       request_class[1] <= req1_class;
+      request_weight[1] <= class_weight_next[req1_class];
       request_valid[2] <= req2_valid;
       request_policy[2] <= req2_policy;
       request_class[2] <= req2_class;
+      request_weight[2] <= class_weight_next[req2_class];
       request_valid[3] <= req3_valid;
       request_policy[3] <= req3_policy;
       request_class[3] <= req3_class;
+      request_weight[3] <= class_weight_next[req3_class];
     end
   end
 
@@ -151,6 +160,7 @@ module hes_policy
     .tbl_done            (tbl_done),
     .tbl_uncorrectable   (tbl_uncorrectable),
     .class_weight        (class_weight),
+    .class_weight_next   (class_weight_next),
     .age_shift           (age_shift),
     .header_request      (table_header_request),
     .list_request        (table_list_request),
@@ -180,12 +190,15 @@ module hes_policy
   logic [4:0][AGE_BITS+1:0]    header_key;
   logic [4:0][7:0]             header_row;
   logic [3:0]                  header_head_valid;
+  logic [3:0][CLASS_BITS+7:0]  header_data;
   logic [3:0][CLASS_BITS-1:0]  header_class;
   logic [3:0][4:0]             header_grant;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_header_queue
+    // The class rides along with the row, because the bank carries it on to
+    // the list stage.
     hes_policy_queue #(
-      .DATA_BITS (8)
+      .DATA_BITS (CLASS_BITS + 8)
     ) u_queue (
       .clk          (clk),
       .rst_n        (reset_n),
@@ -193,15 +206,17 @@ module hes_policy
       .age_shift    (age_shift),
       .in_valid     (request_valid[lane]),
       .in_class     (request_class[lane]),
+      .in_weight    (request_weight[lane]),
       .in_target    (request_policy[lane][1:0]),
-      .in_data      (request_policy[lane][POLICY_BITS-1:2]),
+      .in_data      ({request_class[lane], request_policy[lane][POLICY_BITS-1:2]}),
       .granted      (header_win[lane]),
       .head_valid   (header_head_valid[lane]),
-      .head_class   (header_class[lane]),
       .head_target  (header_target[lane]),
       .head_key     (header_key[lane]),
-      .head_data    (header_row[lane])
+      .head_data    (header_data[lane])
     );
+
+    assign {header_class[lane], header_row[lane]} = header_data[lane];
 
     // a lane granted in one cycle sits out the next one at every bank
     assign header_request[lane] = header_head_valid[lane] && !header_granted[lane];
@@ -250,6 +265,7 @@ module hes_policy
   // corrected header, edge 7
   logic [3:0]                     decoded_valid;
   logic [3:0][CLASS_BITS-1:0]     decoded_class;
+  logic [3:0][WEIGHT_BITS-1:0]    decoded_weight;
   logic [3:0][1:0]                decoded_status;
   logic [3:0]                     decoded_single;
   logic [3:0][POLICY_BITS-1:0]    decoded_address;
@@ -289,6 +305,7 @@ module hes_policy
       if (!reset_n) begin
         decoded_valid[lane] <= 1'b0;
         decoded_class[lane] <= '0;
+        decoded_weight[lane] <= '0;
         decoded_status[lane] <= '0;
         decoded_single[lane] <= 1'b0;
         decoded_address[lane] <= '0;
@@ -298,6 +315,7 @@ module hes_policy
       end else begin
         decoded_valid[lane] <= arrived;
         decoded_class[lane] <= class_next;
+        decoded_weight[lane] <= class_weight_next[class_next];
         decoded_status[lane] <= status_next;
         decoded_single[lane] <= single_next;
         decoded_address[lane] <= fields_next[10:1];
@@ -313,10 +331,12 @@ module hes_policy
   logic [3:0] uncorrectable_hits;
   logic [3:0] invalid_hits;
 
+  // Status and single-error flags stay zero in a cycle without a header, and
+  // status 3 never occurs, so they count without further decoding.
   for (genvar lane = 0; lane < 4; lane++) begin : g_hits
-    assign corrected_hits[lane] = decoded_valid[lane] && decoded_single[lane];
-    assign uncorrectable_hits[lane] = decoded_valid[lane] && decoded_status[lane] == 2'd2;
-    assign invalid_hits[lane] = decoded_valid[lane] && decoded_status[lane] == 2'd1;
+    assign corrected_hits[lane] = decoded_single[lane];
+    assign uncorrectable_hits[lane] = decoded_status[lane][1];
+    assign invalid_hits[lane] = decoded_status[lane][0];
   end
 
   hes_policy_counter u_corrected_counter (
@@ -371,11 +391,11 @@ module hes_policy
       .age_shift    (age_shift),
       .in_valid     (decoded_valid[lane]),
       .in_class     (decoded_class[lane]),
+      .in_weight    (decoded_weight[lane]),
       .in_target    (decoded_address[lane][1:0]),
       .in_data      ({decoded_address[lane][POLICY_BITS-1:2], decoded_status[lane], decoded_length[lane], decoded_change[lane], decoded_template[lane]}),
       .granted      (list_win[lane]),
       .head_valid   (list_head_valid[lane]),
-      .head_class   (),
       .head_target  (list_target[lane]),
       .head_key     (list_key[lane]),
       .head_data    (list_data[lane])

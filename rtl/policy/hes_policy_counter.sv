@@ -7,16 +7,26 @@ module hes_policy_counter (
 );
 
   logic [2:0]  added;
-  logic [16:0] sum;
+  logic [3:0]  low_sum;
+  logic [12:0] high_next;
+  logic        full;
 
+  // The hits only reach the three low bits and their carry. The upper bits and
+  // their increment come from the count alone, in parallel.
   assign added = 3'(hits[0]) + 3'(hits[1]) + 3'(hits[2]) + 3'(hits[3]);
-  assign sum = 17'(count) + 17'(added);
+  assign low_sum = 4'(count[2:0]) + 4'(added);
+  assign high_next = count[15:3] + 1'b1;
+  assign full = &count[15:3];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
+    end else if (low_sum[3] && full) begin
+      count <= '1;
+    end else if (low_sum[3]) begin
+      count <= {high_next, low_sum[2:0]};
     end else begin
-      count <= sum[16] ? '1 : sum[15:0];
+      count[2:0] <= low_sum[2:0];
     end
   end
 

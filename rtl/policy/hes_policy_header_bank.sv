@@ -1,4 +1,4 @@
-// One header bank: grant register, SRAM, raw word register and decoder
+// One header bank: grant register, SRAM, raw word and syndrome registers, decoder
 module hes_policy_header_bank
   import hes_pkg::*;
 (
@@ -28,7 +28,11 @@ module hes_policy_header_bank
   logic [4:0]            read_owner;
   logic [CLASS_BITS-1:0] read_class;
   logic [63:0]           read_word;
+  logic [5:0]            read_syndrome;
+  logic                  read_parity;
   logic [63:0]           raw_word;
+  logic [5:0]            raw_syndrome;
+  logic                  raw_parity;
   logic                  raw_enable;
   logic                  raw_clk;
 
@@ -78,7 +82,15 @@ module hes_policy_header_bank
     .read_data  (read_word)
   );
 
-  // raw word, nothing else in this cycle
+  // The syndrome is taken from the macro output in the read cycle, which has
+  // the time for it, so the next cycle only decodes it and corrects.
+  hes_policy_secded_syndrome u_syndrome (
+    .word     (read_word),
+    .syndrome (read_syndrome),
+    .parity   (read_parity)
+  );
+
+  // raw word and syndrome
   assign raw_enable = |read_owner || !rst_n;
 
   hes_clock_gate u_raw_gate (
@@ -91,17 +103,23 @@ module hes_policy_header_bank
   always_ff @(posedge raw_clk) begin
     if (!rst_n) begin
       raw_word <= '0;
+      raw_syndrome <= '0;
+      raw_parity <= 1'b0;
     end else begin
       raw_word <= read_word;
+      raw_syndrome <= read_syndrome;
+      raw_parity <= read_parity;
     end
   end
 
-  // decode
+  // correction
   hes_policy_secded_decoder u_decoder (
-    .word   (raw_word),
-    .data   (data),
-    .single (single),
-    .double (double)
+    .raw_data (raw_word[HEADER_DATA_BITS-1:0]),
+    .syndrome (raw_syndrome),
+    .parity   (raw_parity),
+    .data     (data),
+    .single   (single),
+    .double   (double)
   );
 
   assign check = raw_word[63:HEADER_DATA_BITS];

@@ -1,9 +1,10 @@
 // In-order queue of one lane in front of the four bank arbiters of a stage.
-// Entry 0 is the head and only the head competes. While the queue is empty
-// the request in the input register competes directly, so a request that
-// meets no conflict loses no cycle. We keep the head's age and work out its
-// rank for the next cycle a cycle ahead, which leaves the arbiter little more
-// than a comparison of registers.
+// Requests wait in a ring of slots and only the oldest one competes. While the
+// queue is empty the request in the input register competes directly, so a
+// request that meets no conflict loses no cycle. Every request is written into
+// the ring, a bypassed one too, so the slots never wait for the grant: only the
+// read pointer, the fill level and the head's age and rank depend on it, and we
+// work out that rank a cycle ahead.
 module hes_policy_queue
   import hes_pkg::*;
 #(
@@ -15,11 +16,11 @@ module hes_policy_queue
   input  logic [SHIFT_BITS-1:0]       age_shift,
   input  logic                        in_valid,
   input  logic [CLASS_BITS-1:0]       in_class,
+  input  logic [WEIGHT_BITS-1:0]      in_weight,
   input  logic [1:0]                  in_target,
   input  logic [DATA_BITS-1:0]        in_data,
   input  logic                        granted,
   output logic                        head_valid,
-  output logic [CLASS_BITS-1:0]       head_class,
   output logic [1:0]                  head_target,
   output logic [AGE_BITS+1:0]         head_key,
   output logic [DATA_BITS-1:0]        head_data
@@ -33,18 +34,29 @@ module hes_policy_queue
     logic [DATA_BITS-1:0]  data;
   } entry_t;
 
-  entry_t [QUEUE_DEPTH-1:0] entry;
-  entry_t [QUEUE_DEPTH-1:0] entry_next;
+  entry_t [QUEUE_DEPTH-1:0] slot;
   entry_t                   incoming;
-  entry_t                   head;
+  logic [DATA_BITS-1:0]     oldest_data;
+  logic [CLASS_BITS-1:0]    second_class;
+  logic [1:0]               second_target;
+  logic [QUEUE_DEPTH-1:0]   write_select;
+  logic [QUEUE_DEPTH-1:0]   read_select;
+  logic [QUEUE_DEPTH-1:0]   read_next;
   logic [QUEUE_DEPTH-1:0]   filled;
   logic [QUEUE_DEPTH-1:0]   filled_next;
+  logic                     waiting;
+  logic [CLASS_BITS-1:0]    front_class;
+  logic [1:0]               front_target;
+  logic [CLASS_BITS-1:0]    next_class;
+  logic [1:0]               next_target;
   logic [AGE_BITS-1:0]      age;
   logic [AGE_BITS-1:0]      age_next;
   logic [AGE_BITS-1:0]      age_waited;
   logic [RANK_BITS:0]       key;
   logic [RANK_BITS:0]       key_next;
-  logic [CLASS_BITS-1:0]    next_class;
+  logic [RANK_BITS:0]       key_waited;
+  logic [RANK_BITS:0]       key_fresh;
+  logic [RANK_BITS:0]       key_bypass;
   logic                     empty;
   logic                     pop;
   logic                     push;
@@ -54,26 +66,49 @@ module hes_policy_queue
   assign pop = granted && !empty;
   assign push = in_valid && !(granted && empty);
 
-  // head
-  assign head = empty ? incoming : entry[0];
-  assign head_valid = in_valid || !empty;
-  assign head_class = head.class_id;
-  assign head_target = head.target;
-  assign head_data = head.data;
-  assign head_key = empty ? {1'b0, RANK_BITS'(class_weight[in_class])} : key;
+  // ring
+  assign read_next = {read_select[QUEUE_DEPTH-2:0], read_select[QUEUE_DEPTH-1]};
 
-  // Shift towards the head. The fill level is kept as a thermometer code, and
-  // filled[i] tells whether entry i holds a request.
-  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
-    entry_t behind;
-    if (i == QUEUE_DEPTH - 1) begin : g_last
-      assign behind = incoming;
-    end else begin : g_inner
-      assign behind = filled[i + 1] ? entry[i + 1] : incoming;
+  always_comb begin
+    oldest_data = '0;
+    second_class = '0;
+    second_target = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      oldest_data |= read_select[i] ? slot[i].data : '0;
+      second_class |= read_next[i] ? slot[i].class_id : '0;
+      second_target |= read_next[i] ? slot[i].target : '0;
     end
-    assign entry_next[i] = pop ? behind : (filled[i] ? entry[i] : incoming);
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot <= '0;
+      write_select <= QUEUE_DEPTH'(1);
+      read_select <= QUEUE_DEPTH'(1);
+    end else begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (in_valid && write_select[i]) begin
+          slot[i] <= incoming;
+        end
+      end
+      if (in_valid) begin
+        write_select <= {write_select[QUEUE_DEPTH-2:0], write_select[QUEUE_DEPTH-1]};
+      end
+      if (granted) begin
+        read_select <= read_next;
+      end
+    end
+  end
+
+  // Head. The class and target of the oldest slot are kept in registers of
+  // their own, and waiting is a copy of filled[0], so that the arbiter starts
+  // from flops with few loads.
+  assign head_valid = in_valid || waiting;
+  assign head_target = waiting ? front_target : in_target;
+  assign head_key = waiting ? key : key_bypass;
+  assign head_data = empty ? in_data : oldest_data;
+
+  // fill level, as a thermometer code
   always_comb begin
     filled_next = filled;
     if (push && !pop) begin
@@ -84,38 +119,63 @@ module hes_policy_queue
   end
 
   // age and rank of the next cycle's head
+  assign next_class = filled[1] ? second_class : in_class;
+  assign next_target = filled[1] ? second_target : in_target;
   assign age_waited = (&age) ? age : age + 1'b1;
-  assign next_class = filled[1] ? entry[1].class_id : in_class;
+  assign key_bypass = {1'b0, RANK_BITS'(in_weight)};
+  assign key_fresh = {1'b0, RANK_BITS'(filled[1] ? class_weight[second_class] : in_weight)};
+  assign key_waited = {&age_waited, RANK_BITS'(class_weight[front_class]) + RANK_BITS'(age_waited >> age_shift)};
 
   always_comb begin
-    if (pop) begin
-      age_next = '0;
-      key_next = {1'b0, RANK_BITS'(class_weight[next_class])};
-    end else if (empty) begin
+    if (empty) begin
       // the request in the input register waited one cycle as head
       age_next = AGE_BITS'(1);
-      key_next = {1'b0, RANK_BITS'(class_weight[in_class]) + RANK_BITS'(age_shift == '0)};
+      key_next = key_bypass + (RANK_BITS + 1)'(age_shift == '0);
+    end else if (granted) begin
+      age_next = '0;
+      key_next = key_fresh;
     end else begin
       age_next = age_waited;
-      key_next = {&age_waited, RANK_BITS'(class_weight[entry[0].class_id]) + RANK_BITS'(age_waited >> age_shift)};
+      key_next = key_waited;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry <= '0;
       filled <= '0;
+      waiting <= 1'b0;
+      front_class <= '0;
+      front_target <= '0;
       age <= '0;
       key <= '0;
     end else begin
-      entry <= entry_next;
       filled <= filled_next;
+      waiting <= filled_next[0];
+      if (empty) begin
+        front_class <= in_class;
+        front_target <= in_target;
+      end else if (granted) begin
+        front_class <= next_class;
+        front_target <= next_target;
+      end
       age <= age_next;
       key <= key_next;
     end
   end
 
+  // Until its first reset the queue holds whatever it powered up with, so the
+  // check waits for one. The reset terms are part of the sampled expression
+  // rather than a disable iff, which would read them as they change at the
+  // edge. The flag feeds nothing but the assertion.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A lane never has more lookups in the partition than it has credits.
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && filled[QUEUE_DEPTH-1]));
+  no_overflow: assert property (@(posedge clk) !(rst_n && reset_seen && push && !pop && filled[QUEUE_DEPTH-1]));
 
 endmodule

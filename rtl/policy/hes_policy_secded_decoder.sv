@@ -1,15 +1,16 @@
-// Syndrome decode and single-error correction of a (64,57) header word
+// Single-error correction of a (64,57) header word from its registered syndrome
 module hes_policy_secded_decoder
   import hes_pkg::*;
 (
-  input  logic [63:0]                 word,
+  input  logic [HEADER_DATA_BITS-1:0] raw_data,
+  input  logic [5:0]                  syndrome,
+  input  logic                        parity,
   output logic [HEADER_DATA_BITS-1:0] data,
   output logic                        single,
   output logic                        double
 );
 
-  // Same column numbers as the encoder: the integers from 3 to 63 that are
-  // not powers of two, in increasing order.
+  // data bit k has the (k+1)-th integer from 3 upwards that is not a power of two
   function automatic logic [5:0] column(input int bit_index);
     int found;
     column = '0;
@@ -24,30 +25,10 @@ module hes_policy_secded_decoder
     end
   endfunction
 
-  function automatic logic [HEADER_DATA_BITS-1:0] check_mask(input logic [2:0] check_index);
-    logic [5:0] number;
-    check_mask = '0;
-    for (int k = 0; k < HEADER_DATA_BITS; k++) begin
-      number = column(k);
-      check_mask[k] = number[check_index];
-    end
-  endfunction
-
-  logic [5:0] syndrome;
-  logic       parity;
-
-  // syndrome and overall parity
-  for (genvar j = 0; j < 6; j++) begin : g_syndrome
-    localparam logic [HEADER_DATA_BITS-1:0] MASK = check_mask(3'(j));
-    assign syndrome[j] = word[HEADER_DATA_BITS + j] ^ (^(word[HEADER_DATA_BITS-1:0] & MASK));
-  end
-
-  assign parity = ^word;
-
   // correction
   for (genvar k = 0; k < HEADER_DATA_BITS; k++) begin : g_correct
     localparam logic [5:0] COLUMN = column(k);
-    assign data[k] = word[k] ^ (parity && syndrome == COLUMN);
+    assign data[k] = raw_data[k] ^ (parity && syndrome == COLUMN);
   end
 
   assign single = parity;

@@ -22,6 +22,7 @@ module hes_policy_table
   output logic                                 tbl_uncorrectable,
 
   output logic [3:0][WEIGHT_BITS-1:0]          class_weight,
+  output logic [3:0][WEIGHT_BITS-1:0]          class_weight_next,
   output logic [SHIFT_BITS-1:0]                age_shift,
 
   output logic                                 header_request,
@@ -131,23 +132,27 @@ module hes_policy_table
   end
 
   // Encode the check bits as piece 0 is staged. The staging bits already drive
-  // the write data of eight macros and are kept free of the encoder.
+  // the write data of eight macros and are kept free of the encoder. The
+  // encoder reads the bus register itself and a clear zeroes its result, so
+  // the clear decode stays out of the XOR tree.
   logic [HEADER_CHECK_BITS-1:0] computed_check;
   logic [HEADER_CHECK_BITS-1:0] stored_check;
   logic                         check_load;
 
-  assign check_load = (bus_valid && bus_op == TBL_STAGE && bus_piece == 2'd0) || clear_start;
+  assign check_load = bus_valid && bus_op == TBL_STAGE && bus_piece == 2'd0;
 
   hes_policy_secded_encoder u_encoder (
-    .data  (piece_data[HEADER_DATA_BITS-1:0]),
+    .data  (bus_data[HEADER_DATA_BITS-1:0]),
     .check (computed_check)
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stored_check <= '0;
+    end else if (clear_start) begin
+      stored_check <= '0;
     end else if (check_load) begin
-      stored_check <= computed_check ^ piece_data[63:HEADER_DATA_BITS];
+      stored_check <= computed_check ^ bus_data[63:HEADER_DATA_BITS];
     end
   end
 
@@ -155,7 +160,22 @@ module hes_policy_table
   assign list_word = staging;
 
   // settings
+  logic                   config_load;
   logic [WEIGHT_BITS-1:0] table_weight;
+
+  assign config_load = command && bus_op == TBL_CONFIG;
+
+  // A request's class weight is looked up as the request is captured, so the
+  // lookup needs the weights that hold from the next edge on.
+  always_comb begin
+    class_weight_next = class_weight;
+    if (config_load) begin
+      class_weight_next[0] = bus_data[2:0];
+      class_weight_next[1] = bus_data[5:3];
+      class_weight_next[2] = bus_data[8:6];
+      class_weight_next[3] = bus_data[11:9];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -165,13 +185,12 @@ module hes_policy_table
       class_weight[3] <= WEIGHT_BITS'(6);
       table_weight <= WEIGHT_BITS'(1);
       age_shift <= SHIFT_BITS'(2);
-    end else if (command && bus_op == TBL_CONFIG) begin
-      class_weight[0] <= bus_data[2:0];
-      class_weight[1] <= bus_data[5:3];
-      class_weight[2] <= bus_data[8:6];
-      class_weight[3] <= bus_data[11:9];
-      table_weight <= bus_data[14:12];
-      age_shift <= bus_data[17:16];
+    end else begin
+      class_weight <= class_weight_next;
+      if (config_load) begin
+        table_weight <= bus_data[14:12];
+        age_shift <= bus_data[17:16];
+      end
     end
   end
 
@@ -349,13 +368,15 @@ module hes_policy_table
     end
   end
 
+  // The three loads never meet. The snapshot takes the last arm, so the decode
+  // of the bus operation drives only the clock gate and not the 64-bit select.
   always_comb begin
     if (header_load) begin
       low_next = header_result;
-    end else if (snapshot_load) begin
-      low_next = {16'b0, invalid_count, uncorrectable_count, corrected_count};
-    end else begin
+    end else if (list_load) begin
       low_next = pair_result[63:0];
+    end else begin
+      low_next = {16'b0, invalid_count, uncorrectable_count, corrected_count};
     end
   end
 
