@@ -4,7 +4,8 @@ Partition interfaces
 The block is built as three levels: ``hes_lane`` (hardened once, placed four
 times as ``u_lane0`` to ``u_lane3``), ``hes_policy`` (``u_policy``) and the top
 ``guayas_hes``. Every partition port is driven by a register inside the
-partition and every partition input is captured by a register at once, so each
+partition and every partition input is captured by a register at once (the
+policy looks the class weight up on its way into the request register), so each
 bus between partitions is one register-to-register stage. The widths below are
 for ``LIST_DEPTH`` = 16.
 
@@ -42,7 +43,7 @@ bank conflict.
      - header SRAM read
    * - 6
      - policy
-     - raw code word
+     - raw code word with its syndrome and overall parity
    * - 7
      - policy
      - corrected header into the list queue or its bypass; list arbitration

@@ -56,9 +56,11 @@ leaves the data alone). A nonzero syndrome with even parity is a double error.
 The layout and the decoding table are in Guayas-HES interface, section Header
 table.
 
-The decode is six XOR trees of about 32 inputs, a 64-input parity and a 57-way
-compare, which fits the cycle between the raw code word (edge 6) and the
-corrected header (edge 7).
+The six syndrome trees of about 32 inputs and the 64-input parity are computed
+from the SRAM output in the cycle of the read, and registered with the raw
+code word at edge 6. The next cycle only decodes the six-bit syndrome and
+inverts the bit it names, ahead of the corrected header at edge 7. The whole
+decode in one cycle missed by 123 ps after placement.
 
 A double error cannot be written back as good data. The table port writes only
 whole entries, with check bits computed from the staged data, and does not
