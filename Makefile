@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/synth.mk
 include tools/pnr.mk
 -include tools/sim.mk
+-include tools/top.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
