@@ -7,16 +7,23 @@ export DESIGN_NAME = guayas_hes
 export PLATFORM = asap7
 export SDC_FILE = $(HES_FLOW_DIR)/common/constraints.sdc
 
-# libraries, with the placed partitions' views
+# libraries, with the partitions' views. The timing views are copies that carry each
+# partition's clock tree (partition_view.py, run by make).
 partition_views = $(HES_FLOW_DIR)/../build/pnr/$1/$1
+timing_views = $(HES_FLOW_DIR)/../build/pnr/guayas_hes/views/$1
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDITIONAL_LEFS = $(call partition_views,hes_lane).lef $(call partition_views,hes_policy).lef
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(call partition_views,hes_lane)_slow.lib \
-  $(call partition_views,hes_policy)_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(call partition_views,hes_lane)_fast.lib \
-  $(call partition_views,hes_policy)_fast.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(call timing_views,hes_lane)_slow.lib \
+  $(call timing_views,hes_policy)_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(call timing_views,hes_lane)_fast.lib \
+  $(call timing_views,hes_policy)_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(call timing_views,hes_lane)_typical.lib \
+  $(call timing_views,hes_policy)_typical.lib
+# Wire values: the partitions' settings. From the first repair on, the make rules of the
+# layout tool add its reading of the extraction rules (tools/README.rst).
+export LAYER_PARASITICS_FILE = $(HES_FLOW_DIR)/common/parasitics.tcl
 
 # floorplan: two rows of margin at the north edge keep the M7 straps off the pins
 die_width := $(shell echo "$(WEST_CHANNEL) + 2 * $(LANE_WIDTH) + $(MIDDLE_CHANNEL) + $(EAST_CHANNEL)" | bc)
@@ -45,3 +52,39 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HES_FLOW_DIR)/common/post_global_place.
 # The pin regions follow the placed partitions, so they are set only at pin placement.
 export PRE_IO_PLACEMENT_TCL = $(HES_FLOW_DIR)/guayas_hes/pins.tcl
 export PLACE_DENSITY = 0.60
+
+# clock tree: LVT buffers, as in the partitions, from the pins on the north edge
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 20
+export CLOCK_SKEW_AIM = 25
+export CLOCK_SLEW_AIM = 70
+
+# Timing repair waits for POST_CTS_TCL, which reads the constraints again so that the
+# port budgets count from the tree's mean arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HES_FLOW_DIR)/guayas_hes/post_cts.tcl
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# Global routing skips the flow's repair after it, whose design repair buffers every net
+# into or over a partition for crosstalk, which no limit of ours asks for (7,471 buffers at
+# the first routed top). POST_GLOBAL_ROUTE_TCL repairs timing alone on the routes.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(HES_FLOW_DIR)/guayas_hes/post_global_route.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(HES_FLOW_DIR)/guayas_hes/final_report.tcl
+
+# GDS: the partitions' routed layouts go into the merge. A partition that has not been
+# routed yet stays an empty cell, which the merge then lets through by name.
+partition_gds = $(wildcard $(foreach level,hes_lane hes_policy,$(HES_FLOW_DIR)/../build/pnr/$(level)/final.gds))
+export ADDITIONAL_GDS = $(partition_gds)
+export GDS_ALLOW_EMPTY = $(subst $(eval) ,|,$(strip fakeram.* $(foreach level,hes_lane hes_policy,\
+  $(if $(filter %/$(level)/final.gds,$(partition_gds)),,$(level)))))
+
+# clock report limits (ps): the plan's 535 ps over both levels with the 5% late derate
+# is 562, under the specification's 590
+export CLOCK_INSERTION_LIMIT = 590
+export CLOCK_SKEW_LIMIT = 100
