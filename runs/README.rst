@@ -47,3 +47,13 @@ reached; area is standard-cell area in um2 as the run reports it.
      - not routed
      - not routed
      - 798 added (+81%)
+   * - re-floorplan of the policy
+     - 9156453 and the work tree's layout flow
+     - hes_policy
+     - sign-off
+     - +53.3
+     - 0
+     - +7.5 (FF)
+     - 0 over the tracks, 6 gcell edges over the reserve
+     - 0
+     - 3,383

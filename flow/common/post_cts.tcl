@@ -46,6 +46,11 @@ proc register_leaves {root} {
   return [dict values $leaves]
 }
 
+# A level whose SRAMs stay on the tree from the start (no PRE_CTS_TCL) has none to join.
+if {![info exists ::sram_clock_pins]} {
+  set ::sram_clock_pins {}
+}
+
 # Each SRAM clock pin gets a buffer of its own, driven from the net that feeds the nearest
 # leaf buffer. Joined to a leaf net directly, the pin (25 fF) would slow that leaf by some
 # 40 ps. The buffer stands just outside the halo, in front of the pin.

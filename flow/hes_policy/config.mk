@@ -42,11 +42,12 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HES_FLOW_DIR)/common/post_global_place.
 export PRE_IO_PLACEMENT_TCL = $(HES_FLOW_DIR)/hes_policy/pins.tcl
 export PLACE_DENSITY = 0.70
 
-# clock tree, LVT like the top's trunk
-export PRE_CTS_TCL = $(HES_FLOW_DIR)/common/pre_cts.tcl
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# Clock tree, LVT like the top's trunk. The SRAM clock pins stay on the clock net, and the
+# tree builder balances them with the registers. Clusters of 16 without BUFx4 leaves gave
+# the shortest routed tree (259.5 ps against 291.7 ps with clusters of 24).
+export CTS_BUF_LIST = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_L
-export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_SIZE = 16
 export CTS_CLUSTER_DIAMETER = 20
 export CLOCK_SKEW_AIM = 25
 export CLOCK_SLEW_AIM = 70
@@ -57,6 +58,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HES_FLOW_DIR)/common/post_cts.tcl
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
+
+# global routing
+export PRE_GLOBAL_ROUTE_TCL = $(HES_FLOW_DIR)/hes_policy/global_route.tcl
 
 # clock report limits (ps), the partition's 280 ps of insertion with the 5% late derate
 export CLOCK_INSERTION_LIMIT = 294

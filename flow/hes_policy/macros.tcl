@@ -32,24 +32,35 @@ foreach inst $list_banks {
   hold_band $inst
 }
 
-# Header banks: along the south edge, banks 0 and 3 at the corners and banks 1 and 2 back
-# to back in the middle, each facing the arbiter and ECC logic between them. Turned so
-# that the read data leaves at the north end, towards the list arbiters.
+# Header banks: two facing pairs at the ends of the south edge, under list pairs 0 and 3,
+# so that the arbiters, ECC, queues and response registers form one region between them.
+# Each pair shares the pin channel of the list pair above it. The banks are turned like the
+# list banks, with the read data at the south end and the clock and address at the north
+# end, nearest the clock pin.
 set header_banks [instances_of fakeram_256x64]
 if {[llength $header_banks] != 4} {
   error "expected four fakeram_256x64 in hes_policy, found [llength $header_banks]"
 }
-set middle [expr {$core_x + $core_width / 2}]
 foreach inst $header_banks {
   if {![regexp {(\d+)} [$inst getName] -> bank]} {
     error "cannot tell the bank of [$inst getName]"
   }
   set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
   switch $bank {
-    0 { place_sram $inst $core_x $core_y R180 }
-    1 { place_sram $inst [expr {$middle - $width}] $core_y MX }
-    2 { place_sram $inst $middle $core_y R180 }
-    3 { place_sram $inst [expr {$core_x + $core_width - $width}] $core_y MX }
+    0 { place_sram $inst $core_x $core_y MY }
+    1 { place_sram $inst [expr {$core_x + $pair_width - $width}] $core_y R0 }
+    2 { place_sram $inst [expr {$core_x + 3 * $pair_width}] $core_y MY }
+    3 { place_sram $inst [expr {$core_x + $core_width - $width}] $core_y R0 }
   }
   hold_band $inst
 }
+
+# The strip between list pair 3 and header banks 2 and 3 is kept for routing, because
+# about 1,330 nets cross the east end and only M6 runs over the banks on either side.
+set east_list [lindex $list_banks 6]
+set east_header [lindex $header_banks 2]
+set strip_bottom [expr {[[$east_header getBBox] yMax] + [ord::microns_to_dbu $::env(SRAM_HALO)]}]
+set strip_top [expr {[[$east_list getBBox] yMin] - [ord::microns_to_dbu $::env(SRAM_HALO)]}]
+set strip [odb::dbBlockage_create [ord::get_db_block] [[$east_list getBBox] xMin] $strip_bottom \
+  [$core xMax] $strip_top]
+$strip setSoft

@@ -8,14 +8,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # rails, M5 straps over logic and SRAMs, M6 straps that the top joins from M7. The M5
 # pitch is an eighth of a bank pair, with the straps in the middle of each pitch, so that
 # none lands on the seam between two banks that stand back to back, where it could not
-# reach the M4 supply bars of either.
+# reach the M4 supply bars of either. The M6 straps have the pitch of the top's M6 straps
+# over the lanes, because M6 is the one layer that crosses both macro rows and the nets
+# along the die need its tracks.
 set pitch [expr {$::env(POLICY_WIDTH) / 32}]
 define_pdn_grid -name policy -voltage_domains CORE -pins M6
 add_pdn_stripe -grid policy -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid policy -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid policy -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch \
   -offset [expr {$pitch / 2 - 0.156}]
-add_pdn_stripe -grid policy -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid policy -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.2
 add_pdn_connect -grid policy -layers {M1 M2}
 add_pdn_connect -grid policy -layers {M2 M5}
 add_pdn_connect -grid policy -layers {M5 M6}
