@@ -163,7 +163,8 @@ $(eval $(call pnr_stage,$1,4_1_cts,$(call pnr_results,$1)/3_5_place_dp.odb \
   $(PNR_ROOT)/flow/common/pre_cts.tcl $(PNR_ROOT)/flow/common/post_cts.tcl \
   $(PNR_ROOT)/flow/common/constraints.sdc $(PNR_ROOT)/constraints/$1.flow.sdc \
   $(PNR_ROOT)/constraints/$1.func.sdc $(pnr_constraints),$(call pnr_flow,$1) do-4_1_cts do-4_cts))
-$(eval $(call pnr_stage,$1,5_1_grt,$(call pnr_results,$1)/4_1_cts.odb,$(call pnr_flow,$1) do-5_1_grt))
+$(eval $(call pnr_stage,$1,5_1_grt,$(call pnr_results,$1)/4_1_cts.odb \
+  $(wildcard $(PNR_ROOT)/flow/$1/global_route.tcl),$(call pnr_flow,$1) do-5_1_grt))
 $(eval $(call pnr_stage,$1,5_2_route,$(call pnr_results,$1)/5_1_grt.odb,$(call pnr_flow,$1) do-5_2_route))
 $(eval $(call pnr_stage,$1,5_3_fillcell,$(call pnr_results,$1)/5_2_route.odb,$(call pnr_flow,$1) \
   do-5_3_fillcell do-5_route do-5_route.sdc))
