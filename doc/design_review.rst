@@ -4,7 +4,8 @@ Design review
 Each row is a case that broke the plan when the reviewers worked it through
 step by step, with the fix now in the plan and the test or run that covers it.
 Rows R1 to R11 are from the review of the first architecture, rows S1 to S3
-from a second review of the plan, and row A1 from the first synthesis.
+from a second review of the plan, and rows A1 and A2 from the
+first synthesis and layout.
 
 .. list-table::
    :header-rows: 1
@@ -165,5 +166,16 @@ from a second review of the plan, and row A1 from the first synthesis.
        leaves (76 x 96 um, 25.5% at the start), and the utilization target
        stands as a listed miss.
      - floorplan check of the placed lane
+   * - A2
+     - With the header banks in the middle of their row, the policy's logic
+       lies in two areas, and everything joining them crosses the SRAMs on
+       M6, the only horizontal layer there. About 1,950 nets cross one cut
+       and global routing overflows by 45,264 tracks.
+     - serious
+     - Header banks as facing pairs at the ends of their row with one logic
+       region between them, M6 straps at 10.8 um, a 10% routing reserve on M5
+       and M6, and the east strip kept free of cells. The outline is
+       unchanged.
+     - routed policy and its whole sign-off
 
 The test names are those of the runs of the bench in tb/guayas_hes_tb.sv.

@@ -514,8 +514,9 @@ The policy outline comes from its two macro rows, since its SRAMs take 14,045
 of its 21,120 um2. The list row holds the eight 256x128 banks (84 um tall) in
 four pairs. The two banks of a pair face each other across a pin channel, one
 of them mirrored about the y axis (MY), and the pairs stand back to back. The
-header row (42 um tall) holds the four 256x64 banks, the arbiters, the ECC, the
-queues and the response registers.
+header row (42 um tall) holds the four 256x64 banks as two facing pairs at its
+ends, under the outer list pairs, and between them one logic region (about 78
+x 46 um) with the arbiters, the ECC, the queues and the response registers.
 
 .. list-table::
    :header-rows: 1
@@ -544,6 +545,16 @@ any smaller.
 The response registers sit in the header row. The lane pair on the list-row
 side of the band therefore receives its responses over the list row on M5 and
 M6, above the macros.
+
+Every list read bit reaches the response registers of all four lanes, so at
+least 1,024 nets cross the middle of the policy, and about 1,330 cross its
+east end where lanes 1 and 3 have their pins. Over the SRAMs only M6 runs
+horizontally. A first layout with header banks in the middle of their row
+split the logic in two and overflowed by 45,264 tracks at global route. With
+the header banks at the ends, M6 straps at 10.8 um, a reserve of 10% on M5 and
+M6 (straight wires over the SRAMs reach no pins) and the east strip kept free
+of cells, the policy routes with no router violation (Guayas-HES runs, policy
+re-floorplan).
 
 Every macro stays upright (R0, MX, MY or R180). A turn of 90 degrees would
 cross the fin direction.
