@@ -2,7 +2,8 @@
   "top": "hes_lane",
   "files": [
     "rtl/hes_pkg.sv",
-    "rtl/common/*.sv",
+    "rtl/common/hes_clock_gate.sv",
+    "rtl/common/hes_sram_256x128.sv",
     "rtl/lane/*.sv"
   ],
   "inc": [],
@@ -21,6 +22,9 @@
   "bench": {
     "top": "guayas_hes_tb",
     "files": [
+      "rtl/common/hes_reset_sync.sv",
+      "rtl/common/hes_sync.sv",
+      "rtl/common/hes_sram_256x64.sv",
       "rtl/policy/*.sv",
       "rtl/top/*.sv",
       "tb/guayas_hes_tb.sv"

@@ -301,6 +301,42 @@ class Counters:
         self.rewrites[lane] = bump(self.rewrites[lane])
 
 
+AGE_LIMIT = 127
+
+
+def grant_order(requests, weights, shift):
+    """Order in which one bank or list pair grants requests that meet nothing else.
+
+    requests holds (lane, arrival cycle, class) in each lane's own order. A head
+    starts its age at its arrival or in the cycle after its predecessor's grant,
+    a lane granted in one cycle sits out the next one, and the rank is the class
+    weight plus the age shifted right, an age of 127 first, then the lowest lane.
+    """
+    queues = {lane: [r for r in requests if r[0] == lane] for lane in range(LANES)}
+    free_from = [0] * LANES
+    order = []
+    cycle = min(r[1] for r in requests)
+    masked = None
+    while any(queues.values()):
+        best = None
+        for lane in range(LANES):
+            queue = queues[lane]
+            if not queue or queue[0][1] > cycle or lane == masked:
+                continue
+            age = min(cycle - max(queue[0][1], free_from[lane]), AGE_LIMIT)
+            key = (age == AGE_LIMIT, weights[queue[0][2]] + (age >> shift), -lane)
+            if best is None or key > best[0]:
+                best = (key, lane)
+        masked = None
+        if best is not None:
+            lane = best[1]
+            order.append(queues[lane].pop(0))
+            free_from[lane] = cycle + 1
+            masked = lane
+        cycle += 1
+    return order
+
+
 def command_word(op, table=0, lane=0, index=0, mask=0):
     return (op & 7) | (table & 7) << 3 | (lane & 3) << 6 | (index & 0x3FF) << 8 | (mask & 0x7F) << 24
 

@@ -31,6 +31,7 @@ HOOK_FABRIC_RESET_COMMAND = 3
 HOOK_FABRIC_RESET_CLEAR = 4
 HOOK_BOTH_RESETS = 5
 HOOK_AHB_CORNERS = 6
+HOOK_ORDER = 7
 
 # rows of params.hex
 PARAM_DESC_COUNT = 0
@@ -391,6 +392,50 @@ class Pool:
         return policy
 
 
+class OrderProbe:
+    """Descriptors that meet at one header bank ("header") or one list pair ("list") and
+    nowhere else, with the order in which they must come out."""
+
+    def __init__(self, case, pool, templates):
+        self.case = case
+        self.pool = pool
+        self.templates = templates
+        self.policies = {}
+
+    def policy(self, stage, place, lane):
+        key = (stage, place, lane)
+        if key not in self.policies:
+            bank, pair = (place, lane) if stage == "header" else (lane, place)
+            self.policies[key] = self.pool.add(bank=bank, pair=pair, templates=self.templates)
+        return self.policies[key]
+
+    def run(self, stage, plan, weights, shift):
+        """plan maps a lane to (idle cycles before its first descriptor, its classes)."""
+        case = self.case
+        place = case.rng.randrange(4)
+        policies = {lane: self.policy(stage, place, lane) for lane in plan}
+        requests = []
+        for lane, (start, classes) in plan.items():
+            first = len(case.descriptors[lane])
+            take = start
+            for k, traffic_class in enumerate(classes):
+                gap = start if k == 0 else case.rng.choice((1, 1, 2))
+                take += gap + 1 if k else 0
+                case.add_descriptors(lane, [policies[lane]], 1, gaps=(gap,),
+                                     traffic_class=traffic_class)
+                requests.append((lane, take, traffic_class))
+            case.regions[lane] = (first, len(classes))
+        order = m.grant_order(requests, weights, shift)
+        base = min(take for _, take, _ in requests)
+        lanes = sum(lane << (2 * k) for k, (lane, _, _) in enumerate(order))
+        takes = sum((take - base) << (8 * k) for k, (_, take, _) in enumerate(order))
+        for lane, (_, classes) in plan.items():
+            case.release((lane,), len(classes))
+        case.hook(HOOK_ORDER, arg=len(order), data=m.words32(lanes, 8),
+                  expect=m.words32(takes, 8))
+        case.drain()
+
+
 # runs
 
 def workload(seed):
@@ -493,6 +538,24 @@ def updates(seed):
         case.read(m.TABLE_LIST, index)
     for lane in range(LANES):
         case.read(m.TABLE_TEMPLATE, rng.randrange(256), lane=lane)
+
+    # entry 0 and one entry for each address bit, all different, in every table
+    walk = [0] + [1 << bit for bit in range(10)]
+    for index in walk:
+        case.write_header(index, random_header(rng, index, rng.randrange(256)))
+        case.write_list(index, random_usids(rng))
+    for lane in range(LANES):
+        for index in walk[:9]:
+            case.write_template(lane, index, random_template(rng))
+    for index in walk:
+        case.read(m.TABLE_HEADER, index)
+        case.read(m.TABLE_LIST, index)
+    for lane in range(LANES):
+        for index in walk[:9]:
+            case.read(m.TABLE_TEMPLATE, index, lane=lane)
+    pool.policies.update(walk)
+    pool.lists.update(walk)
+
     for lane in range(LANES):
         case.add_descriptors(lane, [0x2C5, 0x025, rng.randrange(1024)], 6)
     case.release(range(LANES), 6)
@@ -595,6 +658,29 @@ def ecc(seed):
     case.drain()
     for lane in range(LANES):
         case.snapshot(m.TABLE_TEMPLATE, lane)
+
+    # READs of good headers while lookups of double errors keep every bank busy
+    busy = [pool.add(bank=bank, templates=templates, mask=0b1100000 >> bank) for bank in range(4)]
+    good = [pool.add(bank=bank, templates=templates, mask=bank and 1 << bank) for bank in range(4)]
+    for lane in range(LANES):
+        case.add_descriptors(lane, busy, 300)
+    case.release(range(LANES), 300)
+    for _ in range(3):
+        for policy in good:
+            case.read(m.TABLE_HEADER, policy)
+    case.drain()
+
+    # In each bank, masks whose syndrome is a column with odd parity make the
+    # decoder invert that data bit, and each check bit with c6 is a double error
+    for bank in range(4):
+        policy = pool.policy(bank)
+        header = random_header(rng, pool.list_address(), templates[0])
+        for column in m.COLUMNS:
+            case.write_header(policy, header, mask=column | (1 - m.parity(column)) << 6)
+            case.read(m.TABLE_HEADER, policy)
+        for bit in range(6):
+            case.write_header(policy, header, mask=1 << bit | 1 << 6)
+            case.read(m.TABLE_HEADER, policy, result=m.RESULT_UNCORRECTABLE)
     return case
 
 
@@ -642,9 +728,18 @@ def packing(seed):
     policies.append(pool.add(templates=templates, header=invalid_double, address=1,
                              mask=0b0011000))
     policies += [pool.add(templates=templates) for _ in range(12)]
+
+    # three carriers, with carriers 1 and 2 starting at every place they can
+    for first in range(1, m.CARRIER_SLOTS + 1):
+        for second in range(first + 1, first + m.CARRIER_SLOTS + 1):
+            address = pool.list_address()
+            length = rng.randrange(second + 1, min(m.LIST_DEPTH, second + m.CARRIER_SLOTS) + 1)
+            header = m.Header(valid=1, list_address=address, length=length,
+                              change_map=bits(first, second), template=rng.choice(templates))
+            policies.append(pool.add(templates=templates, header=header, address=address))
     for lane in range(LANES):
-        case.add_descriptors(lane, policies, 120, gaps=(0, 0, 1, 5))
-    case.release(range(LANES), 120)
+        case.add_descriptors(lane, policies, 240, gaps=(0, 0, 1, 5))
+    case.release(range(LANES), 240)
     case.drain()
     case.snapshot(m.TABLE_HEADER)
     for lane in range(LANES):
@@ -737,13 +832,14 @@ def reset_fabric(seed):
     case.wait(40)
     for kind in ("list", "header", "read", "template"):
         for offset in range(0, 16, 1 if kind != "template" else 3):
-            command_hook(case, pool, HOOK_FABRIC_RESET_COMMAND, kind, offset, templates, delay=3)
+            command_hook(case, pool, HOOK_FABRIC_RESET_COMMAND, kind, offset, templates,
+                         delay=offset % 4)
     case.stop()
     case.drain()
 
     # a long CLEAR cut by the fabric reset, then at once a header WRITE
     case.hook(HOOK_FABRIC_RESET_CLEAR, arg=m.command_word(m.OP_CLEAR, m.TABLE_LIST), arg2=24,
-              arg3=3, bump=True)
+              arg3=2, bump=True)
     case.tables.lists = [0] * m.LISTS
     policy = pool.policy(0)
     header = random_header(rng, 0x0F0, templates[1], length=9)
@@ -754,10 +850,12 @@ def reset_fabric(seed):
     case.release(range(LANES), 8)
     case.drain()
 
-    # an access in the first hclk cycle after the reset, with and without a command
+    # A DATA write (delay 2) or a CMD write (delay 1) in the first hclk cycle after the
+    # fabric reset ends, with and without a command
     for kind in ("list", "read"):
-        for offset in (0, 5):
-            command_hook(case, pool, HOOK_FABRIC_RESET_COMMAND, kind, offset, templates, delay=0)
+        for offset, delay in ((0, 2), (5, 1)):
+            command_hook(case, pool, HOOK_FABRIC_RESET_COMMAND, kind, offset, templates,
+                         delay=delay)
     return case
 
 
@@ -786,7 +884,9 @@ def reset_both(seed):
         case.release(range(LANES))
         case.wait(80)
 
-        # round 0: each reset at its own minimum; 1: released together; 2: in a command
+        # round 0: each reset at its own minimum; 1: released together; 2: in a command.
+        # RDATA is loaded first, as it must survive the resets.
+        case.read(m.TABLE_LIST, rng.choice(sorted(pool.lists)))
         address = pool.list_address()
         data = m.words32(m.list_word(random_usids(rng)), 8)
         cmd = m.command_word(m.OP_WRITE, m.TABLE_LIST, index=address)
@@ -806,7 +906,8 @@ def ahb(seed):
 
 def arbitration(seed):
     """Class weights and waiting age at one header bank, starvation of the low class and of
-    the table port."""
+    the table port, grant order at one bank or pair, and a header change behind a busy pair
+    (design review R4)."""
     case = Case("arbitration", seed)
     rng = case.rng
     pool = Pool(case)
@@ -830,6 +931,89 @@ def arbitration(seed):
     case.write_header(pool.policy(0), random_header(rng, 0, templates[0]),
                       flags=FLAG_TIME_CHECK, arg3=TABLE_WAIT_BOUND)
     case.drain(6000)
+
+    # Grant order where requests meet at one header bank or one list pair and
+    # nowhere else. A list WRITE whose uSID 0 reads as reversed class weights
+    # comes first, since only CONFIG may change the settings.
+    probe = OrderProbe(case, pool, templates)
+    weights = (1, 3, 5, 7)
+    case.config(weights=weights, port_weight=1, shift=2)
+    reversed_weights = sum(w << (3 * c) for c, w in enumerate(reversed(weights)))
+    case.write_list(pool.list_address(), [reversed_weights] + random_usids(rng)[1:])
+    for (lane_a, class_a), (lane_b, class_b) in [((0, 0), (1, 3)), ((3, 3), (2, 1)),
+                                                 ((2, 2), (1, 2)), ((0, 1), (3, 1)),
+                                                 ((1, 0), (2, 2))]:
+        probe.run("header", {lane_a: (0, [class_a]), lane_b: (0, [class_b])}, weights, 2)
+
+    # Each lane against a partner, with weights 7 and 6 or 7 and 7 where the lane
+    # must win, and 0 and 0 or 0 and 1 where it must lose, so that any bit of its
+    # class weight stuck at 0 or 1 changes the order.
+    for stage in ("header", "list"):
+        for class_id in range(4):
+            other = (class_id + 1) % 4
+            for value, must_win in ((7, True), (0, False)):
+                for lane in range(LANES):
+                    partner = 1 if lane == 0 else 0
+                    step = (1 if must_win else 0) if lane else (0 if must_win else -1)
+                    weights = [3] * 4
+                    weights[class_id] = value
+                    weights[other] = value - step
+                    case.config(weights=tuple(weights), port_weight=1, shift=2)
+                    probe.run(stage, {lane: (0, [class_id]), partner: (0, [other])}, weights, 2)
+
+    # With shift 0 a head that lost its first cycle has age 1 and outranks a
+    # request of its own weight that arrives then.
+    weights = (2, 3, 2, 3)
+    case.config(weights=weights, port_weight=1, shift=0)
+    for stage in ("header", "list"):
+        probe.run(stage, {0: (0, [0]), 3: (0, [2]), 1: (1, [0])}, weights, 0)
+        probe.run(stage, {0: (0, [0]), 2: (0, [2]), 1: (1, [2])}, weights, 0)
+        probe.run(stage, {0: (0, [0]), 1: (0, [2]), 2: (1, [1])}, weights, 0)
+        probe.run(stage, {1: (0, [1]), 0: (0, [0]), 2: (1, [3])}, weights, 0)
+
+    # all lanes at once, so that queues fill
+    for stage in ("header", "list"):
+        for _ in range(8):
+            weights = tuple(rng.randrange(8) for _ in range(4))
+            shift = rng.choice((0, 0, 1, 3))
+            case.config(weights=weights, port_weight=rng.randrange(8), shift=shift)
+            plan = {lane: (rng.randrange(2), [rng.randrange(4) for _ in range(4)])
+                    for lane in range(LANES)}
+            probe.run(stage, plan, weights, shift)
+
+    # random weights, shifts, classes and queue depths
+    for _ in range(16):
+        weights = tuple(rng.randrange(8) for _ in range(4))
+        shift = rng.randrange(4)
+        case.config(weights=weights, port_weight=rng.randrange(8), shift=shift)
+        lanes = rng.sample(range(LANES), rng.randrange(2, LANES + 1))
+        plan = {lane: (rng.randrange(3), [rng.randrange(4) for _ in range(rng.randrange(1, 5))])
+                for lane in lanes}
+        probe.run(rng.choice(("header", "list")), plan, weights, shift)
+
+    # The other lanes keep one list pair busy at a higher class, so the lookups
+    # of one policy on the slow lane queue there for a long time. That policy
+    # then moves to a new list and its old list is rewritten at once: the header
+    # WRITE may end only after every queued lookup has read the old list.
+    case.config(weights=(0, 3, 5, 7), port_weight=7, shift=3)
+    for slow in (2, 0, 1, 3):
+        pair = (slow + 2) % 4
+        for lane in range(LANES):
+            if lane != slow:
+                hogs = [pool.add(bank=lane, pair=pair, templates=templates) for _ in range(2)]
+                case.add_descriptors(lane, hogs, 64, traffic_class=3)
+        old_address = pool.list_address(pair=pair)
+        moved = pool.add(bank=slow, address=old_address, templates=templates)
+        case.add_descriptors(slow, [moved], 64, traffic_class=0)
+        case.release(range(LANES))
+        case.wait(200)
+        new_address = pool.list_address(pair=(pair + 1) % 4)
+        case.write_list(new_address, random_usids(rng))
+        case.write_header(moved, random_header(rng, new_address, templates[0]), bump=True)
+        case.write_list(old_address, random_usids(rng), bump=True)
+        case.wait(300)
+        case.stop()
+        case.drain(6000)
     return case
 
 

@@ -247,3 +247,16 @@ def test_counters():
 @pytest.mark.parametrize("length", [1, 6, 7, 12, 13, 16])
 def test_no_change_carrier_count(length):
     assert len(run(length).carriers) == (length + 5) // 6
+
+
+def test_grant_order():
+    weights = (1, 3, 5, 7)
+    # age 0: the higher weight, then the lower lane
+    assert m.grant_order([(0, 0, 0), (1, 0, 3)], weights, 2) == [(1, 0, 3), (0, 0, 0)]
+    assert m.grant_order([(2, 0, 2), (1, 0, 2)], weights, 2) == [(1, 0, 2), (2, 0, 2)]
+    # with shift 0 a head that lost once outranks a fresh request of its weight
+    order = m.grant_order([(0, 0, 1), (3, 0, 1), (1, 1, 1)], weights, 0)
+    assert [r[0] for r in order] == [0, 3, 1]
+    # a granted lane sits out the next cycle, and its next head starts at age 0
+    order = m.grant_order([(0, 0, 3), (0, 0, 3), (1, 0, 0)], weights, 3)
+    assert [r[0] for r in order] == [0, 1, 0]
