@@ -1,0 +1,15 @@
+name,figure,value
+hes_lane,bench_headers_per_kcycle,2000
+hes_lane,bench_latency_max_cycles,17
+hes_lane,cell_area_um2,1786.31
+hes_lane,core_area_um2,7226.08
+hes_lane,die_area_um2,7308.2
+hes_lane,excepted_endpoints,0
+hes_lane,exceptions,2
+hes_lane,hold_slack_ns,0.009569
+hes_lane,period_ns,1
+hes_lane,power_mw,6.94666
+hes_lane,setup_slack_ns,0.10069
+hes_lane,synth_cells,7157
+hes_lane,timed_endpoints,11856
+hes_lane,wire_length_um,64102.4
