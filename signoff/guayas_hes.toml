@@ -76,3 +76,18 @@ name = "ahb_*"
 modes = ["shift"]
 input_ns = [0.0, 1.25]
 output_ns = [0.0, 1.25]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_port.request", "u_table_controller.acknowledge", "u_table_controller.busy", "core_in_reset"]
+reason = "handshake levels of the table port and the core reset level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_port.command", "u_ahb_port.g_data_word[*].stored"]
+reason = "command and staging words are held still while the request is high, and the core copies them once on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_table_controller.read_uncorrectable", "u_table_controller.g_read_word[*].stored"]
+reason = "held read data and its result are stable while the acknowledge is high, and the fabric copies them on the synchronized acknowledge"
