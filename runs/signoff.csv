@@ -13,3 +13,17 @@ hes_lane,setup_slack_ns,0.10069
 hes_lane,synth_cells,7157
 hes_lane,timed_endpoints,11856
 hes_lane,wire_length_um,64102.4
+hes_policy,bench_headers_per_kcycle,2000
+hes_policy,bench_latency_max_cycles,17
+hes_policy,cell_area_um2,3383.33
+hes_policy,core_area_um2,20944.3
+hes_policy,die_area_um2,21117.4
+hes_policy,excepted_endpoints,0
+hes_policy,exceptions,2
+hes_policy,hold_slack_ns,0.007521
+hes_policy,period_ns,1
+hes_policy,power_mw,62.0297
+hes_policy,setup_slack_ns,0.053267
+hes_policy,synth_cells,16221
+hes_policy,timed_endpoints,22886
+hes_policy,wire_length_um,394181
