@@ -48,12 +48,52 @@ reached; area is standard-cell area in um2 as the run reports it.
      - not routed
      - 798 added (+81%)
    * - re-floorplan of the policy
-     - 9156453 and the work tree's layout flow
+     - 0f5d2a0
      - hes_policy
      - sign-off
      - +53.3
      - 0
      - +7.5 (FF)
      - 0 over the tracks, 6 gcell edges over the reserve
+     - 0
+     - 3,383
+   * - first route of the lane (hes_lane_first_route.rst)
+     - ca9556b
+     - hes_lane
+     - sign-off
+     - +100.7
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 1,786
+   * - first route of the top (guayas_hes_first_route.rst)
+     - 9270700
+     - guayas_hes
+     - detailed route, flat timing
+     - +117.6 (top alone), +73.7 (flat)
+     - 0
+     - +13.2 (top), +11.9 (flat FF)
+     - 0
+     - 0
+     - 1,815
+   * - recorded sign-off of the lane (excerpts/hes_lane_signoff_pass.txt)
+     - 2a7392a
+     - hes_lane
+     - SIGNOFF PASS
+     - +100.7
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 1,786
+   * - recorded sign-off of the policy (excerpts/hes_policy_signoff_pass.txt)
+     - 2a7392a
+     - hes_policy
+     - SIGNOFF PASS
+     - +53.3
+     - 0
+     - +7.5 (FF)
+     - 0 over the tracks
      - 0
      - 3,383

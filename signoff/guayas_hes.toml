@@ -91,3 +91,8 @@ reason = "command and staging words are held still while the request is high, an
 scheme = "qualified"
 from = ["u_table_controller.read_uncorrectable", "u_table_controller.g_read_word[*].stored"]
 reason = "held read data and its result are stable while the acknowledge is high, and the fabric copies them on the synchronized acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "an AHB-Lite slave needs only HTRANS[1] to tell a transfer from IDLE or BUSY; bit 0 stays a port so that the bus connects as the protocol defines it"
