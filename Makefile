@@ -35,8 +35,10 @@ cases:
 bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/$*.bench
 
+MUTANT_CORES ?= 8
+
 mutants-%:
-	$(SIGNOFF) run signoff/$*.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/$*.mutants
+	$(SIGNOFF) run signoff/$*.toml --only mutants -j $(MUTANT_CORES) --out build/signoff/$*.mutants
 
 coverage-%:
 	$(SIGNOFF) run signoff/$*.toml --only coverage -j $(SIGNOFF_CORES) --out build/signoff/$*.coverage
@@ -80,7 +82,7 @@ equiv-placed-hes_lane: place-hes_lane
 # what CI runs: every step, even after a failure, then a count
 TEST_STEPS := model-check bench-guayas_hes bench-hes_lane bench-hes_policy \
   place-hes_lane equiv-placed-hes_lane early-hes_lane early-hes_policy early-guayas_hes \
-  ci-floorplan-hes_lane
+  ci-floorplan-hes_lane mutants-guayas_hes mutants-hes_lane mutants-hes_policy
 
 test:
 	@passed=0; failed=0; \

@@ -387,46 +387,50 @@ Floorplan
 Sizes
 ~~~~~
 
-The first estimates count 0.12 um2 a cell with scan. The synthesized counts
-will replace them in a later revision, and the outlines and utilizations below
-will be redone from those.
+The first estimates counted 0.12 um2 a cell with scan. The first synthesis
+(slow corner, registers kept, before scan and layout) gave far fewer cells, and
+the outlines below follow the layout flow's floorplans (flow/README.rst).
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - cells (estimate)
-     - cell area (um2)
-     - SRAM area (um2)
+     - cells, estimate
+     - cells, synthesized
      - outline (um)
-     - utilization at the floorplan
+     - utilization at the floorplan, target
+     - utilization at the floorplan, placed
    * - ``hes_lane`` (each of four)
      - 23,000
-     - 2,760
-     - 1,404
-     - 76 x 97
+     - 7,157
+     - 76.0 x 96.1
      - 48%
+     - 25.5%
    * - ``hes_policy``
      - 19,000
-     - 2,280
-     - 14,045
-     - 160 x 132
+     - 16,221
+     - 160.3 x 131.8
      - 52%
+     - 51.6%
    * - ``guayas_hes``, own logic
      - 11,000
-     - 1,320
-     -
-     - 182 x 364 (die)
+     - 6,940
+     - 179.3 x 358.6 (die)
      - channels of 12 um at most
+     - 9.1 to 11.9 um
    * - block
      - 122,000
-     - 14,640
-     - 19,663
+     - 51,789
+     -
      -
      -
 
-Utilization is standard-cell area over the core less the SRAMs and their 1 um
-halos. The locked cell ceilings are twice these estimates.
+``LIST_DEPTH`` moves the size most, and 16, the top of the accepted range of 12
+to 16, comes nearest the planned 122,000 cells, so it stays at 16. Nothing is
+padded to reach the estimate. The lane misses its utilization target because
+the policy band sets the die width (design review, row A1). Utilization is
+standard-cell area over the core less the SRAMs and their halos. The locked
+cell ceilings are twice the estimates.
 
 Die and channels
 ~~~~~~~~~~~~~~~~
