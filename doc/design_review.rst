@@ -4,8 +4,8 @@ Design review
 Each row is a case that broke the plan when the reviewers worked it through
 step by step, with the fix now in the plan and the test or run that covers it.
 Rows R1 to R11 are from the review of the first architecture, rows S1 to S3
-from a second review of the plan, and rows A1 and A2 from the
-first synthesis and layout.
+from a second review of the plan, rows A1 and A2 from the
+first synthesis and layout, and row A3 from the fabric reset's release.
 
 .. list-table::
    :header-rows: 1
@@ -177,5 +177,15 @@ first synthesis and layout.
        and M6, and the east strip kept free of cells. The outline is
        unchanged.
      - routed policy and its whole sign-off
+   * - A3
+     - The fabric side synchronizes the release of ``hresetn``, so for two
+       ``hclk`` edges after it rises the slave is still in reset. A master
+       that writes DATA in the first cycle gets OKAY, and the write is lost.
+     - minor
+     - None in the design yet. The integration notes require the master to
+       keep HTRANS idle for two cycles after ``hresetn`` rises, and the
+       interface states the OKAY without effect. An ERROR there would need
+       the response logic out of reset before the rest of the slave.
+     - test=reset_fabric and test=reset_both (transfers in the window)
 
 The test names are those of the runs of the bench in tb/guayas_hes_tb.sv.

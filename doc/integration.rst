@@ -106,8 +106,11 @@ reset came are lost, and the next rewrite of each lane carries sequence number
 0. A core reset also sets STATUS.flag in the fabric domain, and software must
 clear it before the next command.
 
-After ``hresetn`` rises, STATUS.busy reads 1 until any command that the core
-had already taken has finished. Software polls STATUS before writing DATA or
+The fabric domain leaves reset two ``hclk`` edges after ``hresetn`` rises.
+The AHB master must keep HTRANS at IDLE until then: a transfer in those two
+cycles gets OKAY and has no effect, because the slave is still in reset and
+AHB-Lite lets it insert no wait state there. After that, STATUS.busy reads 1
+until any command that the core had already taken has finished. Software polls STATUS before writing DATA or
 CMD, which get ERROR until then.
 
 At power-up both resets are asserted. Depending on the order of release,
