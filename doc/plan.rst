@@ -716,6 +716,11 @@ straps at each partition's top layer cross its macros. Drops along that path
 add, and the 3% static IR limit is split into 2.0% in the top's grid and 1.0%
 inside each partition.
 
+The M9 straps are 1.6 um wide and 20.16 um apart, VDD and VSS alternating 2.6
+um apart. Each rail has a bump every 40 um along each of its nine straps, at y
+= 20, 60, ... 340 um, 81 bumps a rail, and the sign-off feeds the top's grid at
+those points.
+
 For IR analysis each 256x128 macro counts 2.0 mW and each 256x64 macro 1.2 mW.
 That is 2.0 mW in each lane, 20.8 mW in the policy and 28.8 mW in all. Cell
 power comes from the activity of the testbench's workload run. The SRAM Liberty

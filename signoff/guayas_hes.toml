@@ -96,3 +96,65 @@ reason = "held read data and its result are stable while the acknowledge is high
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "an AHB-Lite slave needs only HTRANS[1] to tell a transfer from IDLE or BUSY; bit 0 stays a port so that the bus connects as the protocol defines it"
+
+# Bumps: one a rail every 40 um along each M9 strap (straps every 20.16 um),
+# y = 20 to 340 um, as the plan's power grid section places them.
+[power]
+sources.VDD = [
+  ["M9", 6.6, 20.0], ["M9", 6.6, 60.0], ["M9", 6.6, 100.0],
+  ["M9", 6.6, 140.0], ["M9", 6.6, 180.0], ["M9", 6.6, 220.0],
+  ["M9", 6.6, 260.0], ["M9", 6.6, 300.0], ["M9", 6.6, 340.0],
+  ["M9", 26.76, 20.0], ["M9", 26.76, 60.0], ["M9", 26.76, 100.0],
+  ["M9", 26.76, 140.0], ["M9", 26.76, 180.0], ["M9", 26.76, 220.0],
+  ["M9", 26.76, 260.0], ["M9", 26.76, 300.0], ["M9", 26.76, 340.0],
+  ["M9", 46.92, 20.0], ["M9", 46.92, 60.0], ["M9", 46.92, 100.0],
+  ["M9", 46.92, 140.0], ["M9", 46.92, 180.0], ["M9", 46.92, 220.0],
+  ["M9", 46.92, 260.0], ["M9", 46.92, 300.0], ["M9", 46.92, 340.0],
+  ["M9", 67.08, 20.0], ["M9", 67.08, 60.0], ["M9", 67.08, 100.0],
+  ["M9", 67.08, 140.0], ["M9", 67.08, 180.0], ["M9", 67.08, 220.0],
+  ["M9", 67.08, 260.0], ["M9", 67.08, 300.0], ["M9", 67.08, 340.0],
+  ["M9", 87.24, 20.0], ["M9", 87.24, 60.0], ["M9", 87.24, 100.0],
+  ["M9", 87.24, 140.0], ["M9", 87.24, 180.0], ["M9", 87.24, 220.0],
+  ["M9", 87.24, 260.0], ["M9", 87.24, 300.0], ["M9", 87.24, 340.0],
+  ["M9", 107.4, 20.0], ["M9", 107.4, 60.0], ["M9", 107.4, 100.0],
+  ["M9", 107.4, 140.0], ["M9", 107.4, 180.0], ["M9", 107.4, 220.0],
+  ["M9", 107.4, 260.0], ["M9", 107.4, 300.0], ["M9", 107.4, 340.0],
+  ["M9", 127.56, 20.0], ["M9", 127.56, 60.0], ["M9", 127.56, 100.0],
+  ["M9", 127.56, 140.0], ["M9", 127.56, 180.0], ["M9", 127.56, 220.0],
+  ["M9", 127.56, 260.0], ["M9", 127.56, 300.0], ["M9", 127.56, 340.0],
+  ["M9", 147.72, 20.0], ["M9", 147.72, 60.0], ["M9", 147.72, 100.0],
+  ["M9", 147.72, 140.0], ["M9", 147.72, 180.0], ["M9", 147.72, 220.0],
+  ["M9", 147.72, 260.0], ["M9", 147.72, 300.0], ["M9", 147.72, 340.0],
+  ["M9", 167.88, 20.0], ["M9", 167.88, 60.0], ["M9", 167.88, 100.0],
+  ["M9", 167.88, 140.0], ["M9", 167.88, 180.0], ["M9", 167.88, 220.0],
+  ["M9", 167.88, 260.0], ["M9", 167.88, 300.0], ["M9", 167.88, 340.0],
+]
+sources.VSS = [
+  ["M9", 4.0, 20.0], ["M9", 4.0, 60.0], ["M9", 4.0, 100.0],
+  ["M9", 4.0, 140.0], ["M9", 4.0, 180.0], ["M9", 4.0, 220.0],
+  ["M9", 4.0, 260.0], ["M9", 4.0, 300.0], ["M9", 4.0, 340.0],
+  ["M9", 24.16, 20.0], ["M9", 24.16, 60.0], ["M9", 24.16, 100.0],
+  ["M9", 24.16, 140.0], ["M9", 24.16, 180.0], ["M9", 24.16, 220.0],
+  ["M9", 24.16, 260.0], ["M9", 24.16, 300.0], ["M9", 24.16, 340.0],
+  ["M9", 44.32, 20.0], ["M9", 44.32, 60.0], ["M9", 44.32, 100.0],
+  ["M9", 44.32, 140.0], ["M9", 44.32, 180.0], ["M9", 44.32, 220.0],
+  ["M9", 44.32, 260.0], ["M9", 44.32, 300.0], ["M9", 44.32, 340.0],
+  ["M9", 64.48, 20.0], ["M9", 64.48, 60.0], ["M9", 64.48, 100.0],
+  ["M9", 64.48, 140.0], ["M9", 64.48, 180.0], ["M9", 64.48, 220.0],
+  ["M9", 64.48, 260.0], ["M9", 64.48, 300.0], ["M9", 64.48, 340.0],
+  ["M9", 84.64, 20.0], ["M9", 84.64, 60.0], ["M9", 84.64, 100.0],
+  ["M9", 84.64, 140.0], ["M9", 84.64, 180.0], ["M9", 84.64, 220.0],
+  ["M9", 84.64, 260.0], ["M9", 84.64, 300.0], ["M9", 84.64, 340.0],
+  ["M9", 104.8, 20.0], ["M9", 104.8, 60.0], ["M9", 104.8, 100.0],
+  ["M9", 104.8, 140.0], ["M9", 104.8, 180.0], ["M9", 104.8, 220.0],
+  ["M9", 104.8, 260.0], ["M9", 104.8, 300.0], ["M9", 104.8, 340.0],
+  ["M9", 124.96, 20.0], ["M9", 124.96, 60.0], ["M9", 124.96, 100.0],
+  ["M9", 124.96, 140.0], ["M9", 124.96, 180.0], ["M9", 124.96, 220.0],
+  ["M9", 124.96, 260.0], ["M9", 124.96, 300.0], ["M9", 124.96, 340.0],
+  ["M9", 145.12, 20.0], ["M9", 145.12, 60.0], ["M9", 145.12, 100.0],
+  ["M9", 145.12, 140.0], ["M9", 145.12, 180.0], ["M9", 145.12, 220.0],
+  ["M9", 145.12, 260.0], ["M9", 145.12, 300.0], ["M9", 145.12, 340.0],
+  ["M9", 165.28, 20.0], ["M9", 165.28, 60.0], ["M9", 165.28, 100.0],
+  ["M9", 165.28, 140.0], ["M9", 165.28, 180.0], ["M9", 165.28, 220.0],
+  ["M9", 165.28, 260.0], ["M9", 165.28, 300.0], ["M9", 165.28, 340.0],
+]
