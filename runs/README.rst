@@ -97,3 +97,13 @@ reached; area is standard-cell area in um2 as the run reports it.
      - 0 over the tracks
      - 0
      - 3,383
+   * - recorded sign-off of the top (excerpts/guayas_hes_signoff.txt)
+     - 2a7392a
+     - guayas_hes
+     - SIGNOFF FAIL: structure (since allowed), ir, drc
+     - +108.1
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 16,155 V6 spacing markers in the grid
+     - 1,815
