@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Placed level against its floorplan and scan targets.
+"""Placed or routed level against its floorplan and scan targets.
 
-usage: check_floorplan.py LEVEL DEF LEF...
+usage: check_floorplan.py [--routed] LEVEL DEF LEF...
 """
 
+import argparse
 import re
 import sys
 from pathlib import Path
@@ -42,6 +43,11 @@ REPEATERS = r"(BUF|INV|HB)"
 UTILIZATION_WINDOW = 3.0
 CHANNEL_LIMIT = 12.0
 CHAIN_LIMIT = 1000
+SLVT_LIMIT = 28
+
+# cells without logic: taps, and fill and decap (both CORE SPACER in ASAP7)
+PHYSICAL_CLASSES = ("CORE WELLTAP", "CORE SPACER", "CORE ANTENNACELL")
+FLAVOURS = {"_ASAP7_75t_L": "LVT", "_ASAP7_75t_R": "RVT", "_ASAP7_75t_SL": "SLVT"}
 
 failures = []
 
@@ -50,6 +56,10 @@ def report(name, passed, detail):
     print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
     if not passed:
         failures.append(name)
+
+
+def inform(name, detail):
+    print(f"INFO {name}: {detail}")
 
 
 def read_settings(level):
@@ -131,10 +141,11 @@ def read_statement(design, section, text):
     if section == "COMPONENTS":
         match = re.match(r"- (\S+) (\S+)(.*)", text)
         place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", text)
+        source = re.search(r"\+ SOURCE (\S+)", match[3]) if match else None
         if match and place:
             design["components"][match[1]] = {
                 "master": match[2], "x": int(place[2]), "y": int(place[3]),
-                "orient": place[4], "source": "+ SOURCE" in match[3]}
+                "orient": place[4], "source": source[1] if source else None}
     elif section == "PINS":
         match = re.match(r"- (\S+) \+ NET (\S+)", text)
         place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text)
@@ -154,9 +165,11 @@ def read_statement(design, section, text):
             design["blockages"].append(
                 (tuple(int(n) for n in rect.groups()), "+ SOFT" in text))
     elif section == "NETS":
-        match = re.match(r"- (\S+)", text)
+        # Connections come before the first option. The points of a routed wire are
+        # pairs in brackets too, so they must not be read as connections.
+        match = re.match(r"- (\S+)(.*?)(?= \+ |;$)", text)
         if match:
-            design["nets"][match[1]] = re.findall(r"\( (\S+) (\S+) \)", text)
+            design["nets"][match[1]] = re.findall(r"\( (\S+) (\S+) \)", match[2])
             design["wire_layers"].update(re.findall(r"(?:ROUTED|NEW) (M\d+)", text))
     elif section == "SPECIALNETS":
         design["special_layers"].update(re.findall(r"(?:ROUTED|NEW) (M\d+)", text))
@@ -221,7 +234,14 @@ def check_outline(level, design, settings, dbu):
     report("outline", passed, detail)
 
 
-def check_utilization(level, design, masters, settings, macros, rows, dbu):
+def logic_cells(design, masters):
+    """Standard cells of the netlist, that is all but taps, fill and decap."""
+    return [c for c in design["components"].values()
+            if masters[c["master"]]["class"].startswith("CORE")
+            and masters[c["master"]]["class"] not in PHYSICAL_CLASSES]
+
+
+def check_utilization(level, design, masters, settings, macros, rows, dbu, routed):
     core = (min(r[0] for r in rows), min(r[1] for r in rows),
             max(r[2] for r in rows), max(r[3] for r in rows))
     halo = round(float(settings["SRAM_HALO"]) * dbu)
@@ -231,20 +251,60 @@ def check_utilization(level, design, masters, settings, macros, rows, dbu):
                  min(box[2] + halo, core[2]), min(box[3] + halo, core[3]))
         kept.append(grown)
     free = (core[2] - core[0]) * (core[3] - core[1]) - union_area(kept)
+    free_area = free / dbu / dbu
+
+    # The start figure counts the synthesized cells alone. Cells that the flow added
+    # carry a SOURCE, and taps and fill are left out by their class.
     cells = 0
-    for component in design["components"].values():
-        master = masters[component["master"]]
-        if component["source"] or not master["class"].startswith("CORE"):
-            continue
-        if master["class"] in ("CORE WELLTAP", "CORE SPACER", "CORE ANTENNACELL"):
-            continue
-        cells += master["size"][0] * master["size"][1]
-    utilization = 100 * cells / (free / dbu / dbu)
+    added = 0
+    for component in logic_cells(design, masters):
+        width, height = masters[component["master"]]["size"]
+        if component["source"]:
+            added += width * height
+        else:
+            cells += width * height
+    utilization = 100 * cells / free_area
+
+    if routed:
+        blocks = "partitions" if level == "guayas_hes" else "SRAMs"
+        inform("utilization",
+               f"final {100 * (cells + added) / free_area:.1f}%, from {cells + added:.0f} um2 of "
+               f"standard cells (fill, tap and decap left out) over {free_area:.0f} um2 of core "
+               f"less {blocks} and halos; of these, {cells:.0f} um2 ({utilization:.1f}%) come "
+               f"from synthesis and {added:.0f} um2 ({100 * added / free_area:.1f}%) were added by "
+               f"the flow's repair, clock tree and hold fixing")
+        return
     target = float(settings["LANE_UTILIZATION" if level == "hes_lane" else "POLICY_UTILIZATION"])
     report("utilization", abs(utilization - target) <= UTILIZATION_WINDOW,
-           f"{cells:.0f} um2 of netlist cells over {free / dbu / dbu:.0f} um2 of core less "
+           f"{cells:.0f} um2 of netlist cells over {free_area:.0f} um2 of core less "
            f"SRAMs and halos is {utilization:.1f}%, target {target:.0f}% "
            f"within {UTILIZATION_WINDOW:.0f} points")
+
+
+def check_vt_share(level, design, masters):
+    counts = dict.fromkeys(FLAVOURS.values(), 0)
+    unknown = set()
+    for component in logic_cells(design, masters):
+        master = component["master"]
+        flavour = next((f for suffix, f in FLAVOURS.items() if master.endswith(suffix)), None)
+        if flavour:
+            counts[flavour] += 1
+        else:
+            unknown.add(master)
+    total = sum(counts.values())
+    if unknown or not total:
+        report("vt share", False, f"cannot be judged: {len(unknown)} masters of no known "
+               f"flavour ({' '.join(sorted(unknown)[:4])}), {total} cells of a known one")
+        return
+
+    # A partition is a block here and is counted in its own run. Every level within the
+    # limit keeps the whole design within it.
+    slvt = counts["SLVT"]
+    owner = "this level's " if level == "guayas_hes" else ""
+    report("vt share", slvt * 100 <= SLVT_LIMIT * total,
+           f"{slvt} SLVT of {total} {owner}standard cells is {100 * slvt / total:.2f}%, "
+           f"limit {SLVT_LIMIT}% or {SLVT_LIMIT * total // 100} cells (LVT {counts['LVT']}, "
+           f"RVT {counts['RVT']}; fill, tap and decap cells are not counted)")
 
 
 def check_channels(design, macros, dbu):
@@ -294,23 +354,32 @@ def check_macros(design, macros, settings, rows, dbu):
            else f"rows inside the halo of {' '.join(sorted(crowded))}")
 
 
-def check_hold_bands(design, macros, settings, dbu):
+def check_hold_bands(design, masters, macros, settings, dbu, routed):
     band = round(float(settings["HOLD_BAND"]) * dbu)
     soft = [box for box, is_soft in design["blockages"] if is_soft]
     missing = []
+    used = set()
     for name, box in macros.items():
         component = design["components"][name]
         if not component["master"].startswith("fakeram"):
             continue
         pins_east = component["orient"] in ("FN", "S")
         edge = box[2] if pins_east else box[0]
-        found = any(b[1] <= box[1] and b[3] >= box[3] and b[2] - b[0] >= band - 1
-                    and (b[0] >= edge if pins_east else b[2] <= edge) for b in soft)
+        found = [b for b in soft if b[1] <= box[1] and b[3] >= box[3] and b[2] - b[0] >= band - 1
+                 and (b[0] >= edge if pins_east else b[2] <= edge)]
         if not found:
             missing.append(name)
-    report("hold buffer bands", not missing,
-           "a soft band in front of every SRAM's pins" if not missing
-           else f"no band at {' '.join(missing)}")
+        used.update(found)
+    detail = ("a soft band in front of every SRAM's pins" if not missing
+              else f"no band at {' '.join(missing)}")
+
+    # bands in the routed layout, with the cells that went into them
+    if routed and used:
+        inside = [c for c in logic_cells(design, masters)
+                  if any(overlap(component_box(c, masters, dbu), b) for b in used)]
+        added = sum(1 for c in inside if c["source"])
+        detail += f", holding {len(inside)} standard cells, {added} of them added by the flow"
+    report("hold buffer bands", not missing, detail)
 
 
 def edge_of(pin, die):
@@ -341,9 +410,11 @@ def check_pins(level, design):
            else f"{len(wrong)} misplaced, such as {'; '.join(wrong[:4])}")
 
 
-def check_layers(level, design, settings):
+def check_layers(level, design, settings, routed):
     signal_limit, supply_limit = LAYER_LIMITS[level]
     problems = []
+    if routed and not design["wire_layers"]:
+        problems.append("cannot be judged: no routed signal wire in the DEF")
     if settings.get("MAX_ROUTING_LAYER") != signal_limit:
         problems.append(f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}")
     high_pins = [n for n, p in design["pins"].items()
@@ -490,13 +561,17 @@ def check_scan(level, design, masters):
 
 
 def main():
-    if len(sys.argv) < 4 or sys.argv[1] not in LAYER_LIMITS:
-        print(__doc__)
-        sys.exit(2)
-    level, def_path, lef_paths = sys.argv[1], sys.argv[2], sys.argv[3:]
+    parser = argparse.ArgumentParser(usage=__doc__.split("usage: ")[1].strip())
+    parser.add_argument("--routed", action="store_true",
+                        help="the DEF is routed: final utilization, not held to the start target")
+    parser.add_argument("level", metavar="LEVEL", choices=sorted(LAYER_LIMITS))
+    parser.add_argument("def_path", metavar="DEF")
+    parser.add_argument("lef_paths", metavar="LEF", nargs="+")
+    arguments = parser.parse_args()
+    level, routed = arguments.level, arguments.routed
     settings = read_settings(level)
-    masters, sites = read_lefs(lef_paths)
-    design = read_def(def_path)
+    masters, sites = read_lefs(arguments.lef_paths)
+    design = read_def(arguments.def_path)
     dbu = design["dbu"]
     rows = row_boxes(design, sites, dbu)
 
@@ -510,12 +585,15 @@ def main():
     check_outline(level, design, settings, dbu)
     if level == "guayas_hes":
         check_channels(design, macros, dbu)
+        if routed:
+            check_utilization(level, design, masters, settings, macros, rows, dbu, routed)
     else:
-        check_utilization(level, design, masters, settings, macros, rows, dbu)
-        check_hold_bands(design, macros, settings, dbu)
+        check_utilization(level, design, masters, settings, macros, rows, dbu, routed)
+        check_hold_bands(design, masters, macros, settings, dbu, routed)
+    check_vt_share(level, design, masters)
     check_macros(design, macros, settings, rows, dbu)
     check_pins(level, design)
-    check_layers(level, design, settings)
+    check_layers(level, design, settings, routed)
     check_scan(level, design, masters)
 
     print(f"{level}: {'FAIL' if failures else 'PASS'}")
