@@ -93,12 +93,12 @@ $(call pnr_stamp,$1,3_9_placed): $(call pnr_results,$1)/3_3_place_gp.odb \
   $(PNR_ROOT)/flow/common/report_placed.tcl $$(pnr_settings_$1) FORCE
 	$$(pnr_sum)
 
-$(call pnr_work,$1)/placed.def: $(call pnr_stamp,$1,3_9_placed)
+$(call pnr_work,$1)/placed.def $(call pnr_work,$1)/placed.v &: $(call pnr_stamp,$1,3_9_placed)
 	+$(call pnr_script,$1,report_placed) RUN_LOG_NAME_STEM=3_9_placed
 	cp $(call pnr_results,$1)/3_place.def $$@
 	cp $(call pnr_results,$1)/3_place.v $(call pnr_work,$1)/placed.v
 
-.PHONY: place-$1 picture-$1 check-floorplan-$1
+.PHONY: place-$1 picture-$1 check-floorplan-$1 check-routed-$1
 place-$1: $(call pnr_work,$1)/placed.def
 
 picture-$1: $(PNR_ROOT)/runs/$1_placed.png
@@ -110,6 +110,9 @@ $(PNR_ROOT)/runs/$1_placed.png: $(call pnr_work,$1)/placed.def $(PNR_ROOT)/flow/
 
 check-floorplan-$1: $(call pnr_work,$1)/placed.def $$(pnr_lefs_$1)
 	python3 $(PNR_ROOT)/flow/check_floorplan.py $1 $$< $(pnr_lefs) $$(pnr_lefs_$1)
+
+check-routed-$1: $(call pnr_work,$1)/final.def $$(pnr_lefs_$1)
+	python3 $(PNR_ROOT)/flow/check_floorplan.py --routed $1 $$< $(pnr_lefs) $$(pnr_lefs_$1)
 endef
 
 # Floorplan stages, then global placement without pins, pin placement and global

@@ -98,31 +98,56 @@ $(addprefix eqcheck-,$(synth_levels)): eqcheck-%: synth-%
 	grep 'Verdict' run.log || tail -20 run.log; \
 	exit $$status
 
-# Scan flush of a stitched netlist. Layout writes the netlist and its chain
-# report; at the top the partitions' netlists and reports come along.
-SCAN_NETLIST_hes_lane ?= $(SCAN_DIR)/hes_lane/stitched.v
-SCAN_NETLIST_hes_policy ?= $(SCAN_DIR)/hes_policy/stitched.v
-SCAN_NETLIST_guayas_hes ?= $(SCAN_DIR)/guayas_hes/stitched.v
-SCAN_CHAINS_hes_lane ?= $(SCAN_DIR)/hes_lane/scan_chains.txt
-SCAN_CHAINS_hes_policy ?= $(SCAN_DIR)/hes_policy/scan_chains.txt
-SCAN_CHAINS_guayas_hes ?= $(SCAN_DIR)/guayas_hes/scan_chains.txt
+# Scan flush of the placed netlist, stitched after global placement, with the
+# chain report of the same layout run; at the top the partitions' netlists and
+# reports come along.
+SCAN_NETLIST_hes_lane ?= build/pnr/hes_lane/placed.v
+SCAN_NETLIST_hes_policy ?= build/pnr/hes_policy/placed.v
+SCAN_NETLIST_guayas_hes ?= build/pnr/guayas_hes/placed.v
+SCAN_CHAINS_hes_lane ?= $(call routed_chains,hes_lane)
+SCAN_CHAINS_hes_policy ?= $(call routed_chains,hes_policy)
+SCAN_CHAINS_guayas_hes ?= $(call routed_chains,guayas_hes)
 flush_netlists_hes_lane = $(SCAN_NETLIST_hes_lane)
 flush_netlists_hes_policy = $(SCAN_NETLIST_hes_policy)
 flush_netlists_guayas_hes = $(SCAN_NETLIST_guayas_hes) $(SCAN_NETLIST_hes_lane) $(SCAN_NETLIST_hes_policy)
 flush_blocks_guayas_hes = --block-chains hes_lane=$(SCAN_CHAINS_hes_lane) --block-chains hes_policy=$(SCAN_CHAINS_hes_policy)
 
-$(addprefix scan-flush-,$(synth_levels)): scan-flush-%:
-	@mkdir -p $(SCAN_DIR)/$*/flush
-	@$(GATESYN) models $(addprefix --lib ,$(synth_cell_libs)) -o $(SCAN_DIR)/$*/flush/cell_models.v \
-	  > $(SCAN_DIR)/$*/flush/models.log 2>&1 || { cat $(SCAN_DIR)/$*/flush/models.log; exit 1; }
-	@python3 flow/scan/scan_flush.py --level $* --chains $(SCAN_CHAINS_$*) $(flush_blocks_$*) \
-	  $(addprefix --netlist ,$(flush_netlists_$*)) --output $(SCAN_DIR)/$*/flush/scan_flush_tb.sv
-	@echo "scan-flush-$*: $(flush_netlists_$*)"
-	@$(POPPY) sim $(SCAN_DIR)/$*/flush/cell_models.v tb/cells/ICGx1_ASAP7_75t_R.sv tb/sram/fakeram_256x64.sv \
-	  tb/sram/fakeram_256x128.sv $(flush_netlists_$*) $(SCAN_DIR)/$*/flush/scan_flush_tb.sv --top scan_flush_tb \
-	  > $(SCAN_DIR)/$*/flush/sim.log 2>&1; status=$$?; \
-	grep -E '^(ERROR|SCAN FLUSH)' $(SCAN_DIR)/$*/flush/sim.log | head -20; \
-	[ $$status -eq 0 ] && grep -q '^SCAN FLUSH PASS' $(SCAN_DIR)/$*/flush/sim.log
+# $1 level, $2 output folder, $3 chain report, $4 partition reports, $5 netlists
+define scan_flush
+@mkdir -p $2
+@$(GATESYN) models $(addprefix --lib ,$(synth_cell_libs)) -o $2/cell_models.v \
+  > $2/models.log 2>&1 || { cat $2/models.log; exit 1; }
+@python3 flow/scan/scan_flush.py --level $1 --chains $3 $4 \
+  $(addprefix --netlist ,$5) --output $2/scan_flush_tb.sv
+@echo "$@: $5"
+@$(POPPY) sim $2/cell_models.v tb/cells/ICGx1_ASAP7_75t_R.sv tb/sram/fakeram_256x64.sv \
+  tb/sram/fakeram_256x128.sv $5 $2/scan_flush_tb.sv --top scan_flush_tb \
+  > $2/sim.log 2>&1; status=$$?; \
+grep -E '^(ERROR|SCAN FLUSH)' $2/sim.log | head -40; \
+[ $$status -eq 0 ] && grep -q '^SCAN FLUSH PASS' $2/sim.log
+endef
+
+flush_placed_hes_lane = $(call pnr_work,hes_lane)/placed.v
+flush_placed_hes_policy = $(call pnr_work,hes_policy)/placed.v
+flush_placed_guayas_hes = $(foreach level,$(synth_levels),$(call pnr_work,$(level))/placed.v)
+
+.SECONDEXPANSION:
+$(addprefix scan-flush-,$(synth_levels)): scan-flush-%: $$(flush_placed_$$*)
+	$(call scan_flush,$*,$(SCAN_DIR)/$*/flush,$(SCAN_CHAINS_$*),$(flush_blocks_$*),$(flush_netlists_$*))
+
+# Scan flush of the routed netlists. Each netlist goes with the chain report of
+# its own layout run, since a report of another run can give other lengths.
+SCAN_PNR_DIR ?= build/pnr
+routed_netlist = $(SCAN_PNR_DIR)/$1/results/asap7/$1/base/6_final.v
+routed_chains = $(SCAN_PNR_DIR)/$1/reports/asap7/$1/base/scan_chains.txt
+routed_netlists_hes_lane = $(call routed_netlist,hes_lane)
+routed_netlists_hes_policy = $(call routed_netlist,hes_policy)
+routed_netlists_guayas_hes = $(foreach level,guayas_hes hes_lane hes_policy,$(call routed_netlist,$(level)))
+routed_blocks_guayas_hes = $(foreach level,hes_lane hes_policy,--block-chains $(level)=$(call routed_chains,$(level)))
+
+.PHONY: $(addprefix scan-flush-routed-,$(synth_levels))
+$(addprefix scan-flush-routed-,$(synth_levels)): scan-flush-routed-%:
+	$(call scan_flush,$*,$(SCAN_DIR)/routed/$*,$(call routed_chains,$*),$(routed_blocks_$*),$(routed_netlists_$*))
 
 # Tool-neutral names for the equivalence targets, used outside tools/.
 .PHONY: $(addprefix equiv-,$(synth_levels))
