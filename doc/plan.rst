@@ -716,10 +716,26 @@ straps at each partition's top layer cross its macros. Drops along that path
 add, and the 3% static IR limit is split into 2.0% in the top's grid and 1.0%
 inside each partition.
 
-The M9 straps are 1.6 um wide and 20.16 um apart, VDD and VSS alternating 2.6
-um apart. Each rail has a bump every 40 um along each of its nine straps, at y
-= 20, 60, ... 340 um, 81 bumps a rail, and the sign-off feeds the top's grid at
-those points.
+The M9 straps run north to south, 1.6 um wide, a VSS and a VDD strap 2.6 um
+apart in each pair and a pair every 20.16 um. The M8 straps run east to west,
+as wide, a pair every 10.08 um, so that no point of an M7 strap is more than
+about 5 um from M8. The M7 straps, 0.544 um wide, stand a pair every 10.638
+um, an eighth of a lane and its channel. Where the grid joins M6 to M7, at the
+partitions and in the stacks from the rails, the V6 cuts are 78 nm apart, as
+the V6 spacing rule asks.
+
+Bump rows stand 20 um apart and alternate between the rails, so that each rail
+has a bump every 40 um along each of its nine straps: VDD at y = 20, 60, ...
+340 um (81 bumps) and VSS at y = 40, 80, ... 320 um (72 bumps). A bump's pad
+is 16 um across and lands on its own strap by a via array along 16 um of it.
+The sign-off feeds the top's grid at ten points 1.6 um apart along each pad's
+landing (``flow/guayas_hes/bumps.py`` writes them into the top's sign-off
+configuration).
+
+The sign-off takes a hardened partition as one instance with its own run's
+power, drawn at the middles of its pin straps, so the top's figure covers the
+top's grid down to each partition's pins, and each partition's own run covers
+the drop inside it.
 
 For IR analysis each 256x128 macro counts 2.0 mW and each 256x64 macro 1.2 mW.
 That is 2.0 mW in each lane, 20.8 mW in the policy and 28.8 mW in all. Cell

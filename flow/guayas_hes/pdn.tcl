@@ -10,17 +10,22 @@ source $::env(HES_FLOW_DIR)/common/plan.tcl
 
 # Rails in the channels, M7 straps over the whole die, the mesh above. The M7 pitch is an
 # eighth of a lane and its channel, with a pair of straps on the middle of every vertical
-# channel, so that the rails there always reach one.
+# channel, so that the rails there always reach one. The M8 straps stand 10.08 um apart,
+# half the M9 pitch, so that no point of an M7 strap is more than about 5 um from M8:
+# the policy's current reaches the top over its M6 straps and the M7 straps above them,
+# and at 20.16 um the M7 segments between M8 straps held most of the top's drop.
 set pitch [expr {($::plan(lane_width) + $::plan(middle_channel)) / 8}]
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.072 -pitch $pitch \
   -offset [expr {$::plan(west_channel) / 2 - 0.58}]
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 20.16 -offset 4.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 10.08 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 20.16 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The stacks from the rails to M7 pass V6: its cuts are spread to 78 nm, as below, since
+# the stock array sets them 34 nm apart and the V6 spacing rule asks for 45.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 

@@ -1,0 +1,87 @@
+#!/usr/bin/env python3
+"""Write the [power] section of signoff/guayas_hes.toml: the top's bumps as feed points.
+
+The bumps follow the power grid section of the plan (doc/plan.rst). The bump rows
+stand 20 um apart and alternate between the rails, so that each rail has a bump
+every 40 um along each of its nine M9 straps: VDD at y = 20, 60, ... 340 um (81
+bumps) and VSS at y = 40, 80, ... 320 um (72 bumps). A bump's pad is 16 um across
+and lands on its own strap by a via array along 16 um of it, so each bump is fed
+at ten points 1.6 um apart (one strap width) along that length.
+
+    python3 flow/guayas_hes/bumps.py            rewrite the section in place
+    python3 flow/guayas_hes/bumps.py --check    fail if the section differs
+"""
+
+import argparse
+import pathlib
+import sys
+
+TOML = pathlib.Path(__file__).resolve().parents[2] / "signoff" / "guayas_hes.toml"
+BEGIN = "# begin of the section written by flow/guayas_hes/bumps.py; do not edit by hand"
+END = "# end of the section written by flow/guayas_hes/bumps.py"
+
+# M9 straps of the top's grid (flow/guayas_hes/pdn.tcl): 1.6 um wide, a pair every
+# 20.16 um, the VSS strap centred at x = 4.0 um and the VDD strap 2.6 um east of it.
+STRAP_PITCH = 20.16
+STRAPS = {"VSS": 4.0, "VDD": 6.6}
+COLUMNS = 9
+# bump rows of each rail, um: the first, the number and the pitch along the strap
+FIRST_ROW = {"VDD": 20.0, "VSS": 40.0}
+ROWS = {"VDD": 9, "VSS": 8}
+ROW_PITCH = 40.0
+# pad landing: ten points one strap width apart over 16 um
+POINTS = 10
+POINT_STEP = 1.6
+
+
+def points(net):
+    for column in range(COLUMNS):
+        x = round(STRAPS[net] + column * STRAP_PITCH, 3)
+        for row in range(ROWS[net]):
+            centre = FIRST_ROW[net] + row * ROW_PITCH
+            for k in range(POINTS):
+                y = round(centre + (k - (POINTS - 1) / 2) * POINT_STEP, 3)
+                yield x, y
+
+
+def section():
+    lines = [BEGIN,
+             "# Bumps of the plan's power grid section: rows 20 um apart, alternating between the",
+             "# rails, on each of nine strap pairs (VDD at y = 20 to 340 um, VSS at 40 to 320 um);",
+             "# a 16 um pad feeds its strap at ten points 1.6 um apart.",
+             "[power]"]
+    for net in ("VDD", "VSS"):
+        lines.append(f"sources.{net} = [")
+        row = []
+        for x, y in points(net):
+            row.append(f'["M9", {x:g}, {y:g}]')
+            if len(row) == 4:
+                lines.append("  " + ", ".join(row) + ",")
+                row = []
+        if row:
+            lines.append("  " + ", ".join(row) + ",")
+        lines.append("]")
+    lines.append(END)
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--check", action="store_true")
+    args = parser.parse_args()
+    text = TOML.read_text()
+    if BEGIN not in text or END not in text:
+        sys.exit(f"{TOML}: the generated section's markers are missing")
+    head, rest = text.split(BEGIN, 1)
+    _, tail = rest.split(END + "\n", 1)
+    new = head + section() + tail
+    if args.check:
+        if new != text:
+            sys.exit(f"{TOML}: the [power] section differs from what bumps.py writes")
+        print("bump section up to date")
+        return
+    TOML.write_text(new)
+
+
+if __name__ == "__main__":
+    main()
