@@ -93,50 +93,93 @@ foreach side {setup hold} {
 
 # Port budgets of each copy. A partition was closed with its inputs arriving at 60% of the
 # period after the mean clock arrival of its registers and no earlier than 20 ps before it,
-# and with its outputs due by 40% and held to the edge. The arrivals at each copy's ports
-# are read here against that mean.
-if {$mode eq "func"} {
-  set period [get_property [get_clocks clk] period]
-  puts $report "port budgets (ps from the mean clock arrival of the copy's registers):"
-  puts $report [format "  %-9s %7s  %-26s %7s  %-26s %7s  %-26s %7s  %-26s" copy mean \
-    "latest input (<= [ps [expr {0.6 * $period}]])" "" "earliest input (>= -20.0)" "" \
-    "latest output (<= [ps [expr {0.4 * $period}]])" "" "earliest output (>= 0.0)"]
-  foreach instance $partitions {
-    if {$instance in $::flat_ideal} {
-      set mean $::flat_ideal_latency
+# and with its outputs due by 40% and held to the edge (doc/budgets.rst). The arrivals at
+# each copy's ports are read here against that mean, in each mode with that mode's clk
+# period, and a port outside its budget fails the run. In func, scan_en is held low by
+# case analysis, so a scan input reaches no register there: the scan inputs have no func
+# budget and are listed apart, and their budget is read in shift. FLAT_BUDGET_INPUT and
+# FLAT_BUDGET_OUTPUT (shares of the period) stand in for 0.6 and 0.4 to see the check fail.
+set input_share [expr {[info exists ::env(FLAT_BUDGET_INPUT)] ? $::env(FLAT_BUDGET_INPUT) : 0.6}]
+set output_share [expr {[info exists ::env(FLAT_BUDGET_OUTPUT)] ? $::env(FLAT_BUDGET_OUTPUT) : 0.4}]
+set period [get_property [get_clocks clk] period]
+set limits [dict create input_max [expr {$input_share * $period}] input_min -20.0 \
+  output_max [expr {$output_share * $period}] output_min 0.0]
+puts $report "port budgets in $mode (ps from the mean clock arrival of the copy's registers):"
+puts $report [format "  %-9s %7s  %-26s %7s  %-26s %7s  %-26s %7s  %-26s" copy mean \
+  "latest input (<= [ps [dict get $limits input_max]])" "" "earliest input (>= -20.0)" "" \
+  "latest output (<= [ps [dict get $limits output_max]])" "" "earliest output (>= 0.0)"]
+set over {}
+set scan_lines {}
+foreach instance $partitions {
+  if {$instance in $::flat_ideal} {
+    set mean $::flat_ideal_latency
+  } else {
+    set sum 0.0
+    set pins [partition_clock_pins $instance]
+    foreach pin $pins {
+      set sum [expr {$sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+    }
+    set mean [expr {$sum / [llength $pins]}]
+  }
+  set found [dict create input_max {-1e9 ""} input_min {1e9 ""} output_max {-1e9 ""} output_min {1e9 ""}]
+  set scan [dict create input_max {-1e9 ""} input_min {1e9 ""}]
+  foreach pin [get_pins $instance/*] {
+    set name [get_property $pin name]
+    if {$name eq "clk"} {
+      continue
+    }
+    set direction [get_property $pin direction]
+    set late [tcl::mathfunc::max [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]
+    set early [tcl::mathfunc::min [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]]
+    if {abs($late) > 1e20 || abs($early) > 1e20} {
+      continue
+    }
+    if {$mode eq "func" && $direction eq "input" && [string match scan_in* $name]} {
+      set table scan
     } else {
-      set sum 0.0
-      set pins [partition_clock_pins $instance]
-      foreach pin $pins {
-        set sum [expr {$sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
-      }
-      set mean [expr {$sum / [llength $pins]}]
+      set table found
     }
-    set found [dict create input_max {-1e9 ""} input_min {1e9 ""} output_max {-1e9 ""} output_min {1e9 ""}]
-    foreach pin [get_pins $instance/*] {
-      if {[get_property $pin name] eq "clk"} {
-        continue
-      }
-      set direction [get_property $pin direction]
-      set late [tcl::mathfunc::max [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]
-      set early [tcl::mathfunc::min [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]]
-      if {abs($late) > 1e20 || abs($early) > 1e20} {
-        continue
-      }
-      if {$late - $mean > [lindex [dict get $found ${direction}_max] 0]} {
-        dict set found ${direction}_max [list [expr {$late - $mean}] [get_property $pin name]]
-      }
-      if {$early - $mean < [lindex [dict get $found ${direction}_min] 0]} {
-        dict set found ${direction}_min [list [expr {$early - $mean}] [get_property $pin name]]
-      }
+    if {$late - $mean > [lindex [dict get [set $table] ${direction}_max] 0]} {
+      dict set $table ${direction}_max [list [expr {$late - $mean}] $name]
     }
-    set line [format "  %-9s %7s" $instance [ps $mean]]
-    foreach key {input_max input_min output_max output_min} {
-      lassign [dict get $found $key] value name
-      append line [format "  %-26s %7s" $name [ps $value]]
+    if {$early - $mean < [lindex [dict get [set $table] ${direction}_min] 0]} {
+      dict set $table ${direction}_min [list [expr {$early - $mean}] $name]
     }
+  }
+  set line [format "  %-9s %7s" $instance [ps $mean]]
+  foreach key {input_max input_min output_max output_min} {
+    lassign [dict get $found $key] value name
+    append line [format "  %-26s %7s" $name [ps $value]]
+    if {$name eq ""} {
+      continue
+    }
+    set limit [dict get $limits $key]
+    if {([string match *_max $key] && $value > $limit) || ([string match *_min $key] && $value < $limit)} {
+      lappend over "$instance $name [ps $value] ps against [ps $limit]"
+    }
+  }
+  puts $report $line
+  if {$mode eq "func"} {
+    lassign [dict get $scan input_max] late_value late_name
+    lassign [dict get $scan input_min] early_value early_name
+    lappend scan_lines [format "  %-9s latest %-14s %7s  earliest %-14s %7s" $instance \
+      $late_name [ps $late_value] $early_name [ps $early_value]]
+  }
+}
+if {$mode eq "func"} {
+  puts $report "scan inputs in func, no budget (scan_en held low; their budget is read in shift):"
+  foreach line $scan_lines {
     puts $report $line
   }
+}
+if {[llength $over]} {
+  set failed 1
+  puts $report "ports outside their budget: FAIL"
+  foreach line $over {
+    puts $report "  $line"
+  }
+} else {
+  puts $report "ports within their budget: PASS"
 }
 
 close $report

@@ -7,10 +7,11 @@ export DESIGN_NAME = guayas_hes
 export PLATFORM = asap7
 export SDC_FILE = $(HES_FLOW_DIR)/common/constraints.sdc
 
-# libraries, with the partitions' views. The timing views are copies that carry each
-# partition's clock tree (partition_view.py, run by make).
+# libraries, with the partitions' views. The layout reads copies that carry each
+# partition's clock tree and input budget (partition_view.py, run by make). The top's
+# own hand-off views are written with the partitions' own views (HANDOFF=1).
 partition_views = $(HES_FLOW_DIR)/../build/pnr/$1/$1
-timing_views = $(HES_FLOW_DIR)/../build/pnr/guayas_hes/views/$1
+timing_views = $(if $(HANDOFF),$(call partition_views,$1),$(HES_FLOW_DIR)/../build/pnr/guayas_hes/views/$1)
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDITIONAL_LEFS = $(call partition_views,hes_lane).lef $(call partition_views,hes_policy).lef
@@ -59,7 +60,7 @@ export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 20
 export CLOCK_SKEW_AIM = 25
-export CLOCK_SLEW_AIM = 70
+export CLOCK_SLEW_AIM = 40
 
 # Timing repair waits for POST_CTS_TCL, which reads the constraints again so that the
 # port budgets count from the tree's mean arrival.

@@ -40,15 +40,6 @@ foreach level {hes_lane hes_policy guayas_hes} {
 }
 link_design guayas_hes
 
-set ::clock_tree_built 1
-read_sdc [file normalize $::env(HES_FLOW_DIR)/../constraints/guayas_hes.$mode.sdc]
-
-# The partitions' own constraints give their SRAMs, which have a typical view only, 10%
-# each way. The top's constraints do not name them.
-set srams [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
-set_timing_derate -early -cell_delay 0.90 $srams
-set_timing_derate -late -cell_delay 1.10 $srams
-
 # Parasitics of each routed level, a partition's once for every copy
 dict for {level entry} $::flat_levels {
   lassign $entry stage netlist spef
@@ -63,6 +54,17 @@ dict for {level entry} $::flat_levels {
     }
   }
 }
+
+# The port budgets count from the mean clock arrival, which is read on the parasitics.
+set ::clock_tree_built 1
+read_sdc [file normalize $::env(HES_FLOW_DIR)/../constraints/guayas_hes.$mode.sdc]
+
+# The partitions' own constraints give their SRAMs, which have a typical view only, 10%
+# each way. The top's constraints do not name them.
+set srams [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+set_timing_derate -early -cell_delay 0.90 $srams
+set_timing_derate -late -cell_delay 1.10 $srams
+
 set_propagated_clock [all_clocks]
 
 # Registers of one partition copy, by their clock pins

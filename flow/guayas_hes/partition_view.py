@@ -1,9 +1,21 @@
 #!/usr/bin/env python3
-"""Timing view of a partition for the top, with a stand-in clock tree where it has none."""
+"""Timing view of a partition for the top's layout, with a stand-in clock tree where it
+has none, and with the partition's input budget as the setup of its inputs.
+
+The view that write_timing_model gives holds the partition's own paths: an input's setup
+is that of the first register behind it, which is often a few tens of ps. The partition
+was closed with its inputs arriving by a share of the period after the mean clock
+arrival of its registers (doc/budgets.rst), and with --budget-input the view asks that
+of the top: every input's setup is raised to what makes it due at that share. The setup
+of an input is counted against the capture clock at the view's earliest tree latency, so
+the budget's setup is (1 - share) * period - (latest - earliest) / 2, with the two tree
+latencies read at the middle of their tables. Inputs that match --budget-exempt keep
+their own setup. Sign-off times the top with the partitions' own views, never these.
+"""
 
 import argparse
+import fnmatch
 import re
-import shutil
 import sys
 
 CAPACITANCE = ("capacitance", "rise_capacitance", "fall_capacitance",
@@ -74,21 +86,88 @@ def add_to_tables(arc, names, delta):
     return arc
 
 
+def middle_value(pin, kind):
+    """Value at the middle of the pin's min or max clock_tree_path tables."""
+    values = []
+    for start, end in groups(pin, "timing"):
+        arc = pin[start:end]
+        if re.search(kind + r"_clock_tree_path\s*;", arc):
+            for numbers in re.findall(r"values\s*\(([^)]*)\)", arc):
+                table = [float(value) for value in re.findall(r"[-0-9.e]+", numbers)]
+                values.append(table[len(table) // 2])
+    return max(values) if values else 0.0
+
+
+def raise_tables(arc, names, floor):
+    """The arc with every value of the named tables raised to at least floor."""
+    def lift(match):
+        numbers = re.sub(r"[-0-9.]+(?:e[-+]?\d+)?",
+                         lambda number: f"{max(float(number.group(0)), floor):.4f}", match.group(2))
+        return match.group(1) + numbers + match.group(3)
+
+    for name in names:
+        for start, end in reversed(groups(arc, name)):
+            table = re.sub(r"(values\s*\()([^)]*)(\))", lift, arc[start:end])
+            arc = arc[:start] + table + arc[end:]
+    return arc
+
+
+def apply_budget(text, clock, period, share, exempt):
+    """The view with every input's setup to the clock raised to the budget's, and a count."""
+    start, end, _ = clock_pin(text)
+    pin = text[start:end]
+    spread = middle_value(pin, "max") - middle_value(pin, "min")
+    floor = (1.0 - share) * period - spread / 2
+    raised = 0
+    for pin_start, pin_end in reversed(groups(text, "pin")):
+        block = text[pin_start:pin_end]
+        name = re.match(r"pin\s*\(\s*\"?([^\")]+)", block).group(1)
+        if not re.search(r"^\s*direction\s*:\s*input\s*;", block, re.M) or name == clock:
+            continue
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in exempt):
+            continue
+        for arc_start, arc_end in reversed(groups(block, "timing")):
+            arc = block[arc_start:arc_end]
+            related = re.search(r"related_pin\s*:\s*\"?(\w+)", arc)
+            kind = re.search(r"timing_type\s*:\s*(\w+)", arc)
+            if related and related.group(1) == clock and kind and kind.group(1) == "setup_rising":
+                block = block[:arc_start] + raise_tables(arc, ("rise_constraint", "fall_constraint"),
+                                                         floor) + block[arc_end:]
+                raised += 1
+        text = text[:pin_start] + block + text[pin_end:]
+    return text, floor, raised
+
+
+def write(text, args, clock, message):
+    if args.budget_input is not None:
+        text, floor, raised = apply_budget(text, clock, args.budget_period, args.budget_input,
+                                           args.budget_exempt)
+        message += f"; input budget: setup of {raised} arcs raised to at least {floor:.1f}"
+    with open(args.output, "w") as output:
+        output.write(text)
+    print(f"{args.output}: {message}")
+
+
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("source")
     parser.add_argument("output")
     parser.add_argument("--latency", type=float, required=True,
                         help="partition latency at the slow corner, in the view's time unit")
     parser.add_argument("--reference", nargs=2, metavar=("SLOW", "CORNER"), required=True,
                         help="a routed partition's view at the slow corner and at this one")
+    parser.add_argument("--budget-input", type=float,
+                        help="share of the period by which an input is due after the mean clock arrival")
+    parser.add_argument("--budget-period", type=float, default=1000.0,
+                        help="clock period in the view's time unit")
+    parser.add_argument("--budget-exempt", nargs="*", default=[],
+                        help="patterns of inputs that keep their own setup")
     args = parser.parse_args()
 
     text = open(args.source).read()
     start, end, clock = clock_pin(text) or sys.exit(f"{args.source}: no clock pin")
     if tree_latency(text[start:end], "max") > 0:
-        shutil.copyfile(args.source, args.output)
-        print(f"{args.output}: clock tree of the view, {tree_latency(text[start:end], 'max'):.1f}")
+        write(text, args, clock, f"clock tree of the view, {tree_latency(text[start:end], 'max'):.1f}")
         return 0
 
     # A view written from the placement has an ideal clock: no latency, and a clock pin
@@ -145,9 +224,7 @@ def main():
         text = text[:arc_start] + add_to_tables(arc, names, sign * latency) + text[arc_end:]
         shifted += 1
 
-    with open(args.output, "w") as output:
-        output.write(text)
-    print(f"{args.output}: stand-in clock tree of {latency:.1f}, {shifted} arcs from {clock} moved")
+    write(text, args, clock, f"stand-in clock tree of {latency:.1f}, {shifted} arcs from {clock} moved")
     return 0
 
 
