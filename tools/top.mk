@@ -20,7 +20,7 @@ $(top_work)/views/$1_$2.lib: $(call pnr_work,$1)/$1_$2.lib $(tree_reference)_slo
   $(tree_reference)_$2.lib $(PNR_ROOT)/flow/guayas_hes/partition_view.py $(PNR_ROOT)/flow/guayas_hes/views.mk
 	@mkdir -p $$(dir $$@)
 	python3 $(PNR_ROOT)/flow/guayas_hes/partition_view.py $$< $$@ --latency $(PARTITION_TREE_LATENCY) \
-	  --reference $(tree_reference)_slow.lib $(tree_reference)_$2.lib
+	  --reference $(tree_reference)_slow.lib $(tree_reference)_$2.lib $(PARTITION_VIEW_BUDGET)
 endef
 $(foreach level,$(PNR_PARTITIONS),$(foreach corner,$(PNR_CORNERS),$(eval $(call top_view,$(level),$(corner)))))
 
@@ -89,3 +89,31 @@ clock-report-flat: $(top_level_files) $(PNR_ROOT)/flow/clock_report_flat.tcl
 	  CLOCK_REPORT=$(CLOCK_FLAT_REPORT) $(if $(CLOCK_INSERTION_LIMIT),CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT)) \
 	  $(if $(CLOCK_SKEW_LIMIT),CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT)); \
 	status=$$?; cat $(CLOCK_FLAT_REPORT); exit $$status
+
+# Hand-off views of the block for chip integration: the merged GDS, the top's LEF and its
+# Liberty at each corner (each written in a session of its own, with the partitions' own
+# views), every level's routed netlist and extracted parasitics, and the constraints of
+# each mode written out whole. MANIFEST lists each file's hash and the commit.
+HANDOFF_DIR = $(PNR_ROOT)/build/handoff
+handoff_levels = guayas_hes $(PNR_PARTITIONS)
+
+.PHONY: handoff
+handoff: $(call pnr_work,guayas_hes)/final.gds $(call pnr_work,guayas_hes)/final.def \
+  $(PNR_ROOT)/flow/common/abstract.tcl $(PNR_ROOT)/flow/guayas_hes/handoff_sdc.tcl
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	@for corner in $(PNR_CORNERS); do \
+	  $(call pnr_script,guayas_hes,abstract) HANDOFF=1 RUN_LOG_NAME_STEM=8_1_handoff_$$corner \
+	    CORNERS=$$corner VIEWS_FROM=routed >/dev/null || exit 1; \
+	  cp $(top_results)/guayas_hes_$$corner.lib $(HANDOFF_DIR)/; \
+	done
+	cp $(top_results)/guayas_hes.lef $(HANDOFF_DIR)/
+	@for mode in func shift; do \
+	  $(call top_script,guayas_hes/handoff_sdc) HANDOFF=1 RUN_LOG_NAME_STEM=8_2_handoff_$$mode \
+	    HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF_DIR)/guayas_hes.$$mode.sdc >/dev/null || exit 1; \
+	done
+	cp $(call pnr_work,guayas_hes)/final.gds $(HANDOFF_DIR)/guayas_hes.gds
+	$(foreach level,$(handoff_levels),cp $(call pnr_results,$(level))/6_final.v $(HANDOFF_DIR)/$(level).v;)
+	$(foreach level,$(handoff_levels),cp $(call pnr_results,$(level))/6_final.spef $(HANDOFF_DIR)/$(level).spef;)
+	@cd $(HANDOFF_DIR) && { echo "# Guayas-HES hand-off views, commit $$(git -C $(PNR_ROOT) rev-parse --short HEAD)$$(git -C $(PNR_ROOT) diff --quiet HEAD || echo ' with local changes')"; \
+	  sha256sum $$(ls | grep -v MANIFEST); } > MANIFEST
+	@cat $(HANDOFF_DIR)/MANIFEST
