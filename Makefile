@@ -22,6 +22,8 @@ help:
 	@echo "make mutants-LEVEL      sign-off mutants of one level"
 	@echo "make early-LEVEL        early sign-off of constraints and taps"
 	@echo "make synth-LEVEL, place-LEVEL, abstract-LEVEL, picture-LEVEL"
+	@echo "make signoff            every level rebuilt to GDS and signed off, partitions first"
+	@echo "make handoff            the hand-off views in build/handoff"
 	@echo "LEVEL is hes_lane, hes_policy or guayas_hes"
 
 # reference model and generated cases
@@ -96,3 +98,34 @@ test:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The whole sign-off, outside CI: every level is built to GDS from its sources and judged
+# by the sign-off command and the project's own checks, the partitions first, since the
+# top reads their views. Every step runs even after a failure, and the verdicts and a
+# count follow. A sign-off run whose failures are all in signoff/pending ends OPEN.
+SIGNOFF_RUN_CORES ?= 8
+signoff_level_steps = route-$1 gds-$1 picture-routed-$1 clock-report-$1 check-routed-$1 \
+  scan-flush-routed-$1 signoff-run-$1
+SIGNOFF_STEPS := $(call signoff_level_steps,hes_lane) abstract-hes_lane \
+  $(call signoff_level_steps,hes_policy) abstract-hes_policy \
+  $(call signoff_level_steps,guayas_hes) flat-timing clock-report-flat bus-report reset-x handoff
+
+.PHONY: signoff
+signoff:
+	@passed=0; failed=0; rm -f build/signoff/verdicts.txt; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== make $$step"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "=== $$step passed in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    failed=$$((failed + 1)); echo "=== $$step FAILED in $$(( $$(date +%s) - start )) s"; \
+	  fi; \
+	done; \
+	cat build/signoff/verdicts.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+signoff-run-%:
+	@mkdir -p build/signoff
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_RUN_CORES) --out build/signoff/$* 2>&1 | tee build/signoff/$*.log; \
+	status=$${PIPESTATUS[0]}; tail -1 build/signoff/$*.log >> build/signoff/verdicts.txt; exit $$status
