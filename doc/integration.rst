@@ -1,7 +1,7 @@
 Guayas-HES integration notes
 ============================
 
-Guayas-HES is delivered as one hard block, ``guayas_hes``, about 182 x 364 um
+Guayas-HES is delivered as one hard block, ``guayas_hes``, 179.28 x 358.56 um
 in ASAP7, placed once for each ingress pipeline. Descriptors from the parser
 enter on the west edge and rewrites to the deparser leave on the east edge. The
 AHB-Lite table port, both clocks, both resets and the scan ports are on the
@@ -74,7 +74,9 @@ inside is at most 590 ps, derated at SS. The parser's registers that drive our
 descriptor inputs and the deparser's registers that take our outputs must be
 balanced to the same 590 ps. The budgets above count from our registers, and
 with a minimum outside delay of 0, a parser clocked well before us would break
-hold and a deparser clocked well before us would eat into its 450 ps.
+hold and a deparser clocked well before us would eat into its 450 ps. On the
+layout of commit 43dd723 the flat clock report reads 385.1 ps of insertion at
+most and 83.2 ps of skew over both levels.
 
 Both clocks must run whenever either reset is low, because the flops reset on
 clock edges and the minimum lengths below count edges of both clocks.
@@ -208,46 +210,67 @@ logic and 25 in the fabric logic. Chain 25 is clocked by ``hclk`` and all
 others by ``clk``. To shift, hold ``rst_n`` and ``hresetn`` high, set
 ``scan_en`` high and run both clocks at 100 MHz. ``scan_en`` must be low in
 functional use. The scan flops have an inverted output, so a chain with an odd
-number of flops returns its data inverted. The chain lengths come with the
-netlist. Only the shift is timed, and there is no capture mode at speed.
+number of flops returns its data inverted. In the routed netlists the lanes'
+chains hold 683 flops each, the policy's 736 or 737 (chains 16, 17, 19 and 20
+hold 736, chains 18 and 21 hold 737), the top's core chains 709, 709 and 710,
+and the fabric chain 597. Only the shift is timed, and there is no capture mode
+at speed.
 
 Power
 -----
 
-The block's grid is an M8 and M9 mesh meant to be fed from bump rows over the
-block. The block keeps its static IR drop within 3% per rail from the bumps to
-its cells, and the drop up to the bumps is the chip's. For IR analysis the
-macros count 2.0 mW for each 256x128 and 1.2 mW for each 256x64, 28.8 mW in
-all. No power figure for the logic exists yet, and figures that include the
-macros will be estimates, since their Liberty is typical-corner only.
+The block's grid is an M8 and M9 mesh fed from bump rows over the block. The
+M9 straps run north to south, a VSS and a VDD strap 2.6 um apart in each pair
+and a pair every 20.16 um, with the first VSS strap centred 4.0 um from the
+west edge. The bump rows stand 20 um apart and alternate between the rails:
+VDD bumps at y = 20, 60, ... 340 um and VSS bumps at y = 40, 80, ... 320 um on
+every strap of their rail, each a 16 um pad landing on its own strap. The chip
+must provide these bumps, or an equivalent feed into every M9 strap at least
+every 40 um.
+
+The block keeps its static IR drop within 3% per rail from the bumps to its
+cells: 2.0% in the top's grid and 1.0% inside each partition. The drop up to
+the bumps is the chip's. The top's sign-off run of the rebuilt layout read
+93.2 mW at the typical corner on the testbench's workload (6.9 mW in each lane
+and 62.0 mW in the policy, from their own runs) and a drop of 1.27% on VDD and
+1.66% on VSS in the top's grid. Every figure that includes the SRAMs is an
+estimate, since their Liberty is typical-corner only.
 
 Hand-off views
 --------------
 
-The flow is being brought up, and none of these views exists yet.
+``make handoff`` writes the views into ``build/handoff``, with a ``MANIFEST``
+of their SHA-256 hashes and the commit they were built from.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - file
      - contents
-     - status
    * - GDS
+     - ``guayas_hes.gds``
      - the top with the four lanes and the policy partition merged in
-     - not yet built
    * - LEF
-     - abstract of ``guayas_hes``: outline, pins and blockages
-     - not yet built
+     - ``guayas_hes.lef``
+     - abstract of ``guayas_hes``: outline, pins and obstructions on every
+       layer up to M9
    * - Liberty
-     - timing model of ``guayas_hes`` at the slow and fast corners, in the
-       ``func`` mode
-     - not yet built
+     - ``guayas_hes_slow.lib``, ``guayas_hes_fast.lib``,
+       ``guayas_hes_typical.lib``
+     - timing model of ``guayas_hes`` at each corner, each written with that
+       corner alone and without an outside driver on the clock ports, with
+       ``scan_en`` left free
    * - netlist
-     - Verilog of the top and of each partition, with scan
-     - not yet built
+     - ``guayas_hes.v``, ``hes_lane.v``, ``hes_policy.v``
+     - routed Verilog of the top and of each partition, with scan, clock
+       trees and fill
    * - SPEF
-     - parasitics of each level at each corner
-     - not yet built
+     - ``guayas_hes.spef``, ``hes_lane.spef``, ``hes_policy.spef``
+     - extracted parasitics of each level; a partition's file serves every
+       copy (``read_spef -path``)
    * - SDC
-     - the block's constraints for the ``func`` and ``shift`` modes
-     - not yet built
+     - ``guayas_hes.func.sdc``, ``guayas_hes.shift.sdc``
+     - the block's constraints for each mode, written out whole, with the
+       port delays referenced to a register clock pin near the mean clock
+       arrival
