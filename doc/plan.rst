@@ -389,7 +389,7 @@ Sizes
 
 The first estimates counted 0.12 um2 a cell with scan. The first synthesis
 (slow corner, registers kept, before scan and layout) gave far fewer cells, and
-the outlines below follow the layout flow's floorplans (flow/README.rst).
+the outlines below follow the layout flow's floorplans ("Layout flow").
 
 .. list-table::
    :header-rows: 1

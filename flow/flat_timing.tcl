@@ -93,7 +93,7 @@ foreach side {setup hold} {
 
 # Port budgets of each copy. A partition was closed with its inputs arriving at 60% of the
 # period after the mean clock arrival of its registers and no earlier than 20 ps before it,
-# and with its outputs due by 40% and held to the edge (doc/budgets.rst). The arrivals at
+# and with its outputs due by 40% and held to the edge ("Guayas-HES port budgets"). The arrivals at
 # each copy's ports are read here against that mean, in each mode with that mode's clk
 # period, and a port outside its budget fails the run. In func, scan_en is held low by
 # case analysis, so a scan input reaches no register there: the scan inputs have no func

@@ -17,7 +17,7 @@ reached; area is standard-cell area in um2 as the run reports it.
      - overflow
      - DRC
      - area
-   * - first placement (first_placement.rst)
+   * - first placement ("First placement of every level")
      - 68b949b
      - hes_lane
      - global placement
@@ -57,7 +57,7 @@ reached; area is standard-cell area in um2 as the run reports it.
      - 0 over the tracks, 6 gcell edges over the reserve
      - 0
      - 3,383
-   * - first route of the lane (hes_lane_first_route.rst)
+   * - first route of the lane ("First routed lane")
      - ca9556b
      - hes_lane
      - sign-off
@@ -67,7 +67,7 @@ reached; area is standard-cell area in um2 as the run reports it.
      - 0
      - 0
      - 1,786
-   * - first route of the top (guayas_hes_first_route.rst)
+   * - first route of the top ("First routed top")
      - 9270700
      - guayas_hes
      - detailed route, flat timing

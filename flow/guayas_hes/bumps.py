@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Write the [power] section of signoff/guayas_hes.toml: the top's bumps as feed points.
 
-The bumps follow the power grid section of the plan (doc/plan.rst). The bump rows
+The bumps follow "Guayas-HES plan", Power grid. The bump rows
 stand 20 um apart and alternate between the rails, so that each rail has a bump
 every 40 um along each of its nine M9 straps: VDD at y = 20, 60, ... 340 um (81
 bumps) and VSS at y = 40, 80, ... 320 um (72 bumps). A bump's pad is 16 um across

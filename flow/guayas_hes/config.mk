@@ -23,7 +23,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(call timing_views,hes_lane)_fast.
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(call timing_views,hes_lane)_typical.lib \
   $(call timing_views,hes_policy)_typical.lib
 # Wire values: the partitions' settings. From the first repair on, the make rules of the
-# layout tool add its reading of the extraction rules (tools/README.rst).
+# layout tool add its reading of the extraction rules ("Tools").
 export LAYER_PARASITICS_FILE = $(HES_FLOW_DIR)/common/parasitics.tcl
 
 # floorplan: two rows of margin at the north edge keep the M7 straps off the pins

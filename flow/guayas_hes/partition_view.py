@@ -5,7 +5,7 @@ has none, and with the partition's input budget as the setup of its inputs.
 The view that write_timing_model gives holds the partition's own paths: an input's setup
 is that of the first register behind it, which is often a few tens of ps. The partition
 was closed with its inputs arriving by a share of the period after the mean clock
-arrival of its registers (doc/budgets.rst), and with --budget-input the view asks that
+arrival of its registers ("Guayas-HES port budgets", Budget), and with --budget-input the view asks that
 of the top: every input's setup is raised to what makes it due at that share. The setup
 of an input is counted against the capture clock at the view's earliest tree latency, so
 the budget's setup is (1 - share) * period - (latest - earliest) / 2, with the two tree
