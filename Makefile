@@ -12,7 +12,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
 CHECK_DIR := build/checks
 
-.PHONY: help test model-check cases bench-all early-all ci-floorplan-hes_lane
+.PHONY: help test model-check bump-check cases bench-all early-all ci-floorplan-hes_lane
 
 help:
 	@echo "make test               the checks that CI runs on every landing"
@@ -81,8 +81,12 @@ ci-floorplan-hes_lane: place-hes_lane
 equiv-placed-hes_lane: place-hes_lane
 	$(MAKE) --no-print-directory equiv-hes_lane EQ_NETLIST=build/pnr/hes_lane/placed.v
 
+# the top's bump feed points in its sign-off configuration, against their generator
+bump-check:
+	python3 flow/guayas_hes/bumps.py --check
+
 # what CI runs: every step, even after a failure, then a count
-TEST_STEPS := model-check bench-guayas_hes bench-hes_lane bench-hes_policy \
+TEST_STEPS := model-check bump-check bench-guayas_hes bench-hes_lane bench-hes_policy \
   place-hes_lane equiv-placed-hes_lane early-hes_lane early-hes_policy early-guayas_hes \
   ci-floorplan-hes_lane mutants-guayas_hes mutants-hes_lane mutants-hes_policy
 
