@@ -107,3 +107,14 @@ reached; area is standard-cell area in um2 as the run reports it.
      - 0
      - 16,155 V6 spacing markers in the grid
      - 1,815
+   * - rebuilt top, recorded sign-off ("Top grid, budgets and clock at the pins",
+       excerpts/guayas_hes_signoff_pass.txt)
+     - 69d8965 (layout of 43dd723)
+     - guayas_hes
+     - SIGNOFF PASS
+     - +110.4 (top), +60.4 (flat)
+     - 0
+     - +13.8 (FF), +9.4 (flat FF)
+     - 0
+     - 0
+     - 1,921

@@ -1,19 +1,19 @@
 name,figure,value
 guayas_hes,bench_headers_per_kcycle,2000
 guayas_hes,bench_latency_max_cycles,17
-guayas_hes,cell_area_um2,1814.9
+guayas_hes,cell_area_um2,1920.99
 guayas_hes,core_area_um2,64185.8
 guayas_hes,die_area_um2,64282.6
 guayas_hes,excepted_endpoints,2180
 guayas_hes,exceptions,8
-guayas_hes,hold_slack_ns,0.013109
+guayas_hes,hold_slack_ns,0.013803
 guayas_hes,max_delays_ns,1
 guayas_hes,period_ns,1
-guayas_hes,power_mw,93.3219
-guayas_hes,setup_slack_ns,0.108112
+guayas_hes,power_mw,93.5053
+guayas_hes,setup_slack_ns,0.110416
 guayas_hes,synth_cells,6935
 guayas_hes,timed_endpoints,16912
-guayas_hes,wire_length_um,279656
+guayas_hes,wire_length_um,291619
 hes_lane,bench_headers_per_kcycle,2000
 hes_lane,bench_latency_max_cycles,17
 hes_lane,cell_area_um2,1786.31
