@@ -108,13 +108,12 @@ test:
 # top reads their views. Every step runs even after a failure, and the verdicts and a
 # count follow. A sign-off run whose failures are all in signoff/pending ends OPEN.
 SIGNOFF_RUN_CORES ?= 8
-# The top's own clock report would take the partitions' clock pins for sinks, so the
-# flat report over both levels stands in for it.
-signoff_level_steps = route-$1 gds-$1 picture-routed-$1 check-routed-$1 scan-flush-routed-$1
-SIGNOFF_STEPS := $(call signoff_level_steps,hes_lane) clock-report-hes_lane signoff-run-hes_lane \
-  abstract-hes_lane $(call signoff_level_steps,hes_policy) clock-report-hes_policy \
-  signoff-run-hes_policy abstract-hes_policy $(call signoff_level_steps,guayas_hes) \
-  flat-timing clock-report-flat bus-report signoff-run-guayas_hes reset-x handoff
+signoff_level_steps = route-$1 gds-$1 picture-routed-$1 clock-report-$1 check-routed-$1 \
+  scan-flush-routed-$1
+SIGNOFF_STEPS := $(call signoff_level_steps,hes_lane) signoff-run-hes_lane abstract-hes_lane \
+  $(call signoff_level_steps,hes_policy) signoff-run-hes_policy abstract-hes_policy \
+  $(call signoff_level_steps,guayas_hes) flat-timing clock-report-flat bus-report \
+  signoff-run-guayas_hes reset-x handoff
 
 .PHONY: signoff
 signoff:

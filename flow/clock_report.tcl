@@ -42,7 +42,21 @@ if {$mode eq "func" && $corner eq "slow"} {
       }
     }
   }
+  # A hardened partition's clock pin is no sink of this level: the registers behind it
+  # are judged over both levels by the flat clock report, so its arrival is listed apart.
   set srams {}
+  set partitions {}
+  set counted {}
+  foreach pin $sinks {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {$master in $blocks && ![string match fakeram* $master]} {
+      lappend partitions [list [get_full_name $pin] [get_property $pin arrival_max_rise] \
+        [get_property $pin arrival_min_rise]]
+    } else {
+      lappend counted $pin
+    }
+  }
+  set sinks $counted
   foreach pin $sinks {
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
@@ -101,6 +115,10 @@ if {$mode eq "func" && $corner eq "slow"} {
   foreach sram $srams {
     lassign $sram name late early
     puts $report "  SRAM        $name late [ps $late] ps, early [ps $early] ps"
+  }
+  foreach partition $partitions {
+    lassign $partition name late early
+    puts $report "  partition   $name late [ps $late] ps, early [ps $early] ps (its registers: flat report)"
   }
 }
 
