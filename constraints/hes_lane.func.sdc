@@ -4,10 +4,9 @@ create_clock -name clk -period 1000 [get_ports clk]
 
 source [file join [file dirname [info script]] common.sdc]
 
-# The template SRAM has a typical-corner view only, so its delays get 10% each way.
-set sram [get_lib_cells */fakeram_256x128]
-set_timing_derate -early -cell_delay 0.90 $sram
-set_timing_derate -late -cell_delay 1.10 $sram
+# template SRAM, a typical view only, derated to the corner
+set srams [get_lib_cells */fakeram_256x128]
+source [file join [file dirname [info script]] sram_corners.sdc]
 
 # scan_en is low whenever the block does its job, so the scan muxes and the clock
 # gates' test enables are timed in their functional state.

@@ -712,6 +712,144 @@ clock tree cannot lend time to the long buses. Hold across a partition boundary
 has to close inside the skew, and boundary buses get their hold buffers on the
 receiving side.
 
+Timing at the corners
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off times every level at SS (0.63 V, 100 C), TT and FF, but the SRAM
+macros come with a typical view only (0.7 V, 25 C). We scale their delays and
+their setup and hold values to each corner by the ratios that the kit's own
+cells show between that corner and TT. ``flow/corner_ratios.py`` reads these
+ratios from the NLDM tables of the scan flop SDFHx1 (RVT and LVT), which makes
+up nearly every register, the plain flop DFFHQNx1 (RVT), the data buffers
+BUFx2 and BUFx4 (RVT) and the clock buffers BUFx4 and BUFx6f (LVT). At TT the
+routed lane and policy show 14 to 319 ps (nearly all below 160 ps) at an SRAM's
+inputs, 29 to 44 ps at its clock pin and 1.6 to 46 fF on its read nets, so the
+table points are input slews of 10 to 160 ps, clock slews of 20 to 80 ps and
+loads of 2.88 to 46.08 fF. A setup or hold value is the difference of two delays, so only points
+whose TT value is at least 10 ps count. ``python3 flow/corner_ratios.py``
+prints the ratios and writes them per cell, with the points used, to
+``doc/corner_ratios.inc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arcs
+     - ratio to TT at SS
+     - ratio to TT at FF
+   * - flop clock to output
+     - 1.403 to 1.574
+     - 0.681 to 0.749
+   * - buffer
+     - 1.227 to 1.576
+     - 0.681 to 0.823
+   * - flop setup
+     - 0.969 to 2.016
+     - 0.521 to 1.103
+   * - flop hold
+     - 1.155 to 1.609
+     - 0.686 to 0.985
+
+Late delays take the largest delay ratio and early delays the smallest. Both
+then carry the 5% OCV and 10% for the missing view, so the late derate at SS
+is 1.576 x 1.05 x 1.10 = 1.82 and the early one at FF is 0.681 x 0.95 x 0.90 =
+0.58. A larger setup or hold value is the pessimistic side of its check, so
+setup (checked on late paths) and hold (on early paths) both take the largest
+ratio, with the same margins. The flops' hold shrinks at FF, to 0.985 of TT at
+most, so the SRAMs keep their TT hold there and get the margins alone. The
+ratios alone would give an early derate of 1.04 at SS and a late one of 0.96
+at FF. The sign-off's sdc check wants at least 10% each way, as a plain factor,
+on an instance that has a typical view only, and it refused such values (1.08
+and 0.94 in a first run on the lane), so those two stay at 0.90 and 1.10. It
+accepts the derates on the check arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - delay, early
+     - delay, late
+     - hold check (early)
+     - setup check (late)
+   * - SS
+     - 0.90
+     - 1.82
+     - 1.86
+     - 2.33
+   * - TT
+     - 0.85
+     - 1.16
+     - 1.16
+     - 1.16
+   * - FF
+     - 0.58
+     - 1.10
+     - 1.16
+     - 1.28
+
+The SRAM's 218 ps from clock to read data thus becomes 196 to 397 ps at SS and
+126 to 240 ps at FF, and its setup and hold of 50 ps become 117 ps and 93 ps at
+SS. ``constraints/sram_corners.sdc`` holds these figures for every reader.
+Sign-off and the flow's one-corner sessions (partition views, routed reports,
+clock report, flat timing) take the row of their corner. The layout flow times
+slow and fast in one session and synthesis names no corner, so they take the
+worst of their rows on each side, which is the late and check figures of SS and
+the early delay of FF.
+
+The clock tree's slew is limited to 80 ps on every level and at every corner,
+which binds at SS. At 80 ps the scan flop's clock to output at SS is 20% above
+its value at a 5 ps edge (at 5.76 fF), and it grows by about 0.27 ps for each
+further ps of slew. The clock buffers' output slews are 1.3 to 1.5 times longer
+at SS than at TT, so 80 ps at SS also keeps the tree within the sign-off's own
+60 ps on clock pins at TT. The timer's own slew check leaves a clock-path limit
+out, so the clock script judges every pin of each tree (port, buffers, gates
+and the clock pins of registers, SRAMs and partitions) at each corner and mode.
+
+On the current routed layouts these figures open the misses below (sign-off
+with ``--only sdc,slack,clocks,electrical``, and the clock script on each
+routed level). The slacks rest on the typical SRAM view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - check
+     - with 10% each way (ps)
+     - now (ps)
+   * - ``hes_policy``
+     - setup at SS, header SRAM read to ``raw_parity`` and ``raw_syndrome``
+     - 120.8
+     - -36.2, five endpoints, -137.4 in all
+   * - ``hes_policy``
+     - setup at SS, list SRAM read
+     - 259.2
+     - 102.2
+   * - ``hes_lane``
+     - setup at SS, template SRAM read
+     - 558.6
+     - 401.6
+   * - ``hes_policy``
+     - hold at FF into an SRAM
+     - 16.4
+     - 8.4
+   * - ``hes_lane``
+     - hold at FF into the SRAM
+     - 19.1
+     - 11.1
+   * - ``hes_lane``
+     - clock-tree slew at SS
+     - not checked
+     - 86.0 at the template SRAM's clock buffer, one pin over
+   * - ``hes_policy``
+     - clock-tree slew
+     - not checked
+     - 94.1 at the leaf buffers of one gated branch, 13 pins over at SS
+       (5 at TT, 2 at FF)
+   * - ``guayas_hes``
+     - clock-tree slew at SS
+     - not checked
+     - 83.2 at a table controller clock gate and its root buffer, two pins
+       over
+
 Power grid
 ----------
 

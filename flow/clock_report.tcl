@@ -122,7 +122,8 @@ if {$mode eq "func" && $corner eq "slow"} {
   }
 }
 
-# Clock-path slew is checked only where the constraints limit it.
+# Clock-tree slew against the constraints' clock-path limit, read back as the timer holds
+# it. Every level sets one, so a missing limit fails.
 set written $::env(OBJECTS_DIR)/clock_report_$mode.sdc
 write_sdc $written
 set source [open $written]
@@ -138,41 +139,78 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 if {$limit eq ""} {
-  puts $report "clock-tree slew at $corner in $mode: no clock-path limit in the constraints, not checked"
+  set failed 1
+  puts $report "clock-tree slew at $corner in $mode: no clock-path limit in the constraints: FAIL"
 } else {
-  # Every pin of the tree, from each clock source through buffers, gates and muxes down
-  # to the register clock pins.
+  # Every pin of the tree, from each clock source through buffers, inverters, gates and
+  # muxes to the clock pins of registers, SRAMs and partitions. A cell is passed through
+  # where its output still carries a clock.
   set pins {}
-  set queue [get_property [all_clocks] sources]
+  set queue {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set pins [get_full_name $source] $source
+      lappend queue $source
+    }
+  }
   while {[llength $queue]} {
     set queue [lassign $queue driver]
-    if {[dict exists $pins [get_full_name $driver]]} {
-      continue
+    if {[get_property $driver is_port]} {
+      set net [get_nets -quiet [get_full_name $driver]]
+    } else {
+      set net [get_nets -quiet -of_objects $driver]
     }
-    dict set pins [get_full_name $driver] $driver
-    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {[dict exists $pins [get_full_name $load]]} {
+        continue
+      }
       dict set pins [get_full_name $load] $load
-      if {![get_property $load is_register_clock]} {
-        lappend queue {*}[get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]
+      foreach output [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction == output"] {
+        if {[llength [get_property $output clocks]] && ![dict exists $pins [get_full_name $output]]} {
+          dict set pins [get_full_name $output] $output
+          lappend queue $output
+        }
       }
     }
   }
+
+  # A register clock pin that the walk did not reach means a part of the tree is unjudged.
+  set missed {}
+  foreach pin [all_registers -clock_pins] {
+    if {![dict exists $pins [get_full_name $pin]]} {
+      lappend missed [get_full_name $pin]
+    }
+  }
+  if {[llength $missed]} {
+    set failed 1
+    puts $report "clock-tree slew at $corner in $mode: [llength $missed] clock pins not reached from\
+      a clock source, [lindex $missed 0] first: FAIL"
+  }
+
+  set over {}
   set worst 0.0
   set worst_pin ""
-  set over 0
-  foreach pin [dict values $pins] {
+  dict for {name pin} $pins {
     set slew [get_property $pin slew_max]
     if {$slew > $limit} {
-      incr over
+      lappend over [list $name $slew]
     }
     if {$slew > $worst} {
       set worst $slew
-      set worst_pin [get_full_name $pin]
+      set worst_pin $name
     }
   }
-  set count [dict size $pins]
-  puts $report "clock-tree slew at $corner in $mode, $count pins: worst [ps $worst] ps at $worst_pin,\
-    $over over the limit of $limit: [verdict $worst $limit]"
+  puts $report "clock-tree slew at $corner in $mode, [dict size $pins] pins, limit [ps $limit] ps:\
+    worst [ps $worst] ps at $worst_pin, [llength $over] over: [verdict $worst $limit]"
+  set listed 0
+  foreach entry [lsort -real -decreasing -index 1 $over] {
+    if {[incr listed] > 20} {
+      puts $report "  and [expr {[llength $over] - 20}] more"
+      break
+    }
+    lassign $entry name slew
+    puts $report "  over        [ps $slew] ps at $name"
+  }
 }
 
 close $report

@@ -26,6 +26,11 @@ close $source
 close $constraints
 read_sdc $::env(OBJECTS_DIR)/abstract.sdc
 
+# The flow's copy holds the SRAM derates of the slow and fast corners at once. The view
+# is of the one corner in CORNERS, so its SRAMs take that corner's own.
+set srams [get_lib_cells -quiet {*/fakeram_256x64 */fakeram_256x128}]
+source [file join $::env(HES_FLOW_DIR) .. constraints sram_corners.sdc]
+
 if {$routed} {
   read_spef $::env(RESULTS_DIR)/6_final.spef
   set_propagated_clock [all_clocks]

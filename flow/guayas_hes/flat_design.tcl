@@ -59,11 +59,10 @@ dict for {level entry} $::flat_levels {
 set ::clock_tree_built 1
 read_sdc [file normalize $::env(HES_FLOW_DIR)/../constraints/guayas_hes.$mode.sdc]
 
-# The partitions' own constraints give their SRAMs, which have a typical view only, 10%
-# each way. The top's constraints do not name them.
+# The top's constraints do not name the partitions' SRAMs, so they get the corner's SRAM
+# derates here, as in the partitions' own constraints.
 set srams [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
-set_timing_derate -early -cell_delay 0.90 $srams
-set_timing_derate -late -cell_delay 1.10 $srams
+source [file normalize $::env(HES_FLOW_DIR)/../constraints/sram_corners.sdc]
 
 set_propagated_clock [all_clocks]
 
