@@ -18,10 +18,12 @@ foreach vt {LVT RVT SLVT} {
 read_liberty $cell_libs
 read_liberty [list $lib_dir/fakeram_256x64.lib $lib_dir/fakeram_256x128.lib]
 
-# DFFHQx4 has no scan twin. The rest is what the platform bars: fractional
-# drives, scan flops (swapped in after the floorplan) and clock gates, which
-# the RTL instantiates through its own wrapper.
-set_dont_use {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+# DFFHQx4 has no scan twin. FAx1 is kept out because its sum output is slow
+# (about 200 ps at SS into 5 fF), and the ECC parity trees mapped onto it
+# failed setup behind the header SRAMs. The rest is what the platform bars:
+# fractional drives, scan flops (swapped in after the floorplan) and clock
+# gates, which the RTL instantiates through its own wrapper.
+set_dont_use {DFFHQx4_* FAx1_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
 # The partitions are hardened on their own and stay instances at the top.
 if {$level eq "guayas_hes"} {
