@@ -389,7 +389,8 @@ Sizes
 
 The first estimates counted 0.12 um2 a cell with scan. The first synthesis
 (slow corner, registers kept, before scan and layout) gave far fewer cells, and
-the outlines below follow the layout flow's floorplans ("Layout flow").
+the outlines follow the synthesized areas, not the estimates. Nothing is padded
+to reach an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -402,35 +403,35 @@ the outlines below follow the layout flow's floorplans ("Layout flow").
      - utilization at the floorplan, placed
    * - ``hes_lane`` (each of four)
      - 23,000
-     - 7,157
-     - 76.0 x 96.1
+     - 7,241
+     - 48.0 x 94.0
      - 48%
-     - 25.5%
+     - 48.0%
    * - ``hes_policy``
      - 19,000
-     - 16,221
+     - 16,443
      - 160.3 x 131.8
      - 52%
-     - 51.6%
+     - 50.0%
    * - ``guayas_hes``, own logic
      - 11,000
-     - 6,940
-     - 179.3 x 358.6 (die)
-     - channels of 12 um at most
-     - 9.1 to 11.9 um
+     - 7,001
+     - 171.7 x 342.9 (die)
+     - plain channels of 12 um at most
+     - 11.3 um
    * - block
      - 122,000
-     - 51,789
+     - 52,408
      -
      -
      -
 
 ``LIST_DEPTH`` moves the size most, and 16, the top of the accepted range of 12
-to 16, comes nearest the planned 122,000 cells, so it stays at 16. Nothing is
-padded to reach the estimate. The lane misses its utilization target because
-the policy band sets the die width (design review, row A1). Utilization is
-standard-cell area over the core less the SRAMs and their halos. The locked
-cell ceilings are twice the estimates.
+to 16, comes nearest the planned 122,000 cells, so it stays at 16.
+Utilization is standard-cell area over the core less the SRAMs and their
+halos, counted from the synthesized netlist with scan. The locked cell ceilings
+are twice the estimates. The placed figures are those of the floorplan check
+("Layout flow") on the placed lane and policy.
 
 Die and channels
 ~~~~~~~~~~~~~~~~
@@ -445,25 +446,29 @@ data flows west to east in all four.
 ::
 
                 north: ahb_*, clk, hclk, rst_n, hresetn, scan_*
-    +----------------------------------------------------------------+
-    |     north channel: AHB slave, handshake, table controller      |
-    |                                                                |
-    | W  +-------------------------+  +-------------------------+  E |
-    | E  |      u_lane0 (NW)       |  |      u_lane1 (NE)       |  A |
-    | S  +-------------------------+  +-------------------------+  S |
-    | T    channel: request, response, credit of lanes 0 and 1     T |
-    |    +------------------------------------------------------+    |
-    |    | u_policy  list row: 8 x 256x128 in four facing pairs |    |
-    |    |           header row: 4 x 256x64, arbiters, ECC      |    |
-    |    +------------------------------------------------------+    |
-    |      channel: request, response, credit of lanes 2 and 3       |
-    |    +-------------------------+  +-------------------------+    |
-    |    |    u_lane2 (SW, MX)     |  |    u_lane3 (SE, MX)     |    |
-    |    +-------------------------+  +-------------------------+    |
-    +----------------------------------------------------------------+
+    +---------------------------------------------------------------+
+    | in  +-------------+       +-------------+  output             |
+    | 0,1 |   u_lane0   | table |   u_lane1   |  stations 0, 1      |
+    |     |    (NW)     | port  |    (NE)     |                     |
+    |     +-------------+       +-------------+                     |
+    |   channel: request, response, credit of lanes 0 and 1         |
+    |  +---------------------------------------------------------+  |
+    |  | u_policy  list row: 8 x 256x128 in four facing pairs    |  |
+    |  |           header row: 4 x 256x64, arbiters, ECC         |  |
+    |  +---------------------------------------------------------+  |
+    |   channel: request, response, credit of lanes 2 and 3         |
+    | in  +-------------+ in 3, +-------------+  output             |
+    | 2   |   u_lane2   | out 2 |   u_lane3   |  station 3          |
+    |     |  (SW, MX)   |       |  (SE, MX)   |                     |
+    |     +-------------+       +-------------+                     |
+    +---------------------------------------------------------------+
 
-The policy's width sets the die. The policy (160 um) and an 11 um channel on
-each side give 182 um, and the 2:1 shape gives 364 um. Height is then shared
+The policy band sets the die. Its 21,120 um2 can take any width w, and the 2:1
+die must then hold, from the south, a lane row (94.0 um), a channel (11.3 um),
+the band (21,120 / w), a channel and a lane row, and be twice as tall as w plus
+a narrow strip on each side. The smallest die that does both has a band 160.3
+um wide, which is the policy's outline, and is 171.7 x 342.9 um (58,882 um2),
+within the 60,000 um2 that the specification's limits allow. Height is shared
 out from the south:
 
 .. list-table::
@@ -472,44 +477,93 @@ out from the south:
    * - from the south
      - height (um)
      - holds
-   * - margin
-     - 2
-     - nothing
    * - south lane row
-     - 97
-     - ``u_lane2``, ``u_lane3``
+     - 93.96
+     - ``u_lane2``, ``u_lane3`` and the columns beside them
    * - channel
-     - 12
+     - 11.34
      - request, response and credit buses of lanes 2 and 3
    * - policy band
-     - 132
-     - ``u_policy``
+     - 131.76
+     - ``u_policy``, with strips of 5.7 um on either side
    * - channel
-     - 12
+     - 11.34
      - request, response and credit buses of lanes 0 and 1
    * - north lane row
-     - 97
-     - ``u_lane0``, ``u_lane1``
-   * - north channel
-     - 12
-     - AHB slave, staging registers, handshake, table controller
+     - 93.96
+     - ``u_lane0``, ``u_lane1`` and the columns beside them
+   * - margin
+     - 0.54
+     - two rows that keep the M7 straps off the north pins
 
-Across a lane row the width is 11 (west channel, intake stations) + 76 + 8
-(middle channel, table bus and clock trunk) + 76 + 11 (east channel, output
-stations) = 182 um. The top's own 1,320 um2 of cells take about 8% of the
-15,640 um2 of channel, and the rest is for repeaters, hold buffers and bus
-stations.
+The lanes are narrower than the band, so each lane row leaves 75.8 um beside
+its two lanes. That room holds the top's own logic in three columns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - width (um)
+     - north row
+     - south row
+   * - west
+     - 12.10
+     - intake stations 0 and 1
+     - intake station 2
+   * - middle
+     - 24.19
+     - table port: AHB slave, staging registers, table controller and both
+       reset synchronizers
+     - intake station 3 and output station 2, beside the pins of the lanes
+       that they serve
+   * - east
+     - 39.53
+     - output stations 0 and 1
+     - output station 3
+
+Across a lane row that is 12.10 + 47.95 + 24.19 + 47.95 + 39.53 = 171.72 um.
+The die is 342.9 um tall, 0.2% short of twice its width, because the lane
+height must also put the lanes' M4 pins on the top's M4 tracks in both the
+upright and the mirrored copies (a lane height of 0.024 um more than a
+multiple of the 0.048 um track pitch, and a whole number of 0.27 um rows).
+
+The table port's 1,440 registers and their logic (about 800 um2 placed) fill
+about a third of the north middle column (2,273 um2), under the AHB pins. A
+first placement with the core side of the port in the south middle column put
+its table bus 170 ps past its budget to lanes 0 and 1 and the policy, so the
+whole port stays in the north. The south middle column then takes the two
+stations whose lane pins face it: lane 3's descriptors come over lane 2 on M6
+to their intake station there, and lane 2's rewrites leave their output
+station there over lane 3. The east column takes what the band leaves.
+
+Each column has a register region ("Layout flow"), named after what it holds:
+the outer half of the west and east columns, two thirds of the north middle
+column and the central half of the south one. The rest of each column takes
+the gates of its logic and the repeaters and hold buffers of the buses that
+pass it. The policy channels and the strips beside the band hold no region, so
+they are plain channels and keep to 12 um. The floorplan check reports the
+contents and utilization of every region and column.
 
 Lane
 ~~~~
 
-The lane outline comes from the die: 76 x 97 um is 7,372 um2. The template
-macro (16.72 x 84 um) with its 1 um halo takes 1,610 um2, which leaves 5,762
-um2 for 2,760 um2 of cells, 48%. The macro stands upright with its pins toward
-the east, where the slot map and crossbar are. The descriptor input, field
-store and request logic lie west of it, and the response input, crossbar and
-beat registers east of it. Data crosses the lane once. The template macro's 138
-inputs need about 690 hold buffers (50 um2), which raise the lane to about 49%.
+The lane outline comes from its synthesized size. The template macro (16.72 x
+84 um) sits flush with the north and west core edges, and with its 1.08 um halo
+it takes 1,514 um2. The 1,410 um2 of cells with scan then need 2,938 um2 more
+at 48%, so the core is about 4,450 um2. Its height is the macro's 84 um, the
+halo, 7.9 um below the halo for the 66 descriptor pins on the west edge, and
+two rows of margin at each edge, 93.96 um in all (the nearest height that
+keeps the pins on the top's tracks). The width is then 47.95 um, a multiple
+of the 0.432 um that keeps the lanes' M5 pins on the top's tracks, and the
+core of 47.95 x 92.88 um less the macro gives 2,939 um2, 48.0%.
+
+The macro's pins face east, where the slot map and crossbar are. The
+descriptor input, field store and request logic lie under it at the west end,
+and the response input, crossbar and beat registers east of it. Data crosses
+the lane once. The south edge carries the 14 request pins at its west end, the
+122 pins of the table bus, clock, reset and scan next to them, and the 287
+response pins from 18 um east, 423 pins at a pitch of at least 0.096 um in
+48 um.
 
 Policy
 ~~~~~~
@@ -583,8 +637,8 @@ Pins
      - ``desc_*`` (M4)
      - ``rw_*`` (M4)
      - none
-     - ``req_*`` (west part), ``resp_*`` (east part), ``tbl_*``, ``clk``,
-       ``rst_n``, ``scan_*`` (middle), all on M5
+     - ``req_*`` (west end), then ``tbl_*``, ``clk``, ``rst_n``,
+       ``scan_*``, then ``resp_*`` (east part), all on M5
    * - ``hes_policy``
      - none
      - none
@@ -593,9 +647,9 @@ Pins
      - lanes 2 and 3, each over its lane's pins (M5)
 
 Pins on west and east edges use a horizontal layer and those on north and south
-edges a vertical one. The lane's ``clk`` pin sits at the middle of its policy
-side, which puts the four lane pins symmetrically about the centre of the
-policy.
+edges a vertical one. The lane's ``clk`` and table pins sit between its request
+and response pins, 3 to 18 um from its west end, where the top reaches them
+from the policy channel.
 
 Layers
 ~~~~~~
@@ -605,7 +659,7 @@ The top routes its long buses on M6 and M7, over the lanes on both and over the
 policy on M7 alone, and uses the lower layers only for its own cells in the
 channels. M8 and M9 carry power only. Lane 1 receives its descriptors over lane
 0 on M6 and lane 0 sends its rewrites over lane 1 on M6, and lanes 2 and 3 do
-the same. The table bus and the clock trunk run down the middle channel and
+the same. The table bus and the clock trunk run down the middle column and
 over the policy on M7.
 
 Buses
@@ -626,7 +680,7 @@ in from the first placed top.
      - worst stage slack
    * - descriptor
      - 65 a lane, and the credit back
-     - lanes 0 and 2 straight from the west channel, lanes 1 and 3 over lanes 0
+     - lanes 0 and 2 straight from the west column, lanes 1 and 3 over lanes 0
        and 2 on M6
      - intake station
      - not yet measured
@@ -643,14 +697,14 @@ in from the first placed top.
      - not yet measured
    * - rewrite
      - 258 a lane
-     - lanes 1 and 3 straight to the east channel, lanes 0 and 2 over lanes 1
+     - lanes 1 and 3 straight to the east column, lanes 0 and 2 over lanes 1
        and 3 on M6
      - output station
      - not yet measured
    * - table write
      - 80 shared, and one valid for each partition
-     - north channel, middle channel, M7 over the policy, then along the
-       policy channels
+     - from the table port in the north middle column, down that column, M7
+       over the policy, then along the policy channels
      - none yet, a station costs only command time
      - not yet measured
    * - table read
@@ -662,7 +716,7 @@ in from the first placed top.
 Clocks
 ------
 
-Both clocks enter on the north edge. ``hclk`` serves only the north channel.
+Both clocks enter on the north edge. ``hclk`` serves only the table port's column.
 For ``clk`` the top drives one tree of LVT buffers from the clock port: a root
 buffer, two levels of branch buffers and a leaf buffer of its own at each
 partition's clock pin, with the top's own leaf trees for the stations and the
@@ -862,14 +916,16 @@ inside each partition.
 The M9 straps run north to south, 1.6 um wide, a VSS and a VDD strap 2.6 um
 apart in each pair and a pair every 20.16 um. The M8 straps run east to west,
 as wide, a pair every 10.08 um, so that no point of an M7 strap is more than
-about 5 um from M8. The M7 straps, 0.544 um wide, stand a pair every 10.638
-um, an eighth of a lane and its channel. Where the grid joins M6 to M7, at the
+about 5 um from M8. The M7 straps, 0.544 um wide, stand a pair every 8.26 um,
+an eighth of the way from the middle of the west column to the middle of the
+middle column, so that both columns have a pair on their centre lines. Where the grid joins M6 to M7, at the
 partitions and in the stacks from the rails, the V6 cuts are 78 nm apart, as
 the V6 spacing rule asks.
 
 Bump rows stand 20 um apart and alternate between the rails, so that each rail
-has a bump every 40 um along each of its nine straps: VDD at y = 20, 60, ...
-340 um (81 bumps) and VSS at y = 40, 80, ... 320 um (72 bumps). A bump's pad
+has a bump every 40 um along each of its nine straps: VDD at y = 12, 52, ...
+332 um (81 bumps) and VSS at y = 32, 72, ... 312 um (72 bumps), centred on the
+die's height. A bump's pad
 is 16 um across and lands on its own strap by a via array along 16 um of it.
 The sign-off feeds the top's grid at ten points 1.6 um apart along each pad's
 landing (``flow/guayas_hes/bumps.py`` writes them into the top's sign-off

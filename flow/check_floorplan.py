@@ -110,7 +110,8 @@ def read_lefs(paths):
 def read_def(path):
     """Components, pins, rows, blockages, nets and supply layers of a DEF."""
     design = {"components": {}, "pins": {}, "rows": [], "blockages": [],
-              "nets": {}, "special_layers": set(), "wire_layers": set()}
+              "nets": {}, "special_layers": set(), "wire_layers": set(),
+              "regions": {}, "groups": {}}
     section = None
     pending = ""
     for line in Path(path).read_text().splitlines():
@@ -125,7 +126,7 @@ def read_def(path):
             words = text.split()
             design["rows"].append((words[2], int(words[3]), int(words[4]),
                                    int(words[7]) * int(words[11])))
-        elif re.match(r"(COMPONENTS|PINS|BLOCKAGES|NETS|SPECIALNETS) \d+", text):
+        elif re.match(r"(COMPONENTS|PINS|BLOCKAGES|NETS|SPECIALNETS|REGIONS|GROUPS) \d+", text):
             section = text.split()[0]
         elif text.startswith("END "):
             section = None
@@ -171,6 +172,15 @@ def read_statement(design, section, text):
         if match:
             design["nets"][match[1]] = re.findall(r"\( (\S+) (\S+) \)", match[2])
             design["wire_layers"].update(re.findall(r"(?:ROUTED|NEW) (M\d+)", text))
+    elif section == "REGIONS":
+        match = re.match(r"- (\S+)", text)
+        boxes = re.findall(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+        if match and boxes:
+            design["regions"][match[1]] = [tuple(int(n) for n in box) for box in boxes]
+    elif section == "GROUPS":
+        match = re.match(r"- (\S+)(.*?)\+ REGION (\S+)", text)
+        if match:
+            design["groups"][match[3]] = match[2].split()
     elif section == "SPECIALNETS":
         design["special_layers"].update(re.findall(r"(?:ROUTED|NEW) (M\d+)", text))
 
@@ -281,6 +291,14 @@ def check_utilization(level, design, masters, settings, macros, rows, dbu, route
            f"within {UTILIZATION_WINDOW:.0f} points")
 
 
+def count_cells(level, design, masters):
+    """Standard cells of this level, as the specification counts them (placed)."""
+    cells = logic_cells(design, masters)
+    added = sum(1 for c in cells if c["source"])
+    inform("cells", f"{len(cells)} standard cells of this level (taps, fill and decap left "
+           f"out): {len(cells) - added} from synthesis with scan, {added} added by the flow")
+
+
 def check_vt_share(level, design, masters):
     counts = dict.fromkeys(FLAVOURS.values(), 0)
     unknown = set()
@@ -307,25 +325,81 @@ def check_vt_share(level, design, masters):
            f"RVT {counts['RVT']}; fill, tap and decap cells are not counted)")
 
 
-def check_channels(design, macros, dbu):
-    """Every gap between a partition and its neighbour or the die edge, along x and y."""
+def check_channels(design, masters, macros, dbu):
+    """Every gap between a partition and its neighbour or the die edge, along x and y.
+
+    A gap that holds a register region is a column of the top's own logic and is reported
+    with its contents; every other gap is a plain channel and keeps to the limit."""
     die = design["die"]
-    widest = 0
+    regions = {name: boxes[0] for name, boxes in design["regions"].items()}
+    plain = 0
+    columns = {}
     for name, box in macros.items():
         others = [b for n, b in macros.items() if n != name]
-        gaps = []
         for axis in (0, 1):
             low, high = axis, axis + 2
             across = 1 - axis
             facing = [b for b in others
                       if b[across] < box[across + 2] and box[across] < b[across + 2]]
-            below = [box[low] - b[high] for b in facing if b[high] <= box[low]]
-            above = [b[low] - box[high] for b in facing if b[low] >= box[high]]
-            gaps.append(min(below) if below else box[low] - die[low])
-            gaps.append(min(above) if above else die[high] - box[high])
-        widest = max(widest, max(gaps))
-    report("channels", widest <= CHANNEL_LIMIT * dbu,
-           f"widest channel {widest / dbu:.2f} um, limit {CHANNEL_LIMIT:.0f} um")
+            below = max((b[high] for b in facing if b[high] <= box[low]), default=die[low])
+            above = min((b[low] for b in facing if b[low] >= box[high]), default=die[high])
+            for start, end in ((below, box[low]), (box[high], above)):
+                if end <= start:
+                    continue
+                gap = [0, 0, 0, 0]
+                gap[low], gap[high] = start, end
+                gap[across], gap[across + 2] = box[across], box[across + 2]
+                held = sorted(r for r, b in regions.items() if overlap(b, gap))
+                if held:
+                    columns[tuple(gap)] = held
+                else:
+                    plain = max(plain, end - start)
+    report("channels", plain <= CHANNEL_LIMIT * dbu,
+           f"widest plain channel {plain / dbu:.2f} um, limit {CHANNEL_LIMIT:.0f} um; "
+           f"{len(columns)} wider gaps hold register regions")
+    check_regions(design, masters, regions, columns, dbu)
+
+
+def check_regions(design, masters, regions, columns, dbu):
+    """Contents and utilization of every register region and of the column around it."""
+    members = {name: set(design["groups"].get(name, [])) for name in regions}
+    cells = {id(c) for c in logic_cells(design, masters)}
+    for gap, held in sorted(columns.items(), key=lambda item: (item[0][1], item[0][0])):
+        inside = [(n, c) for n, c in design["components"].items()
+                  if id(c) in cells and overlap(component_box(c, masters, dbu), gap)]
+        area = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1]
+                   for _, c in inside)
+        gap_area = (gap[2] - gap[0]) * (gap[3] - gap[1]) / dbu / dbu
+        inform("column", f"{(gap[2] - gap[0]) / dbu:.2f} x {(gap[3] - gap[1]) / dbu:.2f} um at "
+               f"({gap[0] / dbu:.2f}, {gap[1] / dbu:.2f}) holding {' '.join(held)}: "
+               f"{len(inside)} cells, {area:.0f} um2, {100 * area / gap_area:.1f}% of its area")
+    empty = []
+    for name, box in sorted(regions.items()):
+        inside = [(n, c) for n, c in design["components"].items()
+                  if id(c) in cells and overlap(component_box(c, masters, dbu), box)]
+        # Repair buffers on a member's nets join its group, so members without a module
+        # name are counted apart.
+        owners = {}
+        joined = 0
+        for n, _ in inside:
+            if n in members[name] and "." in n:
+                owner = n.split(".")[0].lstrip("\\")
+                owners[owner] = owners.get(owner, 0) + 1
+            elif n in members[name]:
+                joined += 1
+        area = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1]
+                   for _, c in inside)
+        box_area = (box[2] - box[0]) * (box[3] - box[1]) / dbu / dbu
+        listed = ", ".join(f"{owner} {count}" for owner, count in sorted(owners.items()))
+        inform("region", f"{name}, {(box[2] - box[0]) / dbu:.2f} x {(box[3] - box[1]) / dbu:.2f} um: "
+               f"registers of {listed or 'no instance'}, {joined} repair buffers of the group, "
+               f"{len(inside)} cells in all, {area:.0f} um2, utilization "
+               f"{100 * area / box_area:.1f}%")
+        if not owners:
+            empty.append(name)
+    report("regions", bool(regions) and not empty,
+           f"{len(regions)} register regions, each with its registers" if regions and not empty
+           else f"regions without registers: {' '.join(empty) or 'no region at all'}")
 
 
 def check_macros(design, macros, settings, rows, dbu):
@@ -584,12 +658,13 @@ def main():
 
     check_outline(level, design, settings, dbu)
     if level == "guayas_hes":
-        check_channels(design, macros, dbu)
+        check_channels(design, masters, macros, dbu)
         if routed:
             check_utilization(level, design, masters, settings, macros, rows, dbu, routed)
     else:
         check_utilization(level, design, masters, settings, macros, rows, dbu, routed)
         check_hold_bands(design, masters, macros, settings, dbu, routed)
+    count_cells(level, design, masters)
     check_vt_share(level, design, masters)
     check_macros(design, macros, settings, rows, dbu)
     check_pins(level, design)

@@ -1,16 +1,18 @@
 # Floorplan numbers shared by the three levels, in um
 
 # partition outlines
-export LANE_WIDTH = 76.032
-export LANE_HEIGHT = 96.12
+export LANE_WIDTH = 47.952
+export LANE_HEIGHT = 93.96
 export POLICY_WIDTH = 160.272
 export POLICY_HEIGHT = 131.76
 
-# top channels
-export WEST_CHANNEL = 9.072
-export MIDDLE_CHANNEL = 9.072
-export EAST_CHANNEL = 9.072
-export NORTH_CHANNEL = 11.88
+# Top columns beside the lanes, and the rows above and between them. The west and middle
+# columns and the east one hold the top's own logic; the policy band sets the die width,
+# so the east column takes what is left of it. Only the policy channels are plain.
+export WEST_CHANNEL = 12.096
+export MIDDLE_CHANNEL = 24.192
+export EAST_CHANNEL = 39.528
+export NORTH_CHANNEL = 0.54
 export POLICY_CHANNEL = 11.34
 
 # SRAM keep-out and hold buffer band
@@ -18,16 +20,22 @@ export SRAM_HALO = 1.08
 export HOLD_BAND = 1.08
 
 # lane to policy bus pins: first request and first response pin, in lane coordinates
-export REQUEST_PIN_X = 3.996
-export RESPONSE_PIN_X = 48.492
+export REQUEST_PIN_X = 0.96
+export RESPONSE_PIN_X = 18.0
 export BUS_PIN_PITCH = 0.096
 
 # starting utilization targets, percent
 export LANE_UTILIZATION = 48
 export POLICY_UTILIZATION = 52
 
-# cells kept out of the netlist by every step
-HES_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# Cells kept out of the netlist by every step. The platform bars every cell with a
+# fractional drive (*xp*), which takes the delay cells HB1xp67 to HB4xp67 from hold
+# repair too, so the bar is written out for the logic cells alone. FAx1 is slow at
+# its sum output.
+HES_DONT_USE = *x1p*_ASAP7* [AIMNOX]*xp*_ASAP7* HAxp5_ASAP7* FAx1_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# SRAM clock pins get a buffer of their own after the tree, strong enough for the pin
+export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 
 # folder of these settings, for the hooks
 export HES_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))

@@ -3,8 +3,9 @@
 
 The bumps follow "Guayas-HES plan", Power grid. The bump rows
 stand 20 um apart and alternate between the rails, so that each rail has a bump
-every 40 um along each of its nine M9 straps: VDD at y = 20, 60, ... 340 um (81
-bumps) and VSS at y = 40, 80, ... 320 um (72 bumps). A bump's pad is 16 um across
+every 40 um along each of its nine M9 straps: VDD at y = 12, 52, ... 332 um (81
+bumps) and VSS at y = 32, 72, ... 312 um (72 bumps). The rows are centred on the
+die's 344 um height. A bump's pad is 16 um across
 and lands on its own strap by a via array along 16 um of it, so each bump is fed
 at ten points 1.6 um apart (one strap width) along that length.
 
@@ -26,7 +27,7 @@ STRAP_PITCH = 20.16
 STRAPS = {"VSS": 4.0, "VDD": 6.6}
 COLUMNS = 9
 # bump rows of each rail, um: the first, the number and the pitch along the strap
-FIRST_ROW = {"VDD": 20.0, "VSS": 40.0}
+FIRST_ROW = {"VDD": 12.0, "VSS": 32.0}
 ROWS = {"VDD": 9, "VSS": 8}
 ROW_PITCH = 40.0
 # pad landing: ten points one strap width apart over 16 um
@@ -47,7 +48,7 @@ def points(net):
 def section():
     lines = [BEGIN,
              "# Bumps of the plan's power grid section: rows 20 um apart, alternating between the",
-             "# rails, on each of nine strap pairs (VDD at y = 20 to 340 um, VSS at 40 to 320 um);",
+             "# rails, on each of nine strap pairs (VDD at y = 12 to 332 um, VSS at 32 to 312 um);",
              "# a 16 um pad feeds its strap at ten points 1.6 um apart.",
              "[power]"]
     for net in ("VDD", "VSS"):

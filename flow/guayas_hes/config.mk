@@ -62,6 +62,14 @@ export CTS_CLUSTER_DIAMETER = 20
 export CLOCK_SKEW_AIM = 25
 export CLOCK_SLEW_AIM = 40
 
+# The policy band leaves the tree no room for buffers across the middle of the die, and a
+# branch from the west strip to both policy channels reached 139 ps of slew. No wire of the
+# tree runs further than this between two of its cells.
+export CLOCK_BUFFER_DISTANCE = 100
+
+# clock gates sized up before the tree
+export PRE_CTS_TCL = $(HES_FLOW_DIR)/guayas_hes/pre_cts.tcl
+
 # Timing repair waits for POST_CTS_TCL, which reads the constraints again so that the
 # port budgets count from the tree's mean arrival.
 export SKIP_CTS_REPAIR_TIMING = 1

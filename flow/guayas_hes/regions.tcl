@@ -3,31 +3,43 @@
 source $::env(HES_FLOW_DIR)/common/plan.tcl
 
 set block [ord::get_db_block]
-set halo $::plan(sram_halo)
+set lane_width $::plan(lane_width)
 set lane_height $::plan(lane_height)
 set north_y [lindex $::plan(u_lane0) 1]
-set channel_top [expr {$north_y + $lane_height + $halo}]
-set west_edge [expr {$::plan(west_channel) / 2}]
-set east_edge [expr {$::plan(die_width) - $::plan(east_channel) / 2}]
-set north_edge [expr {$channel_top + ($::plan(die_height) - $channel_top) / 3}]
+set middle_x [expr {$::plan(west_channel) + $lane_width}]
+set east_x [expr {$middle_x + $::plan(middle_channel) + $lane_width}]
 
-# name, box {x1 y1 x2 y2} in um, and the instances whose registers it holds
+# Register regions, one for each column beside a lane row: the outer half of the west and
+# east columns, and the central part of the middle ones. The placer keeps every cell that
+# is not a member out of a region, so the rest of each column is left to the gates, which
+# synthesis left without a module name, and to the buffers that repair adds. The table
+# port sits in the north middle column, under the AHB pins, and takes two thirds of its
+# width for its 1,400 registers. The south middle column holds the stations of the two
+# lanes that face it: lane 3's intake and lane 2's output.
+set west_box [list 0 [expr {$::plan(west_channel) / 2}]]
+set port_box [list [expr {$middle_x + $::plan(middle_channel) / 6}] \
+  [expr {$middle_x + 5 * $::plan(middle_channel) / 6}]]
+set middle_box [list [expr {$middle_x + $::plan(middle_channel) / 4}] \
+  [expr {$middle_x + 3 * $::plan(middle_channel) / 4}]]
+set east_box [list [expr {($east_x + $::plan(die_width)) / 2}] $::plan(die_width)]
+set north_rows [list $north_y [expr {$north_y + $lane_height}]]
+set south_rows [list 0 $lane_height]
+
+# name, columns, rows and the instances whose registers it holds
 set regions [list \
-  west_north [list 0 $north_y $west_edge [expr {$north_y + $lane_height}]] {u_intake0 u_intake1} \
-  west_south [list 0 0 $west_edge $lane_height] {u_intake2 u_intake3} \
-  east_north [list $east_edge $north_y $::plan(die_width) [expr {$north_y + $lane_height}]] \
-    {u_output0 u_output1} \
-  east_south [list $east_edge 0 $::plan(die_width) $lane_height] {u_output2 u_output3} \
-  north [list 0 $north_edge $::plan(die_width) $::plan(die_height)] \
-    {u_ahb_port u_table_controller u_core_reset_sync u_fabric_reset_sync}]
+  intake_north $west_box $north_rows {u_intake0 u_intake1} \
+  table_port $port_box $north_rows \
+    {u_ahb_port u_table_controller u_fabric_reset_sync u_core_reset_sync} \
+  output_north $east_box $north_rows {u_output0 u_output1} \
+  intake_south $west_box $south_rows {u_intake2} \
+  stations_south $middle_box $south_rows {u_intake3 u_output2} \
+  output_south $east_box $south_rows {u_output3}]
 
-# The stations' registers are held in the outer part of their channel. The placer keeps
-# every cell that is not a member out of a region, so the inner part is left to their
-# gates, which synthesis left without a module name, and to the buffers that repair adds.
-foreach {name box owners} $regions {
+foreach {name columns rows owners} $regions {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  lassign [lmap value $box {ord::microns_to_dbu $value}] x1 y1 x2 y2
+  lassign [lmap value [list [lindex $columns 0] [lindex $rows 0] [lindex $columns 1] \
+    [lindex $rows 1]] {ord::microns_to_dbu $value}] x1 y1 x2 y2
   odb::dbBox_create $region $x1 $y1 $x2 $y2
   set group [odb::dbGroup_create $region $name]
   set count 0

@@ -49,7 +49,7 @@ export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 20
 export CLOCK_SKEW_AIM = 25
-export CLOCK_SLEW_AIM = 70
+export CLOCK_SLEW_AIM = 50
 
 # Timing repair waits for POST_CTS_TCL, which reads the constraints again so that the
 # port budgets count from the tree's mean arrival.
@@ -57,6 +57,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HES_FLOW_DIR)/common/post_cts.tcl
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
+
+# Design repair keeps slews 20% inside the Liberty limit, since hold buffers placed after
+# it drove up to 379 ps at SS against the 320 ps limit.
+export SLEW_MARGIN = 20
 
 # clock report limits (ps), the partition's 280 ps of insertion with the 5% late derate
 export CLOCK_INSERTION_LIMIT = 294
