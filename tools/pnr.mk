@@ -25,7 +25,8 @@ pnr_settings = FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(PNR_EXE) \
 PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$$$$(CTS_BUF_LIST)} \
   -root_buf $$$$(CTS_ROOT_BUF) -sink_clustering_size $$$$(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $$$$(CTS_CLUSTER_DIAMETER) \
-  -max_skew $$$$(CLOCK_SKEW_AIM) -max_slew $$$$(CLOCK_SLEW_AIM)
+  -max_skew $$$$(CLOCK_SKEW_AIM) -max_slew $$$$(CLOCK_SLEW_AIM) \
+  $$$$(if $$$$(CLOCK_BUFFER_DISTANCE),-distance_between_buffers $$$$(CLOCK_BUFFER_DISTANCE))
 pnr_tree_settings = CTS_ARGS='$(PNR_CTS_ARGS)'
 
 pnr_work = $(PNR_ROOT)/build/pnr/$1
