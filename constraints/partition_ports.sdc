@@ -16,12 +16,15 @@
 # paths do not change with its place, so the split holds in every lane
 # position, mirrored or not. A station of the top has the whole 60% on its side.
 #
-# For hold, an output must not change before the edge. The 50 ps of skew
-# planned at the slow corner becomes about 25 ps at the fast one, where cells
-# are twice as fast, and the launching side keeps 8 ps of hold margin, so an
-# input may change up to 20 ps before the receiving partition's mean clock
-# arrival. The receiving side thus carries the hold repair of every bus. The
-# shares scale with the period in shift mode, and the hold figures stay.
+# For hold, an output keeps its old value for 30 ps after the launching
+# partition's mean clock arrival. Its register's clock to output at FF (about
+# 24 ps after the early derate) and its output buffer give most of that, and the
+# flow repairs an output that falls short. The 50 ps of skew planned at the slow
+# corner becomes about 25 ps at the fast one, where cells are twice as fast, so
+# an input may change from 5 ps after the receiving partition's mean clock
+# arrival. A first budget let inputs change 20 ps before it, which left out the
+# launching register and cost the lane three to four hold buffers on every input
+# bit. The shares scale with the period in shift mode, and the hold figures stay.
 
 set period [get_property [get_clocks clk] period]
 set inputs [all_inputs -no_clocks]
@@ -30,6 +33,6 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 set_input_delay {*}$core -max [expr {0.6 * $period}] $inputs
-set_input_delay {*}$core -min -20 $inputs
+set_input_delay {*}$core -min 5 $inputs
 set_output_delay {*}$core -max [expr {0.6 * $period}] [all_outputs]
-set_output_delay {*}$core -min 0 [all_outputs]
+set_output_delay {*}$core -min -30 [all_outputs]

@@ -16,7 +16,10 @@ set sram_derates {
 
 # Sign-off names its corner, and the flow's one-corner sessions set CORNERS to it.
 # The layout flow has slow and fast loaded at once, and synthesis no corner, so
-# they take the worst of their corners on each side.
+# they take the worst of their corners for delays and setup. Hold is repaired at
+# the fast corner, and at SS the data paths into the SRAMs have 40 ps or more to
+# spare, so the hold check takes the fast corner's figure: the slow one would have
+# the flow repair 93 ps of SRAM hold at FF, where sign-off asks for 58.
 if {[info exists ::env(SIGNOFF_ROLE)]} {
   set sram_corners $::env(SIGNOFF_ROLE)
 } elseif {[info exists ::env(CORNERS)]} {
@@ -31,6 +34,9 @@ foreach corner $sram_corners {
   set delay_late [expr {max($delay_late, $late)}]
   set hold_check [expr {max($hold_check, $hold)}]
   set setup_check [expr {max($setup_check, $setup)}]
+}
+if {[llength $sram_corners] > 1 && "fast" in $sram_corners} {
+  set hold_check [lindex [dict get $sram_derates fast] 2]
 }
 
 # An empty object list would derate every cell.

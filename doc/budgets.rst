@@ -18,9 +18,9 @@ that owns the port, so that the partition's own tree is part of the budget.
 port                  constraint in the partition     at 1 GHz
 ====================  ==============================  =====================
 input, latest         arrives by 60% of the period    600 ps after the mean
-input, earliest       changes no earlier than -20 ps  20 ps before the mean
+input, earliest       changes no earlier than 5 ps    5 ps after the mean  
 output, latest        leaves by 40% of the period     400 ps after the mean
-output, earliest      holds to the edge               0 ps
+output, earliest      holds for 30 ps                 30 ps after the mean
 ====================  ==============================  =====================
 
 The 60% and 40% follow from the split of one stage: 40% for the launching
@@ -35,10 +35,16 @@ the 11.34 um policy channel, or a descriptor or rewrite bus carried over the
 neighbouring lane on M6 to its station, about 85 um. The lane's own paths do
 not change with its place or orientation, so one budget serves all four copies.
 
-For hold, the plan gives 50 ps of skew between partitions at the slow corner,
-which is about 25 ps at the fast one, and the launching side keeps 8 ps of hold
-margin. An input may therefore change 20 ps before the receiving partition's
-mean clock arrival, and each partition repairs the hold of its own inputs.
+For hold, each output keeps its old value for 30 ps after its partition's mean
+clock arrival. Its register's clock to output at FF (about 24 ps after the
+early derate) and its output buffer give most of that, and the partition
+repairs an output that falls short. The plan gives 50 ps of skew between
+partitions at the slow corner, which is about 25 ps at the fast one, so an
+input may change from 5 ps after the receiving partition's mean clock arrival,
+and each partition repairs the hold of its own inputs from there. A first
+budget let an input change 20 ps before the mean, which left out the launching
+register: it cost the lane 1,280 hold buffers on its inputs (run record "Hold
+repair at its causes").
 The shares scale with the period in ``shift``, and the hold figures stay.
 
 The top's layout is closed against this budget as it is built. A partition's

@@ -916,9 +916,10 @@ inside each partition.
 The M9 straps run north to south, 1.6 um wide, a VSS and a VDD strap 2.6 um
 apart in each pair and a pair every 20.16 um. The M8 straps run east to west,
 as wide, a pair every 10.08 um, so that no point of an M7 strap is more than
-about 5 um from M8. The M7 straps, 0.544 um wide, stand a pair every 8.26 um,
-an eighth of the way from the middle of the west column to the middle of the
-middle column, so that both columns have a pair on their centre lines. Where the grid joins M6 to M7, at the
+about 5 um from M8. The M7 straps, 0.544 um wide, stand a pair every 9.44 um,
+a seventh of the way from the middle of the west column to the middle of the
+middle column, so that both columns have a pair on their centre lines and the
+last pair stays 4.6 um inside the east edge, clear of the rewrite pins. Where the grid joins M6 to M7, at the
 partitions and in the stacks from the rails, the V6 cuts are 78 nm apart, as
 the V6 spacing rule asks.
 

@@ -30,9 +30,11 @@ export POLICY_UTILIZATION = 52
 
 # Cells kept out of the netlist by every step. The platform bars every cell with a
 # fractional drive (*xp*), which takes the delay cells HB1xp67 to HB4xp67 from hold
-# repair too, so the bar is written out for the logic cells alone. FAx1 is slow at
-# its sum output.
-HES_DONT_USE = *x1p*_ASAP7* [AIMNOX]*xp*_ASAP7* HAxp5_ASAP7* FAx1_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# repair too, so the bar is written out for the logic cells alone, one initial letter
+# a pattern (the layout tool does not read a set of letters in brackets). FAx1 is slow
+# at its sum output.
+HES_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
+  O*xp*_ASAP7* X*xp*_ASAP7* HAxp5_ASAP7* FAx1_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # SRAM clock pins get a buffer of their own after the tree, strong enough for the pin
 export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L

@@ -92,8 +92,8 @@ foreach side {setup hold} {
 }
 
 # Port budgets of each copy. A partition was closed with its inputs arriving at 60% of the
-# period after the mean clock arrival of its registers and no earlier than 20 ps before it,
-# and with its outputs due by 40% and held to the edge ("Guayas-HES port budgets"). The arrivals at
+# period after the mean clock arrival of its registers and no earlier than 5 ps after it,
+# and with its outputs due by 40% and held for 30 ps after it ("Guayas-HES port budgets"). The arrivals at
 # each copy's ports are read here against that mean, in each mode with that mode's clk
 # period, and a port outside its budget fails the run. In func, scan_en is held low by
 # case analysis, so a scan input reaches no register there: the scan inputs have no func
@@ -102,12 +102,12 @@ foreach side {setup hold} {
 set input_share [expr {[info exists ::env(FLAT_BUDGET_INPUT)] ? $::env(FLAT_BUDGET_INPUT) : 0.6}]
 set output_share [expr {[info exists ::env(FLAT_BUDGET_OUTPUT)] ? $::env(FLAT_BUDGET_OUTPUT) : 0.4}]
 set period [get_property [get_clocks clk] period]
-set limits [dict create input_max [expr {$input_share * $period}] input_min -20.0 \
-  output_max [expr {$output_share * $period}] output_min 0.0]
+set limits [dict create input_max [expr {$input_share * $period}] input_min 5.0 \
+  output_max [expr {$output_share * $period}] output_min 30.0]
 puts $report "port budgets in $mode (ps from the mean clock arrival of the copy's registers):"
 puts $report [format "  %-9s %7s  %-26s %7s  %-26s %7s  %-26s %7s  %-26s" copy mean \
-  "latest input (<= [ps [dict get $limits input_max]])" "" "earliest input (>= -20.0)" "" \
-  "latest output (<= [ps [dict get $limits output_max]])" "" "earliest output (>= 0.0)"]
+  "latest input (<= [ps [dict get $limits input_max]])" "" "earliest input (>= 5.0)" "" \
+  "latest output (<= [ps [dict get $limits output_max]])" "" "earliest output (>= 30.0)"]
 set over {}
 set scan_lines {}
 foreach instance $partitions {

@@ -32,18 +32,20 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # Port budget of the partition: a bus between partitions is one register stage,
 # 40% of the period for the sending partition, 20% for the top wire and the
 # skew between partitions, 40% for the receiving one (constraints, partition ports).
+# For hold, an output keeps its value for 30 ps after the mean clock arrival and an
+# input may change from 5 ps after it, which leaves 25 ps of skew at FF.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [-0.02, 0.6]
-output_ns = [0.0, 0.6]
+input_ns = [0.005, 0.6]
+output_ns = [-0.03, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [-0.02, 6.0]
-output_ns = [0.0, 6.0]
+input_ns = [0.005, 6.0]
+output_ns = [-0.03, 6.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10

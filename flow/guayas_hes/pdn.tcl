@@ -9,13 +9,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 source $::env(HES_FLOW_DIR)/common/plan.tcl
 
 # Rails in the columns and channels, M7 straps over the whole die, the mesh above. The M7
-# pitch is an eighth of the way from the middle of the west column to the middle of the
+# pitch is a seventh of the way from the middle of the west column to the middle of the
 # middle column, so a pair of straps stands on the middle of both, and every column wider
-# than the pitch holds at least one pair for its rails. The M8 straps stand 10.08 um apart,
+# than the pitch holds at least one pair for its rails. At an eighth the last pair fell on
+# the east edge, and its via stacks from the rails shut 21 rewrite pins off from M6. The M8 straps stand 10.08 um apart,
 # half the M9 pitch, so that no point of an M7 strap is more than about 5 um from M8:
 # the policy's current reaches the top over its M6 straps and the M7 straps above them,
 # and at 20.16 um the M7 segments between M8 straps held most of the top's drop.
-set pitch [expr {($::plan(west_channel) / 2 + $::plan(lane_width) + $::plan(middle_channel) / 2) / 8}]
+set pitch [expr {($::plan(west_channel) / 2 + $::plan(lane_width) + $::plan(middle_channel) / 2) / 7}]
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins

@@ -27,14 +27,17 @@ foreach {upper lower} {0 1 2 3} {
   set_io_pin_constraint -region "left:[expr {$middle - 12}]-$middle" \
     -pin_names [get_ports desc${lower}_*]
 
-  set middle [expr {[tcl::mathop::+ {*}[pin_span u_lane$upper rw_*]] / 2}]
-  set_io_pin_constraint -region "right:$middle-[expr {min($middle + 40, $::plan(die_height))}]" \
-    -pin_names [get_ports rw${upper}_*]
-  set_io_pin_constraint -region "right:[expr {max($middle - 40, 0)}]-$middle" \
-    -pin_names [get_ports rw${lower}_*]
+  # The rewrites of a row share its height, the first lane's in the upper half, since
+  # 258 pins need about 33 um of the edge at every second M6 track.
+  set box [[[ord::get_db_block] findInst u_lane$upper] getBBox]
+  set bottom [ord::dbu_to_microns [$box yMin]]
+  set top [ord::dbu_to_microns [$box yMax]]
+  set middle [expr {($bottom + $top) / 2}]
+  set_io_pin_constraint -region "right:$middle-$top" -pin_names [get_ports rw${upper}_*]
+  set_io_pin_constraint -region "right:$bottom-$middle" -pin_names [get_ports rw${lower}_*]
 }
 
-# North edge: the clocks and the core reset at the middle channel, where the trunks go
+# North edge: the clocks and the core reset at the middle column, where the trunks go
 # down, the table port to the west of it and scan to the east
 set centre [expr {$::plan(west_channel) + $::plan(lane_width) + $::plan(middle_channel) / 2}]
 set_io_pin_constraint -region "top:[expr {$centre - 4}]-[expr {$centre + 4}]" \

@@ -44,6 +44,32 @@ proc clock_port {iterm} {
     return ""
 }
 
+# The clock gate nearest a clock pin, or an empty name for a flop on the free clock.
+proc clock_gate {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set cell [$driver getInst]
+        if {[string match ICG* [[$cell getMaster] getName]]} {
+            return [$cell getName]
+        }
+        set inputs {}
+        foreach pin [$cell getITerms] {
+            if {[$pin getIoType] eq "INPUT" && [$pin getSigType] in {SIGNAL CLOCK}} {
+                lappend inputs $pin
+            }
+        }
+        if {[llength $inputs] != 1} {
+            return ""
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return ""
+}
+
 # A net that has lost its last load takes its driving cell with it, back to
 # the tie cell that held a scan output low before stitching.
 proc remove_unloaded {net} {
@@ -124,22 +150,40 @@ set report [open $report_path w]
 puts $report "# INDEX POSITION INSTANCE, then chain INDEX CLOCK FLOPS; at the top also block INDEX INSTANCE MASTER INNER_INDEX"
 
 # Chains follow a serpentine through 5 um bands of the core, bottom to top,
-# and each clock's serpentine is cut into equal runs.
+# and each clock's serpentine is cut into equal runs. The flops behind one
+# clock gate stay together, in the serpentine's order, and the groups follow
+# each other in the order of their middles. A shift hop between two gates
+# crosses the skew between their branches of the tree, and in the lane such
+# hops took most of the 761 hold buffers on scan paths.
 set band [expr {5 * $dbu}]
 dict for {clock ports} $plan {
     if {![dict exists $domains $clock]} {
         error "scan_stitch: no scan flops on $clock"
     }
-    set places {}
+    set groups {}
     foreach inst [dict get $domains $clock] {
         lassign [$inst getLocation] x y
         set row [expr {$y / $band}]
-        lappend places [list $row [expr {$row % 2 ? -$x : $x}] [$inst getName] $inst]
+        dict lappend groups [clock_gate [$inst findITerm CLK]] \
+            [list $row [expr {$row % 2 ? -$x : $x}] [$inst getName] $inst $x $y]
     }
-    set places [lsort -index 2 $places]
-    set places [lsort -integer -index 1 $places]
-    set places [lsort -integer -index 0 $places]
-    set flops [lmap place $places {lindex $place 3}]
+    set ordered {}
+    dict for {gate places} $groups {
+        set places [lsort -index 2 $places]
+        set places [lsort -integer -index 1 $places]
+        set places [lsort -integer -index 0 $places]
+        set x [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 4}]] / [llength $places]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 5}]] / [llength $places]}]
+        set row [expr {$y / $band}]
+        lappend ordered [list $row [expr {$row % 2 ? -$x : $x}] $gate $places]
+    }
+    set ordered [lsort -index 2 $ordered]
+    set ordered [lsort -integer -index 1 $ordered]
+    set ordered [lsort -integer -index 0 $ordered]
+    set flops {}
+    foreach group $ordered {
+        lappend flops {*}[lmap place [lindex $group 3] {lindex $place 3}]
+    }
 
     set count [llength $flops]
     set chains [llength $ports]
