@@ -213,6 +213,17 @@ $(PNR_ROOT)/runs/$1_routed.png: $(call pnr_work,$1)/final.def $(PNR_ROOT)/flow/c
 	+QT_QPA_PLATFORM=offscreen $(call pnr_script,$1,picture) OPENROAD_EXE=$(PICTURE_EXE) \
 	  RUN_LOG_NAME_STEM=6_6_picture PICTURE_FILE=$$@ PICTURE_DEF=$$< PICTURE_WIDTH=400
 
+# Hold buffers by the endpoints that they serve, at the fast and slow corners. The open
+# OpenROAD reads the routed DEF, since laypnr writes a newer database schema.
+.PHONY: hold-report-$1
+hold-report-$1: $(call pnr_work,$1)/final.def $(PNR_ROOT)/flow/hold_report.tcl
+	@rm -f $(call pnr_work,$1)/hold_report.txt
+	@for corner in fast slow; do \
+	  $(call pnr_run,$1,$(PNR_ROOT)/flow/hold_report.tcl) OPENROAD_EXE=$(PICTURE_EXE) \
+	    RUN_LOG_NAME_STEM=6_7_hold_$$$$corner CORNERS=$$$$corner \
+	    HOLD_REPORT=$(call pnr_work,$1)/hold_report.txt || exit 1; \
+	done; cat $(call pnr_work,$1)/hold_report.txt
+
 clock-report-$1: $(call pnr_work,$1)/final.def
 	@rm -f $(call pnr_work,$1)/clock_report.txt
 	@status=0; for mode in func shift; do for corner in slow fast typical; do \
