@@ -41,8 +41,9 @@ set_input_delay {*}$fabric -min 0 [get_ports {scan_in[25]}]
 set_output_delay {*}$fabric -max $scan_delay [get_ports {scan_out[25]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[25]}]
 
-# rst_n and hresetn reach only the reset synchronizers, which clear at once and
-# release on their own clock. The bound of one core period below replaces the
+# rst_n and hresetn reach the reset synchronizers, which clear at once and release
+# on their own clock, and hresetn also the table port's wait flag, which samples it
+# only with an offered transfer. The bound of one core period below replaces the
 # recovery check, and removal has nothing to check. The input delays only give
 # each port its domain's clock.
 set_input_delay {*}$core 0 [get_ports rst_n]

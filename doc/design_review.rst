@@ -5,7 +5,8 @@ Each row is a case that broke the plan when the reviewers worked it through
 step by step, with the fix now in the plan and the test or run that covers it.
 Rows R1 to R11 are from the review of the first architecture, rows S1 to S3
 from a second review of the plan, rows A1 and A2 from the
-first synthesis and layout, and row A3 from the fabric reset's release.
+first synthesis and layout, row A3 from the fabric reset's release, and rows
+A4 to A7 from a review of the signed-off layout of commit 7527174.
 
 .. list-table::
    :header-rows: 1
@@ -164,10 +165,13 @@ first synthesis and layout, and row A3 from the fabric reset's release.
        width at about 180 um. A 2:1 die, channels of at most 12 um and a lane
        at 48% cannot all hold.
      - minor
-     - None that keeps every target. The lanes take the width that the die
-       leaves (76 x 96 um, 25.5% at the start), and the utilization target
-       stands as a listed miss.
-     - floorplan check of the placed lane
+     - The "only plain channels of 12 um" reading was wrong: room beside the
+       lanes may hold the top's own logic. The lane is sized for 48% (47.95 x
+       93.96 um, 48.0% at the start), and the columns that each lane row
+       leaves beside its lanes hold register regions of the top (stations and
+       table port). The die is 171.7 x 342.9 um (58,882 um2).
+     - floorplan check of every placed level (regions, columns, channels,
+       utilization) and the top's die_area_um2 goal in its whole sign-off
    * - A2
      - With the header banks in the middle of their row, the policy's logic
        lies in two areas, and everything joining them crosses the SRAMs on
@@ -183,11 +187,67 @@ first synthesis and layout, and row A3 from the fabric reset's release.
      - The fabric side synchronizes the release of ``hresetn``, so for two
        ``hclk`` edges after it rises the slave is still in reset. A master
        that writes DATA in the first cycle gets OKAY, and the write is lost.
+     - serious, since a hand-off can't carry a silent lost write
+     - A wait flag that reads ``hresetn`` itself, and so is out of reset at the
+       first edge after the rise, holds a transfer offered in the window with
+       wait states and lets the slave take it at its first edge out of reset,
+       with that edge's response (a DATA or CMD write then gets ERROR, because
+       busy reads 1 after a fabric reset). The flag samples ``hresetn`` only
+       together with an offered transfer, which an AHB-Lite master reset by
+       ``hresetn`` can't start at the edge where it rises.
+     - test=reset_fabric and test=reset_both assert on every transfer in the
+       window that it is done, held and then done, or answered ERROR
+   * - A4
+     - The SRAMs have a typical view only (0.7 V, 25 C) and were timed at SS
+       with 10% on their delays alone. The kit's own flops are 1.40 to 1.57
+       times slower at SS than at TT, and their setup 2.0 times longer, so the
+       header read paths had about 160 ps less than reported.
+     - serious
+     - Delay and check arcs of every SRAM scaled per corner by the kit's
+       flop and buffer ratios to TT, with 5% OCV and 10% for the missing view
+       (plan, "Timing at the corners"). The header ECC paths that this opened
+       (-36.2 ps) came from parity trees mapped onto FAx1, which synthesis now
+       leaves out.
+     - whole sign-off of hes_lane and hes_policy, and flat timing
+   * - A5
+     - The lane took 2,356 hold buffers, a third of its cells: 1,280 on
+       partition inputs (767 of them on the response list), 761 on scan
+       hops, 310 before the SRAM, 5 inside. The platform's blanket bar on
+       fractional drives kept the kit's HB delay cells from hold repair.
      - minor
-     - None in the design yet. The integration notes require the master to
-       keep HTRANS idle for two cycles after ``hresetn`` rises, and the
-       interface states the OKAY without effect. An ERROR there would need
-       the response logic out of reset before the rest of the slave.
-     - test=reset_fabric and test=reset_both (transfers in the window)
+     - HB1xp67 to HB4xp67 freed for hold repair. Counts by endpoint group
+       before and after are in the run record "Hold repair at its causes".
+     - hold report of every routed level
+   * - A6
+     - The constraints set no clock-path slew limit, and the lane's tree
+       reached 86 ps at its SRAM's clock buffer, the policy's 94 ps in one
+       gated branch and the top's 139 ps on a branch round the policy.
+     - minor
+     - 80 ps on every clock path of every level (plan, "Timing at the
+       corners"), the SRAM clock buffer a size up, slew aims of 50 and 60 ps
+       in the partitions, the top's gates sized up and its tree's wires
+       bounded to 100 um.
+     - clock report of every routed level and flat, at each corner and mode
+   * - A7
+     - Mutants survived the bench: lane 2 of 30 and 3 of 20, policy 2 of 30
+       and 1 of 20, so those faults would pass every run.
+     - minor
+     - Killed by new bench sequences: lane 8 (the rewrites counter never
+       saturating) by 65,600 descriptors a lane in test=packing, and lane 90 (a
+       SNAPSHOT reloading while its op stays on the bus) by 16 SNAPSHOTs during
+       overflow-only lookups in the same run. Equivalent at the block's ports,
+       by argument and a bench probe, not by proof: lane 20 and 99 (a field
+       store entry loading without a write) need ten descriptors in a store
+       that the six credits keep at six or fewer; lane 94 (tbl_rdata changing
+       while tbl_rvalid is low) is stored by the table controller only with
+       tbl_rvalid; policy 2 (the CLEAR case also matching op 7) needs op 7 on
+       the table bus, which the table port never sends; policy 23 (check bits
+       loaded from the operation cycle) loads the same word, since a header
+       WRITE carries its piece 0 data; policy 104 (age wrapping from 127) needs
+       a head of age 127, and with weights of at most 7 and a shift of at most
+       3 a head is granted by about age 69 (65 was the most that the
+       arbitration run reached), so the age-127 rule itself can't be reached.
+     - sign-off mutants of every level (lane 29 of 30 and 18 of 20, policy 28
+       of 30 and 19 of 20, top 30 of 30 and 20 of 20)
 
 The test names are those of the runs of the bench in tb/guayas_hes_tb.sv.

@@ -108,12 +108,13 @@ reset came are lost, and the next rewrite of each lane carries sequence number
 0. A core reset also sets STATUS.flag in the fabric domain, and software must
 clear it before the next command.
 
-The fabric domain leaves reset two ``hclk`` edges after ``hresetn`` rises.
-The AHB master must keep HTRANS at IDLE until then: a transfer in those two
-cycles gets OKAY and has no effect, because the slave is still in reset and
-AHB-Lite lets it insert no wait state there. After that, STATUS.busy reads 1
-until any command that the core had already taken has finished. Software polls STATUS before writing DATA or
-CMD, which get ERROR until then.
+The fabric domain leaves reset two ``hclk`` edges after ``hresetn`` rises. A
+transfer that the master starts in those two cycles is held with wait states
+until then and completes with the response that it would get at that point,
+so no transfer is answered OKAY and lost. The master keeps HTRANS idle while
+``hresetn`` is low, as AHB-Lite requires. After the reset, STATUS.busy reads 1
+until any command that the core had already taken has finished. Software polls
+STATUS before writing DATA or CMD, which get ERROR until then.
 
 At power-up both resets are asserted. Depending on the order of release,
 STATUS.flag may come up set, and software clears it before its first command.

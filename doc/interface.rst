@@ -326,7 +326,11 @@ Status codes
 Where several apply, the first that applies in the order 2, 1, 3, 4 is given
 (uncorrectable first). A corrected single error gives status 0 and counts in
 the policy's corrected counter. Every rewrite counts in the lane's rewrites
-counter. Counters are 16 bits, saturate, and are cleared by a core reset.
+counter. Counters are 16 bits, saturate, and are cleared by a core reset. A
+rewrite counts in all of its counters at one edge, and a SNAPSHOT copies all
+the counters that it returns at one edge, so they always belong together (for
+example, rewrites less bad length less overflow stays constant while a lane
+sends only overflows).
 
 Tables
 ------
@@ -477,7 +481,8 @@ the CONFIG command.
 Registers
 ---------
 
-The AHB-Lite slave has zero wait states. It accepts 32-bit transfers only
+The AHB-Lite slave has zero wait states, except for a transfer that starts
+just after a fabric reset (see Resets). It accepts 32-bit transfers only
 (``ahb_hsize`` = 2) to the addresses below. Any other size, an unmapped
 address, and the cases marked ERROR below, get the two-cycle ERROR response
 and change nothing. IDLE and BUSY transfers get OKAY and change nothing. A
@@ -664,9 +669,17 @@ with result 1 (aborted by reset); whether its write took place is free.
 STATUS.flag is set by the core reset and stays set until software writes 1 to
 it.
 
-While ``hresetn`` is low and for two ``hclk`` edges after it rises, the slave
-answers every transfer with OKAY (``ahb_hreadyout`` high), takes no action and
-reads 0. ``hresetn`` alone leaves the core working: lookups and rewrites go on. A command
+While ``hresetn`` is low, ``ahb_hreadyout`` is high, and a transfer gets
+OKAY, changes nothing and reads 0. As AHB-Lite requires, a master reset by
+``hresetn`` keeps HTRANS idle while it is low, and so starts no transfer at
+the edge at which it rises. The slave's own reset ends two ``hclk`` edges
+after ``hresetn`` rises. A transfer whose address phase falls at the first or
+second edge after the rise is held with wait states (``ahb_hreadyout`` low)
+until the third edge, the slave's first out of reset, and then completes as a
+transfer taken at that edge would, with the same response and effect (so a
+DATA write is either written with OKAY or refused with ERROR, by the rules
+below; busy reads 1 then, so it gets ERROR). No transfer in that window is
+answered OKAY without its effect. ``hresetn`` alone leaves the core working: lookups and rewrites go on. A command
 that the core has already taken runs to its end. After ``hresetn``, busy reads
 1 and CMD and DATA writes get ERROR until the core has finished any such
 command and the handshake is idle. DATA, CMD and RDATA have no reset and keep

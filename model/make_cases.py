@@ -23,6 +23,7 @@ FLAG_BUMP = 1
 FLAG_CHECK = 2
 FLAG_TIME_BASE = 4
 FLAG_TIME_CHECK = 8
+FLAG_BALANCE = 16
 
 # hooks, written out in the testbench
 HOOK_BEAT_RESET = 1
@@ -53,6 +54,9 @@ TABLE_WAIT_BOUND = 127 + 4 + 1 + 4 + 6
 
 # Between two rewrites of a lane whose next request is already queued
 GAP_BOUND = 127 + 4 + 4
+
+# descriptors a lane needs to take its 16-bit counters past saturation
+SATURATING_COUNT = 65600
 
 
 def hexrow(value, bits):
@@ -171,6 +175,15 @@ class Case:
         check = self.counters_known
         return self.command(m.command_word(m.OP_SNAPSHOT, table, lane=lane), check=check)
 
+    def snapshot_balance(self, lane):
+        """A lane SNAPSHOT under traffic whose lookups all end with status 3 or 4: rewrites
+        less bad length less overflow stays at the value the model holds now."""
+        assert self.counters_known
+        counters = self.tables.counters
+        balance = (counters.rewrites[lane] - counters.bad_length[lane] - counters.overflow[lane]) & 0xFFFF
+        cmd = m.command_word(m.OP_SNAPSHOT, m.TABLE_TEMPLATE, lane=lane)
+        self.op(OP_COMMAND, FLAG_BALANCE, 0, cmd, 0, 0, [], [balance])
+
     def config(self, weights=(0, 2, 4, 6), port_weight=1, shift=2):
         value = sum(w << (3 * c) for c, w in enumerate(weights)) | port_weight << 12 | shift << 16
         self.command(m.command_word(m.OP_CONFIG), [value])
@@ -199,19 +212,22 @@ class Case:
                 if period[2] is None:
                     period[2] = self.version
             if self.counters_known:
+                lookups = {}
                 for index in self.released[lane]:
-                    descriptor = self.descriptors[lane][index][1]
-                    seen = {
-                        (r.status, r.ecc)
-                        for r in (
-                            self.version_table(v).lookup(lane, descriptor)
-                            for v in self.versions_of(lane, index)
-                        )
-                    }
-                    if len(seen) != 1:
-                        self.counters_known = False
-                        break
-                    self.tables.counters.count(lane, self.tables.lookup(lane, descriptor))
+                    if index not in lookups:
+                        descriptor = self.descriptors[lane][index][1]
+                        seen = {
+                            (r.status, r.ecc)
+                            for r in (
+                                self.version_table(v).lookup(lane, descriptor)
+                                for v in self.versions_of(lane, index)
+                            )
+                        }
+                        if len(seen) != 1:
+                            self.counters_known = False
+                            break
+                        lookups[index] = self.tables.lookup(lane, descriptor)
+                    self.tables.counters.count(lane, lookups[index])
             self.released[lane] = []
             self.traffic_open[lane] = False
 
@@ -744,6 +760,27 @@ def packing(seed):
     case.snapshot(m.TABLE_HEADER)
     for lane in range(LANES):
         case.snapshot(m.TABLE_TEMPLATE, lane)
+
+    # Every counter but uncorrectable runs into saturation: lane 0 sees only overflows,
+    # lane 1 only bad lengths, lane 2 only corrected headers and lane 3 only empty
+    # entries, each on its own bank and pair. Lane 0's counters are read in the middle
+    # of its traffic, where a SNAPSHOT must show each rewrite in both of its counters
+    # or in neither. Its idle cycles move the rewrites against the snapshots.
+    kinds = [dict(error=m.STATUS_OVERFLOW), dict(error=m.STATUS_BAD_LENGTH),
+             dict(mask=1 << rng.randrange(7)), dict(error=m.STATUS_INVALID)]
+    for lane in range(LANES):
+        flood = [pool.add(bank=lane, pair=lane, templates=templates, **kinds[lane]) for _ in range(4)]
+        case.add_descriptors(lane, flood, 16, gaps=(0, 0, 1) if lane == 0 else (0,))
+    case.release(range(LANES), SATURATING_COUNT)
+    case.wait(300)
+    for _ in range(16):
+        case.snapshot_balance(0)
+        case.wait(rng.randrange(3, 40))
+    case.drain(2 * SATURATING_COUNT + 10000)
+    case.params[PARAM_WATCHDOG] += 2 * SATURATING_COUNT
+    case.snapshot(m.TABLE_HEADER)
+    for lane in range(LANES):
+        case.snapshot(m.TABLE_TEMPLATE, lane)
     return case
 
 
@@ -757,8 +794,9 @@ def reset_traffic(case, per_lane, count):
     return pool, templates
 
 
-def command_hook(case, pool, number, kind, offset, templates, delay=0):
-    """A command cut by a reset: its entry is unused by traffic and known before."""
+def command_hook(case, pool, number, kind, offset, templates, delay=0, pattern=0):
+    """A command cut by a reset: its entry is unused by traffic and known before. After a
+    fabric reset, the testbench's access pattern starts delay cycles after the rise."""
     rng = case.rng
     if kind == "list":
         address = pool.list_address()
@@ -790,7 +828,8 @@ def command_hook(case, pool, number, kind, offset, templates, delay=0):
         new = []
         cmd = m.command_word(m.OP_READ, m.TABLE_LIST, index=address)
         expect = m.words32(case.tables.lists[address], 8)
-    case.hook(number, arg=cmd, arg2=offset, arg3=delay, data=new, expect=expect, words=len(new))
+    case.hook(number, arg=cmd, arg2=offset, arg3=delay | pattern << 8, data=new, expect=expect,
+              words=len(new))
 
 
 def reset_core(seed):
@@ -830,10 +869,12 @@ def reset_fabric(seed):
     pool, templates = reset_traffic(case, 6, 96)
     case.release(range(LANES))
     case.wait(40)
+    # Accesses from the first to the fourth edge after the rise, each with every
+    # pattern: the first two edges are the reset window.
     for kind in ("list", "header", "read", "template"):
         for offset in range(0, 16, 1 if kind != "template" else 3):
             command_hook(case, pool, HOOK_FABRIC_RESET_COMMAND, kind, offset, templates,
-                         delay=offset % 4)
+                         delay=offset % 4, pattern=offset // 4)
     case.stop()
     case.drain()
 

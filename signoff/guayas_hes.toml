@@ -40,6 +40,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+# The table port's wait flag reads hresetn itself, so that a transfer offered in the two
+# cycles before the slave leaves reset is held and not lost. It samples hresetn only
+# together with an offered transfer, and a master reset by hresetn offers none before the
+# edge after hresetn rises (AHB-Lite), so the flag never samples hresetn as it changes.
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb_port.waiting"]
+reason = "sampled only with an offered transfer, which an AHB-Lite master reset by hresetn starts only after the edge at which hresetn rises"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn"]

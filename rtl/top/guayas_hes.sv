@@ -446,6 +446,7 @@ module guayas_hes
   // table port, fabric side
   hes_ahb_port u_ahb_port (
     .hclk                    (hclk),
+    .hresetn                 (hresetn),
     .rst_n                   (fabric_rst_n),
     .scan_en                 (scan_en),
     .ahb_hsel                (ahb_hsel),

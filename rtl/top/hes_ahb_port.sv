@@ -1,16 +1,19 @@
 // AHB-Lite table port on the fabric clock
 //
 // A zero-wait-state slave holds the staging words, CMD, STATUS and RDATA and
-// drives every bus output from a register. An accepted CMD write raises a
+// drives the bus outputs from registers. An accepted CMD write raises a
 // request level for the core, and the synchronized acknowledge lets us copy
 // the held read data, record the result and drop the request. Before the next
 // command, and after our own reset, we wait until the core shows neither
 // acknowledge nor busy, and a core reset seen during a command ends it with
-// result 1.
+// result 1. Our own reset ends two edges after hresetn rises, and a transfer
+// offered in between is held with wait states and taken at the first edge out
+// of reset, so that a write there is never answered OKAY and lost.
 module hes_ahb_port
   import hes_pkg::*;
 (
   input  logic         hclk,
+  input  logic         hresetn,
   input  logic         rst_n,
   input  logic         scan_en,
 
@@ -57,7 +60,17 @@ module hes_ahb_port
   logic              busy_seen;
   logic              core_reset_seen;
 
+  logic              offered;
+  logic              waiting;
+  logic [7:0]        waiting_address;
+  logic              waiting_write;
+  logic [2:0]        waiting_size;
+
   logic              selected;
+  logic [7:0]        address;
+  logic              writing;
+  logic [2:0]        size;
+  logic              ready;
   logic [2:0]        word;
   logic              data_hit;
   logic              command_hit;
@@ -212,25 +225,52 @@ module hes_ahb_port
     end
   end
 
-  // address phase
-  assign selected = ahb_hsel && ahb_htrans[1] && ahb_hready;
-  assign word = ahb_haddr[4:2];
-  assign data_hit = ahb_haddr[7:5] == 3'b000 && ahb_haddr[1:0] == 2'b00;
-  assign command_hit = ahb_haddr == 8'h20;
-  assign status_hit = ahb_haddr == 8'h24;
-  assign read_hit = ahb_haddr[7:5] == 3'b010 && ahb_haddr[1:0] == 2'b00;
+  // The wait flag samples hresetn itself, because it must be out of reset at
+  // the first edge after the rise, which is defined only when hresetn is
+  // released on hclk. While we wait, the bus shows the address of the next
+  // transfer, so we keep that of the waiting one.
+  assign offered = ahb_hsel && ahb_htrans[1] && ahb_hready;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      waiting <= 1'b0;
+    end else if (!rst_n) begin
+      waiting <= waiting || offered;
+    end else begin
+      waiting <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (!rst_n && !waiting) begin
+      waiting_address <= ahb_haddr;
+      waiting_write <= ahb_hwrite;
+      waiting_size <= ahb_hsize;
+    end
+  end
+
+  // address phase, of the bus or of the waiting transfer
+  assign selected = offered || waiting;
+  assign address = waiting ? waiting_address : ahb_haddr;
+  assign writing = waiting ? waiting_write : ahb_hwrite;
+  assign size = waiting ? waiting_size : ahb_hsize;
+  assign word = address[4:2];
+  assign data_hit = address[7:5] == 3'b000 && address[1:0] == 2'b00;
+  assign command_hit = address == 8'h20;
+  assign status_hit = address == 8'h24;
+  assign read_hit = address[7:5] == 3'b010 && address[1:0] == 2'b00;
 
   always_comb begin
     error = 1'b0;
-    if (ahb_hsize != 3'b010) begin
+    if (size != 3'b010) begin
       error = 1'b1;
     end else if (!(data_hit || command_hit || status_hit || read_hit)) begin
       error = 1'b1;
-    end else if (ahb_hwrite && data_hit && busy_next) begin
+    end else if (writing && data_hit && busy_next) begin
       error = 1'b1;
-    end else if (ahb_hwrite && command_hit && (busy_next || flag_next)) begin
+    end else if (writing && command_hit && (busy_next || flag_next)) begin
       error = 1'b1;
-    end else if (!ahb_hwrite && read_hit && flag_next) begin
+    end else if (!writing && read_hit && flag_next) begin
       error = 1'b1;
     end
   end
@@ -249,19 +289,21 @@ module hes_ahb_port
     end
   end
 
-  // response
+  // response, with wait states while a transfer waits for the end of reset
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
-      ahb_hreadyout <= 1'b1;
+      ready <= 1'b1;
       ahb_hresp <= 1'b0;
-    end else if (!ahb_hreadyout) begin
-      ahb_hreadyout <= 1'b1;
+    end else if (!ready) begin
+      ready <= 1'b1;
       ahb_hresp <= 1'b1;
     end else begin
-      ahb_hreadyout <= !(selected && error);
+      ready <= !(selected && error);
       ahb_hresp <= selected && error;
     end
   end
+
+  assign ahb_hreadyout = ready && !waiting;
 
   // Read data loads in every cycle, because the bus looks at it only in the
   // data phase of an OKAY read. That keeps the transfer checks off this path.
@@ -281,10 +323,10 @@ module hes_ahb_port
       write_command <= 1'b0;
       write_status <= 1'b0;
     end else begin
-      write_data <= accept && ahb_hwrite && data_hit;
+      write_data <= accept && writing && data_hit;
       write_word <= word;
-      write_command <= accept && ahb_hwrite && command_hit;
-      write_status <= accept && ahb_hwrite && status_hit;
+      write_command <= accept && writing && command_hit;
+      write_status <= accept && writing && status_hit;
     end
   end
 
