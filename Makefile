@@ -109,7 +109,7 @@ test:
 # count follow. A sign-off run whose failures are all in signoff/pending ends OPEN.
 SIGNOFF_RUN_CORES ?= 8
 signoff_level_steps = route-$1 gds-$1 picture-routed-$1 clock-report-$1 check-routed-$1 \
-  scan-flush-routed-$1
+  scan-flush-routed-$1 hold-report-$1
 SIGNOFF_STEPS := $(call signoff_level_steps,hes_lane) signoff-run-hes_lane abstract-hes_lane \
   $(call signoff_level_steps,hes_policy) signoff-run-hes_policy abstract-hes_policy \
   $(call signoff_level_steps,guayas_hes) flat-timing clock-report-flat bus-report \

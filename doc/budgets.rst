@@ -18,7 +18,7 @@ that owns the port, so that the partition's own tree is part of the budget.
 port                  constraint in the partition     at 1 GHz
 ====================  ==============================  =====================
 input, latest         arrives by 60% of the period    600 ps after the mean
-input, earliest       changes no earlier than 5 ps    5 ps after the mean  
+input, earliest       changes no earlier than 5 ps    5 ps after the mean
 output, latest        leaves by 40% of the period     400 ps after the mean
 output, earliest      holds for 30 ps                 30 ps after the mean
 ====================  ==============================  =====================
@@ -32,7 +32,8 @@ gets the whole 60% on its side.
 
 The 20% of the top covers the longest hop of any placed copy: a lane pin across
 the 11.34 um policy channel, or a descriptor or rewrite bus carried over the
-neighbouring lane on M6 to its station, about 85 um. The lane's own paths do
+neighbouring lane on M6 to its station, about 115 um of wire a bit on the
+layout of commit b36e26d. The lane's own paths do
 not change with its place or orientation, so one budget serves all four copies.
 
 For hold, each output keeps its old value for 30 ps after its partition's mean
@@ -69,8 +70,8 @@ before the constraints and the mean is taken on extracted arrivals. The copies
 cover every placed context: ``u_lane0`` (north-west, R0), ``u_lane1``
 (north-east, R0), ``u_lane2`` (south-west, mirrored about the x axis),
 ``u_lane3`` (south-east, mirrored) and ``u_policy``. The figures are from the
-top rebuilt at commit 43dd723, in ``func``, with the latest arrivals at the
-slow corner and the earliest at the fast one. A value is the port with the
+layout of commit b36e26d, in ``func``, with the latest arrivals at the slow
+corner and the earliest at the fast one. A value is the port with the
 worst arrival and its time in ps from the mean.
 
 Latest arrivals, slow corner:
@@ -78,30 +79,33 @@ Latest arrivals, slow corner:
 ========  =======  ========================  ========================
 copy      mean     latest input (<= 600)     latest output (<= 400)
 ========  =======  ========================  ========================
-u_lane0   330.5    ``tbl_data[11]`` 353.0    ``tbl_rdata[5]`` 232.0
-u_lane1   331.6    ``tbl_piece`` 360.4       ``tbl_rdata[4]`` 239.3
-u_lane2   331.8    ``tbl_data[21]`` 411.8    ``tbl_rdata[4]`` 237.8
-u_lane3   341.3    ``tbl_index[6]`` 402.8    ``tbl_rdata[4]`` 229.6
-u_policy  327.3    ``tbl_data[14]`` 352.3    ``resp3_template[3]`` 293.4
+u_lane0   431.4    ``rst_n`` 323.4           ``tbl_rdata[2]`` 277.5
+u_lane1   438.2    ``rst_n`` 338.7           ``tbl_rdata[27]`` 281.1
+u_lane2   429.7    ``tbl_data[56]`` 352.7    ``tbl_rdata[5]`` 279.6
+u_lane3   422.2    ``tbl_index[3]`` 373.1    ``tbl_rdata[5]`` 275.3
+u_policy  423.2    ``rst_n`` 305.5           ``resp2_list[0]`` 298.2
 ========  =======  ========================  ========================
 
 Earliest arrivals, fast corner:
 
 ========  =======  ========================  ========================
-copy      mean     earliest input (>= -20)   earliest output (>= 0)
+copy      mean     earliest input (>= 5)     earliest output (>= 30)
 ========  =======  ========================  ========================
-u_lane0   198.9    ``desc_data[1]`` 43.3     ``rw_data[41]`` 34.3
-u_lane1   199.9    ``resp_length[1]`` 42.2   ``rw_data[41]`` 35.4
-u_lane2   201.6    ``desc_data[32]`` 34.6    ``rw_data[174]`` 34.7
-u_lane3   206.8    ``resp_list[58]`` 39.0    ``rw_data[41]`` 34.6
-u_policy  199.6    ``req2_policy[6]`` 41.6   ``resp0_list[33]`` 42.5
+u_lane0   254.5    ``resp_list[137]`` 31.4   ``rw_data[96]`` 35.5
+u_lane1   258.3    ``tbl_valid`` 36.2        ``rw_data[15]`` 34.4
+u_lane2   253.4    ``desc_data[16]`` 34.3    ``rw_data[56]`` 36.6
+u_lane3   248.0    ``desc_data[62]`` 40.3    ``rw_data[96]`` 36.2
+u_policy  253.6    ``req3_valid`` 41.4       ``resp0_list[137]`` 32.2
 ========  =======  ========================  ========================
 
-Every port of all five copies is within its budget. The latest input of every
-copy is on the table bus, and the latest of all, 411.8 ps in ``u_lane2``, still
-leaves 188 ps of the 600. The means of the five copies lie within 14.0 ps of
-each other at the slow corner and 7.9 ps at the fast one, against the 50 and
-25 ps of skew between partitions that the hold budget allows for.
+Every port of all five copies is within its budget. The latest input of lanes
+0 and 1 and of the policy is their ``rst_n``, and that of lanes 2 and 3 is on
+the table bus. The latest of all, 373.1 ps in ``u_lane3``, still leaves 227 ps
+of the 600. At the fast corner the outputs hold for 32.2 to 36.6 ps, just past
+the 30 ps that they owe, and the inputs change from 31.4 ps on, well after the
+5 ps that a partition must allow for. The means of the five copies lie within
+16.0 ps of each other at the slow corner and 10.3 ps at the fast one, against
+the 50 and 25 ps of skew between partitions that the hold budget allows for.
 
 The scan inputs are read apart in ``func``. There ``scan_en`` is held low by
 case analysis, so every scan flop takes its functional data and a scan input
@@ -113,23 +117,25 @@ other path.
 ==========  ========================  ========================
 copy        latest, slow corner       earliest, fast corner
 ==========  ========================  ========================
-u_lane0     ``scan_in[0]`` 427.0      ``scan_in[1]`` 43.2
-u_lane1     ``scan_in[0]`` 326.2      ``scan_in[2]`` 22.3
-u_lane2     ``scan_in[3]`` 603.3      ``scan_in[1]`` 114.5
-u_lane3     ``scan_in[2]`` 593.6      ``scan_in[0]`` 80.8
-u_policy    ``scan_in[0]`` 553.1      ``scan_in[4]`` 66.8
+u_lane0     ``scan_in[2]`` 563.0      ``scan_in[3]`` 70.0
+u_lane1     ``scan_in[0]`` 427.9      ``scan_in[1]`` 31.8
+u_lane2     ``scan_in[3]`` 639.2      ``scan_in[1]`` 138.4
+u_lane3     ``scan_in[2]`` 584.7      ``scan_in[1]`` 118.7
+u_policy    ``scan_in[5]`` 680.2      ``scan_in[0]`` 96.8
 ==========  ========================  ========================
 
-The south lanes' scan inputs come from the north edge over the whole die, and
-``scan_in[3]`` of ``u_lane2`` arrives 3.3 ps later than a functional input
-could. Their budget is read in ``shift``, where the chains run. There every
-port, the scan inputs included, is held to 60% and 40% of the 10 ns period
-(6,000 and 4,000 ps) and to the same hold limits. The top's scan ports take
+The scan inputs come from the north edge, and two of them arrive later than a
+functional input could, ``scan_in[5]`` of ``u_policy`` by 80.2 ps and
+``scan_in[3]`` of ``u_lane2`` by 39.2 ps. Their budget is read in ``shift``,
+where the chains run. There every port, the scan inputs included, is held to
+60% and 40% of the 10 ns period (6,000 and 4,000 ps) and to the same hold
+limits. The top's scan ports take
 20% of the period outside the block, so the scan inputs arrive 1,800 ps later
-than in ``func`` and are the latest input of every copy, at most 2,403.3 ps
-after the mean (``scan_in[3]`` of ``u_lane2``, slow corner). The earliest input
-in ``shift`` is ``scan_in[2]`` of ``u_lane1`` at 22.3 ps (fast corner). Every
-port is within its budget in ``shift`` as well.
+than in ``func`` and are the latest input of every copy, at most 2,480.2 ps
+after the mean (``scan_in[5]`` of ``u_policy``, slow corner). The earliest
+input in ``shift`` is ``resp_list[137]`` of ``u_lane0`` at 31.4 ps, and the
+earliest scan input ``scan_in[1]`` of ``u_lane1`` at 31.8 ps (fast corner).
+Every port is within its budget in ``shift`` as well.
 
 Flat timing over both levels, in the same run, meets setup and hold in both
 modes at both corners:
@@ -137,18 +143,21 @@ modes at both corners:
 ======  ======  ===========  ==========
 mode    corner  setup (ps)   hold (ps)
 ======  ======  ===========  ==========
-func    slow    60.4         36.0
-func    fast    303.7        9.4
-shift   slow    491.3        36.0
-shift   fast    712.0        9.4
+func    slow    38.6         37.2
+func    fast    245.8        12.6
+shift   slow    478.4        37.2
+shift   fast    701.2        12.6
 ======  ======  ===========  ==========
 
-The worst setup path in ``func`` at the slow corner leaves ``u_lane2`` from the
-last flop of a chain for the top's ``scan_out[8]`` at the north edge. The worst
-hold path, 9.4 ps at the fast corner, runs from ``scan_in[24]`` to a scan data
-pin in the top's table controller and crosses no partition. The worst hold
-across a partition boundary is 33.5 ps at the fast corner, from ``u_lane1`` to
-its output station.
+The worst setup path in ``func`` at the slow corner runs from the top's core
+reset synchronizer in the north middle column to the ``desc3_ready`` output on
+the west edge beside the south lane row, and crosses no partition. Across a
+partition boundary the worst is 126.4 ps, from ``u_lane2`` to the table
+controller on the table read bus. The worst hold path, 12.6 ps at the fast
+corner, runs inside ``u_policy`` from a register of a list queue to the scan
+data pin of another in the same queue. The worst hold across a partition
+boundary is 41.8 ps at the fast corner, from ``u_lane1`` to its output
+station.
 
 These are estimates: the SRAMs have a typical-corner view only, with the 10%
 derate that the partitions' constraints give them.

@@ -118,8 +118,8 @@ A4 to A7 from a review of the signed-off layout of commit 7527174.
        The clock script reports derated figures at SS with extracted
        parasitics.
      - clock script on every routed level and flat (``make clock-report-flat``:
-       385.1 ps of insertion and 83.2 ps of skew on the layout of commit
-       43dd723)
+       492.4 ps of insertion and 90.8 ps of skew on the layout of commit
+       b36e26d)
    * - R11
      - The policy's macro rows stack to 126 um in a 127 um outline, with no
        halo or row margin between them, and the pin channels have no room for

@@ -75,8 +75,8 @@ descriptor inputs and the deparser's registers that take our outputs must be
 balanced to the same 590 ps. The budgets above count from our registers, and
 with a minimum outside delay of 0, a parser clocked well before us would break
 hold and a deparser clocked well before us would eat into its 450 ps. On the
-layout of commit 43dd723 the flat clock report reads 385.1 ps of insertion at
-most and 83.2 ps of skew over both levels.
+layout of commit b36e26d the flat clock report reads 492.4 ps of insertion at
+most and 90.8 ps of skew over both levels.
 
 Both clocks must run whenever either reset is low, because the flops reset on
 clock edges and the minimum lengths below count edges of both clocks.

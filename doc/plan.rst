@@ -390,7 +390,9 @@ Sizes
 The first estimates counted 0.12 um2 a cell with scan. The first synthesis
 (slow corner, registers kept, before scan and layout) gave far fewer cells, and
 the outlines follow the synthesized areas, not the estimates. Nothing is padded
-to reach an estimate.
+to reach an estimate. The specification counts cells as placed. Cells below
+are standard cells without taps, fill and decap, from the synthesis and the
+floorplan check of the layout of commit b36e26d (make signoff's steps).
 
 .. list-table::
    :header-rows: 1
@@ -398,40 +400,46 @@ to reach an estimate.
    * - level
      - cells, estimate
      - cells, synthesized
+     - cells, placed
+     - cells, routed
      - outline (um)
-     - utilization at the floorplan, target
-     - utilization at the floorplan, placed
+     - utilization at the floorplan, target and placed
    * - ``hes_lane`` (each of four)
      - 23,000
      - 7,241
-     - 48.0 x 94.0
-     - 48%
-     - 48.0%
+     - 8,330
+     - 9,569
+     - 47.95 x 93.96
+     - 48%, 49.5%
    * - ``hes_policy``
      - 19,000
      - 16,443
-     - 160.3 x 131.8
-     - 52%
-     - 50.0%
+     - 19,344
+     - 21,203
+     - 160.27 x 131.76
+     - 52%, 52.2%
    * - ``guayas_hes``, own logic
      - 11,000
-     - 7,001
-     - 171.7 x 342.9 (die)
-     - plain channels of 12 um at most
-     - 11.3 um
+     - 7,020
+     - 15,159
+     - 14,778
+     - 171.72 x 342.90 (die)
+     - plain channels of 12 um at most, 11.34 um
    * - block
      - 122,000
-     - 52,408
-     -
+     - 52,427
+     - 67,823
+     - 74,257
      -
      -
 
 ``LIST_DEPTH`` moves the size most, and 16, the top of the accepted range of 12
-to 16, comes nearest the planned 122,000 cells, so it stays at 16.
-Utilization is standard-cell area over the core less the SRAMs and their
-halos, counted from the synthesized netlist with scan. The locked cell ceilings
-are twice the estimates. The placed figures are those of the floorplan check
-("Layout flow") on the placed lane and policy.
+to 16, comes nearest the planned 122,000 cells, so it stays at 16. The block
+holds 56% of the estimate as placed. Utilization is standard-cell area over
+the core less the SRAMs and their halos, counted from the synthesized cells
+with scan as placed, before the flow adds buffers. The locked cell ceilings are
+twice the estimates. The top's placed and routed counts hold the repair
+buffers of the buses between partitions, about half its cells.
 
 Die and channels
 ~~~~~~~~~~~~~~~~
@@ -555,7 +563,10 @@ halo, 7.9 um below the halo for the 66 descriptor pins on the west edge, and
 two rows of margin at each edge, 93.96 um in all (the nearest height that
 keeps the pins on the top's tracks). The width is then 47.95 um, a multiple
 of the 0.432 um that keeps the lanes' M5 pins on the top's tracks, and the
-core of 47.95 x 92.88 um less the macro gives 2,939 um2, 48.0%.
+core of 47.95 x 92.88 um less the macro gives 2,939 um2. The 1,410 um2 of the
+synthesized netlist fill it to 48.0%, and 49.5% once the scan flops are in and
+the first repair at placement has sized the cells (the floorplan check's
+figure).
 
 The macro's pins face east, where the slot map and crossbar are. The
 descriptor input, field store and request logic lie under it at the west end,
@@ -758,8 +769,12 @@ The skew figure allows for the derate acting in opposite directions on the
 unshared parts of two sinks' paths, about 480 ps each. That is 5% late on one
 and 5% early on the other, 48 ps. With a margin of 2 ps, the clock script
 reports derated figures on every routed level and flat. On the layout of
-commit 43dd723 it reads 385.1 ps of insertion and 83.2 ps of skew over both
-levels, with the partition pins reached at 131 to 204 ps (late, derated).
+commit b36e26d it reads 492.4 ps of insertion and 90.8 ps of skew over both
+levels, with the partition pins reached at 188 to 270 ps (late, derated). The
+top's trunk to the lanes' pins (254 to 270 ps) is over its 230 ps share (242
+ps derated), since the trunk to the south row bounds its wires to 100 um
+around the policy band. The lanes' own trees (214 ps at most alone) stay well
+inside their 280 ps, so the sum holds.
 
 The parser and deparser balance their registers to the same 590 ps, so the
 clock tree cannot lend time to the long buses. Hold across a partition boundary
@@ -858,51 +873,11 @@ at SS than at TT, so 80 ps at SS also keeps the tree within the sign-off's own
 out, so the clock script judges every pin of each tree (port, buffers, gates
 and the clock pins of registers, SRAMs and partitions) at each corner and mode.
 
-On the current routed layouts these figures open the misses below (sign-off
-with ``--only sdc,slack,clocks,electrical``, and the clock script on each
-routed level). The slacks rest on the typical SRAM view and are estimates.
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - check
-     - with 10% each way (ps)
-     - now (ps)
-   * - ``hes_policy``
-     - setup at SS, header SRAM read to ``raw_parity`` and ``raw_syndrome``
-     - 120.8
-     - -36.2, five endpoints, -137.4 in all
-   * - ``hes_policy``
-     - setup at SS, list SRAM read
-     - 259.2
-     - 102.2
-   * - ``hes_lane``
-     - setup at SS, template SRAM read
-     - 558.6
-     - 401.6
-   * - ``hes_policy``
-     - hold at FF into an SRAM
-     - 16.4
-     - 8.4
-   * - ``hes_lane``
-     - hold at FF into the SRAM
-     - 19.1
-     - 11.1
-   * - ``hes_lane``
-     - clock-tree slew at SS
-     - not checked
-     - 86.0 at the template SRAM's clock buffer, one pin over
-   * - ``hes_policy``
-     - clock-tree slew
-     - not checked
-     - 94.1 at the leaf buffers of one gated branch, 13 pins over at SS
-       (5 at TT, 2 at FF)
-   * - ``guayas_hes``
-     - clock-tree slew at SS
-     - not checked
-     - 83.2 at a table controller clock gate and its root buffer, two pins
-       over
+On the layouts signed off before these figures, they opened five header read
+paths of the policy (-36.2 ps at SS) and clock-tree slews of up to 94 ps. The
+run record "SRAM corners and clock-tree slew" gives those misses and how each
+was closed at its cause. Every figure that rests on the SRAMs' typical view is
+an estimate.
 
 Power grid
 ----------
