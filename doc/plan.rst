@@ -899,9 +899,11 @@ partitions and in the stacks from the rails, the V6 cuts are 78 nm apart, as
 the V6 spacing rule asks.
 
 Bump rows stand 20 um apart and alternate between the rails, so that each rail
-has a bump every 40 um along each of its nine straps: VDD at y = 12, 52, ...
-332 um (81 bumps) and VSS at y = 32, 72, ... 312 um (72 bumps), centred on the
-die's height. A bump's pad
+has a bump every 40 um along each of its nine straps: VDD at y = 22, 62, ...
+302 um and VSS at y = 42, 82, ... 322 um (72 bumps each), centred on the
+die's height. An M9 strap ends at the outermost M8 strap of its rail (VDD
+from 5.8 to 340.0 um, VSS from 3.2 to 337.4 um), so eight rows a rail is the
+most whose 16 um pads lie whole on the straps. A bump's pad
 is 16 um across and lands on its own strap by a via array along 16 um of it.
 The sign-off feeds the top's grid at ten points 1.6 um apart along each pad's
 landing (``flow/guayas_hes/bumps.py`` writes them into the top's sign-off

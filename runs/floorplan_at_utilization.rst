@@ -120,7 +120,11 @@ last pair fell on the east edge, and its via stacks from the rails shut 21
 rewrite pins off from M6 (DRT-0073 in detailed routing). Each lane row's
 rewrite pins now share that row's height, as a span of 40 um above the lane's
 own pins ran out of slots (PPL-0111). The bumps moved to rows centred on the
-die (VDD at y = 12 to 332 um, VSS at 32 to 312 um).
+die. Nine VDD rows from y = 12 um failed the top's first whole sign-off: the
+drop analysis found a feed point at y = 4.8 um on no VDD wire, since an M9
+strap ends at the outermost M8 strap of its rail (VDD from 5.8 um). With
+16 um pads only eight rows a rail fit on the straps, so the rails now have
+eight rows each (VDD at y = 22 to 302 um, VSS at 42 to 322 um).
 
 The top's clock tree first put a branch buffer in the 5.7 um strip west of the
 policy, driving both policy channels: 139 ps of slew at SS. With the tree's

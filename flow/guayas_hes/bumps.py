@@ -3,9 +3,11 @@
 
 The bumps follow "Guayas-HES plan", Power grid. The bump rows
 stand 20 um apart and alternate between the rails, so that each rail has a bump
-every 40 um along each of its nine M9 straps: VDD at y = 12, 52, ... 332 um (81
-bumps) and VSS at y = 32, 72, ... 312 um (72 bumps). The rows are centred on the
-die's 344 um height. A bump's pad is 16 um across
+every 40 um along each of its nine M9 straps: VDD at y = 22, 62, ... 302 um and
+VSS at y = 42, 82, ... 322 um (72 bumps each). An M9 strap ends at the
+outermost M8 strap of its rail (VDD from 5.8 to 340.0 um, VSS from 3.2 to 337.4
+um), and eight rows a rail is the most whose pads lie whole on the straps; the
+rows are centred on the die's height. A bump's pad is 16 um across
 and lands on its own strap by a via array along 16 um of it, so each bump is fed
 at ten points 1.6 um apart (one strap width) along that length.
 
@@ -27,8 +29,8 @@ STRAP_PITCH = 20.16
 STRAPS = {"VSS": 4.0, "VDD": 6.6}
 COLUMNS = 9
 # bump rows of each rail, um: the first, the number and the pitch along the strap
-FIRST_ROW = {"VDD": 12.0, "VSS": 32.0}
-ROWS = {"VDD": 9, "VSS": 8}
+FIRST_ROW = {"VDD": 22.0, "VSS": 42.0}
+ROWS = {"VDD": 8, "VSS": 8}
 ROW_PITCH = 40.0
 # pad landing: ten points one strap width apart over 16 um
 POINTS = 10
@@ -48,7 +50,7 @@ def points(net):
 def section():
     lines = [BEGIN,
              "# Bumps of the plan's power grid section: rows 20 um apart, alternating between the",
-             "# rails, on each of nine strap pairs (VDD at y = 12 to 332 um, VSS at 32 to 312 um);",
+             "# rails, on each of nine strap pairs (VDD at y = 22 to 302 um, VSS at 42 to 322 um);",
              "# a 16 um pad feeds its strap at ten points 1.6 um apart.",
              "[power]"]
     for net in ("VDD", "VSS"):
