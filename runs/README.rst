@@ -118,3 +118,67 @@ reached; area is standard-cell area in um2 as the run reports it.
      - 0
      - 0
      - 1,921
+   * - first try at the specification's utilization ("Floorplan at the
+       specification's utilization"), lane 48.8 x 94.5 um
+     - 9f8d01d (before)
+     - guayas_hes
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - stopped: 1,296 lane pins off the M4 tracks
+     - not routed
+     - not routed
+   * - hold repair trials on copies of the old layouts ("Hold repair at its
+       causes")
+     - 7527174
+     - every level
+     - global route
+     - not judged
+     - not judged
+     - hold buffers: lane 2,356 to 331 with all fixes
+     - not judged
+     - not judged
+     - not judged
+   * - recorded sign-off of the lane at 48% (excerpts/hes_lane_signoff_closure.txt)
+     - b36e26d
+     - hes_lane
+     - SIGNOFF PASS
+     - +90.2
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 1,640
+   * - recorded sign-off of the policy (excerpts/hes_policy_signoff_closure.txt)
+     - b36e26d
+     - hes_policy
+     - SIGNOFF PASS
+     - +65.5
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0
+     - 3,354
+   * - first sign-off of the top on the new outline
+     - b36e26d
+     - guayas_hes
+     - SIGNOFF FAIL: ir (a VDD feed point off the M9 strap); the other 28
+       checks passed
+     - +103.3 (top), +38.6 (flat)
+     - 0
+     - +15.2 (FF), +12.6 (flat FF)
+     - 0
+     - 0
+     - 2,030
+   * - recorded sign-off of the top on the new outline
+       (excerpts/guayas_hes_signoff_closure.txt)
+     - a278abc (layout of b36e26d)
+     - guayas_hes
+     - SIGNOFF PASS, die 58,883 um2 within the 60,000 um2 goal
+     - +103.3 (top), +38.6 (flat)
+     - 0
+     - +15.2 (FF), +12.6 (flat FF)
+     - 0
+     - 0
+     - 2,030
