@@ -1,7 +1,7 @@
 Guayas-HES integration notes
 ============================
 
-Guayas-HES is delivered as one hard block, ``guayas_hes``, 179.28 x 358.56 um
+Guayas-HES is delivered as one hard block, ``guayas_hes``, 171.72 x 342.90 um
 in ASAP7, placed once for each ingress pipeline. Descriptors from the parser
 enter on the west edge and rewrites to the deparser leave on the east edge. The
 AHB-Lite table port, both clocks, both resets and the scan ports are on the
@@ -214,7 +214,7 @@ functional use. The scan flops have an inverted output, so a chain with an odd
 number of flops returns its data inverted. In the routed netlists the lanes'
 chains hold 683 flops each, the policy's 736 or 737 (chains 16, 17, 19 and 20
 hold 736, chains 18 and 21 hold 737), the top's core chains 709, 709 and 710,
-and the fabric chain 597. Only the shift is timed, and there is no capture mode
+and the fabric chain 610. Only the shift is timed, and there is no capture mode
 at speed.
 
 Power
@@ -224,17 +224,17 @@ The block's grid is an M8 and M9 mesh fed from bump rows over the block. The
 M9 straps run north to south, a VSS and a VDD strap 2.6 um apart in each pair
 and a pair every 20.16 um, with the first VSS strap centred 4.0 um from the
 west edge. The bump rows stand 20 um apart and alternate between the rails:
-VDD bumps at y = 20, 60, ... 340 um and VSS bumps at y = 40, 80, ... 320 um on
+VDD bumps at y = 22, 62, ... 302 um and VSS bumps at y = 42, 82, ... 322 um on
 every strap of their rail, each a 16 um pad landing on its own strap. The chip
 must provide these bumps, or an equivalent feed into every M9 strap at least
 every 40 um.
 
 The block keeps its static IR drop within 3% per rail from the bumps to its
 cells: 2.0% in the top's grid and 1.0% inside each partition. The drop up to
-the bumps is the chip's. The top's sign-off run of the rebuilt layout read
-93.2 mW at the typical corner on the testbench's workload (6.9 mW in each lane
-and 62.0 mW in the policy, from their own runs) and a drop of 1.27% on VDD and
-1.66% on VSS in the top's grid. Every figure that includes the SRAMs is an
+the bumps is the chip's. The top's sign-off run on the layout of commit
+b36e26d read 93.4 mW at the typical corner on the testbench's workload (6.9 mW
+in each lane and 62.2 mW in the policy, from their own runs) and a drop of
+1.58% on VDD and 1.65% on VSS in the top's grid. Every figure that includes the SRAMs is an
 estimate, since their Liberty is typical-corner only.
 
 Hand-off views

@@ -276,8 +276,8 @@ Clock domains and the table port handshake
 
 ``clk`` (1.0 GHz) runs the lanes, the policy partition, the stations and the
 core side of the table port. ``hclk`` (400 MHz, asynchronous to ``clk``) runs
-only the AHB-Lite slave and its registers in the north channel. One command at
-a time crosses between them in a four-phase handshake:
+only the AHB-Lite slave and its registers in the table port's column. One
+command at a time crosses between them in a four-phase handshake:
 
 1. Software writes DATA0 to DATA7 and then CMD. The fabric side latches the
    command, sets STATUS.busy and raises its request.
