@@ -120,7 +120,7 @@ reached; area is standard-cell area in um2 as the run reports it.
      - 1,921
    * - first try at the specification's utilization ("Floorplan at the
        specification's utilization"), lane 48.8 x 94.5 um
-     - 9f8d01d (before)
+     - a trial of the outline before 9f8d01d, not committed
      - guayas_hes
      - global route
      - not timed
