@@ -104,103 +104,13 @@ foreach instance [concat {*}[dict values $::flat_instances]] {
     [ps [get_property $pin arrival_min_rise]]]
 }
 
-# Clock-tree slew over both levels against the constraints' clock-path limit, at this
-# corner and mode: every pin from each clock source through the top's tree and each
-# partition copy's tree to the register and SRAM clock pins. A cell is passed through
-# where its output still carries a clock. A clock pin that the walk does not reach
-# fails, since part of the tree would go unjudged.
-set written $::env(OBJECTS_DIR)/clock_report_flat_$mode.sdc
-write_sdc $written
-set source [open $written]
-set limit ""
-foreach line [split [read $source] "\n"] {
-  if {[string match "set_max_transition*-clock_path*" $line]} {
-    foreach word [regexp -all -inline {\S+} $line] {
-      if {[string is double -strict $word] && ($limit eq "" || $word < $limit)} {
-        set limit $word
-      }
-    }
-  }
-}
-close $source
-if {$limit eq ""} {
+# Clock-tree slew over both levels, through the top's tree and each partition copy's
+# tree, at this corner and mode. The sinks of a partition read from its placement have no
+# tree yet and are left out.
+source $::env(HES_FLOW_DIR)/common/clock_slew.tcl
+if {[report_clock_slew $report $corner $mode $::env(OBJECTS_DIR)/clock_report_flat_$mode.sdc \
+  $::flat_ideal]} {
   set failed 1
-  puts $report "clock-tree slew at $corner in $mode: no clock-path limit in the constraints: FAIL"
-} else {
-  # A partition copy's clock pin is a hierarchical pin, and the walk goes on through the
-  # net of the same name inside it.
-  set pins {}
-  set boundaries {}
-  set queue {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      dict set pins [get_full_name $source] $source
-      lappend queue $source
-    }
-  }
-  while {[llength $queue]} {
-    set queue [lassign $queue driver]
-    if {[get_property $driver is_port] || [get_property $driver is_hierarchical]} {
-      set net [get_nets -quiet [get_full_name $driver]]
-    } else {
-      set net [get_nets -quiet -of_objects $driver]
-    }
-    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-      set name [get_full_name $load]
-      if {[dict exists $pins $name] || [dict exists $boundaries $name]} {
-        continue
-      }
-      if {[get_property $load is_hierarchical]} {
-        dict set boundaries $name 1
-        lappend queue $load
-        continue
-      }
-      dict set pins $name $load
-      foreach output [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction == output"] {
-        if {[llength [get_property $output clocks]] && ![dict exists $pins [get_full_name $output]]} {
-          dict set pins [get_full_name $output] $output
-          lappend queue $output
-        }
-      }
-    }
-  }
-  set missed {}
-  foreach pin [all_registers -clock_pins] {
-    if {[lindex [split [get_full_name $pin] /] 0] ni $::flat_ideal
-        && ![dict exists $pins [get_full_name $pin]]} {
-      lappend missed [get_full_name $pin]
-    }
-  }
-  if {[llength $missed]} {
-    set failed 1
-    puts $report "clock-tree slew at $corner in $mode: [llength $missed] clock pins not reached from\
-      a clock source, [lindex $missed 0] first: FAIL"
-  }
-
-  set over {}
-  set worst 0.0
-  set worst_pin ""
-  dict for {name pin} $pins {
-    set slew [get_property $pin slew_max]
-    if {$slew > $limit} {
-      lappend over [list $name $slew]
-    }
-    if {$slew > $worst} {
-      set worst $slew
-      set worst_pin $name
-    }
-  }
-  puts $report "clock-tree slew at $corner in $mode, [dict size $pins] pins, limit [ps $limit] ps:\
-    worst [ps $worst] ps at $worst_pin, [llength $over] over: [verdict $worst $limit]"
-  set listed 0
-  foreach entry [lsort -real -decreasing -index 1 $over] {
-    if {[incr listed] > 20} {
-      puts $report "  and [expr {[llength $over] - 20}] more"
-      break
-    }
-    lassign $entry name slew
-    puts $report "  over        [ps $slew] ps at $name"
-  }
 }
 
 close $report
