@@ -12,21 +12,27 @@ proc scan_port {block name} {
     return $bterm
 }
 
-# The clock port behind a clock pin, through clock gates and buffers.
-proc clock_port {iterm} {
+# The clock port behind a clock pin, through clock gates and buffers, and the clock
+# gate nearest the pin: {port gate}, with an empty gate for a flop on the free clock and
+# an empty port where the walk meets a cell of more than one input.
+proc clock_origin {iterm} {
+    set gate ""
     set net [$iterm getNet]
     while {$net ne "NULL"} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
+                return [list [$bterm getName] $gate]
             }
         }
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
-            return ""
+            return [list "" $gate]
         }
         set cell [$driver getInst]
         if {[string match ICG* [[$cell getMaster] getName]]} {
+            if {$gate eq ""} {
+                set gate [$cell getName]
+            }
             set net [[$cell findITerm CLK] getNet]
             continue
         }
@@ -37,37 +43,11 @@ proc clock_port {iterm} {
             }
         }
         if {[llength $inputs] != 1} {
-            return ""
+            return [list "" $gate]
         }
         set net [[lindex $inputs 0] getNet]
     }
-    return ""
-}
-
-# The clock gate nearest a clock pin, or an empty name for a flop on the free clock.
-proc clock_gate {iterm} {
-    set net [$iterm getNet]
-    while {$net ne "NULL"} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set cell [$driver getInst]
-        if {[string match ICG* [[$cell getMaster] getName]]} {
-            return [$cell getName]
-        }
-        set inputs {}
-        foreach pin [$cell getITerms] {
-            if {[$pin getIoType] eq "INPUT" && [$pin getSigType] in {SIGNAL CLOCK}} {
-                lappend inputs $pin
-            }
-        }
-        if {[llength $inputs] != 1} {
-            return ""
-        }
-        set net [[lindex $inputs 0] getNet]
-    }
-    return ""
+    return [list "" $gate]
 }
 
 # A net that has lost its last load takes its driving cell with it, back to
@@ -132,17 +112,19 @@ switch $level {
     }
 }
 
-# scan flops by clock domain
+# scan flops by clock domain, and the clock gate of each
 set domains {}
+set gates {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
         continue
     }
-    set clock [clock_port [$inst findITerm CLK]]
+    lassign [clock_origin [$inst findITerm CLK]] clock gate
     if {![dict exists $plan $clock]} {
         error "scan_stitch: [$inst getName] is clocked from '$clock', which has no chain"
     }
     dict lappend domains $clock $inst
+    dict set gates [$inst getName] $gate
 }
 
 set report_path [file join $::env(REPORTS_DIR) scan_chains.txt]
@@ -164,7 +146,7 @@ dict for {clock ports} $plan {
     foreach inst [dict get $domains $clock] {
         lassign [$inst getLocation] x y
         set row [expr {$y / $band}]
-        dict lappend groups [clock_gate [$inst findITerm CLK]] \
+        dict lappend groups [dict get $gates [$inst getName]] \
             [list $row [expr {$row % 2 ? -$x : $x}] [$inst getName] $inst $x $y]
     }
     set ordered {}
