@@ -53,8 +53,9 @@ if {![info exists ::sram_clock_pins]} {
 
 # Each SRAM clock pin gets a buffer of its own, driven from the net that feeds the nearest
 # leaf buffer. Joined to a leaf net directly, the pin (25 fF) would slow that leaf by some
-# 40 ps. The buffer stands just outside the halo, in front of the pin. It is a size
-# stronger than a leaf buffer, since a leaf's own size gave 86 ps of slew at the pin at SS.
+# 40 ps. The buffer stands just outside the halo, in front of the pin. It is
+# SRAM_CLOCK_BUFFER (a BUFx6f), since a copy of the nearest leaf buffer gave 86 ps of slew
+# at the pin at SS.
 set block [ord::get_db_block]
 set halo [ord::microns_to_dbu [expr {$::env(SRAM_HALO) + 0.5}]]
 foreach entry $::sram_clock_pins {
