@@ -81,39 +81,110 @@ bus-report: $(top_level_files) $(PNR_ROOT)/flow/bus_report.tcl
 	    BUS_REPORT=$(BUS_REPORT) || exit 1; \
 	done; cat $(BUS_REPORT)
 
-# Insertion delay and skew of clk over both levels, from the flat design at the slow corner
+# Insertion delay and skew of clk and hclk over both levels, from the flat design at each
+# corner, each in a session of its own. The target fails after the last one if any part
+# is over its limit.
 CLOCK_FLAT_REPORT = $(PNR_ROOT)/build/pnr/clock_report_flat.txt
 
 clock-report-flat: $(top_level_files) $(PNR_ROOT)/flow/clock_report_flat.tcl
-	+$(call top_script,clock_report_flat) RUN_LOG_NAME_STEM=7_3_clock_flat CORNERS=slow \
-	  CLOCK_REPORT=$(CLOCK_FLAT_REPORT) $(if $(CLOCK_INSERTION_LIMIT),CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT)) \
-	  $(if $(CLOCK_SKEW_LIMIT),CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT)); \
-	status=$$?; cat $(CLOCK_FLAT_REPORT); exit $$status
+	@rm -f $(CLOCK_FLAT_REPORT)
+	@status=0; for clock in clk hclk; do for corner in $(PNR_CORNERS); do \
+	  $(call top_script,clock_report_flat) RUN_LOG_NAME_STEM=7_3_clock_flat_$${clock}_$${corner} \
+	    CORNERS=$$corner CLOCK_NAME=$$clock CLOCK_REPORT=$(CLOCK_FLAT_REPORT) \
+	    $(if $(CLOCK_INSERTION_LIMIT),CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT)) \
+	    $(if $(CLOCK_SKEW_LIMIT),CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT)) >/dev/null || status=1; \
+	done; done; cat $(CLOCK_FLAT_REPORT); exit $$status
 
-# Hand-off views of the block for chip integration: the merged GDS, the top's LEF and its
-# Liberty at each corner (each written in a session of its own, with the partitions' own
-# views), every level's routed netlist and extracted parasitics, and the constraints of
-# each mode written out whole. MANIFEST lists each file's hash and the commit.
+# Hand-off of the block for chip integration, in build/handoff. The views (LEF, Liberty
+# at each corner, the constraints of each mode written out whole) of every level go into
+# lef/, lib/ and sdc/, where the sign-off runs compare them with the committed copies in
+# handoff/. The GDS of each level and the merged GDS, the routed netlists and the SPEF at
+# each corner go into gds/, netlist/ and spef/, and make handoff compares them with the
+# committed manifest.
 HANDOFF_DIR = $(PNR_ROOT)/build/handoff
-handoff_levels = guayas_hes $(PNR_PARTITIONS)
+HANDOFF_MODES = func shift
+HANDOFF_LARGE = gds netlist spef
+handoff_levels = $(PNR_PARTITIONS) guayas_hes
+handoff_view = python3 $(PNR_ROOT)/flow/handoff_view.py
+handoff_gds = $(or $(PYTHON_EXE),python3) $(PNR_ROOT)/flow/handoff_gds.py
+handoff_views = $(HANDOFF_DIR)/lef/$1.lef $(foreach corner,$(PNR_CORNERS),$(HANDOFF_DIR)/lib/$1_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$1.$(mode).sdc)
+handoff_spefs = $(foreach corner,$(PNR_CORNERS),$(HANDOFF_DIR)/spef/$1_$(corner).spef)
 
-.PHONY: handoff
-handoff: $(call pnr_work,guayas_hes)/final.gds $(call pnr_work,guayas_hes)/final.def \
-  $(PNR_ROOT)/flow/common/abstract.tcl $(PNR_ROOT)/flow/guayas_hes/handoff_sdc.tcl
-	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+# The top's LEF and Liberty, each corner in a session of its own, timed against the
+# partitions' own views (HANDOFF=1)
+$(top_work)/handoff/guayas_hes.lef $(foreach corner,$(PNR_CORNERS),$(top_work)/handoff/guayas_hes_$(corner).lib) &: \
+  $(top_work)/final.def $(PNR_ROOT)/flow/common/abstract.tcl $(pnr_views_of_guayas_hes)
+	@mkdir -p $(top_work)/handoff
 	@for corner in $(PNR_CORNERS); do \
 	  $(call pnr_script,guayas_hes,abstract) HANDOFF=1 RUN_LOG_NAME_STEM=8_1_handoff_$$corner \
 	    CORNERS=$$corner VIEWS_FROM=routed >/dev/null || exit 1; \
-	  cp $(top_results)/guayas_hes_$$corner.lib $(HANDOFF_DIR)/; \
+	  cp $(top_results)/guayas_hes_$$corner.lib $(top_work)/handoff/ || exit 1; \
 	done
-	cp $(top_results)/guayas_hes.lef $(HANDOFF_DIR)/
-	@for mode in func shift; do \
-	  $(call top_script,guayas_hes/handoff_sdc) HANDOFF=1 RUN_LOG_NAME_STEM=8_2_handoff_$$mode \
-	    HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF_DIR)/guayas_hes.$$mode.sdc >/dev/null || exit 1; \
-	done
-	cp $(call pnr_work,guayas_hes)/final.gds $(HANDOFF_DIR)/guayas_hes.gds
-	$(foreach level,$(handoff_levels),cp $(call pnr_results,$(level))/6_final.v $(HANDOFF_DIR)/$(level).v;)
-	$(foreach level,$(handoff_levels),cp $(call pnr_results,$(level))/6_final.spef $(HANDOFF_DIR)/$(level).spef;)
-	@cd $(HANDOFF_DIR) && { echo "# Guayas-HES hand-off views, commit $$(git -C $(PNR_ROOT) rev-parse --short HEAD)$$(git -C $(PNR_ROOT) diff --quiet HEAD || echo ' with local changes')"; \
-	  sha256sum $$(ls | grep -v MANIFEST); } > MANIFEST
-	@cat $(HANDOFF_DIR)/MANIFEST
+	cp $(top_results)/guayas_hes.lef $(top_work)/handoff/
+
+# $1 level
+define handoff_level
+handoff_source_$1 = $(if $(filter guayas_hes,$1),$(top_work)/handoff,$(call pnr_work,$1))
+
+$(HANDOFF_DIR)/lef/$1.lef: $$(handoff_source_$1)/$1.lef $(PNR_ROOT)/flow/handoff_view.py
+	@mkdir -p $$(dir $$@)
+	$(handoff_view) $$< $$@ --level $1
+
+$(foreach corner,$(PNR_CORNERS),
+$(HANDOFF_DIR)/lib/$1_$(corner).lib: $$(handoff_source_$1)/$1_$(corner).lib $(PNR_ROOT)/flow/handoff_view.py
+	@mkdir -p $$(dir $$@)
+	$(handoff_view) $$< $$@ --level $1
+)
+
+# each mode's constraints, with the parasitics read first so that the port delays refer
+# to a register near the mean clock arrival
+$(foreach mode,$(HANDOFF_MODES),
+$(HANDOFF_DIR)/sdc/$1.$(mode).sdc: $(call pnr_work,$1)/final.def $(PNR_ROOT)/flow/common/handoff_sdc.tcl \
+  $(PNR_ROOT)/flow/handoff_view.py $(PNR_ROOT)/constraints/$1.$(mode).sdc $(pnr_constraints)
+	@mkdir -p $$(dir $$@) $(call pnr_work,$1)/handoff
+	+$(call pnr_run,$1,$(PNR_ROOT)/flow/common/handoff_sdc.tcl) HANDOFF=1 RUN_LOG_NAME_STEM=8_2_handoff_$(mode) \
+	  HANDOFF_MODE=$(mode) HANDOFF_SDC=$(call pnr_work,$1)/handoff/$1.$(mode).sdc >/dev/null
+	$(handoff_view) $(call pnr_work,$1)/handoff/$1.$(mode).sdc $$@ --level $1
+)
+
+# The final report's extraction serves every corner, since the kit's extraction rules
+# hold one process corner.
+$$(call handoff_spefs,$1) &: $(call pnr_work,$1)/final.def
+	@mkdir -p $$(dir $$@)
+	$(foreach corner,$(PNR_CORNERS),cp $(call pnr_results,$1)/6_final.spef $(HANDOFF_DIR)/spef/$1_$(corner).spef;)
+
+$(HANDOFF_DIR)/netlist/$1.v: $(call pnr_work,$1)/final.def
+	@mkdir -p $$(dir $$@)
+	cp $(call pnr_results,$1)/6_final.v $$@
+
+.PHONY: views-$1
+views-$1: $$(call handoff_views,$1)
+endef
+$(foreach level,$(handoff_levels),$(eval $(call handoff_level,$(level))))
+
+# GDS without time stamps: each partition, the top alone with the partitions as empty
+# cells, and the top merged with them
+$(HANDOFF_DIR)/gds/%.gds: $(PNR_ROOT)/build/pnr/%/final.gds $(PNR_ROOT)/flow/handoff_gds.py
+	@mkdir -p $(dir $@)
+	$(handoff_gds) $< $@
+
+$(HANDOFF_DIR)/gds/guayas_hes_top.gds: $(top_work)/final.gds $(PNR_ROOT)/flow/handoff_gds.py
+	@mkdir -p $(dir $@)
+	$(handoff_gds) $< $@ --empty $(PNR_PARTITIONS)
+
+handoff_large = $(foreach level,$(handoff_levels),$(HANDOFF_DIR)/gds/$(level).gds \
+  $(HANDOFF_DIR)/netlist/$(level).v $(call handoff_spefs,$(level))) $(HANDOFF_DIR)/gds/guayas_hes_top.gds
+
+.PHONY: views handoff handoff-update
+views: $(foreach level,$(handoff_levels),views-$(level))
+
+handoff: views $(handoff_large) $(PNR_ROOT)/flow/handoff_manifest.py
+	python3 $(PNR_ROOT)/flow/handoff_manifest.py --check $(PNR_ROOT)/handoff/MANIFEST $(HANDOFF_DIR) $(HANDOFF_LARGE)
+
+# The committed views and the manifest are renewed only by hand, once a change to the
+# layout is meant.
+handoff-update: views $(handoff_large) $(PNR_ROOT)/flow/handoff_manifest.py
+	@for kind in lef lib sdc; do mkdir -p $(PNR_ROOT)/handoff/$$kind; \
+	  rm -f $(PNR_ROOT)/handoff/$$kind/*; cp $(HANDOFF_DIR)/$$kind/* $(PNR_ROOT)/handoff/$$kind/; done
+	python3 $(PNR_ROOT)/flow/handoff_manifest.py --write $(PNR_ROOT)/handoff/MANIFEST $(HANDOFF_DIR) $(HANDOFF_LARGE)
