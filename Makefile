@@ -23,7 +23,8 @@ help:
 	@echo "make early-LEVEL        early sign-off of constraints and taps"
 	@echo "make synth-LEVEL, place-LEVEL, abstract-LEVEL, picture-LEVEL"
 	@echo "make signoff            every level rebuilt to GDS and signed off, partitions first"
-	@echo "make handoff            the hand-off views in build/handoff"
+	@echo "make views-LEVEL        the views of one level in build/handoff, as committed in handoff/"
+	@echo "make handoff            every view, GDS, netlist and SPEF, checked against handoff/MANIFEST"
 	@echo "LEVEL is hes_lane, hes_policy or guayas_hes"
 
 # reference model and generated cases
@@ -107,13 +108,15 @@ test:
 # by the sign-off command and the project's own checks, the partitions first, since the
 # top reads their views. Every step runs even after a failure, and the verdicts and a
 # count follow. A sign-off run whose failures are all in signoff/pending ends OPEN.
+# SIGNOFF_FLAGS=--release applies the release bars at every level.
 SIGNOFF_RUN_CORES ?= 8
+SIGNOFF_FLAGS ?=
 signoff_level_steps = route-$1 gds-$1 picture-routed-$1 clock-report-$1 check-routed-$1 \
   scan-flush-routed-$1 hold-report-$1
-SIGNOFF_STEPS := $(call signoff_level_steps,hes_lane) signoff-run-hes_lane abstract-hes_lane \
-  $(call signoff_level_steps,hes_policy) signoff-run-hes_policy abstract-hes_policy \
+SIGNOFF_STEPS := $(call signoff_level_steps,hes_lane) abstract-hes_lane views-hes_lane signoff-run-hes_lane \
+  $(call signoff_level_steps,hes_policy) abstract-hes_policy views-hes_policy signoff-run-hes_policy \
   $(call signoff_level_steps,guayas_hes) flat-timing clock-report-flat bus-report \
-  signoff-run-guayas_hes reset-x handoff
+  views-guayas_hes signoff-run-guayas_hes reset-x handoff
 
 .PHONY: signoff
 signoff:
@@ -132,5 +135,5 @@ signoff:
 
 signoff-run-%:
 	@mkdir -p build/signoff
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_RUN_CORES) --out build/signoff/$* 2>&1 | tee build/signoff/$*.log; \
+	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_RUN_CORES) --out build/signoff/$* 2>&1 | tee build/signoff/$*.log; \
 	status=$${PIPESTATUS[0]}; tail -1 build/signoff/$*.log >> build/signoff/verdicts.txt; exit $$status

@@ -1,4 +1,4 @@
-# Clock insertion delay and skew of clk over both levels, at the slow corner in func
+# Clock insertion delay and skew of one clock over both levels, at one corner in func
 
 source $::env(HES_FLOW_DIR)/guayas_hes/flat_design.tcl
 
@@ -7,8 +7,9 @@ proc ps {value} {
 }
 
 # Late and early arrivals carry the constraints' 5% derates. Every flop and SRAM clock pin
-# of clk is a sink, in the top and in each partition copy that has a tree.
-set clock [get_clocks clk]
+# of the clock is a sink, in the top and in each partition copy that has a tree.
+set clock_name [expr {[info exists ::env(CLOCK_NAME)] ? $::env(CLOCK_NAME) : "clk"}]
+set clock [get_clocks $clock_name]
 set groups {}
 set latest -1e9
 set earliest 1e9
@@ -80,8 +81,8 @@ proc verdict {value limit} {
 }
 
 set count [tcl::mathop::+ {*}[lmap {owner entry} $groups {lindex $entry 0}]]
-set report [open $::env(CLOCK_REPORT) w]
-puts $report "clk at $corner in $mode over both levels, $count flop and SRAM clock pins, derated"
+set report [open $::env(CLOCK_REPORT) a]
+puts $report "$clock_name at $corner in $mode over both levels, $count flop and SRAM clock pins, derated"
 puts $report "netlists and parasitics:"
 puts $report [flat_sources]
 if {[llength $::flat_ideal]} {
@@ -97,20 +98,24 @@ foreach owner [lsort [dict keys $groups]] {
   lassign [dict get $groups $owner] count high high_pin low low_pin total
   puts $report [format "  %-9s %6d %9s %9s %9s" $owner $count [ps $low] [ps [expr {$total / $count}]] [ps $high]]
 }
-puts $report "  arrival at each partition's clock pin (late, early):"
-foreach instance [concat {*}[dict values $::flat_instances]] {
-  set pin [get_pins $instance/clk]
-  puts $report [format "    %-9s %7s %7s" $instance [ps [get_property $pin arrival_max_rise]] \
-    [ps [get_property $pin arrival_min_rise]]]
+if {$clock_name eq "clk"} {
+  puts $report "  arrival at each partition's clock pin (late, early):"
+  foreach instance [concat {*}[dict values $::flat_instances]] {
+    set pin [get_pins $instance/clk]
+    puts $report [format "    %-9s %7s %7s" $instance [ps [get_property $pin arrival_max_rise]] \
+      [ps [get_property $pin arrival_min_rise]]]
+  }
 }
 
 # Clock-tree slew over both levels, through the top's tree and each partition copy's
-# tree, at this corner and mode. The sinks of a partition read from its placement have no
-# tree yet and are left out.
-source $::env(HES_FLOW_DIR)/common/clock_slew.tcl
-if {[report_clock_slew $report $corner $mode $::env(OBJECTS_DIR)/clock_report_flat_$mode.sdc \
-  $::flat_ideal]} {
-  set failed 1
+# tree, at this corner and mode, once for both clocks. The sinks of a partition read from
+# its placement have no tree yet and are left out.
+if {$clock_name eq "clk"} {
+  source $::env(HES_FLOW_DIR)/common/clock_slew.tcl
+  if {[report_clock_slew $report $corner $mode $::env(OBJECTS_DIR)/clock_report_flat_$mode.sdc \
+    $::flat_ideal]} {
+    set failed 1
+  }
 }
 
 close $report

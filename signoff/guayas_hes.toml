@@ -6,6 +6,19 @@ synth = "build/synth/guayas_hes/synth.v"
 def = "build/pnr/guayas_hes/final.def"
 gds = "build/pnr/guayas_hes/final.gds"
 
+# hand-off views, committed under handoff/ and written again by make views-guayas_hes
+[[rebuilt]]
+committed = "handoff/lef/guayas_hes.lef"
+built = "build/handoff/lef/guayas_hes.lef"
+
+[[rebuilt]]
+committed = "handoff/lib/guayas_hes_*.lib"
+built = "build/handoff/lib/guayas_hes_*.lib"
+
+[[rebuilt]]
+committed = "handoff/sdc/guayas_hes.*.sdc"
+built = "build/handoff/sdc/guayas_hes.*.sdc"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/sram/fakeram_256x64.sv"]

@@ -6,6 +6,19 @@ synth = "build/synth/hes_lane/synth.v"
 def = "build/pnr/hes_lane/final.def"
 gds = "build/pnr/hes_lane/final.gds"
 
+# hand-off views, committed under handoff/ and written again by make views-hes_lane
+[[rebuilt]]
+committed = "handoff/lef/hes_lane.lef"
+built = "build/handoff/lef/hes_lane.lef"
+
+[[rebuilt]]
+committed = "handoff/lib/hes_lane_*.lib"
+built = "build/handoff/lib/hes_lane_*.lib"
+
+[[rebuilt]]
+committed = "handoff/sdc/hes_lane.*.sdc"
+built = "build/handoff/sdc/hes_lane.*.sdc"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/sram/fakeram_256x128.sv"]

@@ -6,6 +6,19 @@ synth = "build/synth/hes_policy/synth.v"
 def = "build/pnr/hes_policy/final.def"
 gds = "build/pnr/hes_policy/final.gds"
 
+# hand-off views, committed under handoff/ and written again by make views-hes_policy
+[[rebuilt]]
+committed = "handoff/lef/hes_policy.lef"
+built = "build/handoff/lef/hes_policy.lef"
+
+[[rebuilt]]
+committed = "handoff/lib/hes_policy_*.lib"
+built = "build/handoff/lib/hes_policy_*.lib"
+
+[[rebuilt]]
+committed = "handoff/sdc/hes_policy.*.sdc"
+built = "build/handoff/sdc/hes_policy.*.sdc"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/sram/fakeram_256x64.sv"]
