@@ -41,7 +41,7 @@ $(eval $(call pnr_stage,guayas_hes,5_2_route,$(top_results)/5_1_grt.odb $(top_ho
 $(eval $(call pnr_stage,guayas_hes,5_3_fillcell,$(top_results)/5_2_route.odb $(top_hooks),$(top_flow) \
   do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call pnr_stage,guayas_hes,6_final,$(top_results)/5_3_fillcell.odb $(top_hooks) \
-  $(PNR_ROOT)/flow/guayas_hes/final_report.tcl,$(top_flow) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
+  $(PNR_ROOT)/flow/guayas_hes/final_report.tcl $(PNR_ROOT)/flow/guayas_hes/supply_pins.tcl,$(top_flow) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
 
 # routed timing, GDS, picture and clock report, as for the partitions
 $(eval $(call pnr_route,guayas_hes))
