@@ -10,6 +10,73 @@ and its power mesh on M8 and M9, so chip signals must go around it. The
 behaviour at every port is specified in "Guayas-HES interface", and the reasons
 behind it in "Guayas-HES plan".
 
+Outline and pins
+----------------
+
+The figures in this section are read from the committed LEF view of the top
+(``handoff/lef/guayas_hes.lef``), written from the routed layout of commit
+b36e26d with the supply pins of commit b96cffc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - outline
+     - 171.72 x 342.90 um (58,883 um2), origin at the south-west corner
+   * - rows
+     - ASAP7 7.5-track rows of 0.27 um, horizontal
+   * - signal layers
+     - M1 to M7, pins on M6 (west and east) and M7 (north)
+   * - supply layers
+     - M8 and M9 mesh, pins on M9
+
+.. list-table:: Signal pins by edge and layer
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - span along the edge (um)
+     - ports
+   * - west
+     - M6
+     - 264
+     - y = 81.2 to 262.5
+     - ``descI_valid``, ``descI_ready``, ``descI_data[63:0]``, lanes 0 to 3
+   * - east
+     - M6
+     - 1,032
+     - y = 1.0 to 341.8
+     - ``rwI_valid``, ``rwI_last``, ``rwI_data[255:0]``, lanes 0 to 3
+   * - north
+     - M7
+     - 139
+     - x = 12.2 to 132.1
+     - ``ahb_*`` (x = 12.2 to 66.1), ``hresetn``, ``rst_n``, ``hclk``,
+       ``clk`` (x = 63.4 to 76.1), ``scan_en``, ``scan_in[25:0]``,
+       ``scan_out[25:0]`` (x = 78.2 to 132.1)
+   * - south
+     -
+     - 0
+     -
+     -
+
+Lanes 0 and 1 are the north pair and lanes 2 and 3 the south pair, so the
+descriptor and rewrite pins of a lane lie beside that lane. The exact pin
+positions are in the LEF view.
+
+``VDD`` and ``VSS`` are pins on the nine M9 straps of each rail. The straps run
+the height of the block, 1.6 um wide, a VSS strap at x = 3.2 um and a VDD strap
+at x = 5.8 um, repeated every 20.16 um. The LEF also gives the edges of the
+M8 straps and of the M1 and M2 rails as supply pins, and these need no
+connection.
+
+The obstruction covers the whole outline on M1 to M9 and on the threshold
+layers, and reaches 27 nm below the south edge, where the bottom row's rail
+overhangs. Chip wires therefore never cross the block, and connect only at the
+pins. The block has no keep-out of its own beyond its outline.
+
 Ports and timing budgets
 ------------------------
 
@@ -56,9 +123,15 @@ Ports and timing budgets
 
 I is the lane, 0 to 3. Each budget is the time that the chip may use outside
 the block, counted from the mean arrival of the block's clock at its port
-registers, at the slow corner (SS, 0.63 V, 100 C) with 5% OCV. The minimum
-outside delay is 0 on every port, and hold is also checked at FF. Inputs are
-taken as driven by a BUFx4_ASAP7_75t_R and outputs as loaded with 10 fF.
+registers, at the slow corner (SS, 0.63 V, 100 C) with 5% OCV. The chip must
+deliver each input by that time and take each output within it. The minimum
+outside delay is 0 on every port, so the chip must hold each input until after
+the edge at which the block takes it, and hold is checked at FF. Inputs are
+taken as driven by a BUFx4_ASAP7_75t_R and outputs as loaded with 10 fF. The
+budgets stand in the committed SDC views (``handoff/sdc/guayas_hes.func.sdc``
+and ``guayas_hes.shift.sdc``), with each port delay referred to a register near
+the mean clock arrival. Flat timing of commit b36e26d meets them on every
+port, with +38.6 ps of setup at SS and +12.6 ps of hold at FF.
 
 Clocks
 ------
@@ -72,11 +145,67 @@ chip's jitter must fit inside that. In the ``shift`` mode both clocks run at
 Insertion delay from the block's clock pin to every flop and SRAM clock pin
 inside is at most 590 ps, derated at SS. The parser's registers that drive our
 descriptor inputs and the deparser's registers that take our outputs must be
-balanced to the same 590 ps. The budgets above count from our registers, and
-with a minimum outside delay of 0, a parser clocked well before us would break
-hold and a deparser clocked well before us would eat into its 450 ps. On the
-layout of commit b36e26d the flat clock report reads 492.4 ps of insertion at
-most and 90.8 ps of skew over both levels.
+balanced to the mean insertion below, at each corner. The budgets above count
+from our registers, and with a minimum outside delay of 0, a parser clocked well
+before us would break hold and a deparser clocked well before us would eat into
+its 450 ps. The AHB master is balanced to the ``hclk`` figures in the same way.
+
+.. list-table:: Clock insertion from the block's pin, with the 5% derate (ps)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - earliest
+     - mean at the top's registers
+     - latest
+     - skew
+   * - ``clk``
+     - slow (SS)
+     - 385.1
+     - 477.2
+     - 492.4
+     - 90.8
+   * - ``clk``
+     - typical (TT)
+     - 282.3
+     - 349.9
+     - 363.9
+     - 69.6
+   * - ``clk``
+     - fast (FF)
+     - 224.9
+     - 278.0
+     - 291.5
+     - 57.5
+   * - ``hclk``
+     - slow (SS)
+     - 141.2
+     - 170.3
+     - 178.5
+     - 31.2
+   * - ``hclk``
+     - typical (TT)
+     - 100.9
+     - 121.7
+     - 127.5
+     - 22.5
+   * - ``hclk``
+     - fast (FF)
+     - 78.4
+     - 95.0
+     - 99.9
+     - 18.4
+
+The figures come from ``make clock-report-flat`` on the layout of commit
+b36e26d, which times both levels as one design (report excerpt in
+``runs/excerpts/clock_insertion.txt``). ``clk`` reaches 17,492 flop and SRAM
+clock pins and ``hclk`` 612. The descriptor and rewrite ports are served by
+registers in the top's stations and the table port by the top's fabric
+registers, so the mean is that of the top's own registers, taken over late
+arrivals. The means of the partition copies lie up to 23.7 ps earlier at SS.
+Skew is the latest late arrival less the earliest early one, with the shared
+path's pessimism removed. The Liberty views carry the same tree inside every
+arc, so a chip timed with them needs no latency of its own for the block.
 
 Both clocks must run whenever either reset is low, because the flops reset on
 clock edges and the minimum lengths below count edges of both clocks.
@@ -163,6 +292,30 @@ command follows the same steps:
 4. Poll STATUS until busy is 0, then read the result (bits [2:1]), and for a
    READ or SNAPSHOT the RDATA words.
 
+The port decodes ``ahb_haddr[7:0]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - register
+     - access
+   * - 0x00 to 0x1C
+     - DATA0 to DATA7
+     - read, write
+   * - 0x20
+     - CMD
+     - read, write
+   * - 0x24
+     - STATUS
+     - read, write 1 to clear the flag
+   * - 0x40 to 0x5C
+     - RDATA0 to RDATA7
+     - read
+
+Any other offset gets ERROR, and the chip's bus fabric places the block's
+window at a base address of its own.
+
 A CMD write gets ERROR while busy or the flag is set, DATA writes get ERROR
 while busy, and RDATA reads get ERROR while the flag is set. Register and
 command layouts are in Guayas-HES interface, section Registers.
@@ -214,8 +367,10 @@ functional use. The scan flops have an inverted output, so a chain with an odd
 number of flops returns its data inverted. In the routed netlists the lanes'
 chains hold 683 flops each, the policy's 736 or 737 (chains 16, 17, 19 and 20
 hold 736, chains 18 and 21 hold 737), the top's core chains 709, 709 and 710,
-and the fabric chain 610. Only the shift is timed, and there is no capture mode
-at speed.
+and the fabric chain 610, as the chain reports of the layout of commit b36e26d
+give them. ``make scan-flush-routed-guayas_hes`` shifts a pattern through all
+26 chains of the routed netlists in 801 cycles. Only the shift is timed, and
+there is no capture mode at speed.
 
 Power
 -----
@@ -231,47 +386,140 @@ every 40 um.
 
 The block keeps its static IR drop within 3% per rail from the bumps to its
 cells: 2.0% in the top's grid and 1.0% inside each partition. The drop up to
-the bumps is the chip's. The top's sign-off run on the layout of commit
-b36e26d read 93.4 mW at the typical corner on the testbench's workload (6.9 mW
-in each lane and 62.2 mW in the policy, from their own runs) and a drop of
-1.58% on VDD and 1.65% on VSS in the top's grid. Every figure that includes the SRAMs is an
-estimate, since their Liberty is typical-corner only.
+the bumps is the chip's. The power below is what the sign-off runs read on the
+testbench's workload (``test=workload``, 2,000 descriptors per 1,000 cycles),
+at the typical corner (TT, 0.7 V, 25 C), with the activity
+of every pin from that simulation. The drop analysis feeds that power from the
+bump rows above.
+
+.. list-table:: Power and static IR drop on the workload
+   :header-rows: 1
+
+   * - level
+     - power (mW)
+     - static IR drop
+     - run
+   * - ``hes_lane``, each of four copies
+     - 6.90
+     - 0.28% (partition limit 1.0%)
+     - sign-off of hes_lane, release 1.0
+   * - ``hes_policy``
+     - 62.17
+     - 0.84% (partition limit 1.0%)
+     - sign-off of hes_policy, release 1.0
+   * - ``guayas_hes``, whole block
+     - 93.44, of which 3.68 in the top's own cells
+     - 1.58% VDD, 1.65% VSS in the top's grid (limit 2.0%)
+     - sign-off of guayas_hes, release 1.0
+
+At 93.4 mW and 0.7 V the block draws about 134 mA. Most of the power is the
+SRAMs' (12 in the policy and one in each lane), whose Liberty is a typical
+view only, so every power and drop figure is an estimate.
+
+Two copies on the chip
+----------------------
+
+The chip places two copies of the same block, one for each ingress pipeline.
+Each copy has its pins on the west, east and north edges and none on the south
+edge, and no chip wire may cross a copy. We suggest stacking the two copies
+north to south, both unrotated (R0), with a channel of 17.10 um between them:
+
+- Both copies then take descriptors from the west and send rewrites east, so
+  each pipeline's parser and deparser stand beside their own copy.
+- The lower copy's 139 north pins (AHB, clocks, resets and scan, on M7) are
+  reached in the channel and routed out along it. In 17.10 um, M4 gives 356
+  horizontal tracks and M6 267.
+- The pair's pitch is then 360.00 um, a multiple of the 40 um period of each
+  rail's bump rows, and both copies have their M9 straps at the same x. One
+  regular bump array over the pair therefore lands on every strap of both
+  copies at the plan's rows, and the chip may join the straps across the
+  channel on its own M9.
+
+Mirroring the lower copy about the x axis (MX) would let the two south edges
+abut without a channel, but its bump rows would then lie 4 um off the upper
+copy's 40 um grid, and its north pins would face the chip's south side. Placed
+side by side, one copy's rewrite pins would face the other's descriptor pins,
+and the channel between them would have to carry 1,032 rewrite and 264
+descriptor wires.
+
+Each copy needs its own clock trees to ``clk`` and ``hclk``, balanced to the
+insertion in Clocks, its own resets, and its own window on the AHB fabric
+(``ahb_hsel``). The copies share no signal.
+
+Left to the chip
+----------------
+
+The notes above leave these to the chip:
+
+- the supply up to the bumps, and the bump array itself. If the bumps differ
+  from the plan's rows, the block's drop must be analysed again with the
+  chip's bumps, since the 1.65% above assumes them;
+- the clock trees to ``clk`` and ``hclk``, balanced to the mean insertion
+  above at each corner, with jitter inside the block's uncertainty;
+- the reset sources, and ``scan_en`` held low in functional use;
+- the AHB fabric, its address decode into ``ahb_hsel`` and a base address for
+  each copy's window;
+- the parser and deparser registers, within the budgets in Ports and timing
+  budgets, and a deparser that takes a beat in every cycle;
+- scan patterns and the test controller. The block gives its chains and times
+  only the shift;
+- the SRAM layouts and their views. The macros in the GDS are the kit's
+  placeholder memories, whose cells are empty, and their Liberty is a typical
+  view only. The chip must merge the real memories' GDS, and time the block
+  with their Liberty at each corner in place of the derated typical view;
+- antenna checks on chip nets into the block. The LEF views carry no antenna
+  figures, so the chip's router can't account for the block's gates, and the
+  chip's antenna check must read the merged GDS;
+- DRC, LVS, density and timing of the chip with the two copies in place. We
+  have not assembled the pair or run any check on it.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff``, with a ``MANIFEST``
-of their SHA-256 hashes and the commit they were built from.
+The views that a chip reads are committed under ``handoff/``, each with a first
+line naming the generator. Every sign-off run compares them with the ones it
+finds freshly built. The large files are built by ``make handoff`` into
+``build/handoff``, and ``handoff/MANIFEST`` lists their sizes and SHA-256
+hashes. ``make handoff`` fails if a built file is missing, not listed or
+different from the manifest.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
+     - files
      - contents
-   * - GDS
-     - ``guayas_hes.gds``
-     - the top with the four lanes and the policy partition merged in
    * - LEF
-     - ``guayas_hes.lef``
-     - abstract of ``guayas_hes``: outline, pins and obstructions on every
-       layer up to M9
+     - ``handoff/lef/guayas_hes.lef``, ``hes_lane.lef``, ``hes_policy.lef``
+     - abstract of each level: outline, pins, and obstructions over the whole
+       outline on every layer that it uses
    * - Liberty
-     - ``guayas_hes_slow.lib``, ``guayas_hes_fast.lib``,
-       ``guayas_hes_typical.lib``
-     - timing model of ``guayas_hes`` at each corner, each written with that
-       corner alone and without an outside driver on the clock ports, with
-       ``scan_en`` left free
-   * - netlist
-     - ``guayas_hes.v``, ``hes_lane.v``, ``hes_policy.v``
-     - routed Verilog of the top and of each partition, with scan, clock
-       trees and fill
-   * - SPEF
-     - ``guayas_hes.spef``, ``hes_lane.spef``, ``hes_policy.spef``
-     - extracted parasitics of each level; a partition's file serves every
-       copy (``read_spef -path``)
+     - ``handoff/lib/LEVEL_slow.lib``, ``_fast.lib``, ``_typical.lib``
+     - timing model of each level at each corner, each written in a session
+       with that corner alone and without an outside driver on the clock
+       ports, with ``scan_en`` left free. The top's views are timed with the
+       partitions' own views
    * - SDC
-     - ``guayas_hes.func.sdc``, ``guayas_hes.shift.sdc``
-     - the block's constraints for each mode, written out whole, with the
-       port delays referenced to a register clock pin near the mean clock
+     - ``handoff/sdc/LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - each level's constraints for each mode, written out whole, with the
+       port delays referred to a register clock pin near the mean clock
        arrival
+   * - GDS
+     - ``gds/hes_lane.gds``, ``hes_policy.gds``, ``guayas_hes_top.gds``,
+       ``guayas_hes.gds``
+     - each partition, the top alone with the partitions as empty cells, and
+       the top merged with them, all without time stamps
+   * - netlist
+     - ``netlist/guayas_hes.v``, ``hes_lane.v``, ``hes_policy.v``
+     - routed Verilog of each level, with scan, clock trees and repair
+       buffers, and without fill or taps
+   * - SPEF
+     - ``spef/LEVEL_slow.spef``, ``_fast.spef``, ``_typical.spef``
+     - extracted parasitics of each level. The kit's extraction rules hold a
+       single process corner, so the three files of a level are one
+       extraction, as at sign-off. A partition's file serves every copy
+       (``read_spef -path``)
+
+The SRAMs' views are the kit's and are not repeated here. A flat timing run of
+the block, as in ``make flat-timing``, reads the netlists of all three levels
+with each partition's SPEF once for every copy.
