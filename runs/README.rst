@@ -182,3 +182,34 @@ reached; area is standard-cell area in um2 as the run reports it.
      - 0
      - 0
      - 2,030
+   * - release run of the lane, clean clone ("Hand-off views and release
+       1.0", excerpts/release_1_0.txt)
+     - cd5283c
+     - hes_lane
+     - SIGNOFF PASS with the release bars
+     - +90.2
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 1,640
+   * - release run of the policy, clean clone
+     - cd5283c
+     - hes_policy
+     - SIGNOFF PASS with the release bars
+     - +65.5
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0
+     - 3,354
+   * - release run of the top, clean clone
+     - cd5283c
+     - guayas_hes
+     - SIGNOFF PASS with the release bars, die 58,883 um2 within the goal
+     - +103.3 (top), +38.6 (flat)
+     - 0
+     - +15.2 (FF), +12.6 (flat FF)
+     - 0
+     - 0
+     - 2,030
