@@ -1,7 +1,8 @@
 # guayas_hes in functional mode
 
 # core and fabric clocks, asynchronous to each other
-create_clock -name clk -period 1000 [get_ports clk]
+source [file join [file dirname [info script]] core_period.sdc]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 
 source [file join [file dirname [info script]] common.sdc]

@@ -1,5 +1,8 @@
 # guayas_hes in scan shift mode
 
+# The crossing bounds of the port constraints are one core period of the grade.
+source [file join [file dirname [info script]] core_period.sdc]
+
 # both clocks shift at 100 MHz
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name hclk -period 10000 [get_ports hclk]

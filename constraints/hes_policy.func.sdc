@@ -1,6 +1,7 @@
 # hes_policy in functional mode
 
-create_clock -name clk -period 1000 [get_ports clk]
+source [file join [file dirname [info script]] core_period.sdc]
+create_clock -name clk -period $core_period [get_ports clk]
 
 source [file join [file dirname [info script]] common.sdc]
 

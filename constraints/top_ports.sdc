@@ -48,18 +48,18 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[25]}]
 # each port its domain's clock.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$fabric 0 [get_ports hresetn]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # A table command and its staging words cross from hclk to clk. The words are
 # held still while the command is busy and are read only after the request has
 # passed a two-flop synchronizer, so one core period bounds the skew between
 # them. Hold has no meaning between the two asynchronous clocks.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # The acknowledge, the core reset flag and the held read data cross back from
 # clk to hclk. Read data is taken only after the synchronized acknowledge, so
 # the same bound serves, and again hold has no meaning.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

@@ -1,4 +1,10 @@
-# Floorplan numbers shared by the three levels, in um
+# Settings shared by the three levels
+
+# Core clock period of the layout, in ps. One layout of each level is closed at the
+# 1.1 GHz grade's period and signed off at both grades; the constraints read it.
+export CORE_PERIOD = 909
+
+# Floorplan numbers, in um
 
 # partition outlines
 export LANE_WIDTH = 47.952

@@ -53,10 +53,12 @@ report = "build/signoff/hes_policy/report.json"
 [[mode]]
 name = "func"
 sdc = ["constraints/guayas_hes.func.sdc"]
+vars = { CORE_PERIOD = "1000" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/guayas_hes.shift.sdc"]
+vars = { CORE_PERIOD = "1000" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,3 +1,5 @@
+# guayas_hes at the 1.0 GHz grade. Written by flow/grades.py from
+# signoff/guayas_hes.common.toml: edit that file and run the script again.
 include = "signoff/guayas_hes.limits.toml"
 design = "design.json"
 
@@ -6,7 +8,8 @@ synth = "build/synth/guayas_hes/synth.v"
 def = "build/pnr/guayas_hes/final.def"
 gds = "build/pnr/guayas_hes/final.gds"
 
-# hand-off views, committed under handoff/ and written again by make views-guayas_hes
+# hand-off views, committed under handoff/ and written again by make views-guayas_hes,
+# with the constraints of each mode at both grades
 [[rebuilt]]
 committed = "handoff/lef/guayas_hes.lef"
 built = "build/handoff/lef/guayas_hes.lef"
@@ -16,8 +19,8 @@ committed = "handoff/lib/guayas_hes_*.lib"
 built = "build/handoff/lib/guayas_hes_*.lib"
 
 [[rebuilt]]
-committed = "handoff/sdc/guayas_hes.*.sdc"
-built = "build/handoff/sdc/guayas_hes.*.sdc"
+committed = "handoff/sdc/guayas_hes*.sdc"
+built = "build/handoff/sdc/guayas_hes*.sdc"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -32,20 +35,24 @@ name = "hes_lane"
 lef = "build/pnr/hes_lane/hes_lane.lef"
 gds = "build/pnr/hes_lane/final.gds"
 lib = { slow = "build/pnr/hes_lane/hes_lane_slow.lib", fast = "build/pnr/hes_lane/hes_lane_fast.lib", typical = "build/pnr/hes_lane/hes_lane_typical.lib" }
+report = "build/signoff/hes_lane/report.json"
 
 [[macro]]
 name = "hes_policy"
 lef = "build/pnr/hes_policy/hes_policy.lef"
 gds = "build/pnr/hes_policy/final.gds"
 lib = { slow = "build/pnr/hes_policy/hes_policy_slow.lib", fast = "build/pnr/hes_policy/hes_policy_fast.lib", typical = "build/pnr/hes_policy/hes_policy_typical.lib" }
+report = "build/signoff/hes_policy/report.json"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/guayas_hes.func.sdc"]
+vars = { CORE_PERIOD = "1000" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/guayas_hes.shift.sdc"]
+vars = { CORE_PERIOD = "1000" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -73,14 +80,14 @@ reason = "outside reset pins, each taken only by its domain's reset synchronizer
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.2]
-output_ns = [0.0, 0.2]
+input_pct = [0, 20]
+output_pct = [0, 20]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+input_pct = [0, 20]
+output_pct = [0, 20]
 
 # the functional budgets hold in shift mode too
 [[timing.port]]

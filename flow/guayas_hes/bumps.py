@@ -22,7 +22,8 @@ import pathlib
 import sys
 
 SIGNOFF = pathlib.Path(__file__).resolve().parents[2] / "signoff"
-TOMLS = [SIGNOFF / "guayas_hes.toml", SIGNOFF / "guayas_hes.eco_trial.toml"]
+# Both grades' configurations take the section from the shared part (flow/grades.py).
+TOMLS = [SIGNOFF / "guayas_hes.common.toml", SIGNOFF / "guayas_hes.eco_trial.toml"]
 BEGIN = "# begin of the section written by flow/guayas_hes/bumps.py; do not edit by hand"
 END = "# end of the section written by flow/guayas_hes/bumps.py"
 

@@ -8,7 +8,7 @@ PARTITION_TREE_LATENCY = 280
 TREE_REFERENCE = hes_lane
 
 # The partitions' input budget, as the setup of their inputs in the views that the top's
-# layout reads ("Guayas-HES port budgets"): due by 60% of the 1,000 ps func period after the mean
-# clock arrival of the partition's registers. Scan inputs reach no register in func and
+# layout reads ("Guayas-HES port budgets"): due by 60% of the layout's func period after the
+# mean clock arrival of the partition's registers. Scan inputs reach no register in func and
 # keep their own setup.
-PARTITION_VIEW_BUDGET = --budget-input 0.6 --budget-period 1000 --budget-exempt 'scan_*'
+PARTITION_VIEW_BUDGET = --budget-input 0.6 --budget-period $(CORE_PERIOD) --budget-exempt 'scan_*'

@@ -1,0 +1,69 @@
+#!/usr/bin/env python3
+"""Write each level's sign-off configuration at both speed grades from their shared part.
+
+One layout of each level is signed off at 1.0 GHz (signoff/LEVEL.toml) and at
+1.1 GHz (signoff/LEVEL_g1100.toml). The two differ only in the locked limits that
+they include, the core period that their modes pass to the constraints, the
+partitions' own runs that the top's levels check reads, and the bench period of
+the power workload. Everything else stands once, in signoff/LEVEL.common.toml.
+
+    python3 flow/grades.py            write the six configurations
+    python3 flow/grades.py --check    fail if a configuration differs from what it writes
+"""
+
+import argparse
+import pathlib
+import sys
+
+SIGNOFF = pathlib.Path(__file__).resolve().parents[1] / "signoff"
+LEVELS = ("hes_lane", "hes_policy", "guayas_hes")
+
+# suffix of the configuration's name, core period in ps, and the power workload where
+# the bench's own clock period (design.json, 1.0 ns) is not the grade's
+GRADES = {
+    "": {"title": "1.0 GHz", "period": 1000, "workload": None},
+    "_g1100": {"title": "1.1 GHz", "period": 909, "workload": "test=workload +period_ns=0.909"},
+}
+
+
+def configuration(level, suffix):
+    grade = GRADES[suffix]
+    body = (SIGNOFF / f"{level}.common.toml").read_text()
+    body = body.replace("@CORE_PERIOD@", str(grade["period"])).replace("@GRADE@", suffix)
+    if "@" in body.replace("@ASAP7", ""):
+        sys.exit(f"{level}.common.toml: a placeholder is left after substitution")
+    if grade["workload"]:
+        line = f'workload = "{grade["workload"]}"'
+        if "\n[power]\n" in body:
+            body = body.replace("\n[power]\n", f"\n[power]\n{line}\n", 1)
+        else:
+            body += f"\n# the workload's activity at the grade's clock period\n[power]\n{line}\n"
+    head = [f"# {level} at the {grade['title']} grade. Written by flow/grades.py from",
+            f"# signoff/{level}.common.toml: edit that file and run the script again.",
+            f'include = "signoff/{level}{suffix}.limits.toml"',
+            ""]
+    return "\n".join(head) + body
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--check", action="store_true")
+    args = parser.parse_args()
+    stale = []
+    for level in LEVELS:
+        for suffix in GRADES:
+            path = SIGNOFF / f"{level}{suffix}.toml"
+            text = configuration(level, suffix)
+            if args.check:
+                if not path.exists() or path.read_text() != text:
+                    stale.append(path.name)
+                else:
+                    print(f"up to date: {path.name}")
+            else:
+                path.write_text(text)
+    if stale:
+        sys.exit("differ from what flow/grades.py writes: " + ", ".join(stale))
+
+
+if __name__ == "__main__":
+    main()

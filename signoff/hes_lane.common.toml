@@ -1,0 +1,70 @@
+design = "designs/hes_lane.json"
+
+[files]
+synth = "build/synth/hes_lane/synth.v"
+def = "build/pnr/hes_lane/final.def"
+gds = "build/pnr/hes_lane/final.gds"
+
+# hand-off views, committed under handoff/ and written again by make views-hes_lane,
+# with the constraints of each mode at both grades
+[[rebuilt]]
+committed = "handoff/lef/hes_lane.lef"
+built = "build/handoff/lef/hes_lane.lef"
+
+[[rebuilt]]
+committed = "handoff/lib/hes_lane_*.lib"
+built = "build/handoff/lib/hes_lane_*.lib"
+
+[[rebuilt]]
+committed = "handoff/sdc/hes_lane*.sdc"
+built = "build/handoff/sdc/hes_lane*.sdc"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/sram/fakeram_256x128.sv"]
+
+# the policy's header banks, simulated with the rest of the design around the lane
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/sram/fakeram_256x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hes_lane.func.sdc"]
+vars = { CORE_PERIOD = "@CORE_PERIOD@" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hes_lane.shift.sdc"]
+vars = { CORE_PERIOD = "@CORE_PERIOD@" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Port budget of the partition: a bus between partitions is one register stage,
+# 40% of the period for the sending partition, 20% for the top wire and the
+# skew between partitions, 40% for the receiving one (constraints, partition ports).
+# For hold, an output keeps its value for 30 ps after the mean clock arrival and an
+# input may change from 5 ps after it, which leaves 25 ps of skew at FF.
+# The budgets are shares of the mode's period. The hold figures stay 5 ps and
+# -30 ps in the constraints at both grades, and their shares bound them at both
+# periods: 0.56% is 5.6 ps at 1.0 GHz and 5.1 ps at 1.1 GHz, -3.0% is -30 ps
+# and -27.3 ps, and in shift 0.05% and -0.3% of 10 ns are 5 ps and -30 ps.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0.56, 60]
+output_pct = [-3.0, 60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.05, 60]
+output_pct = [-0.3, 60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
