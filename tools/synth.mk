@@ -25,9 +25,9 @@ rtl_common := rtl/hes_pkg.sv $(sort $(wildcard rtl/common/*.sv))
 rtl_hes_lane := $(rtl_common) $(sort $(wildcard rtl/lane/*.sv))
 rtl_hes_policy := $(rtl_common) $(sort $(wildcard rtl/policy/*.sv))
 rtl_guayas_hes := $(rtl_common) $(sort $(wildcard rtl/lane/*.sv rtl/policy/*.sv rtl/top/*.sv))
-sdc_hes_lane := $(addprefix constraints/,hes_lane.flow.sdc hes_lane.func.sdc common.sdc partition_ports.sdc sram_corners.sdc)
-sdc_hes_policy := $(addprefix constraints/,hes_policy.flow.sdc hes_policy.func.sdc common.sdc partition_ports.sdc sram_corners.sdc)
-sdc_guayas_hes := $(addprefix constraints/,guayas_hes.flow.sdc guayas_hes.func.sdc common.sdc top_ports.sdc)
+sdc_hes_lane := $(addprefix constraints/,hes_lane.flow.sdc hes_lane.func.sdc core_period.sdc common.sdc partition_ports.sdc sram_corners.sdc)
+sdc_hes_policy := $(addprefix constraints/,hes_policy.flow.sdc hes_policy.func.sdc core_period.sdc common.sdc partition_ports.sdc sram_corners.sdc)
+sdc_guayas_hes := $(addprefix constraints/,guayas_hes.flow.sdc guayas_hes.func.sdc core_period.sdc common.sdc top_ports.sdc)
 boxes_guayas_hes := --blackbox hes_lane --blackbox hes_policy
 clocks_hes_lane := 'clk'
 clocks_hes_policy := 'clk'
@@ -39,7 +39,8 @@ clocks_guayas_hes := 'clk', 'hclk'
 # recorded by the last good run, so dates and fresh checkouts don't matter.
 $(addprefix synth-,$(synth_levels)): synth-%:
 	@mkdir -p $(SYNTH_DIR)
-	@{ $(GATESYN) --version; sha256sum $(rtl_$*) $(sdc_$*) /opt/signoff/sdc.tcl tools/synth.tcl $(synth_cell_libs) $(synth_macro_libs); } \
+	@{ $(GATESYN) --version; echo CORE_PERIOD=$(CORE_PERIOD); \
+	  sha256sum $(rtl_$*) $(sdc_$*) /opt/signoff/sdc.tcl tools/synth.tcl $(synth_cell_libs) $(synth_macro_libs); } \
 	  > $(SYNTH_DIR)/$*.inputs.new
 	@if [ -s $(SYNTH_DIR)/$*/synth.v ] && cmp -s $(SYNTH_DIR)/$*.inputs.new $(SYNTH_DIR)/$*.inputs; then \
 	  echo "synth-$*: inputs unchanged"; \

@@ -17,7 +17,8 @@ tree_reference = $(call pnr_work,$(TREE_REFERENCE))/$(TREE_REFERENCE)
 
 define top_view
 $(top_work)/views/$1_$2.lib: $(call pnr_work,$1)/$1_$2.lib $(tree_reference)_slow.lib \
-  $(tree_reference)_$2.lib $(PNR_ROOT)/flow/guayas_hes/partition_view.py $(PNR_ROOT)/flow/guayas_hes/views.mk
+  $(tree_reference)_$2.lib $(PNR_ROOT)/flow/guayas_hes/partition_view.py $(PNR_ROOT)/flow/guayas_hes/views.mk \
+  $(PNR_ROOT)/flow/common.mk
 	@mkdir -p $$(dir $$@)
 	python3 $(PNR_ROOT)/flow/guayas_hes/partition_view.py $$< $$@ --latency $(PARTITION_TREE_LATENCY) \
 	  --reference $(tree_reference)_slow.lib $(tree_reference)_$2.lib $(PARTITION_VIEW_BUDGET)
