@@ -83,8 +83,9 @@ export HOLD_SLACK_MARGIN = 15
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(HES_FLOW_DIR)/guayas_hes/post_global_route.tcl
 
-# final report
+# final report, with the M9 straps as the supply pins
 export PRE_FINAL_REPORT_TCL = $(HES_FLOW_DIR)/guayas_hes/final_report.tcl
+export SUPPLY_PIN_LAYER = M9
 
 # GDS: the partitions' routed layouts go into the merge. A partition that has not been
 # routed yet stays an empty cell, which the merge then lets through by name.

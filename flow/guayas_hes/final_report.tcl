@@ -5,4 +5,4 @@
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-source $::env(HES_FLOW_DIR)/guayas_hes/supply_pins.tcl
+source $::env(HES_FLOW_DIR)/common/supply_pins.tcl

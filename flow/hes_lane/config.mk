@@ -62,6 +62,10 @@ export HOLD_SLACK_MARGIN = 15
 # it drove up to 379 ps at SS against the 320 ps limit.
 export SLEW_MARGIN = 20
 
+# final report, with the M5 straps that the top joins as the supply pins
+export PRE_FINAL_REPORT_TCL = $(HES_FLOW_DIR)/common/supply_pins.tcl
+export SUPPLY_PIN_LAYER = M5
+
 # clock report limits (ps), the partition's 280 ps of insertion with the 5% late derate
 export CLOCK_INSERTION_LIMIT = 294
 export CLOCK_SKEW_LIMIT = 100

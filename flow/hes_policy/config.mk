@@ -69,6 +69,10 @@ export SLEW_MARGIN = 20
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(HES_FLOW_DIR)/hes_policy/global_route.tcl
 
+# final report, with the M6 straps that the top joins as the supply pins
+export PRE_FINAL_REPORT_TCL = $(HES_FLOW_DIR)/common/supply_pins.tcl
+export SUPPLY_PIN_LAYER = M6
+
 # clock report limits (ps), the partition's 280 ps of insertion with the 5% late derate
 export CLOCK_INSERTION_LIMIT = 294
 export CLOCK_SKEW_LIMIT = 100
