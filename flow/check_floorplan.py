@@ -283,7 +283,9 @@ def check_utilization(level, design, masters, settings, macros, rows, dbu, route
             added += width * height
         else:
             cells += width * height
-    utilization = 100 * (cells + spares) / free_area
+    # The start target counts the design's cells alone, and the spares stand apart.
+    utilization = 100 * cells / free_area
+    with_spares = 100 * (cells + spares) / free_area
 
     if routed:
         blocks = "partitions" if level == "guayas_hes" else "SRAMs"
@@ -292,15 +294,16 @@ def check_utilization(level, design, masters, settings, macros, rows, dbu, route
                f"{cells + spares + added:.0f} um2 of "
                f"standard cells (fill, tap and decap left out) over {free_area:.0f} um2 of core "
                f"less {blocks} and halos; of these, {cells:.0f} um2 come from synthesis, "
-               f"{spares:.0f} um2 are spare cells ({utilization:.1f}% together) and "
+               f"{spares:.0f} um2 are spare cells ({with_spares:.1f}% together) and "
                f"{added:.0f} um2 ({100 * added / free_area:.1f}%) were added by "
                f"the flow's repair, clock tree and hold fixing")
         return
     target = float(settings["LANE_UTILIZATION" if level == "hes_lane" else "POLICY_UTILIZATION"])
     report("utilization", abs(utilization - target) <= UTILIZATION_WINDOW,
-           f"{cells:.0f} um2 of netlist cells and {spares:.0f} um2 of spare cells over "
-           f"{free_area:.0f} um2 of core less SRAMs and halos is {utilization:.1f}%, "
-           f"target {target:.0f}% within {UTILIZATION_WINDOW:.0f} points")
+           f"{cells:.0f} um2 of netlist cells over {free_area:.0f} um2 of core less SRAMs "
+           f"and halos is {utilization:.1f}%, target {target:.0f}% within "
+           f"{UTILIZATION_WINDOW:.0f} points; the {spares:.0f} um2 of spare cells come on top "
+           f"({with_spares:.1f}% with them)")
 
 
 def count_cells(level, design, masters):
