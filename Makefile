@@ -21,13 +21,14 @@ help:
 	@echo "make bench-LEVEL        sign-off lock, design and bench of one level"
 	@echo "make bench-stations     the reset runs with the white-box check of the intake stations"
 	@echo "make mutants-LEVEL      sign-off mutants of one level"
-	@echo "make early-LEVEL        early sign-off of constraints and taps"
+	@echo "make early-LEVEL        early sign-off of constraints and taps (LEVEL_g1100 at 1.1 GHz)"
+	@echo "make grade-check        both grades' configurations against their shared part"
 	@echo "make synth-LEVEL, place-LEVEL, abstract-LEVEL, picture-LEVEL"
 	@echo "make signoff            every level rebuilt to GDS and signed off, partitions first"
 	@echo "make views-LEVEL        the views of one level in build/handoff, as committed in handoff/"
 	@echo "make handoff            every view, GDS, netlist and SPEF, checked against handoff/MANIFEST"
 	@echo "make check-lef          the built LEF views against their outlines and supply pin layers"
-	@echo "LEVEL is hes_lane, hes_policy or guayas_hes"
+	@echo "LEVEL is hes_lane, hes_policy or guayas_hes; make signoff runs both grades of each"
 
 # reference model and generated cases
 model-check:
@@ -50,17 +51,33 @@ coverage-%:
 
 bench-all: bench-guayas_hes bench-hes_lane bench-hes_policy
 
-# early sign-off: the lane on its placed layout, the others on their netlists
-early-hes_lane: place-hes_lane
-	$(SIGNOFF) run signoff/hes_lane.toml --early build/pnr/hes_lane/placed.def -j $(SIGNOFF_CORES)
+# early sign-off at each grade: the lane on its placed layout, the others on their netlists.
+# $1 configuration name, $2 the target that builds $3, the layout or netlist
+define early_run
+.PHONY: early-$1
+early-$1: $2
+	$$(SIGNOFF) run signoff/$1.toml --early $3 -j $$(SIGNOFF_CORES) --out build/signoff/$1.early
+endef
 
-early-hes_policy: synth-hes_policy
-	$(SIGNOFF) run signoff/hes_policy.toml --early build/synth/hes_policy/synth.v -j $(SIGNOFF_CORES)
+early_build_hes_lane = place-hes_lane
+early_input_hes_lane = build/pnr/hes_lane/placed.def
+early_build_hes_policy = synth-hes_policy
+early_input_hes_policy = build/synth/hes_policy/synth.v
+early_build_guayas_hes = synth-guayas_hes
+early_input_guayas_hes = build/synth/guayas_hes/synth.v
+$(foreach level,hes_lane hes_policy guayas_hes,$(foreach name,$(level) $(level)_g1100,\
+  $(eval $(call early_run,$(name),$(early_build_$(level)),$(early_input_$(level))))))
 
-early-guayas_hes: synth-guayas_hes
-	$(SIGNOFF) run signoff/guayas_hes.toml --early build/synth/guayas_hes/synth.v -j $(SIGNOFF_CORES)
+early-all: $(foreach level,hes_lane hes_policy guayas_hes,early-$(level) early-$(level)_g1100)
 
-early-all: early-hes_lane early-hes_policy early-guayas_hes
+# the locked limits and the design file of each 1.1 GHz configuration; the 1.0 GHz ones
+# are checked with their bench
+lock-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design -j $(SIGNOFF_CORES) --out build/signoff/$*.lock
+
+# both grades' configurations against their shared part and generator
+grade-check:
+	python3 flow/grades.py --check
 
 # The floorplan check fails on every item it can't pass. An item that stands
 # in signoff/pending as LEVEL_floorplan_ITEM is reported and let through, so
@@ -80,15 +97,15 @@ ci-floorplan-hes_lane: place-hes_lane
 	done; \
 	exit $$unlisted
 
-# Every shape of each level's LEF view inside its outline, and the top's supply pins on
-# the M9 straps alone. The check reads the views that make handoff built, and fails on a
-# missing one.
+# Every shape of each level's LEF view inside its outline, and the supply pins on the
+# straps alone that the next level joins: M5 in the lane, M6 in the policy, M9 at the top.
+# The check reads the views that make handoff built, and fails on a missing one.
 LEF_LEVELS := hes_lane hes_policy guayas_hes
 
 .PHONY: check-lef check-lef-committed
 check-lef:
 	python3 flow/check_lef.py $(foreach level,$(LEF_LEVELS),$(HANDOFF_DIR)/lef/$(level).lef) \
-	  --supply-layers guayas_hes=M9
+	  --supply-layers hes_lane=M5 --supply-layers hes_policy=M6 --supply-layers guayas_hes=M9
 
 # the same check on the committed views, for CI
 check-lef-committed:
@@ -103,8 +120,11 @@ bump-check:
 	python3 flow/guayas_hes/bumps.py --check
 
 # what CI runs: every step, even after a failure, then a count
-TEST_STEPS := model-check bump-check check-lef-committed bench-guayas_hes bench-stations bench-hes_lane bench-hes_policy \
+TEST_STEPS := model-check bump-check grade-check check-lef-committed \
+  bench-guayas_hes bench-stations bench-hes_lane bench-hes_policy \
+  lock-guayas_hes_g1100 lock-hes_lane_g1100 lock-hes_policy_g1100 \
   place-hes_lane equiv-placed-hes_lane early-hes_lane early-hes_policy early-guayas_hes \
+  early-hes_lane_g1100 early-hes_policy_g1100 early-guayas_hes_g1100 \
   ci-floorplan-hes_lane mutants-guayas_hes mutants-hes_lane mutants-hes_policy
 
 test:
@@ -124,15 +144,18 @@ test:
 # by the sign-off command and the project's own checks, the partitions first, since the
 # top reads their views. Every step runs even after a failure, and the verdicts and a
 # count follow. A sign-off run whose failures are all in signoff/pending ends OPEN.
-# SIGNOFF_FLAGS=--release applies the release bars at every level.
+# Each level is built once and signed off at both grades, 1.0 GHz (LEVEL) and 1.1 GHz
+# (LEVEL_g1100). SIGNOFF_FLAGS=--release applies the release bars at every level.
 SIGNOFF_RUN_CORES ?= 8
 SIGNOFF_FLAGS ?=
 signoff_level_steps = route-$1 gds-$1 picture-routed-$1 clock-report-$1 check-routed-$1 \
   scan-flush-routed-$1 hold-report-$1
-SIGNOFF_STEPS := $(call signoff_level_steps,hes_lane) abstract-hes_lane views-hes_lane signoff-run-hes_lane \
-  $(call signoff_level_steps,hes_policy) abstract-hes_policy views-hes_policy signoff-run-hes_policy \
+SIGNOFF_STEPS := $(call signoff_level_steps,hes_lane) abstract-hes_lane views-hes_lane \
+  signoff-run-hes_lane signoff-run-hes_lane_g1100 \
+  $(call signoff_level_steps,hes_policy) abstract-hes_policy views-hes_policy \
+  signoff-run-hes_policy signoff-run-hes_policy_g1100 \
   $(call signoff_level_steps,guayas_hes) flat-timing clock-report-flat bus-report \
-  views-guayas_hes signoff-run-guayas_hes reset-x handoff check-lef
+  views-guayas_hes signoff-run-guayas_hes signoff-run-guayas_hes_g1100 reset-x handoff check-lef
 
 .PHONY: signoff
 signoff:
