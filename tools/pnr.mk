@@ -172,7 +172,8 @@ $(eval $(call pnr_stage,$1,5_1_grt,$(call pnr_results,$1)/4_1_cts.odb \
 $(eval $(call pnr_stage,$1,5_2_route,$(call pnr_results,$1)/5_1_grt.odb,$(call pnr_flow,$1) do-5_2_route))
 $(eval $(call pnr_stage,$1,5_3_fillcell,$(call pnr_results,$1)/5_2_route.odb,$(call pnr_flow,$1) \
   do-5_3_fillcell do-5_route do-5_route.sdc))
-$(eval $(call pnr_stage,$1,6_final,$(call pnr_results,$1)/5_3_fillcell.odb,$(call pnr_flow,$1) \
+$(eval $(call pnr_stage,$1,6_final,$(call pnr_results,$1)/5_3_fillcell.odb \
+  $(PNR_ROOT)/flow/common/supply_pins.tcl,$(call pnr_flow,$1) \
   do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
 endef
 

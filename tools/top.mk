@@ -42,7 +42,7 @@ $(eval $(call pnr_stage,guayas_hes,5_2_route,$(top_results)/5_1_grt.odb $(top_ho
 $(eval $(call pnr_stage,guayas_hes,5_3_fillcell,$(top_results)/5_2_route.odb $(top_hooks),$(top_flow) \
   do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call pnr_stage,guayas_hes,6_final,$(top_results)/5_3_fillcell.odb $(top_hooks) \
-  $(PNR_ROOT)/flow/guayas_hes/final_report.tcl $(PNR_ROOT)/flow/guayas_hes/supply_pins.tcl,$(top_flow) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
+  $(PNR_ROOT)/flow/guayas_hes/final_report.tcl $(PNR_ROOT)/flow/common/supply_pins.tcl,$(top_flow) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
 
 # routed timing, GDS, picture and clock report, as for the partitions
 $(eval $(call pnr_route,guayas_hes))
@@ -57,19 +57,23 @@ top_level_files = $(foreach level,$(top_levels),$(firstword $(wildcard \
   $(call pnr_results,$(level))/6_final.v) $(call pnr_work,$(level))/placed.v) \
   $(wildcard $(call pnr_results,$(level))/6_final.spef))
 
-# Flat timing over both levels, each mode and corner in a session of its own. Every session
-# adds its part to the report, and the target fails after the last one if any slack is
-# negative or a session failed.
-FLAT_TIMING_REPORT = $(PNR_ROOT)/build/pnr/flat_timing.txt
+# Flat timing over both levels at each grade, each mode and corner in a session of its own.
+# Every session adds its part to the grade's report (flat_timing.txt at 1.0 GHz,
+# flat_timing_g1100.txt at 1.1 GHz), and the target fails after the last one if any slack
+# is negative or a session failed.
+FLAT_TIMING_REPORT = $(PNR_ROOT)/build/pnr/flat_timing
+FLAT_GRADES = 1000: 909:_g1100
 
 .PHONY: flat-timing bus-report clock-report-flat
 
 flat-timing: $(top_level_files) $(PNR_ROOT)/flow/flat_timing.tcl
-	@rm -f $(FLAT_TIMING_REPORT)
-	@status=0; for mode in func shift; do for corner in slow fast; do \
-	  $(call top_script,flat_timing) RUN_LOG_NAME_STEM=7_1_flat_$${mode}_$${corner} CORNERS=$$corner \
-	    FLAT_MODE=$$mode FLAT_REPORT=$(FLAT_TIMING_REPORT) || status=1; \
-	done; done; cat $(FLAT_TIMING_REPORT); exit $$status
+	@status=0; for grade in $(FLAT_GRADES); do \
+	  period=$${grade%%:*}; report=$(FLAT_TIMING_REPORT)$${grade#*:}.txt; rm -f $$report; \
+	  for mode in func shift; do for corner in slow fast; do \
+	    $(call top_script,flat_timing) RUN_LOG_NAME_STEM=7_1_flat_$${period}_$${mode}_$${corner} CORNERS=$$corner \
+	      CORE_PERIOD=$$period FLAT_MODE=$$mode FLAT_REPORT=$$report || status=1; \
+	  done; done; cat $$report; \
+	done; exit $$status
 
 # Figures of the bus plan from the flat design in func: setup and the routed wires at the
 # slow corner, hold at the fast one
@@ -104,12 +108,19 @@ clock-report-flat: $(top_level_files) $(PNR_ROOT)/flow/clock_report_flat.tcl
 # committed manifest.
 HANDOFF_DIR = $(PNR_ROOT)/build/handoff
 HANDOFF_MODES = func shift
+# The constraints of each mode are written at each grade: LEVEL.MODE.sdc at 1.0 GHz and
+# LEVEL_g1100.MODE.sdc at 1.1 GHz, from the same files with the grade's core period.
+HANDOFF_GRADES = g1000 g1100
+handoff_period_g1000 = 1000
+handoff_period_g1100 = 909
+handoff_suffix_g1000 =
+handoff_suffix_g1100 = _g1100
 HANDOFF_LARGE = gds netlist spef
 handoff_levels = $(PNR_PARTITIONS) guayas_hes
 handoff_view = python3 $(PNR_ROOT)/flow/handoff_view.py
 handoff_gds = $(or $(PYTHON_EXE),python3) $(PNR_ROOT)/flow/handoff_gds.py
 handoff_views = $(HANDOFF_DIR)/lef/$1.lef $(foreach corner,$(PNR_CORNERS),$(HANDOFF_DIR)/lib/$1_$(corner).lib) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$1.$(mode).sdc)
+  $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$1$(handoff_suffix_$(grade)).$(mode).sdc))
 handoff_spefs = $(foreach corner,$(PNR_CORNERS),$(HANDOFF_DIR)/spef/$1_$(corner).spef)
 
 # The top's LEF and Liberty, each corner in a session of its own, timed against the
@@ -138,16 +149,18 @@ $(HANDOFF_DIR)/lib/$1_$(corner).lib: $$(handoff_source_$1)/$1_$(corner).lib $(PN
 	$(handoff_view) $$< $$@ --level $1
 )
 
-# each mode's constraints, with the parasitics read first so that the port delays refer
-# to a register near the mean clock arrival
-$(foreach mode,$(HANDOFF_MODES),
-$(HANDOFF_DIR)/sdc/$1.$(mode).sdc: $(call pnr_work,$1)/final.def $(PNR_ROOT)/flow/common/handoff_sdc.tcl \
-  $(PNR_ROOT)/flow/handoff_view.py $(PNR_ROOT)/constraints/$1.$(mode).sdc $(pnr_constraints)
+# each mode's constraints at each grade, with the parasitics read first so that the port
+# delays refer to a register near the mean clock arrival
+$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),
+$(HANDOFF_DIR)/sdc/$1$(handoff_suffix_$(grade)).$(mode).sdc: $(call pnr_work,$1)/final.def \
+  $(PNR_ROOT)/flow/common/handoff_sdc.tcl $(PNR_ROOT)/flow/handoff_view.py $(PNR_ROOT)/constraints/$1.$(mode).sdc \
+  $(pnr_constraints)
 	@mkdir -p $$(dir $$@) $(call pnr_work,$1)/handoff
-	+$(call pnr_run,$1,$(PNR_ROOT)/flow/common/handoff_sdc.tcl) HANDOFF=1 RUN_LOG_NAME_STEM=8_2_handoff_$(mode) \
-	  HANDOFF_MODE=$(mode) HANDOFF_SDC=$(call pnr_work,$1)/handoff/$1.$(mode).sdc >/dev/null
-	$(handoff_view) $(call pnr_work,$1)/handoff/$1.$(mode).sdc $$@ --level $1
-)
+	+$(call pnr_run,$1,$(PNR_ROOT)/flow/common/handoff_sdc.tcl) HANDOFF=1 \
+	  RUN_LOG_NAME_STEM=8_2_handoff_$(mode)_$(grade) CORE_PERIOD=$(handoff_period_$(grade)) HANDOFF_MODE=$(mode) \
+	  HANDOFF_SDC=$(call pnr_work,$1)/handoff/$1$(handoff_suffix_$(grade)).$(mode).sdc >/dev/null
+	$(handoff_view) $(call pnr_work,$1)/handoff/$1$(handoff_suffix_$(grade)).$(mode).sdc $$@ --level $1
+))
 
 # The final report's extraction serves every corner, since the kit's extraction rules
 # hold one process corner.
