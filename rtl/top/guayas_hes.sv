@@ -89,6 +89,9 @@ module guayas_hes
   logic [3:0]       lane_tbl_rvalid;
   logic [3:0][31:0] lane_tbl_rdata;
   logic [3:0]       lane_tbl_done;
+  logic [3:0]       station_tbl_rvalid;
+  logic [3:0][31:0] station_tbl_rdata;
+  logic [3:0]       station_tbl_done;
 
   // table port handshake
   logic         request;
@@ -416,6 +419,34 @@ module guayas_hes
     .scan_out          (scan_out[21:16])
   );
 
+  // Read stations of the south lanes, in the south register regions. The north
+  // lanes reach the controller directly.
+  assign station_tbl_rvalid[1:0] = lane_tbl_rvalid[1:0];
+  assign station_tbl_rdata[1:0] = lane_tbl_rdata[1:0];
+  assign station_tbl_done[1:0] = lane_tbl_done[1:0];
+
+  hes_table_station u_table_station2 (
+    .clk         (clk),
+    .sync_rst_n  (core_sync_rst_n),
+    .lane_rvalid (lane_tbl_rvalid[2]),
+    .lane_rdata  (lane_tbl_rdata[2]),
+    .lane_done   (lane_tbl_done[2]),
+    .rvalid      (station_tbl_rvalid[2]),
+    .rdata       (station_tbl_rdata[2]),
+    .done        (station_tbl_done[2])
+  );
+
+  hes_table_station u_table_station3 (
+    .clk         (clk),
+    .sync_rst_n  (core_sync_rst_n),
+    .lane_rvalid (lane_tbl_rvalid[3]),
+    .lane_rdata  (lane_tbl_rdata[3]),
+    .lane_done   (lane_tbl_done[3]),
+    .rvalid      (station_tbl_rvalid[3]),
+    .rdata       (station_tbl_rdata[3]),
+    .done        (station_tbl_done[3])
+  );
+
   // table port, core side
   hes_table_controller u_table_controller (
     .clk                      (clk),
@@ -443,9 +474,9 @@ module guayas_hes
     .policy_tbl_rdata         (policy_tbl_rdata),
     .policy_tbl_done          (policy_tbl_done),
     .policy_tbl_uncorrectable (policy_tbl_uncorrectable),
-    .lane_tbl_rvalid          (lane_tbl_rvalid),
-    .lane_tbl_rdata           (lane_tbl_rdata),
-    .lane_tbl_done            (lane_tbl_done)
+    .lane_tbl_rvalid          (station_tbl_rvalid),
+    .lane_tbl_rdata           (station_tbl_rdata),
+    .lane_tbl_done            (station_tbl_done)
   );
 
   // table port, fabric side
