@@ -111,16 +111,7 @@ puts $report [format "  %-9s %7s  %-26s %7s  %-26s %7s  %-26s %7s  %-26s" copy m
 set over {}
 set scan_lines {}
 foreach instance $partitions {
-  if {$instance in $::flat_ideal} {
-    set mean $::flat_ideal_latency
-  } else {
-    set sum 0.0
-    set pins [partition_clock_pins $instance]
-    foreach pin $pins {
-      set sum [expr {$sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
-    }
-    set mean [expr {$sum / [llength $pins]}]
-  }
+  set mean [partition_mean_arrival $instance]
   set found [dict create input_max {-1e9 ""} input_min {1e9 ""} output_max {-1e9 ""} output_min {1e9 ""}]
   set scan [dict create input_max {-1e9 ""} input_min {1e9 ""}]
   foreach pin [get_pins $instance/*] {

@@ -115,6 +115,20 @@ if {[llength $::flat_ideal]} {
   }
 }
 
+# Mean clock arrival of a partition copy, midway between the late and early arrival at
+# each register, from which its port budgets count
+proc partition_mean_arrival {instance} {
+  if {$instance in $::flat_ideal} {
+    return $::flat_ideal_latency
+  }
+  set sum 0.0
+  set pins [partition_clock_pins $instance]
+  foreach pin $pins {
+    set sum [expr {$sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
 # One line a level: where its netlist and parasitics came from
 proc flat_sources {} {
   set lines {}
