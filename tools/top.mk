@@ -71,16 +71,22 @@ flat-timing: $(top_level_files) $(PNR_ROOT)/flow/flat_timing.tcl
 	    FLAT_MODE=$$mode FLAT_REPORT=$(FLAT_TIMING_REPORT) || status=1; \
 	done; done; cat $(FLAT_TIMING_REPORT); exit $$status
 
-# Figures of the bus plan from the flat design in func: setup and the routed wires at the
-# slow corner, hold at the fast one
-BUS_REPORT = $(PNR_ROOT)/build/pnr/bus_report.txt
+# Figures of the bus plan from the flat design in func, at the core period of each grade:
+# setup, the top's share of each stage and the routed wires at the slow corner, hold at
+# the fast one. BUS_GRADES pairs each period (ps) with its report. The target fails after
+# the last grade if a session failed or a stage is over its share.
+BUS_GRADES = 1000:$(PNR_ROOT)/build/pnr/bus_report.txt 909:$(PNR_ROOT)/build/pnr/bus_report_g1100.txt
+bus_reports = $(foreach grade,$(BUS_GRADES),$(lastword $(subst :, ,$(grade))))
 
-bus-report: $(top_level_files) $(PNR_ROOT)/flow/bus_report.tcl
-	@rm -f $(BUS_REPORT)
-	@for corner in slow fast; do \
-	  $(call top_script,bus_report) RUN_LOG_NAME_STEM=7_2_bus_$${corner} CORNERS=$$corner \
-	    BUS_REPORT=$(BUS_REPORT) || exit 1; \
-	done; cat $(BUS_REPORT)
+bus-report: $(top_level_files) $(PNR_ROOT)/flow/bus_report.tcl $(PNR_ROOT)/flow/guayas_hes/flat_design.tcl
+	@rm -f $(bus_reports)
+	@status=0; for grade in $(BUS_GRADES); do \
+	  period=$${grade%%:*}; report=$${grade#*:}; \
+	  for corner in slow fast; do \
+	    $(call top_script,bus_report) RUN_LOG_NAME_STEM=7_2_bus_$${period}_$${corner} CORNERS=$$corner \
+	      CORE_PERIOD=$$period BUS_REPORT=$$report || status=1; \
+	  done; \
+	done; cat $(bus_reports); exit $$status
 
 # Insertion delay and skew of clk and hclk over both levels, from the flat design at each
 # corner, each in a session of its own. The target fails after the last one if any part
