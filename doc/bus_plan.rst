@@ -212,6 +212,70 @@ u_lane3   1      M2 25, M3 12, M4 22, M5 3, M6 40, M7 1     none  543.8  125.3
 u_policy  1      M2 8, M3 24, M4 11, M5 95, M6 127, M7 47   none  474.2  175.9
 ========  =====  =========================================  ====  =====  =====
 
+Share of the top
+----------------
+
+The port budgets split every stage through a partition port at the
+partitions' mean clock arrivals ("Guayas-HES port budgets", Budget). A
+launching partition drives its output by 40% of the period and a receiving
+partition takes its input at 60%, so the top keeps what lies between.
+``make bus-report`` holds the top's part of every stage to that share, at both
+grades.
+
+=====================================  =====================================  =======  =======
+stage                                  share                                  1.0 GHz  1.1 GHz
+=====================================  =====================================  =======  =======
+partition output to a top register     60% less the 30 ps setup uncertainty   570      515.4
+top register to a partition input      60%                                    600      545.4
+partition output to a partition input  20%                                    200      181.8
+=====================================  =====================================  =======  =======
+
+The uncertainty comes off the share only where a top register checks setup,
+since a partition's 60% already allows for it on its own inputs.
+
+The top's part is read on the worst path through each port, for a rising and
+for a falling edge. It is the delay of the top's wires and cells, plus the
+setup time of a top register that captures, plus the clock difference. A
+partition counts at its mean clock arrival, a launching top register at its
+late clock arrival, and a capturing top register at its early clock arrival
+with the reconvergence credit, as in the setup check. A port's time is the
+arrival at the driver of its net, as in flat timing's port budgets, so the
+wire that leaves a partition belongs to the top and the wire that enters one
+belongs to the partition. Paths from or to a top port, such as the scan
+chains, have no share here, because the top's port constraints bound them.
+
+For example, on the table read bus from lane 2 at 1.1 GHz, ``tbl_rdata[16]``
+leaves 263.9 ps after lane 2's mean clock arrival of 409.2 ps. The top's
+repeaters and wire take 409.7 ps to ``u_table_controller.lane_rdata[80]``,
+whose setup time is 33.4 ps and whose clock arrives 4.2 ps after lane 2's
+mean. The top's part is therefore 438.9 ps against 515.4 ps, and the stage
+would keep 76.5 ps even if lane 2 used the whole 363.6 ps of its output
+budget. The parts do not depend on the period, only the shares do.
+
+The target writes ``build/pnr/bus_report.txt`` for 1.0 GHz and
+``build/pnr/bus_report_g1100.txt`` for 1.1 GHz. It fails after both grades if
+a stage is over its share or a port or path can't be read. On the layout of
+release 1.1 every stage is within its share at both grades. The worst stage of
+each bus, in ps:
+
+============  ===================================  =====  ==============  ==============
+bus           stage                                part   margin 1.0 GHz  margin 1.1 GHz
+============  ===================================  =====  ==============  ==============
+descriptor    ``u_lane1`` to ``u_intake1``         378.6  191.4           136.8
+request       ``u_lane3`` to ``u_policy``          45.5   154.5           136.3
+response      ``u_policy`` to ``u_lane2``          120.9  79.1            60.9
+rewrite       ``u_lane0`` to ``u_output0``         336.9  233.1           178.5
+table write   table controller to ``u_lane2``      380.3  219.7           165.1
+table read    ``u_lane3`` to table controller      466.7  103.3           48.7
+reset         ``partition_rst_n`` to ``u_lane0``   334.3  265.7           211.1
+============  ===================================  =====  ==============  ==============
+
+The worst descriptor stage is the credit that lane 1 returns to its intake
+station. The table read bus from lane 3 is the tightest stage, ahead of the
+copy from lane 2. Timed at 800 ps, where its share falls to 450 ps, the report
+fails on lane 3's copy by 16.7 ps while that path still has 52.8 ps of flat
+slack.
+
 Open points
 -----------
 
