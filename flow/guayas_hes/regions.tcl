@@ -15,9 +15,9 @@ set east_x [expr {$middle_x + $::plan(middle_channel) + $lane_width}]
 # synthesis left without a module name, and to the buffers that repair adds. The table
 # port sits in the north middle column, under the AHB pins, and takes two thirds of its
 # width for its 1,400 registers. The south middle column holds the stations of the two
-# lanes that face it: lane 3's intake and lane 2's output. The read stations of the south
-# lanes stand near each lane's table pins: lane 2's in the south-west region, lane 3's in
-# the south middle one.
+# lanes that face it: lane 3's intake and lane 2's output. The stations of the south lanes'
+# table bus and reset stand near each lane's table pins: lane 2's in the south-west
+# region, lane 3's in the south middle one.
 set west_box [list 0 [expr {$::plan(west_channel) / 2}]]
 set port_box [list [expr {$middle_x + $::plan(middle_channel) / 6}] \
   [expr {$middle_x + 5 * $::plan(middle_channel) / 6}]]
@@ -33,8 +33,8 @@ set regions [list \
   table_port $port_box $north_rows \
     {u_ahb_port u_table_controller u_fabric_reset_sync u_core_reset_sync} \
   output_north $east_box $north_rows {u_output0 u_output1} \
-  intake_south $west_box $south_rows {u_intake2 u_table_station2} \
-  stations_south $middle_box $south_rows {u_intake3 u_output2 u_table_station3} \
+  intake_south $west_box $south_rows {u_intake2 u_south_station2} \
+  stations_south $middle_box $south_rows {u_intake3 u_output2 u_south_station3} \
   output_south $east_box $south_rows {u_output3}]
 
 foreach {name columns rows owners} $regions {

@@ -92,6 +92,12 @@ module guayas_hes
   logic [3:0]       station_tbl_rvalid;
   logic [3:0][31:0] station_tbl_rdata;
   logic [3:0]       station_tbl_done;
+  logic [3:2]       south_rst_n;
+  logic [3:2]       south_tbl_valid;
+  logic [3:2][2:0]  south_tbl_op;
+  logic [3:2][7:0]  south_tbl_index;
+  logic [3:2]       south_tbl_piece;
+  logic [3:2][63:0] south_tbl_data;
 
   // table port handshake
   logic         request;
@@ -117,8 +123,9 @@ module guayas_hes
 
   // The stations and the table controller each register the synchronized
   // core reset in their own channel, so only the synchronizer output, with a
-  // few loads, crosses the die. The partitions take the copy below and
-  // register it once more. Each intake station gates its ready with a reset
+  // few loads, crosses the die. The policy and the north lanes take the copy
+  // below, the south lanes their station's copy, and each partition registers
+  // it once more. Each intake station gates its ready with a reset
   // synchronizer of its own, so the ports drop ready as soon as the reset
   // arrives without a reset net across the die.
   // core_in_reset is the level that the fabric synchronizes for STATUS.
@@ -262,7 +269,7 @@ module guayas_hes
 
   hes_lane u_lane2 (
     .clk           (clk),
-    .rst_n         (partition_rst_n),
+    .rst_n         (south_rst_n[2]),
     .desc_valid    (lane_desc_valid[2]),
     .desc_data     (lane_desc_data[2]),
     .desc_credit   (lane_desc_credit[2]),
@@ -279,11 +286,11 @@ module guayas_hes
     .rw_valid      (lane_rw_valid[2]),
     .rw_last       (lane_rw_last[2]),
     .rw_data       (lane_rw_data[2]),
-    .tbl_valid     (lane_tbl_valid[2]),
-    .tbl_op        (tbl_op),
-    .tbl_index     (tbl_index[7:0]),
-    .tbl_piece     (tbl_piece[0]),
-    .tbl_data      (tbl_data),
+    .tbl_valid     (south_tbl_valid[2]),
+    .tbl_op        (south_tbl_op[2]),
+    .tbl_index     (south_tbl_index[2]),
+    .tbl_piece     (south_tbl_piece[2]),
+    .tbl_data      (south_tbl_data[2]),
     .tbl_rvalid    (lane_tbl_rvalid[2]),
     .tbl_rdata     (lane_tbl_rdata[2]),
     .tbl_done      (lane_tbl_done[2]),
@@ -319,7 +326,7 @@ module guayas_hes
 
   hes_lane u_lane3 (
     .clk           (clk),
-    .rst_n         (partition_rst_n),
+    .rst_n         (south_rst_n[3]),
     .desc_valid    (lane_desc_valid[3]),
     .desc_data     (lane_desc_data[3]),
     .desc_credit   (lane_desc_credit[3]),
@@ -336,11 +343,11 @@ module guayas_hes
     .rw_valid      (lane_rw_valid[3]),
     .rw_last       (lane_rw_last[3]),
     .rw_data       (lane_rw_data[3]),
-    .tbl_valid     (lane_tbl_valid[3]),
-    .tbl_op        (tbl_op),
-    .tbl_index     (tbl_index[7:0]),
-    .tbl_piece     (tbl_piece[0]),
-    .tbl_data      (tbl_data),
+    .tbl_valid     (south_tbl_valid[3]),
+    .tbl_op        (south_tbl_op[3]),
+    .tbl_index     (south_tbl_index[3]),
+    .tbl_piece     (south_tbl_piece[3]),
+    .tbl_data      (south_tbl_data[3]),
     .tbl_rvalid    (lane_tbl_rvalid[3]),
     .tbl_rdata     (lane_tbl_rdata[3]),
     .tbl_done      (lane_tbl_done[3]),
@@ -419,32 +426,55 @@ module guayas_hes
     .scan_out          (scan_out[21:16])
   );
 
-  // Read stations of the south lanes, in the south register regions. The north
-  // lanes reach the controller directly.
+  // Stations of the south lanes, in the south register regions: the table bus in both
+  // directions and the lanes' reset. The north lanes and the policy reach the
+  // controller directly.
   assign station_tbl_rvalid[1:0] = lane_tbl_rvalid[1:0];
   assign station_tbl_rdata[1:0] = lane_tbl_rdata[1:0];
   assign station_tbl_done[1:0] = lane_tbl_done[1:0];
 
-  hes_table_station u_table_station2 (
-    .clk         (clk),
-    .sync_rst_n  (core_sync_rst_n),
-    .lane_rvalid (lane_tbl_rvalid[2]),
-    .lane_rdata  (lane_tbl_rdata[2]),
-    .lane_done   (lane_tbl_done[2]),
-    .rvalid      (station_tbl_rvalid[2]),
-    .rdata       (station_tbl_rdata[2]),
-    .done        (station_tbl_done[2])
+  hes_south_station u_south_station2 (
+    .clk             (clk),
+    .sync_rst_n      (core_sync_rst_n),
+    .tbl_valid       (lane_tbl_valid[2]),
+    .tbl_op          (tbl_op),
+    .tbl_index       (tbl_index[7:0]),
+    .tbl_piece       (tbl_piece[0]),
+    .tbl_data        (tbl_data),
+    .tbl_rvalid      (station_tbl_rvalid[2]),
+    .tbl_rdata       (station_tbl_rdata[2]),
+    .tbl_done        (station_tbl_done[2]),
+    .lane_rst_n      (south_rst_n[2]),
+    .lane_tbl_valid  (south_tbl_valid[2]),
+    .lane_tbl_op     (south_tbl_op[2]),
+    .lane_tbl_index  (south_tbl_index[2]),
+    .lane_tbl_piece  (south_tbl_piece[2]),
+    .lane_tbl_data   (south_tbl_data[2]),
+    .lane_tbl_rvalid (lane_tbl_rvalid[2]),
+    .lane_tbl_rdata  (lane_tbl_rdata[2]),
+    .lane_tbl_done   (lane_tbl_done[2])
   );
 
-  hes_table_station u_table_station3 (
-    .clk         (clk),
-    .sync_rst_n  (core_sync_rst_n),
-    .lane_rvalid (lane_tbl_rvalid[3]),
-    .lane_rdata  (lane_tbl_rdata[3]),
-    .lane_done   (lane_tbl_done[3]),
-    .rvalid      (station_tbl_rvalid[3]),
-    .rdata       (station_tbl_rdata[3]),
-    .done        (station_tbl_done[3])
+  hes_south_station u_south_station3 (
+    .clk             (clk),
+    .sync_rst_n      (core_sync_rst_n),
+    .tbl_valid       (lane_tbl_valid[3]),
+    .tbl_op          (tbl_op),
+    .tbl_index       (tbl_index[7:0]),
+    .tbl_piece       (tbl_piece[0]),
+    .tbl_data        (tbl_data),
+    .tbl_rvalid      (station_tbl_rvalid[3]),
+    .tbl_rdata       (station_tbl_rdata[3]),
+    .tbl_done        (station_tbl_done[3]),
+    .lane_rst_n      (south_rst_n[3]),
+    .lane_tbl_valid  (south_tbl_valid[3]),
+    .lane_tbl_op     (south_tbl_op[3]),
+    .lane_tbl_index  (south_tbl_index[3]),
+    .lane_tbl_piece  (south_tbl_piece[3]),
+    .lane_tbl_data   (south_tbl_data[3]),
+    .lane_tbl_rvalid (lane_tbl_rvalid[3]),
+    .lane_tbl_rdata  (lane_tbl_rdata[3]),
+    .lane_tbl_done   (lane_tbl_done[3])
   );
 
   // table port, core side
