@@ -28,6 +28,7 @@ help:
 	@echo "make views-LEVEL        the views of one level in build/handoff, as committed in handoff/"
 	@echo "make handoff            every view, GDS, netlist and SPEF, checked against handoff/MANIFEST"
 	@echo "make check-lef          the built LEF views against their outlines and supply pin layers"
+	@echo "make check-pin-map      the top's built LEF against the outline and pin map of release 1.1"
 	@echo "LEVEL is hes_lane, hes_policy or guayas_hes; make signoff runs both grades of each"
 
 # reference model and generated cases
@@ -111,6 +112,18 @@ check-lef:
 check-lef-committed:
 	$(MAKE) --no-print-directory check-lef HANDOFF_DIR=$(CURDIR)/handoff
 
+# The top keeps the outline and signal pin map of release 1.1, so that a chip laid out for
+# 1.1 takes either grade: SIZE and every signal pin's shapes against that release's LEF.
+PIN_MAP_RELEASE = 2e1003a
+.PHONY: check-pin-map check-pin-map-committed
+check-pin-map:
+	@mkdir -p $(CHECK_DIR)
+	git show $(PIN_MAP_RELEASE):handoff/lef/guayas_hes.lef > $(CHECK_DIR)/guayas_hes_$(PIN_MAP_RELEASE).lef
+	python3 flow/check_lef.py $(HANDOFF_DIR)/lef/guayas_hes.lef --pin-map $(CHECK_DIR)/guayas_hes_$(PIN_MAP_RELEASE).lef
+
+check-pin-map-committed:
+	$(MAKE) --no-print-directory check-pin-map HANDOFF_DIR=$(CURDIR)/handoff
+
 # equivalence of the lane's last netlist in CI, the placed and scanned one
 equiv-placed-hes_lane: place-hes_lane
 	$(MAKE) --no-print-directory equiv-hes_lane EQ_NETLIST=build/pnr/hes_lane/placed.v
@@ -120,7 +133,7 @@ bump-check:
 	python3 flow/guayas_hes/bumps.py --check
 
 # what CI runs: every step, even after a failure, then a count
-TEST_STEPS := model-check bump-check grade-check check-lef-committed \
+TEST_STEPS := model-check bump-check grade-check check-lef-committed check-pin-map-committed \
   bench-guayas_hes bench-stations bench-hes_lane bench-hes_policy \
   lock-guayas_hes_g1100 lock-hes_lane_g1100 lock-hes_policy_g1100 \
   place-hes_lane equiv-placed-hes_lane early-hes_lane early-hes_policy early-guayas_hes \
@@ -155,7 +168,8 @@ SIGNOFF_STEPS := $(call signoff_level_steps,hes_lane) abstract-hes_lane views-he
   $(call signoff_level_steps,hes_policy) abstract-hes_policy views-hes_policy \
   signoff-run-hes_policy signoff-run-hes_policy_g1100 \
   $(call signoff_level_steps,guayas_hes) flat-timing clock-report-flat bus-report \
-  views-guayas_hes signoff-run-guayas_hes signoff-run-guayas_hes_g1100 reset-x handoff check-lef
+  views-guayas_hes signoff-run-guayas_hes signoff-run-guayas_hes_g1100 reset-x handoff check-lef \
+  check-pin-map
 
 .PHONY: signoff
 signoff:

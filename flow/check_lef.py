@@ -137,11 +137,53 @@ def format_box(box):
     return " ".join(f"{value:g}" for value in box)
 
 
+def signal_pins(macro):
+    """Each signal pin's shapes as a set of (layer, box)."""
+    pins = {}
+    for shape in macro.shapes:
+        if shape["owner"].startswith("PIN ") and not shape["supply"]:
+            pins.setdefault(shape["owner"][4:], set()).add((shape["layer"], shape["box"]))
+    return pins
+
+
+def compare_pin_maps(reference, paths, problems, errors):
+    """SIZE and signal pin shapes of every macro against the same macro of an earlier view."""
+    try:
+        earlier = {macro.name: macro for macro in read_lef(reference, errors)}
+    except OSError as error:
+        errors.append(f"{reference}: {error.strerror}")
+        return 0
+    compared = 0
+    for path in paths:
+        for macro in read_lef(path, []):
+            old = earlier.get(macro.name)
+            if old is None:
+                errors.append(f"{reference}: no MACRO {macro.name} to compare with")
+                continue
+            if macro.size != old.size:
+                problems.append(f"{path}: {macro.name} SIZE {format_box(macro.size)}, "
+                                f"was {format_box(old.size)}")
+            now, before = signal_pins(macro), signal_pins(old)
+            for name in sorted(set(now) | set(before)):
+                compared += 1
+                if name not in before:
+                    problems.append(f"{path}: {macro.name} PIN {name} is new")
+                elif name not in now:
+                    problems.append(f"{path}: {macro.name} PIN {name} is gone")
+                elif now[name] != before[name]:
+                    moved = ", ".join(f"{layer} {format_box(box)}" for layer, box in sorted(now[name]))
+                    was = ", ".join(f"{layer} {format_box(box)}" for layer, box in sorted(before[name]))
+                    problems.append(f"{path}: {macro.name} PIN {name} moved to {moved}, was {was}")
+    return compared
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lefs", nargs="+")
     parser.add_argument("--supply-layers", action="append", default=[], metavar="MACRO=LAYER[,LAYER]",
                         help="layers that the supply pins of MACRO may use; other macros are not held to any")
+    parser.add_argument("--pin-map", metavar="LEF",
+                        help="an earlier view whose macros must keep their SIZE and every signal pin's shapes")
     args = parser.parse_args()
 
     supply_layers = {}
@@ -194,6 +236,11 @@ def main():
 
     for name in sorted(set(supply_layers) - macros_seen):
         errors.append(f"--supply-layers names {name}, which no LEF given holds")
+
+    if args.pin_map:
+        compared = compare_pin_maps(args.pin_map, args.lefs, problems, errors)
+        print(f"pin map against {args.pin_map}: {compared} signal pins of "
+              f"{len(macros_seen)} macros compared")
 
     for line in errors + problems:
         print(line)
