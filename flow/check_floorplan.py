@@ -5,6 +5,7 @@ usage: check_floorplan.py [--routed] LEVEL DEF LEF...
 """
 
 import argparse
+import bisect
 import re
 import sys
 from pathlib import Path
@@ -46,6 +47,7 @@ CHAIN_LIMIT = 1000
 SLVT_LIMIT = 28
 SPARE = re.compile(r"spare_g(\d+)_")
 SPARE_SHARE = (1.5, 3.5)
+TOP_SPARE_SHARE = (1.5, 8.0)
 SPARE_REACH = 30.0
 
 # cells without logic: taps, and fill and decap (both CORE SPACER in ASAP7)
@@ -314,7 +316,7 @@ def count_cells(level, design, masters):
            f"cells with their tie cells, {added} added by the flow")
 
 
-def check_spares(level, design, masters, dbu):
+def check_spares(level, design, masters, rows, dbu):
     """Spare groups: count, share, mix, fixing, tie-offs and reach."""
     components = design["components"]
     groups = {}
@@ -359,17 +361,22 @@ def check_spares(level, design, masters, dbu):
             elif tied and direction == "OUTPUT" and not component.endswith(("tielo", "tiehi")):
                 problems.append(f"{component}/{pin} drives {net}")
 
-    # reach: from every standard cell (the top: every register in a region) to the
-    # centre of its nearest group
+    # Reach: from every placed standard cell to the centre of its nearest group. Global
+    # placement leaves some cells over a partition, where there is no row, so such a cell
+    # is measured from the nearest point of a row, where legalization will put it.
+    lines = {}
+    for box in rows:
+        lines.setdefault((box[1], box[3]), []).append(box)
+    line_keys = sorted(lines)
+    off_rows = 0
     centres = []
     for members in groups.values():
         boxes = [component_box(components[n], masters, dbu) for n in members]
         centres.append(((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2 / dbu,
                         (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2 / dbu))
     spare_names = {n for members in groups.values() for n in members}
-    in_region = {n for members in design["groups"].values() for n in members}
-    farthest = (0.0, None)
-    farthest_judged = (0.0, None)
+    farthest = (0.0, None, "")
+    beyond = 0
     for name, component in components.items():
         if name in spare_names:
             continue
@@ -377,34 +384,50 @@ def check_spares(level, design, masters, dbu):
         if not klass.startswith("CORE") or klass in PHYSICAL_CLASSES:
             continue
         box = component_box(component, masters, dbu)
-        x, y = (box[0] + box[2]) / 2 / dbu, (box[1] + box[3]) / 2 / dbu
+        place = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        x, y = place
+        line = bisect.bisect_right(line_keys, (y, float("inf"))) - 1
+        on_row = line >= 0 and y <= line_keys[line][1] and any(
+            b[0] <= x <= b[2] for b in lines[line_keys[line]])
+        if not on_row:
+            off_rows += 1
+            x, y = min(((min(max(x, b[0]), b[2]), min(max(y, b[1]), b[3])) for b in rows),
+                       key=lambda point: (point[0] - place[0]) ** 2 + (point[1] - place[1]) ** 2)
+        x, y = x / dbu, y / dbu
         distance = min(((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in centres)
         if distance > farthest[0]:
-            farthest = (distance, name)
-        if level != "guayas_hes" or name in in_region:
-            if distance > farthest_judged[0]:
-                farthest_judged = (distance, name)
-    if farthest_judged[0] > SPARE_REACH:
-        problems.append(f"{farthest_judged[1]} is {farthest_judged[0]:.1f} um from the "
-                        f"nearest group")
+            where = f"({place[0] / dbu:.2f}, {place[1] / dbu:.2f})"
+            if not on_row:
+                where += f", off the rows, measured from ({x:.2f}, {y:.2f})"
+            farthest = (distance, name, where)
+        if distance > SPARE_REACH:
+            beyond += 1
+    distance, far_name, where = farthest
+    far_cell = f"{far_name} at {where}"
+    if beyond:
+        problems.append(f"{beyond} standard cells beyond {SPARE_REACH:.0f} um of a group, "
+                        f"the farthest {far_cell}, {distance:.1f} um from the nearest group")
 
+    # The top's cells are spread thin over the columns and channels, so there the reach
+    # sets the number of groups and the share comes out above the partitions' window.
     logic = len([n for n, c in components.items()
                  if masters[c["master"]]["class"].startswith("CORE")
                  and masters[c["master"]]["class"] not in PHYSICAL_CLASSES
                  and not c["source"] and n not in spare_names])
     share = 100 * spares / logic if logic else 0.0
-    if not SPARE_SHARE[0] <= share <= SPARE_SHARE[1]:
-        problems.append(f"{share:.2f}% of the netlist cells, window {SPARE_SHARE[0]} to "
-                        f"{SPARE_SHARE[1]}%")
-    judged = "registers in the top's regions" if level == "guayas_hes" else "standard cells"
+    low, high = TOP_SPARE_SHARE if level == "guayas_hes" else SPARE_SHARE
+    if not low <= share <= high:
+        problems.append(f"{share:.2f}% of the netlist cells, window {low} to {high}%")
     report("spares", not problems,
            f"{spares} spare cells and {ties} tie cells in {len(groups)} groups, "
-           f"{area:.1f} um2, {share:.2f}% of {logic} netlist cells; "
-           f"{len(used)} in use; farthest of the {judged} {farthest_judged[0]:.1f} um "
-           f"from a group (limit {SPARE_REACH:.0f}), of every standard cell "
-           f"{farthest[0]:.1f} um ({farthest[1]})"
+           f"{area:.1f} um2, {share:.2f}% of {logic} netlist cells (window {low} to {high}%); "
+           f"{len(used)} in use; farthest standard cell {far_cell}, {distance:.1f} um "
+           f"from a group (limit {SPARE_REACH:.0f})"
            if not problems else "; ".join(problems[:4]))
     inform("spare mix", " ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())))
+    if off_rows:
+        inform("spare reach", f"{off_rows} standard cells off the rows, measured from the "
+               f"nearest row")
 
 
 def check_vt_share(level, design, masters):
@@ -773,7 +796,7 @@ def main():
         check_utilization(level, design, masters, settings, macros, rows, dbu, routed)
         check_hold_bands(design, masters, macros, settings, dbu, routed)
     count_cells(level, design, masters)
-    check_spares(level, design, masters, dbu)
+    check_spares(level, design, masters, rows, dbu)
     check_vt_share(level, design, masters)
     check_macros(design, macros, settings, rows, dbu)
     check_pins(level, design)
