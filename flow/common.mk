@@ -43,9 +43,12 @@ HES_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* 
   O*xp*_ASAP7* X*xp*_ASAP7* HAxp5_ASAP7* FAx1_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # Spare cells, a share of each level's synthesized cells in groups about SPARE_PITCH (um)
-# apart, so that every cell has a group within about 30 um
+# apart, so that every cell has a group within about 30 um. The top adds groups until every
+# free row site is within SPARE_REACH (um) of one. It samples the sites on every fourth row
+# and 2.16 um apart, so the reach is held 1.5 um inside the 30 um for the sites between.
 export SPARE_SHARE = 2
 export SPARE_PITCH ?= 42
+export SPARE_REACH = 28.5
 
 # SRAM clock pins get a buffer of their own after the tree, strong enough for the pin
 export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L

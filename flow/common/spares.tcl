@@ -210,21 +210,20 @@ proc spare_place {name master_name x y} {
   return $inst
 }
 
-set group 0
-set count 0
-foreach centre $centres {
-  lassign $centre x y
-  set prefix [format spare_g%02d $group]
+# One group at a point, named by its prefix. Returns the centre of the group's box, which
+# is where the floorplan check measures from.
+proc spare_group {prefix x y} {
+  upvar block block mix mix spare_vt spare_vt count count
   set low [odb::dbNet_create $block ${prefix}_lo]
   set high [odb::dbNet_create $block ${prefix}_hi]
-  set tie_low [spare_place ${prefix}_tielo TIELOx1$spare_vt $x $y]
-  set tie_high [spare_place ${prefix}_tiehi TIEHIx1$spare_vt $x $y]
+  set tie_low [uplevel 1 [list spare_place ${prefix}_tielo TIELOx1$spare_vt $x $y]]
+  set tie_high [uplevel 1 [list spare_place ${prefix}_tiehi TIEHIx1$spare_vt $x $y]]
   [$tie_low findITerm L] connect $low
   [$tie_high findITerm H] connect $high
   set members [list $tie_low $tie_high]
   set index 0
   foreach {kind master_name} $mix {
-    set inst [spare_place ${prefix}_${kind}_$index $master_name$spare_vt $x $y]
+    set inst [uplevel 1 [list spare_place ${prefix}_${kind}_$index $master_name$spare_vt $x $y]]
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND} || [$iterm getIoType] ne "INPUT"} {
         continue
@@ -240,13 +239,130 @@ foreach centre $centres {
     incr count
   }
 
-  # kept out of repair, resizing and buffer removal
+  # kept out of repair, resizing and buffer removal, and the box around them
+  set x1 inf
+  set y1 inf
+  set x2 -inf
+  set y2 -inf
   foreach inst $members {
     $inst setDoNotTouch 1
+    set box [$inst getBBox]
+    set x1 [expr {min($x1, [$box xMin])}]
+    set y1 [expr {min($y1, [$box yMin])}]
+    set x2 [expr {max($x2, [$box xMax])}]
+    set y2 [expr {max($y2, [$box yMax])}]
   }
   $low setDoNotTouch 1
   $high setDoNotTouch 1
   puts "spares: group $prefix at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
+  return [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+}
+
+set group 0
+set count 0
+set placed {}
+foreach centre $centres {
+  lassign $centre x y
+  lappend placed {*}[spare_group [format spare_g%02d $group] $x $y]
   incr group
+}
+
+# At the top, the regions' groups reach the registers but not the policy band's side
+# columns, the channels around it or the outer part of the east columns, where repair puts
+# its repeaters. Groups are added there until every free row site is within SPARE_REACH of
+# a group. The sites are sampled on every fourth row, 40 sites apart.
+if {[llength [$block getRegions]] > 0} {
+  set micron [ord::microns_to_dbu 1]
+  set reach [ord::microns_to_dbu $::env(SPARE_REACH)]
+  set reach_squared [expr {$reach * $reach}]
+  set out_of_reach {}
+  set sites {}
+  set first_row [lindex $rows 0 0]
+  foreach row $rows spans $free {
+    lassign $row y1 y2
+    if {($y1 - $first_row) / $row_height % 4 != 0} {
+      continue
+    }
+    foreach span $spans {
+      for {set x [expr {[lindex $span 0] + 20 * $site_width}]} {$x < [lindex $span 1]} \
+        {incr x [expr {40 * $site_width}]} {
+        lappend sites $x [expr {($y1 + $y2) / 2}]
+      }
+    }
+  }
+  foreach {x y} $sites {
+    set reached 0
+    foreach {group_x group_y} $placed {
+      if {($x - $group_x) ** 2 + ($y - $group_y) ** 2 <= $reach_squared} {
+        set reached 1
+        break
+      }
+    }
+    if {!$reached} {
+      lappend out_of_reach $x $y
+    }
+  }
+
+  # The site out of reach farthest from the core's centre is taken first. Its group goes
+  # to the site within reach of it that reaches the most sites still out of reach, with
+  # each micron to the nearest group counted as one site more. Without that term a new
+  # group crowds the last one and leaves slivers that each need a group of their own.
+  set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+  set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+  set added 0
+  while {$out_of_reach ne ""} {
+    set farthest -1
+    foreach {x y} $out_of_reach {
+      set distance [expr {($x - $middle_x) ** 2 + ($y - $middle_y) ** 2}]
+      if {$distance > $farthest} {
+        set farthest $distance
+        set target_x $x
+        set target_y $y
+      }
+    }
+    set nearby {}
+    foreach {x y} $out_of_reach {
+      if {($x - $target_x) ** 2 + ($y - $target_y) ** 2 <= 4 * $reach_squared} {
+        lappend nearby $x $y
+      }
+    }
+    set best_score -1
+    foreach {site_x site_y} $sites {
+      if {($site_x - $target_x) ** 2 + ($site_y - $target_y) ** 2 > $reach_squared} {
+        continue
+      }
+      set score 0
+      foreach {x y} $nearby {
+        if {($x - $site_x) ** 2 + ($y - $site_y) ** 2 <= $reach_squared} {
+          incr score
+        }
+      }
+      set nearest inf
+      foreach {group_x group_y} $placed {
+        set nearest [expr {min($nearest, hypot($site_x - $group_x, $site_y - $group_y))}]
+      }
+      set score [expr {$score + $nearest / $micron}]
+      if {$score > $best_score} {
+        set best_score $score
+        set best [list $site_x $site_y]
+      }
+    }
+    lassign [spare_group [format spare_g%02d $group] {*}$best] group_x group_y
+    lappend placed $group_x $group_y
+    incr group
+    incr added
+    if {($target_x - $group_x) ** 2 + ($target_y - $group_y) ** 2 > $reach_squared} {
+      error "spares: no group within reach of [ord::dbu_to_microns $target_x]\
+        [ord::dbu_to_microns $target_y]"
+    }
+    set left {}
+    foreach {x y} $out_of_reach {
+      if {($x - $group_x) ** 2 + ($y - $group_y) ** 2 > $reach_squared} {
+        lappend left $x $y
+      }
+    }
+    set out_of_reach $left
+  }
+  puts "spares: $added groups added to reach every free row site within $::env(SPARE_REACH) um"
 }
 puts "spares: $count cells in $group groups of [expr {[llength $mix] / 2}], for $logic cells of the netlist"
