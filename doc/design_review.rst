@@ -6,7 +6,8 @@ step, with the fix now in the plan and the test or run that covers it. Rows R1
 to R11 come from the first architecture, rows S1 to S3 from a second pass over
 the plan, rows A1 and A2 from the first synthesis and layout, row A3 from the
 fabric reset's release, rows A4 to A7 from the signed-off layout of commit
-7527174, and rows B1 to B5 from the reports on release 1.0.
+7527174, rows B1 to B5 from the reports on release 1.0, and row H2 from the
+review of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -296,5 +297,17 @@ fabric reset's release, rows A4 to A7 from the signed-off layout of commit
      - The split stays. The top's clock report now fails a partition pin
        reached later than 241.5 ps derated (plan, "Clocks").
      - clock report of the top
+   * - H2
+     - The top's spare groups sat in its register regions alone. In the
+       release 1.1 top a repeater in the column beside the policy band was
+       100.7 um from the nearest group, and the timing changes of a faster
+       grade land on such repeaters. The floorplan check measured only the
+       registers in the regions, so it passed.
+     - minor
+     - The tap stage adds groups until every free row site of the top is
+       within 28.5 um of one (14 groups, plan "Spare cells"), and the
+       floorplan check holds every standard cell of every level to 30 um.
+     - floorplan check of the placed and routed top, which fails on the
+       release 1.1 placement
 
 The test names are those of the runs of the bench in tb/guayas_hes_tb.sv.

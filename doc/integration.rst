@@ -480,16 +480,17 @@ insertion in Clocks, its own resets, and its own window on the AHB fabric
 Spare cells
 -----------
 
-Every level holds groups of spare cells for changes after tape-out: 150 in
-each lane copy, 336 in the policy and 216 in the top's own area, 1,152 over the
-block. A group holds two-input gates, AOI and OAI cells, XOR and XNOR, buffers,
-inverters, two flops with set and reset, a plain flop and a clock gate, with
-its own tie cells ("Guayas-HES plan", Spare cells). Their inputs are tied, their
-outputs are open and their flops' clock pins are tied low, so they do nothing
-until a change connects them. They are fixed in the GDS and named
-``spare_gNN_KIND_INDEX``. A change is made by metal alone with the stage that
-the run record "Metal-only ECO trial" describes, which also checks that every
-instance keeps its master, place and orientation.
+Every level holds groups of spare cells for changes after tape-out: 150 in each
+lane copy, 336 in the policy and 468 in the top's own area, 1,404 over the
+block. Every standard cell of a level has a group within 30 um. A group holds
+two-input gates, AOI and OAI cells, XOR and XNOR, buffers, inverters, two flops
+with set and reset, a plain flop and a clock gate, with its own tie cells
+("Guayas-HES plan", Spare cells). Their inputs are tied, their outputs are open
+and their flops' clock pins are tied low, so they do nothing until a change
+connects them. They are fixed in the GDS and named ``spare_gNN_KIND_INDEX``. A
+change is made by metal alone with the stage that the run record "Metal-only
+ECO trial" describes, which also checks that every instance keeps its master,
+place and orientation.
 
 Left to the chip
 ----------------

@@ -986,11 +986,42 @@ next to a centre, and fixed there (LOCKED, dont_touch). The placer works around
 them, and repair, resizing and buffer removal leave them alone. Scan swaps only
 flops that synthesis made, so the spare flops stay off the chains. In a
 partition the core is divided into a grid of about 42 um, and each cell of the
-grid with enough free rows gets a group at the centroid of those rows. At the
-top, each of the six register regions gets two groups, one in each half of
-its height. The floorplan check counts the spares, their share and the
-farthest standard cell from a group, which must be within 30 um (at the top,
-every register in a region).
+grid with enough free rows gets a group at the centroid of those rows.
+
+At the top, each of the six register regions gets two groups, one in each half
+of its height. Those reach the registers but not the rest of the top's rows:
+the outer part of each east column, the channels around the policy band and
+the 5.7 um columns beside it. Repair puts the repeaters of the long buses
+there, and the timing changes of a faster grade land on those repeaters. The
+tap stage therefore adds groups until every free row site is within 28.5 um of
+a group. It takes the site out of reach that lies farthest from the
+middle of the core and puts its group on the site within reach of it that
+reaches the most sites still out of reach, preferring sites away from the other
+groups. The sites are sampled on every fourth row and 2.16 um apart, so a site
+between samples is at most 1.2 um from one, inside the 1.5 um that separates
+28.5 um from the check's 30 um. On the top's floorplan this adds 14 groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the top
+     - added groups
+     - groups
+   * - east columns, beside the output regions
+     - 4
+     - ``spare_g12`` to ``spare_g15``
+   * - columns beside the policy band
+     - 6
+     - ``spare_g16`` to ``spare_g19``, ``spare_g22``, ``spare_g23``
+   * - policy channels
+     - 4
+     - ``spare_g20``, ``spare_g21``, ``spare_g24``, ``spare_g25``
+
+The floorplan check counts the spares and their share, and measures every
+standard cell of the level to the centre of its nearest group, which must be
+within 30 um. Taps, fill, decap and the spares themselves are left out. Global
+placement leaves some cells over a partition, where there are no rows, and such
+a cell is measured from the nearest row, where legalization puts it.
 
 .. list-table::
    :header-rows: 1
@@ -1011,13 +1042,19 @@ every register in a region).
      - 336
      - 2.1%
    * - guayas_hes
-     - 12
+     - 26
      - 18
-     - 216
-     - 3.1%
+     - 468
+     - 6.7%
 
-The top is above 2%, since twelve groups of the base mix are needed to reach
-every register region. The starting utilization counts the spares with the
+The top is far above 2% because its 7,000 synthesized cells are spread thin
+over the columns and channels, so the reach and not the share sets its number
+of groups. Even twelve groups of the base mix are 3.1%, and the 14 added for the
+reach bring 252 spare cells and 28 tie cells, 3.6% more. The floorplan check
+holds each partition's share to 1.5 to 3.5% and the top's to 1.5 to 8%, which
+leaves room for about four more groups. Over the
+block the spares are 1,404 cells, 2.7% of its 52,420 synthesized cells, and the
+top's 26 groups take 73 um2. The starting utilization counts the spares with the
 netlist cells, and the lanes' 48% and the policy's 52% stay the targets.
 
 Scan
