@@ -287,3 +287,14 @@ reached; area is standard-cell area in um2 as the run reports it.
      - 0
      - 0
      - 2,070
+   * - spare groups within reach at the top ("Spare cells within reach at the
+       top")
+     - 8e93af0
+     - guayas_hes
+     - routed at 0.909 ns, floorplan check passed, not signed off
+     - -31.4 (top's own report)
+     - -574
+     - +15.2 (FF)
+     - 3 tracks on 2 gcell edges
+     - 0
+     - 2,136
