@@ -42,10 +42,15 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HES_FLOW_DIR)/common/post_global_place.
 export PRE_IO_PLACEMENT_TCL = $(HES_FLOW_DIR)/hes_lane/pins.tcl
 export PLACE_DENSITY = 0.60
 
-# clock tree, LVT like the top's trunk
+# Clock tree, LVT like the top's trunk. The root buffer is a BUFx4f, not the strongest
+# size, so that the lane's own tree takes its share of the insertion delay. The top's tree
+# balances the lane's registers with its own, so a lane tree with a BUFx16f root (mean
+# 202 ps at SS) stretched the top's trunk to the lanes' clock pins to 251 to 260 ps
+# derated, over its 241.5 ps. A BUFx4f root gave a mean of 240 ps and 247 ps at the
+# latest register, within the lane's 294 ps.
 export PRE_CTS_TCL = $(HES_FLOW_DIR)/common/pre_cts.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_L
+export CTS_ROOT_BUF = BUFx4f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 20
 export CLOCK_SKEW_AIM = 25
