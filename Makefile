@@ -80,6 +80,10 @@ lock-%:
 grade-check:
 	python3 flow/grades.py --check
 
+# the top's pin placement commands against the release 1.1 view they come from
+pin-map-check:
+	python3 flow/guayas_hes/pin_map.py --check
+
 # The floorplan check fails on every item it can't pass. An item that stands
 # in signoff/pending as LEVEL_floorplan_ITEM is reported and let through, so
 # that a known miss does not hide a new one.
@@ -133,7 +137,7 @@ bump-check:
 	python3 flow/guayas_hes/bumps.py --check
 
 # what CI runs: every step, even after a failure, then a count
-TEST_STEPS := model-check bump-check grade-check check-lef-committed check-pin-map-committed \
+TEST_STEPS := model-check bump-check grade-check pin-map-check check-lef-committed check-pin-map-committed \
   bench-guayas_hes bench-stations bench-hes_lane bench-hes_policy \
   lock-guayas_hes_g1100 lock-hes_lane_g1100 lock-hes_policy_g1100 \
   place-hes_lane equiv-placed-hes_lane early-hes_lane early-hes_policy early-guayas_hes \

@@ -46,3 +46,8 @@ set_io_pin_constraint -region "top:[expr {$centre - 60}]-[expr {$centre - 6}]" \
   -pin_names [get_ports {ahb_* hresetn}]
 set_io_pin_constraint -region "top:[expr {$centre + 6}]-[expr {$centre + 60}]" \
   -pin_names [get_ports {scan_*}]
+
+# Every signal pin at its place in release 1.1, so that a chip laid out for 1.1 takes
+# either grade. The regions above still say where each group belongs, and the pin placer
+# then leaves the placed pins where they are.
+source $::env(HES_FLOW_DIR)/guayas_hes/pin_map.tcl
