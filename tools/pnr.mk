@@ -74,7 +74,8 @@ endef
 define pnr_level
 pnr_settings_$1 = $(PNR_ROOT)/flow/common.mk $(PNR_ROOT)/flow/$1/config.mk \
   $(PNR_ROOT)/flow/common/plan.tcl $(PNR_ROOT)/flow/common/parasitics.tcl
-pnr_pins_$1 = $(PNR_ROOT)/flow/$1/pins.tcl $(PNR_ROOT)/flow/common/bus_pins.tcl
+pnr_pins_$1 = $(PNR_ROOT)/flow/$1/pins.tcl $(PNR_ROOT)/flow/common/bus_pins.tcl \
+  $(wildcard $(PNR_ROOT)/flow/$1/pin_map.tcl)
 
 # netlist and constraints into the flow's database
 $(call pnr_stamp,$1,1_synth): $(PNR_NETLISTS)/$1/synth.v $(PNR_ROOT)/flow/common/constraints.sdc \
