@@ -9,10 +9,11 @@ send the deparser the outer IPv6 header and a reduced SRH as two beats. A
 lookup is two dependent SRAM reads, a header word protected by SEC-DED and then
 the list that the header points to. Lanes that want the same bank in the same
 cycle are ranked by an age-weighted arbiter. Software fills the tables through
-an AHB-Lite port on the fabric clock. The block is built in ASAP7 at 1.0 GHz as
-three levels: the lane ``hes_lane`` (hardened once, placed four times), the
-policy partition ``hes_policy`` and the top ``guayas_hes``. It holds about
-122,000 cells and 16 SRAM macros, and the chip carries two copies.
+an AHB-Lite port on the fabric clock. The block is built in ASAP7 as three
+levels: the lane ``hes_lane`` (hardened once, placed four times), the policy
+partition ``hes_policy`` and the top ``guayas_hes``. It holds about 122,000
+cells and 16 SRAM macros, and the chip carries two copies. One layout of each
+level serves two speed grades, 1.0 GHz and 1.1 GHz (see Speed grades).
 
 Bit layouts, the register map and the ordering rules that verification works
 from are in "Guayas-HES interface". Partition ports, pipeline registers and the
@@ -197,7 +198,9 @@ cycles after its descriptor, against the bound of 21. We give three of the four
 spare cycles to the bus plan for stations and keep the fourth, because the
 deparser takes beat 1 at edge 18 and the bound must hold however the last edge
 is counted. Every lane has the same number of cycles, and a station that one
-lane's bus needs is added to all four.
+lane's bus needs is added to all four. The counts are in core cycles and hold
+at both speed grades. The south stations on the table bus of lanes 2 and 3 lie
+outside this pipeline (see Table updates).
 
 The cycles that are full by themselves:
 
@@ -254,6 +257,21 @@ that meets a write to the same entry therefore sees the whole old entry or the
 whole new one, and the pieces on the narrow table bus are seen by the staging
 register alone.
 
+The table bus of lanes 2 and 3 passes a station of the top in each direction
+(``u_south_station2`` and ``u_south_station3``, in the south register regions
+near each lane's table pins). A station registers every field of one direction
+together, so the lane sees the controller's sequence one cycle later and the
+controller sees the lane's answer one cycle later. The controller waits for
+``tbl_done`` after every operation but STAGE in any case, so a command to lane
+2 or 3 takes two core cycles more than the same command to lane 0 or 1, and
+its result and its order against lookups are the same. The station also
+registers the lane's copy of the partition reset from the core reset
+synchronizer's output, like ``partition_rst_n``, so the lane leaves reset in
+the same cycle as before. The first top routed at 909 ps missed the lane's
+input budget on the write bus to lane 3 by 9.4 ps and on its reset by 5.6 ps,
+and on the 1.0 layout the read bus from lane 2 fitted the top's share of its
+stage at 1.1 GHz only because lane 2's output left early (design review C1).
+
 A lookup reads its header at edge 5 and its list at edge 9, or later if it
 waits. A lookup that read the old header just before a header write may still
 be on its way to the old list. If software reused that list address at once,
@@ -274,10 +292,10 @@ give a rewrite with zero uSIDs and status 0.
 Clock domains and the table port handshake
 ------------------------------------------
 
-``clk`` (1.0 GHz) runs the lanes, the policy partition, the stations and the
-core side of the table port. ``hclk`` (400 MHz, asynchronous to ``clk``) runs
-only the AHB-Lite slave and its registers in the table port's column. One
-command at a time crosses between them in a four-phase handshake:
+``clk`` (1.0 or 1.1 GHz by grade) runs the lanes, the policy partition, the
+stations and the core side of the table port. ``hclk`` (400 MHz, asynchronous
+to ``clk``) runs only the AHB-Lite slave and its registers in the table port's
+column. One command at a time crosses between them in a four-phase handshake:
 
 1. Software writes DATA0 to DATA7 and then CMD. The fabric side latches the
    command, sets STATUS.busy and raises its request.
@@ -296,11 +314,12 @@ in-reset level pass through synchronizers. The command fields and staging words
 stay still from step 1 to step 5 (DATA and CMD writes get ERROR while busy),
 and the held read data stays still while the acknowledge is high. Both cross as
 qualified data. In the constraints every path between the domains is bounded at
-1.0 ns, a maximum delay without clock latency and with no hold check. Data
-launched with or before its qualifying level has then settled before that level
-has passed the second flop of its synchronizer, which takes at least one more
-edge of the receiving clock. The arbitration settings are written with CONFIG
-through the same path, and no signal crosses as a static level.
+one core period (1.0 ns or 0.909 ns), a maximum delay without clock latency and
+with no hold check. Data launched with or before its qualifying level has then
+settled before that level has passed the second flop of its synchronizer, which
+takes at least one more edge of the receiving clock. The arbitration settings
+are written with CONFIG through the same path, and no signal crosses as a
+static level.
 
 Resets
 ------
@@ -398,10 +417,11 @@ The first estimates counted 0.12 um2 a cell with scan. The first synthesis
 (slow corner, registers kept, before scan and layout) gave far fewer cells, and
 the outlines follow the synthesized areas, not the estimates. Nothing is padded
 to reach an estimate. The specification counts cells as placed. Cells below
-are standard cells without taps, fill and decap, from the synthesis and the
-floorplan check of the layout of release 1.1 (commit a239315, make signoff's
-steps). The placed and routed counts include the spare cells and their tie
-cells (see Spare cells).
+are standard cells without taps, fill and decap, from the floorplan check of
+the placed and routed layout of commit b6bc1f9 (``make check-floorplan-LEVEL``
+and ``make check-routed-LEVEL``). The synthesized count is the netlist's cells
+with scan as the placed check finds them. The placed and routed counts include
+the spare cells and their tie cells (see Spare cells).
 
 .. list-table::
    :header-rows: 1
@@ -415,40 +435,46 @@ cells (see Spare cells).
      - utilization at the floorplan, target and placed
    * - ``hes_lane`` (each of four)
      - 23,000
-     - 7,240
-     - 8,509
-     - 9,609
+     - 7,235
+     - 8,559
+     - 9,988
      - 47.95 x 93.96
-     - 48%, 50.3% with the spares
+     - 48%, 49.6% (50.3% with the spares)
    * - ``hes_policy``
      - 19,000
-     - 16,431
-     - 19,818
-     - 22,410
+     - 16,689
+     - 20,542
+     - 22,351
      - 160.27 x 131.76
-     - 52%, 53.0% with the spares
+     - 52%, 52.5% (53.3% with the spares)
    * - ``guayas_hes``, own logic
      - 11,000
-     - 7,029
-     - 15,348
-     - 16,462
+     - 7,469
+     - 16,573
+     - 17,582
      - 171.72 x 342.90 (die)
      - plain channels of 12 um at most, 11.34 um
    * - block
      - 122,000
-     - 52,420
-     - 69,202
-     - 77,308
+     - 53,098
+     - 71,351
+     - 79,885
      -
      -
 
 ``LIST_DEPTH`` moves the size most, and 16, the top of the accepted range of 12
 to 16, comes nearest the planned 122,000 cells, so it stays at 16. The block
-holds 57% of the estimate as placed. Utilization is standard-cell area over
-the core less the SRAMs and their halos, counted from the synthesized cells
-with scan and the spare cells as placed, before the flow adds buffers. The locked cell ceilings are
-twice the estimates. The top's placed and routed counts hold the repair
-buffers of the buses between partitions, about half its cells.
+holds 58% of the estimate as placed. The locked cell ceilings are twice the
+estimates. The top's placed and routed counts hold the repair buffers of the
+buses between partitions, about half its cells.
+
+Utilization is standard-cell area over the core less the SRAMs and their
+halos, counted from the synthesized cells with scan as placed, before the flow
+adds buffers. The spare cells are left out of it and reported on top, so a
+partition keeps its 48% or 52% whatever its spares add (design review C3). If
+retiming for a faster grade adds cells, the partition's outline grows inside
+the die, for example the lane into the east column in steps of the site grid,
+and the top's outline and pin map stay as they are.
 
 Die and channels
 ~~~~~~~~~~~~~~~~
@@ -526,13 +552,13 @@ its two lanes. That room holds the top's own logic in three columns:
    * - west
      - 12.10
      - intake stations 0 and 1
-     - intake station 2
+     - intake station 2 and lane 2's south station
    * - middle
      - 24.19
      - table port: AHB slave, staging registers, table controller and both
        reset synchronizers
-     - intake station 3 and output station 2, beside the pins of the lanes
-       that they serve
+     - intake station 3, output station 2 and lane 3's south station, beside
+       the pins of the lanes that they serve
    * - east
      - 39.53
      - output stations 0 and 1
@@ -553,13 +579,21 @@ stations whose lane pins face it: lane 3's descriptors come over lane 2 on M6
 to their intake station there, and lane 2's rewrites leave their output
 station there over lane 3. The east column takes what the band leaves.
 
+Each south lane also has a station for its table bus and reset, close to the
+lane's table pins at its west end. Lane 2's station stands in the west column
+beside intake station 2 and lane 3's in the south middle column. Without them
+the table bus and the reset came to the south lanes in one stage from the
+north middle column, past the policy band, and at 909 ps that stage did not fit
+the lane's input budget (see Table updates).
+
 Each column has a register region ("Layout flow"), named after what it holds:
 the outer half of the west and east columns, two thirds of the north middle
-column and the central half of the south one. The rest of each column takes
-the gates of its logic and the repeaters and hold buffers of the buses that
-pass it. The policy channels and the strips beside the band hold no region, so
-they are plain channels and keep to 12 um. The floorplan check reports the
-contents and utilization of every region and column.
+column and the central half of the south one. The south stations belong to the
+regions ``intake_south`` (lane 2) and ``stations_south`` (lane 3). The rest of
+each column takes the gates of its logic and the repeaters and hold buffers of
+the buses that pass it. The policy channels and the strips beside the band hold
+no region, so they are plain channels and keep to 12 um. The floorplan check
+reports the contents and utilization of every region and column.
 
 Lane
 ~~~~
@@ -573,7 +607,7 @@ two rows of margin at each edge, 93.96 um in all (the nearest height that
 keeps the pins on the top's tracks). The width is then 47.95 um, a multiple
 of the 0.432 um that keeps the lanes' M5 pins on the top's tracks, and the
 core of 47.95 x 92.88 um less the macro gives 2,939 um2. The 1,410 um2 of the
-synthesized netlist fill it to 48.0%, and 49.5% once the scan flops are in and
+synthesized netlist fill it to 48.0%, and 49.6% once the scan flops are in and
 the first repair at placement has sized the cells (the floorplan check's
 figure).
 
@@ -686,9 +720,11 @@ Buses
 ~~~~~
 
 Every partition port is registered inside its partition, and each bus between
-partitions is one register-to-register stage. No station is placed in the first
-cut beyond the intake and output stations, and the stage slacks will be filled
-in from the first placed top.
+partitions is one register-to-register stage. Beyond the intake and output
+stations of the pipeline, the only stations are the south stations on the
+table bus and reset of lanes 2 and 3. The measured slack of every stage, and
+its margin to the top's share of the period, are in "Guayas-HES bus plan" for
+both grades.
 
 .. list-table::
    :header-rows: 1
@@ -697,41 +733,39 @@ in from the first placed top.
      - width
      - route and layers
      - stations
-     - worst stage slack
    * - descriptor
      - 65 a lane, and the credit back
      - lanes 0 and 2 straight from the west column, lanes 1 and 3 over lanes 0
        and 2 on M6
      - intake station
-     - not yet measured
    * - request
      - 13 a lane, and the credit back
      - straight across the policy channel
      - none
-     - not yet measured
    * - response
      - 287 a lane
      - straight across the policy channel, and over the list row inside the
        policy for one lane pair
      - none
-     - not yet measured
    * - rewrite
      - 258 a lane
      - lanes 1 and 3 straight to the east column, lanes 0 and 2 over lanes 1
        and 3 on M6
      - output station
-     - not yet measured
    * - table write
-     - 80 shared, and one valid for each partition
+     - 77 to a lane and 81 to the policy, with one valid for each partition
      - from the table port in the north middle column, down that column, M7
        over the policy, then along the policy channels
-     - none yet, a station costs only command time
-     - not yet measured
+     - south station of lanes 2 and 3, none for the others
    * - table read
      - 35 from the policy, 34 from each lane
      - as the write bus
      - as the write bus
-     - not yet measured
+   * - reset
+     - 1 to each partition
+     - from ``partition_rst_n`` in the north middle column, for lanes 2 and 3
+       from their south station
+     - south station of lanes 2 and 3
 
 Clocks
 ------
@@ -781,19 +815,26 @@ reports derated figures on every routed level and flat.
 
 The trunk's share is the one that the layout does not set directly. The tree
 builder balances each partition pin, as a sink that carries the view's 280 ps,
-against the top's own registers, so the pins are reached at about the top's mean
-insertion less 280 ps. On the 1.0 layout (commit b36e26d) the top's registers
-had a mean of 477 ps and the lanes' pins were reached at 254 to 270 ps
-derated, over the 242 ps that the share allows. With the spare cells in place
-the placement and the top's tree changed. On the layout of release 1.1 the
-top's registers have a mean of 457 ps, and the trunk reaches the lanes' pins
-at 220 to 225 ps and the policy's at 198 ps (``make
-clock-report-guayas_hes``). We keep the split, since it still leaves each
-partition its 280 ps, and the top's clock report now fails any partition pin
-later than 241.5 ps, so a later layout that misses the share is caught there
-rather than in the flat sum. The lanes' own trees take 241 ps derated and the
-policy's 288 ps, and over both levels the insertion is 467 ps and the skew
-83 ps (``make clock-report-flat``).
+against the top's own registers, so the pins are reached at about the top's
+mean insertion less the partition's own tree. A partition whose tree comes out
+fast therefore lengthens the trunk. On the 1.0 layout (commit b36e26d) the
+lanes' pins were reached at 254 to 270 ps derated, over the 241.5 ps that the
+share allows, and since then the top's clock report fails any partition pin
+later than that. We keep the split, since it leaves each partition its 280 ps,
+and a layout that misses the share is caught there rather than in the flat
+sum.
+
+Closed at 909 ps with the strongest root buffer, a BUFx16f, the lane's tree had
+a mean of 202 ps at SS, and the trunk stretched to 251 to 260 ps at the lanes'
+pins. The lane's tree therefore starts from a BUFx4f (``CTS_ROOT_BUF`` in
+``flow/hes_lane/config.mk``), so that it takes its own share of the insertion.
+On the layout of commit b6bc1f9 the lane's registers have a mean of 240.3 ps
+and the latest 247.1 ps, within the lane's 294 ps (``make
+clock-report-hes_lane``), and the policy's latest is 258.2 ps. The trunk keeps
+its share and reaches the lanes' pins at 220.6 to 225.4 ps and the policy's at
+208.5 ps (``make clock-report-guayas_hes``). Over both levels the insertion is
+463.7 ps and the skew 74.4 ps (``make clock-report-flat``). These limits are in
+ps and do not change with the grade.
 
 The parser and deparser balance their registers to the same 590 ps, so the
 clock tree cannot lend time to the long buses. Hold across a partition boundary
@@ -907,6 +948,12 @@ straps at each partition's top layer cross its macros. Drops along that path
 add, and the 3% static IR limit is split into 2.0% in the top's grid and 1.0%
 inside each partition.
 
+The straps that the next level joins are each level's only supply pins, M5 in
+the lane, M6 in the policy and M9 at the top. The final stage of every level
+removes the pins that the grid makes of strap and rail ends at the outline,
+which no wire above can reach, and ``make check-lef`` fails a view with a
+supply pin on another layer (design review H3).
+
 The M9 straps run north to south, 1.6 um wide, a VSS and a VDD strap 2.6 um
 apart in each pair and a pair every 20.16 um. The M8 straps run east to west,
 as wide, a pair every 10.08 um, so that no point of an M7 strap is more than
@@ -934,10 +981,11 @@ top's grid down to each partition's pins, and each partition's own run covers
 the drop inside it.
 
 For IR analysis each 256x128 macro counts 2.0 mW and each 256x64 macro 1.2 mW.
-That is 2.0 mW in each lane, 20.8 mW in the policy and 28.8 mW in all. Cell
-power comes from the activity of the testbench's workload run. The SRAM Liberty
-is typical-corner only, so every power and IR figure that includes the macros
-is an estimate.
+That is 2.0 mW in each lane, 20.8 mW in the policy and 28.8 mW in all. The
+1.1 GHz sign-off counts 2.2 and 1.32 mW, since the macros' power follows the
+clock, or 31.7 mW in all. Cell power comes from the activity of the
+testbench's workload run. The SRAM Liberty is typical-corner only, so every
+power and IR figure that includes the macros is an estimate.
 
 Spare cells
 -----------
@@ -1040,22 +1088,23 @@ a cell is measured from the nearest row, where legalization puts it.
      - 16
      - 21
      - 336
-     - 2.1%
+     - 2.0%
    * - guayas_hes
      - 26
      - 18
      - 468
-     - 6.7%
+     - 6.3%
 
-The top is far above 2% because its 7,000 synthesized cells are spread thin
-over the columns and channels, so the reach and not the share sets its number
-of groups. Even twelve groups of the base mix are 3.1%, and the 14 added for the
-reach bring 252 spare cells and 28 tie cells, 3.6% more. The floorplan check
-holds each partition's share to 1.5 to 3.5% and the top's to 1.5 to 8%, which
-leaves room for about four more groups. Over the
-block the spares are 1,404 cells, 2.7% of its 52,420 synthesized cells, and the
-top's 26 groups take 73 um2. The starting utilization counts the spares with the
-netlist cells, and the lanes' 48% and the policy's 52% stay the targets.
+The shares are those of the placed check of commit b6bc1f9. The top is far
+above 2% because its 7,469 synthesized cells are spread thin over the columns
+and channels, so the reach and not the share sets its number of groups. Even
+twelve groups of the base mix are 2.9%, and the 14 added for the reach bring
+252 spare cells and 28 tie cells, 3.4% more. The floorplan check holds each
+partition's share to 1.5 to 3.5% and the top's to 1.5 to 8%, which leaves room
+for about seven more groups. Over the block the spares are 1,404 cells, 2.6% of
+its 53,098 synthesized cells, and the top's 26 groups take 73 um2. The starting
+utilization leaves the spares out (see Sizes), so the lanes' 48% and the
+policy's 52% are targets for the design's own cells.
 
 Scan
 ----
@@ -1092,11 +1141,74 @@ an inverted output, so the data inverts at each stage. A chain with an odd
 number of flops returns its pattern inverted, and the scan shift simulation
 must expect that.
 
+Speed grades
+------------
+
+The block ships as a 1.0 GHz and a 1.1 GHz part from one design, with one RTL,
+one floorplan and one GDS per level. Every level is closed at the faster
+grade's core period of 909 ps (``CORE_PERIOD`` in ``flow/common.mk``) and must
+pass sign-off at both grades. The 1.0 GHz grade keeps its sign-off
+configurations (``signoff/LEVEL.toml``), and the 1.1 GHz grade has its own
+(``signoff/LEVEL_g1100.toml``), each with its own locked limits.
+``flow/grades.py`` writes both from one shared part,
+``signoff/LEVEL.common.toml``, so they differ only in the limits that they
+include, the core period that their modes pass to the constraints, the
+partitions' runs that the top's configuration reads and the period of the
+power workload. The constraints take the period from
+``constraints/core_period.sdc``, which stops when it is not set, so that no
+session times one grade at the other grade's period.
+
+Only the core period and what follows from it differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.0 GHz
+     - 1.1 GHz
+   * - ``clk`` period in ``func``
+     - 1,000 ps
+     - 909 ps
+   * - partition input and output budgets, 60% and 40% of the period
+     - 600 and 400 ps
+     - 545.4 and 363.6 ps
+   * - the top's share between two partitions, and its scan ports, 20%
+     - 200 ps
+     - 181.8 ps
+   * - crossings between the clocks and from the reset inputs, one core
+       period
+     - 1.0 ns
+     - 0.909 ns
+   * - 21-cycle latency bound
+     - 21 ns
+     - 19.1 ns
+   * - rate of 2,000 headers per 1,000 cycles
+     - 2.0 G headers/s
+     - 2.2 G headers/s
+   * - SRAM power for IR analysis, 256x128 and 256x64
+     - 2.0 and 1.2 mW
+     - 2.2 and 1.32 mW
+
+The rest is the same at both grades: ``hclk`` at 400 MHz, scan shift at
+100 MHz, the 30 and 8 ps of uncertainty, the descriptor, rewrite and AHB port
+delays, the hold figures of the port budgets, the clock insertion and skew
+limits in ps, the layers, and the top's outline and signal pin map of release
+1.1, so that a chip laid out for release 1.1 takes either grade. Since the port
+delays outside the block stay absolute, the block's own share of a descriptor
+input falls from 600 to 509 ps at 1.1 GHz, and of an output from 550 to 459 ps.
+
+The pipeline is the same at both grades, since it is counted in cycles. The
+bench run test=workload gives 17 cycles from descriptor to second beat and
+2,000 headers per 1,000 cycles, and the power workload of the 1.1 GHz sign-off,
+which runs the bench at 0.909 ns, prints the same figures. The measured
+timing of each grade is in "Guayas-HES port budgets" and "Guayas-HES bus plan".
+
 Targets
 -------
 
 These are the specification's targets, at the slow corner (SS, 0.63 V, 100 C,
-5% OCV) with hold also at FF. None has been measured yet.
+5% OCV) with hold also at FF. They hold at both speed grades, with the
+differences listed in Speed grades.
 
 .. list-table::
    :header-rows: 1
@@ -1105,13 +1217,14 @@ These are the specification's targets, at the slow corner (SS, 0.63 V, 100 C,
      - value
      - checked by
    * - core clock ``clk``
-     - 1.0 GHz, setup uncertainty 30 ps, hold uncertainty 8 ps
-     - sign-off timing
+     - 1.0 GHz or 1.1 GHz by grade, setup uncertainty 30 ps, hold uncertainty
+       8 ps
+     - sign-off timing of each grade
    * - fabric clock ``hclk``
      - 400 MHz, asynchronous to ``clk``
      - sign-off timing and crossings
    * - crossings
-     - at most 1.0 ns
+     - at most one core period, 1.0 ns or 0.909 ns
      - sign-off constraints
    * - scan shift
      - 100 MHz on both clocks
@@ -1142,7 +1255,8 @@ These are the specification's targets, at the slow corner (SS, 0.63 V, 100 C,
      - at most 28% of cells, LVT free
      - project's own check
    * - utilization
-     - 48% in the lanes, 52% in the policy, at the floorplan
+     - 48% in the lanes, 52% in the policy, at the floorplan, of the design's
+       cells with the spare cells apart
      - project's floorplan check
    * - channels
      - at most 12 um
