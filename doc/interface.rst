@@ -27,7 +27,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.0 GHz
+     - core clock, 1.0 GHz or 1.1 GHz by speed grade
    * - ``hclk``
      - in
      - 1
@@ -453,8 +453,9 @@ Latency and rate
 With no bank conflict and no table command, beat 1 of a rewrite leaves 17
 cycles after its descriptor was taken: if the transfer is at edge 0, beat 0 is
 presented after edge 16 and beat 1 after edge 17. The specification's bound is
-21. Each lane takes one descriptor every two cycles when its valid is held
-high, so the four lanes take 2,000 descriptors per 1,000 cycles.
+21. These counts are ``clk`` cycles and are the same at both speed grades. Each
+lane takes one descriptor every two cycles when its valid is held high, so the
+four lanes take 2,000 descriptors per 1,000 cycles.
 
 Conflicts. Header entries lie in four banks by policy[1:0], and list entries in
 four bank pairs by list address[1:0]. Each bank and each pair serves one
@@ -564,9 +565,13 @@ STATUS:
 
 A write to CMD gets ERROR while busy or flag is 1. Otherwise it starts the
 command, and busy reads 1 from the next transfer on, until the command has
-ended and the port is idle again. The result is valid when busy is 0. A
-command with an op, table or index outside the table above ends at once with
-result 3 (refused), and busy does not rise.
+ended and the port is idle again. The result is valid when busy is 0. How long
+busy stays high depends on both clocks and on the traffic at the banks, and
+software must poll for it. A template command to lane 2 or 3 takes two more
+``clk`` cycles than the same command to lane 0 or 1, and its result and its
+order against lookups are the same. A command with an op, table or index
+outside the table above ends at once with result 3 (refused), and busy does not
+rise.
 
 Commands:
 
