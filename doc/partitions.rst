@@ -103,9 +103,11 @@ Resets
 ------
 
 The top synchronizes ``rst_n`` and registers the result twice before the
-partitions' ``rst_n`` ports, and every partition registers it once more. The
-lanes and the policy therefore leave reset four ``clk`` edges after ``rst_n``
-rises, together with the intake stations' ready.
+partitions' ``rst_n`` ports, and every partition registers it once more. Lanes
+2 and 3 take their copy from their south station, which registers the same
+synchronizer output as the other partitions' copy. The lanes and the policy
+therefore leave reset four ``clk`` edges after ``rst_n`` rises, together with
+the intake stations' ready.
 
 Error headers (invalid or uncorrectable) take their place in the list queue,
 win a list grant like any other, return their credit at that grant and count
@@ -213,7 +215,11 @@ The top's table controller drives one bus to the policy and one to each lane,
 with the same fields; only the target's ``tbl_valid`` is high. It sends the
 entry as 64-bit STAGE pieces into a staging register in the partition, then
 one operation. The partition answers with ``tbl_done`` once the operation has
-ended, after any read words.
+ended, after any read words. The buses to and from lanes 2 and 3 pass a south
+station of the top (``u_south_station2``, ``u_south_station3``), which
+registers all the fields of one direction together. Such a lane sees the
+controller's sequence one cycle later, and the controller sees its answer one
+cycle later.
 
 Controller to partition:
 
