@@ -6,9 +6,10 @@ in ASAP7, placed once for each ingress pipeline. Descriptors from the parser
 enter on the west edge and rewrites to the deparser leave on the east edge. The
 AHB-Lite table port, both clocks, both resets and the scan ports are on the
 north edge, and the south edge has no pins. The block routes signals up to M7
-and its power mesh on M8 and M9, so chip signals must go around it. The
-behaviour at every port is specified in "Guayas-HES interface", and the reasons
-behind it in "Guayas-HES plan".
+and its power mesh on M8 and M9, so chip signals must go around it. The same
+GDS serves two speed grades, with the core clock at 1.0 GHz or 1.1 GHz (see
+Speed grades). The behaviour at every port is specified in "Guayas-HES
+interface", and the reasons behind it in "Guayas-HES plan".
 
 Outline and pins
 ----------------
@@ -66,8 +67,19 @@ Lanes 0 and 1 are the north pair and lanes 2 and 3 the south pair, so the
 descriptor and rewrite pins of a lane lie beside that lane. The exact pin
 positions are in the LEF view.
 
+The outline and the signal pin map of release 1.1 stay fixed for both grades,
+so that a chip laid out for release 1.1 takes either part. ``make
+check-pin-map`` compares a built LEF view of the top with the release 1.1 view
+(commit 2e1003a), its SIZE and the shapes of every signal pin, and lists each
+pin that moved, is new or is missing. Note that the routed top of commit
+b6bc1f9 keeps the outline but not yet the pin map. Its DEF places 1,036 of the
+1,435 signal pins away from their release 1.1 shapes, on the same edges and
+layers, by up to 29.4 um on the west and east edges and 53.0 um on the north
+edge, so a view built from it would fail the check.
+
 ``VDD`` and ``VSS`` are pins on the nine M9 straps of each rail, and on no
-other layer. The straps are 1.6 um wide and repeat every 20.16 um.
+other layer, as ``make check-lef`` requires. The straps are 1.6 um wide and
+repeat every 20.16 um.
 
 .. list-table:: Supply pins
    :header-rows: 1
@@ -152,20 +164,20 @@ deliver each input by that time and take each output within it. The minimum
 outside delay is 0 on every port, so the chip must hold each input until after
 the edge at which the block takes it, and hold is checked at FF. Inputs are
 taken as driven by a BUFx4_ASAP7_75t_R and outputs as loaded with 10 fF. The
-budgets stand in the committed SDC views (``handoff/sdc/guayas_hes.func.sdc``
-and ``guayas_hes.shift.sdc``), with each port delay referred to a register near
-the mean clock arrival. Flat timing of the layout of release 1.1 (commit
-a239315) meets them on every port, with +44.7 ps of setup at SS and +12.7 ps of
-hold at FF over both levels.
+budgets are the same at both grades and stand in the SDC views of each grade
+(see Speed grades), with each port delay referred to a register near the mean
+clock arrival. ``make flat-timing`` on the layout of commit b6bc1f9 meets them
+on every port at both grades, with +121.7 ps of setup at SS at 1.0 GHz,
++30.7 ps at 1.1 GHz, and +12.1 ps of hold at FF over both levels.
 
 Clocks
 ------
 
-``clk`` runs at 1.0 GHz and ``hclk`` at 400 MHz. The two need no phase
-relation, since every crossing inside the block is synchronized. The block
-allows 30 ps of setup uncertainty and 8 ps of hold uncertainty on each, and the
-chip's jitter must fit inside that. In the ``shift`` mode both clocks run at
-100 MHz.
+``clk`` runs at 1.0 GHz or 1.1 GHz, by grade, and ``hclk`` at 400 MHz. The two
+need no phase relation, since every crossing inside the block is synchronized.
+The block allows 30 ps of setup uncertainty and 8 ps of hold uncertainty on
+each, and the chip's jitter must fit inside that. In the ``shift`` mode both
+clocks run at 100 MHz.
 
 Insertion delay from the block's clock pin to every flop and SRAM clock pin
 inside is at most 590 ps, derated at SS. The parser's registers that drive our
@@ -186,56 +198,90 @@ its 450 ps. The AHB master is balanced to the ``hclk`` figures in the same way.
      - skew
    * - ``clk``
      - slow (SS)
-     - 368.6
-     - 456.6
-     - 467.1
-     - 83.3
+     - 374.3
+     - 451.4
+     - 463.7
+     - 74.4
    * - ``clk``
      - typical (TT)
-     - 272.1
-     - 333.6
-     - 345.0
-     - 61.8
+     - 275.4
+     - 334.6
+     - 346.5
+     - 60.1
    * - ``clk``
      - fast (FF)
-     - 218.4
-     - 264.7
-     - 281.1
-     - 53.9
+     - 219.8
+     - 268.9
+     - 281.0
+     - 52.3
    * - ``hclk``
      - slow (SS)
-     - 145.2
-     - 175.7
-     - 183.6
-     - 31.9
+     - 139.3
+     - 167.7
+     - 172.4
+     - 26.2
    * - ``hclk``
      - typical (TT)
-     - 104.6
-     - 125.4
-     - 130.9
-     - 21.9
+     - 98.8
+     - 120.0
+     - 123.3
+     - 19.8
    * - ``hclk``
      - fast (FF)
-     - 80.3
-     - 97.9
-     - 102.0
-     - 18.4
+     - 76.8
+     - 94.0
+     - 97.8
+     - 17.4
 
-The figures come from ``make clock-report-flat`` on the layout of release 1.1
-(commit a239315, the last change to the layout), which times both levels as one
-design (report excerpt in ``runs/excerpts/clock_insertion.txt``). ``clk``
-reaches 17,500 flop and SRAM clock pins and ``hclk`` 612. The 180 spare flops
-inside the partitions and the top's 36 have their clock pins tied low and are
-not counted. The descriptor and rewrite ports are served by
+The figures come from ``make clock-report-flat`` on the layout of commit
+b6bc1f9, which times both levels as one design. They do not depend on the
+grade. ``clk`` reaches 17,724 flop and SRAM clock pins and ``hclk`` 612. The
+144 spare flops inside the partitions and the top's 78 have their clock pins
+tied low and are not counted. The descriptor and rewrite ports are served by
 registers in the top's stations and the table port by the top's fabric
 registers, so the mean is that of the top's own registers, taken over late
-arrivals. The means of the partition copies lie up to 21.7 ps earlier at SS.
-Skew is the latest late arrival less the earliest early one, with the shared
-path's pessimism removed. The Liberty views carry the same tree inside every
-arc, so a chip timed with them needs no latency of its own for the block.
+arrivals. The means of the partition copies lie from 8.6 ps earlier to 5.4 ps
+later at SS. Skew is the latest late arrival less the earliest early one, with
+the shared path's pessimism removed. The Liberty views carry the same tree
+inside every arc, so a chip timed with them needs no latency of its own for the
+block.
 
 Both clocks must run whenever either reset is low, because the flops reset on
 clock edges and the minimum lengths below count edges of both clocks.
+
+Speed grades
+------------
+
+The block is one layout, signed off as a 1.0 GHz part and as a 1.1 GHz part.
+A chip takes a grade by the core clock that it gives the block, and times the
+block with that grade's constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk`` period in ``func``
+     - constraints of the top, ``func`` and ``shift``
+     - the block's own sign-off
+   * - 1.0 GHz
+     - 1,000 ps
+     - ``handoff/sdc/guayas_hes.func.sdc``, ``guayas_hes.shift.sdc``
+     - ``signoff/guayas_hes.toml``
+   * - 1.1 GHz
+     - 909 ps
+     - ``handoff/sdc/guayas_hes_g1100.func.sdc``,
+       ``guayas_hes_g1100.shift.sdc``
+     - ``signoff/guayas_hes_g1100.toml``
+
+The partitions' constraints are named the same way (``hes_lane_g1100.func.sdc``
+and so on), and ``make views-LEVEL`` writes both grades' files. The two grades'
+constraints differ only in the core period and in what is a share of it. The
+crossings between the clocks and from the reset inputs are bounded by one core
+period, in both modes, and the scan ports take 20% of it outside the block. The
+port delays in Ports and timing budgets, the clock figures above, and the LEF,
+Liberty, GDS, netlist and SPEF views serve both grades. The block's own IR
+analysis at 1.1 GHz counts 2.2 mW for each 256x128 SRAM and 1.32 mW for each
+256x64 SRAM, against 2.0 and 1.2 mW at 1.0 GHz.
 
 Resets
 ------
@@ -397,10 +443,10 @@ others by ``clk``. To shift, hold ``rst_n`` and ``hresetn`` high, set
 functional use. The scan flops have an inverted output, so a chain with an odd
 number of flops returns its data inverted. In the routed netlists the lanes'
 chains hold 683 flops each, the policy's 736 or 737 (chains 16, 17, 19 and 20
-hold 736, chains 18 and 21 hold 737), the top's core chains 709, 709 and 710,
-and the fabric chain 610, as the chain reports of the layout of release 1.1
-(commit a239315) give them. ``make scan-flush-routed-guayas_hes`` shifts a pattern through all
-26 chains of the routed netlists in 801 cycles. Only the shift is timed, and
+hold 736, chains 18 and 21 hold 737), the top's core chains 784 each, and the
+fabric chain 610, as the chain reports of the layout of commit b6bc1f9 give
+them. ``make scan-flush-routed-guayas_hes`` shifts a pattern through all 26
+chains of the routed netlists in 848 cycles. Only the shift is timed, and
 there is no capture mode at speed.
 
 Power
@@ -419,9 +465,11 @@ The block keeps its static IR drop within 3% per rail from the bumps to its
 cells: 2.0% in the top's grid and 1.0% inside each partition. The drop up to
 the bumps is the chip's. The power below is what the sign-off runs read on the
 testbench's workload (``test=workload``, 2,000 descriptors per 1,000 cycles),
-at the typical corner (TT, 0.7 V, 25 C), with the activity
-of every pin from that simulation. The drop analysis feeds that power from the
-bump rows above.
+at the typical corner (TT, 0.7 V, 25 C), with the activity of every pin from
+that simulation. The drop analysis feeds that power from the bump rows above.
+The figures below are those of release 1.1 at 1.0 GHz. The sign-off runs of
+the current layout record theirs, for each grade, in ``runs/signoff.csv``, and
+at 1.1 GHz both the clock and the SRAM power are 10% higher.
 
 .. list-table:: Power and static IR drop on the workload
    :header-rows: 1
@@ -499,7 +547,7 @@ The notes above leave these to the chip:
 
 - the supply up to the bumps, and the bump array itself. If the bumps differ
   from the plan's rows, the block's drop must be analysed again with the
-  chip's bumps, since the 1.65% above assumes them;
+  chip's bumps, since the figures above assume them;
 - the clock trees to ``clk`` and ``hclk``, balanced to the mean insertion
   above at each corner, with jitter inside the block's uncertainty;
 - the reset sources, and ``scan_en`` held low in functional use;
@@ -539,7 +587,9 @@ different from the manifest.
    * - LEF
      - ``handoff/lef/guayas_hes.lef``, ``hes_lane.lef``, ``hes_policy.lef``
      - abstract of each level: outline, pins, and obstructions over the whole
-       outline on every layer that it uses
+       outline on every layer that it uses. The supply pins are the straps
+       that the next level joins, M5 in the lane, M6 in the policy and M9 at
+       the top
    * - Liberty
      - ``handoff/lib/LEVEL_slow.lib``, ``_fast.lib``, ``_typical.lib``
      - timing model of each level at each corner, each written in a session
@@ -547,10 +597,11 @@ different from the manifest.
        ports, with ``scan_en`` left free. The top's views are timed with the
        partitions' own views
    * - SDC
-     - ``handoff/sdc/LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - each level's constraints for each mode, written out whole, with the
-       port delays referred to a register clock pin near the mean clock
-       arrival
+     - ``handoff/sdc/LEVEL.func.sdc``, ``LEVEL.shift.sdc`` at 1.0 GHz,
+       ``LEVEL_g1100.func.sdc``, ``LEVEL_g1100.shift.sdc`` at 1.1 GHz
+     - each level's constraints for each mode and grade, written out whole,
+       with the port delays referred to a register clock pin near the mean
+       clock arrival
    * - GDS
      - ``gds/hes_lane.gds``, ``hes_policy.gds``, ``guayas_hes_top.gds``,
        ``guayas_hes.gds``
@@ -566,6 +617,15 @@ different from the manifest.
        single process corner, so the three files of a level are one
        extraction, as at sign-off. A partition's file serves every copy
        (``read_spef -path``)
+
+The views under ``handoff/`` are still those of release 1.1, with the
+constraints of 1.0 GHz alone. ``make handoff-update`` renews them from the
+current layout. The partitions' LEF views of commit b6bc1f9 (``make
+abstract-LEVEL``) have their straps as their only supply pins, 10 a rail on M5
+in the lane and 13 a rail on M6 in the policy, and pass the LEF check of
+``make check-lef``. The committed release 1.1 views of the partitions still
+list the ends of their M1 and M2 rails at the outline, and the same check
+reports 784 problems on them.
 
 The SRAMs' views are the kit's and are not repeated here. A flat timing run of
 the block, as in ``make flat-timing``, reads the netlists of all three levels
