@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-"""Write the top's pin map as place_pin commands from a LEF view of the top.
+"""Write the top's pin map, each signal pin's layer and shape, from a LEF view of the top.
 
 A chip laid out for release 1.1 must take the block of every later release, so the
 top's signal pins keep the places, layers and shapes of that release's LEF view. The
-layout places them by the commands this script writes, before the pin placer runs.
+top's pin script makes exactly these shapes the pins, before the pin placer runs.
 
     python3 flow/guayas_hes/pin_map.py            rewrite flow/guayas_hes/pin_map.tcl
     python3 flow/guayas_hes/pin_map.py --check    fail if the file differs
@@ -30,15 +30,14 @@ def commands(lef_path):
     if errors or len(macros) != 1:
         sys.exit(f"{lef_path}: unreadable view of guayas_hes: {errors[:3]}")
     lines = [f"# Written by flow/guayas_hes/pin_map.py from {VIEW} of release 1.1 ({RELEASE});",
-             "# do not edit by hand"]
+             "# do not edit by hand. Each entry: pin, layer, x1 y1 x2 y2 in um.",
+             "set ::pin_map {"]
     for name, shapes in sorted(signal_pins(macros[0]).items()):
         if len(shapes) != 1:
             sys.exit(f"{lef_path}: pin {name} has {len(shapes)} shapes, the map takes one")
         (layer, (x1, y1, x2, y2)), = shapes
-        centre = f"{(x1 + x2) / 2:g} {(y1 + y2) / 2:g}"
-        size = f"{x2 - x1:g} {y2 - y1:g}"
-        lines.append(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{centre}}} "
-                     f"-pin_size {{{size}}}")
+        lines.append(f"  {{{name}}} {layer} {x1} {y1} {x2} {y2}")
+    lines.append("}")
     return "\n".join(lines) + "\n"
 
 

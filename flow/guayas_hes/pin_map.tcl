@@ -1,1437 +1,1439 @@
 # Written by flow/guayas_hes/pin_map.py from handoff/lef/guayas_hes.lef of release 1.1 (2e1003a);
-# do not edit by hand
-place_pin -pin_name {ahb_haddr[0]} -layer M7 -location {62.480 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_haddr[1]} -layer M7 -location {62.608 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_haddr[2]} -layer M7 -location {62.992 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_haddr[3]} -layer M7 -location {63.120 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_haddr[4]} -layer M7 -location {62.864 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_haddr[5]} -layer M7 -location {62.352 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_haddr[6]} -layer M7 -location {62.224 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_haddr[7]} -layer M7 -location {62.096 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hrdata[0]} -layer M7 -location {36.880 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hrdata[10]} -layer M7 -location {51.728 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hrdata[11]} -layer M7 -location {53.392 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hrdata[12]} -layer M7 -location {47.376 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hrdata[13]} -layer M7 -location {57.616 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hrdata[14]} -layer M7 -location {39.440 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hrdata[15]} -layer M7 -location {32.784 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hrdata[16]} -layer M7 -location {41.616 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hrdata[17]} -layer M7 -location {26.000 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hrdata[18]} -layer M7 -location {23.952 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hrdata[19]} -layer M7 -location {38.800 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hrdata[1]} -layer M7 -location {60.304 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hrdata[20]} -layer M7 -location {29.456 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hrdata[21]} -layer M7 -location {44.048 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hrdata[22]} -layer M7 -location {62.736 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hrdata[23]} -layer M7 -location {47.888 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hrdata[24]} -layer M7 -location {57.872 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hrdata[25]} -layer M7 -location {61.840 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hrdata[26]} -layer M7 -location {38.928 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hrdata[27]} -layer M7 -location {43.408 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hrdata[28]} -layer M7 -location {52.880 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hrdata[29]} -layer M7 -location {53.648 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hrdata[2]} -layer M7 -location {60.432 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hrdata[30]} -layer M7 -location {61.968 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hrdata[31]} -layer M7 -location {33.936 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hrdata[3]} -layer M7 -location {47.760 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hrdata[4]} -layer M7 -location {31.632 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hrdata[5]} -layer M7 -location {19.088 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hrdata[6]} -layer M7 -location {35.088 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hrdata[7]} -layer M7 -location {53.136 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hrdata[8]} -layer M7 -location {34.576 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hrdata[9]} -layer M7 -location {40.336 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hready} -layer M7 -location {12.176 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hreadyout} -layer M7 -location {61.072 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hresp} -layer M7 -location {14.992 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hsel} -layer M7 -location {12.304 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hsize[0]} -layer M7 -location {61.584 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hsize[1]} -layer M7 -location {61.712 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hsize[2]} -layer M7 -location {61.456 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_htrans[0]} -layer M7 -location {12.560 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_htrans[1]} -layer M7 -location {12.432 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hwdata[0]} -layer M7 -location {60.688 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hwdata[10]} -layer M7 -location {66.064 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hwdata[11]} -layer M7 -location {63.504 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hwdata[12]} -layer M7 -location {65.936 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hwdata[13]} -layer M7 -location {65.808 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hwdata[14]} -layer M7 -location {65.680 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hwdata[15]} -layer M7 -location {65.552 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hwdata[16]} -layer M7 -location {60.560 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hwdata[17]} -layer M7 -location {60.176 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hwdata[18]} -layer M7 -location {63.248 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hwdata[19]} -layer M7 -location {64.400 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hwdata[1]} -layer M7 -location {60.816 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hwdata[20]} -layer M7 -location {64.272 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hwdata[21]} -layer M7 -location {64.144 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hwdata[22]} -layer M7 -location {65.424 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hwdata[23]} -layer M7 -location {64.016 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hwdata[24]} -layer M7 -location {65.296 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hwdata[25]} -layer M7 -location {65.168 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hwdata[26]} -layer M7 -location {65.040 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hwdata[27]} -layer M7 -location {64.912 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hwdata[28]} -layer M7 -location {63.888 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hwdata[29]} -layer M7 -location {63.760 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hwdata[2]} -layer M7 -location {60.944 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hwdata[30]} -layer M7 -location {64.784 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hwdata[31]} -layer M7 -location {63.632 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hwdata[3]} -layer M7 -location {60.048 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hwdata[4]} -layer M7 -location {59.920 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hwdata[5]} -layer M7 -location {59.792 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hwdata[6]} -layer M7 -location {64.656 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hwdata[7]} -layer M7 -location {61.328 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hwdata[8]} -layer M7 -location {64.528 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hwdata[9]} -layer M7 -location {63.376 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {ahb_hwrite} -layer M7 -location {61.200 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {clk} -layer M7 -location {76.048 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {desc0_data[0]} -layer M6 -location {0.0345 257.424} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[10]} -layer M6 -location {0.0345 256.784} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[11]} -layer M6 -location {0.0345 254.864} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[12]} -layer M6 -location {0.0345 262.032} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[13]} -layer M6 -location {0.0345 262.544} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[14]} -layer M6 -location {0.0345 261.136} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[15]} -layer M6 -location {0.0345 260.752} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[16]} -layer M6 -location {0.0345 261.392} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[17]} -layer M6 -location {0.0345 262.160} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[18]} -layer M6 -location {0.0345 262.288} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[19]} -layer M6 -location {0.0345 262.416} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[1]} -layer M6 -location {0.0345 255.248} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[20]} -layer M6 -location {0.0345 262.672} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[21]} -layer M6 -location {0.0345 260.624} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[22]} -layer M6 -location {0.0345 261.264} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[23]} -layer M6 -location {0.0345 262.800} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[24]} -layer M6 -location {0.0345 259.856} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[25]} -layer M6 -location {0.0345 260.112} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[26]} -layer M6 -location {0.0345 259.984} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[27]} -layer M6 -location {0.0345 260.240} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[28]} -layer M6 -location {0.0345 258.832} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[29]} -layer M6 -location {0.0345 259.088} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[2]} -layer M6 -location {0.0345 252.944} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[30]} -layer M6 -location {0.0345 259.472} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[31]} -layer M6 -location {0.0345 259.344} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[32]} -layer M6 -location {0.0345 258.960} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[33]} -layer M6 -location {0.0345 259.728} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[34]} -layer M6 -location {0.0345 258.704} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[35]} -layer M6 -location {0.0345 258.320} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[36]} -layer M6 -location {0.0345 258.064} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[37]} -layer M6 -location {0.0345 257.808} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[38]} -layer M6 -location {0.0345 258.576} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[39]} -layer M6 -location {0.0345 257.936} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[3]} -layer M6 -location {0.0345 255.632} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[40]} -layer M6 -location {0.0345 257.680} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[41]} -layer M6 -location {0.0345 257.552} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[42]} -layer M6 -location {0.0345 257.296} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[43]} -layer M6 -location {0.0345 257.168} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[44]} -layer M6 -location {0.0345 257.040} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[45]} -layer M6 -location {0.0345 256.912} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[46]} -layer M6 -location {0.0345 255.760} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[47]} -layer M6 -location {0.0345 255.504} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[48]} -layer M6 -location {0.0345 256.016} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[49]} -layer M6 -location {0.0345 255.888} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[4]} -layer M6 -location {0.0345 254.608} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[50]} -layer M6 -location {0.0345 256.144} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[51]} -layer M6 -location {0.0345 253.968} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[52]} -layer M6 -location {0.0345 253.456} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[53]} -layer M6 -location {0.0345 254.096} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[54]} -layer M6 -location {0.0345 253.072} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[55]} -layer M6 -location {0.0345 253.840} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[56]} -layer M6 -location {0.0345 253.328} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[57]} -layer M6 -location {0.0345 256.272} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[58]} -layer M6 -location {0.0345 254.736} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[59]} -layer M6 -location {0.0345 253.200} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[5]} -layer M6 -location {0.0345 253.584} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[60]} -layer M6 -location {0.0345 253.712} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[61]} -layer M6 -location {0.0345 254.224} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[62]} -layer M6 -location {0.0345 254.352} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[63]} -layer M6 -location {0.0345 254.480} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[6]} -layer M6 -location {0.0345 254.992} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[7]} -layer M6 -location {0.0345 255.120} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[8]} -layer M6 -location {0.0345 255.376} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_data[9]} -layer M6 -location {0.0345 256.400} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_ready} -layer M6 -location {0.0345 256.528} -pin_size {0.069 0.032}
-place_pin -pin_name {desc0_valid} -layer M6 -location {0.0345 256.656} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[0]} -layer M6 -location {0.0345 252.816} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[10]} -layer M6 -location {0.0345 252.688} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[11]} -layer M6 -location {0.0345 248.592} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[12]} -layer M6 -location {0.0345 252.560} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[13]} -layer M6 -location {0.0345 252.432} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[14]} -layer M6 -location {0.0345 252.304} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[15]} -layer M6 -location {0.0345 252.176} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[16]} -layer M6 -location {0.0345 252.048} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[17]} -layer M6 -location {0.0345 251.920} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[18]} -layer M6 -location {0.0345 251.792} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[19]} -layer M6 -location {0.0345 251.664} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[1]} -layer M6 -location {0.0345 247.440} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[20]} -layer M6 -location {0.0345 251.536} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[21]} -layer M6 -location {0.0345 251.408} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[22]} -layer M6 -location {0.0345 251.280} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[23]} -layer M6 -location {0.0345 251.152} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[24]} -layer M6 -location {0.0345 251.024} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[25]} -layer M6 -location {0.0345 250.896} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[26]} -layer M6 -location {0.0345 250.768} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[27]} -layer M6 -location {0.0345 250.640} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[28]} -layer M6 -location {0.0345 250.512} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[29]} -layer M6 -location {0.0345 250.384} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[2]} -layer M6 -location {0.0345 247.312} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[30]} -layer M6 -location {0.0345 250.256} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[31]} -layer M6 -location {0.0345 250.128} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[32]} -layer M6 -location {0.0345 250.000} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[33]} -layer M6 -location {0.0345 249.872} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[34]} -layer M6 -location {0.0345 249.744} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[35]} -layer M6 -location {0.0345 249.616} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[36]} -layer M6 -location {0.0345 249.488} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[37]} -layer M6 -location {0.0345 248.336} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[38]} -layer M6 -location {0.0345 248.464} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[39]} -layer M6 -location {0.0345 247.184} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[3]} -layer M6 -location {0.0345 247.056} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[40]} -layer M6 -location {0.0345 249.360} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[41]} -layer M6 -location {0.0345 249.232} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[42]} -layer M6 -location {0.0345 249.104} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[43]} -layer M6 -location {0.0345 246.928} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[44]} -layer M6 -location {0.0345 248.976} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[45]} -layer M6 -location {0.0345 248.848} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[46]} -layer M6 -location {0.0345 248.720} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[47]} -layer M6 -location {0.0345 247.568} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[48]} -layer M6 -location {0.0345 248.208} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[49]} -layer M6 -location {0.0345 248.080} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[4]} -layer M6 -location {0.0345 246.800} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[50]} -layer M6 -location {0.0345 247.952} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[51]} -layer M6 -location {0.0345 246.672} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[52]} -layer M6 -location {0.0345 247.824} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[53]} -layer M6 -location {0.0345 247.696} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[54]} -layer M6 -location {0.0345 246.544} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[55]} -layer M6 -location {0.0345 246.416} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[56]} -layer M6 -location {0.0345 246.288} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[57]} -layer M6 -location {0.0345 246.160} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[58]} -layer M6 -location {0.0345 246.032} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[59]} -layer M6 -location {0.0345 245.904} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[5]} -layer M6 -location {0.0345 245.776} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[60]} -layer M6 -location {0.0345 245.648} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[61]} -layer M6 -location {0.0345 245.520} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[62]} -layer M6 -location {0.0345 245.392} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[63]} -layer M6 -location {0.0345 245.264} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[6]} -layer M6 -location {0.0345 245.136} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[7]} -layer M6 -location {0.0345 245.008} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[8]} -layer M6 -location {0.0345 244.880} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_data[9]} -layer M6 -location {0.0345 244.752} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_ready} -layer M6 -location {0.0345 244.624} -pin_size {0.069 0.032}
-place_pin -pin_name {desc1_valid} -layer M6 -location {0.0345 244.496} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[0]} -layer M6 -location {0.0345 89.616} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[10]} -layer M6 -location {0.0345 89.744} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[11]} -layer M6 -location {0.0345 94.224} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[12]} -layer M6 -location {0.0345 89.872} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[13]} -layer M6 -location {0.0345 90.000} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[14]} -layer M6 -location {0.0345 90.128} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[15]} -layer M6 -location {0.0345 90.256} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[16]} -layer M6 -location {0.0345 90.384} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[17]} -layer M6 -location {0.0345 90.512} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[18]} -layer M6 -location {0.0345 90.640} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[19]} -layer M6 -location {0.0345 90.768} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[1]} -layer M6 -location {0.0345 93.072} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[20]} -layer M6 -location {0.0345 90.896} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[21]} -layer M6 -location {0.0345 91.024} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[22]} -layer M6 -location {0.0345 91.152} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[23]} -layer M6 -location {0.0345 91.280} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[24]} -layer M6 -location {0.0345 91.408} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[25]} -layer M6 -location {0.0345 91.536} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[26]} -layer M6 -location {0.0345 91.664} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[27]} -layer M6 -location {0.0345 91.792} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[28]} -layer M6 -location {0.0345 91.920} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[29]} -layer M6 -location {0.0345 92.048} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[2]} -layer M6 -location {0.0345 92.176} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[30]} -layer M6 -location {0.0345 92.304} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[31]} -layer M6 -location {0.0345 92.432} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[32]} -layer M6 -location {0.0345 92.560} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[33]} -layer M6 -location {0.0345 92.688} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[34]} -layer M6 -location {0.0345 92.816} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[35]} -layer M6 -location {0.0345 92.944} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[36]} -layer M6 -location {0.0345 93.200} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[37]} -layer M6 -location {0.0345 93.328} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[38]} -layer M6 -location {0.0345 93.456} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[39]} -layer M6 -location {0.0345 93.584} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[3]} -layer M6 -location {0.0345 93.712} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[40]} -layer M6 -location {0.0345 93.840} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[41]} -layer M6 -location {0.0345 93.968} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[42]} -layer M6 -location {0.0345 94.096} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[43]} -layer M6 -location {0.0345 94.352} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[44]} -layer M6 -location {0.0345 94.480} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[45]} -layer M6 -location {0.0345 94.608} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[46]} -layer M6 -location {0.0345 94.736} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[47]} -layer M6 -location {0.0345 94.864} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[48]} -layer M6 -location {0.0345 94.992} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[49]} -layer M6 -location {0.0345 95.120} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[4]} -layer M6 -location {0.0345 95.248} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[50]} -layer M6 -location {0.0345 95.376} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[51]} -layer M6 -location {0.0345 95.504} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[52]} -layer M6 -location {0.0345 95.632} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[53]} -layer M6 -location {0.0345 95.760} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[54]} -layer M6 -location {0.0345 95.888} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[55]} -layer M6 -location {0.0345 96.016} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[56]} -layer M6 -location {0.0345 96.144} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[57]} -layer M6 -location {0.0345 96.272} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[58]} -layer M6 -location {0.0345 96.400} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[59]} -layer M6 -location {0.0345 96.528} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[5]} -layer M6 -location {0.0345 96.656} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[60]} -layer M6 -location {0.0345 96.784} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[61]} -layer M6 -location {0.0345 96.912} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[62]} -layer M6 -location {0.0345 97.040} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[63]} -layer M6 -location {0.0345 97.168} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[6]} -layer M6 -location {0.0345 97.296} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[7]} -layer M6 -location {0.0345 97.424} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[8]} -layer M6 -location {0.0345 97.552} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_data[9]} -layer M6 -location {0.0345 97.680} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_ready} -layer M6 -location {0.0345 97.808} -pin_size {0.069 0.032}
-place_pin -pin_name {desc2_valid} -layer M6 -location {0.0345 97.936} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[0]} -layer M6 -location {0.0345 89.488} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[10]} -layer M6 -location {0.0345 89.360} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[11]} -layer M6 -location {0.0345 89.232} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[12]} -layer M6 -location {0.0345 89.104} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[13]} -layer M6 -location {0.0345 88.976} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[14]} -layer M6 -location {0.0345 88.848} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[15]} -layer M6 -location {0.0345 88.720} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[16]} -layer M6 -location {0.0345 88.592} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[17]} -layer M6 -location {0.0345 88.464} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[18]} -layer M6 -location {0.0345 88.336} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[19]} -layer M6 -location {0.0345 88.208} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[1]} -layer M6 -location {0.0345 88.080} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[20]} -layer M6 -location {0.0345 87.952} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[21]} -layer M6 -location {0.0345 87.824} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[22]} -layer M6 -location {0.0345 87.696} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[23]} -layer M6 -location {0.0345 87.568} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[24]} -layer M6 -location {0.0345 87.440} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[25]} -layer M6 -location {0.0345 87.312} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[26]} -layer M6 -location {0.0345 87.184} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[27]} -layer M6 -location {0.0345 87.056} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[28]} -layer M6 -location {0.0345 86.928} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[29]} -layer M6 -location {0.0345 86.800} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[2]} -layer M6 -location {0.0345 86.672} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[30]} -layer M6 -location {0.0345 86.544} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[31]} -layer M6 -location {0.0345 86.416} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[32]} -layer M6 -location {0.0345 86.288} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[33]} -layer M6 -location {0.0345 86.160} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[34]} -layer M6 -location {0.0345 86.032} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[35]} -layer M6 -location {0.0345 85.904} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[36]} -layer M6 -location {0.0345 85.776} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[37]} -layer M6 -location {0.0345 85.648} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[38]} -layer M6 -location {0.0345 85.520} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[39]} -layer M6 -location {0.0345 85.392} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[3]} -layer M6 -location {0.0345 85.264} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[40]} -layer M6 -location {0.0345 85.136} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[41]} -layer M6 -location {0.0345 85.008} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[42]} -layer M6 -location {0.0345 84.880} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[43]} -layer M6 -location {0.0345 84.752} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[44]} -layer M6 -location {0.0345 84.624} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[45]} -layer M6 -location {0.0345 84.496} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[46]} -layer M6 -location {0.0345 84.368} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[47]} -layer M6 -location {0.0345 84.240} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[48]} -layer M6 -location {0.0345 84.112} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[49]} -layer M6 -location {0.0345 83.984} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[4]} -layer M6 -location {0.0345 83.856} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[50]} -layer M6 -location {0.0345 83.728} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[51]} -layer M6 -location {0.0345 83.600} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[52]} -layer M6 -location {0.0345 83.472} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[53]} -layer M6 -location {0.0345 83.344} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[54]} -layer M6 -location {0.0345 83.216} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[55]} -layer M6 -location {0.0345 83.088} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[56]} -layer M6 -location {0.0345 82.960} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[57]} -layer M6 -location {0.0345 82.832} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[58]} -layer M6 -location {0.0345 82.704} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[59]} -layer M6 -location {0.0345 82.576} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[5]} -layer M6 -location {0.0345 82.448} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[60]} -layer M6 -location {0.0345 82.320} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[61]} -layer M6 -location {0.0345 82.192} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[62]} -layer M6 -location {0.0345 82.064} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[63]} -layer M6 -location {0.0345 81.936} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[6]} -layer M6 -location {0.0345 81.808} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[7]} -layer M6 -location {0.0345 81.680} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[8]} -layer M6 -location {0.0345 81.552} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_data[9]} -layer M6 -location {0.0345 81.424} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_ready} -layer M6 -location {0.0345 81.296} -pin_size {0.069 0.032}
-place_pin -pin_name {desc3_valid} -layer M6 -location {0.0345 81.168} -pin_size {0.069 0.032}
-place_pin -pin_name {hclk} -layer M7 -location {68.368 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {hresetn} -layer M7 -location {59.664 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {rst_n} -layer M7 -location {68.240 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {rw0_data[0]} -layer M6 -location {171.6855 340.624} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[100]} -layer M6 -location {171.6855 337.808} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[101]} -layer M6 -location {171.6855 340.752} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[102]} -layer M6 -location {171.6855 341.136} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[103]} -layer M6 -location {171.6855 341.392} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[104]} -layer M6 -location {171.6855 341.520} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[105]} -layer M6 -location {171.6855 336.528} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[106]} -layer M6 -location {171.6855 338.320} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[107]} -layer M6 -location {171.6855 341.008} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[108]} -layer M6 -location {171.6855 336.656} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[109]} -layer M6 -location {171.6855 339.216} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[10]} -layer M6 -location {171.6855 339.088} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[110]} -layer M6 -location {171.6855 338.960} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[111]} -layer M6 -location {171.6855 338.832} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[112]} -layer M6 -location {171.6855 340.880} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[113]} -layer M6 -location {171.6855 337.680} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[114]} -layer M6 -location {171.6855 341.776} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[115]} -layer M6 -location {171.6855 338.704} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[116]} -layer M6 -location {171.6855 335.248} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[117]} -layer M6 -location {171.6855 341.648} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[118]} -layer M6 -location {171.6855 341.264} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[119]} -layer M6 -location {171.6855 340.496} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[11]} -layer M6 -location {171.6855 338.576} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[120]} -layer M6 -location {171.6855 340.368} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[121]} -layer M6 -location {171.6855 340.240} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[122]} -layer M6 -location {171.6855 333.200} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[123]} -layer M6 -location {171.6855 340.112} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[124]} -layer M6 -location {171.6855 339.984} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[125]} -layer M6 -location {171.6855 337.552} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[126]} -layer M6 -location {171.6855 339.856} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[127]} -layer M6 -location {171.6855 339.728} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[128]} -layer M6 -location {171.6855 295.440} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[129]} -layer M6 -location {171.6855 295.568} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[12]} -layer M6 -location {171.6855 339.600} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[130]} -layer M6 -location {171.6855 295.696} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[131]} -layer M6 -location {171.6855 295.824} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[132]} -layer M6 -location {171.6855 295.952} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[133]} -layer M6 -location {171.6855 296.080} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[134]} -layer M6 -location {171.6855 296.208} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[135]} -layer M6 -location {171.6855 296.336} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[136]} -layer M6 -location {171.6855 296.464} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[137]} -layer M6 -location {171.6855 296.592} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[138]} -layer M6 -location {171.6855 296.720} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[139]} -layer M6 -location {171.6855 296.848} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[13]} -layer M6 -location {171.6855 339.472} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[140]} -layer M6 -location {171.6855 296.976} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[141]} -layer M6 -location {171.6855 297.104} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[142]} -layer M6 -location {171.6855 297.232} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[143]} -layer M6 -location {171.6855 297.360} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[144]} -layer M6 -location {171.6855 297.488} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[145]} -layer M6 -location {171.6855 297.616} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[146]} -layer M6 -location {171.6855 297.744} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[147]} -layer M6 -location {171.6855 297.872} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[148]} -layer M6 -location {171.6855 298.000} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[149]} -layer M6 -location {171.6855 298.128} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[14]} -layer M6 -location {171.6855 337.936} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[150]} -layer M6 -location {171.6855 298.256} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[151]} -layer M6 -location {171.6855 298.384} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[152]} -layer M6 -location {171.6855 298.512} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[153]} -layer M6 -location {171.6855 298.640} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[154]} -layer M6 -location {171.6855 298.768} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[155]} -layer M6 -location {171.6855 298.896} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[156]} -layer M6 -location {171.6855 299.024} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[157]} -layer M6 -location {171.6855 299.152} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[158]} -layer M6 -location {171.6855 299.280} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[159]} -layer M6 -location {171.6855 299.408} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[15]} -layer M6 -location {171.6855 339.344} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[160]} -layer M6 -location {171.6855 299.536} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[161]} -layer M6 -location {171.6855 299.664} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[162]} -layer M6 -location {171.6855 299.792} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[163]} -layer M6 -location {171.6855 299.920} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[164]} -layer M6 -location {171.6855 300.048} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[165]} -layer M6 -location {171.6855 300.176} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[166]} -layer M6 -location {171.6855 300.304} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[167]} -layer M6 -location {171.6855 300.432} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[168]} -layer M6 -location {171.6855 300.560} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[169]} -layer M6 -location {171.6855 300.688} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[16]} -layer M6 -location {171.6855 335.888} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[170]} -layer M6 -location {171.6855 300.816} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[171]} -layer M6 -location {171.6855 300.944} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[172]} -layer M6 -location {171.6855 301.072} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[173]} -layer M6 -location {171.6855 301.200} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[174]} -layer M6 -location {171.6855 301.328} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[175]} -layer M6 -location {171.6855 301.456} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[176]} -layer M6 -location {171.6855 301.584} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[177]} -layer M6 -location {171.6855 301.712} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[178]} -layer M6 -location {171.6855 301.840} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[179]} -layer M6 -location {171.6855 301.968} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[17]} -layer M6 -location {171.6855 334.864} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[180]} -layer M6 -location {171.6855 302.096} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[181]} -layer M6 -location {171.6855 302.224} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[182]} -layer M6 -location {171.6855 302.352} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[183]} -layer M6 -location {171.6855 302.480} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[184]} -layer M6 -location {171.6855 302.608} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[185]} -layer M6 -location {171.6855 302.736} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[186]} -layer M6 -location {171.6855 302.864} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[187]} -layer M6 -location {171.6855 302.992} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[188]} -layer M6 -location {171.6855 303.120} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[189]} -layer M6 -location {171.6855 303.248} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[18]} -layer M6 -location {171.6855 334.608} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[190]} -layer M6 -location {171.6855 303.376} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[191]} -layer M6 -location {171.6855 303.504} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[192]} -layer M6 -location {171.6855 303.632} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[193]} -layer M6 -location {171.6855 303.760} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[194]} -layer M6 -location {171.6855 303.888} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[195]} -layer M6 -location {171.6855 304.016} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[196]} -layer M6 -location {171.6855 304.144} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[197]} -layer M6 -location {171.6855 304.272} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[198]} -layer M6 -location {171.6855 304.400} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[199]} -layer M6 -location {171.6855 304.528} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[19]} -layer M6 -location {171.6855 336.272} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[1]} -layer M6 -location {171.6855 338.448} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[200]} -layer M6 -location {171.6855 304.656} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[201]} -layer M6 -location {171.6855 304.784} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[202]} -layer M6 -location {171.6855 304.912} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[203]} -layer M6 -location {171.6855 305.040} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[204]} -layer M6 -location {171.6855 305.168} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[205]} -layer M6 -location {171.6855 305.296} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[206]} -layer M6 -location {171.6855 305.424} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[207]} -layer M6 -location {171.6855 305.552} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[208]} -layer M6 -location {171.6855 305.680} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[209]} -layer M6 -location {171.6855 305.808} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[20]} -layer M6 -location {171.6855 338.192} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[210]} -layer M6 -location {171.6855 305.936} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[211]} -layer M6 -location {171.6855 306.064} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[212]} -layer M6 -location {171.6855 306.192} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[213]} -layer M6 -location {171.6855 306.320} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[214]} -layer M6 -location {171.6855 306.448} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[215]} -layer M6 -location {171.6855 306.576} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[216]} -layer M6 -location {171.6855 306.704} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[217]} -layer M6 -location {171.6855 306.832} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[218]} -layer M6 -location {171.6855 306.960} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[219]} -layer M6 -location {171.6855 307.088} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[21]} -layer M6 -location {171.6855 333.968} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[220]} -layer M6 -location {171.6855 307.216} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[221]} -layer M6 -location {171.6855 307.344} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[222]} -layer M6 -location {171.6855 307.472} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[223]} -layer M6 -location {171.6855 307.600} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[224]} -layer M6 -location {171.6855 336.400} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[225]} -layer M6 -location {171.6855 338.064} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[226]} -layer M6 -location {171.6855 335.376} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[227]} -layer M6 -location {171.6855 337.424} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[228]} -layer M6 -location {171.6855 337.296} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[229]} -layer M6 -location {171.6855 337.168} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[22]} -layer M6 -location {171.6855 337.040} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[230]} -layer M6 -location {171.6855 336.912} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[231]} -layer M6 -location {171.6855 336.784} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[232]} -layer M6 -location {171.6855 336.144} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[233]} -layer M6 -location {171.6855 336.016} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[234]} -layer M6 -location {171.6855 335.760} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[235]} -layer M6 -location {171.6855 335.632} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[236]} -layer M6 -location {171.6855 335.504} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[237]} -layer M6 -location {171.6855 335.120} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[238]} -layer M6 -location {171.6855 334.992} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[239]} -layer M6 -location {171.6855 334.736} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[23]} -layer M6 -location {171.6855 334.480} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[240]} -layer M6 -location {171.6855 334.352} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[241]} -layer M6 -location {171.6855 334.224} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[242]} -layer M6 -location {171.6855 334.096} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[243]} -layer M6 -location {171.6855 333.840} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[244]} -layer M6 -location {171.6855 333.712} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[245]} -layer M6 -location {171.6855 333.584} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[246]} -layer M6 -location {171.6855 333.456} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[247]} -layer M6 -location {171.6855 333.328} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[248]} -layer M6 -location {171.6855 333.072} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[249]} -layer M6 -location {171.6855 332.944} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[24]} -layer M6 -location {171.6855 332.816} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[250]} -layer M6 -location {171.6855 332.688} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[251]} -layer M6 -location {171.6855 332.560} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[252]} -layer M6 -location {171.6855 332.432} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[253]} -layer M6 -location {171.6855 332.304} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[254]} -layer M6 -location {171.6855 332.176} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[255]} -layer M6 -location {171.6855 332.048} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[25]} -layer M6 -location {171.6855 331.920} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[26]} -layer M6 -location {171.6855 331.792} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[27]} -layer M6 -location {171.6855 331.664} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[28]} -layer M6 -location {171.6855 331.536} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[29]} -layer M6 -location {171.6855 331.408} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[2]} -layer M6 -location {171.6855 331.280} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[30]} -layer M6 -location {171.6855 331.152} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[31]} -layer M6 -location {171.6855 331.024} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[32]} -layer M6 -location {171.6855 330.896} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[33]} -layer M6 -location {171.6855 330.768} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[34]} -layer M6 -location {171.6855 330.640} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[35]} -layer M6 -location {171.6855 330.512} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[36]} -layer M6 -location {171.6855 330.384} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[37]} -layer M6 -location {171.6855 330.256} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[38]} -layer M6 -location {171.6855 330.128} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[39]} -layer M6 -location {171.6855 330.000} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[3]} -layer M6 -location {171.6855 329.872} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[40]} -layer M6 -location {171.6855 329.744} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[41]} -layer M6 -location {171.6855 329.616} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[42]} -layer M6 -location {171.6855 329.488} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[43]} -layer M6 -location {171.6855 329.360} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[44]} -layer M6 -location {171.6855 329.232} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[45]} -layer M6 -location {171.6855 329.104} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[46]} -layer M6 -location {171.6855 328.976} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[47]} -layer M6 -location {171.6855 328.848} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[48]} -layer M6 -location {171.6855 328.720} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[49]} -layer M6 -location {171.6855 328.592} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[4]} -layer M6 -location {171.6855 328.464} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[50]} -layer M6 -location {171.6855 328.336} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[51]} -layer M6 -location {171.6855 328.208} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[52]} -layer M6 -location {171.6855 328.080} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[53]} -layer M6 -location {171.6855 327.952} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[54]} -layer M6 -location {171.6855 327.824} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[55]} -layer M6 -location {171.6855 327.696} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[56]} -layer M6 -location {171.6855 327.568} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[57]} -layer M6 -location {171.6855 327.440} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[58]} -layer M6 -location {171.6855 327.312} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[59]} -layer M6 -location {171.6855 327.184} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[5]} -layer M6 -location {171.6855 327.056} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[60]} -layer M6 -location {171.6855 326.928} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[61]} -layer M6 -location {171.6855 326.800} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[62]} -layer M6 -location {171.6855 326.672} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[63]} -layer M6 -location {171.6855 326.544} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[64]} -layer M6 -location {171.6855 326.416} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[65]} -layer M6 -location {171.6855 326.288} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[66]} -layer M6 -location {171.6855 307.728} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[67]} -layer M6 -location {171.6855 307.856} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[68]} -layer M6 -location {171.6855 307.984} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[69]} -layer M6 -location {171.6855 308.112} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[6]} -layer M6 -location {171.6855 308.240} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[70]} -layer M6 -location {171.6855 326.160} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[71]} -layer M6 -location {171.6855 326.032} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[72]} -layer M6 -location {171.6855 325.904} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[73]} -layer M6 -location {171.6855 308.368} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[74]} -layer M6 -location {171.6855 308.496} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[75]} -layer M6 -location {171.6855 308.624} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[76]} -layer M6 -location {171.6855 308.752} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[77]} -layer M6 -location {171.6855 308.880} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[78]} -layer M6 -location {171.6855 309.008} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[79]} -layer M6 -location {171.6855 309.136} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[7]} -layer M6 -location {171.6855 325.776} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[80]} -layer M6 -location {171.6855 325.648} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[81]} -layer M6 -location {171.6855 325.520} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[82]} -layer M6 -location {171.6855 325.392} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[83]} -layer M6 -location {171.6855 325.264} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[84]} -layer M6 -location {171.6855 325.136} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[85]} -layer M6 -location {171.6855 325.008} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[86]} -layer M6 -location {171.6855 324.880} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[87]} -layer M6 -location {171.6855 324.752} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[88]} -layer M6 -location {171.6855 324.624} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[89]} -layer M6 -location {171.6855 309.264} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[8]} -layer M6 -location {171.6855 324.496} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[90]} -layer M6 -location {171.6855 309.392} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[91]} -layer M6 -location {171.6855 309.520} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[92]} -layer M6 -location {171.6855 309.648} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[93]} -layer M6 -location {171.6855 309.776} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[94]} -layer M6 -location {171.6855 309.904} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[95]} -layer M6 -location {171.6855 310.032} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[96]} -layer M6 -location {171.6855 324.368} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[97]} -layer M6 -location {171.6855 324.240} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[98]} -layer M6 -location {171.6855 324.112} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[99]} -layer M6 -location {171.6855 323.984} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_data[9]} -layer M6 -location {171.6855 323.856} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_last} -layer M6 -location {171.6855 317.584} -pin_size {0.069 0.032}
-place_pin -pin_name {rw0_valid} -layer M6 -location {171.6855 317.712} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[0]} -layer M6 -location {171.6855 295.312} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[100]} -layer M6 -location {171.6855 295.184} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[101]} -layer M6 -location {171.6855 295.056} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[102]} -layer M6 -location {171.6855 294.928} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[103]} -layer M6 -location {171.6855 294.800} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[104]} -layer M6 -location {171.6855 294.672} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[105]} -layer M6 -location {171.6855 294.544} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[106]} -layer M6 -location {171.6855 294.416} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[107]} -layer M6 -location {171.6855 294.288} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[108]} -layer M6 -location {171.6855 294.160} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[109]} -layer M6 -location {171.6855 294.032} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[10]} -layer M6 -location {171.6855 293.904} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[110]} -layer M6 -location {171.6855 293.776} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[111]} -layer M6 -location {171.6855 293.648} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[112]} -layer M6 -location {171.6855 293.520} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[113]} -layer M6 -location {171.6855 293.392} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[114]} -layer M6 -location {171.6855 293.264} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[115]} -layer M6 -location {171.6855 293.136} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[116]} -layer M6 -location {171.6855 293.008} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[117]} -layer M6 -location {171.6855 292.880} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[118]} -layer M6 -location {171.6855 292.752} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[119]} -layer M6 -location {171.6855 292.624} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[11]} -layer M6 -location {171.6855 292.496} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[120]} -layer M6 -location {171.6855 292.368} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[121]} -layer M6 -location {171.6855 292.240} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[122]} -layer M6 -location {171.6855 292.112} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[123]} -layer M6 -location {171.6855 291.984} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[124]} -layer M6 -location {171.6855 291.856} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[125]} -layer M6 -location {171.6855 291.728} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[126]} -layer M6 -location {171.6855 291.600} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[127]} -layer M6 -location {171.6855 291.472} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[128]} -layer M6 -location {171.6855 286.992} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[129]} -layer M6 -location {171.6855 283.920} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[12]} -layer M6 -location {171.6855 291.344} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[130]} -layer M6 -location {171.6855 283.408} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[131]} -layer M6 -location {171.6855 278.160} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[132]} -layer M6 -location {171.6855 285.072} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[133]} -layer M6 -location {171.6855 284.176} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[134]} -layer M6 -location {171.6855 284.304} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[135]} -layer M6 -location {171.6855 282.256} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[136]} -layer M6 -location {171.6855 285.456} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[137]} -layer M6 -location {171.6855 283.280} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[138]} -layer M6 -location {171.6855 269.328} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[139]} -layer M6 -location {171.6855 291.216} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[13]} -layer M6 -location {171.6855 291.088} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[140]} -layer M6 -location {171.6855 267.664} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[141]} -layer M6 -location {171.6855 270.736} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[142]} -layer M6 -location {171.6855 274.960} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[143]} -layer M6 -location {171.6855 287.248} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[144]} -layer M6 -location {171.6855 290.960} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[145]} -layer M6 -location {171.6855 286.608} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[146]} -layer M6 -location {171.6855 284.816} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[147]} -layer M6 -location {171.6855 277.392} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[148]} -layer M6 -location {171.6855 288.400} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[149]} -layer M6 -location {171.6855 282.000} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[14]} -layer M6 -location {171.6855 290.832} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[150]} -layer M6 -location {171.6855 289.424} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[151]} -layer M6 -location {171.6855 286.736} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[152]} -layer M6 -location {171.6855 288.528} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[153]} -layer M6 -location {171.6855 281.616} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[154]} -layer M6 -location {171.6855 267.536} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[155]} -layer M6 -location {171.6855 290.704} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[156]} -layer M6 -location {171.6855 268.176} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[157]} -layer M6 -location {171.6855 268.816} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[158]} -layer M6 -location {171.6855 267.408} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[159]} -layer M6 -location {171.6855 290.576} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[15]} -layer M6 -location {171.6855 290.448} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[160]} -layer M6 -location {171.6855 286.480} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[161]} -layer M6 -location {171.6855 290.320} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[162]} -layer M6 -location {171.6855 280.592} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[163]} -layer M6 -location {171.6855 280.208} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[164]} -layer M6 -location {171.6855 290.192} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[165]} -layer M6 -location {171.6855 290.064} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[166]} -layer M6 -location {171.6855 289.936} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[167]} -layer M6 -location {171.6855 285.328} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[168]} -layer M6 -location {171.6855 289.808} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[169]} -layer M6 -location {171.6855 289.680} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[16]} -layer M6 -location {171.6855 289.552} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[170]} -layer M6 -location {171.6855 270.096} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[171]} -layer M6 -location {171.6855 286.096} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[172]} -layer M6 -location {171.6855 269.456} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[173]} -layer M6 -location {171.6855 270.864} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[174]} -layer M6 -location {171.6855 270.608} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[175]} -layer M6 -location {171.6855 289.296} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[176]} -layer M6 -location {171.6855 289.168} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[177]} -layer M6 -location {171.6855 289.040} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[178]} -layer M6 -location {171.6855 278.928} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[179]} -layer M6 -location {171.6855 279.056} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[17]} -layer M6 -location {171.6855 288.912} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[180]} -layer M6 -location {171.6855 281.872} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[181]} -layer M6 -location {171.6855 288.784} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[182]} -layer M6 -location {171.6855 288.656} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[183]} -layer M6 -location {171.6855 288.272} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[184]} -layer M6 -location {171.6855 288.144} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[185]} -layer M6 -location {171.6855 288.016} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[186]} -layer M6 -location {171.6855 276.368} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[187]} -layer M6 -location {171.6855 287.888} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[188]} -layer M6 -location {171.6855 272.272} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[189]} -layer M6 -location {171.6855 273.680} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[18]} -layer M6 -location {171.6855 287.760} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[190]} -layer M6 -location {171.6855 274.064} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[191]} -layer M6 -location {171.6855 287.632} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[192]} -layer M6 -location {171.6855 287.504} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[193]} -layer M6 -location {171.6855 287.376} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[194]} -layer M6 -location {171.6855 281.360} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[195]} -layer M6 -location {171.6855 282.640} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[196]} -layer M6 -location {171.6855 282.768} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[197]} -layer M6 -location {171.6855 287.120} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[198]} -layer M6 -location {171.6855 285.584} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[199]} -layer M6 -location {171.6855 286.864} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[19]} -layer M6 -location {171.6855 286.352} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[1]} -layer M6 -location {171.6855 286.224} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[200]} -layer M6 -location {171.6855 285.968} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[201]} -layer M6 -location {171.6855 285.840} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[202]} -layer M6 -location {171.6855 271.888} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[203]} -layer M6 -location {171.6855 283.152} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[204]} -layer M6 -location {171.6855 270.480} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[205]} -layer M6 -location {171.6855 272.144} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[206]} -layer M6 -location {171.6855 280.336} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[207]} -layer M6 -location {171.6855 285.712} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[208]} -layer M6 -location {171.6855 285.200} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[209]} -layer M6 -location {171.6855 284.944} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[20]} -layer M6 -location {171.6855 284.688} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[210]} -layer M6 -location {171.6855 284.560} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[211]} -layer M6 -location {171.6855 279.824} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[212]} -layer M6 -location {171.6855 280.080} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[213]} -layer M6 -location {171.6855 283.792} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[214]} -layer M6 -location {171.6855 282.512} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[215]} -layer M6 -location {171.6855 284.432} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[216]} -layer M6 -location {171.6855 284.048} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[217]} -layer M6 -location {171.6855 279.952} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[218]} -layer M6 -location {171.6855 271.504} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[219]} -layer M6 -location {171.6855 281.232} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[21]} -layer M6 -location {171.6855 283.664} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[220]} -layer M6 -location {171.6855 269.584} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[221]} -layer M6 -location {171.6855 270.224} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[222]} -layer M6 -location {171.6855 275.856} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[223]} -layer M6 -location {171.6855 283.536} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[224]} -layer M6 -location {171.6855 283.024} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[225]} -layer M6 -location {171.6855 282.896} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[226]} -layer M6 -location {171.6855 282.384} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[227]} -layer M6 -location {171.6855 282.128} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[228]} -layer M6 -location {171.6855 281.744} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[229]} -layer M6 -location {171.6855 281.488} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[22]} -layer M6 -location {171.6855 281.104} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[230]} -layer M6 -location {171.6855 280.976} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[231]} -layer M6 -location {171.6855 280.848} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[232]} -layer M6 -location {171.6855 280.720} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[233]} -layer M6 -location {171.6855 280.464} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[234]} -layer M6 -location {171.6855 279.696} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[235]} -layer M6 -location {171.6855 279.568} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[236]} -layer M6 -location {171.6855 279.440} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[237]} -layer M6 -location {171.6855 279.312} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[238]} -layer M6 -location {171.6855 279.184} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[239]} -layer M6 -location {171.6855 278.800} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[23]} -layer M6 -location {171.6855 278.672} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[240]} -layer M6 -location {171.6855 278.544} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[241]} -layer M6 -location {171.6855 278.416} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[242]} -layer M6 -location {171.6855 278.288} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[243]} -layer M6 -location {171.6855 278.032} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[244]} -layer M6 -location {171.6855 277.904} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[245]} -layer M6 -location {171.6855 277.776} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[246]} -layer M6 -location {171.6855 277.648} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[247]} -layer M6 -location {171.6855 277.520} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[248]} -layer M6 -location {171.6855 277.264} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[249]} -layer M6 -location {171.6855 277.136} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[24]} -layer M6 -location {171.6855 277.008} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[250]} -layer M6 -location {171.6855 276.880} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[251]} -layer M6 -location {171.6855 276.752} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[252]} -layer M6 -location {171.6855 276.624} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[253]} -layer M6 -location {171.6855 276.496} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[254]} -layer M6 -location {171.6855 276.240} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[255]} -layer M6 -location {171.6855 276.112} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[25]} -layer M6 -location {171.6855 275.984} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[26]} -layer M6 -location {171.6855 275.728} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[27]} -layer M6 -location {171.6855 275.600} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[28]} -layer M6 -location {171.6855 275.472} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[29]} -layer M6 -location {171.6855 275.344} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[2]} -layer M6 -location {171.6855 275.216} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[30]} -layer M6 -location {171.6855 275.088} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[31]} -layer M6 -location {171.6855 274.832} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[32]} -layer M6 -location {171.6855 274.704} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[33]} -layer M6 -location {171.6855 274.576} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[34]} -layer M6 -location {171.6855 274.448} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[35]} -layer M6 -location {171.6855 274.320} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[36]} -layer M6 -location {171.6855 274.192} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[37]} -layer M6 -location {171.6855 273.936} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[38]} -layer M6 -location {171.6855 273.808} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[39]} -layer M6 -location {171.6855 273.552} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[3]} -layer M6 -location {171.6855 273.424} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[40]} -layer M6 -location {171.6855 273.296} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[41]} -layer M6 -location {171.6855 273.168} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[42]} -layer M6 -location {171.6855 273.040} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[43]} -layer M6 -location {171.6855 272.912} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[44]} -layer M6 -location {171.6855 272.784} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[45]} -layer M6 -location {171.6855 272.656} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[46]} -layer M6 -location {171.6855 272.528} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[47]} -layer M6 -location {171.6855 272.400} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[48]} -layer M6 -location {171.6855 272.016} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[49]} -layer M6 -location {171.6855 271.760} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[4]} -layer M6 -location {171.6855 271.632} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[50]} -layer M6 -location {171.6855 271.376} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[51]} -layer M6 -location {171.6855 271.248} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[52]} -layer M6 -location {171.6855 271.120} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[53]} -layer M6 -location {171.6855 270.992} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[54]} -layer M6 -location {171.6855 270.352} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[55]} -layer M6 -location {171.6855 269.968} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[56]} -layer M6 -location {171.6855 269.840} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[57]} -layer M6 -location {171.6855 269.712} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[58]} -layer M6 -location {171.6855 269.200} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[59]} -layer M6 -location {171.6855 269.072} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[5]} -layer M6 -location {171.6855 268.944} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[60]} -layer M6 -location {171.6855 268.688} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[61]} -layer M6 -location {171.6855 268.560} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[62]} -layer M6 -location {171.6855 268.432} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[63]} -layer M6 -location {171.6855 268.304} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[64]} -layer M6 -location {171.6855 268.048} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[65]} -layer M6 -location {171.6855 267.920} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[66]} -layer M6 -location {171.6855 267.792} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[67]} -layer M6 -location {171.6855 267.280} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[68]} -layer M6 -location {171.6855 267.152} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[69]} -layer M6 -location {171.6855 267.024} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[6]} -layer M6 -location {171.6855 266.896} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[70]} -layer M6 -location {171.6855 266.768} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[71]} -layer M6 -location {171.6855 266.640} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[72]} -layer M6 -location {171.6855 266.512} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[73]} -layer M6 -location {171.6855 266.384} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[74]} -layer M6 -location {171.6855 266.256} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[75]} -layer M6 -location {171.6855 266.128} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[76]} -layer M6 -location {171.6855 266.000} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[77]} -layer M6 -location {171.6855 265.872} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[78]} -layer M6 -location {171.6855 265.744} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[79]} -layer M6 -location {171.6855 265.616} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[7]} -layer M6 -location {171.6855 265.488} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[80]} -layer M6 -location {171.6855 265.360} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[81]} -layer M6 -location {171.6855 265.232} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[82]} -layer M6 -location {171.6855 265.104} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[83]} -layer M6 -location {171.6855 264.976} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[84]} -layer M6 -location {171.6855 264.848} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[85]} -layer M6 -location {171.6855 264.720} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[86]} -layer M6 -location {171.6855 264.592} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[87]} -layer M6 -location {171.6855 264.464} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[88]} -layer M6 -location {171.6855 264.336} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[89]} -layer M6 -location {171.6855 264.208} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[8]} -layer M6 -location {171.6855 264.080} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[90]} -layer M6 -location {171.6855 263.952} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[91]} -layer M6 -location {171.6855 263.824} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[92]} -layer M6 -location {171.6855 263.696} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[93]} -layer M6 -location {171.6855 263.568} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[94]} -layer M6 -location {171.6855 263.440} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[95]} -layer M6 -location {171.6855 263.312} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[96]} -layer M6 -location {171.6855 263.184} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[97]} -layer M6 -location {171.6855 263.056} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[98]} -layer M6 -location {171.6855 262.928} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[99]} -layer M6 -location {171.6855 262.800} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_data[9]} -layer M6 -location {171.6855 262.672} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_last} -layer M6 -location {171.6855 262.544} -pin_size {0.069 0.032}
-place_pin -pin_name {rw1_valid} -layer M6 -location {171.6855 262.416} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[0]} -layer M6 -location {171.6855 46.992} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[100]} -layer M6 -location {171.6855 47.120} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[101]} -layer M6 -location {171.6855 47.248} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[102]} -layer M6 -location {171.6855 47.376} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[103]} -layer M6 -location {171.6855 47.504} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[104]} -layer M6 -location {171.6855 47.632} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[105]} -layer M6 -location {171.6855 47.760} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[106]} -layer M6 -location {171.6855 47.888} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[107]} -layer M6 -location {171.6855 48.016} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[108]} -layer M6 -location {171.6855 48.144} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[109]} -layer M6 -location {171.6855 48.272} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[10]} -layer M6 -location {171.6855 48.400} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[110]} -layer M6 -location {171.6855 48.528} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[111]} -layer M6 -location {171.6855 48.656} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[112]} -layer M6 -location {171.6855 48.784} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[113]} -layer M6 -location {171.6855 48.912} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[114]} -layer M6 -location {171.6855 49.040} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[115]} -layer M6 -location {171.6855 49.168} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[116]} -layer M6 -location {171.6855 49.296} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[117]} -layer M6 -location {171.6855 49.424} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[118]} -layer M6 -location {171.6855 49.552} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[119]} -layer M6 -location {171.6855 49.680} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[11]} -layer M6 -location {171.6855 49.808} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[120]} -layer M6 -location {171.6855 49.936} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[121]} -layer M6 -location {171.6855 50.064} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[122]} -layer M6 -location {171.6855 50.192} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[123]} -layer M6 -location {171.6855 50.320} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[124]} -layer M6 -location {171.6855 50.448} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[125]} -layer M6 -location {171.6855 50.576} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[126]} -layer M6 -location {171.6855 50.704} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[127]} -layer M6 -location {171.6855 50.832} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[128]} -layer M6 -location {171.6855 50.960} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[129]} -layer M6 -location {171.6855 58.640} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[12]} -layer M6 -location {171.6855 51.088} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[130]} -layer M6 -location {171.6855 51.472} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[131]} -layer M6 -location {171.6855 65.168} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[132]} -layer M6 -location {171.6855 52.880} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[133]} -layer M6 -location {171.6855 59.280} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[134]} -layer M6 -location {171.6855 58.256} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[135]} -layer M6 -location {171.6855 60.688} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[136]} -layer M6 -location {171.6855 56.976} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[137]} -layer M6 -location {171.6855 54.288} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[138]} -layer M6 -location {171.6855 77.200} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[139]} -layer M6 -location {171.6855 51.216} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[13]} -layer M6 -location {171.6855 51.344} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[140]} -layer M6 -location {171.6855 76.304} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[141]} -layer M6 -location {171.6855 72.208} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[142]} -layer M6 -location {171.6855 67.600} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[143]} -layer M6 -location {171.6855 51.600} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[144]} -layer M6 -location {171.6855 51.728} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[145]} -layer M6 -location {171.6855 55.952} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[146]} -layer M6 -location {171.6855 51.856} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[147]} -layer M6 -location {171.6855 68.112} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[148]} -layer M6 -location {171.6855 51.984} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[149]} -layer M6 -location {171.6855 56.592} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[14]} -layer M6 -location {171.6855 52.112} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[150]} -layer M6 -location {171.6855 52.240} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[151]} -layer M6 -location {171.6855 55.696} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[152]} -layer M6 -location {171.6855 53.648} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[153]} -layer M6 -location {171.6855 53.904} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[154]} -layer M6 -location {171.6855 75.536} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[155]} -layer M6 -location {171.6855 52.368} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[156]} -layer M6 -location {171.6855 74.384} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[157]} -layer M6 -location {171.6855 73.616} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[158]} -layer M6 -location {171.6855 75.664} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[159]} -layer M6 -location {171.6855 52.496} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[15]} -layer M6 -location {171.6855 52.624} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[160]} -layer M6 -location {171.6855 55.440} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[161]} -layer M6 -location {171.6855 52.752} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[162]} -layer M6 -location {171.6855 61.712} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[163]} -layer M6 -location {171.6855 63.760} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[164]} -layer M6 -location {171.6855 53.008} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[165]} -layer M6 -location {171.6855 53.136} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[166]} -layer M6 -location {171.6855 53.264} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[167]} -layer M6 -location {171.6855 53.392} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[168]} -layer M6 -location {171.6855 53.520} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[169]} -layer M6 -location {171.6855 53.776} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[16]} -layer M6 -location {171.6855 54.032} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[170]} -layer M6 -location {171.6855 77.840} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[171]} -layer M6 -location {171.6855 54.160} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[172]} -layer M6 -location {171.6855 74.896} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[173]} -layer M6 -location {171.6855 73.488} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[174]} -layer M6 -location {171.6855 73.872} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[175]} -layer M6 -location {171.6855 54.416} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[176]} -layer M6 -location {171.6855 54.544} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[177]} -layer M6 -location {171.6855 54.672} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[178]} -layer M6 -location {171.6855 58.768} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[179]} -layer M6 -location {171.6855 63.376} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[17]} -layer M6 -location {171.6855 54.800} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[180]} -layer M6 -location {171.6855 55.056} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[181]} -layer M6 -location {171.6855 54.928} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[182]} -layer M6 -location {171.6855 55.184} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[183]} -layer M6 -location {171.6855 55.312} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[184]} -layer M6 -location {171.6855 55.568} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[185]} -layer M6 -location {171.6855 55.824} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[186]} -layer M6 -location {171.6855 67.984} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[187]} -layer M6 -location {171.6855 56.080} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[188]} -layer M6 -location {171.6855 73.232} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[189]} -layer M6 -location {171.6855 71.440} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[18]} -layer M6 -location {171.6855 56.208} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[190]} -layer M6 -location {171.6855 69.776} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[191]} -layer M6 -location {171.6855 56.336} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[192]} -layer M6 -location {171.6855 56.464} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[193]} -layer M6 -location {171.6855 56.720} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[194]} -layer M6 -location {171.6855 56.848} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[195]} -layer M6 -location {171.6855 59.792} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[196]} -layer M6 -location {171.6855 57.104} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[197]} -layer M6 -location {171.6855 57.232} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[198]} -layer M6 -location {171.6855 57.360} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[199]} -layer M6 -location {171.6855 57.488} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[19]} -layer M6 -location {171.6855 57.616} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[1]} -layer M6 -location {171.6855 57.744} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[200]} -layer M6 -location {171.6855 57.872} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[201]} -layer M6 -location {171.6855 58.000} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[202]} -layer M6 -location {171.6855 71.312} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[203]} -layer M6 -location {171.6855 58.128} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[204]} -layer M6 -location {171.6855 72.976} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[205]} -layer M6 -location {171.6855 74.256} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[206]} -layer M6 -location {171.6855 58.384} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[207]} -layer M6 -location {171.6855 58.512} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[208]} -layer M6 -location {171.6855 58.896} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[209]} -layer M6 -location {171.6855 59.024} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[20]} -layer M6 -location {171.6855 59.152} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[210]} -layer M6 -location {171.6855 59.408} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[211]} -layer M6 -location {171.6855 64.016} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[212]} -layer M6 -location {171.6855 62.736} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[213]} -layer M6 -location {171.6855 59.536} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[214]} -layer M6 -location {171.6855 60.304} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[215]} -layer M6 -location {171.6855 59.664} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[216]} -layer M6 -location {171.6855 59.920} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[217]} -layer M6 -location {171.6855 60.048} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[218]} -layer M6 -location {171.6855 75.920} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[219]} -layer M6 -location {171.6855 60.176} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[21]} -layer M6 -location {171.6855 60.432} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[220]} -layer M6 -location {171.6855 72.720} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[221]} -layer M6 -location {171.6855 76.944} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[222]} -layer M6 -location {171.6855 67.472} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[223]} -layer M6 -location {171.6855 60.560} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[224]} -layer M6 -location {171.6855 60.816} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[225]} -layer M6 -location {171.6855 60.944} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[226]} -layer M6 -location {171.6855 61.072} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[227]} -layer M6 -location {171.6855 61.200} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[228]} -layer M6 -location {171.6855 61.328} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[229]} -layer M6 -location {171.6855 61.456} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[22]} -layer M6 -location {171.6855 61.584} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[230]} -layer M6 -location {171.6855 61.840} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[231]} -layer M6 -location {171.6855 61.968} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[232]} -layer M6 -location {171.6855 62.096} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[233]} -layer M6 -location {171.6855 62.224} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[234]} -layer M6 -location {171.6855 62.352} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[235]} -layer M6 -location {171.6855 62.480} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[236]} -layer M6 -location {171.6855 62.608} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[237]} -layer M6 -location {171.6855 62.864} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[238]} -layer M6 -location {171.6855 62.992} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[239]} -layer M6 -location {171.6855 63.120} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[23]} -layer M6 -location {171.6855 63.248} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[240]} -layer M6 -location {171.6855 63.504} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[241]} -layer M6 -location {171.6855 63.632} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[242]} -layer M6 -location {171.6855 63.888} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[243]} -layer M6 -location {171.6855 64.144} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[244]} -layer M6 -location {171.6855 64.272} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[245]} -layer M6 -location {171.6855 64.400} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[246]} -layer M6 -location {171.6855 64.528} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[247]} -layer M6 -location {171.6855 64.656} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[248]} -layer M6 -location {171.6855 64.784} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[249]} -layer M6 -location {171.6855 64.912} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[24]} -layer M6 -location {171.6855 65.040} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[250]} -layer M6 -location {171.6855 65.296} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[251]} -layer M6 -location {171.6855 65.424} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[252]} -layer M6 -location {171.6855 65.552} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[253]} -layer M6 -location {171.6855 65.680} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[254]} -layer M6 -location {171.6855 65.808} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[255]} -layer M6 -location {171.6855 65.936} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[25]} -layer M6 -location {171.6855 66.064} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[26]} -layer M6 -location {171.6855 66.192} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[27]} -layer M6 -location {171.6855 66.320} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[28]} -layer M6 -location {171.6855 66.448} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[29]} -layer M6 -location {171.6855 66.576} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[2]} -layer M6 -location {171.6855 66.704} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[30]} -layer M6 -location {171.6855 66.832} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[31]} -layer M6 -location {171.6855 66.960} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[32]} -layer M6 -location {171.6855 67.088} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[33]} -layer M6 -location {171.6855 67.216} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[34]} -layer M6 -location {171.6855 67.344} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[35]} -layer M6 -location {171.6855 67.728} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[36]} -layer M6 -location {171.6855 67.856} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[37]} -layer M6 -location {171.6855 68.240} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[38]} -layer M6 -location {171.6855 68.368} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[39]} -layer M6 -location {171.6855 68.496} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[3]} -layer M6 -location {171.6855 68.624} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[40]} -layer M6 -location {171.6855 68.752} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[41]} -layer M6 -location {171.6855 68.880} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[42]} -layer M6 -location {171.6855 69.008} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[43]} -layer M6 -location {171.6855 69.136} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[44]} -layer M6 -location {171.6855 69.264} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[45]} -layer M6 -location {171.6855 69.392} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[46]} -layer M6 -location {171.6855 69.520} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[47]} -layer M6 -location {171.6855 69.648} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[48]} -layer M6 -location {171.6855 69.904} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[49]} -layer M6 -location {171.6855 70.032} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[4]} -layer M6 -location {171.6855 70.160} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[50]} -layer M6 -location {171.6855 70.288} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[51]} -layer M6 -location {171.6855 70.416} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[52]} -layer M6 -location {171.6855 70.544} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[53]} -layer M6 -location {171.6855 70.672} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[54]} -layer M6 -location {171.6855 70.800} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[55]} -layer M6 -location {171.6855 70.928} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[56]} -layer M6 -location {171.6855 71.056} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[57]} -layer M6 -location {171.6855 71.184} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[58]} -layer M6 -location {171.6855 71.568} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[59]} -layer M6 -location {171.6855 71.696} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[5]} -layer M6 -location {171.6855 71.824} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[60]} -layer M6 -location {171.6855 71.952} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[61]} -layer M6 -location {171.6855 72.080} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[62]} -layer M6 -location {171.6855 72.336} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[63]} -layer M6 -location {171.6855 72.464} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[64]} -layer M6 -location {171.6855 72.592} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[65]} -layer M6 -location {171.6855 72.848} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[66]} -layer M6 -location {171.6855 73.104} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[67]} -layer M6 -location {171.6855 73.360} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[68]} -layer M6 -location {171.6855 73.744} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[69]} -layer M6 -location {171.6855 74.000} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[6]} -layer M6 -location {171.6855 74.128} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[70]} -layer M6 -location {171.6855 74.512} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[71]} -layer M6 -location {171.6855 74.640} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[72]} -layer M6 -location {171.6855 74.768} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[73]} -layer M6 -location {171.6855 75.024} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[74]} -layer M6 -location {171.6855 75.152} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[75]} -layer M6 -location {171.6855 75.280} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[76]} -layer M6 -location {171.6855 75.408} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[77]} -layer M6 -location {171.6855 75.792} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[78]} -layer M6 -location {171.6855 76.048} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[79]} -layer M6 -location {171.6855 76.176} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[7]} -layer M6 -location {171.6855 76.432} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[80]} -layer M6 -location {171.6855 76.560} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[81]} -layer M6 -location {171.6855 76.688} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[82]} -layer M6 -location {171.6855 76.816} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[83]} -layer M6 -location {171.6855 77.072} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[84]} -layer M6 -location {171.6855 77.328} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[85]} -layer M6 -location {171.6855 77.456} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[86]} -layer M6 -location {171.6855 77.584} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[87]} -layer M6 -location {171.6855 77.712} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[88]} -layer M6 -location {171.6855 77.968} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[89]} -layer M6 -location {171.6855 78.096} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[8]} -layer M6 -location {171.6855 78.224} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[90]} -layer M6 -location {171.6855 78.352} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[91]} -layer M6 -location {171.6855 78.480} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[92]} -layer M6 -location {171.6855 78.608} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[93]} -layer M6 -location {171.6855 78.736} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[94]} -layer M6 -location {171.6855 78.864} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[95]} -layer M6 -location {171.6855 78.992} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[96]} -layer M6 -location {171.6855 79.120} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[97]} -layer M6 -location {171.6855 79.248} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[98]} -layer M6 -location {171.6855 79.376} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[99]} -layer M6 -location {171.6855 79.504} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_data[9]} -layer M6 -location {171.6855 79.632} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_last} -layer M6 -location {171.6855 79.760} -pin_size {0.069 0.032}
-place_pin -pin_name {rw2_valid} -layer M6 -location {171.6855 79.888} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[0]} -layer M6 -location {171.6855 44.048} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[100]} -layer M6 -location {171.6855 11.408} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[101]} -layer M6 -location {171.6855 11.152} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[102]} -layer M6 -location {171.6855 5.776} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[103]} -layer M6 -location {171.6855 5.392} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[104]} -layer M6 -location {171.6855 2.064} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[105]} -layer M6 -location {171.6855 11.536} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[106]} -layer M6 -location {171.6855 27.920} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[107]} -layer M6 -location {171.6855 3.088} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[108]} -layer M6 -location {171.6855 1.040} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[109]} -layer M6 -location {171.6855 1.168} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[10]} -layer M6 -location {171.6855 31.120} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[110]} -layer M6 -location {171.6855 1.296} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[111]} -layer M6 -location {171.6855 3.856} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[112]} -layer M6 -location {171.6855 3.728} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[113]} -layer M6 -location {171.6855 28.048} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[114]} -layer M6 -location {171.6855 5.008} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[115]} -layer M6 -location {171.6855 5.904} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[116]} -layer M6 -location {171.6855 8.208} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[117]} -layer M6 -location {171.6855 2.832} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[118]} -layer M6 -location {171.6855 15.120} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[119]} -layer M6 -location {171.6855 12.304} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[11]} -layer M6 -location {171.6855 28.816} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[120]} -layer M6 -location {171.6855 12.176} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[121]} -layer M6 -location {171.6855 8.080} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[122]} -layer M6 -location {171.6855 7.824} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[123]} -layer M6 -location {171.6855 10.256} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[124]} -layer M6 -location {171.6855 15.248} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[125]} -layer M6 -location {171.6855 13.456} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[126]} -layer M6 -location {171.6855 15.888} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[127]} -layer M6 -location {171.6855 16.016} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[128]} -layer M6 -location {171.6855 46.864} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[129]} -layer M6 -location {171.6855 46.736} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[12]} -layer M6 -location {171.6855 36.240} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[130]} -layer M6 -location {171.6855 46.608} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[131]} -layer M6 -location {171.6855 46.480} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[132]} -layer M6 -location {171.6855 46.352} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[133]} -layer M6 -location {171.6855 46.224} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[134]} -layer M6 -location {171.6855 46.096} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[135]} -layer M6 -location {171.6855 45.968} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[136]} -layer M6 -location {171.6855 45.840} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[137]} -layer M6 -location {171.6855 45.712} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[138]} -layer M6 -location {171.6855 45.584} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[139]} -layer M6 -location {171.6855 45.456} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[13]} -layer M6 -location {171.6855 37.008} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[140]} -layer M6 -location {171.6855 45.328} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[141]} -layer M6 -location {171.6855 45.200} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[142]} -layer M6 -location {171.6855 45.072} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[143]} -layer M6 -location {171.6855 44.944} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[144]} -layer M6 -location {171.6855 44.816} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[145]} -layer M6 -location {171.6855 44.688} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[146]} -layer M6 -location {171.6855 44.560} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[147]} -layer M6 -location {171.6855 44.432} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[148]} -layer M6 -location {171.6855 44.304} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[149]} -layer M6 -location {171.6855 44.176} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[14]} -layer M6 -location {171.6855 31.760} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[150]} -layer M6 -location {171.6855 43.920} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[151]} -layer M6 -location {171.6855 43.792} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[152]} -layer M6 -location {171.6855 43.664} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[153]} -layer M6 -location {171.6855 43.536} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[154]} -layer M6 -location {171.6855 43.408} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[155]} -layer M6 -location {171.6855 43.280} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[156]} -layer M6 -location {171.6855 43.152} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[157]} -layer M6 -location {171.6855 43.024} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[158]} -layer M6 -location {171.6855 42.896} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[159]} -layer M6 -location {171.6855 42.768} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[15]} -layer M6 -location {171.6855 35.344} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[160]} -layer M6 -location {171.6855 42.640} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[161]} -layer M6 -location {171.6855 42.512} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[162]} -layer M6 -location {171.6855 42.384} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[163]} -layer M6 -location {171.6855 42.256} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[164]} -layer M6 -location {171.6855 42.128} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[165]} -layer M6 -location {171.6855 42.000} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[166]} -layer M6 -location {171.6855 41.872} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[167]} -layer M6 -location {171.6855 41.744} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[168]} -layer M6 -location {171.6855 41.616} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[169]} -layer M6 -location {171.6855 41.488} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[16]} -layer M6 -location {171.6855 35.216} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[170]} -layer M6 -location {171.6855 41.360} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[171]} -layer M6 -location {171.6855 41.232} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[172]} -layer M6 -location {171.6855 41.104} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[173]} -layer M6 -location {171.6855 40.976} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[174]} -layer M6 -location {171.6855 40.848} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[175]} -layer M6 -location {171.6855 40.720} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[176]} -layer M6 -location {171.6855 40.592} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[177]} -layer M6 -location {171.6855 40.464} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[178]} -layer M6 -location {171.6855 40.336} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[179]} -layer M6 -location {171.6855 40.208} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[17]} -layer M6 -location {171.6855 37.904} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[180]} -layer M6 -location {171.6855 40.080} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[181]} -layer M6 -location {171.6855 39.952} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[182]} -layer M6 -location {171.6855 39.824} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[183]} -layer M6 -location {171.6855 39.696} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[184]} -layer M6 -location {171.6855 39.568} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[185]} -layer M6 -location {171.6855 39.440} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[186]} -layer M6 -location {171.6855 39.312} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[187]} -layer M6 -location {171.6855 39.184} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[188]} -layer M6 -location {171.6855 39.056} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[189]} -layer M6 -location {171.6855 38.928} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[18]} -layer M6 -location {171.6855 34.320} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[190]} -layer M6 -location {171.6855 38.800} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[191]} -layer M6 -location {171.6855 38.672} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[192]} -layer M6 -location {171.6855 38.544} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[193]} -layer M6 -location {171.6855 38.416} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[194]} -layer M6 -location {171.6855 38.288} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[195]} -layer M6 -location {171.6855 38.160} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[196]} -layer M6 -location {171.6855 38.032} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[197]} -layer M6 -location {171.6855 37.776} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[198]} -layer M6 -location {171.6855 37.648} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[199]} -layer M6 -location {171.6855 37.520} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[19]} -layer M6 -location {171.6855 32.528} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[1]} -layer M6 -location {171.6855 37.392} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[200]} -layer M6 -location {171.6855 37.264} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[201]} -layer M6 -location {171.6855 37.136} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[202]} -layer M6 -location {171.6855 36.880} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[203]} -layer M6 -location {171.6855 36.752} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[204]} -layer M6 -location {171.6855 36.624} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[205]} -layer M6 -location {171.6855 36.496} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[206]} -layer M6 -location {171.6855 36.368} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[207]} -layer M6 -location {171.6855 36.112} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[208]} -layer M6 -location {171.6855 35.984} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[209]} -layer M6 -location {171.6855 35.856} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[20]} -layer M6 -location {171.6855 35.728} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[210]} -layer M6 -location {171.6855 35.600} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[211]} -layer M6 -location {171.6855 35.472} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[212]} -layer M6 -location {171.6855 35.088} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[213]} -layer M6 -location {171.6855 34.960} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[214]} -layer M6 -location {171.6855 34.832} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[215]} -layer M6 -location {171.6855 34.704} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[216]} -layer M6 -location {171.6855 34.576} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[217]} -layer M6 -location {171.6855 34.448} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[218]} -layer M6 -location {171.6855 34.192} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[219]} -layer M6 -location {171.6855 34.064} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[21]} -layer M6 -location {171.6855 33.936} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[220]} -layer M6 -location {171.6855 33.808} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[221]} -layer M6 -location {171.6855 33.680} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[222]} -layer M6 -location {171.6855 33.552} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[223]} -layer M6 -location {171.6855 33.424} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[224]} -layer M6 -location {171.6855 10.896} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[225]} -layer M6 -location {171.6855 1.424} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[226]} -layer M6 -location {171.6855 1.808} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[227]} -layer M6 -location {171.6855 7.056} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[228]} -layer M6 -location {171.6855 6.288} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[229]} -layer M6 -location {171.6855 4.112} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[22]} -layer M6 -location {171.6855 33.296} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[230]} -layer M6 -location {171.6855 4.880} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[231]} -layer M6 -location {171.6855 1.936} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[232]} -layer M6 -location {171.6855 5.648} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[233]} -layer M6 -location {171.6855 2.192} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[234]} -layer M6 -location {171.6855 14.352} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[235]} -layer M6 -location {171.6855 4.368} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[236]} -layer M6 -location {171.6855 4.496} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[237]} -layer M6 -location {171.6855 1.552} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[238]} -layer M6 -location {171.6855 1.680} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[239]} -layer M6 -location {171.6855 6.544} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[23]} -layer M6 -location {171.6855 33.168} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[240]} -layer M6 -location {171.6855 2.320} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[241]} -layer M6 -location {171.6855 9.744} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[242]} -layer M6 -location {171.6855 2.960} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[243]} -layer M6 -location {171.6855 4.240} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[244]} -layer M6 -location {171.6855 2.576} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[245]} -layer M6 -location {171.6855 2.448} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[246]} -layer M6 -location {171.6855 14.992} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[247]} -layer M6 -location {171.6855 6.416} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[248]} -layer M6 -location {171.6855 7.952} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[249]} -layer M6 -location {171.6855 9.360} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[24]} -layer M6 -location {171.6855 33.040} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[250]} -layer M6 -location {171.6855 10.640} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[251]} -layer M6 -location {171.6855 7.696} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[252]} -layer M6 -location {171.6855 14.224} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[253]} -layer M6 -location {171.6855 10.000} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[254]} -layer M6 -location {171.6855 10.768} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[255]} -layer M6 -location {171.6855 16.272} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[25]} -layer M6 -location {171.6855 32.912} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[26]} -layer M6 -location {171.6855 32.784} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[27]} -layer M6 -location {171.6855 32.656} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[28]} -layer M6 -location {171.6855 32.400} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[29]} -layer M6 -location {171.6855 32.272} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[2]} -layer M6 -location {171.6855 32.144} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[30]} -layer M6 -location {171.6855 32.016} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[31]} -layer M6 -location {171.6855 31.888} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[32]} -layer M6 -location {171.6855 31.632} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[33]} -layer M6 -location {171.6855 31.504} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[34]} -layer M6 -location {171.6855 31.376} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[35]} -layer M6 -location {171.6855 31.248} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[36]} -layer M6 -location {171.6855 30.992} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[37]} -layer M6 -location {171.6855 30.864} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[38]} -layer M6 -location {171.6855 30.736} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[39]} -layer M6 -location {171.6855 30.608} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[3]} -layer M6 -location {171.6855 30.480} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[40]} -layer M6 -location {171.6855 30.352} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[41]} -layer M6 -location {171.6855 30.224} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[42]} -layer M6 -location {171.6855 30.096} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[43]} -layer M6 -location {171.6855 29.968} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[44]} -layer M6 -location {171.6855 29.840} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[45]} -layer M6 -location {171.6855 29.712} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[46]} -layer M6 -location {171.6855 29.584} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[47]} -layer M6 -location {171.6855 29.456} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[48]} -layer M6 -location {171.6855 29.328} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[49]} -layer M6 -location {171.6855 29.200} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[4]} -layer M6 -location {171.6855 29.072} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[50]} -layer M6 -location {171.6855 28.944} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[51]} -layer M6 -location {171.6855 28.688} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[52]} -layer M6 -location {171.6855 28.560} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[53]} -layer M6 -location {171.6855 28.432} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[54]} -layer M6 -location {171.6855 28.304} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[55]} -layer M6 -location {171.6855 28.176} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[56]} -layer M6 -location {171.6855 27.792} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[57]} -layer M6 -location {171.6855 27.664} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[58]} -layer M6 -location {171.6855 27.536} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[59]} -layer M6 -location {171.6855 27.408} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[5]} -layer M6 -location {171.6855 27.280} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[60]} -layer M6 -location {171.6855 27.152} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[61]} -layer M6 -location {171.6855 27.024} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[62]} -layer M6 -location {171.6855 26.896} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[63]} -layer M6 -location {171.6855 26.768} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[64]} -layer M6 -location {171.6855 26.640} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[65]} -layer M6 -location {171.6855 26.512} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[66]} -layer M6 -location {171.6855 26.384} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[67]} -layer M6 -location {171.6855 26.256} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[68]} -layer M6 -location {171.6855 26.128} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[69]} -layer M6 -location {171.6855 26.000} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[6]} -layer M6 -location {171.6855 25.872} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[70]} -layer M6 -location {171.6855 25.744} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[71]} -layer M6 -location {171.6855 25.616} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[72]} -layer M6 -location {171.6855 25.488} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[73]} -layer M6 -location {171.6855 25.360} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[74]} -layer M6 -location {171.6855 25.232} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[75]} -layer M6 -location {171.6855 25.104} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[76]} -layer M6 -location {171.6855 24.976} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[77]} -layer M6 -location {171.6855 24.848} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[78]} -layer M6 -location {171.6855 24.720} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[79]} -layer M6 -location {171.6855 24.592} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[7]} -layer M6 -location {171.6855 24.464} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[80]} -layer M6 -location {171.6855 24.336} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[81]} -layer M6 -location {171.6855 24.208} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[82]} -layer M6 -location {171.6855 24.080} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[83]} -layer M6 -location {171.6855 23.952} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[84]} -layer M6 -location {171.6855 23.824} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[85]} -layer M6 -location {171.6855 23.696} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[86]} -layer M6 -location {171.6855 23.568} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[87]} -layer M6 -location {171.6855 23.440} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[88]} -layer M6 -location {171.6855 23.312} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[89]} -layer M6 -location {171.6855 23.184} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[8]} -layer M6 -location {171.6855 23.056} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[90]} -layer M6 -location {171.6855 22.928} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[91]} -layer M6 -location {171.6855 22.800} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[92]} -layer M6 -location {171.6855 22.672} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[93]} -layer M6 -location {171.6855 22.544} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[94]} -layer M6 -location {171.6855 22.416} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[95]} -layer M6 -location {171.6855 22.288} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[96]} -layer M6 -location {171.6855 22.160} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[97]} -layer M6 -location {171.6855 13.072} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[98]} -layer M6 -location {171.6855 11.920} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[99]} -layer M6 -location {171.6855 2.704} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_data[9]} -layer M6 -location {171.6855 22.032} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_last} -layer M6 -location {171.6855 21.904} -pin_size {0.069 0.032}
-place_pin -pin_name {rw3_valid} -layer M6 -location {171.6855 21.776} -pin_size {0.069 0.032}
-place_pin -pin_name {scan_en} -layer M7 -location {89.872 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_in[0]} -layer M7 -location {78.224 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_in[10]} -layer M7 -location {78.352 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_in[11]} -layer M7 -location {78.480 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_in[12]} -layer M7 -location {101.904 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_in[13]} -layer M7 -location {101.776 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_in[14]} -layer M7 -location {101.648 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_in[15]} -layer M7 -location {102.032 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_in[16]} -layer M7 -location {84.240 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_in[17]} -layer M7 -location {84.624 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_in[18]} -layer M7 -location {84.112 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_in[19]} -layer M7 -location {84.880 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_in[1]} -layer M7 -location {78.608 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_in[20]} -layer M7 -location {78.736 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_in[21]} -layer M7 -location {78.864 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_in[22]} -layer M7 -location {78.992 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_in[23]} -layer M7 -location {132.112 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_in[24]} -layer M7 -location {79.120 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_in[25]} -layer M7 -location {79.248 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_in[2]} -layer M7 -location {79.376 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_in[3]} -layer M7 -location {79.504 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_in[4]} -layer M7 -location {102.160 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_in[5]} -layer M7 -location {102.288 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_in[6]} -layer M7 -location {102.416 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_in[7]} -layer M7 -location {101.520 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_in[8]} -layer M7 -location {79.632 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_in[9]} -layer M7 -location {79.760 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_out[0]} -layer M7 -location {79.888 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_out[10]} -layer M7 -location {80.016 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_out[11]} -layer M7 -location {80.144 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_out[12]} -layer M7 -location {101.392 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_out[13]} -layer M7 -location {101.264 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_out[14]} -layer M7 -location {101.136 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_out[15]} -layer M7 -location {101.008 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_out[16]} -layer M7 -location {84.752 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_out[17]} -layer M7 -location {84.368 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_out[18]} -layer M7 -location {85.008 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_out[19]} -layer M7 -location {80.272 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_out[1]} -layer M7 -location {80.400 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_out[20]} -layer M7 -location {80.528 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_out[21]} -layer M7 -location {84.496 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_out[22]} -layer M7 -location {131.984 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_out[23]} -layer M7 -location {80.656 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_out[24]} -layer M7 -location {80.784 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_out[25]} -layer M7 -location {80.912 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_out[2]} -layer M7 -location {81.040 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_out[3]} -layer M7 -location {81.168 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_out[4]} -layer M7 -location {100.880 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_out[5]} -layer M7 -location {100.752 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_out[6]} -layer M7 -location {100.624 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_out[7]} -layer M7 -location {100.496 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_out[8]} -layer M7 -location {81.296 342.8655} -pin_size {0.032 0.069}
-place_pin -pin_name {scan_out[9]} -layer M7 -location {81.424 342.8655} -pin_size {0.032 0.069}
+# do not edit by hand. Each entry: pin, layer, x1 y1 x2 y2 in um.
+set ::pin_map {
+  {ahb_haddr[0]} M7 62.464 342.831 62.496 342.9
+  {ahb_haddr[1]} M7 62.592 342.831 62.624 342.9
+  {ahb_haddr[2]} M7 62.976 342.831 63.008 342.9
+  {ahb_haddr[3]} M7 63.104 342.831 63.136 342.9
+  {ahb_haddr[4]} M7 62.848 342.831 62.88 342.9
+  {ahb_haddr[5]} M7 62.336 342.831 62.368 342.9
+  {ahb_haddr[6]} M7 62.208 342.831 62.24 342.9
+  {ahb_haddr[7]} M7 62.08 342.831 62.112 342.9
+  {ahb_hrdata[0]} M7 36.864 342.831 36.896 342.9
+  {ahb_hrdata[10]} M7 51.712 342.831 51.744 342.9
+  {ahb_hrdata[11]} M7 53.376 342.831 53.408 342.9
+  {ahb_hrdata[12]} M7 47.36 342.831 47.392 342.9
+  {ahb_hrdata[13]} M7 57.6 342.831 57.632 342.9
+  {ahb_hrdata[14]} M7 39.424 342.831 39.456 342.9
+  {ahb_hrdata[15]} M7 32.768 342.831 32.8 342.9
+  {ahb_hrdata[16]} M7 41.6 342.831 41.632 342.9
+  {ahb_hrdata[17]} M7 25.984 342.831 26.016 342.9
+  {ahb_hrdata[18]} M7 23.936 342.831 23.968 342.9
+  {ahb_hrdata[19]} M7 38.784 342.831 38.816 342.9
+  {ahb_hrdata[1]} M7 60.288 342.831 60.32 342.9
+  {ahb_hrdata[20]} M7 29.44 342.831 29.472 342.9
+  {ahb_hrdata[21]} M7 44.032 342.831 44.064 342.9
+  {ahb_hrdata[22]} M7 62.72 342.831 62.752 342.9
+  {ahb_hrdata[23]} M7 47.872 342.831 47.904 342.9
+  {ahb_hrdata[24]} M7 57.856 342.831 57.888 342.9
+  {ahb_hrdata[25]} M7 61.824 342.831 61.856 342.9
+  {ahb_hrdata[26]} M7 38.912 342.831 38.944 342.9
+  {ahb_hrdata[27]} M7 43.392 342.831 43.424 342.9
+  {ahb_hrdata[28]} M7 52.864 342.831 52.896 342.9
+  {ahb_hrdata[29]} M7 53.632 342.831 53.664 342.9
+  {ahb_hrdata[2]} M7 60.416 342.831 60.448 342.9
+  {ahb_hrdata[30]} M7 61.952 342.831 61.984 342.9
+  {ahb_hrdata[31]} M7 33.92 342.831 33.952 342.9
+  {ahb_hrdata[3]} M7 47.744 342.831 47.776 342.9
+  {ahb_hrdata[4]} M7 31.616 342.831 31.648 342.9
+  {ahb_hrdata[5]} M7 19.072 342.831 19.104 342.9
+  {ahb_hrdata[6]} M7 35.072 342.831 35.104 342.9
+  {ahb_hrdata[7]} M7 53.12 342.831 53.152 342.9
+  {ahb_hrdata[8]} M7 34.56 342.831 34.592 342.9
+  {ahb_hrdata[9]} M7 40.32 342.831 40.352 342.9
+  {ahb_hready} M7 12.16 342.831 12.192 342.9
+  {ahb_hreadyout} M7 61.056 342.831 61.088 342.9
+  {ahb_hresp} M7 14.976 342.831 15.008 342.9
+  {ahb_hsel} M7 12.288 342.831 12.32 342.9
+  {ahb_hsize[0]} M7 61.568 342.831 61.6 342.9
+  {ahb_hsize[1]} M7 61.696 342.831 61.728 342.9
+  {ahb_hsize[2]} M7 61.44 342.831 61.472 342.9
+  {ahb_htrans[0]} M7 12.544 342.831 12.576 342.9
+  {ahb_htrans[1]} M7 12.416 342.831 12.448 342.9
+  {ahb_hwdata[0]} M7 60.672 342.831 60.704 342.9
+  {ahb_hwdata[10]} M7 66.048 342.831 66.08 342.9
+  {ahb_hwdata[11]} M7 63.488 342.831 63.52 342.9
+  {ahb_hwdata[12]} M7 65.92 342.831 65.952 342.9
+  {ahb_hwdata[13]} M7 65.792 342.831 65.824 342.9
+  {ahb_hwdata[14]} M7 65.664 342.831 65.696 342.9
+  {ahb_hwdata[15]} M7 65.536 342.831 65.568 342.9
+  {ahb_hwdata[16]} M7 60.544 342.831 60.576 342.9
+  {ahb_hwdata[17]} M7 60.16 342.831 60.192 342.9
+  {ahb_hwdata[18]} M7 63.232 342.831 63.264 342.9
+  {ahb_hwdata[19]} M7 64.384 342.831 64.416 342.9
+  {ahb_hwdata[1]} M7 60.8 342.831 60.832 342.9
+  {ahb_hwdata[20]} M7 64.256 342.831 64.288 342.9
+  {ahb_hwdata[21]} M7 64.128 342.831 64.16 342.9
+  {ahb_hwdata[22]} M7 65.408 342.831 65.44 342.9
+  {ahb_hwdata[23]} M7 64 342.831 64.032 342.9
+  {ahb_hwdata[24]} M7 65.28 342.831 65.312 342.9
+  {ahb_hwdata[25]} M7 65.152 342.831 65.184 342.9
+  {ahb_hwdata[26]} M7 65.024 342.831 65.056 342.9
+  {ahb_hwdata[27]} M7 64.896 342.831 64.928 342.9
+  {ahb_hwdata[28]} M7 63.872 342.831 63.904 342.9
+  {ahb_hwdata[29]} M7 63.744 342.831 63.776 342.9
+  {ahb_hwdata[2]} M7 60.928 342.831 60.96 342.9
+  {ahb_hwdata[30]} M7 64.768 342.831 64.8 342.9
+  {ahb_hwdata[31]} M7 63.616 342.831 63.648 342.9
+  {ahb_hwdata[3]} M7 60.032 342.831 60.064 342.9
+  {ahb_hwdata[4]} M7 59.904 342.831 59.936 342.9
+  {ahb_hwdata[5]} M7 59.776 342.831 59.808 342.9
+  {ahb_hwdata[6]} M7 64.64 342.831 64.672 342.9
+  {ahb_hwdata[7]} M7 61.312 342.831 61.344 342.9
+  {ahb_hwdata[8]} M7 64.512 342.831 64.544 342.9
+  {ahb_hwdata[9]} M7 63.36 342.831 63.392 342.9
+  {ahb_hwrite} M7 61.184 342.831 61.216 342.9
+  {clk} M7 76.032 342.831 76.064 342.9
+  {desc0_data[0]} M6 0 257.408 0.069 257.44
+  {desc0_data[10]} M6 0 256.768 0.069 256.8
+  {desc0_data[11]} M6 0 254.848 0.069 254.88
+  {desc0_data[12]} M6 0 262.016 0.069 262.048
+  {desc0_data[13]} M6 0 262.528 0.069 262.56
+  {desc0_data[14]} M6 0 261.12 0.069 261.152
+  {desc0_data[15]} M6 0 260.736 0.069 260.768
+  {desc0_data[16]} M6 0 261.376 0.069 261.408
+  {desc0_data[17]} M6 0 262.144 0.069 262.176
+  {desc0_data[18]} M6 0 262.272 0.069 262.304
+  {desc0_data[19]} M6 0 262.4 0.069 262.432
+  {desc0_data[1]} M6 0 255.232 0.069 255.264
+  {desc0_data[20]} M6 0 262.656 0.069 262.688
+  {desc0_data[21]} M6 0 260.608 0.069 260.64
+  {desc0_data[22]} M6 0 261.248 0.069 261.28
+  {desc0_data[23]} M6 0 262.784 0.069 262.816
+  {desc0_data[24]} M6 0 259.84 0.069 259.872
+  {desc0_data[25]} M6 0 260.096 0.069 260.128
+  {desc0_data[26]} M6 0 259.968 0.069 260
+  {desc0_data[27]} M6 0 260.224 0.069 260.256
+  {desc0_data[28]} M6 0 258.816 0.069 258.848
+  {desc0_data[29]} M6 0 259.072 0.069 259.104
+  {desc0_data[2]} M6 0 252.928 0.069 252.96
+  {desc0_data[30]} M6 0 259.456 0.069 259.488
+  {desc0_data[31]} M6 0 259.328 0.069 259.36
+  {desc0_data[32]} M6 0 258.944 0.069 258.976
+  {desc0_data[33]} M6 0 259.712 0.069 259.744
+  {desc0_data[34]} M6 0 258.688 0.069 258.72
+  {desc0_data[35]} M6 0 258.304 0.069 258.336
+  {desc0_data[36]} M6 0 258.048 0.069 258.08
+  {desc0_data[37]} M6 0 257.792 0.069 257.824
+  {desc0_data[38]} M6 0 258.56 0.069 258.592
+  {desc0_data[39]} M6 0 257.92 0.069 257.952
+  {desc0_data[3]} M6 0 255.616 0.069 255.648
+  {desc0_data[40]} M6 0 257.664 0.069 257.696
+  {desc0_data[41]} M6 0 257.536 0.069 257.568
+  {desc0_data[42]} M6 0 257.28 0.069 257.312
+  {desc0_data[43]} M6 0 257.152 0.069 257.184
+  {desc0_data[44]} M6 0 257.024 0.069 257.056
+  {desc0_data[45]} M6 0 256.896 0.069 256.928
+  {desc0_data[46]} M6 0 255.744 0.069 255.776
+  {desc0_data[47]} M6 0 255.488 0.069 255.52
+  {desc0_data[48]} M6 0 256 0.069 256.032
+  {desc0_data[49]} M6 0 255.872 0.069 255.904
+  {desc0_data[4]} M6 0 254.592 0.069 254.624
+  {desc0_data[50]} M6 0 256.128 0.069 256.16
+  {desc0_data[51]} M6 0 253.952 0.069 253.984
+  {desc0_data[52]} M6 0 253.44 0.069 253.472
+  {desc0_data[53]} M6 0 254.08 0.069 254.112
+  {desc0_data[54]} M6 0 253.056 0.069 253.088
+  {desc0_data[55]} M6 0 253.824 0.069 253.856
+  {desc0_data[56]} M6 0 253.312 0.069 253.344
+  {desc0_data[57]} M6 0 256.256 0.069 256.288
+  {desc0_data[58]} M6 0 254.72 0.069 254.752
+  {desc0_data[59]} M6 0 253.184 0.069 253.216
+  {desc0_data[5]} M6 0 253.568 0.069 253.6
+  {desc0_data[60]} M6 0 253.696 0.069 253.728
+  {desc0_data[61]} M6 0 254.208 0.069 254.24
+  {desc0_data[62]} M6 0 254.336 0.069 254.368
+  {desc0_data[63]} M6 0 254.464 0.069 254.496
+  {desc0_data[6]} M6 0 254.976 0.069 255.008
+  {desc0_data[7]} M6 0 255.104 0.069 255.136
+  {desc0_data[8]} M6 0 255.36 0.069 255.392
+  {desc0_data[9]} M6 0 256.384 0.069 256.416
+  {desc0_ready} M6 0 256.512 0.069 256.544
+  {desc0_valid} M6 0 256.64 0.069 256.672
+  {desc1_data[0]} M6 0 252.8 0.069 252.832
+  {desc1_data[10]} M6 0 252.672 0.069 252.704
+  {desc1_data[11]} M6 0 248.576 0.069 248.608
+  {desc1_data[12]} M6 0 252.544 0.069 252.576
+  {desc1_data[13]} M6 0 252.416 0.069 252.448
+  {desc1_data[14]} M6 0 252.288 0.069 252.32
+  {desc1_data[15]} M6 0 252.16 0.069 252.192
+  {desc1_data[16]} M6 0 252.032 0.069 252.064
+  {desc1_data[17]} M6 0 251.904 0.069 251.936
+  {desc1_data[18]} M6 0 251.776 0.069 251.808
+  {desc1_data[19]} M6 0 251.648 0.069 251.68
+  {desc1_data[1]} M6 0 247.424 0.069 247.456
+  {desc1_data[20]} M6 0 251.52 0.069 251.552
+  {desc1_data[21]} M6 0 251.392 0.069 251.424
+  {desc1_data[22]} M6 0 251.264 0.069 251.296
+  {desc1_data[23]} M6 0 251.136 0.069 251.168
+  {desc1_data[24]} M6 0 251.008 0.069 251.04
+  {desc1_data[25]} M6 0 250.88 0.069 250.912
+  {desc1_data[26]} M6 0 250.752 0.069 250.784
+  {desc1_data[27]} M6 0 250.624 0.069 250.656
+  {desc1_data[28]} M6 0 250.496 0.069 250.528
+  {desc1_data[29]} M6 0 250.368 0.069 250.4
+  {desc1_data[2]} M6 0 247.296 0.069 247.328
+  {desc1_data[30]} M6 0 250.24 0.069 250.272
+  {desc1_data[31]} M6 0 250.112 0.069 250.144
+  {desc1_data[32]} M6 0 249.984 0.069 250.016
+  {desc1_data[33]} M6 0 249.856 0.069 249.888
+  {desc1_data[34]} M6 0 249.728 0.069 249.76
+  {desc1_data[35]} M6 0 249.6 0.069 249.632
+  {desc1_data[36]} M6 0 249.472 0.069 249.504
+  {desc1_data[37]} M6 0 248.32 0.069 248.352
+  {desc1_data[38]} M6 0 248.448 0.069 248.48
+  {desc1_data[39]} M6 0 247.168 0.069 247.2
+  {desc1_data[3]} M6 0 247.04 0.069 247.072
+  {desc1_data[40]} M6 0 249.344 0.069 249.376
+  {desc1_data[41]} M6 0 249.216 0.069 249.248
+  {desc1_data[42]} M6 0 249.088 0.069 249.12
+  {desc1_data[43]} M6 0 246.912 0.069 246.944
+  {desc1_data[44]} M6 0 248.96 0.069 248.992
+  {desc1_data[45]} M6 0 248.832 0.069 248.864
+  {desc1_data[46]} M6 0 248.704 0.069 248.736
+  {desc1_data[47]} M6 0 247.552 0.069 247.584
+  {desc1_data[48]} M6 0 248.192 0.069 248.224
+  {desc1_data[49]} M6 0 248.064 0.069 248.096
+  {desc1_data[4]} M6 0 246.784 0.069 246.816
+  {desc1_data[50]} M6 0 247.936 0.069 247.968
+  {desc1_data[51]} M6 0 246.656 0.069 246.688
+  {desc1_data[52]} M6 0 247.808 0.069 247.84
+  {desc1_data[53]} M6 0 247.68 0.069 247.712
+  {desc1_data[54]} M6 0 246.528 0.069 246.56
+  {desc1_data[55]} M6 0 246.4 0.069 246.432
+  {desc1_data[56]} M6 0 246.272 0.069 246.304
+  {desc1_data[57]} M6 0 246.144 0.069 246.176
+  {desc1_data[58]} M6 0 246.016 0.069 246.048
+  {desc1_data[59]} M6 0 245.888 0.069 245.92
+  {desc1_data[5]} M6 0 245.76 0.069 245.792
+  {desc1_data[60]} M6 0 245.632 0.069 245.664
+  {desc1_data[61]} M6 0 245.504 0.069 245.536
+  {desc1_data[62]} M6 0 245.376 0.069 245.408
+  {desc1_data[63]} M6 0 245.248 0.069 245.28
+  {desc1_data[6]} M6 0 245.12 0.069 245.152
+  {desc1_data[7]} M6 0 244.992 0.069 245.024
+  {desc1_data[8]} M6 0 244.864 0.069 244.896
+  {desc1_data[9]} M6 0 244.736 0.069 244.768
+  {desc1_ready} M6 0 244.608 0.069 244.64
+  {desc1_valid} M6 0 244.48 0.069 244.512
+  {desc2_data[0]} M6 0 89.6 0.069 89.632
+  {desc2_data[10]} M6 0 89.728 0.069 89.76
+  {desc2_data[11]} M6 0 94.208 0.069 94.24
+  {desc2_data[12]} M6 0 89.856 0.069 89.888
+  {desc2_data[13]} M6 0 89.984 0.069 90.016
+  {desc2_data[14]} M6 0 90.112 0.069 90.144
+  {desc2_data[15]} M6 0 90.24 0.069 90.272
+  {desc2_data[16]} M6 0 90.368 0.069 90.4
+  {desc2_data[17]} M6 0 90.496 0.069 90.528
+  {desc2_data[18]} M6 0 90.624 0.069 90.656
+  {desc2_data[19]} M6 0 90.752 0.069 90.784
+  {desc2_data[1]} M6 0 93.056 0.069 93.088
+  {desc2_data[20]} M6 0 90.88 0.069 90.912
+  {desc2_data[21]} M6 0 91.008 0.069 91.04
+  {desc2_data[22]} M6 0 91.136 0.069 91.168
+  {desc2_data[23]} M6 0 91.264 0.069 91.296
+  {desc2_data[24]} M6 0 91.392 0.069 91.424
+  {desc2_data[25]} M6 0 91.52 0.069 91.552
+  {desc2_data[26]} M6 0 91.648 0.069 91.68
+  {desc2_data[27]} M6 0 91.776 0.069 91.808
+  {desc2_data[28]} M6 0 91.904 0.069 91.936
+  {desc2_data[29]} M6 0 92.032 0.069 92.064
+  {desc2_data[2]} M6 0 92.16 0.069 92.192
+  {desc2_data[30]} M6 0 92.288 0.069 92.32
+  {desc2_data[31]} M6 0 92.416 0.069 92.448
+  {desc2_data[32]} M6 0 92.544 0.069 92.576
+  {desc2_data[33]} M6 0 92.672 0.069 92.704
+  {desc2_data[34]} M6 0 92.8 0.069 92.832
+  {desc2_data[35]} M6 0 92.928 0.069 92.96
+  {desc2_data[36]} M6 0 93.184 0.069 93.216
+  {desc2_data[37]} M6 0 93.312 0.069 93.344
+  {desc2_data[38]} M6 0 93.44 0.069 93.472
+  {desc2_data[39]} M6 0 93.568 0.069 93.6
+  {desc2_data[3]} M6 0 93.696 0.069 93.728
+  {desc2_data[40]} M6 0 93.824 0.069 93.856
+  {desc2_data[41]} M6 0 93.952 0.069 93.984
+  {desc2_data[42]} M6 0 94.08 0.069 94.112
+  {desc2_data[43]} M6 0 94.336 0.069 94.368
+  {desc2_data[44]} M6 0 94.464 0.069 94.496
+  {desc2_data[45]} M6 0 94.592 0.069 94.624
+  {desc2_data[46]} M6 0 94.72 0.069 94.752
+  {desc2_data[47]} M6 0 94.848 0.069 94.88
+  {desc2_data[48]} M6 0 94.976 0.069 95.008
+  {desc2_data[49]} M6 0 95.104 0.069 95.136
+  {desc2_data[4]} M6 0 95.232 0.069 95.264
+  {desc2_data[50]} M6 0 95.36 0.069 95.392
+  {desc2_data[51]} M6 0 95.488 0.069 95.52
+  {desc2_data[52]} M6 0 95.616 0.069 95.648
+  {desc2_data[53]} M6 0 95.744 0.069 95.776
+  {desc2_data[54]} M6 0 95.872 0.069 95.904
+  {desc2_data[55]} M6 0 96 0.069 96.032
+  {desc2_data[56]} M6 0 96.128 0.069 96.16
+  {desc2_data[57]} M6 0 96.256 0.069 96.288
+  {desc2_data[58]} M6 0 96.384 0.069 96.416
+  {desc2_data[59]} M6 0 96.512 0.069 96.544
+  {desc2_data[5]} M6 0 96.64 0.069 96.672
+  {desc2_data[60]} M6 0 96.768 0.069 96.8
+  {desc2_data[61]} M6 0 96.896 0.069 96.928
+  {desc2_data[62]} M6 0 97.024 0.069 97.056
+  {desc2_data[63]} M6 0 97.152 0.069 97.184
+  {desc2_data[6]} M6 0 97.28 0.069 97.312
+  {desc2_data[7]} M6 0 97.408 0.069 97.44
+  {desc2_data[8]} M6 0 97.536 0.069 97.568
+  {desc2_data[9]} M6 0 97.664 0.069 97.696
+  {desc2_ready} M6 0 97.792 0.069 97.824
+  {desc2_valid} M6 0 97.92 0.069 97.952
+  {desc3_data[0]} M6 0 89.472 0.069 89.504
+  {desc3_data[10]} M6 0 89.344 0.069 89.376
+  {desc3_data[11]} M6 0 89.216 0.069 89.248
+  {desc3_data[12]} M6 0 89.088 0.069 89.12
+  {desc3_data[13]} M6 0 88.96 0.069 88.992
+  {desc3_data[14]} M6 0 88.832 0.069 88.864
+  {desc3_data[15]} M6 0 88.704 0.069 88.736
+  {desc3_data[16]} M6 0 88.576 0.069 88.608
+  {desc3_data[17]} M6 0 88.448 0.069 88.48
+  {desc3_data[18]} M6 0 88.32 0.069 88.352
+  {desc3_data[19]} M6 0 88.192 0.069 88.224
+  {desc3_data[1]} M6 0 88.064 0.069 88.096
+  {desc3_data[20]} M6 0 87.936 0.069 87.968
+  {desc3_data[21]} M6 0 87.808 0.069 87.84
+  {desc3_data[22]} M6 0 87.68 0.069 87.712
+  {desc3_data[23]} M6 0 87.552 0.069 87.584
+  {desc3_data[24]} M6 0 87.424 0.069 87.456
+  {desc3_data[25]} M6 0 87.296 0.069 87.328
+  {desc3_data[26]} M6 0 87.168 0.069 87.2
+  {desc3_data[27]} M6 0 87.04 0.069 87.072
+  {desc3_data[28]} M6 0 86.912 0.069 86.944
+  {desc3_data[29]} M6 0 86.784 0.069 86.816
+  {desc3_data[2]} M6 0 86.656 0.069 86.688
+  {desc3_data[30]} M6 0 86.528 0.069 86.56
+  {desc3_data[31]} M6 0 86.4 0.069 86.432
+  {desc3_data[32]} M6 0 86.272 0.069 86.304
+  {desc3_data[33]} M6 0 86.144 0.069 86.176
+  {desc3_data[34]} M6 0 86.016 0.069 86.048
+  {desc3_data[35]} M6 0 85.888 0.069 85.92
+  {desc3_data[36]} M6 0 85.76 0.069 85.792
+  {desc3_data[37]} M6 0 85.632 0.069 85.664
+  {desc3_data[38]} M6 0 85.504 0.069 85.536
+  {desc3_data[39]} M6 0 85.376 0.069 85.408
+  {desc3_data[3]} M6 0 85.248 0.069 85.28
+  {desc3_data[40]} M6 0 85.12 0.069 85.152
+  {desc3_data[41]} M6 0 84.992 0.069 85.024
+  {desc3_data[42]} M6 0 84.864 0.069 84.896
+  {desc3_data[43]} M6 0 84.736 0.069 84.768
+  {desc3_data[44]} M6 0 84.608 0.069 84.64
+  {desc3_data[45]} M6 0 84.48 0.069 84.512
+  {desc3_data[46]} M6 0 84.352 0.069 84.384
+  {desc3_data[47]} M6 0 84.224 0.069 84.256
+  {desc3_data[48]} M6 0 84.096 0.069 84.128
+  {desc3_data[49]} M6 0 83.968 0.069 84
+  {desc3_data[4]} M6 0 83.84 0.069 83.872
+  {desc3_data[50]} M6 0 83.712 0.069 83.744
+  {desc3_data[51]} M6 0 83.584 0.069 83.616
+  {desc3_data[52]} M6 0 83.456 0.069 83.488
+  {desc3_data[53]} M6 0 83.328 0.069 83.36
+  {desc3_data[54]} M6 0 83.2 0.069 83.232
+  {desc3_data[55]} M6 0 83.072 0.069 83.104
+  {desc3_data[56]} M6 0 82.944 0.069 82.976
+  {desc3_data[57]} M6 0 82.816 0.069 82.848
+  {desc3_data[58]} M6 0 82.688 0.069 82.72
+  {desc3_data[59]} M6 0 82.56 0.069 82.592
+  {desc3_data[5]} M6 0 82.432 0.069 82.464
+  {desc3_data[60]} M6 0 82.304 0.069 82.336
+  {desc3_data[61]} M6 0 82.176 0.069 82.208
+  {desc3_data[62]} M6 0 82.048 0.069 82.08
+  {desc3_data[63]} M6 0 81.92 0.069 81.952
+  {desc3_data[6]} M6 0 81.792 0.069 81.824
+  {desc3_data[7]} M6 0 81.664 0.069 81.696
+  {desc3_data[8]} M6 0 81.536 0.069 81.568
+  {desc3_data[9]} M6 0 81.408 0.069 81.44
+  {desc3_ready} M6 0 81.28 0.069 81.312
+  {desc3_valid} M6 0 81.152 0.069 81.184
+  {hclk} M7 68.352 342.831 68.384 342.9
+  {hresetn} M7 59.648 342.831 59.68 342.9
+  {rst_n} M7 68.224 342.831 68.256 342.9
+  {rw0_data[0]} M6 171.651 340.608 171.72 340.64
+  {rw0_data[100]} M6 171.651 337.792 171.72 337.824
+  {rw0_data[101]} M6 171.651 340.736 171.72 340.768
+  {rw0_data[102]} M6 171.651 341.12 171.72 341.152
+  {rw0_data[103]} M6 171.651 341.376 171.72 341.408
+  {rw0_data[104]} M6 171.651 341.504 171.72 341.536
+  {rw0_data[105]} M6 171.651 336.512 171.72 336.544
+  {rw0_data[106]} M6 171.651 338.304 171.72 338.336
+  {rw0_data[107]} M6 171.651 340.992 171.72 341.024
+  {rw0_data[108]} M6 171.651 336.64 171.72 336.672
+  {rw0_data[109]} M6 171.651 339.2 171.72 339.232
+  {rw0_data[10]} M6 171.651 339.072 171.72 339.104
+  {rw0_data[110]} M6 171.651 338.944 171.72 338.976
+  {rw0_data[111]} M6 171.651 338.816 171.72 338.848
+  {rw0_data[112]} M6 171.651 340.864 171.72 340.896
+  {rw0_data[113]} M6 171.651 337.664 171.72 337.696
+  {rw0_data[114]} M6 171.651 341.76 171.72 341.792
+  {rw0_data[115]} M6 171.651 338.688 171.72 338.72
+  {rw0_data[116]} M6 171.651 335.232 171.72 335.264
+  {rw0_data[117]} M6 171.651 341.632 171.72 341.664
+  {rw0_data[118]} M6 171.651 341.248 171.72 341.28
+  {rw0_data[119]} M6 171.651 340.48 171.72 340.512
+  {rw0_data[11]} M6 171.651 338.56 171.72 338.592
+  {rw0_data[120]} M6 171.651 340.352 171.72 340.384
+  {rw0_data[121]} M6 171.651 340.224 171.72 340.256
+  {rw0_data[122]} M6 171.651 333.184 171.72 333.216
+  {rw0_data[123]} M6 171.651 340.096 171.72 340.128
+  {rw0_data[124]} M6 171.651 339.968 171.72 340
+  {rw0_data[125]} M6 171.651 337.536 171.72 337.568
+  {rw0_data[126]} M6 171.651 339.84 171.72 339.872
+  {rw0_data[127]} M6 171.651 339.712 171.72 339.744
+  {rw0_data[128]} M6 171.651 295.424 171.72 295.456
+  {rw0_data[129]} M6 171.651 295.552 171.72 295.584
+  {rw0_data[12]} M6 171.651 339.584 171.72 339.616
+  {rw0_data[130]} M6 171.651 295.68 171.72 295.712
+  {rw0_data[131]} M6 171.651 295.808 171.72 295.84
+  {rw0_data[132]} M6 171.651 295.936 171.72 295.968
+  {rw0_data[133]} M6 171.651 296.064 171.72 296.096
+  {rw0_data[134]} M6 171.651 296.192 171.72 296.224
+  {rw0_data[135]} M6 171.651 296.32 171.72 296.352
+  {rw0_data[136]} M6 171.651 296.448 171.72 296.48
+  {rw0_data[137]} M6 171.651 296.576 171.72 296.608
+  {rw0_data[138]} M6 171.651 296.704 171.72 296.736
+  {rw0_data[139]} M6 171.651 296.832 171.72 296.864
+  {rw0_data[13]} M6 171.651 339.456 171.72 339.488
+  {rw0_data[140]} M6 171.651 296.96 171.72 296.992
+  {rw0_data[141]} M6 171.651 297.088 171.72 297.12
+  {rw0_data[142]} M6 171.651 297.216 171.72 297.248
+  {rw0_data[143]} M6 171.651 297.344 171.72 297.376
+  {rw0_data[144]} M6 171.651 297.472 171.72 297.504
+  {rw0_data[145]} M6 171.651 297.6 171.72 297.632
+  {rw0_data[146]} M6 171.651 297.728 171.72 297.76
+  {rw0_data[147]} M6 171.651 297.856 171.72 297.888
+  {rw0_data[148]} M6 171.651 297.984 171.72 298.016
+  {rw0_data[149]} M6 171.651 298.112 171.72 298.144
+  {rw0_data[14]} M6 171.651 337.92 171.72 337.952
+  {rw0_data[150]} M6 171.651 298.24 171.72 298.272
+  {rw0_data[151]} M6 171.651 298.368 171.72 298.4
+  {rw0_data[152]} M6 171.651 298.496 171.72 298.528
+  {rw0_data[153]} M6 171.651 298.624 171.72 298.656
+  {rw0_data[154]} M6 171.651 298.752 171.72 298.784
+  {rw0_data[155]} M6 171.651 298.88 171.72 298.912
+  {rw0_data[156]} M6 171.651 299.008 171.72 299.04
+  {rw0_data[157]} M6 171.651 299.136 171.72 299.168
+  {rw0_data[158]} M6 171.651 299.264 171.72 299.296
+  {rw0_data[159]} M6 171.651 299.392 171.72 299.424
+  {rw0_data[15]} M6 171.651 339.328 171.72 339.36
+  {rw0_data[160]} M6 171.651 299.52 171.72 299.552
+  {rw0_data[161]} M6 171.651 299.648 171.72 299.68
+  {rw0_data[162]} M6 171.651 299.776 171.72 299.808
+  {rw0_data[163]} M6 171.651 299.904 171.72 299.936
+  {rw0_data[164]} M6 171.651 300.032 171.72 300.064
+  {rw0_data[165]} M6 171.651 300.16 171.72 300.192
+  {rw0_data[166]} M6 171.651 300.288 171.72 300.32
+  {rw0_data[167]} M6 171.651 300.416 171.72 300.448
+  {rw0_data[168]} M6 171.651 300.544 171.72 300.576
+  {rw0_data[169]} M6 171.651 300.672 171.72 300.704
+  {rw0_data[16]} M6 171.651 335.872 171.72 335.904
+  {rw0_data[170]} M6 171.651 300.8 171.72 300.832
+  {rw0_data[171]} M6 171.651 300.928 171.72 300.96
+  {rw0_data[172]} M6 171.651 301.056 171.72 301.088
+  {rw0_data[173]} M6 171.651 301.184 171.72 301.216
+  {rw0_data[174]} M6 171.651 301.312 171.72 301.344
+  {rw0_data[175]} M6 171.651 301.44 171.72 301.472
+  {rw0_data[176]} M6 171.651 301.568 171.72 301.6
+  {rw0_data[177]} M6 171.651 301.696 171.72 301.728
+  {rw0_data[178]} M6 171.651 301.824 171.72 301.856
+  {rw0_data[179]} M6 171.651 301.952 171.72 301.984
+  {rw0_data[17]} M6 171.651 334.848 171.72 334.88
+  {rw0_data[180]} M6 171.651 302.08 171.72 302.112
+  {rw0_data[181]} M6 171.651 302.208 171.72 302.24
+  {rw0_data[182]} M6 171.651 302.336 171.72 302.368
+  {rw0_data[183]} M6 171.651 302.464 171.72 302.496
+  {rw0_data[184]} M6 171.651 302.592 171.72 302.624
+  {rw0_data[185]} M6 171.651 302.72 171.72 302.752
+  {rw0_data[186]} M6 171.651 302.848 171.72 302.88
+  {rw0_data[187]} M6 171.651 302.976 171.72 303.008
+  {rw0_data[188]} M6 171.651 303.104 171.72 303.136
+  {rw0_data[189]} M6 171.651 303.232 171.72 303.264
+  {rw0_data[18]} M6 171.651 334.592 171.72 334.624
+  {rw0_data[190]} M6 171.651 303.36 171.72 303.392
+  {rw0_data[191]} M6 171.651 303.488 171.72 303.52
+  {rw0_data[192]} M6 171.651 303.616 171.72 303.648
+  {rw0_data[193]} M6 171.651 303.744 171.72 303.776
+  {rw0_data[194]} M6 171.651 303.872 171.72 303.904
+  {rw0_data[195]} M6 171.651 304 171.72 304.032
+  {rw0_data[196]} M6 171.651 304.128 171.72 304.16
+  {rw0_data[197]} M6 171.651 304.256 171.72 304.288
+  {rw0_data[198]} M6 171.651 304.384 171.72 304.416
+  {rw0_data[199]} M6 171.651 304.512 171.72 304.544
+  {rw0_data[19]} M6 171.651 336.256 171.72 336.288
+  {rw0_data[1]} M6 171.651 338.432 171.72 338.464
+  {rw0_data[200]} M6 171.651 304.64 171.72 304.672
+  {rw0_data[201]} M6 171.651 304.768 171.72 304.8
+  {rw0_data[202]} M6 171.651 304.896 171.72 304.928
+  {rw0_data[203]} M6 171.651 305.024 171.72 305.056
+  {rw0_data[204]} M6 171.651 305.152 171.72 305.184
+  {rw0_data[205]} M6 171.651 305.28 171.72 305.312
+  {rw0_data[206]} M6 171.651 305.408 171.72 305.44
+  {rw0_data[207]} M6 171.651 305.536 171.72 305.568
+  {rw0_data[208]} M6 171.651 305.664 171.72 305.696
+  {rw0_data[209]} M6 171.651 305.792 171.72 305.824
+  {rw0_data[20]} M6 171.651 338.176 171.72 338.208
+  {rw0_data[210]} M6 171.651 305.92 171.72 305.952
+  {rw0_data[211]} M6 171.651 306.048 171.72 306.08
+  {rw0_data[212]} M6 171.651 306.176 171.72 306.208
+  {rw0_data[213]} M6 171.651 306.304 171.72 306.336
+  {rw0_data[214]} M6 171.651 306.432 171.72 306.464
+  {rw0_data[215]} M6 171.651 306.56 171.72 306.592
+  {rw0_data[216]} M6 171.651 306.688 171.72 306.72
+  {rw0_data[217]} M6 171.651 306.816 171.72 306.848
+  {rw0_data[218]} M6 171.651 306.944 171.72 306.976
+  {rw0_data[219]} M6 171.651 307.072 171.72 307.104
+  {rw0_data[21]} M6 171.651 333.952 171.72 333.984
+  {rw0_data[220]} M6 171.651 307.2 171.72 307.232
+  {rw0_data[221]} M6 171.651 307.328 171.72 307.36
+  {rw0_data[222]} M6 171.651 307.456 171.72 307.488
+  {rw0_data[223]} M6 171.651 307.584 171.72 307.616
+  {rw0_data[224]} M6 171.651 336.384 171.72 336.416
+  {rw0_data[225]} M6 171.651 338.048 171.72 338.08
+  {rw0_data[226]} M6 171.651 335.36 171.72 335.392
+  {rw0_data[227]} M6 171.651 337.408 171.72 337.44
+  {rw0_data[228]} M6 171.651 337.28 171.72 337.312
+  {rw0_data[229]} M6 171.651 337.152 171.72 337.184
+  {rw0_data[22]} M6 171.651 337.024 171.72 337.056
+  {rw0_data[230]} M6 171.651 336.896 171.72 336.928
+  {rw0_data[231]} M6 171.651 336.768 171.72 336.8
+  {rw0_data[232]} M6 171.651 336.128 171.72 336.16
+  {rw0_data[233]} M6 171.651 336 171.72 336.032
+  {rw0_data[234]} M6 171.651 335.744 171.72 335.776
+  {rw0_data[235]} M6 171.651 335.616 171.72 335.648
+  {rw0_data[236]} M6 171.651 335.488 171.72 335.52
+  {rw0_data[237]} M6 171.651 335.104 171.72 335.136
+  {rw0_data[238]} M6 171.651 334.976 171.72 335.008
+  {rw0_data[239]} M6 171.651 334.72 171.72 334.752
+  {rw0_data[23]} M6 171.651 334.464 171.72 334.496
+  {rw0_data[240]} M6 171.651 334.336 171.72 334.368
+  {rw0_data[241]} M6 171.651 334.208 171.72 334.24
+  {rw0_data[242]} M6 171.651 334.08 171.72 334.112
+  {rw0_data[243]} M6 171.651 333.824 171.72 333.856
+  {rw0_data[244]} M6 171.651 333.696 171.72 333.728
+  {rw0_data[245]} M6 171.651 333.568 171.72 333.6
+  {rw0_data[246]} M6 171.651 333.44 171.72 333.472
+  {rw0_data[247]} M6 171.651 333.312 171.72 333.344
+  {rw0_data[248]} M6 171.651 333.056 171.72 333.088
+  {rw0_data[249]} M6 171.651 332.928 171.72 332.96
+  {rw0_data[24]} M6 171.651 332.8 171.72 332.832
+  {rw0_data[250]} M6 171.651 332.672 171.72 332.704
+  {rw0_data[251]} M6 171.651 332.544 171.72 332.576
+  {rw0_data[252]} M6 171.651 332.416 171.72 332.448
+  {rw0_data[253]} M6 171.651 332.288 171.72 332.32
+  {rw0_data[254]} M6 171.651 332.16 171.72 332.192
+  {rw0_data[255]} M6 171.651 332.032 171.72 332.064
+  {rw0_data[25]} M6 171.651 331.904 171.72 331.936
+  {rw0_data[26]} M6 171.651 331.776 171.72 331.808
+  {rw0_data[27]} M6 171.651 331.648 171.72 331.68
+  {rw0_data[28]} M6 171.651 331.52 171.72 331.552
+  {rw0_data[29]} M6 171.651 331.392 171.72 331.424
+  {rw0_data[2]} M6 171.651 331.264 171.72 331.296
+  {rw0_data[30]} M6 171.651 331.136 171.72 331.168
+  {rw0_data[31]} M6 171.651 331.008 171.72 331.04
+  {rw0_data[32]} M6 171.651 330.88 171.72 330.912
+  {rw0_data[33]} M6 171.651 330.752 171.72 330.784
+  {rw0_data[34]} M6 171.651 330.624 171.72 330.656
+  {rw0_data[35]} M6 171.651 330.496 171.72 330.528
+  {rw0_data[36]} M6 171.651 330.368 171.72 330.4
+  {rw0_data[37]} M6 171.651 330.24 171.72 330.272
+  {rw0_data[38]} M6 171.651 330.112 171.72 330.144
+  {rw0_data[39]} M6 171.651 329.984 171.72 330.016
+  {rw0_data[3]} M6 171.651 329.856 171.72 329.888
+  {rw0_data[40]} M6 171.651 329.728 171.72 329.76
+  {rw0_data[41]} M6 171.651 329.6 171.72 329.632
+  {rw0_data[42]} M6 171.651 329.472 171.72 329.504
+  {rw0_data[43]} M6 171.651 329.344 171.72 329.376
+  {rw0_data[44]} M6 171.651 329.216 171.72 329.248
+  {rw0_data[45]} M6 171.651 329.088 171.72 329.12
+  {rw0_data[46]} M6 171.651 328.96 171.72 328.992
+  {rw0_data[47]} M6 171.651 328.832 171.72 328.864
+  {rw0_data[48]} M6 171.651 328.704 171.72 328.736
+  {rw0_data[49]} M6 171.651 328.576 171.72 328.608
+  {rw0_data[4]} M6 171.651 328.448 171.72 328.48
+  {rw0_data[50]} M6 171.651 328.32 171.72 328.352
+  {rw0_data[51]} M6 171.651 328.192 171.72 328.224
+  {rw0_data[52]} M6 171.651 328.064 171.72 328.096
+  {rw0_data[53]} M6 171.651 327.936 171.72 327.968
+  {rw0_data[54]} M6 171.651 327.808 171.72 327.84
+  {rw0_data[55]} M6 171.651 327.68 171.72 327.712
+  {rw0_data[56]} M6 171.651 327.552 171.72 327.584
+  {rw0_data[57]} M6 171.651 327.424 171.72 327.456
+  {rw0_data[58]} M6 171.651 327.296 171.72 327.328
+  {rw0_data[59]} M6 171.651 327.168 171.72 327.2
+  {rw0_data[5]} M6 171.651 327.04 171.72 327.072
+  {rw0_data[60]} M6 171.651 326.912 171.72 326.944
+  {rw0_data[61]} M6 171.651 326.784 171.72 326.816
+  {rw0_data[62]} M6 171.651 326.656 171.72 326.688
+  {rw0_data[63]} M6 171.651 326.528 171.72 326.56
+  {rw0_data[64]} M6 171.651 326.4 171.72 326.432
+  {rw0_data[65]} M6 171.651 326.272 171.72 326.304
+  {rw0_data[66]} M6 171.651 307.712 171.72 307.744
+  {rw0_data[67]} M6 171.651 307.84 171.72 307.872
+  {rw0_data[68]} M6 171.651 307.968 171.72 308
+  {rw0_data[69]} M6 171.651 308.096 171.72 308.128
+  {rw0_data[6]} M6 171.651 308.224 171.72 308.256
+  {rw0_data[70]} M6 171.651 326.144 171.72 326.176
+  {rw0_data[71]} M6 171.651 326.016 171.72 326.048
+  {rw0_data[72]} M6 171.651 325.888 171.72 325.92
+  {rw0_data[73]} M6 171.651 308.352 171.72 308.384
+  {rw0_data[74]} M6 171.651 308.48 171.72 308.512
+  {rw0_data[75]} M6 171.651 308.608 171.72 308.64
+  {rw0_data[76]} M6 171.651 308.736 171.72 308.768
+  {rw0_data[77]} M6 171.651 308.864 171.72 308.896
+  {rw0_data[78]} M6 171.651 308.992 171.72 309.024
+  {rw0_data[79]} M6 171.651 309.12 171.72 309.152
+  {rw0_data[7]} M6 171.651 325.76 171.72 325.792
+  {rw0_data[80]} M6 171.651 325.632 171.72 325.664
+  {rw0_data[81]} M6 171.651 325.504 171.72 325.536
+  {rw0_data[82]} M6 171.651 325.376 171.72 325.408
+  {rw0_data[83]} M6 171.651 325.248 171.72 325.28
+  {rw0_data[84]} M6 171.651 325.12 171.72 325.152
+  {rw0_data[85]} M6 171.651 324.992 171.72 325.024
+  {rw0_data[86]} M6 171.651 324.864 171.72 324.896
+  {rw0_data[87]} M6 171.651 324.736 171.72 324.768
+  {rw0_data[88]} M6 171.651 324.608 171.72 324.64
+  {rw0_data[89]} M6 171.651 309.248 171.72 309.28
+  {rw0_data[8]} M6 171.651 324.48 171.72 324.512
+  {rw0_data[90]} M6 171.651 309.376 171.72 309.408
+  {rw0_data[91]} M6 171.651 309.504 171.72 309.536
+  {rw0_data[92]} M6 171.651 309.632 171.72 309.664
+  {rw0_data[93]} M6 171.651 309.76 171.72 309.792
+  {rw0_data[94]} M6 171.651 309.888 171.72 309.92
+  {rw0_data[95]} M6 171.651 310.016 171.72 310.048
+  {rw0_data[96]} M6 171.651 324.352 171.72 324.384
+  {rw0_data[97]} M6 171.651 324.224 171.72 324.256
+  {rw0_data[98]} M6 171.651 324.096 171.72 324.128
+  {rw0_data[99]} M6 171.651 323.968 171.72 324
+  {rw0_data[9]} M6 171.651 323.84 171.72 323.872
+  {rw0_last} M6 171.651 317.568 171.72 317.6
+  {rw0_valid} M6 171.651 317.696 171.72 317.728
+  {rw1_data[0]} M6 171.651 295.296 171.72 295.328
+  {rw1_data[100]} M6 171.651 295.168 171.72 295.2
+  {rw1_data[101]} M6 171.651 295.04 171.72 295.072
+  {rw1_data[102]} M6 171.651 294.912 171.72 294.944
+  {rw1_data[103]} M6 171.651 294.784 171.72 294.816
+  {rw1_data[104]} M6 171.651 294.656 171.72 294.688
+  {rw1_data[105]} M6 171.651 294.528 171.72 294.56
+  {rw1_data[106]} M6 171.651 294.4 171.72 294.432
+  {rw1_data[107]} M6 171.651 294.272 171.72 294.304
+  {rw1_data[108]} M6 171.651 294.144 171.72 294.176
+  {rw1_data[109]} M6 171.651 294.016 171.72 294.048
+  {rw1_data[10]} M6 171.651 293.888 171.72 293.92
+  {rw1_data[110]} M6 171.651 293.76 171.72 293.792
+  {rw1_data[111]} M6 171.651 293.632 171.72 293.664
+  {rw1_data[112]} M6 171.651 293.504 171.72 293.536
+  {rw1_data[113]} M6 171.651 293.376 171.72 293.408
+  {rw1_data[114]} M6 171.651 293.248 171.72 293.28
+  {rw1_data[115]} M6 171.651 293.12 171.72 293.152
+  {rw1_data[116]} M6 171.651 292.992 171.72 293.024
+  {rw1_data[117]} M6 171.651 292.864 171.72 292.896
+  {rw1_data[118]} M6 171.651 292.736 171.72 292.768
+  {rw1_data[119]} M6 171.651 292.608 171.72 292.64
+  {rw1_data[11]} M6 171.651 292.48 171.72 292.512
+  {rw1_data[120]} M6 171.651 292.352 171.72 292.384
+  {rw1_data[121]} M6 171.651 292.224 171.72 292.256
+  {rw1_data[122]} M6 171.651 292.096 171.72 292.128
+  {rw1_data[123]} M6 171.651 291.968 171.72 292
+  {rw1_data[124]} M6 171.651 291.84 171.72 291.872
+  {rw1_data[125]} M6 171.651 291.712 171.72 291.744
+  {rw1_data[126]} M6 171.651 291.584 171.72 291.616
+  {rw1_data[127]} M6 171.651 291.456 171.72 291.488
+  {rw1_data[128]} M6 171.651 286.976 171.72 287.008
+  {rw1_data[129]} M6 171.651 283.904 171.72 283.936
+  {rw1_data[12]} M6 171.651 291.328 171.72 291.36
+  {rw1_data[130]} M6 171.651 283.392 171.72 283.424
+  {rw1_data[131]} M6 171.651 278.144 171.72 278.176
+  {rw1_data[132]} M6 171.651 285.056 171.72 285.088
+  {rw1_data[133]} M6 171.651 284.16 171.72 284.192
+  {rw1_data[134]} M6 171.651 284.288 171.72 284.32
+  {rw1_data[135]} M6 171.651 282.24 171.72 282.272
+  {rw1_data[136]} M6 171.651 285.44 171.72 285.472
+  {rw1_data[137]} M6 171.651 283.264 171.72 283.296
+  {rw1_data[138]} M6 171.651 269.312 171.72 269.344
+  {rw1_data[139]} M6 171.651 291.2 171.72 291.232
+  {rw1_data[13]} M6 171.651 291.072 171.72 291.104
+  {rw1_data[140]} M6 171.651 267.648 171.72 267.68
+  {rw1_data[141]} M6 171.651 270.72 171.72 270.752
+  {rw1_data[142]} M6 171.651 274.944 171.72 274.976
+  {rw1_data[143]} M6 171.651 287.232 171.72 287.264
+  {rw1_data[144]} M6 171.651 290.944 171.72 290.976
+  {rw1_data[145]} M6 171.651 286.592 171.72 286.624
+  {rw1_data[146]} M6 171.651 284.8 171.72 284.832
+  {rw1_data[147]} M6 171.651 277.376 171.72 277.408
+  {rw1_data[148]} M6 171.651 288.384 171.72 288.416
+  {rw1_data[149]} M6 171.651 281.984 171.72 282.016
+  {rw1_data[14]} M6 171.651 290.816 171.72 290.848
+  {rw1_data[150]} M6 171.651 289.408 171.72 289.44
+  {rw1_data[151]} M6 171.651 286.72 171.72 286.752
+  {rw1_data[152]} M6 171.651 288.512 171.72 288.544
+  {rw1_data[153]} M6 171.651 281.6 171.72 281.632
+  {rw1_data[154]} M6 171.651 267.52 171.72 267.552
+  {rw1_data[155]} M6 171.651 290.688 171.72 290.72
+  {rw1_data[156]} M6 171.651 268.16 171.72 268.192
+  {rw1_data[157]} M6 171.651 268.8 171.72 268.832
+  {rw1_data[158]} M6 171.651 267.392 171.72 267.424
+  {rw1_data[159]} M6 171.651 290.56 171.72 290.592
+  {rw1_data[15]} M6 171.651 290.432 171.72 290.464
+  {rw1_data[160]} M6 171.651 286.464 171.72 286.496
+  {rw1_data[161]} M6 171.651 290.304 171.72 290.336
+  {rw1_data[162]} M6 171.651 280.576 171.72 280.608
+  {rw1_data[163]} M6 171.651 280.192 171.72 280.224
+  {rw1_data[164]} M6 171.651 290.176 171.72 290.208
+  {rw1_data[165]} M6 171.651 290.048 171.72 290.08
+  {rw1_data[166]} M6 171.651 289.92 171.72 289.952
+  {rw1_data[167]} M6 171.651 285.312 171.72 285.344
+  {rw1_data[168]} M6 171.651 289.792 171.72 289.824
+  {rw1_data[169]} M6 171.651 289.664 171.72 289.696
+  {rw1_data[16]} M6 171.651 289.536 171.72 289.568
+  {rw1_data[170]} M6 171.651 270.08 171.72 270.112
+  {rw1_data[171]} M6 171.651 286.08 171.72 286.112
+  {rw1_data[172]} M6 171.651 269.44 171.72 269.472
+  {rw1_data[173]} M6 171.651 270.848 171.72 270.88
+  {rw1_data[174]} M6 171.651 270.592 171.72 270.624
+  {rw1_data[175]} M6 171.651 289.28 171.72 289.312
+  {rw1_data[176]} M6 171.651 289.152 171.72 289.184
+  {rw1_data[177]} M6 171.651 289.024 171.72 289.056
+  {rw1_data[178]} M6 171.651 278.912 171.72 278.944
+  {rw1_data[179]} M6 171.651 279.04 171.72 279.072
+  {rw1_data[17]} M6 171.651 288.896 171.72 288.928
+  {rw1_data[180]} M6 171.651 281.856 171.72 281.888
+  {rw1_data[181]} M6 171.651 288.768 171.72 288.8
+  {rw1_data[182]} M6 171.651 288.64 171.72 288.672
+  {rw1_data[183]} M6 171.651 288.256 171.72 288.288
+  {rw1_data[184]} M6 171.651 288.128 171.72 288.16
+  {rw1_data[185]} M6 171.651 288 171.72 288.032
+  {rw1_data[186]} M6 171.651 276.352 171.72 276.384
+  {rw1_data[187]} M6 171.651 287.872 171.72 287.904
+  {rw1_data[188]} M6 171.651 272.256 171.72 272.288
+  {rw1_data[189]} M6 171.651 273.664 171.72 273.696
+  {rw1_data[18]} M6 171.651 287.744 171.72 287.776
+  {rw1_data[190]} M6 171.651 274.048 171.72 274.08
+  {rw1_data[191]} M6 171.651 287.616 171.72 287.648
+  {rw1_data[192]} M6 171.651 287.488 171.72 287.52
+  {rw1_data[193]} M6 171.651 287.36 171.72 287.392
+  {rw1_data[194]} M6 171.651 281.344 171.72 281.376
+  {rw1_data[195]} M6 171.651 282.624 171.72 282.656
+  {rw1_data[196]} M6 171.651 282.752 171.72 282.784
+  {rw1_data[197]} M6 171.651 287.104 171.72 287.136
+  {rw1_data[198]} M6 171.651 285.568 171.72 285.6
+  {rw1_data[199]} M6 171.651 286.848 171.72 286.88
+  {rw1_data[19]} M6 171.651 286.336 171.72 286.368
+  {rw1_data[1]} M6 171.651 286.208 171.72 286.24
+  {rw1_data[200]} M6 171.651 285.952 171.72 285.984
+  {rw1_data[201]} M6 171.651 285.824 171.72 285.856
+  {rw1_data[202]} M6 171.651 271.872 171.72 271.904
+  {rw1_data[203]} M6 171.651 283.136 171.72 283.168
+  {rw1_data[204]} M6 171.651 270.464 171.72 270.496
+  {rw1_data[205]} M6 171.651 272.128 171.72 272.16
+  {rw1_data[206]} M6 171.651 280.32 171.72 280.352
+  {rw1_data[207]} M6 171.651 285.696 171.72 285.728
+  {rw1_data[208]} M6 171.651 285.184 171.72 285.216
+  {rw1_data[209]} M6 171.651 284.928 171.72 284.96
+  {rw1_data[20]} M6 171.651 284.672 171.72 284.704
+  {rw1_data[210]} M6 171.651 284.544 171.72 284.576
+  {rw1_data[211]} M6 171.651 279.808 171.72 279.84
+  {rw1_data[212]} M6 171.651 280.064 171.72 280.096
+  {rw1_data[213]} M6 171.651 283.776 171.72 283.808
+  {rw1_data[214]} M6 171.651 282.496 171.72 282.528
+  {rw1_data[215]} M6 171.651 284.416 171.72 284.448
+  {rw1_data[216]} M6 171.651 284.032 171.72 284.064
+  {rw1_data[217]} M6 171.651 279.936 171.72 279.968
+  {rw1_data[218]} M6 171.651 271.488 171.72 271.52
+  {rw1_data[219]} M6 171.651 281.216 171.72 281.248
+  {rw1_data[21]} M6 171.651 283.648 171.72 283.68
+  {rw1_data[220]} M6 171.651 269.568 171.72 269.6
+  {rw1_data[221]} M6 171.651 270.208 171.72 270.24
+  {rw1_data[222]} M6 171.651 275.84 171.72 275.872
+  {rw1_data[223]} M6 171.651 283.52 171.72 283.552
+  {rw1_data[224]} M6 171.651 283.008 171.72 283.04
+  {rw1_data[225]} M6 171.651 282.88 171.72 282.912
+  {rw1_data[226]} M6 171.651 282.368 171.72 282.4
+  {rw1_data[227]} M6 171.651 282.112 171.72 282.144
+  {rw1_data[228]} M6 171.651 281.728 171.72 281.76
+  {rw1_data[229]} M6 171.651 281.472 171.72 281.504
+  {rw1_data[22]} M6 171.651 281.088 171.72 281.12
+  {rw1_data[230]} M6 171.651 280.96 171.72 280.992
+  {rw1_data[231]} M6 171.651 280.832 171.72 280.864
+  {rw1_data[232]} M6 171.651 280.704 171.72 280.736
+  {rw1_data[233]} M6 171.651 280.448 171.72 280.48
+  {rw1_data[234]} M6 171.651 279.68 171.72 279.712
+  {rw1_data[235]} M6 171.651 279.552 171.72 279.584
+  {rw1_data[236]} M6 171.651 279.424 171.72 279.456
+  {rw1_data[237]} M6 171.651 279.296 171.72 279.328
+  {rw1_data[238]} M6 171.651 279.168 171.72 279.2
+  {rw1_data[239]} M6 171.651 278.784 171.72 278.816
+  {rw1_data[23]} M6 171.651 278.656 171.72 278.688
+  {rw1_data[240]} M6 171.651 278.528 171.72 278.56
+  {rw1_data[241]} M6 171.651 278.4 171.72 278.432
+  {rw1_data[242]} M6 171.651 278.272 171.72 278.304
+  {rw1_data[243]} M6 171.651 278.016 171.72 278.048
+  {rw1_data[244]} M6 171.651 277.888 171.72 277.92
+  {rw1_data[245]} M6 171.651 277.76 171.72 277.792
+  {rw1_data[246]} M6 171.651 277.632 171.72 277.664
+  {rw1_data[247]} M6 171.651 277.504 171.72 277.536
+  {rw1_data[248]} M6 171.651 277.248 171.72 277.28
+  {rw1_data[249]} M6 171.651 277.12 171.72 277.152
+  {rw1_data[24]} M6 171.651 276.992 171.72 277.024
+  {rw1_data[250]} M6 171.651 276.864 171.72 276.896
+  {rw1_data[251]} M6 171.651 276.736 171.72 276.768
+  {rw1_data[252]} M6 171.651 276.608 171.72 276.64
+  {rw1_data[253]} M6 171.651 276.48 171.72 276.512
+  {rw1_data[254]} M6 171.651 276.224 171.72 276.256
+  {rw1_data[255]} M6 171.651 276.096 171.72 276.128
+  {rw1_data[25]} M6 171.651 275.968 171.72 276
+  {rw1_data[26]} M6 171.651 275.712 171.72 275.744
+  {rw1_data[27]} M6 171.651 275.584 171.72 275.616
+  {rw1_data[28]} M6 171.651 275.456 171.72 275.488
+  {rw1_data[29]} M6 171.651 275.328 171.72 275.36
+  {rw1_data[2]} M6 171.651 275.2 171.72 275.232
+  {rw1_data[30]} M6 171.651 275.072 171.72 275.104
+  {rw1_data[31]} M6 171.651 274.816 171.72 274.848
+  {rw1_data[32]} M6 171.651 274.688 171.72 274.72
+  {rw1_data[33]} M6 171.651 274.56 171.72 274.592
+  {rw1_data[34]} M6 171.651 274.432 171.72 274.464
+  {rw1_data[35]} M6 171.651 274.304 171.72 274.336
+  {rw1_data[36]} M6 171.651 274.176 171.72 274.208
+  {rw1_data[37]} M6 171.651 273.92 171.72 273.952
+  {rw1_data[38]} M6 171.651 273.792 171.72 273.824
+  {rw1_data[39]} M6 171.651 273.536 171.72 273.568
+  {rw1_data[3]} M6 171.651 273.408 171.72 273.44
+  {rw1_data[40]} M6 171.651 273.28 171.72 273.312
+  {rw1_data[41]} M6 171.651 273.152 171.72 273.184
+  {rw1_data[42]} M6 171.651 273.024 171.72 273.056
+  {rw1_data[43]} M6 171.651 272.896 171.72 272.928
+  {rw1_data[44]} M6 171.651 272.768 171.72 272.8
+  {rw1_data[45]} M6 171.651 272.64 171.72 272.672
+  {rw1_data[46]} M6 171.651 272.512 171.72 272.544
+  {rw1_data[47]} M6 171.651 272.384 171.72 272.416
+  {rw1_data[48]} M6 171.651 272 171.72 272.032
+  {rw1_data[49]} M6 171.651 271.744 171.72 271.776
+  {rw1_data[4]} M6 171.651 271.616 171.72 271.648
+  {rw1_data[50]} M6 171.651 271.36 171.72 271.392
+  {rw1_data[51]} M6 171.651 271.232 171.72 271.264
+  {rw1_data[52]} M6 171.651 271.104 171.72 271.136
+  {rw1_data[53]} M6 171.651 270.976 171.72 271.008
+  {rw1_data[54]} M6 171.651 270.336 171.72 270.368
+  {rw1_data[55]} M6 171.651 269.952 171.72 269.984
+  {rw1_data[56]} M6 171.651 269.824 171.72 269.856
+  {rw1_data[57]} M6 171.651 269.696 171.72 269.728
+  {rw1_data[58]} M6 171.651 269.184 171.72 269.216
+  {rw1_data[59]} M6 171.651 269.056 171.72 269.088
+  {rw1_data[5]} M6 171.651 268.928 171.72 268.96
+  {rw1_data[60]} M6 171.651 268.672 171.72 268.704
+  {rw1_data[61]} M6 171.651 268.544 171.72 268.576
+  {rw1_data[62]} M6 171.651 268.416 171.72 268.448
+  {rw1_data[63]} M6 171.651 268.288 171.72 268.32
+  {rw1_data[64]} M6 171.651 268.032 171.72 268.064
+  {rw1_data[65]} M6 171.651 267.904 171.72 267.936
+  {rw1_data[66]} M6 171.651 267.776 171.72 267.808
+  {rw1_data[67]} M6 171.651 267.264 171.72 267.296
+  {rw1_data[68]} M6 171.651 267.136 171.72 267.168
+  {rw1_data[69]} M6 171.651 267.008 171.72 267.04
+  {rw1_data[6]} M6 171.651 266.88 171.72 266.912
+  {rw1_data[70]} M6 171.651 266.752 171.72 266.784
+  {rw1_data[71]} M6 171.651 266.624 171.72 266.656
+  {rw1_data[72]} M6 171.651 266.496 171.72 266.528
+  {rw1_data[73]} M6 171.651 266.368 171.72 266.4
+  {rw1_data[74]} M6 171.651 266.24 171.72 266.272
+  {rw1_data[75]} M6 171.651 266.112 171.72 266.144
+  {rw1_data[76]} M6 171.651 265.984 171.72 266.016
+  {rw1_data[77]} M6 171.651 265.856 171.72 265.888
+  {rw1_data[78]} M6 171.651 265.728 171.72 265.76
+  {rw1_data[79]} M6 171.651 265.6 171.72 265.632
+  {rw1_data[7]} M6 171.651 265.472 171.72 265.504
+  {rw1_data[80]} M6 171.651 265.344 171.72 265.376
+  {rw1_data[81]} M6 171.651 265.216 171.72 265.248
+  {rw1_data[82]} M6 171.651 265.088 171.72 265.12
+  {rw1_data[83]} M6 171.651 264.96 171.72 264.992
+  {rw1_data[84]} M6 171.651 264.832 171.72 264.864
+  {rw1_data[85]} M6 171.651 264.704 171.72 264.736
+  {rw1_data[86]} M6 171.651 264.576 171.72 264.608
+  {rw1_data[87]} M6 171.651 264.448 171.72 264.48
+  {rw1_data[88]} M6 171.651 264.32 171.72 264.352
+  {rw1_data[89]} M6 171.651 264.192 171.72 264.224
+  {rw1_data[8]} M6 171.651 264.064 171.72 264.096
+  {rw1_data[90]} M6 171.651 263.936 171.72 263.968
+  {rw1_data[91]} M6 171.651 263.808 171.72 263.84
+  {rw1_data[92]} M6 171.651 263.68 171.72 263.712
+  {rw1_data[93]} M6 171.651 263.552 171.72 263.584
+  {rw1_data[94]} M6 171.651 263.424 171.72 263.456
+  {rw1_data[95]} M6 171.651 263.296 171.72 263.328
+  {rw1_data[96]} M6 171.651 263.168 171.72 263.2
+  {rw1_data[97]} M6 171.651 263.04 171.72 263.072
+  {rw1_data[98]} M6 171.651 262.912 171.72 262.944
+  {rw1_data[99]} M6 171.651 262.784 171.72 262.816
+  {rw1_data[9]} M6 171.651 262.656 171.72 262.688
+  {rw1_last} M6 171.651 262.528 171.72 262.56
+  {rw1_valid} M6 171.651 262.4 171.72 262.432
+  {rw2_data[0]} M6 171.651 46.976 171.72 47.008
+  {rw2_data[100]} M6 171.651 47.104 171.72 47.136
+  {rw2_data[101]} M6 171.651 47.232 171.72 47.264
+  {rw2_data[102]} M6 171.651 47.36 171.72 47.392
+  {rw2_data[103]} M6 171.651 47.488 171.72 47.52
+  {rw2_data[104]} M6 171.651 47.616 171.72 47.648
+  {rw2_data[105]} M6 171.651 47.744 171.72 47.776
+  {rw2_data[106]} M6 171.651 47.872 171.72 47.904
+  {rw2_data[107]} M6 171.651 48 171.72 48.032
+  {rw2_data[108]} M6 171.651 48.128 171.72 48.16
+  {rw2_data[109]} M6 171.651 48.256 171.72 48.288
+  {rw2_data[10]} M6 171.651 48.384 171.72 48.416
+  {rw2_data[110]} M6 171.651 48.512 171.72 48.544
+  {rw2_data[111]} M6 171.651 48.64 171.72 48.672
+  {rw2_data[112]} M6 171.651 48.768 171.72 48.8
+  {rw2_data[113]} M6 171.651 48.896 171.72 48.928
+  {rw2_data[114]} M6 171.651 49.024 171.72 49.056
+  {rw2_data[115]} M6 171.651 49.152 171.72 49.184
+  {rw2_data[116]} M6 171.651 49.28 171.72 49.312
+  {rw2_data[117]} M6 171.651 49.408 171.72 49.44
+  {rw2_data[118]} M6 171.651 49.536 171.72 49.568
+  {rw2_data[119]} M6 171.651 49.664 171.72 49.696
+  {rw2_data[11]} M6 171.651 49.792 171.72 49.824
+  {rw2_data[120]} M6 171.651 49.92 171.72 49.952
+  {rw2_data[121]} M6 171.651 50.048 171.72 50.08
+  {rw2_data[122]} M6 171.651 50.176 171.72 50.208
+  {rw2_data[123]} M6 171.651 50.304 171.72 50.336
+  {rw2_data[124]} M6 171.651 50.432 171.72 50.464
+  {rw2_data[125]} M6 171.651 50.56 171.72 50.592
+  {rw2_data[126]} M6 171.651 50.688 171.72 50.72
+  {rw2_data[127]} M6 171.651 50.816 171.72 50.848
+  {rw2_data[128]} M6 171.651 50.944 171.72 50.976
+  {rw2_data[129]} M6 171.651 58.624 171.72 58.656
+  {rw2_data[12]} M6 171.651 51.072 171.72 51.104
+  {rw2_data[130]} M6 171.651 51.456 171.72 51.488
+  {rw2_data[131]} M6 171.651 65.152 171.72 65.184
+  {rw2_data[132]} M6 171.651 52.864 171.72 52.896
+  {rw2_data[133]} M6 171.651 59.264 171.72 59.296
+  {rw2_data[134]} M6 171.651 58.24 171.72 58.272
+  {rw2_data[135]} M6 171.651 60.672 171.72 60.704
+  {rw2_data[136]} M6 171.651 56.96 171.72 56.992
+  {rw2_data[137]} M6 171.651 54.272 171.72 54.304
+  {rw2_data[138]} M6 171.651 77.184 171.72 77.216
+  {rw2_data[139]} M6 171.651 51.2 171.72 51.232
+  {rw2_data[13]} M6 171.651 51.328 171.72 51.36
+  {rw2_data[140]} M6 171.651 76.288 171.72 76.32
+  {rw2_data[141]} M6 171.651 72.192 171.72 72.224
+  {rw2_data[142]} M6 171.651 67.584 171.72 67.616
+  {rw2_data[143]} M6 171.651 51.584 171.72 51.616
+  {rw2_data[144]} M6 171.651 51.712 171.72 51.744
+  {rw2_data[145]} M6 171.651 55.936 171.72 55.968
+  {rw2_data[146]} M6 171.651 51.84 171.72 51.872
+  {rw2_data[147]} M6 171.651 68.096 171.72 68.128
+  {rw2_data[148]} M6 171.651 51.968 171.72 52
+  {rw2_data[149]} M6 171.651 56.576 171.72 56.608
+  {rw2_data[14]} M6 171.651 52.096 171.72 52.128
+  {rw2_data[150]} M6 171.651 52.224 171.72 52.256
+  {rw2_data[151]} M6 171.651 55.68 171.72 55.712
+  {rw2_data[152]} M6 171.651 53.632 171.72 53.664
+  {rw2_data[153]} M6 171.651 53.888 171.72 53.92
+  {rw2_data[154]} M6 171.651 75.52 171.72 75.552
+  {rw2_data[155]} M6 171.651 52.352 171.72 52.384
+  {rw2_data[156]} M6 171.651 74.368 171.72 74.4
+  {rw2_data[157]} M6 171.651 73.6 171.72 73.632
+  {rw2_data[158]} M6 171.651 75.648 171.72 75.68
+  {rw2_data[159]} M6 171.651 52.48 171.72 52.512
+  {rw2_data[15]} M6 171.651 52.608 171.72 52.64
+  {rw2_data[160]} M6 171.651 55.424 171.72 55.456
+  {rw2_data[161]} M6 171.651 52.736 171.72 52.768
+  {rw2_data[162]} M6 171.651 61.696 171.72 61.728
+  {rw2_data[163]} M6 171.651 63.744 171.72 63.776
+  {rw2_data[164]} M6 171.651 52.992 171.72 53.024
+  {rw2_data[165]} M6 171.651 53.12 171.72 53.152
+  {rw2_data[166]} M6 171.651 53.248 171.72 53.28
+  {rw2_data[167]} M6 171.651 53.376 171.72 53.408
+  {rw2_data[168]} M6 171.651 53.504 171.72 53.536
+  {rw2_data[169]} M6 171.651 53.76 171.72 53.792
+  {rw2_data[16]} M6 171.651 54.016 171.72 54.048
+  {rw2_data[170]} M6 171.651 77.824 171.72 77.856
+  {rw2_data[171]} M6 171.651 54.144 171.72 54.176
+  {rw2_data[172]} M6 171.651 74.88 171.72 74.912
+  {rw2_data[173]} M6 171.651 73.472 171.72 73.504
+  {rw2_data[174]} M6 171.651 73.856 171.72 73.888
+  {rw2_data[175]} M6 171.651 54.4 171.72 54.432
+  {rw2_data[176]} M6 171.651 54.528 171.72 54.56
+  {rw2_data[177]} M6 171.651 54.656 171.72 54.688
+  {rw2_data[178]} M6 171.651 58.752 171.72 58.784
+  {rw2_data[179]} M6 171.651 63.36 171.72 63.392
+  {rw2_data[17]} M6 171.651 54.784 171.72 54.816
+  {rw2_data[180]} M6 171.651 55.04 171.72 55.072
+  {rw2_data[181]} M6 171.651 54.912 171.72 54.944
+  {rw2_data[182]} M6 171.651 55.168 171.72 55.2
+  {rw2_data[183]} M6 171.651 55.296 171.72 55.328
+  {rw2_data[184]} M6 171.651 55.552 171.72 55.584
+  {rw2_data[185]} M6 171.651 55.808 171.72 55.84
+  {rw2_data[186]} M6 171.651 67.968 171.72 68
+  {rw2_data[187]} M6 171.651 56.064 171.72 56.096
+  {rw2_data[188]} M6 171.651 73.216 171.72 73.248
+  {rw2_data[189]} M6 171.651 71.424 171.72 71.456
+  {rw2_data[18]} M6 171.651 56.192 171.72 56.224
+  {rw2_data[190]} M6 171.651 69.76 171.72 69.792
+  {rw2_data[191]} M6 171.651 56.32 171.72 56.352
+  {rw2_data[192]} M6 171.651 56.448 171.72 56.48
+  {rw2_data[193]} M6 171.651 56.704 171.72 56.736
+  {rw2_data[194]} M6 171.651 56.832 171.72 56.864
+  {rw2_data[195]} M6 171.651 59.776 171.72 59.808
+  {rw2_data[196]} M6 171.651 57.088 171.72 57.12
+  {rw2_data[197]} M6 171.651 57.216 171.72 57.248
+  {rw2_data[198]} M6 171.651 57.344 171.72 57.376
+  {rw2_data[199]} M6 171.651 57.472 171.72 57.504
+  {rw2_data[19]} M6 171.651 57.6 171.72 57.632
+  {rw2_data[1]} M6 171.651 57.728 171.72 57.76
+  {rw2_data[200]} M6 171.651 57.856 171.72 57.888
+  {rw2_data[201]} M6 171.651 57.984 171.72 58.016
+  {rw2_data[202]} M6 171.651 71.296 171.72 71.328
+  {rw2_data[203]} M6 171.651 58.112 171.72 58.144
+  {rw2_data[204]} M6 171.651 72.96 171.72 72.992
+  {rw2_data[205]} M6 171.651 74.24 171.72 74.272
+  {rw2_data[206]} M6 171.651 58.368 171.72 58.4
+  {rw2_data[207]} M6 171.651 58.496 171.72 58.528
+  {rw2_data[208]} M6 171.651 58.88 171.72 58.912
+  {rw2_data[209]} M6 171.651 59.008 171.72 59.04
+  {rw2_data[20]} M6 171.651 59.136 171.72 59.168
+  {rw2_data[210]} M6 171.651 59.392 171.72 59.424
+  {rw2_data[211]} M6 171.651 64 171.72 64.032
+  {rw2_data[212]} M6 171.651 62.72 171.72 62.752
+  {rw2_data[213]} M6 171.651 59.52 171.72 59.552
+  {rw2_data[214]} M6 171.651 60.288 171.72 60.32
+  {rw2_data[215]} M6 171.651 59.648 171.72 59.68
+  {rw2_data[216]} M6 171.651 59.904 171.72 59.936
+  {rw2_data[217]} M6 171.651 60.032 171.72 60.064
+  {rw2_data[218]} M6 171.651 75.904 171.72 75.936
+  {rw2_data[219]} M6 171.651 60.16 171.72 60.192
+  {rw2_data[21]} M6 171.651 60.416 171.72 60.448
+  {rw2_data[220]} M6 171.651 72.704 171.72 72.736
+  {rw2_data[221]} M6 171.651 76.928 171.72 76.96
+  {rw2_data[222]} M6 171.651 67.456 171.72 67.488
+  {rw2_data[223]} M6 171.651 60.544 171.72 60.576
+  {rw2_data[224]} M6 171.651 60.8 171.72 60.832
+  {rw2_data[225]} M6 171.651 60.928 171.72 60.96
+  {rw2_data[226]} M6 171.651 61.056 171.72 61.088
+  {rw2_data[227]} M6 171.651 61.184 171.72 61.216
+  {rw2_data[228]} M6 171.651 61.312 171.72 61.344
+  {rw2_data[229]} M6 171.651 61.44 171.72 61.472
+  {rw2_data[22]} M6 171.651 61.568 171.72 61.6
+  {rw2_data[230]} M6 171.651 61.824 171.72 61.856
+  {rw2_data[231]} M6 171.651 61.952 171.72 61.984
+  {rw2_data[232]} M6 171.651 62.08 171.72 62.112
+  {rw2_data[233]} M6 171.651 62.208 171.72 62.24
+  {rw2_data[234]} M6 171.651 62.336 171.72 62.368
+  {rw2_data[235]} M6 171.651 62.464 171.72 62.496
+  {rw2_data[236]} M6 171.651 62.592 171.72 62.624
+  {rw2_data[237]} M6 171.651 62.848 171.72 62.88
+  {rw2_data[238]} M6 171.651 62.976 171.72 63.008
+  {rw2_data[239]} M6 171.651 63.104 171.72 63.136
+  {rw2_data[23]} M6 171.651 63.232 171.72 63.264
+  {rw2_data[240]} M6 171.651 63.488 171.72 63.52
+  {rw2_data[241]} M6 171.651 63.616 171.72 63.648
+  {rw2_data[242]} M6 171.651 63.872 171.72 63.904
+  {rw2_data[243]} M6 171.651 64.128 171.72 64.16
+  {rw2_data[244]} M6 171.651 64.256 171.72 64.288
+  {rw2_data[245]} M6 171.651 64.384 171.72 64.416
+  {rw2_data[246]} M6 171.651 64.512 171.72 64.544
+  {rw2_data[247]} M6 171.651 64.64 171.72 64.672
+  {rw2_data[248]} M6 171.651 64.768 171.72 64.8
+  {rw2_data[249]} M6 171.651 64.896 171.72 64.928
+  {rw2_data[24]} M6 171.651 65.024 171.72 65.056
+  {rw2_data[250]} M6 171.651 65.28 171.72 65.312
+  {rw2_data[251]} M6 171.651 65.408 171.72 65.44
+  {rw2_data[252]} M6 171.651 65.536 171.72 65.568
+  {rw2_data[253]} M6 171.651 65.664 171.72 65.696
+  {rw2_data[254]} M6 171.651 65.792 171.72 65.824
+  {rw2_data[255]} M6 171.651 65.92 171.72 65.952
+  {rw2_data[25]} M6 171.651 66.048 171.72 66.08
+  {rw2_data[26]} M6 171.651 66.176 171.72 66.208
+  {rw2_data[27]} M6 171.651 66.304 171.72 66.336
+  {rw2_data[28]} M6 171.651 66.432 171.72 66.464
+  {rw2_data[29]} M6 171.651 66.56 171.72 66.592
+  {rw2_data[2]} M6 171.651 66.688 171.72 66.72
+  {rw2_data[30]} M6 171.651 66.816 171.72 66.848
+  {rw2_data[31]} M6 171.651 66.944 171.72 66.976
+  {rw2_data[32]} M6 171.651 67.072 171.72 67.104
+  {rw2_data[33]} M6 171.651 67.2 171.72 67.232
+  {rw2_data[34]} M6 171.651 67.328 171.72 67.36
+  {rw2_data[35]} M6 171.651 67.712 171.72 67.744
+  {rw2_data[36]} M6 171.651 67.84 171.72 67.872
+  {rw2_data[37]} M6 171.651 68.224 171.72 68.256
+  {rw2_data[38]} M6 171.651 68.352 171.72 68.384
+  {rw2_data[39]} M6 171.651 68.48 171.72 68.512
+  {rw2_data[3]} M6 171.651 68.608 171.72 68.64
+  {rw2_data[40]} M6 171.651 68.736 171.72 68.768
+  {rw2_data[41]} M6 171.651 68.864 171.72 68.896
+  {rw2_data[42]} M6 171.651 68.992 171.72 69.024
+  {rw2_data[43]} M6 171.651 69.12 171.72 69.152
+  {rw2_data[44]} M6 171.651 69.248 171.72 69.28
+  {rw2_data[45]} M6 171.651 69.376 171.72 69.408
+  {rw2_data[46]} M6 171.651 69.504 171.72 69.536
+  {rw2_data[47]} M6 171.651 69.632 171.72 69.664
+  {rw2_data[48]} M6 171.651 69.888 171.72 69.92
+  {rw2_data[49]} M6 171.651 70.016 171.72 70.048
+  {rw2_data[4]} M6 171.651 70.144 171.72 70.176
+  {rw2_data[50]} M6 171.651 70.272 171.72 70.304
+  {rw2_data[51]} M6 171.651 70.4 171.72 70.432
+  {rw2_data[52]} M6 171.651 70.528 171.72 70.56
+  {rw2_data[53]} M6 171.651 70.656 171.72 70.688
+  {rw2_data[54]} M6 171.651 70.784 171.72 70.816
+  {rw2_data[55]} M6 171.651 70.912 171.72 70.944
+  {rw2_data[56]} M6 171.651 71.04 171.72 71.072
+  {rw2_data[57]} M6 171.651 71.168 171.72 71.2
+  {rw2_data[58]} M6 171.651 71.552 171.72 71.584
+  {rw2_data[59]} M6 171.651 71.68 171.72 71.712
+  {rw2_data[5]} M6 171.651 71.808 171.72 71.84
+  {rw2_data[60]} M6 171.651 71.936 171.72 71.968
+  {rw2_data[61]} M6 171.651 72.064 171.72 72.096
+  {rw2_data[62]} M6 171.651 72.32 171.72 72.352
+  {rw2_data[63]} M6 171.651 72.448 171.72 72.48
+  {rw2_data[64]} M6 171.651 72.576 171.72 72.608
+  {rw2_data[65]} M6 171.651 72.832 171.72 72.864
+  {rw2_data[66]} M6 171.651 73.088 171.72 73.12
+  {rw2_data[67]} M6 171.651 73.344 171.72 73.376
+  {rw2_data[68]} M6 171.651 73.728 171.72 73.76
+  {rw2_data[69]} M6 171.651 73.984 171.72 74.016
+  {rw2_data[6]} M6 171.651 74.112 171.72 74.144
+  {rw2_data[70]} M6 171.651 74.496 171.72 74.528
+  {rw2_data[71]} M6 171.651 74.624 171.72 74.656
+  {rw2_data[72]} M6 171.651 74.752 171.72 74.784
+  {rw2_data[73]} M6 171.651 75.008 171.72 75.04
+  {rw2_data[74]} M6 171.651 75.136 171.72 75.168
+  {rw2_data[75]} M6 171.651 75.264 171.72 75.296
+  {rw2_data[76]} M6 171.651 75.392 171.72 75.424
+  {rw2_data[77]} M6 171.651 75.776 171.72 75.808
+  {rw2_data[78]} M6 171.651 76.032 171.72 76.064
+  {rw2_data[79]} M6 171.651 76.16 171.72 76.192
+  {rw2_data[7]} M6 171.651 76.416 171.72 76.448
+  {rw2_data[80]} M6 171.651 76.544 171.72 76.576
+  {rw2_data[81]} M6 171.651 76.672 171.72 76.704
+  {rw2_data[82]} M6 171.651 76.8 171.72 76.832
+  {rw2_data[83]} M6 171.651 77.056 171.72 77.088
+  {rw2_data[84]} M6 171.651 77.312 171.72 77.344
+  {rw2_data[85]} M6 171.651 77.44 171.72 77.472
+  {rw2_data[86]} M6 171.651 77.568 171.72 77.6
+  {rw2_data[87]} M6 171.651 77.696 171.72 77.728
+  {rw2_data[88]} M6 171.651 77.952 171.72 77.984
+  {rw2_data[89]} M6 171.651 78.08 171.72 78.112
+  {rw2_data[8]} M6 171.651 78.208 171.72 78.24
+  {rw2_data[90]} M6 171.651 78.336 171.72 78.368
+  {rw2_data[91]} M6 171.651 78.464 171.72 78.496
+  {rw2_data[92]} M6 171.651 78.592 171.72 78.624
+  {rw2_data[93]} M6 171.651 78.72 171.72 78.752
+  {rw2_data[94]} M6 171.651 78.848 171.72 78.88
+  {rw2_data[95]} M6 171.651 78.976 171.72 79.008
+  {rw2_data[96]} M6 171.651 79.104 171.72 79.136
+  {rw2_data[97]} M6 171.651 79.232 171.72 79.264
+  {rw2_data[98]} M6 171.651 79.36 171.72 79.392
+  {rw2_data[99]} M6 171.651 79.488 171.72 79.52
+  {rw2_data[9]} M6 171.651 79.616 171.72 79.648
+  {rw2_last} M6 171.651 79.744 171.72 79.776
+  {rw2_valid} M6 171.651 79.872 171.72 79.904
+  {rw3_data[0]} M6 171.651 44.032 171.72 44.064
+  {rw3_data[100]} M6 171.651 11.392 171.72 11.424
+  {rw3_data[101]} M6 171.651 11.136 171.72 11.168
+  {rw3_data[102]} M6 171.651 5.76 171.72 5.792
+  {rw3_data[103]} M6 171.651 5.376 171.72 5.408
+  {rw3_data[104]} M6 171.651 2.048 171.72 2.08
+  {rw3_data[105]} M6 171.651 11.52 171.72 11.552
+  {rw3_data[106]} M6 171.651 27.904 171.72 27.936
+  {rw3_data[107]} M6 171.651 3.072 171.72 3.104
+  {rw3_data[108]} M6 171.651 1.024 171.72 1.056
+  {rw3_data[109]} M6 171.651 1.152 171.72 1.184
+  {rw3_data[10]} M6 171.651 31.104 171.72 31.136
+  {rw3_data[110]} M6 171.651 1.28 171.72 1.312
+  {rw3_data[111]} M6 171.651 3.84 171.72 3.872
+  {rw3_data[112]} M6 171.651 3.712 171.72 3.744
+  {rw3_data[113]} M6 171.651 28.032 171.72 28.064
+  {rw3_data[114]} M6 171.651 4.992 171.72 5.024
+  {rw3_data[115]} M6 171.651 5.888 171.72 5.92
+  {rw3_data[116]} M6 171.651 8.192 171.72 8.224
+  {rw3_data[117]} M6 171.651 2.816 171.72 2.848
+  {rw3_data[118]} M6 171.651 15.104 171.72 15.136
+  {rw3_data[119]} M6 171.651 12.288 171.72 12.32
+  {rw3_data[11]} M6 171.651 28.8 171.72 28.832
+  {rw3_data[120]} M6 171.651 12.16 171.72 12.192
+  {rw3_data[121]} M6 171.651 8.064 171.72 8.096
+  {rw3_data[122]} M6 171.651 7.808 171.72 7.84
+  {rw3_data[123]} M6 171.651 10.24 171.72 10.272
+  {rw3_data[124]} M6 171.651 15.232 171.72 15.264
+  {rw3_data[125]} M6 171.651 13.44 171.72 13.472
+  {rw3_data[126]} M6 171.651 15.872 171.72 15.904
+  {rw3_data[127]} M6 171.651 16 171.72 16.032
+  {rw3_data[128]} M6 171.651 46.848 171.72 46.88
+  {rw3_data[129]} M6 171.651 46.72 171.72 46.752
+  {rw3_data[12]} M6 171.651 36.224 171.72 36.256
+  {rw3_data[130]} M6 171.651 46.592 171.72 46.624
+  {rw3_data[131]} M6 171.651 46.464 171.72 46.496
+  {rw3_data[132]} M6 171.651 46.336 171.72 46.368
+  {rw3_data[133]} M6 171.651 46.208 171.72 46.24
+  {rw3_data[134]} M6 171.651 46.08 171.72 46.112
+  {rw3_data[135]} M6 171.651 45.952 171.72 45.984
+  {rw3_data[136]} M6 171.651 45.824 171.72 45.856
+  {rw3_data[137]} M6 171.651 45.696 171.72 45.728
+  {rw3_data[138]} M6 171.651 45.568 171.72 45.6
+  {rw3_data[139]} M6 171.651 45.44 171.72 45.472
+  {rw3_data[13]} M6 171.651 36.992 171.72 37.024
+  {rw3_data[140]} M6 171.651 45.312 171.72 45.344
+  {rw3_data[141]} M6 171.651 45.184 171.72 45.216
+  {rw3_data[142]} M6 171.651 45.056 171.72 45.088
+  {rw3_data[143]} M6 171.651 44.928 171.72 44.96
+  {rw3_data[144]} M6 171.651 44.8 171.72 44.832
+  {rw3_data[145]} M6 171.651 44.672 171.72 44.704
+  {rw3_data[146]} M6 171.651 44.544 171.72 44.576
+  {rw3_data[147]} M6 171.651 44.416 171.72 44.448
+  {rw3_data[148]} M6 171.651 44.288 171.72 44.32
+  {rw3_data[149]} M6 171.651 44.16 171.72 44.192
+  {rw3_data[14]} M6 171.651 31.744 171.72 31.776
+  {rw3_data[150]} M6 171.651 43.904 171.72 43.936
+  {rw3_data[151]} M6 171.651 43.776 171.72 43.808
+  {rw3_data[152]} M6 171.651 43.648 171.72 43.68
+  {rw3_data[153]} M6 171.651 43.52 171.72 43.552
+  {rw3_data[154]} M6 171.651 43.392 171.72 43.424
+  {rw3_data[155]} M6 171.651 43.264 171.72 43.296
+  {rw3_data[156]} M6 171.651 43.136 171.72 43.168
+  {rw3_data[157]} M6 171.651 43.008 171.72 43.04
+  {rw3_data[158]} M6 171.651 42.88 171.72 42.912
+  {rw3_data[159]} M6 171.651 42.752 171.72 42.784
+  {rw3_data[15]} M6 171.651 35.328 171.72 35.36
+  {rw3_data[160]} M6 171.651 42.624 171.72 42.656
+  {rw3_data[161]} M6 171.651 42.496 171.72 42.528
+  {rw3_data[162]} M6 171.651 42.368 171.72 42.4
+  {rw3_data[163]} M6 171.651 42.24 171.72 42.272
+  {rw3_data[164]} M6 171.651 42.112 171.72 42.144
+  {rw3_data[165]} M6 171.651 41.984 171.72 42.016
+  {rw3_data[166]} M6 171.651 41.856 171.72 41.888
+  {rw3_data[167]} M6 171.651 41.728 171.72 41.76
+  {rw3_data[168]} M6 171.651 41.6 171.72 41.632
+  {rw3_data[169]} M6 171.651 41.472 171.72 41.504
+  {rw3_data[16]} M6 171.651 35.2 171.72 35.232
+  {rw3_data[170]} M6 171.651 41.344 171.72 41.376
+  {rw3_data[171]} M6 171.651 41.216 171.72 41.248
+  {rw3_data[172]} M6 171.651 41.088 171.72 41.12
+  {rw3_data[173]} M6 171.651 40.96 171.72 40.992
+  {rw3_data[174]} M6 171.651 40.832 171.72 40.864
+  {rw3_data[175]} M6 171.651 40.704 171.72 40.736
+  {rw3_data[176]} M6 171.651 40.576 171.72 40.608
+  {rw3_data[177]} M6 171.651 40.448 171.72 40.48
+  {rw3_data[178]} M6 171.651 40.32 171.72 40.352
+  {rw3_data[179]} M6 171.651 40.192 171.72 40.224
+  {rw3_data[17]} M6 171.651 37.888 171.72 37.92
+  {rw3_data[180]} M6 171.651 40.064 171.72 40.096
+  {rw3_data[181]} M6 171.651 39.936 171.72 39.968
+  {rw3_data[182]} M6 171.651 39.808 171.72 39.84
+  {rw3_data[183]} M6 171.651 39.68 171.72 39.712
+  {rw3_data[184]} M6 171.651 39.552 171.72 39.584
+  {rw3_data[185]} M6 171.651 39.424 171.72 39.456
+  {rw3_data[186]} M6 171.651 39.296 171.72 39.328
+  {rw3_data[187]} M6 171.651 39.168 171.72 39.2
+  {rw3_data[188]} M6 171.651 39.04 171.72 39.072
+  {rw3_data[189]} M6 171.651 38.912 171.72 38.944
+  {rw3_data[18]} M6 171.651 34.304 171.72 34.336
+  {rw3_data[190]} M6 171.651 38.784 171.72 38.816
+  {rw3_data[191]} M6 171.651 38.656 171.72 38.688
+  {rw3_data[192]} M6 171.651 38.528 171.72 38.56
+  {rw3_data[193]} M6 171.651 38.4 171.72 38.432
+  {rw3_data[194]} M6 171.651 38.272 171.72 38.304
+  {rw3_data[195]} M6 171.651 38.144 171.72 38.176
+  {rw3_data[196]} M6 171.651 38.016 171.72 38.048
+  {rw3_data[197]} M6 171.651 37.76 171.72 37.792
+  {rw3_data[198]} M6 171.651 37.632 171.72 37.664
+  {rw3_data[199]} M6 171.651 37.504 171.72 37.536
+  {rw3_data[19]} M6 171.651 32.512 171.72 32.544
+  {rw3_data[1]} M6 171.651 37.376 171.72 37.408
+  {rw3_data[200]} M6 171.651 37.248 171.72 37.28
+  {rw3_data[201]} M6 171.651 37.12 171.72 37.152
+  {rw3_data[202]} M6 171.651 36.864 171.72 36.896
+  {rw3_data[203]} M6 171.651 36.736 171.72 36.768
+  {rw3_data[204]} M6 171.651 36.608 171.72 36.64
+  {rw3_data[205]} M6 171.651 36.48 171.72 36.512
+  {rw3_data[206]} M6 171.651 36.352 171.72 36.384
+  {rw3_data[207]} M6 171.651 36.096 171.72 36.128
+  {rw3_data[208]} M6 171.651 35.968 171.72 36
+  {rw3_data[209]} M6 171.651 35.84 171.72 35.872
+  {rw3_data[20]} M6 171.651 35.712 171.72 35.744
+  {rw3_data[210]} M6 171.651 35.584 171.72 35.616
+  {rw3_data[211]} M6 171.651 35.456 171.72 35.488
+  {rw3_data[212]} M6 171.651 35.072 171.72 35.104
+  {rw3_data[213]} M6 171.651 34.944 171.72 34.976
+  {rw3_data[214]} M6 171.651 34.816 171.72 34.848
+  {rw3_data[215]} M6 171.651 34.688 171.72 34.72
+  {rw3_data[216]} M6 171.651 34.56 171.72 34.592
+  {rw3_data[217]} M6 171.651 34.432 171.72 34.464
+  {rw3_data[218]} M6 171.651 34.176 171.72 34.208
+  {rw3_data[219]} M6 171.651 34.048 171.72 34.08
+  {rw3_data[21]} M6 171.651 33.92 171.72 33.952
+  {rw3_data[220]} M6 171.651 33.792 171.72 33.824
+  {rw3_data[221]} M6 171.651 33.664 171.72 33.696
+  {rw3_data[222]} M6 171.651 33.536 171.72 33.568
+  {rw3_data[223]} M6 171.651 33.408 171.72 33.44
+  {rw3_data[224]} M6 171.651 10.88 171.72 10.912
+  {rw3_data[225]} M6 171.651 1.408 171.72 1.44
+  {rw3_data[226]} M6 171.651 1.792 171.72 1.824
+  {rw3_data[227]} M6 171.651 7.04 171.72 7.072
+  {rw3_data[228]} M6 171.651 6.272 171.72 6.304
+  {rw3_data[229]} M6 171.651 4.096 171.72 4.128
+  {rw3_data[22]} M6 171.651 33.28 171.72 33.312
+  {rw3_data[230]} M6 171.651 4.864 171.72 4.896
+  {rw3_data[231]} M6 171.651 1.92 171.72 1.952
+  {rw3_data[232]} M6 171.651 5.632 171.72 5.664
+  {rw3_data[233]} M6 171.651 2.176 171.72 2.208
+  {rw3_data[234]} M6 171.651 14.336 171.72 14.368
+  {rw3_data[235]} M6 171.651 4.352 171.72 4.384
+  {rw3_data[236]} M6 171.651 4.48 171.72 4.512
+  {rw3_data[237]} M6 171.651 1.536 171.72 1.568
+  {rw3_data[238]} M6 171.651 1.664 171.72 1.696
+  {rw3_data[239]} M6 171.651 6.528 171.72 6.56
+  {rw3_data[23]} M6 171.651 33.152 171.72 33.184
+  {rw3_data[240]} M6 171.651 2.304 171.72 2.336
+  {rw3_data[241]} M6 171.651 9.728 171.72 9.76
+  {rw3_data[242]} M6 171.651 2.944 171.72 2.976
+  {rw3_data[243]} M6 171.651 4.224 171.72 4.256
+  {rw3_data[244]} M6 171.651 2.56 171.72 2.592
+  {rw3_data[245]} M6 171.651 2.432 171.72 2.464
+  {rw3_data[246]} M6 171.651 14.976 171.72 15.008
+  {rw3_data[247]} M6 171.651 6.4 171.72 6.432
+  {rw3_data[248]} M6 171.651 7.936 171.72 7.968
+  {rw3_data[249]} M6 171.651 9.344 171.72 9.376
+  {rw3_data[24]} M6 171.651 33.024 171.72 33.056
+  {rw3_data[250]} M6 171.651 10.624 171.72 10.656
+  {rw3_data[251]} M6 171.651 7.68 171.72 7.712
+  {rw3_data[252]} M6 171.651 14.208 171.72 14.24
+  {rw3_data[253]} M6 171.651 9.984 171.72 10.016
+  {rw3_data[254]} M6 171.651 10.752 171.72 10.784
+  {rw3_data[255]} M6 171.651 16.256 171.72 16.288
+  {rw3_data[25]} M6 171.651 32.896 171.72 32.928
+  {rw3_data[26]} M6 171.651 32.768 171.72 32.8
+  {rw3_data[27]} M6 171.651 32.64 171.72 32.672
+  {rw3_data[28]} M6 171.651 32.384 171.72 32.416
+  {rw3_data[29]} M6 171.651 32.256 171.72 32.288
+  {rw3_data[2]} M6 171.651 32.128 171.72 32.16
+  {rw3_data[30]} M6 171.651 32 171.72 32.032
+  {rw3_data[31]} M6 171.651 31.872 171.72 31.904
+  {rw3_data[32]} M6 171.651 31.616 171.72 31.648
+  {rw3_data[33]} M6 171.651 31.488 171.72 31.52
+  {rw3_data[34]} M6 171.651 31.36 171.72 31.392
+  {rw3_data[35]} M6 171.651 31.232 171.72 31.264
+  {rw3_data[36]} M6 171.651 30.976 171.72 31.008
+  {rw3_data[37]} M6 171.651 30.848 171.72 30.88
+  {rw3_data[38]} M6 171.651 30.72 171.72 30.752
+  {rw3_data[39]} M6 171.651 30.592 171.72 30.624
+  {rw3_data[3]} M6 171.651 30.464 171.72 30.496
+  {rw3_data[40]} M6 171.651 30.336 171.72 30.368
+  {rw3_data[41]} M6 171.651 30.208 171.72 30.24
+  {rw3_data[42]} M6 171.651 30.08 171.72 30.112
+  {rw3_data[43]} M6 171.651 29.952 171.72 29.984
+  {rw3_data[44]} M6 171.651 29.824 171.72 29.856
+  {rw3_data[45]} M6 171.651 29.696 171.72 29.728
+  {rw3_data[46]} M6 171.651 29.568 171.72 29.6
+  {rw3_data[47]} M6 171.651 29.44 171.72 29.472
+  {rw3_data[48]} M6 171.651 29.312 171.72 29.344
+  {rw3_data[49]} M6 171.651 29.184 171.72 29.216
+  {rw3_data[4]} M6 171.651 29.056 171.72 29.088
+  {rw3_data[50]} M6 171.651 28.928 171.72 28.96
+  {rw3_data[51]} M6 171.651 28.672 171.72 28.704
+  {rw3_data[52]} M6 171.651 28.544 171.72 28.576
+  {rw3_data[53]} M6 171.651 28.416 171.72 28.448
+  {rw3_data[54]} M6 171.651 28.288 171.72 28.32
+  {rw3_data[55]} M6 171.651 28.16 171.72 28.192
+  {rw3_data[56]} M6 171.651 27.776 171.72 27.808
+  {rw3_data[57]} M6 171.651 27.648 171.72 27.68
+  {rw3_data[58]} M6 171.651 27.52 171.72 27.552
+  {rw3_data[59]} M6 171.651 27.392 171.72 27.424
+  {rw3_data[5]} M6 171.651 27.264 171.72 27.296
+  {rw3_data[60]} M6 171.651 27.136 171.72 27.168
+  {rw3_data[61]} M6 171.651 27.008 171.72 27.04
+  {rw3_data[62]} M6 171.651 26.88 171.72 26.912
+  {rw3_data[63]} M6 171.651 26.752 171.72 26.784
+  {rw3_data[64]} M6 171.651 26.624 171.72 26.656
+  {rw3_data[65]} M6 171.651 26.496 171.72 26.528
+  {rw3_data[66]} M6 171.651 26.368 171.72 26.4
+  {rw3_data[67]} M6 171.651 26.24 171.72 26.272
+  {rw3_data[68]} M6 171.651 26.112 171.72 26.144
+  {rw3_data[69]} M6 171.651 25.984 171.72 26.016
+  {rw3_data[6]} M6 171.651 25.856 171.72 25.888
+  {rw3_data[70]} M6 171.651 25.728 171.72 25.76
+  {rw3_data[71]} M6 171.651 25.6 171.72 25.632
+  {rw3_data[72]} M6 171.651 25.472 171.72 25.504
+  {rw3_data[73]} M6 171.651 25.344 171.72 25.376
+  {rw3_data[74]} M6 171.651 25.216 171.72 25.248
+  {rw3_data[75]} M6 171.651 25.088 171.72 25.12
+  {rw3_data[76]} M6 171.651 24.96 171.72 24.992
+  {rw3_data[77]} M6 171.651 24.832 171.72 24.864
+  {rw3_data[78]} M6 171.651 24.704 171.72 24.736
+  {rw3_data[79]} M6 171.651 24.576 171.72 24.608
+  {rw3_data[7]} M6 171.651 24.448 171.72 24.48
+  {rw3_data[80]} M6 171.651 24.32 171.72 24.352
+  {rw3_data[81]} M6 171.651 24.192 171.72 24.224
+  {rw3_data[82]} M6 171.651 24.064 171.72 24.096
+  {rw3_data[83]} M6 171.651 23.936 171.72 23.968
+  {rw3_data[84]} M6 171.651 23.808 171.72 23.84
+  {rw3_data[85]} M6 171.651 23.68 171.72 23.712
+  {rw3_data[86]} M6 171.651 23.552 171.72 23.584
+  {rw3_data[87]} M6 171.651 23.424 171.72 23.456
+  {rw3_data[88]} M6 171.651 23.296 171.72 23.328
+  {rw3_data[89]} M6 171.651 23.168 171.72 23.2
+  {rw3_data[8]} M6 171.651 23.04 171.72 23.072
+  {rw3_data[90]} M6 171.651 22.912 171.72 22.944
+  {rw3_data[91]} M6 171.651 22.784 171.72 22.816
+  {rw3_data[92]} M6 171.651 22.656 171.72 22.688
+  {rw3_data[93]} M6 171.651 22.528 171.72 22.56
+  {rw3_data[94]} M6 171.651 22.4 171.72 22.432
+  {rw3_data[95]} M6 171.651 22.272 171.72 22.304
+  {rw3_data[96]} M6 171.651 22.144 171.72 22.176
+  {rw3_data[97]} M6 171.651 13.056 171.72 13.088
+  {rw3_data[98]} M6 171.651 11.904 171.72 11.936
+  {rw3_data[99]} M6 171.651 2.688 171.72 2.72
+  {rw3_data[9]} M6 171.651 22.016 171.72 22.048
+  {rw3_last} M6 171.651 21.888 171.72 21.92
+  {rw3_valid} M6 171.651 21.76 171.72 21.792
+  {scan_en} M7 89.856 342.831 89.888 342.9
+  {scan_in[0]} M7 78.208 342.831 78.24 342.9
+  {scan_in[10]} M7 78.336 342.831 78.368 342.9
+  {scan_in[11]} M7 78.464 342.831 78.496 342.9
+  {scan_in[12]} M7 101.888 342.831 101.92 342.9
+  {scan_in[13]} M7 101.76 342.831 101.792 342.9
+  {scan_in[14]} M7 101.632 342.831 101.664 342.9
+  {scan_in[15]} M7 102.016 342.831 102.048 342.9
+  {scan_in[16]} M7 84.224 342.831 84.256 342.9
+  {scan_in[17]} M7 84.608 342.831 84.64 342.9
+  {scan_in[18]} M7 84.096 342.831 84.128 342.9
+  {scan_in[19]} M7 84.864 342.831 84.896 342.9
+  {scan_in[1]} M7 78.592 342.831 78.624 342.9
+  {scan_in[20]} M7 78.72 342.831 78.752 342.9
+  {scan_in[21]} M7 78.848 342.831 78.88 342.9
+  {scan_in[22]} M7 78.976 342.831 79.008 342.9
+  {scan_in[23]} M7 132.096 342.831 132.128 342.9
+  {scan_in[24]} M7 79.104 342.831 79.136 342.9
+  {scan_in[25]} M7 79.232 342.831 79.264 342.9
+  {scan_in[2]} M7 79.36 342.831 79.392 342.9
+  {scan_in[3]} M7 79.488 342.831 79.52 342.9
+  {scan_in[4]} M7 102.144 342.831 102.176 342.9
+  {scan_in[5]} M7 102.272 342.831 102.304 342.9
+  {scan_in[6]} M7 102.4 342.831 102.432 342.9
+  {scan_in[7]} M7 101.504 342.831 101.536 342.9
+  {scan_in[8]} M7 79.616 342.831 79.648 342.9
+  {scan_in[9]} M7 79.744 342.831 79.776 342.9
+  {scan_out[0]} M7 79.872 342.831 79.904 342.9
+  {scan_out[10]} M7 80 342.831 80.032 342.9
+  {scan_out[11]} M7 80.128 342.831 80.16 342.9
+  {scan_out[12]} M7 101.376 342.831 101.408 342.9
+  {scan_out[13]} M7 101.248 342.831 101.28 342.9
+  {scan_out[14]} M7 101.12 342.831 101.152 342.9
+  {scan_out[15]} M7 100.992 342.831 101.024 342.9
+  {scan_out[16]} M7 84.736 342.831 84.768 342.9
+  {scan_out[17]} M7 84.352 342.831 84.384 342.9
+  {scan_out[18]} M7 84.992 342.831 85.024 342.9
+  {scan_out[19]} M7 80.256 342.831 80.288 342.9
+  {scan_out[1]} M7 80.384 342.831 80.416 342.9
+  {scan_out[20]} M7 80.512 342.831 80.544 342.9
+  {scan_out[21]} M7 84.48 342.831 84.512 342.9
+  {scan_out[22]} M7 131.968 342.831 132 342.9
+  {scan_out[23]} M7 80.64 342.831 80.672 342.9
+  {scan_out[24]} M7 80.768 342.831 80.8 342.9
+  {scan_out[25]} M7 80.896 342.831 80.928 342.9
+  {scan_out[2]} M7 81.024 342.831 81.056 342.9
+  {scan_out[3]} M7 81.152 342.831 81.184 342.9
+  {scan_out[4]} M7 100.864 342.831 100.896 342.9
+  {scan_out[5]} M7 100.736 342.831 100.768 342.9
+  {scan_out[6]} M7 100.608 342.831 100.64 342.9
+  {scan_out[7]} M7 100.48 342.831 100.512 342.9
+  {scan_out[8]} M7 81.28 342.831 81.312 342.9
+  {scan_out[9]} M7 81.408 342.831 81.44 342.9
+}

@@ -49,5 +49,20 @@ set_io_pin_constraint -region "top:[expr {$centre + 6}]-[expr {$centre + 60}]" \
 
 # Every signal pin at its place in release 1.1, so that a chip laid out for 1.1 takes
 # either grade. The regions above still say where each group belongs, and the pin placer
-# then leaves the placed pins where they are.
+# then leaves the placed pins where they are. The shapes are made in the database, since
+# place_pin snapped the north pins 1 nm beyond the die.
 source $::env(HES_FLOW_DIR)/guayas_hes/pin_map.tcl
+set block [ord::get_db_block]
+foreach {name layer x1 y1 x2 y2} $::pin_map {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "pin map: no port $name"
+  }
+  foreach pin [$bterm getBPins] {
+    odb::dbBPin_destroy $pin
+  }
+  set pin [odb::dbBPin_create $bterm]
+  lassign [lmap value [list $x1 $y1 $x2 $y2] {ord::microns_to_dbu $value}] x1 y1 x2 y2
+  odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
+  $pin setPlacementStatus FIRM
+}
