@@ -55,12 +55,18 @@ export PRE_IO_PLACEMENT_TCL = $(HES_FLOW_DIR)/guayas_hes/pins.tcl
 export PLACE_DENSITY = 0.60
 
 # clock tree: LVT buffers, as in the partitions, from the pins on the north edge
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# The depth of the top's own tree sets where the tree builder puts the partitions' clock
+# pins, since it balances their registers with the top's. With BUFx4 leaves and a slew
+# aim of 40 ps the top's registers came out at a mean of 451 to 497 ps from one run to
+# the next, and the trunk to the lanes' pins at 221 to 266 ps derated against 241.5. The
+# stronger list and a slew aim of 55 ps, inside the 80 ps limit, gave 451 ps and 206 to
+# 230 ps (run record "Closure at the 1.1 GHz grade").
+export CTS_BUF_LIST = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 20
 export CLOCK_SKEW_AIM = 25
-export CLOCK_SLEW_AIM = 40
+export CLOCK_SLEW_AIM = 55
 
 # The policy band leaves the tree no room for buffers across the middle of the die, and a
 # branch from the west strip to both policy channels reached 139 ps of slew. No wire of the
