@@ -6,8 +6,8 @@ step, with the fix now in the plan and the test or run that covers it. Rows R1
 to R11 come from the first architecture, rows S1 to S3 from a second pass over
 the plan, rows A1 and A2 from the first synthesis and layout, row A3 from the
 fabric reset's release, rows A4 to A7 from the signed-off layout of commit
-7527174, rows B1 to B5 from the reports on release 1.0, and row H2 from the
-review of release 1.1.
+7527174, rows B1 to B5 from the reports on release 1.0, rows C1 to C4 from the
+review of the 1.1 GHz grade, and rows H1 to H4 from the review of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -297,6 +297,57 @@ review of release 1.1.
      - The split stays. The top's clock report now fails a partition pin
        reached later than 241.5 ps derated (plan, "Clocks").
      - clock report of the top
+   * - C1
+     - On the 1.0 layout the table read copy from lane 2 left the lane 279.6 ps
+       after its mean clock and took 564 ps of top wire and setup around the
+       policy band. A lane copy that uses its whole 40% budget would then miss
+       the top's 515 ps share at 0.909 ns by about 49 ps, while flat timing still
+       passed, so the budget did not hold in every placed context.
+     - serious
+     - A station for each south lane (``hes_south_station``, in the lane's south
+       register region) registers the table bus in both directions and the
+       lane's reset copy. The bus report holds every top segment to its share at
+       both grades and fails over it (plan, "Buses"; bus plan).
+     - ``make bus-report`` at both grades, which fails on the release 1.1 layout
+       timed at 800 ps; flat timing at both grades; the bench's template writes
+       to lanes 2 and 3 pass through the stations, and the top's mutant check
+       caught a stuck bit of a station's op field (test=conflicts)
+   * - C2
+     - The plan gave four cycles of latency room, but the deparser takes beat 1
+       at the edge after the output station presents it, so the room is three.
+       Two registers in the 11-cycle credit loop with six credits would give
+       1,846 descriptors per 1,000 cycles.
+     - minor
+     - Three cycles of room in the plan. No register was added on the
+       descriptor, response or credit paths, so the loop and the credits stay.
+     - test=workload at both grades: 2000 per 1,000 cycles and 17 cycles, also
+       in the 1.1 GHz sign-off's power run at 0.909 ns
+   * - C3
+     - The lane was placed at 50.3% with its spares against the 48% target, so
+       any register added by retiming would fail the floorplan check.
+     - minor
+     - The floorplan check holds the design's cells alone to the starting
+       target and gives the spares apart; an outline may grow inside the die if
+       retiming adds cells. No level was retimed, and no outline changed.
+     - floorplan check of every placed level (lane 49.6%, policy 52.5%)
+   * - C4
+     - The top's scan port budget was 20% of the period in the constraints but
+       an absolute 0.2 ns in the configuration, so a 1.1 GHz configuration
+       copied from it would fail the constraint check, and the scan paths were
+       the top's worst (about -36.6 ps at 0.909 ns on the release 1.1 layout).
+     - minor
+     - The partition and scan port budgets are shares of the period
+       (input_pct, output_pct) in both grades' configurations, written once by
+       ``flow/grades.py``, and the top is laid out at 909 ps, where repair
+       buffers the north-to-south scan routes.
+     - sign-off of the top at both grades; flat timing
+   * - H1
+     - The flat timing excerpts still came from the 1.0 layout, so the
+       release's flat paths appeared only in prose.
+     - minor
+     - The excerpts are renewed from the flat timing of each grade on the
+       release layout.
+     - ``runs/excerpts/flat_timing.txt`` and ``flat_timing_g1100.txt``
    * - H2
      - The top's spare groups sat in its register regions alone. In the
        release 1.1 top a repeater in the column beside the policy band was
@@ -309,5 +360,21 @@ review of release 1.1.
        floorplan check holds every standard cell of every level to 30 um.
      - floorplan check of the placed and routed top, which fails on the
        release 1.1 placement
+
+   * - H3
+     - The partitions' LEF views listed the M1 and M2 rail ends at their
+       outlines as supply pins, which only the top's grid may read.
+     - minor
+     - The final stage of every level makes the straps that the next level
+       joins its only supply pins (M5 in the lane, M6 in the policy, M9 at the
+       top), and the LEF check holds each level to its layer.
+     - ``make check-lef``, which reports 784 problems on the release 1.1 views
+   * - H4
+     - The port budgets and the bus plan gave their figures from the 1.0
+       layout.
+     - minor
+     - Both documents are renewed from the release layout at both grades, with
+       the share of each segment.
+     - ``make bus-report`` and flat timing at both grades
 
 The test names are those of the runs of the bench in tb/guayas_hes_tb.sv.
