@@ -35,7 +35,7 @@ end, gets the whole 60% on its side, less the setup uncertainty where it
 captures ("Guayas-HES bus plan", Share of the top).
 
 Stages between two partitions only cross the 11.34 um policy channel, and on
-the layout of commit b6bc1f9 the top's part of such a stage is at most 60.6 ps.
+the layout of commit 129a6b9 the top's part of such a stage is at most 93.6 ps.
 The long routes all end at a register of the top, a station or the table
 controller. They are the descriptor and rewrite buses carried over the
 neighbouring lane on M6, with about 150 um of wire a bit on lane 0's rewrites,
@@ -93,7 +93,7 @@ The copies cover every placed context: ``u_lane0`` (north-west, R0),
 ``u_lane1`` (north-east, R0), ``u_lane2`` (south-west, mirrored about the x
 axis), ``u_lane3`` (south-east, mirrored) and ``u_policy``.
 
-The figures are from the layout of commit b6bc1f9, in ``func``, with the
+The figures are from the layout of commit 129a6b9, in ``func``, with the
 latest arrivals at the slow corner and the earliest at the fast one. An arrival
 does not depend on the period, so the reports of the two grades
 (``build/pnr/flat_timing.txt`` and ``flat_timing_g1100.txt``) give the same
@@ -105,11 +105,11 @@ Latest arrivals, slow corner:
 ========  =======  ==============================  ==============================
 copy      mean     latest input (<= 600, 545.4)    latest output (<= 400, 363.6)
 ========  =======  ==============================  ==============================
-u_lane0   420.2    ``resp_list[131]`` 274.5        ``rw_data[65]`` 276.6
-u_lane1   421.3    ``resp_list[18]`` 261.7         ``tbl_rdata[20]`` 282.8
-u_lane2   425.5    ``resp_template[2]`` 258.1      ``tbl_rdata[20]`` 282.5
-u_lane3   418.1    ``resp_list[113]`` 264.2        ``tbl_rdata[20]`` 283.4
-u_policy  411.8    ``tbl_data[9]`` 271.1           ``resp0_list[44]`` 275.6
+u_lane0   405.6    ``resp_list[131]`` 288.8        ``rw_data[167]`` 288.0
+u_lane1   411.7    ``desc_data[32]`` 275.5         ``tbl_rdata[20]`` 279.8
+u_lane2   424.3    ``resp_list[115]`` 254.0        ``tbl_rdata[20]`` 286.1
+u_lane3   428.4    ``resp_list[113]`` 250.9        ``tbl_rdata[20]`` 281.3
+u_policy  408.8    ``req0_valid`` 304.3            ``resp0_list[44]`` 275.5
 ========  =======  ==============================  ==============================
 
 Earliest arrivals, fast corner:
@@ -117,24 +117,24 @@ Earliest arrivals, fast corner:
 ========  =======  ========================  ========================
 copy      mean     earliest input (>= 5)     earliest output (>= 30)
 ========  =======  ========================  ========================
-u_lane0   248.4    ``desc_data[6]`` 30.4     ``rw_data[174]`` 36.3
-u_lane1   246.0    ``resp_list[20]`` 43.5    ``rw_data[140]`` 35.3
-u_lane2   257.4    ``desc_data[38]`` 29.6    ``rw_data[164]`` 35.0
-u_lane3   251.2    ``desc_data[22]`` 34.3    ``rw_data[171]`` 34.5
-u_policy  247.4    ``tbl_data[55]`` 49.1     ``resp0_list[120]`` 34.8
+u_lane0   239.1    ``resp_list[120]`` 43.1   ``rw_data[9]`` 37.0
+u_lane1   243.5    ``resp_list[20]`` 45.9    ``rw_data[30]`` 35.4
+u_lane2   250.4    ``desc_data[18]`` 33.1    ``rw_data[45]`` 35.9
+u_lane3   256.2    ``resp_change[10]`` 30.5  ``rw_data[144]`` 34.2
+u_policy  247.4    ``tbl_data[33]`` 48.0     ``resp0_list[120]`` 34.8
 ========  =======  ========================  ========================
 
 Every port of all five copies is within its budget at both grades. The latest
-input, ``resp_list[131]`` of ``u_lane0`` at 274.5 ps, leaves 325.5 ps of the
-600 and 270.9 ps of the 545.4. The latest output, ``tbl_rdata[20]`` of
-``u_lane3`` at 283.4 ps, leaves 116.6 ps of the 400 and 80.2 ps of the 363.6.
+input, ``req0_valid`` of ``u_policy`` at 304.3 ps, leaves 295.7 ps of the 600
+and 241.1 ps of the 545.4. The latest output, ``rw_data[167]`` of ``u_lane0``
+at 288.0 ps, leaves 112.0 ps of the 400 and 75.6 ps of the 363.6.
 Lanes 2 and 3 now take their table bus and reset from a station in their own
 lane row, so those inputs no longer lead (on the layout of commit b36e26d,
 ``tbl_index[3]`` of ``u_lane3`` arrived at 373.1 ps). At the fast corner the
-outputs hold for 34.5 to 36.3 ps, just past the 30 ps that they owe, and the
-inputs change from 29.6 ps on, well after the 5 ps that a partition must allow
-for. The means of the five copies lie within 13.7 ps of each other at the slow
-corner and 11.4 ps at the fast one, against the 50 and 25 ps of skew between
+outputs hold for 34.2 to 37.0 ps, just past the 30 ps that they owe, and the
+inputs change from 30.5 ps on, well after the 5 ps that a partition must allow
+for. The means of the five copies lie within 22.8 ps of each other at the slow
+corner and 17.1 ps at the fast one, against the 50 and 25 ps of skew between
 partitions that the hold budget allows for.
 
 The scan inputs are read apart in ``func``. There ``scan_en`` is held low by
@@ -148,25 +148,25 @@ top's share outside the block shrinks with the period.
 ========  ========================  =======  ========================
 copy      latest, slow corner       1.1 GHz  earliest, fast corner
 ========  ========================  =======  ========================
-u_lane0   ``scan_in[0]`` 512.7      494.5    ``scan_in[3]`` 71.2
-u_lane1   ``scan_in[1]`` 409.6      391.4    ``scan_in[3]`` 54.3
-u_lane2   ``scan_in[2]`` 590.7      572.5    ``scan_in[0]`` 115.7
-u_lane3   ``scan_in[2]`` 623.8      605.6    ``scan_in[0]`` 120.1
-u_policy  ``scan_in[2]`` 599.5      581.3    ``scan_in[3]`` 120.9
+u_lane0   ``scan_in[2]`` 444.3      426.1    ``scan_in[3]`` 57.2
+u_lane1   ``scan_in[0]`` 429.4      411.2    ``scan_in[2]`` 53.6
+u_lane2   ``scan_in[0]`` 594.4      576.2    ``scan_in[3]`` 124.5
+u_lane3   ``scan_in[2]`` 643.4      625.2    ``scan_in[1]`` 119.8
+u_policy  ``scan_in[5]`` 612.8      594.6    ``scan_in[1]`` 118.0
 ========  ========================  =======  ========================
 
 The scan inputs come from the north edge, and some arrive later than a
-functional input could. At 1.0 GHz only ``scan_in[2]`` of ``u_lane3`` does, by
-23.8 ps. At 1.1 GHz it does by 60.2 ps, and ``scan_in[2]`` of ``u_policy`` and
-of ``u_lane2`` by 35.9 and 27.1 ps. Their budget is read in ``shift``, where
-the chains run. There every port, the scan inputs included, is held to 60% and
-40% of the 10 ns period and to the same hold limits, at both grades. The top's
-scan ports take 2,000 ps of that period outside the block, so the scan inputs
-are the latest input of every copy, at most 2,423.8 ps after the mean
-(``scan_in[2]`` of ``u_lane3``, slow corner). The earliest input in ``shift``
-is ``desc_data[38]`` of ``u_lane2`` at 29.6 ps, and the earliest scan input
-``scan_in[3]`` of ``u_lane1`` at 54.3 ps (fast corner). Every port is within
-its budget in ``shift`` as well.
+functional input could. At 1.0 GHz ``scan_in[2]`` of ``u_lane3`` does by
+43.4 ps and ``scan_in[5]`` of ``u_policy`` by 12.8 ps. At 1.1 GHz they do by
+79.8 and 49.2 ps, and ``scan_in[0]`` of ``u_lane2`` by 30.8 ps. Their budget is
+read in ``shift``, where the chains run. There every port, the scan inputs
+included, is held to 60% and 40% of the 10 ns period and to the same hold
+limits, at both grades. The top's scan ports take 2,000 ps of that period
+outside the block, so the scan inputs are the latest input of every copy, at
+most 2,443.4 ps after the mean (``scan_in[2]`` of ``u_lane3``, slow corner).
+The earliest input in ``shift`` is ``resp_change[10]`` of ``u_lane3`` at
+30.5 ps, and the earliest scan input ``scan_in[2]`` of ``u_lane1`` at 53.6 ps
+(fast corner). Every port is within its budget in ``shift`` as well.
 
 Flat timing over both levels, in the same runs, meets setup and hold in both
 modes at both corners and both grades:
@@ -174,24 +174,26 @@ modes at both corners and both grades:
 ======  ======  ==================  ==================  =========
 mode    corner  setup 1.0 GHz (ps)  setup 1.1 GHz (ps)  hold (ps)
 ======  ======  ==================  ==================  =========
-func    slow    121.7               30.7                42.8
-func    fast    327.6               236.6               12.1
-shift   slow    235.7               144.7               42.8
-shift   fast    534.9               443.9               12.1
+func    slow    105.4               32.6                35.3
+func    fast    306.0               215.0               5.2
+shift   slow    164.8               73.8                35.3
+shift   fast    502.4               411.4               5.2
 ======  ======  ==================  ==================  =========
 
-The worst setup path in ``func`` at the slow corner runs from the
-``desc0_valid`` input, which carries the specification's 400 ps input delay, to
-the credit counter of intake station 0, and crosses no partition. Across a
-partition boundary the worst functional path is lane 0's rewrite bus to its
-output station, with 366.0 and 275.0 ps (bus report), and the worst of all is
-``scan_in[13]`` into ``u_lane3`` with 154.8 and 82.0 ps. In ``shift`` the two
-grades differ as well, because the reset inputs are bounded by one core period
-in both modes. The worst ``shift`` path runs from ``rst_n`` to the ready reset
-synchronizer of intake station 3. The worst hold path, 12.1 ps at the fast
-corner, runs from the ``desc3_data[57]`` input to intake station 3. Across a
-partition boundary the worst hold is 40.4 ps at the fast corner, from
-``u_lane2`` to its output station.
+The worst setup path in ``func`` at the slow corner is a scan path, from a
+register of ``u_lane2`` to ``scan_out[10]``, with 105.4 ps at 1.0 GHz and
+32.6 ps at 1.1 GHz. The chains are idle in ``func``, but their ports are timed
+there like the scan inputs above. The worst functional path runs from output
+station 2 to the ``rw2_data[93]`` output, which carries the specification's
+450 ps output delay, with 130.8 and 39.8 ps, and passes no partition port.
+Across a partition boundary the worst functional path is lane 0's rewrite bus
+to its output station, with 350.2 and 259.2 ps (bus report). In ``shift`` the
+two grades differ as well, because the reset inputs are bounded by one core
+period in both modes. The worst ``shift`` path runs from ``rst_n`` to the ready
+reset synchronizer of intake station 2. The worst hold path, 5.2 ps at the fast
+corner, runs from the ``desc3_data[6]`` input to intake station 3. Across a
+partition boundary the worst hold is 41.4 ps at the fast corner, from
+``u_lane1`` to its output station.
 
 These figures are estimates, because the SRAMs have a typical-corner view
 only, with the 10% derate that the partitions' constraints give them.
