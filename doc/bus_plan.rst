@@ -24,7 +24,7 @@ channels).
 How the figures were made
 -------------------------
 
-All figures below come from the layout of commit b6bc1f9, in which every level
+All figures below come from the layout of commit 129a6b9, in which every level
 is closed at the 909 ps core period of the 1.1 GHz grade. ``make bus-report``
 reads the flat design (each level's routed netlist and extracted parasitics) in
 ``func``, once at each grade's period, and writes
@@ -69,7 +69,7 @@ Descriptor
 
 Intake station to lane: ``desc_valid``, ``desc_data[63:0]``, and the credit
 ``desc_credit`` back. Lanes 0 and 2 take theirs straight from the west column.
-Lane 1's bus crosses lane 0 on M6, as planned, with about 2,760 um of M6, and
+Lane 1's bus crosses lane 0 on M6, as planned, with about 2,170 um of M6, and
 is the slowest copy. Lane 3's intake station stands in the south middle column
 at lane 3's west edge, so the stage from the station to lane 3 passes over no
 partition. Lane 3's descriptors cross lane 2 on M6 before the station, between
@@ -80,27 +80,27 @@ every copy is the credit back to the intake station.
 =======  =====  =========  =================================================  =======  =========  =========  =====  ==========  ==========
 copy     width  station    top wire (um)                                      over     setup 1.0  setup 1.1  hold   margin 1.0  margin 1.1
 =======  =====  =========  =================================================  =======  =========  =========  =====  ==========  ==========
-u_lane0  66     u_intake0  M2 148, M3 417, M4 354, M5 121, M6 99, M7 12       u_lane0  513.7      422.7      55.5   284.1       229.5
-u_lane1  66     u_intake1  M2 1105, M3 429, M4 1513, M5 217, M6 2757, M7 233  u_lane0  386.1      295.1      101.2  157.8       103.2
-u_lane2  66     u_intake2  M2 271, M3 270, M4 407, M5 72, M6 18               none     585.3      494.3      63.8   358.9       304.3
-u_lane3  66     u_intake3  M2 322, M3 239, M4 467, M5 48, M6 84               none     556.3      465.3      61.8   337.9       283.3
+u_lane0  66     u_intake0  M2 201, M3 416, M4 332, M5 172, M6 80, M7 14       u_lane0  553.4      462.4      53.9   322.4       267.8
+u_lane1  66     u_intake1  M2 1495, M3 476, M4 1739, M5 288, M6 2173, M7 217  u_lane0  431.3      340.3      103.9  201.8       147.2
+u_lane2  66     u_intake2  M2 262, M3 307, M4 395, M5 127, M6 25, M7 19       none     589.8      498.8      56.3   360.5       305.9
+u_lane3  66     u_intake3  M2 335, M3 212, M4 472, M5 40, M6 47, M7 12        none     502.9      411.9      67.1   270.5       215.9
 =======  =====  =========  =================================================  =======  =========  =========  =====  ==========  ==========
 
 Request
 -------
 
 Lane to policy: ``req_valid``, ``req_policy[9:0]``, ``req_class[1:0]``, and
-``req_credit`` back from the policy. Straight across the policy channel, mostly
-on M5.
+``req_credit`` back from the policy. Straight across the policy channel, on
+M5 and M3.
 
-=======  =====  =======  ==========================  ====  =========  =========  ====  ==========  ==========
-copy     width  station  top wire (um)               over  setup 1.0  setup 1.1  hold  margin 1.0  margin 1.1
-=======  =====  =======  ==========================  ====  =========  =========  ====  ==========  ==========
-u_lane0  14     none     M2 3, M3 47, M4 15, M5 110  none  517.6      426.6      88.4  139.5       121.3
-u_lane1  14     none     M2 3, M3 58, M4 14, M5 99   none  499.1      408.1      94.7  139.4       121.2
-u_lane2  14     none     M2 7, M3 85, M4 9, M5 73    none  496.9      405.9      87.1  144.0       125.8
-u_lane3  14     none     M2 9, M3 85, M4 6, M5 73    none  494.4      403.4      77.6  146.2       128.0
-=======  =====  =======  ==========================  ====  =========  =========  ====  ==========  ==========
+=======  =====  =======  ================================  ====  =========  =========  ====  ==========  ==========
+copy     width  station  top wire (um)                     over  setup 1.0  setup 1.1  hold  margin 1.0  margin 1.1
+=======  =====  =======  ================================  ====  =========  =========  ====  ==========  ==========
+u_lane0  14     none     M2 6, M3 75, M4 11, M5 83         none  504.2      413.2      85.7  106.4       88.2
+u_lane1  14     none     M2 3, M3 40, M4 14, M5 118, M6 0  none  515.2      424.2      91.2  140.0       121.8
+u_lane2  14     none     M2 7, M3 79, M4 11, M5 79         none  495.9      404.9      88.6  143.2       125.0
+u_lane3  14     none     M2 5, M3 73, M4 10, M5 85         none  483.8      392.8      72.8  142.7       124.5
+=======  =====  =======  ================================  ====  =========  =========  ====  ==========  ==========
 
 List response
 -------------
@@ -109,23 +109,23 @@ Policy to lane: ``resp_valid``, ``resp_status[1:0]``, ``resp_length[4:0]``,
 ``resp_change[14:0]``, ``resp_template[7:0]`` and ``resp_list[255:0]``, 287
 bits for ``LIST_DEPTH`` = 16. About 11 um of M5 a bit, straight across the
 channel. The copy to lane 1 uses only M5 and M7, and no copy has more than
-310 um of wire on M2 to M4.
+280 um of wire on M2 to M4.
 
-=======  =====  =======  ===========================================  ====  =========  =========  ====  ==========  ==========
-copy     width  station  top wire (um)                                over  setup 1.0  setup 1.1  hold  margin 1.0  margin 1.1
-=======  =====  =======  ===========================================  ====  =========  =========  ====  ==========  ==========
-u_lane0  287    none     M2 26, M3 7, M4 0, M5 3176, M6 27, M7 82     none  493.0      402.0      89.0  163.9       145.7
-u_lane1  287    none     M5 3232, M6 0, M7 33                         none  511.8      420.8      81.4  209.5       191.3
-u_lane2  287    none     M2 114, M3 66, M4 129, M5 3176, M6 0, M7 23  none  523.8      432.8      60.6  163.2       145.0
-u_lane3  287    none     M2 26, M3 10, M4 28, M5 3255                 none  512.8      421.8      65.2  163.9       145.7
-=======  =====  =======  ===========================================  ====  =========  =========  ====  ==========  ==========
+=======  =====  =======  ===========================================  ====  =========  =========  =====  ==========  ==========
+copy     width  station  top wire (um)                                over  setup 1.0  setup 1.1  hold   margin 1.0  margin 1.1
+=======  =====  =======  ===========================================  ====  =========  =========  =====  ==========  ==========
+u_lane0  287    none     M2 13, M3 9, M4 27, M5 3181, M6 13, M7 76    none  486.7      395.7      101.6  150.7       132.5
+u_lane1  287    none     M5 3232, M6 0, M7 33                         none  505.9      414.9      84.0   203.0       184.8
+u_lane2  287    none     M2 122, M3 60, M4 95, M5 3177, M6 27, M7 26  none  526.1      435.1      68.3   162.2       144.0
+u_lane3  287    none     M2 27, M3 21, M4 27, M5 3243                 none  525.8      434.8      60.2   170.0       151.8
+=======  =====  =======  ===========================================  ====  =========  =========  =====  ==========  ==========
 
 Rewrite
 -------
 
 Lane to output station: ``rw_valid``, ``rw_last`` and ``rw_data[255:0]``.
 Lane 0 sends its rewrites over lane 1 on M6 to the east column, as planned,
-with about 12,770 um of M6. Lane 2's output station stands in the south middle
+with about 12,920 um of M6. Lane 2's output station stands in the south middle
 column at lane 2's east edge, so this stage passes over no partition. Its
 rewrites cross lane 3 on M6 after the station, on their way to the ``rw2_*``
 pins, under the top's output delay. Lanes 1 and 3 reach the east column
@@ -135,10 +135,10 @@ across a partition boundary.
 =======  =====  =========  =====================================================  =======  =========  =========  ====  ==========  ==========
 copy     width  station    top wire (um)                                          over     setup 1.0  setup 1.1  hold  margin 1.0  margin 1.1
 =======  =====  =========  =====================================================  =======  =========  =========  ====  ==========  ==========
-u_lane0  258    u_output0  M2 5078, M3 4740, M4 6167, M5 5027, M6 12767, M7 5125  u_lane1  366.0      275.0      78.2  197.9       143.3
-u_lane1  258    u_output1  M2 2000, M3 1566, M4 3242, M5 626, M6 139, M7 68       none     536.0      445.0      47.1  374.7       320.1
-u_lane2  258    u_output2  M2 1374, M3 2493, M4 2310, M5 2052, M6 143, M7 563     none     480.0      389.0      40.4  334.0       279.4
-u_lane3  258    u_output3  M2 2615, M3 862, M4 2560, M5 157, M6 38                none     600.2      509.2      46.9  413.7       359.1
+u_lane0  258    u_output0  M2 4959, M3 4801, M4 6205, M5 5007, M6 12921, M7 5214  u_lane1  350.2      259.2      81.7  151.5       96.9
+u_lane1  258    u_output1  M2 1989, M3 1556, M4 3286, M5 534, M6 123, M7 1        none     542.1      451.1      41.4  374.6       320.0
+u_lane2  258    u_output2  M2 1554, M3 2611, M4 2113, M5 2006, M6 185, M7 659     none     504.7      413.7      42.6  357.3       302.7
+u_lane3  258    u_output3  M2 2307, M3 836, M4 2834, M5 133, M6 91, M7 1          none     581.8      490.8      50.7  407.6       353.0
 =======  =====  =========  =====================================================  =======  =========  =========  ====  ==========  ==========
 
 Table write
@@ -158,15 +158,15 @@ controller to a south station has no partition port, so the bus report does not
 read it, and flat timing and the top's sign-off hold it with the rest of the
 top's own paths. The bus takes no part in the 21-cycle latency.
 
-========  =====  ==================  =================================================  =======  =========  =========  ====  ==========  ==========
-copy      width  station             top wire (um)                                      over     setup 1.0  setup 1.1  hold  margin 1.0  margin 1.1
-========  =====  ==================  =================================================  =======  =========  =========  ====  ==========  ==========
-u_lane0   77     u_table_controller  M2 1175, M3 786, M4 2435, M5 787, M6 1441, M7 229  u_lane0  510.4      419.4      88.2  350.0       295.4
-u_lane1   77     u_table_controller  M2 559, M3 621, M4 1605, M5 726, M6 1144, M7 284   none     509.7      418.7      81.5  342.5       287.9
-u_lane2   77     u_south_station2    M2 429, M3 454, M4 635, M5 306, M6 602, M7 201     u_lane2  521.4      430.4      74.0  375.9       321.3
-u_lane3   77     u_south_station3    M2 683, M3 350, M4 794, M5 219, M6 546, M7 79      none     498.6      407.6      81.7  354.3       299.7
-u_policy  81     u_table_controller  M2 690, M3 905, M4 1902, M5 917, M6 1188, M7 265   none     552.6      461.6      88.1  328.9       274.3
-========  =====  ==================  =================================================  =======  =========  =========  ====  ==========  ==========
+========  =====  ==================  =================================================  =======  =========  =========  =====  ==========  ==========
+copy      width  station             top wire (um)                                      over     setup 1.0  setup 1.1  hold   margin 1.0  margin 1.1
+========  =====  ==================  =================================================  =======  =========  =========  =====  ==========  ==========
+u_lane0   77     u_table_controller  M2 1227, M3 758, M4 1885, M5 804, M6 2027, M7 314  u_lane0  505.4      414.4      102.1  343.1       288.5
+u_lane1   77     u_table_controller  M2 561, M3 591, M4 1323, M5 653, M6 1263, M7 302   none     523.9      432.9      86.7   362.4       307.8
+u_lane2   77     u_south_station2    M2 503, M3 512, M4 686, M5 274, M6 481, M7 162     u_lane2  548.0      457.0      83.4   369.0       314.4
+u_lane3   77     u_south_station3    M2 661, M3 393, M4 819, M5 243, M6 536, M7 61      u_lane3  538.9      447.9      74.7   360.8       306.2
+u_policy  81     u_table_controller  M2 699, M3 875, M4 1806, M5 929, M6 1725, M7 344   none     528.2      437.2      78.9   340.7       286.1
+========  =====  ==================  =================================================  =======  =========  =========  =====  ==========  ==========
 
 Table read
 ----------
@@ -179,19 +179,19 @@ station, which passes ``tbl_rvalid``, ``tbl_rdata`` and ``tbl_done`` on to the
 controller one cycle later, all together (design review C1). On the layout of
 release 1.1, without the station, lane 2's copy ran around the policy band to
 the controller and the top's part of its stage was 438.9 ps, against a share
-of 515.4 ps at 1.1 GHz. From lane 2 to its station it is now 105.4 ps. As on
+of 515.4 ps at 1.1 GHz. From lane 2 to its station it is now 137.2 ps. As on
 the write bus, the stage from a south station to the controller is left to
 flat timing and sign-off.
 
-========  =====  ==================  =============================================  =======  =========  =========  ====  ==========  ==========
-copy      width  station             top wire (um)                                  over     setup 1.0  setup 1.1  hold  margin 1.0  margin 1.1
-========  =====  ==================  =============================================  =======  =========  =========  ====  ==========  ==========
-u_lane0   34     u_table_controller  M2 200, M3 58, M4 429, M5 86, M6 981, M7 180   u_lane0  590.5      499.5      67.4  412.5       357.9
-u_lane1   34     u_table_controller  M2 72, M3 55, M4 299, M5 99, M6 200, M7 127    none     625.5      534.5      50.3  427.8       373.2
-u_lane2   34     u_south_station2    M2 42, M3 50, M4 90, M5 94, M6 404, M7 524     none     593.6      502.6      55.3  464.6       410.0
-u_lane3   34     u_south_station3    M2 104, M3 75, M4 278, M5 117, M6 334, M7 153  none     629.8      538.8      52.6  442.5       387.9
-u_policy  35     u_table_controller  M2 22, M3 75, M4 114, M5 233, M6 137, M7 218   none     640.2      549.2      51.1  436.7       382.1
-========  =====  ==================  =============================================  =======  =========  =========  ====  ==========  ==========
+========  =====  ==================  ==============================================  =======  =========  =========  ====  ==========  ==========
+copy      width  station             top wire (um)                                   over     setup 1.0  setup 1.1  hold  margin 1.0  margin 1.1
+========  =====  ==================  ==============================================  =======  =========  =========  ====  ==========  ==========
+u_lane0   34     u_table_controller  M2 178, M3 58, M4 557, M5 76, M6 892, M7 161    u_lane0  589.2      498.2      69.9  427.3       372.7
+u_lane1   34     u_table_controller  M2 53, M3 68, M4 265, M5 110, M6 223, M7 114    none     637.9      546.9      48.6  430.9       376.3
+u_lane2   34     u_south_station2    M2 70, M3 79, M4 177, M5 99, M6 312, M7 432     none     603.4      512.4      46.1  432.8       378.2
+u_lane3   34     u_south_station3    M2 114, M3 113, M4 350, M5 114, M6 306, M7 135  none     605.5      514.5      59.0  461.7       407.1
+u_policy  35     u_table_controller  M2 4, M3 58, M4 129, M5 267, M6 119, M7 165     none     636.3      545.3      58.4  430.8       376.2
+========  =====  ==================  ==============================================  =======  =========  =========  ====  ==========  ==========
 
 Scan
 ----
@@ -200,22 +200,23 @@ Scan
 the north-edge pins (4 chains a lane, 6 in the policy), so the stage runs from
 a port to a partition register or from a partition register to a port. Such a
 stage has no share of the top, since the top's port constraints bound it. In
-``func`` the chains are idle, but these paths are still timed. The worst is
-``scan_in[13]`` to a scan data pin of ``u_lane3``, with 154.8 ps at 1.0 GHz and
-82.0 ps at 1.1 GHz. The scan inputs have no budget in ``func``, since
-``scan_en`` is held low there, and they are held to the partitions' budget in
-``shift`` ("Guayas-HES port budgets", Evidence in every placed context). In
-``shift`` the period is 10 ns at both grades, and the same path keeps
-7,354.8 ps at the slow corner.
+``func`` the chains are idle, but these paths are still timed. The worst runs
+from a register of ``u_lane2`` to ``scan_out[10]``, with 105.4 ps at 1.0 GHz
+and 32.6 ps at 1.1 GHz, and it is the worst setup path of the flat design at
+both grades. The scan inputs have no budget in ``func``, since ``scan_en`` is
+held low there, and they are held to the partitions' budget in ``shift``
+("Guayas-HES port budgets", Evidence in every placed context). In ``shift`` the
+period is 10 ns at both grades, and the same path keeps 7,305.4 ps at the slow
+corner.
 
 ========  =====  ==============================================  =================  =========  =========  =====
 copy      width  top wire (um)                                   over               setup 1.0  setup 1.1  hold
 ========  =====  ==============================================  =================  =========  =========  =====
-u_lane0   9      M2 180, M3 219, M4 185, M5 229, M6 147, M7 348  u_lane0            221.8      149.0      104.0
-u_lane1   9      M2 6, M3 128, M4 16, M5 138, M6 386, M7 517     u_lane1            265.2      192.4      81.1
-u_lane2   9      M2 64, M3 438, M4 280, M5 713, M6 583, M7 849   u_lane0, u_policy  167.8      95.0       137.1
-u_lane3   9      M2 37, M3 255, M4 44, M5 243, M6 538, M7 1618   u_lane1, u_policy  154.8      82.0       142.7
-u_policy  13     M2 57, M3 375, M4 88, M5 462, M6 57, M7 2038    u_policy           176.3      103.5      144.6
+u_lane0   9      M2 52, M3 148, M4 140, M5 240, M6 373, M7 409   u_lane0            233.0      160.2      87.1
+u_lane1   9      M2 10, M3 171, M4 27, M5 217, M6 409, M7 410    u_lane1            281.5      208.7      86.6
+u_lane2   9      M2 135, M3 426, M4 278, M5 668, M6 367, M7 899  u_lane0, u_policy  105.4      32.6       156.8
+u_lane3   9      M2 55, M3 363, M4 50, M5 160, M6 260, M7 1499   u_lane1, u_policy  141.6      68.8       150.3
+u_policy  13     M2 104, M3 445, M4 71, M5 339, M6 45, M7 2094   u_lane1, u_policy  180.3      107.5      146.5
 ========  =====  ==============================================  =================  =========  =========  =====
 
 Reset
@@ -231,11 +232,11 @@ its input budget by 5.6 ps on that net. No reset wire passes over a partition.
 ========  =====  ====================  ======================================  ====  =========  =========  =====  ==========  ==========
 copy      width  from                  top wire (um)                           over  setup 1.0  setup 1.1  hold   margin 1.0  margin 1.1
 ========  =====  ====================  ======================================  ====  =========  =========  =====  ==========  ==========
-u_lane0   1      ``partition_rst_n``   M2 23, M3 11, M4 38, M5 2               none  572.2      481.2      111.6  404.2       349.6
-u_lane1   1      ``partition_rst_n``   M2 9, M3 20, M4 40, M5 5, M6 6, M7 1    none  580.6      489.6      116.7  403.6       349.0
-u_lane2   1      ``u_south_station2``  M2 17, M3 16, M4 13, M5 4, M6 3, M7 4   none  580.8      489.8      106.7  400.2       345.6
-u_lane3   1      ``u_south_station3``  M2 12, M3 12, M4 13, M5 8, M6 15, M7 5  none  566.9      475.9      117.3  387.0       332.4
-u_policy  1      ``partition_rst_n``   M2 9, M3 20, M4 40, M5 5, M6 6, M7 1    none  620.6      529.6      103.8  373.3       318.7
+u_lane0   1      ``partition_rst_n``   M2 8, M3 13, M4 42, M5 3                none  563.2      472.2      111.8  395.8       341.2
+u_lane1   1      ``partition_rst_n``   M2 4, M3 14, M4 12, M5 10, M6 20, M7 2  none  571.0      480.0      111.1  394.1       339.5
+u_lane2   1      ``u_south_station2``  M2 19, M3 18, M4 2, M5 2, M6 15, M7 10  none  536.5      445.5      131.6  359.7       305.1
+u_lane3   1      ``u_south_station3``  M2 8, M3 9, M4 5, M5 4, M6 32, M7 4     none  563.5      472.5      115.2  385.6       331.0
+u_policy  1      ``partition_rst_n``   M2 4, M3 14, M4 12, M5 10, M6 20, M7 2  none  620.9      529.9      92.0   373.8       319.2
 ========  =====  ====================  ======================================  ====  =========  =========  =====  ==========  ==========
 
 Share of the top
@@ -274,31 +275,34 @@ which have a top register at both ends.
 
 For example, lane 1 returns its credit over lane 0 to its intake station
 ``u_intake1`` in the west column. From the driver of ``desc_credit`` the top's
-repeaters and wire take 373.8 ps to ``u_intake1.credits[2]``, whose setup time
-is 26.2 ps and whose clock arrives 12.3 ps after lane 1's mean. The top's part
-is therefore 412.2 ps. It leaves 157.8 ps of the 570 ps share at 1.0 GHz and
-103.2 ps of the 515.4 ps share at 1.1 GHz, which the stage keeps even if lane 1
+repeaters and wire take 329.5 ps to ``u_intake1.credits[2]``, whose setup time
+is 36.6 ps and whose clock arrives 2.1 ps after lane 1's mean. The top's part
+is therefore 368.2 ps. It leaves 201.8 ps of the 570 ps share at 1.0 GHz and
+147.2 ps of the 515.4 ps share at 1.1 GHz, which the stage keeps even if lane 1
 uses its whole output budget. The parts do not depend on the period, only the
 shares do.
 
 The target fails after both grades if a stage is over its share or a port or
-path can't be read. On the layout of commit b6bc1f9 every stage is within its
+path can't be read. On the layout of commit 129a6b9 every stage is within its
 share at both grades. The worst stage of each bus, in ps:
 
 ===========  =====================================  =====  ==============  ==============
 bus          stage                                  part   margin 1.0 GHz  margin 1.1 GHz
 ===========  =====================================  =====  ==============  ==============
-descriptor   ``u_lane1`` to ``u_intake1`` (credit)  412.2  157.8           103.2
-request      ``u_lane1`` to ``u_policy``            60.6   139.4           121.2
-response     ``u_policy`` to ``u_lane2``            36.8   163.2           145.0
-rewrite      ``u_lane0`` to ``u_output0``           372.1  197.9           143.3
-table write  table controller to ``u_policy``       271.1  328.9           274.3
-table read   ``u_lane0`` to table controller        157.5  412.5           357.9
-reset        ``partition_rst_n`` to ``u_policy``    226.7  373.3           318.7
+descriptor   ``u_lane1`` to ``u_intake1`` (credit)  368.2  201.8           147.2
+request      ``u_lane0`` to ``u_policy``            93.6   106.4           88.2
+response     ``u_policy`` to ``u_lane0``            49.3   150.7           132.5
+rewrite      ``u_lane0`` to ``u_output0``           418.5  151.5           96.9
+table write  table controller to ``u_policy``       259.3  340.7           286.1
+table read   ``u_lane0`` to table controller        142.7  427.3           372.7
+reset        ``u_south_station2`` to ``u_lane2``    240.3  359.7           305.1
 ===========  =====================================  =====  ==============  ==============
 
-The tightest stage at both grades is lane 1's credit over lane 0. On the
-layout of release 1.1 it was lane 3's table read, with 48.7 ps at 1.1 GHz, and
+The tightest stage at both grades is lane 0's request to the policy, with
+106.4 ps at 1.0 GHz and 88.2 ps at 1.1 GHz. It only crosses the policy channel,
+but its share is the 20% of a stage between two partitions. At 1.1 GHz lane
+0's rewrites to its output station come next, with 96.9 ps. On the layout of
+release 1.1 the tightest was lane 3's table read, with 48.7 ps at 1.1 GHz, and
 the south stations took the table copies of lanes 2 and 3 off the list. The
 report was seen to fail on that layout: timed at 800 ps, where the share of an
 output stage falls to 450 ps, it failed on lane 3's table read by 16.7 ps
@@ -309,11 +313,11 @@ Open points
 
 The figures rest on the platform's typical-only SRAM views with a 10% derate,
 so they are estimates. The clock skew over both levels, which every stage
-above sees, reads 74.4 ps against 100 ps on the same layout, with 463.7 ps of
-insertion against 590 ps at the latest sink, a register of lane 2's field
-store (flat clock report, slow corner, ``func``, derated). The worst
-clock-tree slew over both levels reads 79.7 ps against 80 ps, at a leaf buffer
-of the top's tree, so a later change of the top's tree has 0.3 ps of room
-there. The stages between the table controller and the south stations have no
-figure of their own here, and flat timing holds them only as part of the top's
-paths.
+above sees, reads 81.1 ps against 100 ps on the same layout, with 466.9 ps of
+insertion against 590 ps at the latest sink, a register of the table
+controller (flat clock report, slow corner, ``func``, derated). The worst
+clock-tree slew over both levels reads 64.5 ps against 80 ps, at a buffer of
+the policy's own tree, and the top's tree reads at most 54.2 ps (the top's
+clock report). The stages between the table controller and the south stations
+have no figure of their own here, and flat timing holds them only as part of
+the top's paths.
