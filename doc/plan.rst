@@ -418,7 +418,7 @@ The first estimates counted 0.12 um2 a cell with scan. The first synthesis
 the outlines follow the synthesized areas, not the estimates. Nothing is padded
 to reach an estimate. The specification counts cells as placed. Cells below
 are standard cells without taps, fill and decap, from the floorplan check of
-the placed and routed layout of commit b6bc1f9 (``make check-floorplan-LEVEL``
+the placed and routed layout of commit 129a6b9 (``make check-floorplan-LEVEL``
 and ``make check-routed-LEVEL``). The synthesized count is the netlist's cells
 with scan as the placed check finds them. The placed and routed counts include
 the spare cells and their tie cells (see Spare cells).
@@ -450,15 +450,15 @@ the spare cells and their tie cells (see Spare cells).
    * - ``guayas_hes``, own logic
      - 11,000
      - 7,469
-     - 16,573
-     - 17,582
+     - 16,545
+     - 17,649
      - 171.72 x 342.90 (die)
      - plain channels of 12 um at most, 11.34 um
    * - block
      - 122,000
      - 53,098
-     - 71,351
-     - 79,885
+     - 71,323
+     - 79,952
      -
      -
 
@@ -778,7 +778,8 @@ table controller on the same branches. The layout tool's tree builder places
 and sizes these buffers. Each partition pin is a sink that carries the
 partition's own insertion delay from its timing view, so that the builder
 balances the partitions' registers against the top's, and the tree aims at
-40 ps of slew, since a partition's inner insertion follows the slew at its pin.
+55 ps of slew, inside the 80 ps limit, since a partition's inner insertion
+follows the slew at its pin.
 
 Insertion delay must stay within 590 ps at every flop and SRAM clock pin and
 skew within 100 ps over both levels, both read at SS with extracted parasitics
@@ -828,13 +829,21 @@ Closed at 909 ps with the strongest root buffer, a BUFx16f, the lane's tree had
 a mean of 202 ps at SS, and the trunk stretched to 251 to 260 ps at the lanes'
 pins. The lane's tree therefore starts from a BUFx4f (``CTS_ROOT_BUF`` in
 ``flow/hes_lane/config.mk``), so that it takes its own share of the insertion.
-On the layout of commit b6bc1f9 the lane's registers have a mean of 240.3 ps
-and the latest 247.1 ps, within the lane's 294 ps (``make
-clock-report-hes_lane``), and the policy's latest is 258.2 ps. The trunk keeps
-its share and reaches the lanes' pins at 220.6 to 225.4 ps and the policy's at
-208.5 ps (``make clock-report-guayas_hes``). Over both levels the insertion is
-463.7 ps and the skew 74.4 ps (``make clock-report-flat``). These limits are in
-ps and do not change with the grade.
+The lane's registers have a mean of 240.3 ps and the latest 247.1 ps, within
+the lane's 294 ps (``make clock-report-hes_lane``), and the policy's latest is
+258.2 ps.
+
+The depth of the top's own tree moves the trunk as well. With BUFx4 leaves and
+a slew aim of 40 ps, the top's registers came out at a mean of 451 to 497 ps
+from one layout to the next, and the trunk reached the lanes' pins at 221 to
+266 ps derated, so the share held on some layouts and not on others. The top's
+tree is therefore built from BUFx6f, BUFx8, BUFx12f and BUFx16f, with no BUFx4,
+and aims at 55 ps. On the layout of commit 129a6b9 the top's registers have a
+mean of 450.8 ps, and the trunk reaches the lanes' pins at 206.0 to 229.7 ps
+and the policy's at 206.4 ps (``make clock-report-guayas_hes``). Over both
+levels the insertion is 466.9 ps, the skew 81.1 ps and the worst clock-tree
+slew 64.5 ps (``make clock-report-flat``). These limits are in ps and do not
+change with the grade.
 
 The parser and deparser balance their registers to the same 590 ps, so the
 clock tree cannot lend time to the long buses. Hold across a partition boundary
@@ -1095,7 +1104,7 @@ a cell is measured from the nearest row, where legalization puts it.
      - 468
      - 6.3%
 
-The shares are those of the placed check of commit b6bc1f9. The top is far
+The shares are those of the placed check of commit 129a6b9. The top is far
 above 2% because its 7,469 synthesized cells are spread thin over the columns
 and channels, so the reach and not the share sets its number of groups. Even
 twelve groups of the base mix are 2.9%, and the 14 added for the reach bring
