@@ -15,8 +15,9 @@ Outline and pins
 ----------------
 
 The figures in this section are read from the committed LEF view of the top
-(``handoff/lef/guayas_hes.lef``), written from the routed layout of release
-1.1 (commit a239315).
+(``handoff/lef/guayas_hes.lef``), written from the routed layout of commit
+129a6b9. It is the same file, byte for byte, as the view of release 1.1
+(commit 2e1003a).
 
 .. list-table::
    :header-rows: 1
@@ -68,14 +69,18 @@ descriptor and rewrite pins of a lane lie beside that lane. The exact pin
 positions are in the LEF view.
 
 The outline and the signal pin map of release 1.1 stay fixed for both grades,
-so that a chip laid out for release 1.1 takes either part. ``make
-check-pin-map`` compares a built LEF view of the top with the release 1.1 view
-(commit 2e1003a), its SIZE and the shapes of every signal pin, and lists each
-pin that moved, is new or is missing. Note that the routed top of commit
-b6bc1f9 keeps the outline but not yet the pin map. Its DEF places 1,036 of the
-1,435 signal pins away from their release 1.1 shapes, on the same edges and
-layers, by up to 29.4 um on the west and east edges and 53.0 um on the north
-edge, so a view built from it would fail the check.
+so that a chip laid out for release 1.1 takes either part. The layout does not
+choose the top's signal pins. ``flow/guayas_hes/pin_map.py`` reads every signal
+pin's layer and shape from the release 1.1 view and writes them into
+``flow/guayas_hes/pin_map.tcl``, and the top's pin script makes exactly those
+shapes the pins, fixed, before the pin placer runs. Two checks hold the map.
+``make pin-map-check``, which CI runs, fails when the committed map differs
+from what the generator writes. ``make check-pin-map`` compares a built LEF
+view of the top with the release 1.1 view, its SIZE and the shapes of every
+signal pin, and lists each pin that moved, is new or is missing. CI runs the
+same comparison on the committed view (``make check-pin-map-committed``). Both
+checks pass on commit 129a6b9, and the built and committed views of its layout
+have none of the 1,435 signal pins moved, new or missing.
 
 ``VDD`` and ``VSS`` are pins on the nine M9 straps of each rail, and on no
 other layer, as ``make check-lef`` requires. The straps are 1.6 um wide and
@@ -166,9 +171,9 @@ the edge at which the block takes it, and hold is checked at FF. Inputs are
 taken as driven by a BUFx4_ASAP7_75t_R and outputs as loaded with 10 fF. The
 budgets are the same at both grades and stand in the SDC views of each grade
 (see Speed grades), with each port delay referred to a register near the mean
-clock arrival. ``make flat-timing`` on the layout of commit b6bc1f9 meets them
-on every port at both grades, with +121.7 ps of setup at SS at 1.0 GHz,
-+30.7 ps at 1.1 GHz, and +12.1 ps of hold at FF over both levels.
+clock arrival. ``make flat-timing`` on the layout of commit 129a6b9 meets them
+on every port at both grades, with +105.4 ps of setup at SS at 1.0 GHz,
++32.6 ps at 1.1 GHz, and +5.2 ps of hold at FF over both levels.
 
 Clocks
 ------
@@ -198,49 +203,49 @@ its 450 ps. The AHB master is balanced to the ``hclk`` figures in the same way.
      - skew
    * - ``clk``
      - slow (SS)
-     - 374.3
-     - 451.4
-     - 463.7
-     - 74.4
+     - 370.8
+     - 450.8
+     - 466.9
+     - 81.1
    * - ``clk``
      - typical (TT)
-     - 275.4
-     - 334.6
-     - 346.5
-     - 60.1
+     - 272.9
+     - 333.8
+     - 346.7
+     - 62.6
    * - ``clk``
      - fast (FF)
-     - 219.8
-     - 268.9
-     - 281.0
-     - 52.3
+     - 218.4
+     - 268.2
+     - 279.6
+     - 52.2
    * - ``hclk``
      - slow (SS)
-     - 139.3
-     - 167.7
-     - 172.4
-     - 26.2
+     - 179.8
+     - 212.6
+     - 218.9
+     - 32.4
    * - ``hclk``
      - typical (TT)
-     - 98.8
-     - 120.0
-     - 123.3
-     - 19.8
+     - 129.5
+     - 152.9
+     - 158.2
+     - 24.1
    * - ``hclk``
      - fast (FF)
-     - 76.8
-     - 94.0
-     - 97.8
-     - 17.4
+     - 101.3
+     - 120.2
+     - 125.1
+     - 20.3
 
 The figures come from ``make clock-report-flat`` on the layout of commit
-b6bc1f9, which times both levels as one design. They do not depend on the
+129a6b9, which times both levels as one design. They do not depend on the
 grade. ``clk`` reaches 17,724 flop and SRAM clock pins and ``hclk`` 612. The
 144 spare flops inside the partitions and the top's 78 have their clock pins
 tied low and are not counted. The descriptor and rewrite ports are served by
 registers in the top's stations and the table port by the top's fabric
 registers, so the mean is that of the top's own registers, taken over late
-arrivals. The means of the partition copies lie from 8.6 ps earlier to 5.4 ps
+arrivals. The means of the partition copies lie from 15.6 ps earlier to 8.9 ps
 later at SS. Skew is the latest late arrival less the earliest early one, with
 the shared path's pessimism removed. The Liberty views carry the same tree
 inside every arc, so a chip timed with them needs no latency of its own for the
@@ -444,7 +449,7 @@ functional use. The scan flops have an inverted output, so a chain with an odd
 number of flops returns its data inverted. In the routed netlists the lanes'
 chains hold 683 flops each, the policy's 736 or 737 (chains 16, 17, 19 and 20
 hold 736, chains 18 and 21 hold 737), the top's core chains 784 each, and the
-fabric chain 610, as the chain reports of the layout of commit b6bc1f9 give
+fabric chain 610, as the chain reports of the layout of commit 129a6b9 give
 them. ``make scan-flush-routed-guayas_hes`` shifts a pattern through all 26
 chains of the routed netlists in 848 cycles. Only the shift is timed, and
 there is no capture mode at speed.
@@ -618,14 +623,12 @@ different from the manifest.
        extraction, as at sign-off. A partition's file serves every copy
        (``read_spef -path``)
 
-The views under ``handoff/`` are still those of release 1.1, with the
-constraints of 1.0 GHz alone. ``make handoff-update`` renews them from the
-current layout. The partitions' LEF views of commit b6bc1f9 (``make
-abstract-LEVEL``) have their straps as their only supply pins, 10 a rail on M5
-in the lane and 13 a rail on M6 in the policy, and pass the LEF check of
-``make check-lef``. The committed release 1.1 views of the partitions still
-list the ends of their M1 and M2 rails at the outline, and the same check
-reports 784 problems on them.
+The views under ``handoff/`` are those of the layout of commit 129a6b9, with
+the constraints of both grades, and ``make handoff-update`` renews them after a
+change to the layout. The partitions' LEF views have their straps as their only
+supply pins, 10 a rail on M5 in the lane and 13 a rail on M6 in the policy.
+The top's LEF view is that of release 1.1, as Outline and pins says. The three
+committed views pass the LEF check (``make check-lef-committed``).
 
 The SRAMs' views are the kit's and are not repeated here. A flat timing run of
 the block, as in ``make flat-timing``, reads the netlists of all three levels
