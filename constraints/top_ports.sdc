@@ -26,9 +26,10 @@ set_output_delay {*}$fabric -min 0 $ahb_out
 # Scan chains 0 to 24 shift on clk and chain 25 on hclk. Chains 0 to 21 pass
 # straight through to the partitions, whose own budget takes 60% of the period
 # at each end, so the scan ports and scan_en get 20% each way, as a share of
-# the core period in both modes. That leaves about 40% for the wire between a
-# north pin and a south lane.
+# the period of the port's own clock in both modes. That leaves about 40% for
+# the wire between a north pin and a south lane.
 set scan_delay [expr {0.20 * [get_property [get_clocks clk] period]}]
+set fabric_scan_delay [expr {0.20 * [get_property [get_clocks hclk] period]}]
 set fabric_scan [get_ports {scan_in[25] scan_out[25]}]
 set core_scan_in [concat [get_ports scan_en] [delete_from_list [get_ports scan_in*] $fabric_scan]]
 set core_scan_out [delete_from_list [get_ports scan_out*] $fabric_scan]
@@ -36,9 +37,9 @@ set_input_delay {*}$core -max $scan_delay $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max $scan_delay $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$fabric -max $scan_delay [get_ports {scan_in[25]}]
+set_input_delay {*}$fabric -max $fabric_scan_delay [get_ports {scan_in[25]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[25]}]
-set_output_delay {*}$fabric -max $scan_delay [get_ports {scan_out[25]}]
+set_output_delay {*}$fabric -max $fabric_scan_delay [get_ports {scan_out[25]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[25]}]
 
 # rst_n and hresetn reach the reset synchronizers, which clear at once and release
