@@ -42,4 +42,36 @@ set_clock_latency -source 0 [all_clocks]
 
 set corner [lindex $::env(CORNERS) 0]
 write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+# Each supply pin strap also gets a short box every 10 um along it, about the pitch of the
+# top's straps that join it (9.4 um on M7 over the policy, 10.8 um on M6 over the lanes).
+# The boxes add no metal. An analysis of the top that takes the partition's current at its
+# pin shapes then spreads it along every strap, as the cells draw it, and not at one point
+# in each strap's middle: with the straps alone the top's static drop read 4.6% at the
+# policy's middle, and 1.6% with the view of release 1.1, whose straps also had a sliver
+# at each end. This session does not save the database, so the layout keeps its pins.
+set tap_pitch [ord::microns_to_dbu 10.0]
+set block [ord::get_db_block]
+foreach name {VDD VSS} {
+  set taps 0
+  foreach pin [[$block findBTerm $name] getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [$box getTechLayer]
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+      set along_x [expr {$x2 - $x1 > $y2 - $y1}]
+      set width [expr {$along_x ? $y2 - $y1 : $x2 - $x1}]
+      set start [expr {$along_x ? $x1 : $y1}]
+      set end [expr {$along_x ? $x2 : $y2}]
+      for {set at [expr {$start + $tap_pitch / 2}]} {$at + $width <= $end} {incr at $tap_pitch} {
+        if {$along_x} {
+          odb::dbBox_create $pin $layer $at $y1 [expr {$at + $width}] $y2
+        } else {
+          odb::dbBox_create $pin $layer $x1 $at $x2 [expr {$at + $width}]
+        }
+        incr taps
+      }
+    }
+  }
+  puts "supply pin taps of $name: $taps"
+}
+
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
