@@ -49,9 +49,11 @@ write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corne
 # in each strap's middle: with the straps alone the top's static drop read 4.6% at the
 # policy's middle, and 1.6% with the view of release 1.1, whose straps also had a sliver
 # at each end. This session does not save the database, so the layout keeps its pins.
+# The top's own view keeps its M9 straps as they are, where the chip's bumps land.
 set tap_pitch [ord::microns_to_dbu 10.0]
 set block [ord::get_db_block]
-foreach name {VDD VSS} {
+set tapped [expr {$::env(DESIGN_NAME) eq "guayas_hes" ? {} : {VDD VSS}}]
+foreach name $tapped {
   set taps 0
   foreach pin [[$block findBTerm $name] getBPins] {
     foreach box [$pin getBoxes] {
