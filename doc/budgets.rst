@@ -35,7 +35,7 @@ end, gets the whole 60% on its side, less the setup uncertainty where it
 captures ("Guayas-HES bus plan", Share of the top).
 
 Stages between two partitions only cross the 11.34 um policy channel, and on
-the layout of commit 129a6b9 the top's part of such a stage is at most 93.6 ps.
+the layout of commit 9c59f8e the top's part of such a stage is at most 55.6 ps.
 The long routes all end at a register of the top, a station or the table
 controller. They are the descriptor and rewrite buses carried over the
 neighbouring lane on M6, with about 150 um of wire a bit on lane 0's rewrites,
@@ -69,6 +69,13 @@ gives them 20% of the period outside the block in both modes, 200 ps at
 in both grades' configurations. An absolute 0.2 ns would have failed the
 faster grade's constraint check by 18.2 ps (design review C4).
 
+Chain 25 is the exception. It shifts on ``hclk`` through the top's fabric
+registers and reaches no partition, and the configurations take a port's share
+of the period of its own clock. ``scan_in[25]`` and ``scan_out[25]`` therefore
+get 20% of the ``hclk`` period, 500 ps in ``func`` at both grades. With 20% of
+the core period on these two ports, the top's sign-off failed its constraint
+check at both grades.
+
 The top's layout is closed against this budget as it is built, at the 909 ps
 of the faster grade. A partition's own timing view gives each input only the
 setup of the first register behind it, often a few tens of ps, so a top timed
@@ -93,7 +100,7 @@ The copies cover every placed context: ``u_lane0`` (north-west, R0),
 ``u_lane1`` (north-east, R0), ``u_lane2`` (south-west, mirrored about the x
 axis), ``u_lane3`` (south-east, mirrored) and ``u_policy``.
 
-The figures are from the layout of commit 129a6b9, in ``func``, with the
+The figures are from the layout of commit 9c59f8e, in ``func``, with the
 latest arrivals at the slow corner and the earliest at the fast one. An arrival
 does not depend on the period, so the reports of the two grades
 (``build/pnr/flat_timing.txt`` and ``flat_timing_g1100.txt``) give the same
@@ -105,11 +112,11 @@ Latest arrivals, slow corner:
 ========  =======  ==============================  ==============================
 copy      mean     latest input (<= 600, 545.4)    latest output (<= 400, 363.6)
 ========  =======  ==============================  ==============================
-u_lane0   405.6    ``resp_list[131]`` 288.8        ``rw_data[167]`` 288.0
-u_lane1   411.7    ``desc_data[32]`` 275.5         ``tbl_rdata[20]`` 279.8
-u_lane2   424.3    ``resp_list[115]`` 254.0        ``tbl_rdata[20]`` 286.1
-u_lane3   428.4    ``resp_list[113]`` 250.9        ``tbl_rdata[20]`` 281.3
-u_policy  408.8    ``req0_valid`` 304.3            ``resp0_list[44]`` 275.5
+u_lane0   416.6    ``resp_list[131]`` 285.0        ``rw_data[6]`` 273.2
+u_lane1   420.1    ``desc_data[61]`` 274.3         ``tbl_rdata[20]`` 280.9
+u_lane2   424.1    ``resp_list[115]`` 262.5        ``tbl_rdata[20]`` 281.5
+u_lane3   430.7    ``resp_list[113]`` 256.3        ``tbl_rdata[20]`` 283.2
+u_policy  416.1    ``tbl_piece[0]`` 271.9          ``resp0_list[44]`` 275.9
 ========  =======  ==============================  ==============================
 
 Earliest arrivals, fast corner:
@@ -117,24 +124,24 @@ Earliest arrivals, fast corner:
 ========  =======  ========================  ========================
 copy      mean     earliest input (>= 5)     earliest output (>= 30)
 ========  =======  ========================  ========================
-u_lane0   239.1    ``resp_list[120]`` 43.1   ``rw_data[9]`` 37.0
-u_lane1   243.5    ``resp_list[20]`` 45.9    ``rw_data[30]`` 35.4
-u_lane2   250.4    ``desc_data[18]`` 33.1    ``rw_data[45]`` 35.9
-u_lane3   256.2    ``resp_change[10]`` 30.5  ``rw_data[144]`` 34.2
-u_policy  247.4    ``tbl_data[33]`` 48.0     ``resp0_list[120]`` 34.8
+u_lane0   247.7    ``resp_list[120]`` 40.7   ``rw_data[204]`` 35.8
+u_lane1   250.0    ``tbl_data[50]`` 41.2     ``rw_data[30]`` 35.1
+u_lane2   251.6    ``tbl_data[15]`` 39.0     ``rw_data[49]`` 34.6
+u_lane3   254.9    ``tbl_data[32]`` 34.7     ``rw_data[157]`` 34.7
+u_policy  254.0    ``tbl_index[8]`` 41.0     ``resp0_list[120]`` 34.4
 ========  =======  ========================  ========================
 
 Every port of all five copies is within its budget at both grades. The latest
-input, ``req0_valid`` of ``u_policy`` at 304.3 ps, leaves 295.7 ps of the 600
-and 241.1 ps of the 545.4. The latest output, ``rw_data[167]`` of ``u_lane0``
-at 288.0 ps, leaves 112.0 ps of the 400 and 75.6 ps of the 363.6.
+input, ``resp_list[131]`` of ``u_lane0`` at 285.0 ps, leaves 315.0 ps of the
+600 and 260.4 ps of the 545.4. The latest output, ``tbl_rdata[20]`` of
+``u_lane3`` at 283.2 ps, leaves 116.8 ps of the 400 and 80.4 ps of the 363.6.
 Lanes 2 and 3 now take their table bus and reset from a station in their own
 lane row, so those inputs no longer lead (on the layout of commit b36e26d,
 ``tbl_index[3]`` of ``u_lane3`` arrived at 373.1 ps). At the fast corner the
-outputs hold for 34.2 to 37.0 ps, just past the 30 ps that they owe, and the
-inputs change from 30.5 ps on, well after the 5 ps that a partition must allow
-for. The means of the five copies lie within 22.8 ps of each other at the slow
-corner and 17.1 ps at the fast one, against the 50 and 25 ps of skew between
+outputs hold for 34.4 to 35.8 ps, just past the 30 ps that they owe, and the
+inputs change from 34.7 ps on, well after the 5 ps that a partition must allow
+for. The means of the five copies lie within 14.6 ps of each other at the slow
+corner and 7.2 ps at the fast one, against the 50 and 25 ps of skew between
 partitions that the hold budget allows for.
 
 The scan inputs are read apart in ``func``. There ``scan_en`` is held low by
@@ -148,24 +155,24 @@ top's share outside the block shrinks with the period.
 ========  ========================  =======  ========================
 copy      latest, slow corner       1.1 GHz  earliest, fast corner
 ========  ========================  =======  ========================
-u_lane0   ``scan_in[2]`` 444.3      426.1    ``scan_in[3]`` 57.2
-u_lane1   ``scan_in[0]`` 429.4      411.2    ``scan_in[2]`` 53.6
-u_lane2   ``scan_in[0]`` 594.4      576.2    ``scan_in[3]`` 124.5
-u_lane3   ``scan_in[2]`` 643.4      625.2    ``scan_in[1]`` 119.8
-u_policy  ``scan_in[5]`` 612.8      594.6    ``scan_in[1]`` 118.0
+u_lane0   ``scan_in[1]`` 442.6      424.4    ``scan_in[3]`` 60.5
+u_lane1   ``scan_in[2]`` 442.8      424.6    ``scan_in[3]`` 52.6
+u_lane2   ``scan_in[3]`` 589.0      570.8    ``scan_in[2]`` 128.7
+u_lane3   ``scan_in[0]`` 641.9      623.7    ``scan_in[2]`` 127.7
+u_policy  ``scan_in[0]`` 585.6      567.4    ``scan_in[1]`` 116.3
 ========  ========================  =======  ========================
 
 The scan inputs come from the north edge, and some arrive later than a
-functional input could. At 1.0 GHz ``scan_in[2]`` of ``u_lane3`` does by
-43.4 ps and ``scan_in[5]`` of ``u_policy`` by 12.8 ps. At 1.1 GHz they do by
-79.8 and 49.2 ps, and ``scan_in[0]`` of ``u_lane2`` by 30.8 ps. Their budget is
+functional input could. At 1.0 GHz ``scan_in[0]`` of ``u_lane3`` does by
+41.9 ps. At 1.1 GHz it does by 78.3 ps, ``scan_in[3]`` of ``u_lane2`` by
+25.4 ps and ``scan_in[0]`` of ``u_policy`` by 22.0 ps. Their budget is
 read in ``shift``, where the chains run. There every port, the scan inputs
 included, is held to 60% and 40% of the 10 ns period and to the same hold
 limits, at both grades. The top's scan ports take 2,000 ps of that period
 outside the block, so the scan inputs are the latest input of every copy, at
-most 2,443.4 ps after the mean (``scan_in[2]`` of ``u_lane3``, slow corner).
-The earliest input in ``shift`` is ``resp_change[10]`` of ``u_lane3`` at
-30.5 ps, and the earliest scan input ``scan_in[2]`` of ``u_lane1`` at 53.6 ps
+most 2,441.9 ps after the mean (``scan_in[0]`` of ``u_lane3``, slow corner).
+The earliest input in ``shift`` is ``tbl_data[32]`` of ``u_lane3`` at
+34.7 ps, and the earliest scan input ``scan_in[3]`` of ``u_lane1`` at 52.6 ps
 (fast corner). Every port is within its budget in ``shift`` as well.
 
 Flat timing over both levels, in the same runs, meets setup and hold in both
@@ -174,26 +181,29 @@ modes at both corners and both grades:
 ======  ======  ==================  ==================  =========
 mode    corner  setup 1.0 GHz (ps)  setup 1.1 GHz (ps)  hold (ps)
 ======  ======  ==================  ==================  =========
-func    slow    105.4               32.6                35.3
-func    fast    306.0               215.0               5.2
-shift   slow    164.8               73.8                35.3
-shift   fast    502.4               411.4               5.2
+func    slow    126.5               36.3                42.8
+func    fast    313.3               222.3               12.0
+shift   slow    162.1               71.1                42.8
+shift   fast    483.7               392.7               12.0
 ======  ======  ==================  ==================  =========
 
-The worst setup path in ``func`` at the slow corner is a scan path, from a
-register of ``u_lane2`` to ``scan_out[10]``, with 105.4 ps at 1.0 GHz and
-32.6 ps at 1.1 GHz. The chains are idle in ``func``, but their ports are timed
-there like the scan inputs above. The worst functional path runs from output
-station 2 to the ``rw2_data[93]`` output, which carries the specification's
-450 ps output delay, with 130.8 and 39.8 ps, and passes no partition port.
-Across a partition boundary the worst functional path is lane 0's rewrite bus
-to its output station, with 350.2 and 259.2 ps (bus report). In ``shift`` the
-two grades differ as well, because the reset inputs are bounded by one core
-period in both modes. The worst ``shift`` path runs from ``rst_n`` to the ready
-reset synchronizer of intake station 2. The worst hold path, 5.2 ps at the fast
-corner, runs from the ``desc3_data[6]`` input to intake station 3. Across a
-partition boundary the worst hold is 41.4 ps at the fast corner, from
-``u_lane1`` to its output station.
+At 1.0 GHz the worst setup path in ``func`` at the slow corner is a scan
+path, from a register of ``u_lane3`` to ``scan_out[14]``, with 126.5 ps. The
+chains are idle in ``func``, but their ports are timed there like the scan
+inputs above. At 1.1 GHz that path keeps 53.7 ps, because its output delay is
+a share of the period and shrinks by 18.2 ps with it. The worst path at
+1.1 GHz is then a functional one, from output station 2 to the
+``rw2_data[158]`` output, which carries the specification's absolute 450 ps
+output delay and so loses the whole 91 ps. It has 127.3 ps at 1.0 GHz and
+36.3 ps at 1.1 GHz, and passes no partition port. Across a partition boundary
+the worst functional path is lane 0's rewrite bus to its output station, with
+310.5 and 219.5 ps (bus report). In ``shift`` the two grades differ as well,
+because the reset inputs are bounded by one core period in both modes. The
+worst ``shift`` path runs from ``rst_n`` to the ready reset synchronizer of
+intake station 2. The worst hold path, 12.0 ps at the fast corner, runs from
+the ``desc3_data[31]`` input to intake station 3. Across a partition boundary
+the worst hold is 42.8 ps at the fast corner, from ``u_lane2`` to its output
+station.
 
 These figures are estimates, because the SRAMs have a typical-corner view
 only, with the 10% derate that the partitions' constraints give them.
