@@ -24,7 +24,7 @@ channels).
 How the figures were made
 -------------------------
 
-All figures below come from the layout of commit 129a6b9, in which every level
+All figures below come from the layout of commit 9c59f8e, in which every level
 is closed at the 909 ps core period of the 1.1 GHz grade. ``make bus-report``
 reads the flat design (each level's routed netlist and extracted parasitics) in
 ``func``, once at each grade's period, and writes
@@ -69,7 +69,7 @@ Descriptor
 
 Intake station to lane: ``desc_valid``, ``desc_data[63:0]``, and the credit
 ``desc_credit`` back. Lanes 0 and 2 take theirs straight from the west column.
-Lane 1's bus crosses lane 0 on M6, as planned, with about 2,170 um of M6, and
+Lane 1's bus crosses lane 0 on M6, as planned, with about 2,540 um of M6, and
 is the slowest copy. Lane 3's intake station stands in the south middle column
 at lane 3's west edge, so the stage from the station to lane 3 passes over no
 partition. Lane 3's descriptors cross lane 2 on M6 before the station, between
@@ -80,10 +80,10 @@ every copy is the credit back to the intake station.
 =======  =====  =========  =================================================  =======  =========  =========  =====  ==========  ==========
 copy     width  station    top wire (um)                                      over     setup 1.0  setup 1.1  hold   margin 1.0  margin 1.1
 =======  =====  =========  =================================================  =======  =========  =========  =====  ==========  ==========
-u_lane0  66     u_intake0  M2 201, M3 416, M4 332, M5 172, M6 80, M7 14       u_lane0  553.4      462.4      53.9   322.4       267.8
-u_lane1  66     u_intake1  M2 1495, M3 476, M4 1739, M5 288, M6 2173, M7 217  u_lane0  431.3      340.3      103.9  201.8       147.2
-u_lane2  66     u_intake2  M2 262, M3 307, M4 395, M5 127, M6 25, M7 19       none     589.8      498.8      56.3   360.5       305.9
-u_lane3  66     u_intake3  M2 335, M3 212, M4 472, M5 40, M6 47, M7 12        none     502.9      411.9      67.1   270.5       215.9
+u_lane0  66     u_intake0  M2 156, M3 434, M4 371, M5 189, M6 91, M7 4        u_lane0  536.8      445.8      65.2   304.9       250.3
+u_lane1  66     u_intake1  M2 1093, M3 531, M4 1790, M5 264, M6 2542, M7 184  u_lane0  404.3      313.3      117.1  181.1       126.5
+u_lane2  66     u_intake2  M2 297, M3 293, M4 357, M5 94, M6 22, M7 19        none     548.0      457.0      62.7   320.0       265.4
+u_lane3  66     u_intake3  M2 308, M3 202, M4 525, M5 36, M6 57               none     533.4      442.4      65.1   303.1       248.5
 =======  =====  =========  =================================================  =======  =========  =========  =====  ==========  ==========
 
 Request
@@ -93,14 +93,14 @@ Lane to policy: ``req_valid``, ``req_policy[9:0]``, ``req_class[1:0]``, and
 ``req_credit`` back from the policy. Straight across the policy channel, on
 M5 and M3.
 
-=======  =====  =======  ================================  ====  =========  =========  ====  ==========  ==========
-copy     width  station  top wire (um)                     over  setup 1.0  setup 1.1  hold  margin 1.0  margin 1.1
-=======  =====  =======  ================================  ====  =========  =========  ====  ==========  ==========
-u_lane0  14     none     M2 6, M3 75, M4 11, M5 83         none  504.2      413.2      85.7  106.4       88.2
-u_lane1  14     none     M2 3, M3 40, M4 14, M5 118, M6 0  none  515.2      424.2      91.2  140.0       121.8
-u_lane2  14     none     M2 7, M3 79, M4 11, M5 79         none  495.9      404.9      88.6  143.2       125.0
-u_lane3  14     none     M2 5, M3 73, M4 10, M5 85         none  483.8      392.8      72.8  142.7       124.5
-=======  =====  =======  ================================  ====  =========  =========  ====  ==========  ==========
+=======  =====  =======  ==========================  ====  =========  =========  ====  ==========  ==========
+copy     width  station  top wire (um)               over  setup 1.0  setup 1.1  hold  margin 1.0  margin 1.1
+=======  =====  =======  ==========================  ====  =========  =========  ====  ==========  ==========
+u_lane0  14     none     M2 7, M3 55, M4 10, M5 103  none  519.1      428.1      91.9  148.2       130.0
+u_lane1  14     none     M2 3, M3 62, M4 14, M5 95   none  517.2      426.2      91.4  144.4       126.2
+u_lane2  14     none     M2 7, M3 87, M4 9, M5 71    none  489.6      398.6      93.6  148.2       130.0
+u_lane3  14     none     M2 8, M3 84, M4 7, M5 74    none  463.8      372.8      80.8  145.0       126.8
+=======  =====  =======  ==========================  ====  =========  =========  ====  ==========  ==========
 
 List response
 -------------
@@ -109,23 +109,23 @@ Policy to lane: ``resp_valid``, ``resp_status[1:0]``, ``resp_length[4:0]``,
 ``resp_change[14:0]``, ``resp_template[7:0]`` and ``resp_list[255:0]``, 287
 bits for ``LIST_DEPTH`` = 16. About 11 um of M5 a bit, straight across the
 channel. The copy to lane 1 uses only M5 and M7, and no copy has more than
-280 um of wire on M2 to M4.
+290 um of wire on M2 to M4.
 
-=======  =====  =======  ===========================================  ====  =========  =========  =====  ==========  ==========
-copy     width  station  top wire (um)                                over  setup 1.0  setup 1.1  hold   margin 1.0  margin 1.1
-=======  =====  =======  ===========================================  ====  =========  =========  =====  ==========  ==========
-u_lane0  287    none     M2 13, M3 9, M4 27, M5 3181, M6 13, M7 76    none  486.7      395.7      101.6  150.7       132.5
-u_lane1  287    none     M5 3232, M6 0, M7 33                         none  505.9      414.9      84.0   203.0       184.8
-u_lane2  287    none     M2 122, M3 60, M4 95, M5 3177, M6 27, M7 26  none  526.1      435.1      68.3   162.2       144.0
-u_lane3  287    none     M2 27, M3 21, M4 27, M5 3243                 none  525.8      434.8      60.2   170.0       151.8
-=======  =====  =======  ===========================================  ====  =========  =========  =====  ==========  ==========
+=======  =====  =======  ============================================  ====  =========  =========  =====  ==========  ==========
+copy     width  station  top wire (um)                                 over  setup 1.0  setup 1.1  hold   margin 1.0  margin 1.1
+=======  =====  =======  ============================================  ====  =========  =========  =====  ==========  ==========
+u_lane0  287    none     M2 25, M3 6, M4 15, M5 3151, M6 13, M7 109    none  493.2      402.2      101.0  154.7       136.5
+u_lane1  287    none     M5 3232, M6 0, M7 33                          none  506.4      415.4      83.8   203.9       185.7
+u_lane2  287    none     M2 109, M3 70, M4 111, M5 3177, M6 23, M7 17  none  518.8      427.8      74.0   153.7       135.5
+u_lane3  287    none     M2 36, M3 16, M4 11, M5 3249, M6 6            none  521.2      430.2      68.6   173.0       154.8
+=======  =====  =======  ============================================  ====  =========  =========  =====  ==========  ==========
 
 Rewrite
 -------
 
 Lane to output station: ``rw_valid``, ``rw_last`` and ``rw_data[255:0]``.
 Lane 0 sends its rewrites over lane 1 on M6 to the east column, as planned,
-with about 12,920 um of M6. Lane 2's output station stands in the south middle
+with about 13,050 um of M6. Lane 2's output station stands in the south middle
 column at lane 2's east edge, so this stage passes over no partition. Its
 rewrites cross lane 3 on M6 after the station, on their way to the ``rw2_*``
 pins, under the top's output delay. Lanes 1 and 3 reach the east column
@@ -135,10 +135,10 @@ across a partition boundary.
 =======  =====  =========  =====================================================  =======  =========  =========  ====  ==========  ==========
 copy     width  station    top wire (um)                                          over     setup 1.0  setup 1.1  hold  margin 1.0  margin 1.1
 =======  =====  =========  =====================================================  =======  =========  =========  ====  ==========  ==========
-u_lane0  258    u_output0  M2 4959, M3 4801, M4 6205, M5 5007, M6 12921, M7 5214  u_lane1  350.2      259.2      81.7  151.5       96.9
-u_lane1  258    u_output1  M2 1989, M3 1556, M4 3286, M5 534, M6 123, M7 1        none     542.1      451.1      41.4  374.6       320.0
-u_lane2  258    u_output2  M2 1554, M3 2611, M4 2113, M5 2006, M6 185, M7 659     none     504.7      413.7      42.6  357.3       302.7
-u_lane3  258    u_output3  M2 2307, M3 836, M4 2834, M5 133, M6 91, M7 1          none     581.8      490.8      50.7  407.6       353.0
+u_lane0  258    u_output0  M2 4786, M3 4754, M4 6208, M5 4929, M6 13051, M7 5126  u_lane1  310.5      219.5      89.7  159.8       105.2
+u_lane1  258    u_output1  M2 1958, M3 1519, M4 3314, M5 617, M6 129, M7 22       none     560.4      469.4      45.2  377.0       322.4
+u_lane2  258    u_output2  M2 1618, M3 2775, M4 2192, M5 1901, M6 151, M7 556     none     479.1      388.1      42.8  331.1       276.5
+u_lane3  258    u_output3  M2 2299, M3 838, M4 2845, M5 179, M6 85                none     586.1      495.1      45.7  411.6       357.0
 =======  =====  =========  =====================================================  =======  =========  =========  ====  ==========  ==========
 
 Table write
@@ -158,15 +158,15 @@ controller to a south station has no partition port, so the bus report does not
 read it, and flat timing and the top's sign-off hold it with the rest of the
 top's own paths. The bus takes no part in the 21-cycle latency.
 
-========  =====  ==================  =================================================  =======  =========  =========  =====  ==========  ==========
-copy      width  station             top wire (um)                                      over     setup 1.0  setup 1.1  hold   margin 1.0  margin 1.1
-========  =====  ==================  =================================================  =======  =========  =========  =====  ==========  ==========
-u_lane0   77     u_table_controller  M2 1227, M3 758, M4 1885, M5 804, M6 2027, M7 314  u_lane0  505.4      414.4      102.1  343.1       288.5
-u_lane1   77     u_table_controller  M2 561, M3 591, M4 1323, M5 653, M6 1263, M7 302   none     523.9      432.9      86.7   362.4       307.8
-u_lane2   77     u_south_station2    M2 503, M3 512, M4 686, M5 274, M6 481, M7 162     u_lane2  548.0      457.0      83.4   369.0       314.4
-u_lane3   77     u_south_station3    M2 661, M3 393, M4 819, M5 243, M6 536, M7 61      u_lane3  538.9      447.9      74.7   360.8       306.2
-u_policy  81     u_table_controller  M2 699, M3 875, M4 1806, M5 929, M6 1725, M7 344   none     528.2      437.2      78.9   340.7       286.1
-========  =====  ==================  =================================================  =======  =========  =========  =====  ==========  ==========
+========  =====  ==================  =================================================  =======  =========  =========  ====  ==========  ==========
+copy      width  station             top wire (um)                                      over     setup 1.0  setup 1.1  hold  margin 1.0  margin 1.1
+========  =====  ==================  =================================================  =======  =========  =========  ====  ==========  ==========
+u_lane0   77     u_table_controller  M2 1895, M3 840, M4 2181, M5 713, M6 1067, M7 246  u_lane0  495.3      404.3      85.5  325.6       271.0
+u_lane1   77     u_table_controller  M2 716, M3 623, M4 1467, M5 685, M6 985, M7 260    none     525.1      434.1      78.8  340.9       286.3
+u_lane2   77     u_south_station2    M2 473, M3 482, M4 679, M5 314, M6 519, M7 207     u_lane2  552.1      461.1      80.5  385.6       331.0
+u_lane3   77     u_south_station3    M2 739, M3 490, M4 810, M5 153, M6 400, M7 63      none     531.9      440.9      76.5  366.1       311.5
+u_policy  81     u_table_controller  M2 988, M3 1015, M4 1685, M5 836, M6 1066, M7 263  none     527.1      436.1      79.0  328.1       273.5
+========  =====  ==================  =================================================  =======  =========  =========  ====  ==========  ==========
 
 Table read
 ----------
@@ -179,19 +179,19 @@ station, which passes ``tbl_rvalid``, ``tbl_rdata`` and ``tbl_done`` on to the
 controller one cycle later, all together (design review C1). On the layout of
 release 1.1, without the station, lane 2's copy ran around the policy band to
 the controller and the top's part of its stage was 438.9 ps, against a share
-of 515.4 ps at 1.1 GHz. From lane 2 to its station it is now 137.2 ps. As on
+of 515.4 ps at 1.1 GHz. From lane 2 to its station it is now 135.7 ps. As on
 the write bus, the stage from a south station to the controller is left to
 flat timing and sign-off.
 
-========  =====  ==================  ==============================================  =======  =========  =========  ====  ==========  ==========
-copy      width  station             top wire (um)                                   over     setup 1.0  setup 1.1  hold  margin 1.0  margin 1.1
-========  =====  ==================  ==============================================  =======  =========  =========  ====  ==========  ==========
-u_lane0   34     u_table_controller  M2 178, M3 58, M4 557, M5 76, M6 892, M7 161    u_lane0  589.2      498.2      69.9  427.3       372.7
-u_lane1   34     u_table_controller  M2 53, M3 68, M4 265, M5 110, M6 223, M7 114    none     637.9      546.9      48.6  430.9       376.3
-u_lane2   34     u_south_station2    M2 70, M3 79, M4 177, M5 99, M6 312, M7 432     none     603.4      512.4      46.1  432.8       378.2
-u_lane3   34     u_south_station3    M2 114, M3 113, M4 350, M5 114, M6 306, M7 135  none     605.5      514.5      59.0  461.7       407.1
-u_policy  35     u_table_controller  M2 4, M3 58, M4 129, M5 267, M6 119, M7 165     none     636.3      545.3      58.4  430.8       376.2
-========  =====  ==================  ==============================================  =======  =========  =========  ====  ==========  ==========
+========  =====  ==================  =============================================  =======  =========  =========  ====  ==========  ==========
+copy      width  station             top wire (um)                                  over     setup 1.0  setup 1.1  hold  margin 1.0  margin 1.1
+========  =====  ==================  =============================================  =======  =========  =========  ====  ==========  ==========
+u_lane0   34     u_table_controller  M2 255, M3 46, M4 370, M5 80, M6 1002, M7 157  u_lane0  593.6      502.6      63.8  420.3       365.7
+u_lane1   34     u_table_controller  M2 43, M3 35, M4 213, M5 76, M6 275, M7 125    none     633.0      542.0      51.8  426.6       372.0
+u_lane2   34     u_south_station2    M2 71, M3 62, M4 135, M5 116, M6 360, M7 423   none     594.7      503.7      53.4  434.3       379.7
+u_lane3   34     u_south_station3    M2 101, M3 59, M4 336, M5 136, M6 346, M7 120  none     601.2      510.2      54.1  454.7       400.1
+u_policy  35     u_table_controller  M2 7, M3 62, M4 125, M5 261, M6 95, M7 154     none     632.2      541.2      61.7  435.3       380.7
+========  =====  ==================  =============================================  =======  =========  =========  ====  ==========  ==========
 
 Scan
 ----
@@ -201,22 +201,22 @@ the north-edge pins (4 chains a lane, 6 in the policy), so the stage runs from
 a port to a partition register or from a partition register to a port. Such a
 stage has no share of the top, since the top's port constraints bound it. In
 ``func`` the chains are idle, but these paths are still timed. The worst runs
-from a register of ``u_lane2`` to ``scan_out[10]``, with 105.4 ps at 1.0 GHz
-and 32.6 ps at 1.1 GHz, and it is the worst setup path of the flat design at
-both grades. The scan inputs have no budget in ``func``, since ``scan_en`` is
-held low there, and they are held to the partitions' budget in ``shift``
-("Guayas-HES port budgets", Evidence in every placed context). In ``shift`` the
-period is 10 ns at both grades, and the same path keeps 7,305.4 ps at the slow
-corner.
+from a register of ``u_lane3`` to ``scan_out[14]``, with 126.5 ps at 1.0 GHz
+and 53.7 ps at 1.1 GHz. It is the worst setup path of the flat design at
+1.0 GHz, while at 1.1 GHz a rewrite output of output station 2 comes first.
+The scan inputs have no budget in ``func``, since ``scan_en`` is held low
+there, and they are held to the partitions' budget in ``shift`` ("Guayas-HES
+port budgets", Evidence in every placed context). In ``shift`` the period is
+10 ns at both grades, and the same path keeps 7,326.5 ps at the slow corner.
 
 ========  =====  ==============================================  =================  =========  =========  =====
 copy      width  top wire (um)                                   over               setup 1.0  setup 1.1  hold
 ========  =====  ==============================================  =================  =========  =========  =====
-u_lane0   9      M2 52, M3 148, M4 140, M5 240, M6 373, M7 409   u_lane0            233.0      160.2      87.1
-u_lane1   9      M2 10, M3 171, M4 27, M5 217, M6 409, M7 410    u_lane1            281.5      208.7      86.6
-u_lane2   9      M2 135, M3 426, M4 278, M5 668, M6 367, M7 899  u_lane0, u_policy  105.4      32.6       156.8
-u_lane3   9      M2 55, M3 363, M4 50, M5 160, M6 260, M7 1499   u_lane1, u_policy  141.6      68.8       150.3
-u_policy  13     M2 104, M3 445, M4 71, M5 339, M6 45, M7 2094   u_lane1, u_policy  180.3      107.5      146.5
+u_lane0   9      M2 92, M3 208, M4 102, M5 216, M6 373, M7 366   u_lane0            225.7      152.9      96.1
+u_lane1   9      M2 7, M3 116, M4 13, M5 223, M6 430, M7 453     u_lane1            305.7      232.9      81.2
+u_lane2   9      M2 129, M3 439, M4 318, M5 618, M6 292, M7 932  u_lane0, u_policy  149.3      76.5       153.5
+u_lane3   9      M2 49, M3 281, M4 54, M5 223, M6 525, M7 1590   u_lane1, u_policy  126.5      53.7       161.1
+u_policy  13     M2 104, M3 468, M4 81, M5 390, M6 40, M7 2021   u_policy           186.9      114.1      144.4
 ========  =====  ==============================================  =================  =========  =========  =====
 
 Reset
@@ -229,15 +229,15 @@ synchronizer output, so they leave reset in the same cycle as the others. The
 first top routed at 909 ps fed lane 3 from ``partition_rst_n`` too and missed
 its input budget by 5.6 ps on that net. No reset wire passes over a partition.
 
-========  =====  ====================  ======================================  ====  =========  =========  =====  ==========  ==========
-copy      width  from                  top wire (um)                           over  setup 1.0  setup 1.1  hold   margin 1.0  margin 1.1
-========  =====  ====================  ======================================  ====  =========  =========  =====  ==========  ==========
-u_lane0   1      ``partition_rst_n``   M2 8, M3 13, M4 42, M5 3                none  563.2      472.2      111.8  395.8       341.2
-u_lane1   1      ``partition_rst_n``   M2 4, M3 14, M4 12, M5 10, M6 20, M7 2  none  571.0      480.0      111.1  394.1       339.5
-u_lane2   1      ``u_south_station2``  M2 19, M3 18, M4 2, M5 2, M6 15, M7 10  none  536.5      445.5      131.6  359.7       305.1
-u_lane3   1      ``u_south_station3``  M2 8, M3 9, M4 5, M5 4, M6 32, M7 4     none  563.5      472.5      115.2  385.6       331.0
-u_policy  1      ``partition_rst_n``   M2 4, M3 14, M4 12, M5 10, M6 20, M7 2  none  620.9      529.9      92.0   373.8       319.2
-========  =====  ====================  ======================================  ====  =========  =========  =====  ==========  ==========
+========  =====  ====================  =======================================  ====  =========  =========  =====  ==========  ==========
+copy      width  from                  top wire (um)                            over  setup 1.0  setup 1.1  hold   margin 1.0  margin 1.1
+========  =====  ====================  =======================================  ====  =========  =========  =====  ==========  ==========
+u_lane0   1      ``partition_rst_n``   M2 53, M3 12, M4 2, M5 1                 none  549.4      458.4      119.7  376.6       322.0
+u_lane1   1      ``partition_rst_n``   M2 10, M3 10, M4 26, M5 12, M6 0         none  590.8      499.8      99.4   415.1       360.5
+u_lane2   1      ``u_south_station2``  M2 22, M3 22, M4 6, M5 7, M6 6           none  556.9      465.9      120.3  380.0       325.4
+u_lane3   1      ``u_south_station3``  M2 12, M3 16, M4 10, M5 13, M6 27, M7 0  none  564.8      473.8      115.1  387.3       332.7
+u_policy  1      ``partition_rst_n``   M2 10, M3 10, M4 26, M5 12, M6 0         none  638.4      547.4      81.2   392.5       337.9
+========  =====  ====================  =======================================  ====  =========  =========  =====  ==========  ==========
 
 Share of the top
 ----------------
@@ -275,49 +275,50 @@ which have a top register at both ends.
 
 For example, lane 1 returns its credit over lane 0 to its intake station
 ``u_intake1`` in the west column. From the driver of ``desc_credit`` the top's
-repeaters and wire take 329.5 ps to ``u_intake1.credits[2]``, whose setup time
-is 36.6 ps and whose clock arrives 2.1 ps after lane 1's mean. The top's part
-is therefore 368.2 ps. It leaves 201.8 ps of the 570 ps share at 1.0 GHz and
-147.2 ps of the 515.4 ps share at 1.1 GHz, which the stage keeps even if lane 1
-uses its whole output budget. The parts do not depend on the period, only the
-shares do.
+repeaters and wire take 358.0 ps to ``u_intake1.credits[2]``, whose setup time
+is 25.7 ps and whose clock arrives 5.3 ps after lane 1's mean. The top's part
+is therefore 388.9 ps, since the report adds the terms before it rounds them.
+It leaves 181.1 ps of the 570 ps share at 1.0 GHz and 126.5 ps of the
+515.4 ps share at 1.1 GHz, which the stage keeps even if lane 1 uses its whole
+output budget. The parts do not depend on the period, only the shares do.
 
 The target fails after both grades if a stage is over its share or a port or
-path can't be read. On the layout of commit 129a6b9 every stage is within its
+path can't be read. On the layout of commit 9c59f8e every stage is within its
 share at both grades. The worst stage of each bus, in ps:
 
 ===========  =====================================  =====  ==============  ==============
 bus          stage                                  part   margin 1.0 GHz  margin 1.1 GHz
 ===========  =====================================  =====  ==============  ==============
-descriptor   ``u_lane1`` to ``u_intake1`` (credit)  368.2  201.8           147.2
-request      ``u_lane0`` to ``u_policy``            93.6   106.4           88.2
-response     ``u_policy`` to ``u_lane0``            49.3   150.7           132.5
-rewrite      ``u_lane0`` to ``u_output0``           418.5  151.5           96.9
-table write  table controller to ``u_policy``       259.3  340.7           286.1
-table read   ``u_lane0`` to table controller        142.7  427.3           372.7
-reset        ``u_south_station2`` to ``u_lane2``    240.3  359.7           305.1
+descriptor   ``u_lane1`` to ``u_intake1`` (credit)  388.9  181.1           126.5
+request      ``u_lane1`` to ``u_policy``            55.6   144.4           126.2
+response     ``u_policy`` to ``u_lane2``            46.3   153.7           135.5
+rewrite      ``u_lane0`` to ``u_output0``           410.2  159.8           105.2
+table write  table controller to ``u_lane0``        274.4  325.6           271.0
+table read   ``u_lane0`` to table controller        149.7  420.3           365.7
+reset        ``partition_rst_n`` to ``u_lane0``     223.4  376.6           322.0
 ===========  =====================================  =====  ==============  ==============
 
-The tightest stage at both grades is lane 0's request to the policy, with
-106.4 ps at 1.0 GHz and 88.2 ps at 1.1 GHz. It only crosses the policy channel,
-but its share is the 20% of a stage between two partitions. At 1.1 GHz lane
-0's rewrites to its output station come next, with 96.9 ps. On the layout of
-release 1.1 the tightest was lane 3's table read, with 48.7 ps at 1.1 GHz, and
-the south stations took the table copies of lanes 2 and 3 off the list. The
-report was seen to fail on that layout: timed at 800 ps, where the share of an
-output stage falls to 450 ps, it failed on lane 3's table read by 16.7 ps
-while that path still had 52.8 ps of flat slack.
+The tightest stage at 1.0 GHz is lane 1's request to the policy, with
+144.4 ps. It only crosses the policy channel, but its share is the 20% of a
+stage between two partitions. That share falls by only 18.2 ps at 1.1 GHz,
+where the stage keeps 126.2 ps, while the share of a stage into a top register
+falls by 54.5 ps. At 1.1 GHz lane 0's rewrites to their output station are
+therefore the tightest, with 105.2 ps. On the layout of release 1.1 the
+tightest was lane 3's table read, with 48.7 ps at 1.1 GHz, and the south
+stations took the table copies of lanes 2 and 3 off the list. The report was
+seen to fail on that layout: timed at 800 ps, where the share of an output
+stage falls to 450 ps, it failed on lane 3's table read by 16.7 ps while that
+path still had 52.8 ps of flat slack.
 
 Open points
 -----------
 
 The figures rest on the platform's typical-only SRAM views with a 10% derate,
 so they are estimates. The clock skew over both levels, which every stage
-above sees, reads 81.1 ps against 100 ps on the same layout, with 466.9 ps of
-insertion against 590 ps at the latest sink, a register of the table
-controller (flat clock report, slow corner, ``func``, derated). The worst
-clock-tree slew over both levels reads 64.5 ps against 80 ps, at a buffer of
-the policy's own tree, and the top's tree reads at most 54.2 ps (the top's
-clock report). The stages between the table controller and the south stations
-have no figure of their own here, and flat timing holds them only as part of
-the top's paths.
+above sees, reads 76.5 ps against 100 ps on the same layout, with 470.5 ps of
+insertion against 590 ps at the latest sink, a register of intake station 3
+(flat clock report, slow corner, ``func``, derated). The worst clock-tree slew
+over both levels reads 64.5 ps against 80 ps, at a buffer of the policy's own
+tree, and the top's tree reads at most 52.1 ps (the top's clock report). The
+stages between the table controller and the south stations have no figure of
+their own here, and flat timing holds them only as part of the top's paths.
