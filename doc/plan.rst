@@ -418,7 +418,7 @@ The first estimates counted 0.12 um2 a cell with scan. The first synthesis
 the outlines follow the synthesized areas, not the estimates. Nothing is padded
 to reach an estimate. The specification counts cells as placed. Cells below
 are standard cells without taps, fill and decap, from the floorplan check of
-the placed and routed layout of commit 129a6b9 (``make check-floorplan-LEVEL``
+the placed and routed layout of commit 9c59f8e (``make check-floorplan-LEVEL``
 and ``make check-routed-LEVEL``). The synthesized count is the netlist's cells
 with scan as the placed check finds them. The placed and routed counts include
 the spare cells and their tie cells (see Spare cells).
@@ -450,15 +450,15 @@ the spare cells and their tie cells (see Spare cells).
    * - ``guayas_hes``, own logic
      - 11,000
      - 7,469
-     - 16,545
-     - 17,649
+     - 16,535
+     - 18,026
      - 171.72 x 342.90 (die)
      - plain channels of 12 um at most, 11.34 um
    * - block
      - 122,000
      - 53,098
-     - 71,323
-     - 79,952
+     - 71,313
+     - 80,329
      -
      -
 
@@ -838,10 +838,10 @@ a slew aim of 40 ps, the top's registers came out at a mean of 451 to 497 ps
 from one layout to the next, and the trunk reached the lanes' pins at 221 to
 266 ps derated, so the share held on some layouts and not on others. The top's
 tree is therefore built from BUFx6f, BUFx8, BUFx12f and BUFx16f, with no BUFx4,
-and aims at 55 ps. On the layout of commit 129a6b9 the top's registers have a
-mean of 450.8 ps, and the trunk reaches the lanes' pins at 206.0 to 229.7 ps
-and the policy's at 206.4 ps (``make clock-report-guayas_hes``). Over both
-levels the insertion is 466.9 ps, the skew 81.1 ps and the worst clock-tree
+and aims at 55 ps. On the layout of commit 9c59f8e the top's registers have a
+mean of 452.8 ps, and the trunk reaches the lanes' pins at 218.0 to 227.8 ps
+and the policy's at 213.3 ps (``make clock-report-guayas_hes``). Over both
+levels the insertion is 470.5 ps, the skew 76.5 ps and the worst clock-tree
 slew 64.5 ps (``make clock-report-flat``). These limits are in ps and do not
 change with the grade.
 
@@ -961,7 +961,11 @@ The straps that the next level joins are each level's only supply pins, M5 in
 the lane, M6 in the policy and M9 at the top. The final stage of every level
 removes the pins that the grid makes of strap and rail ends at the outline,
 which no wire above can reach, and ``make check-lef`` fails a view with a
-supply pin on another layer (design review H3).
+supply pin on another layer (design review H3). A partition's LEF view also
+carries a short box every 10 um along each strap pin, about the pitch of the
+top's straps that join it. The boxes add no metal, and the partition's layout
+keeps the straps alone as its pins. The top's view has no such boxes and is
+that of release 1.1.
 
 The M9 straps run north to south, 1.6 um wide, a VSS and a VDD strap 2.6 um
 apart in each pair and a pair every 20.16 um. The M8 straps run east to west,
@@ -985,9 +989,12 @@ landing (``flow/guayas_hes/bumps.py`` writes them into the top's sign-off
 configuration).
 
 The sign-off takes a hardened partition as one instance with its own run's
-power, drawn at the middles of its pin straps, so the top's figure covers the
-top's grid down to each partition's pins, and each partition's own run covers
-the drop inside it.
+power, drawn at the shapes of its supply pins. With the straps alone as pins it
+was drawn at the middle of each strap, which overstated the top's drop at the
+policy ("Layout flow", Power grid). The boxes of the partition views spread it
+along every strap, as the cells draw it. The top's figure covers the top's grid
+down to each partition's pins, and each partition's own run covers the drop
+inside it.
 
 For IR analysis each 256x128 macro counts 2.0 mW and each 256x64 macro 1.2 mW.
 That is 2.0 mW in each lane, 20.8 mW in the policy and 28.8 mW in all. The
@@ -1104,7 +1111,7 @@ a cell is measured from the nearest row, where legalization puts it.
      - 468
      - 6.3%
 
-The shares are those of the placed check of commit 129a6b9. The top is far
+The shares are those of the placed check of commit 9c59f8e. The top is far
 above 2% because its 7,469 synthesized cells are spread thin over the columns
 and channels, so the reach and not the share sets its number of groups. Even
 twelve groups of the base mix are 2.9%, and the 14 added for the reach bring
@@ -1181,7 +1188,8 @@ Only the core period and what follows from it differ:
    * - partition input and output budgets, 60% and 40% of the period
      - 600 and 400 ps
      - 545.4 and 363.6 ps
-   * - the top's share between two partitions, and its scan ports, 20%
+   * - the top's share between two partitions, and its scan ports on
+       ``clk``, 20%
      - 200 ps
      - 181.8 ps
    * - crossings between the clocks and from the reset inputs, one core
@@ -1200,7 +1208,8 @@ Only the core period and what follows from it differ:
 
 The rest is the same at both grades: ``hclk`` at 400 MHz, scan shift at
 100 MHz, the 30 and 8 ps of uncertainty, the descriptor, rewrite and AHB port
-delays, the hold figures of the port budgets, the clock insertion and skew
+delays, the 500 ps (20% of the ``hclk`` period) of chain 25's scan ports in
+``func``, the hold figures of the port budgets, the clock insertion and skew
 limits in ps, the layers, and the top's outline and signal pin map of release
 1.1, so that a chip laid out for release 1.1 takes either grade. Since the port
 delays outside the block stay absolute, the block's own share of a descriptor
