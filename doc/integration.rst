@@ -16,7 +16,7 @@ Outline and pins
 
 The figures in this section are read from the committed LEF view of the top
 (``handoff/lef/guayas_hes.lef``), written from the routed layout of commit
-129a6b9. It is the same file, byte for byte, as the view of release 1.1
+9c59f8e. It is the same file, byte for byte, as the view of release 1.1
 (commit 2e1003a).
 
 .. list-table::
@@ -79,7 +79,7 @@ from what the generator writes. ``make check-pin-map`` compares a built LEF
 view of the top with the release 1.1 view, its SIZE and the shapes of every
 signal pin, and lists each pin that moved, is new or is missing. CI runs the
 same comparison on the committed view (``make check-pin-map-committed``). Both
-checks pass on commit 129a6b9, and the built and committed views of its layout
+checks pass on commit 9c59f8e, and the built and committed views of its layout
 have none of the 1,435 signal pins moved, new or missing.
 
 ``VDD`` and ``VSS`` are pins on the nine M9 straps of each rail, and on no
@@ -171,9 +171,9 @@ the edge at which the block takes it, and hold is checked at FF. Inputs are
 taken as driven by a BUFx4_ASAP7_75t_R and outputs as loaded with 10 fF. The
 budgets are the same at both grades and stand in the SDC views of each grade
 (see Speed grades), with each port delay referred to a register near the mean
-clock arrival. ``make flat-timing`` on the layout of commit 129a6b9 meets them
-on every port at both grades, with +105.4 ps of setup at SS at 1.0 GHz,
-+32.6 ps at 1.1 GHz, and +5.2 ps of hold at FF over both levels.
+clock arrival. ``make flat-timing`` on the layout of commit 9c59f8e meets them
+on every port at both grades, with +126.5 ps of setup at SS at 1.0 GHz,
++36.3 ps at 1.1 GHz, and +12.0 ps of hold at FF over both levels.
 
 Clocks
 ------
@@ -203,49 +203,49 @@ its 450 ps. The AHB master is balanced to the ``hclk`` figures in the same way.
      - skew
    * - ``clk``
      - slow (SS)
-     - 370.8
-     - 450.8
-     - 466.9
-     - 81.1
+     - 378.1
+     - 452.8
+     - 470.5
+     - 76.5
    * - ``clk``
      - typical (TT)
-     - 272.9
-     - 333.8
-     - 346.7
-     - 62.6
+     - 280.7
+     - 337.4
+     - 350.1
+     - 57.6
    * - ``clk``
      - fast (FF)
-     - 218.4
-     - 268.2
-     - 279.6
-     - 52.2
+     - 226.0
+     - 272.5
+     - 282.5
+     - 46.9
    * - ``hclk``
      - slow (SS)
-     - 179.8
-     - 212.6
-     - 218.9
-     - 32.4
+     - 183.0
+     - 217.5
+     - 221.8
+     - 32.0
    * - ``hclk``
      - typical (TT)
-     - 129.5
-     - 152.9
-     - 158.2
+     - 131.5
+     - 156.3
+     - 160.4
      - 24.1
    * - ``hclk``
      - fast (FF)
-     - 101.3
-     - 120.2
-     - 125.1
-     - 20.3
+     - 103.2
+     - 122.7
+     - 126.7
+     - 20.0
 
 The figures come from ``make clock-report-flat`` on the layout of commit
-129a6b9, which times both levels as one design. They do not depend on the
+9c59f8e, which times both levels as one design. They do not depend on the
 grade. ``clk`` reaches 17,724 flop and SRAM clock pins and ``hclk`` 612. The
 144 spare flops inside the partitions and the top's 78 have their clock pins
 tied low and are not counted. The descriptor and rewrite ports are served by
 registers in the top's stations and the table port by the top's fabric
 registers, so the mean is that of the top's own registers, taken over late
-arrivals. The means of the partition copies lie from 15.6 ps earlier to 8.9 ps
+arrivals. The means of the partition copies lie from 5.5 ps earlier to 9.1 ps
 later at SS. Skew is the latest late arrival less the earliest early one, with
 the shared path's pessimism removed. The Liberty views carry the same tree
 inside every arc, so a chip timed with them needs no latency of its own for the
@@ -282,11 +282,12 @@ The partitions' constraints are named the same way (``hes_lane_g1100.func.sdc``
 and so on), and ``make views-LEVEL`` writes both grades' files. The two grades'
 constraints differ only in the core period and in what is a share of it. The
 crossings between the clocks and from the reset inputs are bounded by one core
-period, in both modes, and the scan ports take 20% of it outside the block. The
-port delays in Ports and timing budgets, the clock figures above, and the LEF,
-Liberty, GDS, netlist and SPEF views serve both grades. The block's own IR
-analysis at 1.1 GHz counts 2.2 mW for each 256x128 SRAM and 1.32 mW for each
-256x64 SRAM, against 2.0 and 1.2 mW at 1.0 GHz.
+period, in both modes, and the scan ports on ``clk`` take 20% of it outside the
+block. Chain 25's ports, on ``hclk``, take 20% of the ``hclk`` period at both
+grades. The port delays in Ports and timing budgets, the clock figures above,
+and the LEF, Liberty, GDS, netlist and SPEF views serve both grades. The
+block's own IR analysis at 1.1 GHz counts 2.2 mW for each 256x128 SRAM and
+1.32 mW for each 256x64 SRAM, against 2.0 and 1.2 mW at 1.0 GHz.
 
 Resets
 ------
@@ -449,7 +450,7 @@ functional use. The scan flops have an inverted output, so a chain with an odd
 number of flops returns its data inverted. In the routed netlists the lanes'
 chains hold 683 flops each, the policy's 736 or 737 (chains 16, 17, 19 and 20
 hold 736, chains 18 and 21 hold 737), the top's core chains 784 each, and the
-fabric chain 610, as the chain reports of the layout of commit 129a6b9 give
+fabric chain 610, as the chain reports of the layout of commit 9c59f8e give
 them. ``make scan-flush-routed-guayas_hes`` shifts a pattern through all 26
 chains of the routed netlists in 848 cycles. Only the shift is timed, and
 there is no capture mode at speed.
@@ -471,7 +472,9 @@ cells: 2.0% in the top's grid and 1.0% inside each partition. The drop up to
 the bumps is the chip's. The power below is what the sign-off runs read on the
 testbench's workload (``test=workload``, 2,000 descriptors per 1,000 cycles),
 at the typical corner (TT, 0.7 V, 25 C), with the activity of every pin from
-that simulation. The drop analysis feeds that power from the bump rows above.
+that simulation. The drop analysis feeds that power from the bump rows above,
+and takes each partition's power at the supply pins of its LEF view, spread
+along its straps (see Hand-off views).
 The figures below are those of release 1.1 at 1.0 GHz. The sign-off runs of
 the current layout record theirs, for each grade, in ``runs/signoff.csv``, and
 at 1.1 GHz both the clock and the SRAM power are 10% higher.
@@ -594,7 +597,7 @@ different from the manifest.
      - abstract of each level: outline, pins, and obstructions over the whole
        outline on every layer that it uses. The supply pins are the straps
        that the next level joins, M5 in the lane, M6 in the policy and M9 at
-       the top
+       the top, and in a partition a short box every 10 um along each strap
    * - Liberty
      - ``handoff/lib/LEVEL_slow.lib``, ``_fast.lib``, ``_typical.lib``
      - timing model of each level at each corner, each written in a session
@@ -623,12 +626,16 @@ different from the manifest.
        extraction, as at sign-off. A partition's file serves every copy
        (``read_spef -path``)
 
-The views under ``handoff/`` are those of the layout of commit 129a6b9, with
+The views under ``handoff/`` are those of the layout of commit 9c59f8e, with
 the constraints of both grades, and ``make handoff-update`` renews them after a
 change to the layout. The partitions' LEF views have their straps as their only
-supply pins, 10 a rail on M5 in the lane and 13 a rail on M6 in the policy.
-The top's LEF view is that of release 1.1, as Outline and pins says. The three
-committed views pass the LEF check (``make check-lef-committed``).
+supply pins, 9 a rail on M5 in the lane and 12 a rail on M6 in the policy. Each
+strap pin also has a short box every 10 um along it, 9 on a lane strap and 16
+on a policy strap. The boxes add no metal. An analysis of the top that reads
+these views then takes each partition's current along its straps, as its cells
+draw it, and not at the middle of each strap. The top's LEF view is that of
+release 1.1, as Outline and pins says, with no such boxes. The three committed
+views pass the LEF check (``make check-lef-committed``).
 
 The SRAMs' views are the kit's and are not repeated here. A flat timing run of
 the block, as in ``make flat-timing``, reads the netlists of all three levels
