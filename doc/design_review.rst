@@ -367,7 +367,9 @@ review of the 1.1 GHz grade, and rows H1 to H4 from the review of release 1.1.
      - minor
      - The final stage of every level makes the straps that the next level
        joins its only supply pins (M5 in the lane, M6 in the policy, M9 at the
-       top), and the LEF check holds each level to its layer.
+       top), and the LEF check holds each level to its layer. The partitions'
+       views mark a point every 10 um along each strap, since the top's drop
+       analysis took all of a strap's current at its middle and read 4.6%.
      - ``make check-lef``, which reports 784 problems on the release 1.1 views
    * - H4
      - The port budgets and the bus plan gave their figures from the 1.0

@@ -298,3 +298,125 @@ reached; area is standard-cell area in um2 as the run reports it.
      - 3 tracks on 2 gcell edges
      - 0
      - 2,136
+   * - release 1.1 layouts timed at 909 ps ("Closure at the 1.1 GHz grade",
+       before)
+     - 6ddab56 on the layouts of 2e1003a
+     - hes_lane
+     - sign-off slack check only
+     - -10.4
+     - not read
+     - +15.0 (FF)
+     - not rerun
+     - not rerun
+     - 1,660
+   * - the same
+     - 6ddab56 on the layouts of 2e1003a
+     - hes_policy
+     - sign-off slack check only
+     - +19.3
+     - 0
+     - +14.0 (FF)
+     - not rerun
+     - not rerun
+     - 3,454
+   * - the same, and flat timing
+     - 6ddab56 on the layouts of 2e1003a
+     - guayas_hes
+     - sign-off slack check only; flat timing
+     - -54.9 (top), -39.7 (flat)
+     - -244.7 (flat)
+     - +15.0 (FF), +12.7 (flat FF)
+     - not rerun
+     - not rerun
+     - 2,136
+   * - first top at 909 ps, read stations only
+     - 6140727
+     - guayas_hes
+     - routed, top's own report against the budgeted views
+     - -9.4
+     - -100.4
+     - +14.0 (FF)
+     - not kept
+     - not kept
+     - not kept
+   * - top with the south stations, lane root BUFx16f
+     - 5be66a9
+     - guayas_hes
+     - routed; flat timing +46.5 at 909 ps; trunk 251 to 260 ps derated
+     - +24.2 (top's own report)
+     - 0
+     - +14.7 (FF)
+     - not kept
+     - not kept
+     - not kept
+   * - top with the pin map made in the database, first tree settings
+     - f19d7a7
+     - guayas_hes
+     - routed; trunk 249.5 to 266.2 ps derated, over its share
+     - +2.5 (top's own report)
+     - 0
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+   * - recorded sign-off of the lane at 1.0 GHz ("Closure at the 1.1 GHz
+       grade")
+     - 9c59f8e (layout of b6bc1f9)
+     - hes_lane
+     - SIGNOFF PASS, lock compared
+     - +109.0
+     - 0
+     - +15.9 (FF)
+     - not read
+     - 0
+     - 1,673
+   * - recorded sign-off of the lane at 1.1 GHz
+     - 9c59f8e (layout of b6bc1f9)
+     - hes_lane_g1100
+     - SIGNOFF PASS, lock compared
+     - +72.6
+     - 0
+     - +15.9 (FF)
+     - not read
+     - 0
+     - 1,673
+   * - recorded sign-off of the policy at 1.0 GHz
+     - 9c59f8e (layout of b6bc1f9)
+     - hes_policy
+     - SIGNOFF PASS, lock compared
+     - +76.4
+     - 0
+     - +15.4 (FF)
+     - not read
+     - 0
+     - 3,440
+   * - recorded sign-off of the policy at 1.1 GHz
+     - 9c59f8e (layout of b6bc1f9)
+     - hes_policy_g1100
+     - SIGNOFF PASS, lock compared
+     - +40.0
+     - 0
+     - +15.4 (FF)
+     - not read
+     - 0
+     - 3,440
+   * - recorded sign-off of the top at 1.0 GHz, and flat timing
+     - 9c59f8e
+     - guayas_hes
+     - SIGNOFF PASS, lock compared, die 58,883 um2 within the goal
+     - +145.7 (top), +126.5 (flat)
+     - 0
+     - +12.7 (FF), +12.0 (flat FF)
+     - not read
+     - 0
+     - 2,320
+   * - recorded sign-off of the top at 1.1 GHz, and flat timing
+     - 9c59f8e
+     - guayas_hes_g1100
+     - SIGNOFF PASS, lock compared, die 58,883 um2 within the goal
+     - +54.7 (top), +36.3 (flat)
+     - 0
+     - +12.7 (FF), +12.0 (flat FF)
+     - not read
+     - 0
+     - 2,320

@@ -1,19 +1,19 @@
 name,figure,value
 guayas_hes,bench_headers_per_kcycle,2000
 guayas_hes,bench_latency_max_cycles,17
-guayas_hes,cell_area_um2,2306.85
+guayas_hes,cell_area_um2,2319.55
 guayas_hes,core_area_um2,58743.7
 guayas_hes,die_area_um2,58882.8
 guayas_hes,excepted_endpoints,2216
 guayas_hes,exceptions,8
-guayas_hes,hold_slack_ns,0.010189
+guayas_hes,hold_slack_ns,0.012749
 guayas_hes,max_delays_ns,1
 guayas_hes,period_ns,1
-guayas_hes,power_mw,93.9861
-guayas_hes,setup_slack_ns,0.136413
+guayas_hes,power_mw,93.8749
+guayas_hes,setup_slack_ns,0.145725
 guayas_hes,synth_cells,7475
 guayas_hes,timed_endpoints,17884
-guayas_hes,wire_length_um,284381
+guayas_hes,wire_length_um,284662
 guayas_hes.eco_trial,bench_headers_per_kcycle,2000
 guayas_hes.eco_trial,bench_latency_max_cycles,17
 guayas_hes.eco_trial,cell_area_um2,2069.63
@@ -31,19 +31,19 @@ guayas_hes.eco_trial,timed_endpoints,16988
 guayas_hes.eco_trial,wire_length_um,260037
 guayas_hes_g1100,bench_headers_per_kcycle,2000
 guayas_hes_g1100,bench_latency_max_cycles,17
-guayas_hes_g1100,cell_area_um2,2306.85
+guayas_hes_g1100,cell_area_um2,2319.55
 guayas_hes_g1100,core_area_um2,58743.7
 guayas_hes_g1100,die_area_um2,58882.8
 guayas_hes_g1100,excepted_endpoints,2216
 guayas_hes_g1100,exceptions,8
-guayas_hes_g1100,hold_slack_ns,0.010189
+guayas_hes_g1100,hold_slack_ns,0.012749
 guayas_hes_g1100,max_delays_ns,0.909
 guayas_hes_g1100,period_ns,0.909
-guayas_hes_g1100,power_mw,102.639
-guayas_hes_g1100,setup_slack_ns,0.05012
+guayas_hes_g1100,power_mw,102.518
+guayas_hes_g1100,setup_slack_ns,0.054725
 guayas_hes_g1100,synth_cells,7475
 guayas_hes_g1100,timed_endpoints,17884
-guayas_hes_g1100,wire_length_um,284381
+guayas_hes_g1100,wire_length_um,284662
 hes_lane,bench_headers_per_kcycle,2000
 hes_lane,bench_latency_max_cycles,17
 hes_lane,cell_area_um2,1672.65
