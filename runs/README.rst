@@ -420,3 +420,14 @@ reached; area is standard-cell area in um2 as the run reports it.
      - not read
      - 0
      - 2,320
+   * - release run of every level at both grades, clean clone beside the
+       locked limits ("Closure at the 1.1 GHz grade", excerpts/release_1_2.txt)
+     - ef92a71 (clone made at 9c59f8e)
+     - all six configurations
+     - SIGNOFF PASS with the release bars, every figure equal to the record
+     - as recorded above
+     - 0
+     - as recorded above
+     - not read
+     - 0
+     - as recorded above

@@ -232,3 +232,35 @@ an estimate that depends on where the analysis puts the partitions' current,
 as above. The spare groups, the station reset synchronizers and the ECO stage are unchanged,
 but the metal-only ECO trial was not run again on these layouts. Nothing was
 retimed, so no partition outline changed.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a clean clone beside the locked
+limits, with ``build/`` linked to an empty folder. The clone was made at
+9c59f8e and brought to ef92a71, which adds only records and documents, while
+the policy's 1.1 GHz sign-off ran. It passed all 39 steps in 104 minutes
+(``excerpts/release_1_2.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - checks
+   * - ``hes_lane``, ``hes_lane_g1100``
+     - SIGNOFF PASS with the release bars
+     - 29 each
+   * - ``hes_policy``, ``hes_policy_g1100``
+     - SIGNOFF PASS with the release bars
+     - 29 each
+   * - ``guayas_hes``, ``guayas_hes_g1100``
+     - SIGNOFF PASS with the release bars
+     - 31 each
+
+Every figure of the six reports equals the working tree's, the routed DEFs of
+the three levels are identical, and so are the flat timing, bus and clock
+reports. ``make handoff`` matched all 16 files of the manifest, and ``make
+check-lef`` and ``make check-pin-map`` passed. The working tree's sign-offs of
+the top ran beside the clone's sign-offs of the partitions, so for about
+40 minutes two whole sign-offs shared the machine.
