@@ -221,12 +221,13 @@ module hes_lane
   );
 
   hes_sram_256x128 u_template (
-    .clk        (clk),
-    .enable     (sram_enable),
-    .write      (sram_write),
-    .address    (sram_address),
-    .write_data (sram_write_data),
-    .read_data  (sram_read_data)
+    .clk         (clk),
+    .enable      (sram_enable),
+    .test_enable (scan_en),
+    .write       (sram_write),
+    .address     (sram_address),
+    .write_data  (sram_write_data),
+    .read_data   (sram_read_data)
   );
 
 endmodule

@@ -442,6 +442,7 @@ module hes_policy
     hes_policy_list_pair u_pair (
       .clk         (clk),
       .rst_n       (reset_n),
+      .scan_en     (scan_en),
       .grant       (list_grant[p]),
       .row         (list_row),
       .table_write (table_write),

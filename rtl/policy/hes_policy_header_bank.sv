@@ -74,12 +74,13 @@ module hes_policy_header_bank
   end
 
   hes_sram_256x64 u_sram (
-    .clk        (clk),
-    .enable     (enable),
-    .write      (write),
-    .address    (address),
-    .write_data (write_word),
-    .read_data  (read_word)
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .write       (write),
+    .address     (address),
+    .write_data  (write_word),
+    .read_data   (read_word)
   );
 
   // The syndrome is taken from the macro output in the read cycle, which has

@@ -4,6 +4,7 @@ module hes_policy_list_pair
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic [4:0]           grant,
   input  logic [4:0][7:0]      row,
   input  logic                 table_write,
@@ -39,21 +40,23 @@ module hes_policy_list_pair
 
   // both banks take a table write on the same edge
   hes_sram_256x128 u_even (
-    .clk        (clk),
-    .enable     (enable),
-    .write      (write),
-    .address    (address),
-    .write_data (write_list[127:0]),
-    .read_data  (read_list[127:0])
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .write       (write),
+    .address     (address),
+    .write_data  (write_list[127:0]),
+    .read_data   (read_list[127:0])
   );
 
   hes_sram_256x128 u_odd (
-    .clk        (clk),
-    .enable     (enable),
-    .write      (write),
-    .address    (address),
-    .write_data (128'(write_list[LIST_BITS-1:128])),
-    .read_data  (odd_word)
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .write       (write),
+    .address     (address),
+    .write_data  (128'(write_list[LIST_BITS-1:128])),
+    .read_data   (odd_word)
   );
 
   assign read_list[LIST_BITS-1:128] = odd_word[LIST_BITS-129:0];
