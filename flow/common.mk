@@ -50,8 +50,8 @@ export SPARE_SHARE = 2
 export SPARE_PITCH ?= 42
 export SPARE_REACH = 28.5
 
-# SRAM clock pins get a buffer of their own after the tree, strong enough for the pin
-export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
+# SRAM clock gates are resized after the tree, strong enough for the SRAM's clock pin
+export SRAM_CLOCK_GATE = ICGx8DC_ASAP7_75t_L
 
 # folder of these settings, for the hooks
 export HES_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))

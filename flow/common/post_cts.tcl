@@ -1,4 +1,4 @@
-# After the clock tree: SRAM clock pins back on the tree, then timing repair against it
+# After the clock tree: SRAM clock gates back on the tree, then timing repair against it
 
 # Leaf nets of the register tree, found from each SRAM's clock net through buffers and
 # inverters only, so that no gated branch or inverted net is taken.
@@ -51,15 +51,18 @@ if {![info exists ::sram_clock_pins]} {
   set ::sram_clock_pins {}
 }
 
-# Each SRAM clock pin gets a buffer of its own, driven from the net that feeds the nearest
-# leaf buffer. Joined to a leaf net directly, the pin (25 fF) would slow that leaf by some
-# 40 ps. The buffer stands just outside the halo, in front of the pin. It is
-# SRAM_CLOCK_BUFFER (a BUFx6f), since a copy of the nearest leaf buffer gave 86 ps of slew
-# at the pin at SS.
+# Each SRAM's clock gate is driven from the net that feeds the nearest leaf buffer, so
+# that the gate takes the place of a leaf buffer and the SRAM pin keeps the registers'
+# insertion delay. Joined to a leaf net directly, the gate (6 fF) and its pin would come
+# one buffer late. The gate stands just outside the halo, in front of the pin, at
+# SRAM_CLOCK_GATE: at the weakest size it gave some 330 ps of slew into the 25 fF pin
+# at SS, against the 80 ps limit.
 set block [ord::get_db_block]
 set halo [ord::microns_to_dbu [expr {$::env(SRAM_HALO) + 0.5}]]
+set master [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE)]
 foreach entry $::sram_clock_pins {
-  lassign $entry iterm name
+  lassign $entry clock name iterm
+  set gate [$clock getInst]
   set inst [$iterm getInst]
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -81,13 +84,13 @@ foreach entry $::sram_clock_pins {
   if {$best eq ""} {
     error "no register leaf of $name for [$inst getName]"
   }
-  set master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
   foreach input [[$best getInst] getITerms] {
     if {[$input isInputSignal]} {
       set feed [$input getNet]
     }
   }
-  $iterm connect $feed
+  $clock connect $feed
+  $gate swapMaster $master
 
   set macro [$inst getBBox]
   if {$x > ([$macro xMin] + [$macro xMax]) / 2} {
@@ -95,11 +98,9 @@ foreach entry $::sram_clock_pins {
   } else {
     set x [expr {[$macro xMin] - $halo - [$master getWidth]}]
   }
-  set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-  insert_buffer -buffer_cell [$master getName] -load_pins $pin \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name [$inst getName]_clock -net_name [$inst getName]_clock
-  puts "[$inst getName] clock from [$feed getName] through a [$master getName]"
+  $gate setPlacementStatus PLACED
+  $gate setLocation $x [expr {$y - [$master getHeight] / 2}]
+  puts "[$inst getName] clock from [$feed getName] through [$gate getName], a [$master getName]"
 }
 detailed_placement
 

@@ -1,8 +1,9 @@
-# Before the clock tree: SRAM clock pins off their net
+# Before the clock tree: SRAM clock gates off the clock net
 
-# The tree builder would give the SRAMs a macro tree of their own, balanced apart from the
-# registers. Their clock pins are taken off here and joined to the register tree after it
-# is built (post_cts.tcl), so that they share the registers' insertion delay.
+# The tree builder would give the SRAMs and their gates a tree of their own, balanced
+# apart from the registers. Each SRAM's clock comes from a clock gate of its own, whose
+# clock input is taken off here and joined to the register tree after it is built
+# (post_cts.tcl), so that the SRAM pin shares the registers' insertion delay.
 set ::sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -14,10 +15,20 @@ foreach inst [[ord::get_db_block] getInsts] {
       continue
     }
     set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
-    if {$pin ne "" && [get_property $pin is_register_clock]} {
-      lappend ::sram_clock_pins [list $iterm [$net getName]]
-      $iterm disconnect
+    if {$pin eq "" || ![get_property $pin is_register_clock]} {
+      continue
     }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "[$inst getName]: its clock pin is not driven by a clock gate"
+    }
+    if {[llength [$net getITerms]] != 2} {
+      error "[$inst getName]: its clock gate [[$driver getInst] getName] drives other pins too"
+    }
+    set gate [$driver getInst]
+    set clock [$gate findITerm CLK]
+    lappend ::sram_clock_pins [list $clock [[$clock getNet] getName] $iterm]
+    $clock disconnect
   }
 }
-puts "SRAM clock pins taken off for the tree: [llength $::sram_clock_pins]"
+puts "SRAM clock gates taken off for the tree: [llength $::sram_clock_pins]"
