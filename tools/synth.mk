@@ -121,7 +121,7 @@ define scan_flush
 @python3 flow/scan/scan_flush.py --level $1 --chains $3 $4 \
   $(addprefix --netlist ,$5) --output $2/scan_flush_tb.sv
 @echo "$@: $5"
-@$(POPPY) sim $2/cell_models.v $(wildcard tb/cells/*.sv) tb/sram/fakeram_256x64.sv \
+@$(POPPY) sim $2/cell_models.v $(wildcard tb/cells/*.sv flow/scan/cells/*.sv) tb/sram/fakeram_256x64.sv \
   tb/sram/fakeram_256x128.sv $5 $2/scan_flush_tb.sv --top scan_flush_tb \
   > $2/sim.log 2>&1; status=$$?; \
 grep -E '^(ERROR|SCAN FLUSH)' $2/sim.log | head -40; \
