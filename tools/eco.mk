@@ -17,9 +17,11 @@ $(call eco_stamp,change): $(top_work)/final.def $(PNR_ROOT)/flow/eco/eco.tcl $(E
 $(eco_results)/6_1_fill.odb: $(call eco_stamp,change)
 	@mkdir -p $(eco_results)
 	@rm -f $@
+	@$(call pnr_clear_failed,$(eco_results))
 	+$(eco_flow) run RUN_SCRIPT=$(PNR_ROOT)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_1_eco \
 	  ECO_START=$(top_results)/6_1_fill.odb ECO_CHANGE=$(ECO_CHANGE) \
 	  ECO_ROUTE_TCL=$(PNR_ROOT)/tools/eco_route.tcl
+	@$(call pnr_check_failed,$(eco_results))
 	@test -s $@
 	cp $(top_results)/6_1_fill.sdc $(eco_results)/6_1_fill.sdc
 	cp $(top_results)/6_1_fill.sdc $(eco_results)/6_final.sdc
@@ -27,7 +29,9 @@ $(eco_results)/6_1_fill.odb: $(call eco_stamp,change)
 # final report, extraction and timing at the slow and fast corners
 $(eco_work)/final.def $(eco_work)/final.v $(eco_work)/final.spef &: $(eco_results)/6_1_fill.odb \
   $(PNR_ROOT)/flow/common/report_routed.tcl
+	@$(call pnr_clear_failed,$(eco_results))
 	+$(eco_flow) do-6_report
+	@$(call pnr_check_failed,$(eco_results))
 	+$(eco_flow) run RUN_SCRIPT=$(PNR_ROOT)/flow/common/report_routed.tcl RUN_LOG_NAME_STEM=6_2_routed_slow CORNERS=slow
 	+$(eco_flow) run RUN_SCRIPT=$(PNR_ROOT)/flow/common/report_routed.tcl RUN_LOG_NAME_STEM=6_2_routed_fast CORNERS=fast
 	@mkdir -p $(eco_work)

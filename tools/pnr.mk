@@ -61,13 +61,22 @@ define pnr_sum
 @rm -f $@.new
 endef
 
+# The flow saves a stage's database as STAGE-failed.odb when a step stops on an error.
+# Such a file fails the stage even where the error itself was caught (by a hook, say),
+# and one left by an earlier run is removed before the stage starts. $1 results folder
+pnr_clear_failed = rm -f $1/*-failed.odb
+pnr_check_failed = if ls $1/*-failed.odb 2>/dev/null; then \
+  echo "$1: the flow left a failed database"; rm -f $@; exit 1; fi
+
 # $1 level, $2 stage, $3 inputs, $4 what the stage runs
 define pnr_stage
 $(call pnr_stamp,$1,$2): $3 $$(pnr_settings_$1) FORCE
 	$$(pnr_sum)
 
 $(call pnr_results,$1)/$2.odb: $(call pnr_stamp,$1,$2)
+	@$$(call pnr_clear_failed,$(call pnr_results,$1))
 	+$4
+	@$$(call pnr_check_failed,$(call pnr_results,$1))
 endef
 
 # $1 level
@@ -86,7 +95,9 @@ $(call pnr_stamp,$1,1_synth): $(PNR_NETLISTS)/$1/synth.v $(PNR_ROOT)/flow/common
 # A constraint that matches nothing is only a warning to the tool, so it stops the
 # flow here.
 $(call pnr_results,$1)/1_synth.odb: $(call pnr_stamp,$1,1_synth)
+	@$$(call pnr_clear_failed,$(call pnr_results,$1))
 	+$(call pnr_flow,$1) do-yosys do-1_synth
+	@$$(call pnr_check_failed,$(call pnr_results,$1))
 	@if grep -E 'WARNING STA-[0-9]+\].* not found' $(call pnr_logs,$1)/1_synth.log; then \
 	  echo "$1: the constraints name objects that the netlist lacks"; rm -f $$@; exit 1; fi
 
