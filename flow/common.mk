@@ -52,6 +52,7 @@ export SPARE_REACH = 28.5
 
 # SRAM clock gates are resized after the tree, strong enough for the SRAM's clock pin
 export SRAM_CLOCK_GATE = ICGx8DC_ASAP7_75t_L
+export SRAM_CLOCK_TAP_LEVEL ?= 1
 
 # folder of these settings, for the hooks
 export HES_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))

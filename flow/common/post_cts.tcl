@@ -54,7 +54,9 @@ if {![info exists ::sram_clock_pins]} {
 # Each SRAM's clock gate is driven from the net that feeds the nearest leaf buffer, so
 # that the gate takes the place of a leaf buffer and the SRAM pin keeps the registers'
 # insertion delay. Joined to a leaf net directly, the gate (6 fF) and its pin would come
-# one buffer late. The gate stands just outside the halo, in front of the pin, at
+# one buffer late. SRAM_CLOCK_TAP_LEVEL counts the buffers to go up from the leaf: the
+# gate is slower than a leaf buffer, so a level where that put the SRAM pin last taps
+# one buffer higher. The gate stands just outside the halo, in front of the pin, at
 # SRAM_CLOCK_GATE: at the weakest size it gave some 330 ps of slew into the 25 fF pin
 # at SS, against the 80 ps limit.
 set block [ord::get_db_block]
@@ -84,9 +86,16 @@ foreach entry $::sram_clock_pins {
   if {$best eq ""} {
     error "no register leaf of $name for [$inst getName]"
   }
-  foreach input [[$best getInst] getITerms] {
-    if {[$input isInputSignal]} {
-      set feed [$input getNet]
+  set tap $best
+  for {set level 0} {$level < $::env(SRAM_CLOCK_TAP_LEVEL)} {incr level} {
+    foreach input [[$tap getInst] getITerms] {
+      if {[$input isInputSignal]} {
+        set feed [$input getNet]
+      }
+    }
+    set tap [$feed getFirstOutput]
+    if {$tap eq "NULL" || ![[[$tap getInst] getMaster] isCore]} {
+      break
     }
   }
   $clock connect $feed
