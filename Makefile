@@ -7,6 +7,7 @@ include tools/synth.mk
 include tools/pnr.mk
 -include tools/sim.mk
 -include tools/top.mk
+-include tools/equiv_release.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
@@ -20,6 +21,9 @@ help:
 	@echo "make cases              regenerate tests/cases from the model"
 	@echo "make bench-LEVEL        sign-off lock, design and bench of one level"
 	@echo "make bench-stations     the reset runs with the white-box check of the intake stations"
+	@echo "make bench-gates        bench runs with the check that each SRAM's clock gate is open when enabled"
+	@echo "make proof-gates        formal proof of the same on each SRAM wrapper"
+	@echo "make equiv-release      each level's RTL against release 1.2's, equiv-release-LEVEL for one"
 	@echo "make mutants-LEVEL      sign-off mutants of one level"
 	@echo "make early-LEVEL        early sign-off of constraints and taps (LEVEL_g1100 at 1.1 GHz)"
 	@echo "make grade-check        both grades' configurations against their shared part"
@@ -131,6 +135,22 @@ check-pin-map-committed:
 # equivalence of the lane's last netlist in CI, the placed and scanned one
 equiv-placed-hes_lane: place-hes_lane
 	$(MAKE) --no-print-directory equiv-hes_lane EQ_NETLIST=build/pnr/hes_lane/placed.v
+
+# The proof that each SRAM wrapper's clock gate passes every clk edge at which the macro
+# is enabled and adds no edge of its own, with the bench's model of the gate cell. The
+# cover tasks show that enabled edges, edges opened by scan_en and shut edges are reached.
+GATE_PROOF_DIR ?= build/proof_gates
+GATE_PROOF_TASKS := prove_256x128 prove_256x64 cover_256x128 cover_256x64
+
+.PHONY: proof-gates
+proof-gates:
+	@mkdir -p $(GATE_PROOF_DIR)
+	@status=0; for task in $(GATE_PROOF_TASKS); do \
+	  (cd tests/formal && sby -f -d $(abspath $(GATE_PROOF_DIR))/$$task sram_gate.sby $$task) > $(GATE_PROOF_DIR)/$$task.log 2>&1; \
+	  result=$$?; \
+	  echo "proof-gates $$task: $$(grep -o 'DONE (.*)' $(GATE_PROOF_DIR)/$$task.log || echo 'no result')"; \
+	  [ $$result -eq 0 ] || { grep -E 'failed assertion|unreached cover|ERROR' $(GATE_PROOF_DIR)/$$task.log | head -3; status=1; }; \
+	done; exit $$status
 
 # the top's bump feed points in its sign-off configuration, against their generator
 bump-check:
