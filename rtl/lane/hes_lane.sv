@@ -200,6 +200,7 @@ module hes_lane
   hes_lane_table u_table (
     .clk             (clk),
     .rst_n           (reset_n),
+    .scan_en         (scan_en),
     .tbl_valid       (tbl_valid),
     .tbl_op          (tbl_op),
     .tbl_index       (tbl_index),

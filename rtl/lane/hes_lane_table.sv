@@ -7,6 +7,7 @@ module hes_lane_table
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
 
   input  logic                     tbl_valid,
   input  logic [2:0]               tbl_op,
@@ -51,6 +52,8 @@ module hes_lane_table
   logic [7:0]   address;
   logic [1:0]   word;
   logic [127:0] staging;
+  logic         staging_enable;
+  logic         staging_clk;
   logic         start;
   logic         granted;
   logic         last_word;
@@ -82,7 +85,17 @@ module hes_lane_table
   assign sram_write_data = staging;
 
   // staging register
-  always_ff @(posedge clk) begin
+  assign staging_enable = start && command_op inside {TBL_STAGE, TBL_CLEAR, TBL_SNAPSHOT}
+                          || state == CAPTURE || !rst_n;
+
+  hes_clock_gate u_staging_gate (
+    .clk         (clk),
+    .enable      (staging_enable),
+    .test_enable (scan_en),
+    .gated_clk   (staging_clk)
+  );
+
+  always_ff @(posedge staging_clk) begin
     if (!rst_n) begin
       staging <= '0;
     end else if (start && command_op == TBL_STAGE) begin

@@ -202,6 +202,7 @@ module hes_policy
     ) u_queue (
       .clk          (clk),
       .rst_n        (reset_n),
+      .scan_en      (scan_en),
       .class_weight (class_weight),
       .age_shift    (age_shift),
       .in_valid     (request_valid[lane]),
@@ -387,6 +388,7 @@ module hes_policy
     ) u_queue (
       .clk          (clk),
       .rst_n        (reset_n),
+      .scan_en      (scan_en),
       .class_weight (class_weight),
       .age_shift    (age_shift),
       .in_valid     (decoded_valid[lane]),

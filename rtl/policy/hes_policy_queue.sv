@@ -12,6 +12,7 @@ module hes_policy_queue
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic [3:0][WEIGHT_BITS-1:0] class_weight,
   input  logic [SHIFT_BITS-1:0]       age_shift,
   input  logic                        in_valid,
@@ -80,17 +81,32 @@ module hes_policy_queue
     end
   end
 
+  // Each slot is written only by the request that lands in it, so it takes its
+  // clock through a gate of its own.
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_slot
+    logic slot_clk;
+
+    hes_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (in_valid && write_select[i] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (!rst_n) begin
+        slot[i] <= '0;
+      end else if (in_valid && write_select[i]) begin
+        slot[i] <= incoming;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot <= '0;
       write_select <= QUEUE_DEPTH'(1);
       read_select <= QUEUE_DEPTH'(1);
     end else begin
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        if (in_valid && write_select[i]) begin
-          slot[i] <= incoming;
-        end
-      end
       if (in_valid) begin
         write_select <= {write_select[QUEUE_DEPTH-2:0], write_select[QUEUE_DEPTH-1]};
       end
