@@ -33,7 +33,10 @@ pnr_work = $(PNR_ROOT)/build/pnr/$1
 pnr_results = $(call pnr_work,$1)/results/asap7/$1/base
 pnr_logs = $(call pnr_work,$1)/logs/asap7/$1/base
 pnr_stamp = $(call pnr_work,$1)/stamps/$2.sum
-pnr_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# One call of the flow's make runs its targets one after another, also under make -j:
+# run in parallel, do-3_place copied 3_5_place_dp.odb before detailed placement had
+# written it, and the clock tree was built on the old placement.
+pnr_flow = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PNR_ROOT)/flow/$1/config.mk WORK_HOME=$(call pnr_work,$1) \
   SYNTH_NETLIST_FILES=$(PNR_NETLISTS)/$1/synth.v NUM_CORES=$(PNR_CORES) \
   $(pnr_settings) $(if $(filter $1,$(PNR_PARTITIONS)),$(pnr_tree_settings))
