@@ -27,6 +27,7 @@ help:
 	@echo "make mutants-LEVEL      sign-off mutants of one level"
 	@echo "make early-LEVEL        early sign-off of constraints and taps (LEVEL_g1100 at 1.1 GHz)"
 	@echo "make grade-check        both grades' configurations against their shared part"
+	@echo "make power-report       power of every level at both grades, at full, half and no load"
 	@echo "make synth-LEVEL, place-LEVEL, abstract-LEVEL, picture-LEVEL"
 	@echo "make signoff            every level rebuilt to GDS and signed off, partitions first"
 	@echo "make views-LEVEL        the views of one level in build/handoff, as committed in handoff/"
@@ -264,3 +265,57 @@ eco-signoff:
 	done
 	python3 flow/guayas_hes/bumps.py --check
 	$(SIGNOFF) run signoff/guayas_hes.eco_trial.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_RUN_CORES) --out $(ECO_SIGNOFF_OUT)
+
+# Power report at both grades and three loads: the cases workload, half_load and idle of
+# tests/cases, each a power-only sign-off run of the level's own configuration with
+# -D load=NAME, into build/signoff/power.CONFIGURATION.LOAD, then the report of all
+# eighteen in build/power/. The top's runs count the partitions at the partitions' own
+# sign-off runs, which must be there. power-report-only writes the report again from
+# the runs that are there, and power-report-check runs it on small inputs of
+# tests/cases/power_report, where one gated clock net has no simulated activity.
+
+# the longest runs first
+POWER_CONFIGS := guayas_hes guayas_hes_g1100 hes_policy hes_policy_g1100 hes_lane hes_lane_g1100
+POWER_LOADS := workload half_load idle
+POWER_RUNS := $(foreach config,$(POWER_CONFIGS),$(foreach load,$(POWER_LOADS),$(config).$(load)))
+POWER_JOBS ?= 4
+POWER_CORES ?= 2
+POWER_DIR := build/power
+POWER_CASES := tests/cases/power_report
+
+.PHONY: power-report power-runs power-report-only power-report-check $(addprefix power-run-,$(POWER_RUNS))
+
+power-report:
+	@$(MAKE) --no-print-directory -k -j $(POWER_JOBS) power-runs; status=$$?; \
+	$(MAKE) --no-print-directory power-report-only || status=1; \
+	exit $$status
+
+power-runs: $(addprefix power-run-,$(POWER_RUNS))
+
+$(addprefix power-run-,$(POWER_RUNS)): power-run-%:
+	@mkdir -p build/signoff
+	@start=$$(date +%s); \
+	$(SIGNOFF) run signoff/$(basename $*).toml --only power -D load=$(subst .,,$(suffix $*)) \
+	  -j $(POWER_CORES) --out build/signoff/power.$* > build/signoff/power.$*.log 2>&1; status=$$?; \
+	echo "power.$*: $$(tail -1 build/signoff/power.$*.log) ($$(( $$(date +%s) - start )) s)"; \
+	exit $$status
+
+power-report-only:
+	@mkdir -p $(POWER_DIR)
+	python3 flow/power_report.py --runs build/signoff --out $(POWER_DIR)/power_report.txt
+
+power-report-check:
+	@mkdir -p $(CHECK_DIR)
+	python3 flow/power_report.py --runs $(POWER_CASES)/good --partitions $(POWER_CASES)/good \
+	  --configs hes_lane hes_policy guayas_hes --loads workload idle --out $(CHECK_DIR)/power_report_good.txt
+	@if python3 flow/power_report.py --runs $(POWER_CASES)/bad --runs $(POWER_CASES)/good \
+	  --partitions $(POWER_CASES)/good --configs hes_lane hes_policy guayas_hes --loads workload idle \
+	  --out $(CHECK_DIR)/power_report_bad.txt > $(CHECK_DIR)/power_report_bad.log 2>&1; then \
+	  echo "power-report-check: the report passed a gated clock net with no simulated activity"; exit 1; \
+	fi; \
+	grep '^FAIL' $(CHECK_DIR)/power_report_bad.log; \
+	grep -q '^FAIL gated net .* u_template.u_gate' $(CHECK_DIR)/power_report_bad.log || \
+	  { echo "power-report-check: the bad input failed, but not on its gated net"; exit 1; }; \
+	echo "power-report-check: PASS, the bad input fails on its gated net"
+
+TEST_STEPS += power-report-check

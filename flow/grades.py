@@ -6,6 +6,8 @@ One layout of each level is signed off at 1.0 GHz (signoff/LEVEL.toml) and at
 they include, the core period that their modes pass to the constraints, the
 partitions' own runs that the top's levels check reads, and the bench period of
 the power workload. Everything else stands once, in signoff/LEVEL.common.toml.
+Both grades take the power check's case from the variable load, the workload unless
+a run is given -D load=NAME (make power-report runs idle and half_load this way).
 
     python3 flow/grades.py            write the six configurations
     python3 flow/grades.py --check    fail if a configuration differs from what it writes
@@ -18,12 +20,20 @@ import sys
 SIGNOFF = pathlib.Path(__file__).resolve().parents[1] / "signoff"
 LEVELS = ("hes_lane", "hes_policy", "guayas_hes")
 
-# suffix of the configuration's name, core period in ps, and the power workload where
-# the bench's own clock period (design.json, 1.0 ns) is not the grade's
+# suffix of the configuration's name, core period in ps, and the power workload with
+# the bench's clock period where design.json's (1.0 ns) is not the grade's
 GRADES = {
-    "": {"title": "1.0 GHz", "period": 1000, "workload": None},
-    "_g1100": {"title": "1.1 GHz", "period": 909, "workload": "test=workload +period_ns=0.909"},
+    "": {"title": "1.0 GHz", "period": 1000, "workload": "test=workload +test=$load"},
+    "_g1100": {"title": "1.1 GHz", "period": 909, "workload": "test=workload +test=$load +period_ns=0.909"},
 }
+
+# Plusargs after a run's name come before the run's own and so take precedence: the
+# power check runs the case named by load with the workload run's other settings.
+LOAD = """
+# the power check's case in tests/cases, the workload unless -D load=NAME is given
+[vars]
+load = "workload"
+"""
 
 
 def configuration(level, suffix):
@@ -32,12 +42,12 @@ def configuration(level, suffix):
     body = body.replace("@CORE_PERIOD@", str(grade["period"])).replace("@GRADE@", suffix)
     if "@" in body.replace("@ASAP7", ""):
         sys.exit(f"{level}.common.toml: a placeholder is left after substitution")
-    if grade["workload"]:
-        line = f'workload = "{grade["workload"]}"'
-        if "\n[power]\n" in body:
-            body = body.replace("\n[power]\n", f"\n[power]\n{line}\n", 1)
-        else:
-            body += f"\n# the workload's activity at the grade's clock period\n[power]\n{line}\n"
+    line = f'workload = "{grade["workload"]}"'
+    if "\n[power]\n" in body:
+        body = body.replace("\n[power]\n", f"\n[power]\n{line}\n", 1)
+    else:
+        body += f"\n# the workload's activity at the grade's clock period\n[power]\n{line}\n"
+    body += LOAD
     head = [f"# {level} at the {grade['title']} grade. Written by flow/grades.py from",
             f"# signoff/{level}.common.toml: edit that file and run the script again.",
             f'include = "signoff/{level}{suffix}.limits.toml"',

@@ -58,6 +58,10 @@ GAP_BOUND = 127 + 4 + 4
 # descriptors a lane needs to take its 16-bit counters past saturation
 SATURATING_COUNT = 65600
 
+# The idle run's wait after power-up and the bench's start, so that it lasts as long as
+# the workload at 1.0 GHz (about 11,490 ns).
+IDLE_CYCLES = 11380
+
 
 def hexrow(value, bits):
     return f"{value:0{bits // 4}x}"
@@ -454,11 +458,8 @@ class OrderProbe:
 
 # runs
 
-def workload(seed):
-    """Conflict-free traffic at full rate, the figures and the activity for power."""
-    case = Case("workload", seed)
-    case.params[PARAM_RATE_WINDOW] = 2000
-    case.params[PARAM_RATE_SKIP] = 100
+def conflict_free_traffic(case, gap, count):
+    """Each lane on a header bank and a list pair of its own, count descriptors a lane."""
     pool = Pool(case)
     templates = pool.templates_everywhere(4)
     for lane in range(LANES):
@@ -466,12 +467,38 @@ def workload(seed):
         policies.append(pool.add(bank=lane, pair=lane, templates=templates, error=m.STATUS_INVALID))
         policies.append(pool.add(bank=lane, pair=lane, templates=templates,
                                  error=m.STATUS_OVERFLOW))
-        case.add_descriptors(lane, policies, 256)
-    case.release(range(LANES), 1200)
+        case.add_descriptors(lane, policies, 256, gaps=(gap,))
+    case.release(range(LANES), count)
     case.drain()
     case.snapshot(m.TABLE_HEADER)
     for lane in range(LANES):
         case.snapshot(m.TABLE_TEMPLATE, lane)
+
+
+def workload(seed):
+    """Conflict-free traffic at full rate, the figures and the activity for power."""
+    case = Case("workload", seed)
+    case.params[PARAM_RATE_WINDOW] = 2000
+    case.params[PARAM_RATE_SKIP] = 100
+    conflict_free_traffic(case, 0, 1200)
+    return case
+
+
+def half_load(seed):
+    """The workload at half its descriptor rate, over as many cycles of traffic, for power."""
+    case = Case("half_load", seed)
+    # Drawn from the workload's seed, so that the tables and descriptors are the workload's.
+    case.rng = random.Random(f"workload:{seed}")
+    # A port takes a descriptor at most every other cycle, so three idle cycles before
+    # each one halve the workload's rate, and 600 descriptors fill its 2400 cycles.
+    conflict_free_traffic(case, 3, 600)
+    return case
+
+
+def idle(seed):
+    """Clocks running after reset with no descriptor and no table command, for power."""
+    case = Case("idle", seed)
+    case.wait(IDLE_CYCLES)
     return case
 
 
@@ -1097,7 +1124,7 @@ def mixed(seed):
 
 
 RUNS = [workload, conflicts, updates, ecc, packing, reset_core, reset_fabric, reset_both, ahb,
-        arbitration, mixed]
+        arbitration, mixed, half_load, idle]
 
 
 def main():

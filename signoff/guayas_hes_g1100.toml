@@ -132,7 +132,7 @@ reason = "an AHB-Lite slave needs only HTRANS[1] to tell a transfer from IDLE or
 # rails, on each of nine strap pairs (VDD at y = 22 to 302 um, VSS at 42 to 322 um);
 # a 16 um pad feeds its strap at ten points 1.6 um apart.
 [power]
-workload = "test=workload +period_ns=0.909"
+workload = "test=workload +test=$load +period_ns=0.909"
 sources.VDD = [
   ["M9", 6.6, 14.8], ["M9", 6.6, 16.4], ["M9", 6.6, 18], ["M9", 6.6, 19.6],
   ["M9", 6.6, 21.2], ["M9", 6.6, 22.8], ["M9", 6.6, 24.4], ["M9", 6.6, 26],
@@ -498,3 +498,7 @@ sources.VSS = [
   ["M9", 165.28, 324.4], ["M9", 165.28, 326], ["M9", 165.28, 327.6], ["M9", 165.28, 329.2],
 ]
 # end of the section written by flow/guayas_hes/bumps.py
+
+# the power check's case in tests/cases, the workload unless -D load=NAME is given
+[vars]
+load = "workload"

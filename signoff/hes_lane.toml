@@ -71,3 +71,11 @@ input_pct = [0.05, 60]
 output_pct = [-0.3, 60]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# the workload's activity at the grade's clock period
+[power]
+workload = "test=workload +test=$load"
+
+# the power check's case in tests/cases, the workload unless -D load=NAME is given
+[vars]
+load = "workload"

@@ -74,4 +74,8 @@ load_ff = 10
 
 # the workload's activity at the grade's clock period
 [power]
-workload = "test=workload +period_ns=0.909"
+workload = "test=workload +test=$load +period_ns=0.909"
+
+# the power check's case in tests/cases, the workload unless -D load=NAME is given
+[vars]
+load = "workload"

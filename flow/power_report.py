@@ -1,0 +1,384 @@
+#!/usr/bin/env python3
+"""Power of each level at both grades and three loads, by kind of cell, from power-only sign-off runs.
+
+Each run is build/signoff/power.CONFIGURATION.LOAD, written by
+`signoff run signoff/CONFIGURATION.toml --only power -D load=LOAD` (make power-report).
+"""
+
+import argparse
+import hashlib
+import json
+import re
+import sys
+import tomllib
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+LEVELS = ("hes_lane", "hes_policy", "guayas_hes")
+GRADES = {"": "1.0 GHz", "_g1100": "1.1 GHz"}
+LOADS = ("workload", "half_load", "idle")
+GROUPS = ("locked", "macro", "clock", "register", "combinational", "leakage")
+HEADINGS = {"locked": "locked", "macro": "macros", "clock": "clock", "register": "registers",
+            "combinational": "comb.", "leakage": "leakage"}
+TOLERANCE_MW = 0.0005
+IDLE_SHARE = 0.5
+
+DEFINITIONS = """\
+Every figure is in mW at the typical corner, from the per-instance powers of the run
+(power/instances.tsv) with the activity of the case simulated on the final netlist.
+  locked     the locked macro power of the limits (power.macro_mw), which sign-off adds
+             to each SRAM macro in every load
+  macros     internal and switching power of the SRAM macros from their Liberty
+  clock      internal and switching power of the clock buffers, inverters and gates
+             (every cell with a clock on an output, as power/clocks.log lists
+             them), so the switching of the clock nets that they drive is here
+  registers  internal power of the flip-flops and latches, clock pins included, and
+             the switching of their outputs
+  comb.      internal and switching power of every other cell
+  leakage    leakage of every cell and macro, kept out of the groups above
+  total      their sum. At the top, the partitions are left out: they count in their
+             own levels' rows, and the run's power_mw holds them at their own sign-off
+             runs' figures."""
+
+GATES = """\
+Every pin's activity is set from the simulation of the case (activity/activity.tcl of
+the run). The timer takes its own activity only for the pins listed in
+power/unannotated.txt, so a gate output listed there did not get its activity from the
+simulation and fails the report. Each column gives the gate output's toggle rate in the
+simulation over its clock pin's, the share of clock edges that the gate passes."""
+
+
+def milliwatts(watts):
+    return watts * 1e3
+
+
+def read_configuration(name):
+    path = ROOT / "signoff" / f"{name}.toml"
+    config = tomllib.loads(path.read_text())
+    macro_mw = dict(config.get("power", {}).get("macro_mw", {}))
+    for included in [config["include"]] if isinstance(config.get("include"), str) else config.get("include", []):
+        limits = tomllib.loads((ROOT / included).read_text())
+        macro_mw |= limits.get("power", {}).get("macro_mw", {})
+    macros = {entry["name"] for entry in config.get("macro", []) if "report" not in entry}
+    partitions = {entry["name"]: entry["report"] for entry in config.get("macro", []) if "report" in entry}
+    return {"macro_mw": macro_mw, "macros": macros | set(macro_mw), "partitions": partitions}
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def read_activity(path):
+    activity = {}
+    for line in path.read_text().splitlines():
+        match = re.match(r'set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$', line)
+        if match:
+            activity[unescape(match[1])] = (float(match[2]), float(match[3]))
+    return activity
+
+
+def read_netlist(path):
+    """Each instance's cell and single-bit pin connections, with every net's pins."""
+    cells, pins, loads = {}, {}, {}
+    text = path.read_text()
+    for cell, name, body in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
+        if cell == "module":
+            continue
+        name = name.lstrip("\\")
+        cells[name] = cell
+        pins[name] = {}
+        for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body):
+            net = net.strip()
+            if net and not net.startswith("{"):
+                net = net.lstrip("\\").strip()
+                pins[name][pin] = net
+                loads.setdefault(net, []).append((name, pin))
+    return cells, pins, loads
+
+
+class Run:
+    def __init__(self, config, load, folder, settings, failures):
+        self.config, self.load, self.folder = config, load, folder
+        self.macro_cells = settings["macros"]
+        self.ok = False
+        self.name = f"power.{config}.{load}"
+        try:
+            self.report = json.loads((folder / "report.json").read_text())
+            check = self.report["checks"]["power"]
+            if check["status"] != "pass":
+                failures.append(f"{self.name}: the sign-off power check did not pass ({check['status']})")
+                return
+            self.power_mw = self.report["figures"]["power_mw"]
+            self.length_ns = self.report["figures"]["workload_ns"]
+            # The run's plusargs come before its name's, so their first +test= is the case.
+            total = next(item["text"] for item in check["items"] if item["name"] == "total")
+            words = re.search(r" on the run (.*), mode ", total)[1].split()
+            cases = [word.removeprefix("+test=") for word in words if word.startswith("+test=")]
+            cases += [word.removeprefix("test=") for word in words[:1] if word.startswith("test=")]
+            if not cases or cases[0] != load:
+                failures.append(f"{self.name}: the run is not of the case {load}: {total}")
+                return
+            self.case = " ".join(words)
+            self.rows = []
+            for number, line in enumerate((folder / "power" / "instances.tsv").read_text().splitlines()[1:], 2):
+                fields = line.split("\t")
+                if len(fields) != 6:
+                    failures.append(f"{self.name}: instances.tsv line {number} is not six fields")
+                    return
+                self.rows.append((fields[0], fields[1], *map(float, fields[2:])))
+            log = (folder / "power" / "clocks.log").read_text()
+            self.clock_cells = set(re.findall(r"^GROUP clock (\S+)$", log, re.M))
+            self.registers = set(re.findall(r"^GROUP sequential (\S+)$", log, re.M))
+            if not self.clock_cells or not self.registers:
+                failures.append(f"{self.name}: clocks.log lists no clock cells or no registers")
+                return
+            self.unannotated = {unescape(pin).replace("/", ".")
+                                for pin in (folder / "power" / "unannotated.txt").read_text().split()}
+            self.activity = read_activity(folder / "activity" / "activity.tcl")
+            self.cells, self.pins, self.loads = read_netlist(folder / "layout" / "final.v")
+        except (OSError, KeyError, ValueError, TypeError, StopIteration) as error:
+            failures.append(f"{self.name}: can't read the run in {folder}: {error}")
+            return
+        self.ok = True
+
+    def split(self, config, failures, partitions):
+        """The level's figures by group, with the partitions left out."""
+        groups = dict.fromkeys(GROUPS, 0.0)
+        counts = {}
+        for instance, cell, internal, switching, leakage, total in self.rows:
+            if cell in config["partitions"]:
+                counts[cell] = counts.get(cell, 0) + 1
+                continue
+            if cell in config["macros"]:
+                group = "macro"
+                groups["locked"] += config["macro_mw"].get(cell, 0.0)
+                counts[cell] = counts.get(cell, 0) + 1
+            elif instance in self.clock_cells:
+                group = "clock"
+            elif instance in self.registers:
+                group = "register"
+            else:
+                group = "combinational"
+            groups[group] += milliwatts(internal + switching)
+            groups["leakage"] += milliwatts(leakage)
+        self.groups = groups
+        self.total = sum(groups.values())
+        self.counts = counts
+
+        # the partitions at the figures that the run counted them with
+        outside = 0.0
+        inputs = self.report.get("inputs", {})
+        for cell, path in config["partitions"].items():
+            if cell not in counts:
+                continue
+            report = ROOT / path if partitions is None else Path(partitions) / Path(path).parent.name / "report.json"
+            try:
+                data = report.read_bytes()
+                figure = json.loads(data)["figures"]["power_mw"]
+            except (OSError, KeyError, ValueError) as error:
+                failures.append(f"{self.name}: can't read the figure of {cell} in {report}: {error}")
+                return
+            if path in inputs and hashlib.sha256(data).hexdigest() != inputs[path]:
+                failures.append(f"{self.name}: {path} has changed since the run read it")
+                return
+            outside += counts[cell] * figure
+        if abs(self.total + outside - self.power_mw) > TOLERANCE_MW:
+            failures.append(f"{self.name}: the groups add up to {self.total + outside:.4f} mW, "
+                            f"the run's power_mw is {self.power_mw:.4f} mW")
+
+    # The kit's integrated clock gates are its ICG cells, with the output GCLK.
+    def gates(self):
+        """{gate: output net} of every clock gate whose output is connected."""
+        return {instance: self.pins[instance]["GCLK"] for instance, cell in self.cells.items()
+                if cell.startswith("ICG") and "GCLK" in self.pins[instance]}
+
+    def spares(self):
+        return sum(1 for instance, cell in self.cells.items()
+                   if cell.startswith("ICG") and "GCLK" not in self.pins[instance])
+
+    def behind(self, net):
+        """Clock pins that a gate output reaches through the clock tree, and the macros among them."""
+        pins, macros, registers, seen, nets = [], [], 0, set(), [net]
+        while nets:
+            net = nets.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for instance, pin in self.loads.get(net, []):
+                if self.pins[instance].get("GCLK") == net or self.pins[instance].get("Y") == net:
+                    continue
+                pins.append(f"{instance}.{pin}")
+                if instance in self.clock_cells and "Y" in self.pins[instance]:
+                    nets.append(self.pins[instance]["Y"])
+                elif self.cells[instance] in self.macro_cells:
+                    macros.append(instance)
+                elif instance in self.registers:
+                    registers += 1
+        return pins, macros, registers
+
+
+def find_run(config, load, folders):
+    for folder in folders:
+        path = Path(folder) / f"power.{config}.{load}"
+        if path.is_dir():
+            return path
+    return None
+
+
+def is_figure(text):
+    try:
+        float(text)
+    except ValueError:
+        return text in ("", "-")
+    return True
+
+
+def table(header, rows):
+    """A reStructuredText simple table, figures aligned right."""
+    widths = [max(len(str(row[k])) for row in [header, *rows]) for k in range(len(header))]
+    right = [all(is_figure(str(row[k])) for row in rows) for k in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+
+    def line(row):
+        return "  ".join(str(cell).rjust(width) if aligned else str(cell).ljust(width)
+                         for cell, width, aligned in zip(row, widths, right)).rstrip()
+
+    return [rule, line(header), rule, *map(line, rows), rule]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--runs", action="append", help="folder of the runs, searched in order (build/signoff)")
+    parser.add_argument("--partitions", help="folder of the partitions' own sign-off runs (build/signoff)")
+    parser.add_argument("--configs", nargs="+", default=[level + grade for level in LEVELS for grade in GRADES])
+    parser.add_argument("--loads", nargs="+", default=list(LOADS))
+    parser.add_argument("--out", help="file for the report, which is printed too")
+    args = parser.parse_args()
+    folders = args.runs or [str(ROOT / "build" / "signoff")]
+    failures = []
+
+    # runs
+    runs = {}
+    for config in args.configs:
+        settings = read_configuration(config)
+        for load in args.loads:
+            folder = find_run(config, load, folders)
+            if folder is None:
+                failures.append(f"power.{config}.{load}: no run in {', '.join(folders)}")
+                continue
+            run = Run(config, load, folder, settings, failures)
+            if run.ok:
+                run.split(settings, failures, args.partitions)
+                runs[config, load] = run
+
+    lines = ["Guayas-HES power report", "=======================", "", DEFINITIONS, ""]
+
+    # figures by grade
+    for grade, title in GRADES.items():
+        configs = [level + grade for level in LEVELS if level + grade in args.configs]
+        if not configs:
+            continue
+        rows = []
+        for config in configs:
+            for load in args.loads:
+                run = runs.get((config, load))
+                if run is None:
+                    rows.append([config.removesuffix(grade), load, *["-"] * (len(GROUPS) + 2)])
+                    continue
+                rows.append([config.removesuffix(grade), load, *(f"{run.groups[group]:.3f}" for group in GROUPS),
+                             f"{run.total:.3f}", f"{run.power_mw:.3f}"])
+
+        # the block, four lanes, the policy and the top's own cells
+        top = "guayas_hes" + grade
+        for load in args.loads:
+            run = runs.get((top, load))
+            parts = {cell: runs.get((cell + grade, load)) for cell in (run.counts if run else {})
+                     if cell in LEVELS}
+            if run is None or not parts or None in parts.values():
+                continue
+            block = {group: run.groups[group] + sum(run.counts[cell] * part.groups[group] for cell, part in parts.items())
+                     for group in GROUPS}
+            rows.append(["block", load, *(f"{block[group]:.3f}" for group in GROUPS), f"{sum(block.values()):.3f}", ""])
+        header = ["level", "load", *(HEADINGS[group] for group in GROUPS), "total", "power_mw"]
+        lines += [f"Power at {title}", "-" * len(f"Power at {title}"), ""]
+        lines += table(header, rows)
+        lines += ["", "power_mw is the run's own figure. The block is the sum of four lanes, the",
+                  "policy and the top's own cells, each at the same load.", ""]
+
+    # idle target
+    if "idle" in args.loads and "workload" in args.loads:
+        rows = []
+        for config in args.configs:
+            idle, busy = runs.get((config, "idle")), runs.get((config, "workload"))
+            if idle is None or busy is None:
+                continue
+            spare = idle.total - idle.groups["locked"]
+            full = busy.total - busy.groups["locked"]
+            share = spare / full if full > 0 else float("inf")
+            rows.append([config, f"{idle.groups['locked']:.3f}", f"{spare:.3f}", f"{full:.3f}",
+                         f"{share:.2f}", "met" if share <= IDLE_SHARE else "missed"])
+        lines += ["Idle target", "-----------", "",
+                  "Each level's idle figure less its locked macro power must be at most half of",
+                  "its workload figure less the same.", ""]
+        lines += table(["configuration", "locked", "idle less locked", "workload less locked", "share", "target"], rows)
+        lines.append("")
+
+    # gated clock nets
+    lines += ["Gated clock nets", "----------------", "", GATES, ""]
+    for level in LEVELS:
+        columns = [(config, load) for config in args.configs if config.removesuffix("_g1100") == level
+                   for load in args.loads if (config, load) in runs]
+        if not columns:
+            continue
+        # Both grades sign off one layout of each level, so every run has the same gates.
+        first = runs[columns[0]]
+        gates = first.gates()
+        rows = []
+        for gate, net in sorted(gates.items()):
+            pins, macros, registers = first.behind(net)
+            drives = ", ".join(macros) if macros else f"{registers} registers"
+            row = [gate, net, drives]
+            for key in columns:
+                run = runs[key]
+                output, source = f"{gate}.GCLK", f"{gate}.CLK"
+                if output in run.unannotated or output not in run.activity:
+                    failures.append(f"gated net {net} (gate {gate}) in {run.name}: its activity is not from the simulation")
+                    row.append("timer")
+                    continue
+                if lost := [pin for pin in pins if pin in run.unannotated]:
+                    failures.append(f"gated net {net} (gate {gate}) in {run.name}: "
+                                    f"{len(lost)} clock pins behind it have no simulated activity, {lost[0]} first")
+                if source in run.unannotated or source not in run.activity:
+                    failures.append(f"gate {gate} in {run.name}: its clock pin has no simulated activity")
+                    row.append("timer")
+                    continue
+                toggles, reference = run.activity[output][0], run.activity[source][0]
+                row.append(f"{toggles / reference:.3f}" if reference else "stopped")
+            rows.append(row)
+        lines += [f"{level}: {len(gates)} clock gates drive a net, {first.spares()} spare ones none", ""]
+        header = ["gate", "output net", "drives",
+                  *(f"{GRADES[config.removeprefix(level)].split()[0]} {load}" for config, load in columns)]
+        lines += table(header, rows) + [""]
+
+    # runs
+    lines += ["Runs", "----", ""]
+    for (config, load), run in runs.items():
+        lines.append(f"{run.folder}: {run.case}, {run.length_ns:.0f} ns, "
+                     f"{len(run.unannotated)} pins without simulated activity")
+    lines.append("")
+
+    if failures:
+        lines += [f"FAIL {text}" for text in failures]
+        lines.append(f"POWER REPORT FAIL: {len(failures)} failures")
+    else:
+        lines.append("POWER REPORT PASS")
+    text = "\n".join(lines) + "\n"
+    if args.out:
+        Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+        Path(args.out).write_text(text)
+    print(text, end="")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
