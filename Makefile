@@ -307,10 +307,11 @@ power-report-only:
 power-report-check:
 	@mkdir -p $(CHECK_DIR)
 	python3 flow/power_report.py --runs $(POWER_CASES)/good --partitions $(POWER_CASES)/good \
-	  --configs hes_lane hes_policy guayas_hes --loads workload idle --out $(CHECK_DIR)/power_report_good.txt
+	  --pending $(POWER_CASES)/pending --configs hes_lane hes_policy guayas_hes --loads workload idle \
+	  --out $(CHECK_DIR)/power_report_good.txt
 	@if python3 flow/power_report.py --runs $(POWER_CASES)/bad --runs $(POWER_CASES)/good \
-	  --partitions $(POWER_CASES)/good --configs hes_lane hes_policy guayas_hes --loads workload idle \
-	  --out $(CHECK_DIR)/power_report_bad.txt > $(CHECK_DIR)/power_report_bad.log 2>&1; then \
+	  --partitions $(POWER_CASES)/good --pending $(POWER_CASES)/pending \
+	  --configs hes_lane hes_policy guayas_hes --loads workload idle --out $(CHECK_DIR)/power_report_bad.txt > $(CHECK_DIR)/power_report_bad.log 2>&1; then \
 	  echo "power-report-check: the report passed a gated clock net with no simulated activity"; exit 1; \
 	fi; \
 	grep '^FAIL' $(CHECK_DIR)/power_report_bad.log; \

@@ -253,6 +253,8 @@ def main():
     parser.add_argument("--configs", nargs="+", default=[level + grade for level in LEVELS for grade in GRADES])
     parser.add_argument("--loads", nargs="+", default=list(LOADS))
     parser.add_argument("--out", help="file for the report, which is printed too")
+    parser.add_argument("--pending", default=str(ROOT / "signoff" / "pending"),
+                        help="list of open items, where a missed idle target may stand (signoff/pending)")
     args = parser.parse_args()
     folders = args.runs or [str(ROOT / "build" / "signoff")]
     failures = []
@@ -305,7 +307,13 @@ def main():
         lines += ["", "power_mw is the run's own figure. The block is the sum of four lanes, the",
                   "policy and the top's own cells, each at the same load.", ""]
 
-    # idle target
+    # idle target: a miss fails the report unless signoff/pending lists it
+    pending = set()
+    pending_file = Path(args.pending)
+    if pending_file.exists():
+        for line in pending_file.read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                pending.add(line.split()[0])
     if "idle" in args.loads and "workload" in args.loads:
         rows = []
         for config in args.configs:
@@ -315,11 +323,19 @@ def main():
             spare = idle.total - idle.groups["locked"]
             full = busy.total - busy.groups["locked"]
             share = spare / full if full > 0 else float("inf")
+            verdict = "met"
+            if share > IDLE_SHARE:
+                key = f"{config}_power_idle_share"
+                verdict = "missed, pending" if key in pending else "missed"
+                if key not in pending:
+                    failures.append(f"{config}: idle share {share:.2f} over {IDLE_SHARE}, "
+                                    f"and {key} is not in {args.pending}")
             rows.append([config, f"{idle.groups['locked']:.3f}", f"{spare:.3f}", f"{full:.3f}",
-                         f"{share:.2f}", "met" if share <= IDLE_SHARE else "missed"])
+                         f"{share:.2f}", verdict])
         lines += ["Idle target", "-----------", "",
                   "Each level's idle figure less its locked macro power must be at most half of",
-                  "its workload figure less the same.", ""]
+                  "its workload figure less the same. A miss fails the report unless",
+                  "signoff/pending lists CONFIGURATION_power_idle_share.", ""]
         lines += table(["configuration", "locked", "idle less locked", "workload less locked", "share", "target"], rows)
         lines.append("")
 
