@@ -163,7 +163,8 @@ TEST_STEPS := model-check bump-check grade-check pin-map-check check-lef-committ
   lock-guayas_hes_g1100 lock-hes_lane_g1100 lock-hes_policy_g1100 \
   place-hes_lane equiv-placed-hes_lane early-hes_lane early-hes_policy early-guayas_hes \
   early-hes_lane_g1100 early-hes_policy_g1100 early-guayas_hes_g1100 \
-  ci-floorplan-hes_lane mutants-guayas_hes mutants-hes_lane mutants-hes_policy
+  ci-floorplan-hes_lane mutants-guayas_hes mutants-hes_lane mutants-hes_policy \
+  equiv-release proof-gates bench-gates
 
 test:
 	@passed=0; failed=0; \
@@ -193,8 +194,8 @@ SIGNOFF_STEPS := $(call signoff_level_steps,hes_lane) abstract-hes_lane views-he
   $(call signoff_level_steps,hes_policy) abstract-hes_policy views-hes_policy \
   signoff-run-hes_policy signoff-run-hes_policy_g1100 \
   $(call signoff_level_steps,guayas_hes) flat-timing clock-report-flat bus-report \
-  views-guayas_hes signoff-run-guayas_hes signoff-run-guayas_hes_g1100 reset-x handoff check-lef \
-  check-pin-map
+  views-guayas_hes signoff-run-guayas_hes signoff-run-guayas_hes_g1100 power-report reset-x handoff \
+  check-lef check-pin-map
 
 .PHONY: signoff
 signoff:
@@ -218,24 +219,26 @@ signoff-run-%:
 
 # Metal-only ECO trial: the intake stations' reset change of release 1.1, made by metal
 # alone on a layout of the top that was built with the reset path of release 1.0 and
-# holds the spare cells. The base tree is a copy of HEAD with the two files of that path
-# taken from the release commit, with a build folder of its own. The trial is not released.
+# holds the spare cells. The base tree is a copy of HEAD with eco/base_intake_reset.patch
+# applied, which undoes that change alone, and it has a build folder of its own. The
+# stage takes its scripts from this tree, not from the copy. The trial is not released.
 -include tools/eco.mk
 
-# the trial's sign-off configuration reads the base tree's build here
+# the trial's sign-off configurations read the base tree's build here
 ECO_BASE = build/eco/base
-ECO_BASE_COMMIT = cd5283c
-ECO_BASE_FILES = rtl/top/guayas_hes.sv rtl/top/hes_intake.sv
+ECO_BASE_PATCH = eco/base_intake_reset.patch
 ECO_SIGNOFF_OUT ?= build/signoff/guayas_hes.eco_trial
+ECO_SIGNOFF_OUT_G1100 ?= build/signoff/guayas_hes_g1100.eco_trial
 eco_base_work = $(ECO_BASE)/build/pnr/guayas_hes
 
-.PHONY: eco-base-tree eco-base eco-trial eco-equiv eco-signoff
+.PHONY: eco-base-tree eco-base eco-trial eco-equiv eco-config-check eco-partition-check \
+  eco-signoff eco-signoff-g1100
 
 eco-base-tree:
 	@mkdir -p $(ECO_BASE)/build
 	find $(ECO_BASE) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +
 	git archive HEAD | tar -x -C $(ECO_BASE)
-	$(foreach file,$(ECO_BASE_FILES),git show $(ECO_BASE_COMMIT):$(file) > $(ECO_BASE)/$(file);)
+	patch -d $(ECO_BASE) -p1 --batch --forward --no-backup-if-mismatch -i $(CURDIR)/$(ECO_BASE_PATCH)
 
 # The top's GDS merge takes the partitions' GDS only where they exist when it starts.
 eco-base: eco-base-tree
@@ -245,26 +248,36 @@ eco-base: eco-base-tree
 eco-trial: eco-equiv
 
 $(eco_base_work)/eco/final.def $(eco_base_work)/eco/final.v &: FORCE
-	$(MAKE) -C $(ECO_BASE) eco-change
+	$(MAKE) -C $(ECO_BASE) eco-change ECO_SCRIPTS=$(CURDIR)/flow/eco ECO_ROUTE=$(CURDIR)/tools/eco_route.tcl
 
 # the changed netlist against this tree's RTL
 eco-equiv: $(eco_base_work)/eco/final.v
 	$(MAKE) --no-print-directory equiv-guayas_hes EQ_NETLIST=$<
 
+# Both grades' trial configurations come from the top's own (flow/eco/trial_config.py),
+# and the 1.0 GHz one carries the bump list that bumps.py checks.
+eco-config-check:
+	python3 flow/eco/trial_config.py --check
+	python3 flow/guayas_hes/bumps.py --check
+
 # The trial's sign-off takes the partitions' own sign-off runs of this tree, so the base
 # tree's partitions must be this tree's: the same routed DEF and views. Their GDS differ
 # only in the stream's time stamps. The base-layer check is the sign-off's frozen check,
-# and the configuration's two faults show it failing on a moved cell and on a swapped
-# master. The configuration's bump list comes from the top's generator.
+# and each configuration's two faults show it failing on a moved cell and on a swapped
+# master.
 eco_partition_files = $(foreach level,$(PNR_PARTITIONS),build/pnr/$(level)/final.def build/pnr/$(level)/$(level).lef \
   $(foreach corner,$(PNR_CORNERS),build/pnr/$(level)/$(level)_$(corner).lib))
 
-eco-signoff:
+eco-partition-check:
 	@for file in $(eco_partition_files); do \
 	  cmp -s $$file $(ECO_BASE)/$$file || { echo "the base tree's $$file differs from this tree's"; exit 1; }; \
-	done
-	python3 flow/guayas_hes/bumps.py --check
+	done; echo "the base tree's partitions are this tree's: $(words $(eco_partition_files)) files equal"
+
+eco-signoff: eco-partition-check eco-config-check
 	$(SIGNOFF) run signoff/guayas_hes.eco_trial.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_RUN_CORES) --out $(ECO_SIGNOFF_OUT)
+
+eco-signoff-g1100: eco-partition-check eco-config-check
+	$(SIGNOFF) run signoff/guayas_hes_g1100.eco_trial.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_RUN_CORES) --out $(ECO_SIGNOFF_OUT_G1100)
 
 # Power report at both grades and three loads: the cases workload, half_load and idle of
 # tests/cases, each a power-only sign-off run of the level's own configuration with
