@@ -1,6 +1,10 @@
 # Metal-only change on the top's routed database, laypnr under OpenROAD-flow-scripts
 
-ECO_CHANGE ?= $(PNR_ROOT)/flow/eco/ready_reset.tcl
+# The project's Makefile passes its own stage scripts when it runs the stage in the
+# trial's base tree.
+ECO_SCRIPTS ?= $(PNR_ROOT)/flow/eco
+ECO_CHANGE ?= $(ECO_SCRIPTS)/ready_reset.tcl
+ECO_ROUTE ?= $(PNR_ROOT)/tools/eco_route.tcl
 eco_work = $(top_work)/eco
 eco_results = $(top_work)/results/asap7/guayas_hes/eco
 eco_flow = $(top_flow) FLOW_VARIANT=eco
@@ -10,17 +14,15 @@ eco_partition_gds = $(foreach level,$(PNR_PARTITIONS),$(call pnr_work,$(level))/
 # The change starts from the filled database that the final report reads, since that
 # report adds the supply pins, and the final report then runs on the changed database as
 # it does on the base.
-$(call eco_stamp,change): $(top_work)/final.def $(PNR_ROOT)/flow/eco/eco.tcl $(ECO_CHANGE) \
-  $(PNR_ROOT)/tools/eco_route.tcl FORCE
+$(call eco_stamp,change): $(top_work)/final.def $(ECO_SCRIPTS)/eco.tcl $(ECO_CHANGE) $(ECO_ROUTE) FORCE
 	$(pnr_sum)
 
 $(eco_results)/6_1_fill.odb: $(call eco_stamp,change)
 	@mkdir -p $(eco_results)
 	@rm -f $@
 	@$(call pnr_clear_failed,$(eco_results))
-	+$(eco_flow) run RUN_SCRIPT=$(PNR_ROOT)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_1_eco \
-	  ECO_START=$(top_results)/6_1_fill.odb ECO_CHANGE=$(ECO_CHANGE) \
-	  ECO_ROUTE_TCL=$(PNR_ROOT)/tools/eco_route.tcl
+	+$(eco_flow) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=6_1_eco \
+	  ECO_START=$(top_results)/6_1_fill.odb ECO_CHANGE=$(ECO_CHANGE) ECO_ROUTE_TCL=$(ECO_ROUTE)
 	@$(call pnr_check_failed,$(eco_results))
 	@test -s $@
 	cp $(top_results)/6_1_fill.sdc $(eco_results)/6_1_fill.sdc
