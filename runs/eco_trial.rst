@@ -6,16 +6,20 @@ ready output. We tried making that change by metal alone, from the spare cells,
 on a routed top that lacks it. The trial is not what is released: release 1.1
 is built from its own RTL.
 
-The base is a copy of the tree (``git archive`` of commit cbc8e07) with
-``rtl/top/guayas_hes.sv`` and ``rtl/top/hes_intake.sv`` taken from the release
-1.0 commit (cd5283c), built to GDS with the spare groups in place (``make
-eco-base``, in ``build/eco/base``). Its partitions are this tree's, with the
-same routed DEF, LEF and Liberty. The stage ``flow/eco/eco.tcl`` reads the
-base's filled database, sources the change (``flow/eco/ready_reset.tcl``),
-strips the wires of every net whose pins changed and routes them again, and
-writes a new flow variant, ``eco``, from which the final report, the SPEF and
-the GDS are made as for the base. ``make eco-trial`` runs the stage and the
-equivalence check, and ``make eco-signoff`` the sign-off of the changed top.
+For the first trial the base was a copy of the tree (``git archive`` of commit
+cbc8e07) with ``rtl/top/guayas_hes.sv`` and ``rtl/top/hes_intake.sv`` taken
+from the release 1.0 commit (cd5283c), built to GDS with the spare groups in
+place (``make eco-base``, in ``build/eco/base``). Its partitions are this
+tree's, with the same routed DEF, LEF and Liberty. The stage
+``flow/eco/eco.tcl`` reads the base's filled database, sources the change
+(``flow/eco/ready_reset.tcl``), strips the wires of every net whose pins
+changed and routes them again, and writes a new flow variant, ``eco``, from
+which the final report, the SPEF and the GDS are made as for the base. ``make
+eco-trial`` runs the stage and the equivalence check, and ``make eco-signoff``
+the sign-off of the changed top.
+Since the south stations of release 1.2 the base is made by a patch instead,
+and the last section records the trial on the release 1.3 layout at both
+grades.
 
 The change
 ----------
@@ -222,3 +226,199 @@ Flat timing over both levels, the flat clock report, the scan flush and the
 four-state reset check were not run on the changed top. The spare flops'
 release timing against the core synchronizer is the same argument as for the
 RTL change ("Guayas-HES plan", Core reset alone); the bench can't see it.
+
+On the release 1.3 layout
+-------------------------
+
+Release 1.2 added the south stations, which changed the top's RTL around the
+reset, so the two files of release 1.0 no longer made a base of this tree. The
+base is now a copy of HEAD (cd0febd for this run, release 1.3 in progress) to
+which ``make eco-base-tree`` applies ``eco/base_intake_reset.patch``. The
+patch undoes commit d570b3c and nothing else. Each station's ready gate reads
+the core synchronizer again, and the south stations, the partitions and every
+script are this tree's. ``make eco-base`` built the base to GDS in four minutes, and
+``make eco-partition-check`` found its partitions equal to this tree's in all
+ten files (the routed DEF, the LEF and the three Liberty views of each
+partition). The stage now runs this tree's scripts on the base's database
+(``ECO_SCRIPTS``), so an edit of the stage needs no new base.
+
+The sign-off configurations of both grades, ``signoff/guayas_hes.eco_trial.toml``
+and ``signoff/guayas_hes_g1100.eco_trial.toml``, are written by
+``flow/eco/trial_config.py`` from the top's own configurations as
+``flow/grades.py`` writes them. They keep everything of those (macros, modes,
+port budgets, crossings, the workload with its ``load`` variable and the bump
+list) and replace the files, the hand-off views and the faults. The first
+trial's configuration had been written by hand and had drifted from the top's.
+It still gave the scan port budgets in ns, and it had neither the power
+workload nor its ``load`` variable. ``make eco-config-check`` runs the
+script's check, which failed as it should on a configuration with one budget
+put back in ns.
+
+Reset of the new flops
+~~~~~~~~~~~~~~~~~~~~~~
+
+The stage found its gates and spares by query on the new base as before, but
+the chain of spare buffers from the core synchronizer's reset net missed the
+bound of one core period on ``rst_n``. The chain ran through stations 0 and 1
+in the north to the south stations, and its hop of 156 um down the west channel
+loaded a BUFx2 with 32 fF:
+
+.. code-block:: text
+
+   FAIL  slack        40 of 42 items passed, 58 s
+           fail recovery/func/SS: -0.095494 ns (at least 0), rst_n to spare_g09_dffr_15/RESETN; 4 of 12 endpoints miss, by 0.2683 ns in all
+
+That was at 1.0 GHz. The flow's own timing of the same layout at 909 ps read
+-180 ps.
+
+Moving the gates leaves one cell of the base without loads, ``rebuffer12134``,
+a BUFx3 in SLVT in the west channel at (3.942, 142.830), which carried the core
+synchronizer's output to the gates of stations 2 and 3. The stage now looks for
+such a cell, the driver of a gate's old net that the move leaves without loads,
+and makes it drive the reset pins of the stations whose gates it served. One
+spare BUFx2 beside station 0, on the core synchronizer's reset net, drives the
+reset pins of stations 0 and 1 and the freed buffer. The far flops are then two
+cells past that net instead of four. With the freed buffer fed from a second
+spare buffer at station 1 the path missed the bound at 1.1 GHz by 32 ps. The
+recovery path to station 3 at 1.1 GHz now reads:
+
+.. code-block:: text
+
+     3   11.1532    0.0907    0.0738    0.6925 ^ rebuffer7870/Y (BUFx2_ASAP7_75t_R)
+     5   21.6511    0.1808    0.1080    0.8005 ^ spare_g00_buf_2/Y (BUFx2_ASAP7_75t_R)
+     4   24.2060    0.1010    0.0942    0.8947 ^ rebuffer12134/Y (BUFx3_ASAP7_75t_SL)
+                    0.1442    0.0370    0.9317 ^ spare_g09_dffr_16/RESETN (DFFASRHQNx1_ASAP7_75t_R)
+                              0.9090    0.9090   max_delay
+                              0.0333    0.9423   library recovery time
+                                        0.0105   slack (MET)
+
+Each station's inverter is now the free one nearest its first flop. Under the
+old rule station 1's inverter was in group 0, 45 um from its flops.
+
+Spares used
+~~~~~~~~~~~
+
+Locations are the lower left corners in um, from ``eco_changes.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - station
+     - first flop
+     - inverter
+     - second flop
+   * - 0
+     - ``spare_g00_dffr_16`` (2.376, 270.540)
+     - ``spare_g00_inv_0`` (3.132, 271.620)
+     - ``spare_g00_dffr_15`` (2.376, 272.700)
+   * - 1
+     - ``spare_g19_dffr_15`` (2.646, 227.070)
+     - ``spare_g19_inv_0`` (3.078, 225.990)
+     - ``spare_g19_dffr_16`` (1.350, 225.990)
+   * - 2
+     - ``spare_g07_dffr_15`` (2.376, 71.280)
+     - ``spare_g07_inv_1`` (3.132, 70.470)
+     - ``spare_g07_dffr_16`` (2.376, 69.120)
+   * - 3
+     - ``spare_g09_dffr_15`` (71.442, 71.280)
+     - ``spare_g09_inv_1`` (72.198, 70.470)
+     - ``spare_g09_dffr_16`` (71.442, 69.120)
+
+``spare_g00_buf_2`` (2.700, 271.620) drives the reset pins of stations 0 and 1
+and the reused ``rebuffer12134``, which drives those of stations 2 and 3. Station
+1's flops are in group 19, 26 um below the station, which is nearer than group 1
+now that station 0 has taken both flops of group 0.
+
+The stage stripped 29 nets and routed them again: the twelve nets of the new
+synchronizers, ``intake_ready_async_rst_n``, the clock leaves
+``clknet_leaf_44_clk``, ``_47_``, ``_65_`` and ``_66_``, the core
+synchronizer's reset net ``net7866``, the old gate nets ``net2420`` and
+``net12066``, ``net2425`` (which lost the freed buffer) and the tie nets of
+groups 0, 7, 9 and 19. The router's first pass left four violations, which the
+second cleared, rerouting two neighbouring nets (``_07004_`` and ``net5784``)
+on the way, so the sign-off counts 31 rerouted nets. It added no cell, and
+the antenna check found nothing. The flow's own timing at 909 ps read setup
++11.1 ps at SS on the base and +7.6 ps on the changed top, and hold +14.1 ps at
+FF on both.
+
+Equivalence
+~~~~~~~~~~~
+
+``make eco-trial`` proved the changed netlist equal to this tree's RTL (exit
+0). As in the first trial the unchanged base netlist is equal to it too, and
+the two wrong edits of station 0's gate, on the first flop's QN and on the tie-low
+net, were NOT-EQUIVALENT at ``desc0_ready`` (``tools/logs/eco_trial.txt``). The
+sign-off's own equivalence check goes further, since it pairs registers with
+their resets: all 2,980 registers' resets and sets were proved equal to this
+tree's synthesized netlist, where the spare flops stand for the stations'
+ready synchronizers reset from ``rst_n``.
+
+Sign-off checks run
+~~~~~~~~~~~~~~~~~~~
+
+Each group of checks ran on its own with ``signoff run ... --only`` and four
+jobs, into ``build/signoff/eco.*``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - checks
+     - 1.0 GHz
+     - 1.1 GHz
+   * - frozen
+     - PASS, 0 changes in ports, placement, base layers, pins and outline
+     - PASS, the same
+   * - faults
+     - PASS, both faults caught by ``frozen:base_layers``
+     - PASS, the same
+   * - slack
+     - PASS, recovery +101.5 ps, setup +110.2 ps at SS, hold +10.2 ps at FF
+     - PASS, recovery +10.5 ps, setup +21.3 ps at SS, hold +10.2 ps at FF
+   * - electrical
+     - PASS, worst slew ``rebuffer12134/A`` 0.215 ns (at most 0.32)
+     - PASS, the same
+   * - clocks, sdc, routing
+     - PASS
+     - PASS
+   * - constrained, exceptions, corners, size
+     - PASS
+     - PASS
+   * - equiv, structure, crossings, placement, macros, grid, parasitics
+     - PASS (antenna not applicable, the kit has no antenna rules)
+     - not run, the same netlist and layout
+   * - drc, lvs
+     - PASS, DRC on 126 of the die's 630 windows, drawn by the check
+     - not run, the same GDS
+
+The swapped-master fault's build first failed on the new base, whose first
+logic inverter is an INVx3 with no partner in ``plant_fault.py``, and a build
+that fails is no catch. The script now takes the first inverter or buffer that
+has one (``_08806_``, INVx1 to INVx2):
+
+.. code-block:: text
+
+   faults moved_cell pass caught by frozen:base_layers: 2 changes: _08805_ (INVx3_ASAP7_75t_R gone from
+          62.262 316.98 MY), _08805_ (INVx3_ASAP7_75t_R new at 62.316 316.98 MY)
+   faults swapped_master pass caught by frozen:base_layers: 2 changes: _08806_ (INVx1_ASAP7_75t_R gone from
+          61.506 325.62 MY), _08806_ (INVx2_ASAP7_75t_R new at 61.506 325.62 MY)
+
+The DRC deck ran in 29 minutes on the windows that the check draws, which need
+not hold the changed wires. A whole run draws its own.
+
+At 1.1 GHz the recovery margin of the far stations, 10.5 ps, is the trial's
+thinnest figure. The spare groups hold no buffer stronger than a BUFx2, and the
+chain of spare buffers alone missed the bound by 95 ps even at 1.0 GHz, so the
+margin at 1.1 GHz rests on the freed buffer.
+
+What waits
+~~~~~~~~~~
+
+The whole sign-off at each grade (``make eco-signoff`` and ``make
+eco-signoff-g1100``) has not been run. Its levels check needs the partitions'
+own sign-off runs of the 1.3 layouts, and those in ``build/signoff`` were made
+before them. Of the sign-off's checks, lock, design, bench, coverage, mutants,
+gatesim, rtl, power, ir, levels, goals and record were not run on the trial,
+and rebuilt has nothing to judge, since the trial has no views of its own. The
+flat timing, the flat clock report, the scan flush and the four-state reset
+check were not run on the changed top either. The record check compares the 1.0 GHz trial with the first trial's row of
+``runs/signoff.csv`` until a run with ``--record`` renews it.

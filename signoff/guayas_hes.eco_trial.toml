@@ -1,11 +1,13 @@
+# ECO trial of guayas_hes at the 1.0 GHz grade. Written by flow/eco/trial_config.py
+# from signoff/guayas_hes.toml as flow/grades.py writes it: edit the top's shared part
+# and run both scripts again.
 include = "signoff/guayas_hes.limits.toml"
 design = "design.json"
 
-# The trial's layout is the top of the base tree after the metal-only change, judged
-# against this tree's RTL and its synthesized netlist. The base tree's partitions have
-# this tree's routed DEF and views, which make eco-signoff checks, so the partitions
-# named here, with their own sign-off runs, are this tree's. It has no hand-off views of
-# its own.
+# The trial's layout is the base tree's top after the metal-only change, judged against
+# this tree's RTL and its synthesized netlist. The base tree's partitions have this tree's
+# routed DEF and views, which make eco-partition-check compares, so the partitions named
+# here, with their own sign-off runs, are this tree's. The trial has no hand-off views.
 [files]
 synth = "build/synth/guayas_hes/synth.v"
 def = "build/eco/base/build/pnr/guayas_hes/eco/final.def"
@@ -86,14 +88,14 @@ reason = "outside reset pins, each taken only by its domain's reset synchronizer
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.2]
-output_ns = [0.0, 0.2]
+input_pct = [0, 20]
+output_pct = [0, 20]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+input_pct = [0, 20]
+output_pct = [0, 20]
 
 # the functional budgets hold in shift mode too
 [[timing.port]]
@@ -503,3 +505,8 @@ sources.VSS = [
   ["M9", 165.28, 324.4], ["M9", 165.28, 326], ["M9", 165.28, 327.6], ["M9", 165.28, 329.2],
 ]
 # end of the section written by flow/guayas_hes/bumps.py
+workload = "test=workload +test=$load"
+
+# the power check's case in tests/cases, the workload unless -D load=NAME is given
+[vars]
+load = "workload"

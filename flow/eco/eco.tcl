@@ -4,6 +4,7 @@ read_db $::env(ECO_START)
 set block [ord::get_db_block]
 set touched {}
 set used {}
+set reused {}
 
 # centre of the instances whose names match a pattern
 proc eco_centre {pattern} {
@@ -209,16 +210,18 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # what was used and rerouted
 set report [open $::env(REPORTS_DIR)/eco_changes.txt w]
-foreach name $used {
-  set inst [$block findInst $name]
-  lassign [$inst getLocation] x y
-  puts $report [format "spare %s %s %.3f %.3f" $name [[$inst getMaster] getName] \
-    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+foreach kind {spare reused} names [list $used $reused] {
+  foreach name $names {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    puts $report [format "%s %s %s %.3f %.3f" $kind $name [[$inst getMaster] getName] \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
 }
 foreach name [lsort $rerouted] {
   puts $report "net $name"
 }
 close $report
-puts "eco: [llength $used] spares used, [llength $rerouted] nets rerouted"
+puts "eco: [llength $used] spares used, [llength $reused] cells reused, [llength $rerouted] nets rerouted"
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -29,11 +29,13 @@ for index, line in enumerate(lines):
     if not match or match.group(2).startswith("spare_"):
         continue
     head, name, master, _, middle, x, y, tail = match.groups()
+    prefix = master[:master.index("_") + 1]
+    if arguments.swap and prefix not in SWAPS:
+        continue
     if arguments.move:
         lines[index] = f"{head}{name} {master}{middle}{int(x) + site_width} {y}{tail}"
         print(f"{name}: moved from x {x} to {int(x) + site_width}")
     else:
-        prefix = master[:master.index("_") + 1]
         other = SWAPS[prefix] + master[len(prefix):]
         lines[index] = f"{head}{name} {other}{middle}{x} {y}{tail}"
         print(f"{name}: {master} -> {other}")
