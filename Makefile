@@ -8,6 +8,7 @@ include tools/pnr.mk
 -include tools/sim.mk
 -include tools/top.mk
 -include tools/equiv_release.mk
+-include tools/mutant_proofs.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
@@ -25,6 +26,7 @@ help:
 	@echo "make proof-gates        formal proof of the same on each SRAM wrapper"
 	@echo "make equiv-release      each level's RTL against release 1.2's, equiv-release-LEVEL for one"
 	@echo "make mutants-LEVEL      sign-off mutants of one level"
+	@echo "make mutant-proofs      the listed mutants against the unmutated RTL, from reset"
 	@echo "make early-LEVEL        early sign-off of constraints and taps (LEVEL_g1100 at 1.1 GHz)"
 	@echo "make grade-check        both grades' configurations against their shared part"
 	@echo "make power-report       power of every level at both grades, at full, half and no load"

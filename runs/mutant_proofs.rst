@@ -1,0 +1,191 @@
+Mutant proofs
+=============
+
+The sign-off mutants check of release 1.2 left six mutants alive in the
+partitions: lane 20, 99 and 94, and policy 2, 23 and 104. Row A7 of the design
+review argues that each one is equivalent at the block's ports. We decided
+each of them with the equivalence checker, against the level without the
+mutant, and did the same for the survivors that the check draws on the current
+main.
+
+How the proofs run
+------------------
+
+``make mutant-proofs`` rebuilds each mutant as an edit of the RTL source. A
+list under ``tests/cases/mutants/`` gives the sign-off number, the place, the
+change and the lines that replace the original one, and ``tests/mutants.py``
+makes the mutated copy of the level's sources. ``release_1_2.toml`` holds the
+survivors of release 1.2 and ``main.toml``, the default, those of the current
+main. A mutant that lives in one instance of a module (field store entry 7,
+list queue 3) is selected in the copy by the generate index or by a parameter
+that only that instance sets.
+
+The golden of each proof is the mutated RTL, and the candidate is the
+unmutated RTL synthesized by the project's synthesis script, because the
+checker takes only a netlist of library cells as its candidate. The same job
+with the unmutated RTL as golden runs first (``hes_lane_base``,
+``hes_policy_base``) and must be equivalent, or no answer below would mean
+anything.
+
+Both designs start from reset. rst_n is held low for two ``clk`` cycles,
+since each partition registers rst_n once before its reset tree, and from
+then on every input is free but ``scan_en``, which is held low as in the
+level's own equivalence target. Every output bit and every pin of the SRAM
+macros is compared in every cycle. The candidate has to agree whatever value an
+x of the golden takes, and each proof has 900 s on four threads. The checker
+lists which registers the two reset cycles set. At release 1.2 they set all of
+them (2,748 bits in the lane, 4,432 in the policy), so a mutant that changes
+only unreachable state is proved equivalent. Exit 0 is taken as equivalent,
+exit 1 as different with the checker's counterexample, and exit 2 as
+undecided.
+
+Four mutants that the bench kills are in each list as controls and must come
+out different. Two of them use the same means of selecting an instance as the
+survivors (field store entry 3 and list queue 3).
+
+Surviving mutants
+-----------------
+
+The proofs ran on the RTL of release 1.2 (commit 96b8b0f) and on that of the
+current main (490d617, unchanged at 5a3dbd8), which clocks the SRAM macros,
+the lane's table staging register and the policy's queue slots through clock
+gates. The mutated lines are the same in both, and the main numbers the six
+as lane 21, 100 and 95 and policy 2, 23 and 105. Times are the checker's wall
+time on a machine shared with other runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - first difference found
+     - release 1.2
+     - 490d617
+   * - lane 20
+     - field store entry 7 loads whenever the write pointer rests on it
+     - ``rw_data[124]``, frame 35
+     - different, 45.2 s
+     - different, 13.5 s
+   * - lane 99
+     - the same in entry 6
+     - ``rw_data[13]``, frame 36
+     - different, 24.2 s
+     - different, 16.1 s
+   * - lane 94
+     - ``tbl_rdata`` takes its word in every cycle, not only in SEND
+     - ``tbl_rdata[0]``, frame 12
+     - different, 11.1 s
+     - different, 6.5 s
+   * - policy 2
+     - op 7 on the table bus starts a request, as CLEAR does
+     - ``tbl_done``, frame 12
+     - different, 23.6 s
+     - different, 13.2 s
+   * - policy 23
+     - the check bits load from any operation with piece 0 except STAGE
+     - header bank 0 ``wd_in[62]``, frame 10
+     - different, 29.1 s
+     - different, 12.1 s
+   * - policy 104
+     - the age of list queue 3's head wraps from 127 to 0
+     -
+     - equivalent, 346.2 s
+     - undecided, 736.3 s
+
+Policy 104 is proved on release 1.2. From reset, whatever the inputs, the wrap
+never shows at an output or a macro pin, so this survivor is equivalent there,
+as row A7 argues. On the main the checker stops without an answer, because its
+search for a relation between the registers used up its share of the 900 s
+budget. With a budget of 3600 s it gave up after 1122 s, having found neither
+a proof nor a difference, and with registers that no reset sets chosen after
+the reset it again ran out of budget. So it stays undecided on the main.
+
+The other five differ at their block's ports. By the arguments of row A7,
+each difference needs an input that the top never drives or an output that it
+never reads at that time. In policy 2 the witness puts op 7 on ``tbl_op`` with
+``tbl_valid`` after reset, an operation that the AHB port refuses at the top.
+In policy 23 the check bits are no longer loaded by the STAGE of piece 0 but
+by the other operations with piece 0, so the witness writes header bank 0 with
+check bits of other data. Lane 94's ``tbl_rdata`` changes while ``tbl_rvalid``
+is low, and the table controller takes it only with ``tbl_rvalid``. In lanes
+20 and 99 a field store entry loads without a write, and its fields reach the
+rewrite. These five are therefore proved different at the level where they
+live. That they stay hidden inside the chip rests on the arguments of row A7
+alone.
+
+New survivors on the main
+-------------------------
+
+The sign-off mutants check, run again on 490d617 (``--only mutants``), no
+longer draws what it drew at release 1.2. The new clock enables add
+expressions to ``hes_lane_table`` and ``hes_policy_queue``, new mutants enter
+the draw and shift the numbers after them, and the six survivors above are
+joined by five new ones. The figures drop from lane 29 of 30 and 18 of 20 to 28 of 30 and 17 of
+20, and from policy 28 of 30 and 19 of 20 to 27 of 30 and 17 of 20. The bars
+(26 and 14) are still met.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - answer on 490d617
+   * - lane 20
+     - the CLEAR term of the command match inverted in the staging register's
+       clock enable, so the gate opens for every command but CLEAR
+     - different, 9.2 s, at the template SRAM's ``wd_in[59]`` in frame 12
+   * - lane 90
+     - ``start`` taken as 1 in the staging register's SNAPSHOT load
+     - different, 6.4 s, at the template SRAM's ``wd_in[126]`` in frame 14
+   * - policy 27
+     - bit 9 (class bit 1) of the value written into a slot of header queue 2
+       inverted
+     - different in each of the six slots, 14.1 s to 15.3 s, first at a
+       ``reqN_credit`` output in frames 20 to 38
+   * - policy 97
+     - rst_n inverted in the clock enable of slot 3 of header queue 2
+     - undecided, 643.1 s
+   * - policy 106
+     - the reset term of the clock enable of slot 4 of list queue 0 taken as 0
+     - undecided, 648.1 s
+
+Policy 27's place names no slot of the generate loop, so each slot was proved
+as a mutant of its own, and all six differ. The sign-off's change text for lane
+20 names the whole match, but its mutated netlist inverts only the equality
+with CLEAR, so the list gives that edit. Under it a CLEAR no longer zeroes the
+staging register, and the witness shows the old word at the template SRAM's
+write data. An edit that inverts the whole match, so that a STAGE no longer
+loads the register, fails the bench's workload, updates, packing and mixed
+runs in the simulator; why the bench's clear sequences miss the narrower
+change was not looked into. Policy 97 and 106 leave a
+slot without reset (15 and 43 registers unset), and choosing those registers
+after the reset did not bring an answer either.
+
+The controls came out different in 6.1 s to 15.4 s on both trees, and the base
+proofs were equivalent in 1.3 s to 5.6 s. The checker's verdict lines and the
+check's tables are in ``tools/logs/mutant_proofs.txt``, with the check failing
+on a control reported equivalent and on an edit whose line the source lacks.
+
+From 583be5a on, the gate latch in each SRAM wrapper (one in the lane, twelve
+in the policy) is not set by reset, and its power-up state can show at the
+macro's clock pin in the first cycles. The checker's default for such
+registers was kept. With the stricter setting, which lets no power-up state
+show, the lane's base proof fails on that pin.
+
+What stays open
+---------------
+
+- Lane 21, 100, 95, 20 and 90 and policy 2, 23 and 27 of the main are proved
+  different and need a better test. The main testbench is locked in this
+  release, so no test was added. A bench of the partition itself, which drives
+  its ports directly, would reach each witness.
+- Policy 105, 97 and 106 of the main are undecided. Policy 105 was proved
+  equivalent on release 1.2.
+- ``make mutant-proofs`` fails until each of these is killed or proved, or
+  stands in ``signoff/pending`` as ``LEVEL_mutant_NAME``, where NAME is the
+  list's name without the level (``hes_lane_mutant_21``,
+  ``hes_policy_mutant_27_slot_0`` and so on). A listed one is then reported as
+  open.
+- Whether release 1.2's five can show at the top's ports was not checked.
+  That needs the whole chip flat, with both clocks and the table port's
+  refusal of unknown operations, and no such proof was run.
