@@ -9,6 +9,7 @@ include tools/pnr.mk
 -include tools/top.mk
 -include tools/equiv_release.mk
 -include tools/mutant_proofs.mk
+-include flow/ir_study.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
@@ -30,6 +31,7 @@ help:
 	@echo "make early-LEVEL        early sign-off of constraints and taps (LEVEL_g1100 at 1.1 GHz)"
 	@echo "make grade-check        both grades' configurations against their shared part"
 	@echo "make power-report       power of every level at both grades, at full, half and no load"
+	@echo "make ir-study           the top's drop against the partitions' view model, both grades"
 	@echo "make synth-LEVEL, place-LEVEL, abstract-LEVEL, picture-LEVEL"
 	@echo "make signoff            every level rebuilt to GDS and signed off, partitions first"
 	@echo "make views-LEVEL        the views of one level in build/handoff, as committed in handoff/"
