@@ -850,6 +850,46 @@ clock tree cannot lend time to the long buses. Hold across a partition boundary
 has to close inside the skew, and boundary buses get their hold buffers on the
 receiving side.
 
+Clock gating
+~~~~~~~~~~~~
+
+The kit's SRAM model draws 1.345 pJ on every edge of its clock pin, whether or
+not ``ce_in`` is high, so a macro with a free-running clock costs 2.69 mW at
+1.0 GHz while it idles. At full rate each header bank, list pair and template
+SRAM is accessed in about half the cycles, and in none when the block is idle.
+Each SRAM wrapper (``hes_sram_256x128``, ``hes_sram_256x64``) therefore clocks
+its macro through a clock gate of its own. The gate's enable is the net that
+drives the macro's ``ce_in``, and ``scan_en`` is its test enable, as at every
+other gate. The function does not change, since a macro ignores an edge while
+``ce_in`` is low and the read word of a disabled cycle was never used.
+
+The RTL instantiates the gate at its weakest size. The layout takes the gate's
+clock input off before the tree is built, as it did with the SRAM clock pins,
+and afterwards places the gate just outside the halo in front of the macro's
+clock pin, at ICGx8DC (``SRAM_CLOCK_GATE``). At the weakest size the gate gave
+some 330 ps of slew into the 25 fF pin at SS, and a gate shared by the two banks
+of a pair would exceed the largest gate's load limit, so every macro has its
+own. The gate is fed from the net that feeds the nearest leaf buffer of the
+register tree, so that it stands in for a leaf buffer. It is slower than a leaf
+buffer, and in the lane that put the template SRAM's pin after every register
+and stretched the top's trunk, so the lane's gate is fed one buffer higher
+(``SRAM_CLOCK_TAP_LEVEL``).
+
+Most wide registers were already behind gates. Two more groups load only on a
+request or a command and were clocked every cycle: the slots of the policy's
+request and list queues (a gate for each of the 32 slots, 1,344 flops) and the
+lane's 128-bit table staging register. Each gate's enable is its register's own
+load condition with the reset, and the registers keep that condition, so each
+one holds exactly what it held before in every cycle, with ``scan_en`` high
+too.
+
+Registers that load every cycle from a bus stay ungated: the lane's response
+capture and descriptor registers, its table bus capture and the top's
+stations. Gated with the bus's valid, they would hold an old word where they
+now follow the bus. No cycle reads that word, but the equivalence check with
+release 1.2 cannot show it, and at the top the rewrite ports would show it.
+The power figures of each step are in the run record "Power recovery".
+
 Timing at the corners
 ~~~~~~~~~~~~~~~~~~~~~
 
