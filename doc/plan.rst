@@ -1032,7 +1032,11 @@ The sign-off takes a hardened partition as one instance with its own run's
 power, drawn at the shapes of its supply pins. With the straps alone as pins it
 was drawn at the middle of each strap, which overstated the top's drop at the
 policy ("Layout flow", Power grid). The boxes of the partition views spread it
-along every strap, as the cells draw it. The top's figure covers the top's grid
+along every strap, and the top's grid sets how much each box draws. Boxes at
+the top's vias, where the current really enters, read within 0.1% of the
+10 um boxes at the partitions' pins, and every path from the bumps to a
+partition's worst cell stays under 0.6% at both grades (run record "Drop
+against the partitions' view model"). The top's figure covers the top's grid
 down to each partition's pins, and each partition's own run covers the drop
 inside it.
 

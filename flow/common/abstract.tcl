@@ -51,8 +51,8 @@ write_timing_model -scene $corner $views_dir/$::env(DESIGN_NAME)_$corner.lib
 # Each supply pin strap also gets a short box every 10 um along it, about the pitch of the
 # top's straps that join it (9.4 um on M7 over the policy, 10.8 um on M6 over the lanes).
 # The boxes add no metal. An analysis of the top that takes the partition's current at its
-# pin shapes then spreads it along every strap, as the cells draw it, and not at one point
-# in each strap's middle: with the straps alone the top's static drop read 4.6% at the
+# pin shapes then takes it at every box along each strap, in the shares that the top's grid
+# sets, and not at one point in each strap's middle: with the straps alone the top's static drop read 4.6% at the
 # policy's middle, and 1.6% with the view of release 1.1, whose straps also had a sliver
 # at each end. This session does not save the database, so the layout keeps its pins.
 # The top's own view keeps its M9 straps as they are, where the chip's bumps land.
