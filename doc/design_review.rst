@@ -7,7 +7,9 @@ to R11 come from the first architecture, rows S1 to S3 from a second pass over
 the plan, rows A1 and A2 from the first synthesis and layout, row A3 from the
 fabric reset's release, rows A4 to A7 from the signed-off layout of commit
 7527174, rows B1 to B5 from the reports on release 1.0, rows C1 to C4 from the
-review of the 1.1 GHz grade, and rows H1 to H4 from the review of release 1.1.
+review of the 1.1 GHz grade, rows H1 to H4 from the review of release 1.1,
+rows P1 to P5 from the review of the power recovery, and rows I1 to I6 from
+the review of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -378,5 +380,124 @@ review of the 1.1 GHz grade, and rows H1 to H4 from the review of release 1.1.
      - Both documents are renewed from the release layout at both grades, with
        the share of each segment.
      - ``make bus-report`` and flat timing at both grades
+   * - P1
+     - The wrapper's ICGx1 beside a 256x128 macro gives about 171 ps of delay
+       and 329 ps of slew into the 25 fF clock pin at SS, against the 80 ps
+       clock slew limit, and a gate shared by a list pair exceeds the largest
+       gate's load limit.
+     - serious
+     - One gate for each macro, in its wrapper, resized to ICGx8DC after the
+       tree and placed just outside the halo in front of the clock pin, fed
+       from the net of the nearest leaf buffer (one buffer higher in the lane,
+       whose pin otherwise came after every register and stretched the top's
+       trunk to 265 ps). Plan, "Clock gating".
+     - clock report of each partition and flat: SRAM pins within the
+       partitions' 294 ps (lane 232.0 ps, policy up to 269.6 ps), flat
+       insertion 479.6 ps, skew 93.1 ps, clock-tree slew 72.2 ps at SS, trunk
+       210.3 to 224.6 ps; hold at FF at sign-off of every level at both
+       grades
+   * - P2
+     - With the macros gated, the policy's idle power would have to fall below
+       the locked macro power and the macros' leakage that sign-off adds in
+       every load, so "idle at most half of the workload" could not be met.
+     - serious
+     - The idle target is taken on the figures less the locked macro power,
+       which the power report gives apart. A miss fails the report unless it
+       stands in signoff/pending.
+     - ``make power-report`` at both grades (idle, half and full load)
+   * - P3
+     - The top's power figure takes each partition at its own workload run, so
+       a top run with no traffic still carries about 68 mW of partition
+       power.
+     - serious
+     - Each load is a run of every level's own configuration, and the block's
+       figure for a load is four lanes, the policy and the top's own cells.
+     - ``make power-report``
+   * - P4
+     - A register-by-register check of the new RTL against release 1.2 fails
+       at every gated macro and register.
+     - serious
+     - The check takes library clock gates as enables and, in a copy of the
+       new RTL, puts each macro's clock pin on the free clock, which models a
+       macro that ignores an edge while ``ce_in`` is low. A formal proof on
+       each wrapper (every input free, ``scan_en`` included) shows that the
+       gate passes every edge at which ``ce_in`` is high and adds none, and a
+       check bound into the bench counts the same at every wrapper through
+       table writes and resets. New register gates keep their registers' own
+       load conditions, so they need no relaxation beyond the first.
+     - ``make equiv-release`` (both directions, every level), ``make
+       proof-gates``, ``make bench-gates``, all in CI
+   * - P5
+     - The IR analysis takes the gated activity plus the locked macro power,
+       so the drop of release 1.2 no longer holds.
+     - minor
+     - The drop is measured again at both grades on the gated layouts.
+     - sign-off of every level at both grades (ir): lane 0.19% and 0.21%,
+       policy 0.33% and 0.36%, top 0.40% and 0.43% (VDD, 1.0 and 1.1 GHz)
+   * - I1
+     - The metal-only ECO trial's base took release 1.0's reset files, which
+       lack the south stations, so the shipped ECO stage was not shown to work
+       on the shipped database.
+     - minor
+     - The base is this tree with a patch in ``eco/`` that undoes the intake
+       stations' reset synchronizers alone. The stage now reuses a base buffer
+       left without loads for the south stations, since a chain of spare
+       BUFx2 cells missed the reset bound by 95.5 ps.
+     - ``make eco-base``, ``make eco-trial`` and the trial's sign-off at both
+       grades (run record "Metal-only ECO trial")
+   * - I2
+     - The power and drop table of the integration notes still gave release
+       1.1 figures (94.06 mW, 1.60% and 1.68%) after release 1.2 measured
+       93.9 mW, 0.56% and 0.58%.
+     - minor
+     - Every measured figure of the integration notes, the port budgets and
+       the bus plan is taken from the release 1.3 record run at both grades,
+       and each table names its run.
+     - the record run of release 1.3 (``make signoff
+       SIGNOFF_FLAGS=--record``), repeated by the release run
+   * - I3
+     - The top's drop read 4.6% with the partitions' straps alone, 1.6% with
+       end slivers and 0.56% with a box every 10 um, so the figure rested on
+       the view model.
+     - minor
+     - The top's drop was measured with boxes at 5, 10 and 20 um and at the
+       top's vias, which is where the current enters. With boxes it reads
+       0.39 to 0.45% whatever the pitch, 10 um reads within 0.1% of the vias
+       at the partitions' pins, and the straps alone read 2.26%. From the
+       bumps to each partition's worst cell the drop is at most 0.54%
+       against the 3%.
+     - ``make ir-study``; run record "Drop against the partitions' view
+       model"
+   * - I4
+     - The README rebuilt releases 1.0 and 1.1 "beside the locked limits",
+       but the lock now holds the 1.1 GHz limits and a bench that those commits
+       lack or hold differently.
+     - minor
+     - The README says what the lock check gives at each release commit (1.1
+       lacks the three 1.1 GHz limits files, 1.0 also differs in three bench
+       files) and rebuilds 1.0 and 1.1 from a clone with no lock beside it,
+       where the check has nothing to compare and each release is judged by
+       its own limits and bench.
+     - ``signoff lock`` at cd5283c, 2e1003a and ef92a71
+   * - I5
+     - Two ``*-failed.odb`` files stood in the top's results after the final
+       layout. They were left by a detailed placement and a global route that
+       failed during the first top layouts, and nothing removed them.
+     - minor
+     - Every stage rule removes such a file before its stage runs and fails
+       when the stage leaves one.
+     - the stage rules of the layout, seen to fail on a hook that catches a
+       placement error
+   * - I6
+     - Five surviving mutants were argued equivalent, not proved.
+     - minor
+     - Each survivor is decided with the equivalence checker from reset
+       against the unmutated level. Of release 1.2's six only policy 104 is
+       equivalent (now undecided, since the draw moved); five differ at
+       their partition's ports, through inputs that the top does not drive
+       that way. The new gates moved the draw and added five survivors. The
+       locked testbench could take no better test, so the sixteen open ones
+       stand in ``signoff/pending``.
+     - ``make mutant-proofs``; run record "Mutant proofs"
 
 The test names are those of the runs of the bench in tb/guayas_hes_tb.sv.
