@@ -877,7 +877,7 @@ and stretched the top's trunk, so the lane's gate is fed one buffer higher
 
 Most wide registers were already behind gates. Two more groups load only on a
 request or a command and were clocked every cycle: the slots of the policy's
-request and list queues (a gate for each of the 32 slots, 1,344 flops) and the
+request and list queues (a gate for each of the 48 slots, 1,344 flops) and the
 lane's 128-bit table staging register. Each gate's enable is its register's own
 load condition with the reset, and the registers keep that condition, so each
 one holds exactly what it held before in every cycle, with ``scan_en`` high
