@@ -431,3 +431,50 @@ reached; area is standard-cell area in um2 as the run reports it.
      - not read
      - 0
      - as recorded above
+   * - first gated layouts, each SRAM gate fed like a leaf buffer ("Power
+       recovery", Clock tree with the gates)
+     - 54e9da3
+     - guayas_hes, flat
+     - routed; top's clock report failed the trunk (248.2 to 265.3 ps against
+       241.5)
+     - +3.6 (flow, 909 ps)
+     - 0
+     - +22.9 (flow)
+     - 0
+     - 0
+     - not read
+   * - the lane's SRAM gate fed one buffer higher
+     - a4a9d45
+     - guayas_hes, flat
+     - routed; trunk 211.6 to 219.4 ps, flat insertion 471.1 ps, skew 94.3 ps
+     - not read
+     - 0
+     - not read
+     - 0
+     - 0
+     - not read
+   * - power recovery after global routing, taken back ("Power recovery",
+       Changes)
+     - 490d617 with the trial hook
+     - hes_policy_g1100
+     - slack, clocks and electrical checks; power within 0.002 mW of the layout
+       without it
+     - +20.7 (against +27.3)
+     - 0
+     - +18.7 (FF)
+     - not read
+     - not run
+     - not read
+   * - recorded sign-off of every level at both grades, worktree with an empty
+       build folder ("Power recovery")
+     - 5a3dbd8
+     - all six configurations
+     - SIGNOFF PASS, lock compared; power report failed on the four idle
+       misses, which its commit did not list yet
+     - lane +128.6/+81.9, policy +73.6/+21.3, top +115.3/+40.9, flat
+       +102.6/+11.6
+     - 0
+     - +13.7 to +15.9 (FF), flat +6.7
+     - not read
+     - 0
+     - lane 1,684, policy 3,525, top 2,398
