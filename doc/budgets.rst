@@ -34,8 +34,9 @@ the 30 ps of setup uncertainty and the flop's setup time. The top's 20% is
 end, gets the whole 60% on its side, less the setup uncertainty where it
 captures ("Guayas-HES bus plan", Share of the top).
 
-Stages between two partitions only cross the 11.34 um policy channel, and on
-the layout of commit 9c59f8e the top's part of such a stage is at most 55.6 ps.
+Stages between two partitions only cross the 11.34 um policy channel, and in
+the release 1.3 record run the top's part of such a stage is at most 69.1 ps
+("Guayas-HES bus plan", Share of the top).
 The long routes all end at a register of the top, a station or the table
 controller. They are the descriptor and rewrite buses carried over the
 neighbouring lane on M6, with about 150 um of wire a bit on lane 0's rewrites,
@@ -100,9 +101,10 @@ The copies cover every placed context: ``u_lane0`` (north-west, R0),
 ``u_lane1`` (north-east, R0), ``u_lane2`` (south-west, mirrored about the x
 axis), ``u_lane3`` (south-east, mirrored) and ``u_policy``.
 
-The figures are from the layout of commit 9c59f8e, in ``func``, with the
-latest arrivals at the slow corner and the earliest at the fast one. An arrival
-does not depend on the period, so the reports of the two grades
+The figures are from the release 1.3 record run of commit 5a3dbd8 (``make
+signoff SIGNOFF_FLAGS=--record``, its step ``make flat-timing``), in ``func``,
+with the latest arrivals at the slow corner and the earliest at the fast one.
+An arrival does not depend on the period, so the reports of the two grades
 (``build/pnr/flat_timing.txt`` and ``flat_timing_g1100.txt``) give the same
 arrivals against different limits. A value is the port with the worst arrival
 and its time in ps from the mean.
@@ -112,36 +114,40 @@ Latest arrivals, slow corner:
 ========  =======  ==============================  ==============================
 copy      mean     latest input (<= 600, 545.4)    latest output (<= 400, 363.6)
 ========  =======  ==============================  ==============================
-u_lane0   416.6    ``resp_list[131]`` 285.0        ``rw_data[6]`` 273.2
-u_lane1   420.1    ``desc_data[61]`` 274.3         ``tbl_rdata[20]`` 280.9
-u_lane2   424.1    ``resp_list[115]`` 262.5        ``tbl_rdata[20]`` 281.5
-u_lane3   430.7    ``resp_list[113]`` 256.3        ``tbl_rdata[20]`` 283.2
-u_policy  416.1    ``tbl_piece[0]`` 271.9          ``resp0_list[44]`` 275.9
+u_lane0   417.2    ``req_credit`` 319.5            ``tbl_rdata[10]`` 257.1
+u_lane1   427.5    ``resp_change[5]`` 287.0        ``tbl_rdata[26]`` 259.4
+u_lane2   424.3    ``resp_list[124]`` 330.3        ``tbl_rdata[26]`` 261.5
+u_lane3   429.9    ``resp_list[83]`` 289.5         ``tbl_rdata[26]`` 261.8
+u_policy  428.7    ``tbl_op[2]`` 254.6             ``req0_credit`` 308.0
 ========  =======  ==============================  ==============================
+
+Flat timing reports of the release 1.3 record run, commit 5a3dbd8.
 
 Earliest arrivals, fast corner:
 
 ========  =======  ========================  ========================
 copy      mean     earliest input (>= 5)     earliest output (>= 30)
 ========  =======  ========================  ========================
-u_lane0   247.7    ``resp_list[120]`` 40.7   ``rw_data[204]`` 35.8
-u_lane1   250.0    ``tbl_data[50]`` 41.2     ``rw_data[30]`` 35.1
-u_lane2   251.6    ``tbl_data[15]`` 39.0     ``rw_data[49]`` 34.6
-u_lane3   254.9    ``tbl_data[32]`` 34.7     ``rw_data[157]`` 34.7
-u_policy  254.0    ``tbl_index[8]`` 41.0     ``resp0_list[120]`` 34.4
+u_lane0   246.2    ``desc_data[58]`` 43.1    ``rw_data[18]`` 34.6
+u_lane1   251.9    ``tbl_data[58]`` 48.7     ``rw_data[59]`` 33.1
+u_lane2   248.9    ``desc_valid`` 50.5       ``rw_data[38]`` 34.1
+u_lane3   256.9    ``desc_data[35]`` 44.3    ``rw_data[17]`` 32.8
+u_policy  256.3    ``req0_valid`` 34.9       ``resp0_list[230]`` 39.8
 ========  =======  ========================  ========================
 
+Flat timing reports of the release 1.3 record run, commit 5a3dbd8.
+
 Every port of all five copies is within its budget at both grades. The latest
-input, ``resp_list[131]`` of ``u_lane0`` at 285.0 ps, leaves 315.0 ps of the
-600 and 260.4 ps of the 545.4. The latest output, ``tbl_rdata[20]`` of
-``u_lane3`` at 283.2 ps, leaves 116.8 ps of the 400 and 80.4 ps of the 363.6.
+input, ``resp_list[124]`` of ``u_lane2`` at 330.3 ps, leaves 269.7 ps of the
+600 and 215.1 ps of the 545.4. The latest output, ``req0_credit`` of
+``u_policy`` at 308.0 ps, leaves 92.0 ps of the 400 and 55.6 ps of the 363.6.
 Lanes 2 and 3 now take their table bus and reset from a station in their own
 lane row, so those inputs no longer lead (on the layout of commit b36e26d,
 ``tbl_index[3]`` of ``u_lane3`` arrived at 373.1 ps). At the fast corner the
-outputs hold for 34.4 to 35.8 ps, just past the 30 ps that they owe, and the
-inputs change from 34.7 ps on, well after the 5 ps that a partition must allow
-for. The means of the five copies lie within 14.6 ps of each other at the slow
-corner and 7.2 ps at the fast one, against the 50 and 25 ps of skew between
+outputs hold for 32.8 to 39.8 ps, just past the 30 ps that they owe, and the
+inputs change from 34.9 ps on, well after the 5 ps that a partition must allow
+for. The means of the five copies lie within 12.7 ps of each other at the slow
+corner and 10.7 ps at the fast one, against the 50 and 25 ps of skew between
 partitions that the hold budget allows for.
 
 The scan inputs are read apart in ``func``. There ``scan_en`` is held low by
@@ -155,25 +161,27 @@ top's share outside the block shrinks with the period.
 ========  ========================  =======  ========================
 copy      latest, slow corner       1.1 GHz  earliest, fast corner
 ========  ========================  =======  ========================
-u_lane0   ``scan_in[1]`` 442.6      424.4    ``scan_in[3]`` 60.5
-u_lane1   ``scan_in[2]`` 442.8      424.6    ``scan_in[3]`` 52.6
-u_lane2   ``scan_in[3]`` 589.0      570.8    ``scan_in[2]`` 128.7
-u_lane3   ``scan_in[0]`` 641.9      623.7    ``scan_in[2]`` 127.7
-u_policy  ``scan_in[0]`` 585.6      567.4    ``scan_in[1]`` 116.3
+u_lane0   ``scan_in[0]`` 525.1      506.9    ``scan_in[3]`` 61.7
+u_lane1   ``scan_in[3]`` 432.7      414.5    ``scan_in[1]`` 54.1
+u_lane2   ``scan_in[1]`` 561.1      542.9    ``scan_in[0]`` 137.9
+u_lane3   ``scan_in[1]`` 647.6      629.4    ``scan_in[0]`` 117.9
+u_policy  ``scan_in[5]`` 622.4      604.2    ``scan_in[0]`` 108.3
 ========  ========================  =======  ========================
 
+Flat timing reports of the release 1.3 record run, commit 5a3dbd8.
+
 The scan inputs come from the north edge, and some arrive later than a
-functional input could. At 1.0 GHz ``scan_in[0]`` of ``u_lane3`` does by
-41.9 ps. At 1.1 GHz it does by 78.3 ps, ``scan_in[3]`` of ``u_lane2`` by
-25.4 ps and ``scan_in[0]`` of ``u_policy`` by 22.0 ps. Their budget is
-read in ``shift``, where the chains run. There every port, the scan inputs
-included, is held to 60% and 40% of the 10 ns period and to the same hold
-limits, at both grades. The top's scan ports take 2,000 ps of that period
-outside the block, so the scan inputs are the latest input of every copy, at
-most 2,441.9 ps after the mean (``scan_in[0]`` of ``u_lane3``, slow corner).
-The earliest input in ``shift`` is ``tbl_data[32]`` of ``u_lane3`` at
-34.7 ps, and the earliest scan input ``scan_in[3]`` of ``u_lane1`` at 52.6 ps
-(fast corner). Every port is within its budget in ``shift`` as well.
+functional input could. At 1.0 GHz ``scan_in[1]`` of ``u_lane3`` does by
+47.6 ps and ``scan_in[5]`` of ``u_policy`` by 22.4 ps, and at 1.1 GHz they do
+by 84.0 and 58.8 ps. Their budget is read in ``shift``, where the chains run.
+There every port, the scan inputs included, is held to 60% and 40% of the 10 ns
+period and to the same hold limits, at both grades. The top's scan ports take
+2,000 ps of that period outside the block, so the scan inputs are the latest
+input of every copy, at most 2,447.6 ps after the mean (``scan_in[1]`` of
+``u_lane3``, slow corner). The earliest input in ``shift`` is ``req0_valid`` of
+``u_policy`` at 34.9 ps, and the earliest scan input ``scan_in[1]`` of
+``u_lane1`` at 54.1 ps (fast corner). Every port is within its budget in
+``shift`` as well.
 
 Flat timing over both levels, in the same runs, meets setup and hold in both
 modes at both corners and both grades:
@@ -181,29 +189,30 @@ modes at both corners and both grades:
 ======  ======  ==================  ==================  =========
 mode    corner  setup 1.0 GHz (ps)  setup 1.1 GHz (ps)  hold (ps)
 ======  ======  ==================  ==================  =========
-func    slow    126.5               36.3                42.8
-func    fast    313.3               222.3               12.0
-shift   slow    162.1               71.1                42.8
-shift   fast    483.7               392.7               12.0
+func    slow    102.6               11.6                40.4
+func    fast    326.9               235.9               6.7
+shift   slow    191.2               100.2               40.4
+shift   fast    513.1               422.1               6.7
 ======  ======  ==================  ==================  =========
 
-At 1.0 GHz the worst setup path in ``func`` at the slow corner is a scan
-path, from a register of ``u_lane3`` to ``scan_out[14]``, with 126.5 ps. The
-chains are idle in ``func``, but their ports are timed there like the scan
-inputs above. At 1.1 GHz that path keeps 53.7 ps, because its output delay is
-a share of the period and shrinks by 18.2 ps with it. The worst path at
-1.1 GHz is then a functional one, from output station 2 to the
-``rw2_data[158]`` output, which carries the specification's absolute 450 ps
-output delay and so loses the whole 91 ps. It has 127.3 ps at 1.0 GHz and
-36.3 ps at 1.1 GHz, and passes no partition port. Across a partition boundary
-the worst functional path is lane 0's rewrite bus to its output station, with
-310.5 and 219.5 ps (bus report). In ``shift`` the two grades differ as well,
-because the reset inputs are bounded by one core period in both modes. The
-worst ``shift`` path runs from ``rst_n`` to the ready reset synchronizer of
-intake station 2. The worst hold path, 12.0 ps at the fast corner, runs from
-the ``desc3_data[31]`` input to intake station 3. Across a partition boundary
-the worst hold is 42.8 ps at the fast corner, from ``u_lane2`` to its output
-station.
+Flat timing reports of the release 1.3 record run, commit 5a3dbd8.
+
+At both grades the worst setup path in ``func`` at the slow corner lies inside
+the policy, from the waiting flag of list queue 0 to the address register of
+list pair 0, with 102.6 ps at 1.0 GHz and 11.6 ps at 1.1 GHz. It passes no
+partition port. Across a partition boundary the worst path is a scan path, from
+``scan_in[13]`` to a register of ``u_lane3``, with 124.5 ps at 1.0 GHz and
+51.7 ps at 1.1 GHz. The chains are idle in ``func``, but their ports are timed
+there like the scan inputs above, and such a path loses only 72.8 ps at
+1.1 GHz, because the top's share outside the block shrinks by 18.2 ps with the
+period. The worst functional path across a partition boundary is lane 0's
+rewrite bus to its output station, with 401.0 and 310.0 ps (bus report). In
+``shift`` the two grades differ as well, because the reset inputs are bounded
+by one core period in both modes. The worst ``shift`` path runs from ``rst_n``
+to the ready reset synchronizer of intake station 2. The worst hold path,
+6.7 ps at the fast corner, runs from the ``desc2_data[63]`` input to intake
+station 2. Across a partition boundary the worst hold is 36.7 ps at the fast
+corner, from the table read bus of ``u_lane2`` to its south station.
 
 These figures are estimates, because the SRAMs have a typical-corner view
 only, with the 10% derate that the partitions' constraints give them.

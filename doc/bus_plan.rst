@@ -24,10 +24,11 @@ channels).
 How the figures were made
 -------------------------
 
-All figures below come from the layout of commit 9c59f8e, in which every level
-is closed at the 909 ps core period of the 1.1 GHz grade. ``make bus-report``
-reads the flat design (each level's routed netlist and extracted parasitics) in
-``func``, once at each grade's period, and writes
+All figures below come from the release 1.3 layout, in which every level is
+closed at the 909 ps core period of the 1.1 GHz grade, as the record run of
+commit 5a3dbd8 (``make signoff SIGNOFF_FLAGS=--record``) built it. Its step
+``make bus-report`` reads the flat design (each level's routed netlist and
+extracted parasitics) in ``func``, once at each grade's period, and writes
 ``build/pnr/bus_report.txt`` (1,000 ps) and ``build/pnr/bus_report_g1100.txt``
 (909 ps). For each bus and each copy it gives:
 
@@ -69,7 +70,7 @@ Descriptor
 
 Intake station to lane: ``desc_valid``, ``desc_data[63:0]``, and the credit
 ``desc_credit`` back. Lanes 0 and 2 take theirs straight from the west column.
-Lane 1's bus crosses lane 0 on M6, as planned, with about 2,540 um of M6, and
+Lane 1's bus crosses lane 0 on M6, as planned, with about 2,250 um of M6, and
 is the slowest copy. Lane 3's intake station stands in the south middle column
 at lane 3's west edge, so the stage from the station to lane 3 passes over no
 partition. Lane 3's descriptors cross lane 2 on M6 before the station, between
@@ -80,11 +81,13 @@ every copy is the credit back to the intake station.
 =======  =====  =========  =================================================  =======  =========  =========  =====  ==========  ==========
 copy     width  station    top wire (um)                                      over     setup 1.0  setup 1.1  hold   margin 1.0  margin 1.1
 =======  =====  =========  =================================================  =======  =========  =========  =====  ==========  ==========
-u_lane0  66     u_intake0  M2 156, M3 434, M4 371, M5 189, M6 91, M7 4        u_lane0  536.8      445.8      65.2   304.9       250.3
-u_lane1  66     u_intake1  M2 1093, M3 531, M4 1790, M5 264, M6 2542, M7 184  u_lane0  404.3      313.3      117.1  181.1       126.5
-u_lane2  66     u_intake2  M2 297, M3 293, M4 357, M5 94, M6 22, M7 19        none     548.0      457.0      62.7   320.0       265.4
-u_lane3  66     u_intake3  M2 308, M3 202, M4 525, M5 36, M6 57               none     533.4      442.4      65.1   303.1       248.5
+u_lane0  66     u_intake0  M2 165, M3 422, M4 352, M5 147, M6 78, M7 12       u_lane0  545.0      454.0      44.2   304.4       249.8
+u_lane1  66     u_intake1  M2 1386, M3 467, M4 1763, M5 307, M6 2253, M7 165  u_lane0  401.3      310.3      100.2  169.5       114.9
+u_lane2  66     u_intake2  M2 258, M3 320, M4 412, M5 132, M6 20, M7 39       none     570.2      479.2      42.4   341.4       286.8
+u_lane3  66     u_intake3  M2 327, M3 213, M4 441, M5 30, M6 40, M7 32        none     546.9      455.9      59.3   307.2       252.6
 =======  =====  =========  =================================================  =======  =========  =========  =====  ==========  ==========
+
+Bus reports of the release 1.3 record run, commit 5a3dbd8, at both grades.
 
 Request
 -------
@@ -93,39 +96,45 @@ Lane to policy: ``req_valid``, ``req_policy[9:0]``, ``req_class[1:0]``, and
 ``req_credit`` back from the policy. Straight across the policy channel, on
 M5 and M3.
 
-=======  =====  =======  ==========================  ====  =========  =========  ====  ==========  ==========
-copy     width  station  top wire (um)               over  setup 1.0  setup 1.1  hold  margin 1.0  margin 1.1
-=======  =====  =======  ==========================  ====  =========  =========  ====  ==========  ==========
-u_lane0  14     none     M2 7, M3 55, M4 10, M5 103  none  519.1      428.1      91.9  148.2       130.0
-u_lane1  14     none     M2 3, M3 62, M4 14, M5 95   none  517.2      426.2      91.4  144.4       126.2
-u_lane2  14     none     M2 7, M3 87, M4 9, M5 71    none  489.6      398.6      93.6  148.2       130.0
-u_lane3  14     none     M2 8, M3 84, M4 7, M5 74    none  463.8      372.8      80.8  145.0       126.8
-=======  =====  =======  ==========================  ====  =========  =========  ====  ==========  ==========
+=======  =====  =======  =====================================  ====  =========  =========  ====  ==========  ==========
+copy     width  station  top wire (um)                          over  setup 1.0  setup 1.1  hold  margin 1.0  margin 1.1
+=======  =====  =======  =====================================  ====  =========  =========  ====  ==========  ==========
+u_lane0  14     none     M2 6, M3 69, M4 11, M5 89              none  443.6      352.6      82.2  162.0       143.8
+u_lane1  14     none     M2 1, M3 35, M4 17, M5 122             none  494.8      403.8      85.3  132.2       114.0
+u_lane2  14     none     M2 7, M3 88, M4 8, M5 70               none  494.0      403.0      77.3  156.9       138.7
+u_lane3  14     none     M2 6, M3 71, M4 8, M5 76, M6 0, M7 11  none  479.7      388.7      90.1  147.4       129.2
+=======  =====  =======  =====================================  ====  =========  =========  ====  ==========  ==========
+
+Bus reports of the release 1.3 record run, commit 5a3dbd8, at both grades.
 
 List response
 -------------
 
 Policy to lane: ``resp_valid``, ``resp_status[1:0]``, ``resp_length[4:0]``,
 ``resp_change[14:0]``, ``resp_template[7:0]`` and ``resp_list[255:0]``, 287
-bits for ``LIST_DEPTH`` = 16. About 11 um of M5 a bit, straight across the
-channel. The copy to lane 1 uses only M5 and M7, and no copy has more than
-290 um of wire on M2 to M4.
+bits for ``LIST_DEPTH`` = 16. About 9 to 11 um of M5 a bit, straight across
+the channel. The copy to lane 1 uses only M5 and M7. The copies to lanes 2 and
+3 also pass over their own lane and carry 1,620 and 1,807 um of wire on M2 to
+M4, and the copy to lane 2 has the tightest stage of any bus at both grades
+(see Share of the top).
 
-=======  =====  =======  ============================================  ====  =========  =========  =====  ==========  ==========
-copy     width  station  top wire (um)                                 over  setup 1.0  setup 1.1  hold   margin 1.0  margin 1.1
-=======  =====  =======  ============================================  ====  =========  =========  =====  ==========  ==========
-u_lane0  287    none     M2 25, M3 6, M4 15, M5 3151, M6 13, M7 109    none  493.2      402.2      101.0  154.7       136.5
-u_lane1  287    none     M5 3232, M6 0, M7 33                          none  506.4      415.4      83.8   203.9       185.7
-u_lane2  287    none     M2 109, M3 70, M4 111, M5 3177, M6 23, M7 17  none  518.8      427.8      74.0   153.7       135.5
-u_lane3  287    none     M2 36, M3 16, M4 11, M5 3249, M6 6            none  521.2      430.2      68.6   173.0       154.8
-=======  =====  =======  ============================================  ====  =========  =========  =====  ==========  ==========
+=======  =====  =======  ===============================================  =======  =========  =========  =====  ==========  ==========
+copy     width  station  top wire (um)                                    over     setup 1.0  setup 1.1  hold   margin 1.0  margin 1.1
+=======  =====  =======  ===============================================  =======  =========  =========  =====  ==========  ==========
+u_lane0  287    none     M2 27, M3 2, M4 0, M5 3203, M6 27, M7 60         none     458.0      367.0      112.6  138.3       120.1
+u_lane1  287    none     M5 3169, M6 0, M7 96                             none     473.5      382.5      107.2  198.8       180.6
+u_lane2  287    none     M2 473, M3 411, M4 736, M5 2725, M6 488, M7 370  u_lane2  445.9      354.9      101.9  130.9       112.7
+u_lane3  287    none     M2 539, M3 572, M4 696, M5 2670, M6 224, M7 115  u_lane3  474.8      383.8      88.9   139.0       120.8
+=======  =====  =======  ===============================================  =======  =========  =========  =====  ==========  ==========
+
+Bus reports of the release 1.3 record run, commit 5a3dbd8, at both grades.
 
 Rewrite
 -------
 
 Lane to output station: ``rw_valid``, ``rw_last`` and ``rw_data[255:0]``.
 Lane 0 sends its rewrites over lane 1 on M6 to the east column, as planned,
-with about 13,050 um of M6. Lane 2's output station stands in the south middle
+with about 13,350 um of M6. Lane 2's output station stands in the south middle
 column at lane 2's east edge, so this stage passes over no partition. Its
 rewrites cross lane 3 on M6 after the station, on their way to the ``rw2_*``
 pins, under the top's output delay. Lanes 1 and 3 reach the east column
@@ -135,11 +144,13 @@ across a partition boundary.
 =======  =====  =========  =====================================================  =======  =========  =========  ====  ==========  ==========
 copy     width  station    top wire (um)                                          over     setup 1.0  setup 1.1  hold  margin 1.0  margin 1.1
 =======  =====  =========  =====================================================  =======  =========  =========  ====  ==========  ==========
-u_lane0  258    u_output0  M2 4786, M3 4754, M4 6208, M5 4929, M6 13051, M7 5126  u_lane1  310.5      219.5      89.7  159.8       105.2
-u_lane1  258    u_output1  M2 1958, M3 1519, M4 3314, M5 617, M6 129, M7 22       none     560.4      469.4      45.2  377.0       322.4
-u_lane2  258    u_output2  M2 1618, M3 2775, M4 2192, M5 1901, M6 151, M7 556     none     479.1      388.1      42.8  331.1       276.5
-u_lane3  258    u_output3  M2 2299, M3 838, M4 2845, M5 179, M6 85                none     586.1      495.1      45.7  411.6       357.0
+u_lane0  258    u_output0  M2 4220, M3 4031, M4 6421, M5 5117, M6 13348, M7 5006  u_lane1  401.0      310.0      62.8  228.6       174.0
+u_lane1  258    u_output1  M2 2005, M3 1408, M4 3294, M5 536, M6 107, M7 33       none     612.3      521.3      38.1  375.4       320.8
+u_lane2  258    u_output2  M2 1591, M3 2685, M4 2439, M5 2194, M6 177, M7 464     none     570.7      479.7      43.7  338.8       284.2
+u_lane3  258    u_output3  M2 2216, M3 893, M4 2948, M5 190, M6 109, M7 1         none     625.0      534.0      39.6  388.5       333.9
 =======  =====  =========  =====================================================  =======  =========  =========  ====  ==========  ==========
+
+Bus reports of the release 1.3 record run, commit 5a3dbd8, at both grades.
 
 Table write
 -----------
@@ -158,15 +169,17 @@ controller to a south station has no partition port, so the bus report does not
 read it, and flat timing and the top's sign-off hold it with the rest of the
 top's own paths. The bus takes no part in the 21-cycle latency.
 
-========  =====  ==================  =================================================  =======  =========  =========  ====  ==========  ==========
-copy      width  station             top wire (um)                                      over     setup 1.0  setup 1.1  hold  margin 1.0  margin 1.1
-========  =====  ==================  =================================================  =======  =========  =========  ====  ==========  ==========
-u_lane0   77     u_table_controller  M2 1895, M3 840, M4 2181, M5 713, M6 1067, M7 246  u_lane0  495.3      404.3      85.5  325.6       271.0
-u_lane1   77     u_table_controller  M2 716, M3 623, M4 1467, M5 685, M6 985, M7 260    none     525.1      434.1      78.8  340.9       286.3
-u_lane2   77     u_south_station2    M2 473, M3 482, M4 679, M5 314, M6 519, M7 207     u_lane2  552.1      461.1      80.5  385.6       331.0
-u_lane3   77     u_south_station3    M2 739, M3 490, M4 810, M5 153, M6 400, M7 63      none     531.9      440.9      76.5  366.1       311.5
-u_policy  81     u_table_controller  M2 988, M3 1015, M4 1685, M5 836, M6 1066, M7 263  none     527.1      436.1      79.0  328.1       273.5
-========  =====  ==================  =================================================  =======  =========  =========  ====  ==========  ==========
+========  =====  ==================  =================================================  =======  =========  =========  =====  ==========  ==========
+copy      width  station             top wire (um)                                      over     setup 1.0  setup 1.1  hold   margin 1.0  margin 1.1
+========  =====  ==================  =================================================  =======  =========  =========  =====  ==========  ==========
+u_lane0   77     u_table_controller  M2 1249, M3 839, M4 1915, M5 742, M6 1550, M7 235  none     505.0      414.0      104.4  344.5       289.9
+u_lane1   77     u_table_controller  M2 550, M3 691, M4 1502, M5 763, M6 1124, M7 198   none     526.3      435.3      85.6   367.1       312.5
+u_lane2   77     u_south_station2    M2 491, M3 473, M4 683, M5 333, M6 507, M7 182     u_lane2  524.7      433.7      99.8   351.7       297.1
+u_lane3   77     u_south_station3    M2 517, M3 409, M4 1106, M5 334, M6 479, M7 114    none     531.8      440.8      87.1   371.6       317.0
+u_policy  81     u_table_controller  M2 680, M3 950, M4 1599, M5 952, M6 1331, M7 248   none     532.8      441.8      88.3   345.4       290.8
+========  =====  ==================  =================================================  =======  =========  =========  =====  ==========  ==========
+
+Bus reports of the release 1.3 record run, commit 5a3dbd8, at both grades.
 
 Table read
 ----------
@@ -179,19 +192,21 @@ station, which passes ``tbl_rvalid``, ``tbl_rdata`` and ``tbl_done`` on to the
 controller one cycle later, all together (design review C1). On the layout of
 release 1.1, without the station, lane 2's copy ran around the policy band to
 the controller and the top's part of its stage was 438.9 ps, against a share
-of 515.4 ps at 1.1 GHz. From lane 2 to its station it is now 135.7 ps. As on
+of 515.4 ps at 1.1 GHz. From lane 2 to its station it is now 141.5 ps. As on
 the write bus, the stage from a south station to the controller is left to
 flat timing and sign-off.
 
-========  =====  ==================  =============================================  =======  =========  =========  ====  ==========  ==========
-copy      width  station             top wire (um)                                  over     setup 1.0  setup 1.1  hold  margin 1.0  margin 1.1
-========  =====  ==================  =============================================  =======  =========  =========  ====  ==========  ==========
-u_lane0   34     u_table_controller  M2 255, M3 46, M4 370, M5 80, M6 1002, M7 157  u_lane0  593.6      502.6      63.8  420.3       365.7
-u_lane1   34     u_table_controller  M2 43, M3 35, M4 213, M5 76, M6 275, M7 125    none     633.0      542.0      51.8  426.6       372.0
-u_lane2   34     u_south_station2    M2 71, M3 62, M4 135, M5 116, M6 360, M7 423   none     594.7      503.7      53.4  434.3       379.7
-u_lane3   34     u_south_station3    M2 101, M3 59, M4 336, M5 136, M6 346, M7 120  none     601.2      510.2      54.1  454.7       400.1
-u_policy  35     u_table_controller  M2 7, M3 62, M4 125, M5 261, M6 95, M7 154     none     632.2      541.2      61.7  435.3       380.7
-========  =====  ==================  =============================================  =======  =========  =========  ====  ==========  ==========
+========  =====  ==================  ============================================  =======  =========  =========  ====  ==========  ==========
+copy      width  station             top wire (um)                                 over     setup 1.0  setup 1.1  hold  margin 1.0  margin 1.1
+========  =====  ==================  ============================================  =======  =========  =========  ====  ==========  ==========
+u_lane0   34     u_table_controller  M2 240, M3 65, M4 451, M5 68, M6 929, M7 167  u_lane0  561.4      470.4      50.1  371.7       317.1
+u_lane1   34     u_table_controller  M2 36, M3 50, M4 276, M5 114, M6 225, M7 88   none     664.5      573.5      42.5  432.9       378.3
+u_lane2   34     u_south_station2    M2 29, M3 82, M4 158, M5 131, M6 365, M7 407  none     628.5      537.5      36.7  428.5       373.9
+u_lane3   34     u_south_station3    M2 51, M3 79, M4 302, M5 123, M6 430, M7 213  none     596.7      505.7      45.3  410.4       355.8
+u_policy  35     u_table_controller  M2 10, M3 60, M4 87, M5 213, M6 110, M7 248   none     618.8      527.8      46.9  444.4       389.8
+========  =====  ==================  ============================================  =======  =========  =========  ====  ==========  ==========
+
+Bus reports of the release 1.3 record run, commit 5a3dbd8, at both grades.
 
 Scan
 ----
@@ -201,23 +216,26 @@ the north-edge pins (4 chains a lane, 6 in the policy), so the stage runs from
 a port to a partition register or from a partition register to a port. Such a
 stage has no share of the top, since the top's port constraints bound it. In
 ``func`` the chains are idle, but these paths are still timed. The worst runs
-from a register of ``u_lane3`` to ``scan_out[14]``, with 126.5 ps at 1.0 GHz
-and 53.7 ps at 1.1 GHz. It is the worst setup path of the flat design at
-1.0 GHz, while at 1.1 GHz a rewrite output of output station 2 comes first.
+from ``scan_in[13]`` to a register of ``u_lane3``, with 124.5 ps at 1.0 GHz
+and 51.7 ps at 1.1 GHz. The worst setup path of the flat design lies inside
+the policy at both grades ("Guayas-HES port budgets", Evidence in every placed
+context).
 The scan inputs have no budget in ``func``, since ``scan_en`` is held low
 there, and they are held to the partitions' budget in ``shift`` ("Guayas-HES
 port budgets", Evidence in every placed context). In ``shift`` the period is
-10 ns at both grades, and the same path keeps 7,326.5 ps at the slow corner.
+10 ns at both grades, and the same path keeps 7,324.5 ps at the slow corner.
 
 ========  =====  ==============================================  =================  =========  =========  =====
 copy      width  top wire (um)                                   over               setup 1.0  setup 1.1  hold
 ========  =====  ==============================================  =================  =========  =========  =====
-u_lane0   9      M2 92, M3 208, M4 102, M5 216, M6 373, M7 366   u_lane0            225.7      152.9      96.1
-u_lane1   9      M2 7, M3 116, M4 13, M5 223, M6 430, M7 453     u_lane1            305.7      232.9      81.2
-u_lane2   9      M2 129, M3 439, M4 318, M5 618, M6 292, M7 932  u_lane0, u_policy  149.3      76.5       153.5
-u_lane3   9      M2 49, M3 281, M4 54, M5 223, M6 525, M7 1590   u_lane1, u_policy  126.5      53.7       161.1
-u_policy  13     M2 104, M3 468, M4 81, M5 390, M6 40, M7 2021   u_policy           186.9      114.1      144.4
+u_lane0   9      M2 24, M3 197, M4 136, M5 201, M6 400, M7 389   u_lane0            230.8      158.0      79.9
+u_lane1   9      M2 20, M3 208, M4 31, M5 204, M6 418, M7 368    u_lane1            261.8      189.0      82.7
+u_lane2   9      M2 79, M3 531, M4 291, M5 747, M6 575, M7 731   u_lane0, u_policy  172.8      100.0      164.9
+u_lane3   9      M2 63, M3 550, M4 188, M5 473, M6 721, M7 1042  u_lane1, u_policy  124.5      51.7       150.6
+u_policy  13     M2 122, M3 468, M4 98, M5 509, M6 118, M7 1910  u_policy           127.3      54.5       137.7
 ========  =====  ==============================================  =================  =========  =========  =====
+
+Bus reports of the release 1.3 record run, commit 5a3dbd8, at both grades.
 
 Reset
 -----
@@ -229,15 +247,17 @@ synchronizer output, so they leave reset in the same cycle as the others. The
 first top routed at 909 ps fed lane 3 from ``partition_rst_n`` too and missed
 its input budget by 5.6 ps on that net. No reset wire passes over a partition.
 
-========  =====  ====================  =======================================  ====  =========  =========  =====  ==========  ==========
-copy      width  from                  top wire (um)                            over  setup 1.0  setup 1.1  hold   margin 1.0  margin 1.1
-========  =====  ====================  =======================================  ====  =========  =========  =====  ==========  ==========
-u_lane0   1      ``partition_rst_n``   M2 53, M3 12, M4 2, M5 1                 none  549.4      458.4      119.7  376.6       322.0
-u_lane1   1      ``partition_rst_n``   M2 10, M3 10, M4 26, M5 12, M6 0         none  590.8      499.8      99.4   415.1       360.5
-u_lane2   1      ``u_south_station2``  M2 22, M3 22, M4 6, M5 7, M6 6           none  556.9      465.9      120.3  380.0       325.4
-u_lane3   1      ``u_south_station3``  M2 12, M3 16, M4 10, M5 13, M6 27, M7 0  none  564.8      473.8      115.1  387.3       332.7
-u_policy  1      ``partition_rst_n``   M2 10, M3 10, M4 26, M5 12, M6 0         none  638.4      547.4      81.2   392.5       337.9
-========  =====  ====================  =======================================  ====  =========  =========  =====  ==========  ==========
+========  =====  ====================  ======================================  ====  =========  =========  =====  ==========  ==========
+copy      width  from                  top wire (um)                           over  setup 1.0  setup 1.1  hold   margin 1.0  margin 1.1
+========  =====  ====================  ======================================  ====  =========  =========  =====  ==========  ==========
+u_lane0   1      ``partition_rst_n``   M2 55, M3 19, M4 25, M5 1               none  576.3      485.3      119.5  390.4       335.8
+u_lane1   1      ``partition_rst_n``   M2 20, M3 18, M4 9, M5 0                none  625.1      534.1      90.6   427.3       372.7
+u_lane2   1      ``u_south_station2``  M2 16, M3 19, M4 4, M5 11, M6 11, M7 6  none  546.0      455.0      126.3  356.7       302.1
+u_lane3   1      ``u_south_station3``  M2 13, M3 21, M4 20, M5 9, M6 6         none  582.9      491.9      106.0  390.1       335.5
+u_policy  1      ``partition_rst_n``   M2 20, M3 20, M4 9, M5 0                none  627.7      536.7      94.4   392.2       337.6
+========  =====  ====================  ======================================  ====  =========  =========  =====  ==========  ==========
+
+Bus reports of the release 1.3 record run, commit 5a3dbd8, at both grades.
 
 Share of the top
 ----------------
@@ -275,50 +295,57 @@ which have a top register at both ends.
 
 For example, lane 1 returns its credit over lane 0 to its intake station
 ``u_intake1`` in the west column. From the driver of ``desc_credit`` the top's
-repeaters and wire take 358.0 ps to ``u_intake1.credits[2]``, whose setup time
-is 25.7 ps and whose clock arrives 5.3 ps after lane 1's mean. The top's part
-is therefore 388.9 ps, since the report adds the terms before it rounds them.
-It leaves 181.1 ps of the 570 ps share at 1.0 GHz and 126.5 ps of the
-515.4 ps share at 1.1 GHz, which the stage keeps even if lane 1 uses its whole
-output budget. The parts do not depend on the period, only the shares do.
+repeaters and wire take 374.4 ps to ``u_intake1.credits[2]``, whose setup time
+is 25.2 ps and whose clock arrives 0.9 ps after lane 1's mean. The top's part
+is therefore 400.5 ps. It leaves 169.5 ps of the 570 ps share at 1.0 GHz and
+114.9 ps of the 515.4 ps share at 1.1 GHz, which the stage keeps even if lane 1
+uses its whole output budget. The parts do not depend on the period, only the
+shares do.
 
 The target fails after both grades if a stage is over its share or a port or
-path can't be read. On the layout of commit 9c59f8e every stage is within its
+path can't be read. In the release 1.3 record run every stage is within its
 share at both grades. The worst stage of each bus, in ps:
 
 ===========  =====================================  =====  ==============  ==============
 bus          stage                                  part   margin 1.0 GHz  margin 1.1 GHz
 ===========  =====================================  =====  ==============  ==============
-descriptor   ``u_lane1`` to ``u_intake1`` (credit)  388.9  181.1           126.5
-request      ``u_lane1`` to ``u_policy``            55.6   144.4           126.2
-response     ``u_policy`` to ``u_lane2``            46.3   153.7           135.5
-rewrite      ``u_lane0`` to ``u_output0``           410.2  159.8           105.2
-table write  table controller to ``u_lane0``        274.4  325.6           271.0
-table read   ``u_lane0`` to table controller        149.7  420.3           365.7
-reset        ``partition_rst_n`` to ``u_lane0``     223.4  376.6           322.0
+descriptor   ``u_lane1`` to ``u_intake1`` (credit)  400.5  169.5           114.9
+request      ``u_lane1`` to ``u_policy``            67.8   132.2           114.0
+response     ``u_policy`` to ``u_lane2``            69.1   130.9           112.7
+rewrite      ``u_lane0`` to ``u_output0``           341.4  228.6           174.0
+table write  table controller to ``u_lane0``        255.5  344.5           289.9
+table read   ``u_lane0`` to table controller        198.3  371.7           317.1
+reset        ``u_south_station2`` to ``u_lane2``    243.3  356.7           302.1
 ===========  =====================================  =====  ==============  ==============
 
-The tightest stage at 1.0 GHz is lane 1's request to the policy, with
-144.4 ps. It only crosses the policy channel, but its share is the 20% of a
-stage between two partitions. That share falls by only 18.2 ps at 1.1 GHz,
-where the stage keeps 126.2 ps, while the share of a stage into a top register
-falls by 54.5 ps. At 1.1 GHz lane 0's rewrites to their output station are
-therefore the tightest, with 105.2 ps. On the layout of release 1.1 the
-tightest was lane 3's table read, with 48.7 ps at 1.1 GHz, and the south
-stations took the table copies of lanes 2 and 3 off the list. The report was
-seen to fail on that layout: timed at 800 ps, where the share of an output
-stage falls to 450 ps, it failed on lane 3's table read by 16.7 ps while that
-path still had 52.8 ps of flat slack.
+Bus reports of the release 1.3 record run, commit 5a3dbd8, at both grades.
+
+The tightest stage at both grades is the policy's list response to lane 2,
+with 130.9 ps at 1.0 GHz and 112.7 ps at 1.1 GHz. It only crosses the policy
+channel, but its share is the 20% of a stage between two partitions. That
+share falls by only 18.2 ps at 1.1 GHz, while the share of a stage into a top
+register falls by 54.6 ps, so at 1.1 GHz lane 1's request (114.0 ps) and its
+credit back to ``u_intake1`` (114.9 ps) come close behind. On the layout of
+release 1.2 (commit 9c59f8e) the tightest were lane 1's request at 1.0 GHz
+(144.4 ps) and lane 0's rewrites at 1.1 GHz (105.2 ps). On the layout of
+release 1.1 the tightest was lane 3's table read, with 48.7 ps at 1.1 GHz, and
+the south stations took the table copies of lanes 2 and 3 off the list. The
+report was seen to fail on that layout: timed at 800 ps, where the share of an
+output stage falls to 450 ps, it failed on lane 3's table read by 16.7 ps while
+that path still had 52.8 ps of flat slack.
 
 Open points
 -----------
 
 The figures rest on the platform's typical-only SRAM views with a 10% derate,
 so they are estimates. The clock skew over both levels, which every stage
-above sees, reads 76.5 ps against 100 ps on the same layout, with 470.5 ps of
-insertion against 590 ps at the latest sink, a register of intake station 3
-(flat clock report, slow corner, ``func``, derated). The worst clock-tree slew
-over both levels reads 64.5 ps against 80 ps, at a buffer of the policy's own
-tree, and the top's tree reads at most 52.1 ps (the top's clock report). The
-stages between the table controller and the south stations have no figure of
-their own here, and flat timing holds them only as part of the top's paths.
+above sees, reads 93.1 ps against 100 ps in the same run, with 479.6 ps of
+insertion against 590 ps at the latest sink, a register of intake station 2
+(flat clock report, slow corner, ``func``, derated). The earliest sink is now
+the clock pin of lane 0's template SRAM, behind its clock gate, at 371.5 ps,
+and it sets the skew. On the layout of release 1.2 the skew read 76.5 ps. The
+worst clock-tree slew over both levels reads 72.2 ps against 80 ps, at a
+buffer of the policy's own tree, and the top's tree reads at most 63.4 ps (the
+top's clock report). The stages between the table controller and the south
+stations have no figure of their own here, and flat timing holds them only as
+part of the top's paths.

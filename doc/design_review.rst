@@ -386,11 +386,13 @@ the review of release 1.2.
        clock slew limit, and a gate shared by a list pair exceeds the largest
        gate's load limit.
      - serious
-     - One gate for each macro, in its wrapper, resized to ICGx8DC after the
-       tree and placed just outside the halo in front of the clock pin, fed
-       from the net of the nearest leaf buffer (one buffer higher in the lane,
-       whose pin otherwise came after every register and stretched the top's
-       trunk to 265 ps). Plan, "Clock gating".
+     - One gate for each macro, in its wrapper, and no gate of the weakest
+       size on a pin. The lane's gate is resized to ICGx8DC after the tree,
+       placed just outside the halo in front of the clock pin and fed one
+       buffer above a leaf buffer (fed like a leaf, the pin came after every
+       register and stretched the top's trunk to 265 ps). In the policy the
+       tree builder drives each macro's pin from its ICGx1 gate through a
+       BUFx12f of its own. Plan, "Clock gating".
      - clock report of each partition and flat: SRAM pins within the
        partitions' 294 ps (lane 232.0 ps, policy up to 269.6 ps), flat
        insertion 479.6 ps, skew 93.1 ps, clock-tree slew 72.2 ps at SS, trunk

@@ -15,9 +15,9 @@ Outline and pins
 ----------------
 
 The figures in this section are read from the committed LEF view of the top
-(``handoff/lef/guayas_hes.lef``), written from the routed layout of commit
-9c59f8e. It is the same file, byte for byte, as the view of release 1.1
-(commit 2e1003a).
+(``handoff/lef/guayas_hes.lef``), as committed with the release 1.3 layouts
+(commit 5a3dbd8). It is the same file, byte for byte, as the view of release
+1.1 (commit 2e1003a).
 
 .. list-table::
    :header-rows: 1
@@ -79,8 +79,9 @@ from what the generator writes. ``make check-pin-map`` compares a built LEF
 view of the top with the release 1.1 view, its SIZE and the shapes of every
 signal pin, and lists each pin that moved, is new or is missing. CI runs the
 same comparison on the committed view (``make check-pin-map-committed``). Both
-checks pass on commit 9c59f8e, and the built and committed views of its layout
-have none of the 1,435 signal pins moved, new or missing.
+checks pass on the release 1.3 layout. In its record run (commit 5a3dbd8) the
+built view has none of the 1,435 signal pins moved, new or missing, and the
+committed view is the file of release 1.1.
 
 ``VDD`` and ``VSS`` are pins on the nine M9 straps of each rail, and on no
 other layer, as ``make check-lef`` requires. The straps are 1.6 um wide and
@@ -171,9 +172,11 @@ the edge at which the block takes it, and hold is checked at FF. Inputs are
 taken as driven by a BUFx4_ASAP7_75t_R and outputs as loaded with 10 fF. The
 budgets are the same at both grades and stand in the SDC views of each grade
 (see Speed grades), with each port delay referred to a register near the mean
-clock arrival. ``make flat-timing`` on the layout of commit 9c59f8e meets them
-on every port at both grades, with +126.5 ps of setup at SS at 1.0 GHz,
-+36.3 ps at 1.1 GHz, and +12.0 ps of hold at FF over both levels.
+clock arrival. ``make flat-timing`` in the release 1.3 record run of commit
+5a3dbd8 meets them on every port at both grades. Over both levels the block
+keeps +102.6 ps of setup at SS at 1.0 GHz, +11.6 ps at 1.1 GHz, and +6.7 ps of
+hold at FF, the last at the ``desc2_data[63]`` input ("Guayas-HES port
+budgets").
 
 Clocks
 ------
@@ -183,6 +186,15 @@ need no phase relation, since every crossing inside the block is synchronized.
 The block allows 30 ps of setup uncertainty and 8 ps of hold uncertainty on
 each, and the chip's jitter must fit inside that. In the ``shift`` mode both
 clocks run at 100 MHz.
+
+Inside the block every SRAM takes ``clk`` through a clock gate of its own.
+The gate is enabled by the same signal as the
+macro's enable, so a macro sees an edge only in the cycles in which it is read
+or written, and ``scan_en`` opens every gate. In the lane the gate (ICGx8DC)
+drives the macro's clock pin. In the policy each gate (ICGx1) drives it through
+a BUFx12f clock buffer of its own. The queue slots of the policy
+and the table staging register of each lane are gated in the same way. The
+chip needs nothing for these gates, and the figures below include them.
 
 Insertion delay from the block's clock pin to every flop and SRAM clock pin
 inside is at most 590 ps, derated at SS. The parser's registers that drive our
@@ -203,53 +215,56 @@ its 450 ps. The AHB master is balanced to the ``hclk`` figures in the same way.
      - skew
    * - ``clk``
      - slow (SS)
-     - 378.1
-     - 452.8
-     - 470.5
-     - 76.5
+     - 371.5
+     - 466.7
+     - 479.6
+     - 93.1
    * - ``clk``
      - typical (TT)
-     - 280.7
-     - 337.4
-     - 350.1
-     - 57.6
+     - 275.5
+     - 348.3
+     - 357.8
+     - 71.1
    * - ``clk``
      - fast (FF)
-     - 226.0
-     - 272.5
-     - 282.5
-     - 46.9
+     - 221.6
+     - 281.8
+     - 289.1
+     - 58.8
    * - ``hclk``
      - slow (SS)
-     - 183.0
-     - 217.5
-     - 221.8
-     - 32.0
+     - 159.7
+     - 191.8
+     - 196.8
+     - 30.4
    * - ``hclk``
      - typical (TT)
-     - 131.5
-     - 156.3
-     - 160.4
-     - 24.1
+     - 114.8
+     - 138.1
+     - 142.7
+     - 23.4
    * - ``hclk``
      - fast (FF)
-     - 103.2
-     - 122.7
-     - 126.7
-     - 20.0
+     - 89.8
+     - 108.8
+     - 113.2
+     - 19.9
 
-The figures come from ``make clock-report-flat`` on the layout of commit
-9c59f8e, which times both levels as one design. They do not depend on the
-grade. ``clk`` reaches 17,724 flop and SRAM clock pins and ``hclk`` 612. The
-144 spare flops inside the partitions and the top's 78 have their clock pins
-tied low and are not counted. The descriptor and rewrite ports are served by
-registers in the top's stations and the table port by the top's fabric
+Flat clock report (``make clock-report-flat``) of the release 1.3 record run,
+commit 5a3dbd8.
+
+The report times both levels as one design, and its figures do not depend on
+the grade. ``clk`` reaches 17,724 flop and SRAM clock pins and ``hclk`` 612.
+The 160 spare flops inside the partitions and the top's 78 have their clock
+pins tied low and are not counted. The descriptor and rewrite ports are served
+by registers in the top's stations and the table port by the top's fabric
 registers, so the mean is that of the top's own registers, taken over late
-arrivals. The means of the partition copies lie from 5.5 ps earlier to 9.1 ps
-later at SS. Skew is the latest late arrival less the earliest early one, with
-the shared path's pessimism removed. The Liberty views carry the same tree
-inside every arc, so a chip timed with them needs no latency of its own for the
-block.
+arrivals. The means of the partition copies lie from 18.2 ps to 4.7 ps earlier
+at SS. Skew is the latest late arrival less the earliest early one, with the
+shared path's pessimism removed. At every corner the earliest ``clk`` pin is
+the clock pin of lane 0's template SRAM, behind its clock gate. The Liberty
+views carry the same tree inside every arc, so a chip timed with them needs no
+latency of its own for the block.
 
 Both clocks must run whenever either reset is low, because the flops reset on
 clock edges and the minimum lengths below count edges of both clocks.
@@ -450,7 +465,7 @@ functional use. The scan flops have an inverted output, so a chain with an odd
 number of flops returns its data inverted. In the routed netlists the lanes'
 chains hold 683 flops each, the policy's 736 or 737 (chains 16, 17, 19 and 20
 hold 736, chains 18 and 21 hold 737), the top's core chains 784 each, and the
-fabric chain 610, as the chain reports of the layout of commit 9c59f8e give
+fabric chain 610, as the chain reports of the release 1.3 record run give
 them. ``make scan-flush-routed-guayas_hes`` shifts a pattern through all 26
 chains of the routed netlists in 848 cycles. Only the shift is timed, and
 there is no capture mode at speed.
@@ -472,36 +487,119 @@ cells: 2.0% in the top's grid and 1.0% inside each partition. The drop up to
 the bumps is the chip's. The power below is what the sign-off runs read on the
 testbench's workload (``test=workload``, 2,000 descriptors per 1,000 cycles),
 at the typical corner (TT, 0.7 V, 25 C), with the activity of every pin from
-that simulation. The drop analysis feeds that power from the bump rows above,
-and takes each partition's power at the supply pins of its LEF view, spread
-along its straps (see Hand-off views).
-The figures below are those of release 1.1 at 1.0 GHz. The sign-off runs of
-the current layout record theirs, for each grade, in ``runs/signoff.csv``, and
-at 1.1 GHz both the clock and the SRAM power are 10% higher.
+that simulation, the outputs of the clock gates included. Each SRAM counts with
+the fixed power given in Speed grades on top of its Liberty power, in the power
+and in the drop alike. The drop analysis feeds that power from the bump rows
+above, and takes each partition's power at the supply pins of its LEF view,
+spread along its straps (see Hand-off views).
 
 .. list-table:: Power and static IR drop on the workload
    :header-rows: 1
 
    * - level
-     - power (mW)
-     - static IR drop
-     - run
+     - power at 1.0 GHz (mW)
+     - power at 1.1 GHz (mW)
+     - drop at 1.0 GHz
+     - drop at 1.1 GHz
+     - drop limit
    * - ``hes_lane``, each of four copies
-     - 7.02
-     - 0.25% (partition limit 1.0%)
-     - sign-off of hes_lane, release 1.1
+     - 4.30
+     - 4.65
+     - 0.19%
+     - 0.21%
+     - 1.0%
    * - ``hes_policy``
-     - 62.29
-     - 0.72% (partition limit 1.0%)
-     - sign-off of hes_policy, release 1.1
+     - 30.41
+     - 32.92
+     - 0.33%
+     - 0.36%
+     - 1.0%
    * - ``guayas_hes``, whole block
-     - 94.06, of which 3.68 in the top's own cells
-     - 1.60% VDD, 1.68% VSS in the top's grid (limit 2.0%)
-     - sign-off of guayas_hes, release 1.1
+     - 51.97, of which 4.35 in the top's own cells
+     - 56.19, of which 4.69 in the top's own cells
+     - 0.40% VDD, 0.27% VSS
+     - 0.43% VDD, 0.29% VSS
+     - 2.0% in the top's grid
 
-At 94.1 mW and 0.7 V the block draws about 134 mA. Most of the power is the
-SRAMs' (12 in the policy and one in each lane), whose Liberty is a typical
-view only, so every power and drop figure is an estimate.
+Sign-off runs of the release 1.3 record run of commit 5a3dbd8 (``make signoff
+SIGNOFF_FLAGS=--record``), ``hes_lane``, ``hes_policy`` and ``guayas_hes`` at
+1.0 GHz and their ``_g1100`` configurations at 1.1 GHz. The top's own cells are
+from the power report of the same run.
+
+The power falls with the load, as the SRAMs' clocks stop with their accesses
+and the logic stops switching. At half load the descriptor rate is half the
+workload's, with the same tables, and at idle the clocks run with no descriptor
+and no table command. Each figure is the sum of four lanes, the policy and the
+top's own cells, each run at that load.
+
+.. list-table:: Power of the block by group and load (mW)
+   :header-rows: 1
+
+   * - group
+     - workload, 1.0 GHz
+     - half load, 1.0 GHz
+     - idle, 1.0 GHz
+     - workload, 1.1 GHz
+     - half load, 1.1 GHz
+     - idle, 1.1 GHz
+   * - SRAMs, fixed power
+     - 28.80
+     - 28.80
+     - 28.80
+     - 31.68
+     - 31.68
+     - 31.68
+   * - SRAMs, Liberty power
+     - 4.91
+     - 2.48
+     - 0.00
+     - 5.06
+     - 2.56
+     - 0.00
+   * - clock network and gates
+     - 4.96
+     - 4.65
+     - 4.33
+     - 5.40
+     - 5.08
+     - 4.75
+   * - registers
+     - 8.33
+     - 7.19
+     - 6.11
+     - 9.00
+     - 7.82
+     - 6.72
+   * - other logic
+     - 2.77
+     - 1.49
+     - 0.00
+     - 2.86
+     - 1.53
+     - 0.00
+   * - leakage
+     - 2.20
+     - 2.20
+     - 2.21
+     - 2.20
+     - 2.20
+     - 2.21
+   * - total
+     - 51.97
+     - 46.81
+     - 41.45
+     - 56.19
+     - 50.87
+     - 45.35
+
+Power report of the release 1.3 record run of commit 5a3dbd8 (``make
+power-report``, ``build/power/power_report.txt``).
+
+At 51.97 mW and 0.7 V the block draws about 74 mA at 1.0 GHz, and at 56.19 mW
+about 80 mA at 1.1 GHz. More than half of it is the SRAMs' fixed power, and
+their Liberty is a typical view only, so every power and drop figure is an
+estimate. The figures hold with ``scan_en`` low, since ``scan_en`` opens every
+clock gate.
 
 Two copies on the chip
 ----------------------
@@ -537,10 +635,11 @@ Spare cells
 -----------
 
 Every level holds groups of spare cells for changes after tape-out: 150 in each
-lane copy, 336 in the policy and 468 in the top's own area, 1,404 over the
-block. Every standard cell of a level has a group within 30 um. A group holds
-two-input gates, AOI and OAI cells, XOR and XNOR, buffers, inverters, two flops
-with set and reset, a plain flop and a clock gate, with its own tie cells
+lane copy, 368 in the policy and 468 in the top's own area, 1,436 over the
+block, as placed in the release 1.3 layouts. Every standard cell of a level
+has a group within 30 um. A group holds two-input gates, AOI and OAI cells, XOR
+and XNOR, buffers, inverters, two flops with set and reset, one or two plain
+flops and a clock gate, with its own tie cells
 ("Guayas-HES plan", Spare cells). Their inputs are tied, their outputs are open
 and their flops' clock pins are tied low, so they do nothing until a change
 connects them. They are fixed in the GDS and named ``spare_gNN_KIND_INDEX``. A
@@ -568,7 +667,10 @@ The notes above leave these to the chip:
 - the SRAM layouts and their views. The macros in the GDS are the kit's
   placeholder memories, whose cells are empty, and their Liberty is a typical
   view only. The chip must merge the real memories' GDS, and time the block
-  with their Liberty at each corner in place of the derated typical view;
+  with their Liberty at each corner in place of the derated typical view. The
+  cells that drive the SRAM clock pins were sized for the placeholder's 25 fF
+  pin, so that timing must also check the slew at each real memory's clock
+  pin;
 - antenna checks on chip nets into the block. The kit's technology LEF defines
   no antenna rules, and its cell and SRAM LEFs give no gate or diffusion areas,
   so the LEF views carry no antenna figures. The chip's router can't account
@@ -626,16 +728,18 @@ different from the manifest.
        extraction, as at sign-off. A partition's file serves every copy
        (``read_spef -path``)
 
-The views under ``handoff/`` are those of the layout of commit 9c59f8e, with
-the constraints of both grades, and ``make handoff-update`` renews them after a
-change to the layout. The partitions' LEF views have their straps as their only
-supply pins, 9 a rail on M5 in the lane and 12 a rail on M6 in the policy. Each
-strap pin also has a short box every 10 um along it, 9 on a lane strap and 16
-on a policy strap. The boxes add no metal. An analysis of the top that reads
-these views then takes each partition's current along its straps, as its cells
-draw it, and not at the middle of each strap. The top's LEF view is that of
-release 1.1, as Outline and pins says, with no such boxes. The three committed
-views pass the LEF check (``make check-lef-committed``).
+The views under ``handoff/`` are those of the release 1.3 layouts, committed at
+5a3dbd8, with the constraints of both grades, and ``make handoff-update``
+renews them after a change to the layout. In the record run of that commit
+``make handoff`` found all 16 files of the manifest built and equal. The
+partitions' LEF views have their straps as their only supply pins, 9 a rail on
+M5 in the lane and 12 a rail on M6 in the policy. Each strap pin also has a
+short box every 10 um along it, 9 on a lane strap and 16 on a policy strap. The
+boxes add no metal. An analysis of the top that reads these views then takes
+each partition's current along its straps, as its cells draw it, and not at the
+middle of each strap. The top's LEF view is that of release 1.1, as Outline and
+pins says, with no such boxes. The three committed views pass the LEF check
+(``make check-lef-committed``).
 
 The SRAMs' views are the kit's and are not repeated here. A flat timing run of
 the block, as in ``make flat-timing``, reads the netlists of all three levels

@@ -863,17 +863,26 @@ drives the macro's ``ce_in``, and ``scan_en`` is its test enable, as at every
 other gate. The function does not change, since a macro ignores an edge while
 ``ce_in`` is low and the read word of a disabled cycle was never used.
 
-The RTL instantiates the gate at its weakest size. The layout takes the gate's
-clock input off before the tree is built, as it did with the SRAM clock pins,
-and afterwards places the gate just outside the halo in front of the macro's
-clock pin, at ICGx8DC (``SRAM_CLOCK_GATE``). At the weakest size the gate gave
-some 330 ps of slew into the 25 fF pin at SS, and a gate shared by the two banks
-of a pair would exceed the largest gate's load limit, so every macro has its
-own. The gate is fed from the net that feeds the nearest leaf buffer of the
-register tree, so that it stands in for a leaf buffer. It is slower than a leaf
-buffer, and in the lane that put the template SRAM's pin after every register
-and stretched the top's trunk, so the lane's gate is fed one buffer higher
-(``SRAM_CLOCK_TAP_LEVEL``).
+The RTL instantiates the gate at its weakest size. At that size it gave some
+330 ps of slew into the macro's 25 fF pin at SS, against the 80 ps limit, and a
+gate shared by the two banks of a pair would exceed the largest gate's load
+limit, so every macro has its own gate, and no gate of the weakest size
+drives a pin. The two partitions differ in how the tree reaches the pin.
+
+The lane takes its SRAM's clock off before the tree is built, as it did with
+the SRAM clock pin in release 1.2. Afterwards it places the gate just outside
+the halo in front of the macro's clock pin, at ICGx8DC
+(``SRAM_CLOCK_GATE``), and feeds it from the net that feeds the nearest leaf
+buffer of the register tree, so that it stands in for a leaf buffer. The gate
+is slower than a leaf buffer, which put the template SRAM's pin after every
+register and stretched the top's trunk, so the lane's gate is fed one buffer
+higher (``SRAM_CLOCK_TAP_LEVEL``).
+
+The policy's SRAMs stay on the tree from the start, as in release 1.2, so the
+tree builder takes each gate as the root of a branch of its own and drives the
+macro's pin through a BUFx12f of its own. The gates keep their weakest size
+and drive that buffer alone. The pins then read 261.1 to 269.6 ps at SS, inside
+the policy's 294 ps, with at most 72.2 ps of slew anywhere on the tree.
 
 Most wide registers were already behind gates. Two more groups load only on a
 request or a command and were clocked every cycle: the slots of the policy's
@@ -1146,23 +1155,25 @@ a cell is measured from the nearest row, where legalization puts it.
      - 2.1%
    * - hes_policy
      - 16
-     - 21
-     - 336
-     - 2.0%
+     - 23
+     - 368
+     - 2.1%
    * - guayas_hes
      - 26
      - 18
      - 468
      - 6.3%
 
-The shares are those of the placed check of commit 9c59f8e. The top is far
-above 2% because its 7,469 synthesized cells are spread thin over the columns
+The shares are those of the routed check of the release 1.3 record run (commit
+5a3dbd8). The policy's groups grew by a plain flop and a buffer each when
+its gates raised its synthesized cells from 16,767 to 17,733. The top is far
+above 2% because its 7,475 synthesized cells are spread thin over the columns
 and channels, so the reach and not the share sets its number of groups. Even
 twelve groups of the base mix are 2.9%, and the 14 added for the reach bring
 252 spare cells and 28 tie cells, 3.4% more. The floorplan check holds each
 partition's share to 1.5 to 3.5% and the top's to 1.5 to 8%, which leaves room
-for about seven more groups. Over the block the spares are 1,404 cells, 2.6% of
-its 53,098 synthesized cells, and the top's 26 groups take 73 um2. The starting
+for about seven more groups. Over the block the spares are 1,436 cells, 2.7% of
+its 54,028 synthesized cells, and the top's 26 groups take 73 um2. The starting
 utilization leaves the spares out (see Sizes), so the lanes' 48% and the
 policy's 52% are targets for the design's own cells.
 

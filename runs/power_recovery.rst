@@ -261,9 +261,11 @@ reads them.
 Clock tree with the gates
 -------------------------
 
-The SRAM gate stands in for a leaf buffer of the register tree, so the macro's
-pin keeps its place in the partition's insertion. Its own delay is longer than
-a leaf buffer's. On the first gated lane, fed like a leaf buffer, the template
+In the lane the SRAM gate stands in for a leaf buffer of the register tree,
+so the macro's pin keeps its place in the partition's insertion. In the policy,
+whose SRAMs stay on the tree from the start, the tree builder hangs each macro
+on its ICGx1 gate through a BUFx12f of its own (plan, "Clock gating"). The
+lane's gate, at ICGx8DC, is slower than a leaf buffer. On the first gated lane, fed like a leaf buffer, the template
 SRAM's pin came at 261.0 ps at SS, 15 ps after the lane's latest register. The
 lane's view then gave the top a later partition, the top's tree grew a level,
 and the trunk reached the partitions' pins at 248.2 to 265.3 ps derated,
