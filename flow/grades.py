@@ -55,24 +55,28 @@ def configuration(level, suffix):
     return "\n".join(head) + body
 
 
+def write_or_check(texts, check, writer):
+    """Writes each file, or with check fails on those that differ from what writer writes."""
+    stale = []
+    for path, text in texts.items():
+        if check:
+            if not path.exists() or path.read_text() != text:
+                stale.append(path.name)
+            else:
+                print(f"up to date: {path.name}")
+        else:
+            path.write_text(text)
+    if stale:
+        sys.exit(f"differ from what {writer} writes: " + ", ".join(stale))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--check", action="store_true")
     args = parser.parse_args()
-    stale = []
-    for level in LEVELS:
-        for suffix in GRADES:
-            path = SIGNOFF / f"{level}{suffix}.toml"
-            text = configuration(level, suffix)
-            if args.check:
-                if not path.exists() or path.read_text() != text:
-                    stale.append(path.name)
-                else:
-                    print(f"up to date: {path.name}")
-            else:
-                path.write_text(text)
-    if stale:
-        sys.exit("differ from what flow/grades.py writes: " + ", ".join(stale))
+    texts = {SIGNOFF / f"{level}{suffix}.toml": configuration(level, suffix)
+             for level in LEVELS for suffix in GRADES}
+    write_or_check(texts, args.check, "flow/grades.py")
 
 
 if __name__ == "__main__":

@@ -84,19 +84,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--check", action="store_true")
     args = parser.parse_args()
-    stale = []
-    for suffix in grades.GRADES:
-        path = SIGNOFF / f"guayas_hes{suffix}.eco_trial.toml"
-        text = configuration(suffix)
-        if args.check:
-            if not path.exists() or path.read_text() != text:
-                stale.append(path.name)
-            else:
-                print(f"up to date: {path.name}")
-        else:
-            path.write_text(text)
-    if stale:
-        sys.exit("differ from what flow/eco/trial_config.py writes: " + ", ".join(stale))
+    texts = {SIGNOFF / f"guayas_hes{suffix}.eco_trial.toml": configuration(suffix) for suffix in grades.GRADES}
+    grades.write_or_check(texts, args.check, "flow/eco/trial_config.py")
 
 
 if __name__ == "__main__":
