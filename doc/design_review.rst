@@ -446,7 +446,8 @@ the review of release 1.2.
        left without loads for the south stations, since a chain of spare
        BUFx2 cells missed the reset bound by 95.5 ps.
      - ``make eco-base``, ``make eco-trial`` and the trial's sign-off at both
-       grades (run record "Metal-only ECO trial")
+       grades, SIGNOFF PASS with the frozen check (run record "Metal-only ECO
+       trial")
    * - I2
      - The power and drop table of the integration notes still gave release
        1.1 figures (94.06 mW, 1.60% and 1.68%) after release 1.2 measured

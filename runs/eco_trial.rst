@@ -410,15 +410,24 @@ thinnest figure. The spare groups hold no buffer stronger than a BUFx2, and the
 chain of spare buffers alone missed the bound by 95 ps even at 1.0 GHz, so the
 margin at 1.1 GHz rests on the freed buffer.
 
-What waits
-~~~~~~~~~~
+Whole sign-off
+~~~~~~~~~~~~~~
 
-The whole sign-off at each grade (``make eco-signoff`` and ``make
-eco-signoff-g1100``) has not been run. Its levels check needs the partitions'
-own sign-off runs of the 1.3 layouts, and those in ``build/signoff`` were made
-before them. Of the sign-off's checks, lock, design, bench, coverage, mutants,
-gatesim, rtl, power, ir, levels, goals and record were not run on the trial,
-and rebuilt has nothing to judge, since the trial has no views of its own. The
-flat timing, the flat clock report, the scan flush and the four-state reset
-check were not run on the changed top either. The record check compares the 1.0 GHz trial with the first trial's row of
-``runs/signoff.csv`` until a run with ``--record`` renews it.
+The whole sign-off of the trial at each grade ran after the release run of
+1.3, one at a time, with ``--record`` on the partitions' sign-off runs of the
+1.3 layouts (``make eco-signoff SIGNOFF_FLAGS=--record`` and ``make
+eco-signoff-g1100 SIGNOFF_FLAGS=--record``, 27 minutes each):
+
+.. code-block:: text
+
+   SIGNOFF PASS guayas_hes.eco_trial: 31 passed; not applicable: antenna, rebuilt, record
+   figures: ... power_mw=51.988 period_ns=1 setup_slack_ns=0.10152 hold_slack_ns=0.010159 ...
+   SIGNOFF PASS guayas_hes_g1100.eco_trial: 31 passed; not applicable: antenna, rebuilt, record
+   figures: ... power_mw=56.214 period_ns=0.909 setup_slack_ns=0.010519 hold_slack_ns=0.010159 ...
+
+The frozen check (ports, placement, base layers, pins, outline) and both faults
+passed at each grade. The 1.1 GHz slack figure is the recovery path to the far
+stations, +10.5 ps. The runs renewed the trial's rows in ``runs/signoff.csv``.
+The flat timing, the flat clock report, the scan flush and the four-state reset
+check were not run on the changed top, and rebuilt has nothing to judge, since
+the trial has no views of its own.

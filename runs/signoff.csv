@@ -16,19 +16,19 @@ guayas_hes,timed_endpoints,17884
 guayas_hes,wire_length_um,292961
 guayas_hes.eco_trial,bench_headers_per_kcycle,2000
 guayas_hes.eco_trial,bench_latency_max_cycles,17
-guayas_hes.eco_trial,cell_area_um2,2069.63
+guayas_hes.eco_trial,cell_area_um2,2364.25
 guayas_hes.eco_trial,core_area_um2,58743.7
 guayas_hes.eco_trial,die_area_um2,58882.8
 guayas_hes.eco_trial,excepted_endpoints,2216
 guayas_hes.eco_trial,exceptions,8
-guayas_hes.eco_trial,hold_slack_ns,0.009685
+guayas_hes.eco_trial,hold_slack_ns,0.010159
 guayas_hes.eco_trial,max_delays_ns,1
 guayas_hes.eco_trial,period_ns,1
-guayas_hes.eco_trial,power_mw,94.0204
-guayas_hes.eco_trial,setup_slack_ns,0.064887
-guayas_hes.eco_trial,synth_cells,7029
-guayas_hes.eco_trial,timed_endpoints,16988
-guayas_hes.eco_trial,wire_length_um,260037
+guayas_hes.eco_trial,power_mw,51.9881
+guayas_hes.eco_trial,setup_slack_ns,0.101519
+guayas_hes.eco_trial,synth_cells,7475
+guayas_hes.eco_trial,timed_endpoints,17884
+guayas_hes.eco_trial,wire_length_um,290440
 guayas_hes_g1100,bench_headers_per_kcycle,2000
 guayas_hes_g1100,bench_latency_max_cycles,17
 guayas_hes_g1100,cell_area_um2,2398.35
@@ -44,6 +44,21 @@ guayas_hes_g1100,setup_slack_ns,0.040898
 guayas_hes_g1100,synth_cells,7475
 guayas_hes_g1100,timed_endpoints,17884
 guayas_hes_g1100,wire_length_um,292961
+guayas_hes_g1100.eco_trial,bench_headers_per_kcycle,2000
+guayas_hes_g1100.eco_trial,bench_latency_max_cycles,17
+guayas_hes_g1100.eco_trial,cell_area_um2,2364.25
+guayas_hes_g1100.eco_trial,core_area_um2,58743.7
+guayas_hes_g1100.eco_trial,die_area_um2,58882.8
+guayas_hes_g1100.eco_trial,excepted_endpoints,2216
+guayas_hes_g1100.eco_trial,exceptions,8
+guayas_hes_g1100.eco_trial,hold_slack_ns,0.010159
+guayas_hes_g1100.eco_trial,max_delays_ns,0.909
+guayas_hes_g1100.eco_trial,period_ns,0.909
+guayas_hes_g1100.eco_trial,power_mw,56.2138
+guayas_hes_g1100.eco_trial,setup_slack_ns,0.010519
+guayas_hes_g1100.eco_trial,synth_cells,7475
+guayas_hes_g1100.eco_trial,timed_endpoints,17884
+guayas_hes_g1100.eco_trial,wire_length_um,290440
 hes_lane,bench_headers_per_kcycle,2000
 hes_lane,bench_latency_max_cycles,17
 hes_lane,cell_area_um2,1684.08
