@@ -11,6 +11,8 @@ import shutil
 import sys
 from pathlib import Path
 
+import check_lef
+
 SUPPLIES = ("VDD", "VSS")
 
 
@@ -22,49 +24,22 @@ def fail(message):
 # LEF views of the partitions
 
 def read_lef(path):
-    macro = None
-    size = None
+    """The one macro of a partition's view: its name, size and the shapes of each pin."""
+    errors = []
+    macros = check_lef.read_lef(path, errors)
+    if errors:
+        raise ValueError(errors[0])
+    if len(macros) != 1 or macros[0].size is None:
+        raise ValueError(f"{path}: not one macro with a size")
+    macro = macros[0]
     pins = {}
-    pin = None
-    layer = None
-    in_port = False
-    in_obs = False
-    for number, raw in enumerate(Path(path).read_text().splitlines(), 1):
-        words = raw.replace(";", " ").split()
-        if not words or words[0].startswith("#"):
+    for shape in macro.shapes:
+        if not shape["owner"].startswith("PIN "):
             continue
-        key = words[0]
-        if key == "MACRO":
-            if macro is not None:
-                raise ValueError(f"{path}: more than one macro")
-            macro = words[1]
-        elif key == "SIZE":
-            size = (float(words[1]), float(words[3]))
-        elif key == "OBS":
-            in_obs = True
-        elif key == "PIN":
-            pin = words[1]
-            pins[pin] = []
-        elif key == "PORT":
-            in_port = True
-        elif key == "LAYER" and in_port:
-            layer = words[1]
-        elif key == "RECT" and in_port:
-            numbers = words[3:] if words[1] == "MASK" else words[1:]
-            if len(numbers) != 4:
-                raise ValueError(f"{path}:{number}: unread pin shape: {raw.strip()}")
-            pins[pin].append((layer, tuple(float(value) for value in numbers)))
-        elif key in ("POLYGON", "VIA") and in_port:
-            raise ValueError(f"{path}:{number}: pin shape of a kind not read here: {raw.strip()}")
-        elif key == "END" and len(words) > 1 and words[1] == pin:
-            pin = None
-        elif key == "END" and in_port:
-            in_port = False
-        elif key == "END" and in_obs:
-            in_obs = False
-    if macro is None or size is None:
-        raise ValueError(f"{path}: no macro or no size")
-    return {"name": macro, "size": size, "pins": pins}
+        if not shape["text"].startswith("RECT"):
+            raise ValueError(f"{path}:{shape['line']}: pin shape of a kind not read here: {shape['text']}")
+        pins.setdefault(shape["owner"][4:], []).append((shape["layer"], tuple(float(value) for value in shape["box"])))
+    return {"name": macro.name, "size": tuple(float(value) for value in macro.size), "pins": pins}
 
 
 def straps(view, net):
