@@ -168,6 +168,7 @@ TEST_STEPS := model-check bump-check grade-check pin-map-check check-lef-committ
   place-hes_lane equiv-placed-hes_lane early-hes_lane early-hes_policy early-guayas_hes \
   early-hes_lane_g1100 early-hes_policy_g1100 early-guayas_hes_g1100 \
   ci-floorplan-hes_lane mutants-guayas_hes mutants-hes_lane mutants-hes_policy \
+  coverage-guayas_hes coverage-hes_lane coverage-hes_policy \
   equiv-release proof-gates bench-gates
 
 test:
