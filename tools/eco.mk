@@ -47,3 +47,31 @@ $(eco_work)/final.gds: $(eco_work)/final.def $(eco_partition_gds)
 
 .PHONY: eco-change
 eco-change: $(eco_work)/final.def $(eco_work)/final.gds
+
+# Flat timing and scan flush of the trial's changed top, with this tree's routed partitions,
+# in the same sessions and testbench as the release's own runs. ECO_TRIAL_TOP is the base
+# tree's eco variant, and every report and log goes to ECO_CHECKS. The flat script falls
+# back on a placed netlist where a routed one is missing, so a missing file stops the target
+# first, and each session's report must name the parasitics of ECO_TRIAL_TOP.
+ECO_CHECKS ?= build/eco/checks
+ECO_TRIAL_TOP ?= $(ECO_BASE)/build/pnr/guayas_hes/results/asap7/guayas_hes/eco
+ECO_TRIAL_CHAINS ?= $(ECO_BASE)/build/pnr/guayas_hes/reports/asap7/guayas_hes/base/scan_chains.txt
+eco_trial_netlists = $(ECO_TRIAL_TOP)/6_final.v $(call routed_netlist,hes_lane) $(call routed_netlist,hes_policy)
+
+.PHONY: eco-flat-timing eco-scan-flush
+eco-flat-timing:
+	@for file in $(ECO_TRIAL_TOP)/6_final.v $(ECO_TRIAL_TOP)/6_final.spef; do \
+	  test -s $$file || { echo "eco-flat-timing: no $$file"; exit 1; }; done
+	@mkdir -p $(ECO_CHECKS)
+	@status=0; $(MAKE) --no-print-directory flat-timing FLAT_FROM_guayas_hes=$(abspath $(ECO_TRIAL_TOP)) \
+	  FLAT_WORK=$(abspath $(ECO_CHECKS))/flat FLAT_TIMING_REPORT=$(abspath $(ECO_CHECKS))/flat_timing || status=1; \
+	for report in $(ECO_CHECKS)/flat_timing.txt $(ECO_CHECKS)/flat_timing_g1100.txt; do \
+	  sessions=$$(grep -cF 'guayas_hes: routed netlist and extracted parasitics ($(abspath $(ECO_TRIAL_TOP))/6_final.spef)' $$report); \
+	  echo "eco-flat-timing: $$report times $(ECO_TRIAL_TOP) in $$sessions of 4 sessions"; \
+	  [ "$$sessions" = 4 ] || status=1; \
+	done; exit $$status
+
+eco-scan-flush:
+	@for file in $(eco_trial_netlists) $(ECO_TRIAL_CHAINS); do \
+	  test -s $$file || { echo "eco-scan-flush: no $$file"; exit 1; }; done
+	$(call scan_flush,guayas_hes,$(ECO_CHECKS)/scan_flush,$(ECO_TRIAL_CHAINS),$(routed_blocks_guayas_hes),$(eco_trial_netlists))

@@ -7,7 +7,9 @@ top_work = $(call pnr_work,guayas_hes)
 top_results = $(call pnr_results,guayas_hes)
 top_hooks = $(PNR_ROOT)/tools/top_parasitics.tcl
 top_flow = $(call pnr_flow,guayas_hes) $(pnr_tree_settings) LAYER_PARASITICS_FILE=$(top_hooks)
-top_script = $(call pnr_flow,guayas_hes) run RUN_SCRIPT=$(PNR_ROOT)/flow/$1.tcl \
+# FLAT_WORK moves the sessions' logs out of the top's own work folder, for a run on
+# another folder's top (FLAT_FROM_guayas_hes).
+top_script = $(call pnr_flow,guayas_hes) $(if $(FLAT_WORK),WORK_HOME=$(FLAT_WORK)) run RUN_SCRIPT=$(PNR_ROOT)/flow/$1.tcl \
   $(foreach level,$(PNR_LEVELS),$(if $(FLAT_FROM_$(level)),FLAT_FROM_$(level)=$(FLAT_FROM_$(level))))
 
 # Timing views of the partitions for the top: copies that carry each partition's clock
