@@ -478,3 +478,15 @@ reached; area is standard-cell area in um2 as the run reports it.
      - not read
      - 0
      - lane 1,684, policy 3,525, top 2,398
+   * - flat timing and scan flush of the ECO trial on the 1.3 top
+       ("Metal-only ECO trial", Flat timing and scan flush of the trial's top)
+     - 3b6dad8
+     - guayas_hes.eco_trial, flat
+     - every session passed at both grades, port budgets within; scan flush
+       passed, 26 chains
+     - +93.7/+2.7 (flat; base +94.6/+3.6)
+     - 0
+     - +4.8 (flat FF)
+     - not read
+     - not read
+     - not read

@@ -428,6 +428,129 @@ eco-signoff-g1100 SIGNOFF_FLAGS=--record``, 27 minutes each):
 The frozen check (ports, placement, base layers, pins, outline) and both faults
 passed at each grade. The 1.1 GHz slack figure is the recovery path to the far
 stations, +10.5 ps. The runs renewed the trial's rows in ``runs/signoff.csv``.
-The flat timing, the flat clock report, the scan flush and the four-state reset
-check were not run on the changed top, and rebuilt has nothing to judge, since
-the trial has no views of its own.
+The flat clock report and the four-state reset check were not run on the
+changed top (flat timing and the scan flush follow below), and rebuilt has
+nothing to judge, since the trial has no views of its own.
+
+Flat timing and scan flush of the trial's top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We timed the changed top flat over both levels and flushed its scan chains,
+with the release's own sessions and testbench. The top is the netlist and SPEF
+that the stage's final report writes into the base tree's ``eco`` variant, and
+the partitions are this tree's routed ones, which are the release 1.3 layouts
+that the trial's sign-off took too. Both targets write only to
+``build/eco/checks`` and leave the release's ``build/pnr`` as it is:
+
+.. code-block:: text
+
+   make eco-flat-timing PNR_CORES=2
+   make eco-flat-timing PNR_CORES=2 ECO_TRIAL_TOP=build/eco/base/build/pnr/guayas_hes/results/asap7/guayas_hes/base \
+     ECO_CHECKS=build/eco/checks/base
+   make eco-scan-flush
+
+``make eco-flat-timing`` is ``make flat-timing`` with the top read from
+``ECO_TRIAL_TOP``: ``func`` and ``shift`` at SS and FF, at 1,000 ps and at
+909 ps, eight sessions in all. The second command times the unchanged base top
+in the same way, so that the change can be told apart from the base. ``make
+-n`` showed no layout stage of any level before each run. The runs were made
+at commit 3b6dad8 on 2026-12-26 on two cores: 44 s for each top's eight
+sessions and 3 s for the flush. Every session passed at both grades, with every
+partition copy inside its port budgets in both modes
+(``runs/excerpts/eco_trial_flat.txt``).
+
+.. list-table:: Flat timing of the three tops, ps
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (5a3dbd8)
+     - base
+     - ECO trial
+   * - setup at SS, 1.0 GHz
+     - +102.6
+     - +94.6
+     - +93.7
+   * - setup at SS, 1.1 GHz
+     - +11.6
+     - +3.6
+     - +2.7
+   * - hold at FF, both grades
+     - +6.7
+     - +4.2
+     - +4.8
+   * - ``rst_n`` to the stations' ready synchronizers, SS, 1.0 GHz
+     - +191.2
+     - none (+360.1 to the core synchronizer)
+     - +104.3
+   * - the same at 1.1 GHz
+     - +100.2
+     - none (+269.1)
+     - +13.3
+   * - port budgets of every copy
+     - within
+     - within
+     - within
+   * - scan flush of the routed netlists
+     - PASS (release run of f640f7a)
+     - not run
+     - PASS, 26 chains, 848 cycles
+
+The release's worst setup path lies inside the policy, from
+``g_list_queue[0].u_queue.waiting`` to ``g_list_pair[0].u_pair.address[7]``,
+and reads the same on the trial, since the partitions are the same. The
+trial's worst is a rewrite output of the top, ``u_output2.rw_data[119]`` to
+``rw2_data[119]``, at +2.7 ps at 1.1 GHz. The base top has that path at
++3.6 ps. So the thin margin comes with the base layout, which ``make eco-base``
+placed and routed anew from the patched RTL, and the change takes 0.9 ps off
+it. The trial's sign-off at 1.1 GHz read the same path at +58.3 ps. Its port
+delays count from ``u_output3.rw_data[194]``, a register near the mean clock
+arrival of the top alone, while the flat run counts them from one near the
+mean over both levels, as for the release.
+
+The worst hold path at FF is the descriptor input of station 3
+(``desc3_data[4]`` to ``u_intake3.lane_data[4]``), +4.8 ps on the trial and
++4.2 ps on the base. In the release it was station 2's (+6.7 ps).
+
+The new synchronizers are the spare flops of the four stations, reset from
+``rst_n`` within one core period. Their recovery paths are the trial's worst
+in ``shift`` at SS, and the flat run reads them a little above the sign-off
+(+101.5 and +10.5 ps):
+
+.. code-block:: text
+
+   -- 1.1 GHz, shift at slow
+   setup: worst 13.3 ps, total negative 0.0 ps: PASS
+         13.3  rst_n -> spare_g09_dffr_16/RESETN
+         13.4  rst_n -> spare_g09_dffr_15/RESETN
+         18.7  rst_n -> spare_g07_dffr_16/RESETN
+         18.8  rst_n -> spare_g07_dffr_15/RESETN
+        121.6  rst_n -> spare_g19_dffr_16/RESETN
+
+Stations 3 and 2 (groups 9 and 7) sit past the freed buffer in the west
+channel, station 1 (group 19) and station 0 hang off the spare buffer at
+station 0, and station 0's flops are not among the paths listed. In the
+release the same bound into ``u_intake2.u_ready_reset_sync`` had 87 ps more,
+so the spare-cell chain costs that much against the RTL's own synchronizers.
+No path into the spare flops is among the ten worst hold paths of any session.
+
+The flush runs the routed netlists with the base's chain report, as ``make
+scan-flush-routed-guayas_hes`` does for the release:
+
+.. code-block:: text
+
+   SCAN FLUSH PASS: 26 chains of guayas_hes, 848 cycles
+
+It ran once for both grades, since the chains shift at 100 MHz in both and the
+simulation has no delays. The shift timing of each grade is in the flat
+``shift`` sessions above. The spare flops are not scan flops and stay off the
+chains, as the RTL's synchronizers do, and the netlist's scan flops are those
+of the base's report.
+
+Each target was seen to fail on a bad input. With ``FLAT_BUDGET_INPUT=0.3``
+the 1.1 GHz ``func`` session at SS found all five copies outside 272.7 ps and
+the target failed. A top folder without a netlist stopped it before any
+session, because the flat script would otherwise time the release top's placed
+netlist in its place. A copy of the changed netlist with the ``SI`` nets of
+chains 22 and 23 swapped at position 300 failed the flush with 34 mismatches
+on each. The flat clock report, the bus report and the four-state reset check
+were not run on the changed top.
