@@ -304,37 +304,68 @@ class Counters:
 AGE_LIMIT = 127
 
 
-def grant_order(requests, weights, shift):
-    """Order in which one bank or list pair grants requests that meet nothing else.
+def stage_grants(requests, weights, shift):
+    """Grant cycle of each request at one stage, the header banks or the list pairs.
 
-    requests holds (lane, arrival cycle, class) in each lane's own order. A head
-    starts its age at its arrival or in the cycle after its predecessor's grant,
-    a lane granted in one cycle sits out the next one, and the rank is the class
-    weight plus the age shifted right, an age of 127 first, then the lowest lane.
+    requests holds (lane, arrival cycle, class, target) in each lane's own order,
+    where the target is the bank or pair. A head starts its age at its arrival or
+    in the cycle after its predecessor's grant, a lane granted at any target in
+    one cycle sits out the next one at every target, and at each target the rank
+    is the class weight plus the age shifted right, an age of 127 first, then the
+    lowest lane.
     """
-    queues = {lane: [r for r in requests if r[0] == lane] for lane in range(LANES)}
+    waiting = {lane: [k for k, r in enumerate(requests) if r[0] == lane] for lane in range(LANES)}
     free_from = [0] * LANES
-    order = []
+    grants = [None] * len(requests)
     cycle = min(r[1] for r in requests)
-    masked = None
-    while any(queues.values()):
-        best = None
+    masked = set()
+    while any(waiting.values()):
+        best = {}
         for lane in range(LANES):
-            queue = queues[lane]
-            if not queue or queue[0][1] > cycle or lane == masked:
+            if not waiting[lane] or lane in masked:
                 continue
-            age = min(cycle - max(queue[0][1], free_from[lane]), AGE_LIMIT)
-            key = (age == AGE_LIMIT, weights[queue[0][2]] + (age >> shift), -lane)
-            if best is None or key > best[0]:
-                best = (key, lane)
-        masked = None
-        if best is not None:
-            lane = best[1]
-            order.append(queues[lane].pop(0))
+            _, arrival, class_id, target = requests[waiting[lane][0]]
+            if arrival > cycle:
+                continue
+            age = min(cycle - max(arrival, free_from[lane]), AGE_LIMIT)
+            key = (age == AGE_LIMIT, weights[class_id] + (age >> shift), -lane)
+            if target not in best or key > best[target][0]:
+                best[target] = (key, lane)
+        masked = set()
+        for _, lane in best.values():
+            grants[waiting[lane].pop(0)] = cycle
             free_from[lane] = cycle + 1
-            masked = lane
+            masked.add(lane)
         cycle += 1
-    return order
+    return grants
+
+
+def grant_order(requests, weights, shift):
+    """Order in which one bank or list pair grants requests (lane, arrival cycle,
+    class) that meet nothing else."""
+    cycles = stage_grants([(lane, arrival, class_id, 0) for lane, arrival, class_id in requests],
+                          weights, shift)
+    return [request for _, _, request in sorted(zip(cycles, range(len(requests)), requests))]
+
+
+# A lookup granted its header bank reaches its list arbiter four cycles later
+# (header grant at edge 4, list arbitration after edge 7).
+HEADER_TO_LIST = 4
+
+
+def lookup_order(requests, weights, shift):
+    """Order of the list grants of lookups (lane, arrival cycle, class, bank, pair).
+
+    Each lookup competes at its header bank and then at its list pair with the
+    class of its descriptor. List grants leave for the lane on a path of fixed
+    length, so this is also the order of the rewrites.
+    """
+    header = stage_grants([(lane, arrival, class_id, bank)
+                           for lane, arrival, class_id, bank, _ in requests], weights, shift)
+    listed = stage_grants([(lane, grant + HEADER_TO_LIST, class_id, pair)
+                           for (lane, _, class_id, _, pair), grant in zip(requests, header)],
+                          weights, shift)
+    return [request for _, _, request in sorted(zip(listed, range(len(requests)), requests))]
 
 
 def command_word(op, table=0, lane=0, index=0, mask=0):

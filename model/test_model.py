@@ -260,3 +260,21 @@ def test_grant_order():
     # a granted lane sits out the next cycle, and its next head starts at age 0
     order = m.grant_order([(0, 0, 3), (0, 0, 3), (1, 0, 0)], weights, 3)
     assert [r[0] for r in order] == [0, 1, 0]
+
+
+def test_stage_grants_mask_every_target():
+    weights = (1, 3, 5, 7)
+    # lane 1 wins bank 0 and lane 2 bank 1 at cycle 0; lane 1's next head sits
+    # out cycle 1 at both banks, so lane 0 takes bank 1 then
+    requests = [(1, 0, 3, 0), (2, 0, 0, 1), (1, 0, 3, 1), (0, 1, 0, 1)]
+    assert m.stage_grants(requests, weights, 2) == [0, 0, 2, 1]
+
+
+def test_lookup_order():
+    weights = (1, 3, 5, 7)
+    # Lane 2 loses header bank 1 to lane 0 and meets lane 3 at list pair 2, which
+    # was granted bank 0 a cycle later. Class 1 loses there and class 3 wins.
+    slow = [(0, 0, 3, 1, 2), (2, 0, 1, 1, 2), (3, 1, 2, 0, 2)]
+    assert [r[0] for r in m.lookup_order(slow, weights, 2)] == [0, 3, 2]
+    fast = [(0, 0, 3, 1, 2), (2, 0, 3, 1, 2), (3, 1, 2, 0, 2)]
+    assert [r[0] for r in m.lookup_order(fast, weights, 2)] == [0, 2, 3]
