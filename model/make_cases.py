@@ -414,7 +414,8 @@ class Pool:
 
 class OrderProbe:
     """Descriptors that meet at one header bank ("header") or one list pair ("list") and
-    nowhere else, with the order in which they must come out."""
+    nowhere else, or at both stages ("lookup"), with the order in which they must come
+    out."""
 
     def __init__(self, case, pool, templates):
         self.case = case
@@ -429,11 +430,15 @@ class OrderProbe:
             self.policies[key] = self.pool.add(bank=bank, pair=pair, templates=self.templates)
         return self.policies[key]
 
-    def run(self, stage, plan, weights, shift):
-        """plan maps a lane to (idle cycles before its first descriptor, its classes)."""
+    def lookup_policy(self, bank, pair, lane):
+        key = ("lookup", bank, pair, lane)
+        if key not in self.policies:
+            self.policies[key] = self.pool.add(bank=bank, pair=pair, templates=self.templates)
+        return self.policies[key]
+
+    def offer(self, policies, plan):
+        """Descriptors of each lane's policy as plan gives them, (lane, take, class) each."""
         case = self.case
-        place = case.rng.randrange(4)
-        policies = {lane: self.policy(stage, place, lane) for lane in plan}
         requests = []
         for lane, (start, classes) in plan.items():
             first = len(case.descriptors[lane])
@@ -445,15 +450,34 @@ class OrderProbe:
                                      traffic_class=traffic_class)
                 requests.append((lane, take, traffic_class))
             case.regions[lane] = (first, len(classes))
-        order = m.grant_order(requests, weights, shift)
-        base = min(take for _, take, _ in requests)
-        lanes = sum(lane << (2 * k) for k, (lane, _, _) in enumerate(order))
-        takes = sum((take - base) << (8 * k) for k, (_, take, _) in enumerate(order))
+        return requests
+
+    def check(self, order, plan):
+        case = self.case
+        base = min(take for _, take, _ in order)
+        lanes = sum(request[0] << (2 * k) for k, request in enumerate(order))
+        takes = sum((request[1] - base) << (8 * k) for k, request in enumerate(order))
         for lane, (_, classes) in plan.items():
             case.release((lane,), len(classes))
         case.hook(HOOK_ORDER, arg=len(order), data=m.words32(lanes, 8),
                   expect=m.words32(takes, 8))
         case.drain()
+
+    def run(self, stage, plan, weights, shift):
+        """plan maps a lane to (idle cycles before its first descriptor, its classes)."""
+        place = self.case.rng.randrange(4)
+        policies = {lane: self.policy(stage, place, lane) for lane in plan}
+        requests = self.offer(policies, plan)
+        self.check(m.grant_order(requests, weights, shift), plan)
+
+    def run_lookups(self, pair, banks, plan, weights, shift):
+        """All lanes read one list pair, each from its own header bank in banks."""
+        policies = {lane: self.lookup_policy(banks[lane], pair, lane) for lane in plan}
+        requests = self.offer(policies, plan)
+        lookups = [(lane, take, traffic_class, banks[lane], pair)
+                   for lane, take, traffic_class in requests]
+        order = m.lookup_order(lookups, weights, shift)
+        self.check([(lane, take, traffic_class) for lane, take, traffic_class, _, _ in order], plan)
 
 
 # runs
@@ -974,8 +998,8 @@ def ahb(seed):
 
 def arbitration(seed):
     """Class weights and waiting age at one header bank, starvation of the low class and of
-    the table port, grant order at one bank or pair, and a header change behind a busy pair
-    (design review R4)."""
+    the table port, grant order at one bank or pair and of lookups that meet at both, and a
+    header change behind a busy pair (design review R4)."""
     case = Case("arbitration", seed)
     rng = case.rng
     pool = Pool(case)
@@ -1082,6 +1106,36 @@ def arbitration(seed):
         case.wait(300)
         case.stop()
         case.drain(6000)
+
+    # A lookup that lost its header bank waited in a slot of its lane's request
+    # queue, and must reach its list pair with the class of its own descriptor.
+    # There it meets a lookup of a third lane, granted at another bank a cycle
+    # later, whose weight lies between those of the two classes that differ in
+    # class bit 1. Six in a row on each lane use each of the six slots once.
+    weights = (1, 3, 5, 7)
+    case.config(weights=weights, port_weight=1, shift=2)
+    between = {0: 1, 1: 2, 2: 1}
+    pair = rng.randrange(4)
+    for lane in range(LANES):
+        for k in range(6):
+            traffic_class = k % 3
+            blocker, rival = rng.sample([other for other in range(LANES) if other != lane], 2)
+            bank, rival_bank = rng.sample(range(4), 2)
+            banks = {lane: bank, blocker: bank, rival: rival_bank}
+            plan = {lane: (0, [traffic_class]), blocker: (0, [3]),
+                    rival: (1, [between[traffic_class]])}
+            probe.run_lookups(pair, banks, plan, weights, 2)
+
+    # all lanes on that list pair, from two header banks
+    for _ in range(8):
+        weights = tuple(rng.randrange(8) for _ in range(4))
+        shift = rng.randrange(4)
+        case.config(weights=weights, port_weight=rng.randrange(8), shift=shift)
+        two_banks = rng.sample(range(4), 2)
+        banks = {lane: rng.choice(two_banks) for lane in range(LANES)}
+        plan = {lane: (rng.randrange(3), [rng.randrange(4) for _ in range(rng.randrange(1, 5))])
+                for lane in range(LANES)}
+        probe.run_lookups(pair, banks, plan, weights, shift)
     return case
 
 
