@@ -189,3 +189,126 @@ What stays open
 - Whether release 1.2's five can show at the top's ports was not checked.
   That needs the whole chip flat, with both clocks and the table port's
   refusal of unknown operations, and no such proof was run.
+
+Tests for the policy's survivors
+--------------------------------
+
+Policy 27 inverts bit 9 of the entry as it is written into a slot of lane 2's
+request queue (``g_header_queue[2]``). That bit is class bit 1 of the copy of
+the class that rides with the row to the list stage, while the header arbiter
+ranks the request from a class register of its own. A slot is read only when
+the lookup has waited at its header bank, so the wrong class shows only at the
+list pair, and only when another lookup meets it there. The arbitration run's
+order probes met at one header bank or at one list pair, never at both, and
+the other runs check the order within each lane alone, which the mutant keeps.
+
+The arbitration run now ends with probes of lookups that meet at both stages
+(11e8bd4). In 24 of them a lookup of class 0, 1 or 2 loses its header bank to a
+class 3 lookup of another lane, waits one cycle in its queue and meets, at its
+list pair, a lookup of a third lane that was granted another bank a cycle
+later. With class weights 1, 3, 5 and 7, the third lane's class has a weight
+between those of the two classes that differ in bit 1 (class 1 for a lookup of
+class 0 or 2, class 2 for one of class 1), so the wrong class turns the order
+at the pair around. Every request moves its queue's write pointer, so six such
+probes in a row on a lane put its waiting lookup in each of the six slots once.
+Eight more probes send one to four lookups on every lane from two header banks
+to one list pair, with random weights, shifts and classes.
+
+The generator expects each order from ``lookup_order`` in the model, which
+applies the rank rule at every bank and pair, masks a granted lane at every
+arbiter of its stage in the next cycle, and starts the list arbitration four
+cycles after the header grant (edges 4 and 8 in "Partition interfaces",
+section Pipeline). The bench's order probe compares the lanes and take cycles
+of the rewrites as they come out, as it does for one stage, so the bench
+itself did not change. The run's first 806 operations and every other run are
+unchanged.
+
+Each slot's edit from ``main.toml`` fails the new arbitration run in the
+simulator at the probe that puts a lane 2 lookup in that slot, and passes the
+run of 2af876c. The unmutated RTL passes both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - first failing line of the arbitration run
+   * - policy 27, slot 0
+     - ``BENCH FAIL order probe: lanes and take cycles 0@0 2@0 3@1, expected
+       0@0 3@1 2@0`` at cycle 26031
+   * - slot 1
+     - ``... 3@0 0@1 2@0, expected 3@0 2@0 0@1`` at cycle 26057
+   * - slot 2
+     - ``... 3@0 2@0 1@1, expected 3@0 1@1 2@0`` at cycle 25927
+   * - slot 3
+     - ``... 0@0 2@0 3@1, expected 0@0 3@1 2@0`` at cycle 25953
+   * - slot 4
+     - ``... 1@0 0@1 2@0, expected 1@0 2@0 0@1`` at cycle 25979
+   * - slot 5
+     - ``... 3@0 2@0 0@1, expected 3@0 0@1 2@0`` at cycle 26005
+
+The sign-off mutants check of the policy (``--only mutants``) draws the same 30
+and 20 mutants on both trees. On a clean copy of 2af876c mutant 27 survives,
+and on 11e8bd4 the arbitration run catches it with the same line as slot 0, at
+cycle 26039 of the sign-off's bench. The six slot mutants now claim "different"
+in ``main.toml``, like the controls, and their rows left ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2af876c
+     - 11e8bd4
+   * - mutants caught, all
+     - 27 of 30 (90.0%)
+     - 28 of 30 (93.3%)
+   * - mutants caught, control
+     - 17 of 20 (85%)
+     - 17 of 20 (85%)
+   * - policy line and branch coverage
+     - 99.76% (413 of 414), 97.06% (132 of 136)
+     - the same
+   * - top line and branch coverage
+     - 99.5% and 98.3% (release 1.3)
+     - 99.52% (1028 of 1033), 98.26% (396 of 403)
+   * - arbitration run, simulated time
+     - 24 us
+     - 27 us
+   * - the eleven sign-off runs, one after another
+     - 4.2 to 5.7 s
+     - 4.2 to 5.9 s
+
+The run times come from one bench binary, alternating the two trees' cases
+three times on a machine shared with other jobs, so they spread more than they
+differ. The sign-off's own sum of the runs was 3.7 s on 2af876c and 5.4 s on
+11e8bd4 under a heavier load, against its 40 s. The top's coverage on 2af876c
+is the release figure and was not run again.
+
+Policy 23 and 2 can't be reached from the top, and stay with the proofs there.
+
+Policy 23 loads the header check bits from every operation with piece 0
+except STAGE. The policy's table bus is driven by the table controller alone,
+which sends a header entry as one STAGE of piece 0 and, in the next cycle, the
+WRITE. The WRITE also carries piece 0, because the piece counter returns to 0
+after the last piece, and the same 64-bit word, because the word comes from
+the command copy, which loads once a command. Under the mutant the WRITE
+itself loads the check bits from that word, an edge before the commit can
+come, so the bank is written with the same word. A list WRITE ends in the same
+way. Nothing can come between the STAGE and the WRITE: the controller runs
+one command from its copy to its acknowledge, and the AHB port answers DATA
+and CMD writes with ERROR while busy. A READ, SNAPSHOT or CONFIG does load
+other check bits under the mutant, but between commands they reach only the
+write data pins of the idle header macros, and the next header WRITE loads
+them again before its commit (CLEAR zeroes them in both designs). A core reset
+reaches the controller an edge before the policy and lasts at least 32
+cycles, so a STAGE that the policy's reset clears is never followed by its
+WRITE. After the reset the controller needs five edges to synchronize the
+request and send a STAGE, and the policy leaves its reset one edge after the
+controller.
+
+Policy 2 lets op 7 start a request as CLEAR does. At the top the bus op is
+STAGE or the controller's copy of CMD[2:0], taken when the AHB port raises
+its request, and the port raises it only for a CMD write with an op from 1 to
+5, a known table and a template index below 256. A CMD write of op 7 ends at
+once with result 3 and raises no request. The word stays in CMD, but the next
+command that raises a request replaces it in the same transfer, and CMD
+writes get ERROR until that command has ended.
