@@ -656,6 +656,28 @@ def updates(seed):
     case.wait(30)
     case.stop()
     case.drain()
+
+    # A template CLEAR writes the lane's staging register into every entry, so it
+    # must zero that register first. The clears at the start of this run meet it
+    # still zero from reset, so here each one follows a command that loads it: a
+    # WRITE, a READ of a written entry and a SNAPSHOT of the lane's counters.
+    for lane in range(LANES):
+        first, second = rng.sample(range(1, 255), 2)
+        case.write_template(lane, first, random_template(rng))
+        case.write_template(lane, second, random_template(rng))
+        case.clear(m.TABLE_TEMPLATE, lane)
+        for index in (0, second, 255):
+            case.read(m.TABLE_TEMPLATE, index, lane=lane)
+
+        case.write_template(lane, first, random_template(rng))
+        case.write_template(lane, second, random_template(rng))
+        case.read(m.TABLE_TEMPLATE, first, lane=lane)
+        case.clear(m.TABLE_TEMPLATE, lane)
+        case.read(m.TABLE_TEMPLATE, second, lane=lane)
+
+        case.snapshot(m.TABLE_TEMPLATE, lane)
+        case.clear(m.TABLE_TEMPLATE, lane)
+        case.read(m.TABLE_TEMPLATE, first, lane=lane)
     return case
 
 
