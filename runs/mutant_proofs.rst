@@ -189,3 +189,136 @@ What stays open
 - Whether release 1.2's five can show at the top's ports was not checked.
   That needs the whole chip flat, with both clocks and the table port's
   refusal of unknown operations, and no such proof was run.
+
+Tests for the lane's survivors
+------------------------------
+
+The sign-off mutants check on 2af876c left five mutants alive in the lane:
+20, 21, 90, 95 and 100, each proved different at the lane's ports above. We
+looked at each of them from the top's ports. Only lane 20 can show there, and
+the ``updates`` run now kills it.
+
+Lane 20 and the template clears
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A template CLEAR writes the lane's staging register into all 256 entries, so
+the CLEAR itself has to zero that register when it starts. Under lane 20 the
+register's clock gate stays shut for a CLEAR, and the table is filled with
+whatever the register held last. The bench's only template clears were the
+first template commands of ``updates``, right after power-up, when the
+register still held its reset value of zero. The mutant then wrote zeros, as
+the design does. The wider edit that inverts the whole match also stops every
+STAGE, so each WRITE stores a stale word, which is why that one failed four
+runs and the narrow one failed none.
+
+``updates`` now ends with three clears on each lane, each right after a
+command that loads the staging register: a WRITE, a READ of a written entry
+and a SNAPSHOT of the lane's counters. After each clear, READs of the cleared
+table (entries 0 and 255 and the written ones) are compared with the model,
+as every READ of the bench is. The 223 operations before them are unchanged.
+
+On a copy of the RTL with lane 20's edit, made by ``tests/mutants.py copy``,
+the run fails in the simulator at the first READ after the first clear on
+lane 0. The word read back is the template written just before the clear::
+
+    RDATA    00000000000000000000000000000000acd70cc62001222820015cc42001c998
+    expected 0000000000000000000000000000000000000000000000000000000000000000
+  BENCH FAIL command 00000012: RDATA differs from the model (test updates, cycle 24253, 24253.407 ns)
+
+We also generated the run with only the second clear, and with only the third
+one, from a copy of the generator that was not kept. Each fails on its own,
+with the entry that the READ had loaded and with the lane's counters
+(``...00000768``) in place of zero. The unmutated RTL passes all three
+versions.
+
+Survivors that the top can't reach
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The other four need an input sequence at the lane's ports that the top never
+produces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - mutant
+     - what the witness needs at the lane's ports
+     - why the top never does it
+   * - lane 21, 100
+     - Entry 7 (6) of the field store reloads from the descriptor register
+       while the write pointer rests on it. That only matters when the entry
+       still holds a descriptor in flight, that is with all ten entries in
+       use.
+     - The intake station has six credits. A credit comes back at the list
+       grant, and the descriptor that it lets in reaches the store at edge 13
+       of the older descriptor at the soonest, the same edge at which the
+       older one leaves it. So the store holds at most six entries, and the
+       entry under the write pointer is always free.
+   * - lane 90
+     - Op SNAPSHOT on the table bus in the CAPTURE cycle of a template READ,
+       so that the staging register takes the counters instead of the entry.
+     - The table controller sends one command at a time and holds the bus's
+       op still from the READ's operation cycle until the lane's
+       ``tbl_done``. The lane sees READ in its CAPTURE cycle.
+   * - lane 95
+     - ``tbl_rdata`` changes in cycles where ``tbl_rvalid`` is low. When
+       ``tbl_rvalid`` is high it carries the same word as the design.
+     - The table controller (and a south station on the way) registers
+       ``tbl_rdata`` together with ``tbl_rvalid`` and stores a word only with
+       its valid. Nothing else reads it.
+
+A probe bound into the testbench for this study, which was not kept since
+the sign-off bench may not reach inside the design, counted these conditions
+in all four lanes over the eleven sign-off runs in the simulator. The field
+store held at most 6 entries, no CAPTURE cycle had SNAPSHOT on the lane's bus,
+and no template CLEAR met a staging register that was not zero until the new
+clears. These four therefore need a proof at the top, flat from reset with
+both partitions and the table port, and they stay in ``signoff/pending``.
+
+Figures
+~~~~~~~
+
+The mutants and coverage figures are the sign-off's own (``signoff run
+signoff/hes_lane.toml --only mutants`` and ``--only coverage``, three jobs),
+on 2af876c and on 388d11e, which adds the clears. 2da04c4 changes only the
+mutant list and ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2af876c
+     - 388d11e
+   * - lane mutants caught, all
+     - 28 of 30
+     - 29 of 30
+   * - lane mutants caught, control logic
+     - 17 of 20
+     - 17 of 20
+   * - lane survivors
+     - 20, 21, 90, 95, 100
+     - 21, 90, 95, 100
+   * - lane coverage, lines and branches
+     - 100% (330 of 330), 99.28% (138 of 139)
+     - the same
+   * - top coverage, lines and branches
+     - 99.52% (1028 of 1033), 98.26% (396 of 403)
+     - the same
+   * - ``updates``, simulated time and CPU time
+     - 24 us, 0.22 to 0.33 s
+     - 31 us, 0.31 to 0.40 s
+   * - the eleven sign-off runs, CPU time
+     - 3.23 s and 3.66 s
+     - 3.35 s and 3.73 s
+
+The run times come from one build of the lane's sign-off bench, which ran the
+old and the new ``updates`` cases in turn, twice, on a machine shared with
+other runs. The sign-off bench check passed on 2da04c4 for the lane, the
+policy and the top, with its simulation figure at 5.6 s, 4.8 s and 3.1 s
+against the 40 s limit (3.8 s for the lane on 2af876c, at a lighter load).
+
+The lane's mutant proofs (``make mutant-proofs-hes_lane``) ran on 2da04c4. The
+base proof was equivalent in 3.0 s, lane 20 came out different in 10.3 s as
+its new claim says, lane 21, 100, 95 and 90 came out different and are listed
+as open, and the controls 6 and 97 came out different. The policy's proofs
+were not run.
