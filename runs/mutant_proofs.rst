@@ -193,10 +193,10 @@ What stays open
 Tests for the lane's survivors
 ------------------------------
 
-The sign-off mutants check on 2af876c left five mutants alive in the lane:
-20, 21, 90, 95 and 100, each proved different at the lane's ports above. We
-looked at each of them from the top's ports. Only lane 20 can show there, and
-the ``updates`` run now kills it.
+The sign-off mutants check on 2af876c left five mutants alive in the lane,
+numbered 20, 21, 90, 95 and 100 in its draw (the main's numbers above), each
+proved different at the lane's ports. We looked at each of them from the top's
+ports. Only lane 20 can show there, and the ``updates`` run now kills it.
 
 Lane 20 and the template clears
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -224,6 +224,9 @@ lane 0. The word read back is the template written just before the clear::
     RDATA    00000000000000000000000000000000acd70cc62001222820015cc42001c998
     expected 0000000000000000000000000000000000000000000000000000000000000000
   BENCH FAIL command 00000012: RDATA differs from the model (test updates, cycle 24253, 24253.407 ns)
+
+The sign-off mutants check on 388d11e catches lane 20 in ``test=updates``
+with the same line at cycle 24121 (its ``mutants/runs/20.log``).
 
 We also generated the run with only the second clear, and with only the third
 one, from a copy of the generator that was not kept. Each fails on its own,
@@ -310,6 +313,11 @@ mutant list and ``signoff/pending``.
    * - the eleven sign-off runs, CPU time
      - 3.23 s and 3.66 s
      - 3.35 s and 3.73 s
+
+The same check on 8dac819, whose cases are those of 388d11e, caught 30 of 30
+and 20 of 20 at the top and 27 of 30 and 17 of 20 in the policy, the policy's
+figures being those of 490d617 above. It was not run on the top or the policy
+at 2af876c.
 
 The run times come from one build of the lane's sign-off bench, which ran the
 old and the new ``updates`` cases in turn, twice, on a machine shared with
