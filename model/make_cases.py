@@ -17,6 +17,7 @@ OP_DRAIN = 3
 OP_WAIT = 4
 OP_HOOK = 5
 OP_STOP = 6
+OP_WINDOW = 7
 
 # flags of ops.hex
 FLAG_BUMP = 1
@@ -58,9 +59,11 @@ GAP_BOUND = 127 + 4 + 4
 # descriptors a lane needs to take its 16-bit counters past saturation
 SATURATING_COUNT = 65600
 
-# The idle run's wait after power-up and the bench's start, so that it lasts as long as
-# the workload at 1.0 GHz (about 11,490 ns).
-IDLE_CYCLES = 11380
+# The workload's power window in clk cycles, from its first descriptor taken to its last
+# rewrite beat, as its run prints it (FIGURE traffic_window_cycles): 1,200 descriptors a
+# lane at one every two cycles, and 17 cycles to the last beat. The windows of half_load
+# and idle have this length, so that the power report can compare the three loads.
+WINDOW_CYCLES = 2415
 
 
 def hexrow(value, bits):
@@ -208,6 +211,12 @@ class Case:
 
     def stop(self):
         self.op(OP_STOP)
+
+    def window(self, cycles=0, at_edge=False):
+        """The power window: from the next descriptor taken, or with at_edge from the edge at
+        which one could first be taken, for cycles cycles, or with none to the last rewrite
+        beat before the next drain ends."""
+        self.op(OP_WINDOW, arg=cycles, arg2=int(at_edge))
 
     def drain(self, limit=20000):
         self.op(OP_DRAIN, arg=limit)
@@ -458,8 +467,8 @@ class OrderProbe:
 
 # runs
 
-def conflict_free_traffic(case, gap, count):
-    """Each lane on a header bank and a list pair of its own, count descriptors a lane."""
+def conflict_free_tables(case, gap):
+    """Each lane on a header bank and a list pair of its own, with 256 descriptors a lane."""
     pool = Pool(case)
     templates = pool.templates_everywhere(4)
     for lane in range(LANES):
@@ -468,6 +477,13 @@ def conflict_free_traffic(case, gap, count):
         policies.append(pool.add(bank=lane, pair=lane, templates=templates,
                                  error=m.STATUS_OVERFLOW))
         case.add_descriptors(lane, policies, 256, gaps=(gap,))
+
+
+def conflict_free_traffic(case, gap, count, window):
+    """count descriptors a lane over the tables above, inside a power window of window cycles
+    (0: to the last rewrite beat)."""
+    conflict_free_tables(case, gap)
+    case.window(window)
     case.release(range(LANES), count)
     case.drain()
     case.snapshot(m.TABLE_HEADER)
@@ -480,25 +496,31 @@ def workload(seed):
     case = Case("workload", seed)
     case.params[PARAM_RATE_WINDOW] = 2000
     case.params[PARAM_RATE_SKIP] = 100
-    conflict_free_traffic(case, 0, 1200)
+    conflict_free_traffic(case, 0, 1200, 0)
     return case
 
 
 def half_load(seed):
-    """The workload at half its descriptor rate, over as many cycles of traffic, for power."""
+    """The workload at half its descriptor rate, in a window as long as the workload's, for power."""
     case = Case("half_load", seed)
     # Drawn from the workload's seed, so that the tables and descriptors are the workload's.
     case.rng = random.Random(f"workload:{seed}")
     # A port takes a descriptor at most every other cycle, so three idle cycles before
-    # each one halve the workload's rate, and 600 descriptors fill its 2400 cycles.
-    conflict_free_traffic(case, 3, 600)
+    # each one halve the workload's rate. 600 descriptors a lane end 2 cycles before
+    # the window does, and the bench fails if any falls outside it.
+    conflict_free_traffic(case, 3, 600, WINDOW_CYCLES)
     return case
 
 
 def idle(seed):
-    """Clocks running after reset with no descriptor and no table command, for power."""
+    """The workload's table set-up, then a window as long as the workload's with no descriptor, for power."""
     case = Case("idle", seed)
-    case.wait(IDLE_CYCLES)
+    case.rng = random.Random(f"workload:{seed}")
+    conflict_free_tables(case, 0)
+    # The descriptors are drawn only so that the tables come out as the workload's.
+    case.descriptors = [[] for _ in range(LANES)]
+    case.window(WINDOW_CYCLES, at_edge=True)
+    case.drain()
     return case
 
 
