@@ -7,7 +7,8 @@ they include, the core period that their modes pass to the constraints, the
 partitions' own runs that the top's levels check reads, and the bench period of
 the power workload. Everything else stands once, in signoff/LEVEL.common.toml.
 Both grades take the power check's case from the variable load, the workload unless
-a run is given -D load=NAME (make power-report runs idle and half_load this way).
+a run is given -D load=NAME (make power-report runs idle and half_load this way), and
+count its power over the traffic window that the case prints.
 
     python3 flow/grades.py            write the six configurations
     python3 flow/grades.py --check    fail if a configuration differs from what it writes
@@ -27,6 +28,11 @@ GRADES = {
     "_g1100": {"title": "1.1 GHz", "period": 909, "workload": "test=workload +test=$load +period_ns=0.909"},
 }
 
+# The power check counts activity from the edge that takes the first descriptor to the
+# edge of the last rewrite beat, which the bench prints as FIGURE lines. half_load and
+# idle print windows of the workload's length.
+WINDOW = 'from_ns = "traffic_start_ns"\nto_ns = "traffic_end_ns"'
+
 # Plusargs after a run's name come before the run's own and so take precedence: the
 # power check runs the case named by load with the workload run's other settings.
 LOAD = """
@@ -36,17 +42,22 @@ load = "workload"
 """
 
 
+def power_settings(suffix):
+    """The lines that each configuration holds under [power]."""
+    return f'workload = "{GRADES[suffix]["workload"]}"\n{WINDOW}'
+
+
 def configuration(level, suffix):
     grade = GRADES[suffix]
     body = (SIGNOFF / f"{level}.common.toml").read_text()
     body = body.replace("@CORE_PERIOD@", str(grade["period"])).replace("@GRADE@", suffix)
     if "@" in body.replace("@ASAP7", ""):
         sys.exit(f"{level}.common.toml: a placeholder is left after substitution")
-    line = f'workload = "{grade["workload"]}"'
+    settings = power_settings(suffix)
     if "\n[power]\n" in body:
-        body = body.replace("\n[power]\n", f"\n[power]\n{line}\n", 1)
+        body = body.replace("\n[power]\n", f"\n[power]\n{settings}\n", 1)
     else:
-        body += f"\n# the workload's activity at the grade's clock period\n[power]\n{line}\n"
+        body += f"\n# the workload's activity at the grade's clock period, over its traffic window\n[power]\n{settings}\n"
     body += LOAD
     head = [f"# {level} at the {grade['title']} grade. Written by flow/grades.py from",
             f"# signoff/{level}.common.toml: edit that file and run the script again.",

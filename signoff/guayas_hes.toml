@@ -133,6 +133,8 @@ reason = "an AHB-Lite slave needs only HTRANS[1] to tell a transfer from IDLE or
 # a 16 um pad feeds its strap at ten points 1.6 um apart.
 [power]
 workload = "test=workload +test=$load"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
 sources.VDD = [
   ["M9", 6.6, 14.8], ["M9", 6.6, 16.4], ["M9", 6.6, 18], ["M9", 6.6, 19.6],
   ["M9", 6.6, 21.2], ["M9", 6.6, 22.8], ["M9", 6.6, 24.4], ["M9", 6.6, 26],

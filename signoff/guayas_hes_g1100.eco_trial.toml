@@ -506,6 +506,8 @@ sources.VSS = [
 ]
 # end of the section written by flow/guayas_hes/bumps.py
 workload = "test=workload +test=$load +period_ns=0.909"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
 
 # the power check's case in tests/cases, the workload unless -D load=NAME is given
 [vars]

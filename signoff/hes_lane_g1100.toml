@@ -72,9 +72,11 @@ output_pct = [-0.3, 60]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# the workload's activity at the grade's clock period
+# the workload's activity at the grade's clock period, over its traffic window
 [power]
 workload = "test=workload +test=$load +period_ns=0.909"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
 
 # the power check's case in tests/cases, the workload unless -D load=NAME is given
 [vars]

@@ -71,12 +71,13 @@ def configuration(suffix):
         sys.exit(f"{main}: a hand-off view follows the macros")
     body = body[:start] + INTRO + FILES + FROZEN + "\n" + body[end:]
 
-    # bumps.py compares its section whole, so the workload stays under [power] past it
-    workload = f'workload = "{grade["workload"]}"'
-    if f"[power]\n{workload}\n" not in body or f"{BUMPS_END}\n" not in body:
+    # bumps.py compares its section whole, so the workload and its window stay under
+    # [power] past it
+    settings = grades.power_settings(suffix)
+    if f"[power]\n{settings}\n" not in body or f"{BUMPS_END}\n" not in body:
         sys.exit(f"{main}: the workload is not where flow/grades.py puts it")
-    body = body.replace(f"[power]\n{workload}\n", "[power]\n", 1)
-    body = body.replace(f"{BUMPS_END}\n", f"{BUMPS_END}\n{workload}\n", 1)
+    body = body.replace(f"[power]\n{settings}\n", "[power]\n", 1)
+    body = body.replace(f"{BUMPS_END}\n", f"{BUMPS_END}\n{settings}\n", 1)
     return body
 
 
