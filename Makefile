@@ -286,10 +286,12 @@ eco-signoff-g1100: eco-partition-check eco-config-check
 # Power report at both grades and three loads: the cases workload, half_load and idle of
 # tests/cases, each a power-only sign-off run of the level's own configuration with
 # -D load=NAME, into build/signoff/power.CONFIGURATION.LOAD, then the report of all
-# eighteen in build/power/. The top's runs count the partitions at the partitions' own
-# sign-off runs, which must be there. power-report-only writes the report again from
-# the runs that are there, and power-report-check runs it on small inputs of
-# tests/cases/power_report, where one gated clock net has no simulated activity.
+# eighteen in build/power/. Each run counts the traffic window that its case prints,
+# and the workload's runs also give the static drop at that power. The top's runs count
+# the partitions at the partitions' own sign-off runs, which must be there.
+# power-report-only writes the report again from the runs that are there, and
+# power-report-check runs it on small inputs of tests/cases/power_report, where one
+# gated clock net has no simulated activity.
 
 # the longest runs first
 POWER_CONFIGS := guayas_hes guayas_hes_g1100 hes_policy hes_policy_g1100 hes_lane hes_lane_g1100
@@ -312,7 +314,8 @@ power-runs: $(addprefix power-run-,$(POWER_RUNS))
 $(addprefix power-run-,$(POWER_RUNS)): power-run-%:
 	@mkdir -p build/signoff
 	@start=$$(date +%s); \
-	$(SIGNOFF) run signoff/$(basename $*).toml --only power -D load=$(subst .,,$(suffix $*)) \
+	$(SIGNOFF) run signoff/$(basename $*).toml --only power$(if $(filter %.workload,$*),$(comma)ir) \
+	  -D load=$(subst .,,$(suffix $*)) \
 	  -j $(POWER_CORES) --out build/signoff/power.$* > build/signoff/power.$*.log 2>&1; status=$$?; \
 	echo "power.$*: $$(tail -1 build/signoff/power.$*.log) ($$(( $$(date +%s) - start )) s)"; \
 	exit $$status
