@@ -291,7 +291,7 @@ eco-signoff-g1100: eco-partition-check eco-config-check
 # the partitions at the partitions' own sign-off runs, which must be there.
 # power-report-only writes the report again from the runs that are there, and
 # power-report-check runs it on small inputs of tests/cases/power_report, where one
-# gated clock net has no simulated activity.
+# gated clock net has no simulated activity and two runs have no window or a short one.
 
 # the longest runs first
 POWER_CONFIGS := guayas_hes guayas_hes_g1100 hes_policy hes_policy_g1100 hes_lane hes_lane_g1100
@@ -332,11 +332,15 @@ power-report-check:
 	@if python3 flow/power_report.py --runs $(POWER_CASES)/bad --runs $(POWER_CASES)/good \
 	  --partitions $(POWER_CASES)/good --pending $(POWER_CASES)/pending \
 	  --configs hes_lane hes_policy guayas_hes --loads workload idle --out $(CHECK_DIR)/power_report_bad.txt > $(CHECK_DIR)/power_report_bad.log 2>&1; then \
-	  echo "power-report-check: the report passed a gated clock net with no simulated activity"; exit 1; \
+	  echo "power-report-check: the report passed the bad runs"; exit 1; \
 	fi; \
 	grep '^FAIL' $(CHECK_DIR)/power_report_bad.log; \
-	grep -q '^FAIL gated net .* u_template.u_gate' $(CHECK_DIR)/power_report_bad.log || \
-	  { echo "power-report-check: the bad input failed, but not on its gated net"; exit 1; }; \
-	echo "power-report-check: PASS, the bad input fails on its gated net"
+	status=0; \
+	for expected in 'gated net .* u_template.u_gate' 'power.guayas_hes.idle: the run printed no window' \
+	  'power.hes_policy.workload: the window, .* is shorter than the traffic'; do \
+	  grep -q "^FAIL $$expected" $(CHECK_DIR)/power_report_bad.log || \
+	    { echo "power-report-check: the bad runs did not fail on: $$expected"; status=1; }; \
+	done; \
+	[ $$status -eq 0 ] && echo "power-report-check: PASS, the bad runs fail on their gated net, a missing window and a short one"
 
 TEST_STEPS += power-report-check

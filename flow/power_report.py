@@ -22,10 +22,15 @@ HEADINGS = {"locked": "locked", "macro": "macros", "clock": "clock", "register":
             "combinational": "comb.", "leakage": "leakage"}
 TOLERANCE_MW = 0.0005
 IDLE_SHARE = 0.5
+# the block's power on the workload, plan "Power recovery"
+BLOCK_TARGET_MW = {"": 75.0, "_g1100": 82.0}
+# The sign-off's note gives the window's start to six digits.
+START_TOLERANCE_NS = 0.1
 
 DEFINITIONS = """\
 Every figure is in mW at the typical corner, from the per-instance powers of the run
-(power/instances.tsv) with the activity of the case simulated on the final netlist.
+(power/instances.tsv) with the activity of the case simulated on the final netlist and
+counted over the traffic window that the case prints.
   locked     the locked macro power of the limits (power.macro_mw), which sign-off adds
              to each SRAM macro in every load
   macros     internal and switching power of the SRAM macros from their Liberty
@@ -39,6 +44,15 @@ Every figure is in mW at the typical corner, from the per-instance powers of the
   total      their sum. At the top, the partitions are left out: they count in their
              own levels' rows, and the run's power_mw holds them at their own sign-off
              runs' figures."""
+
+WINDOWS = """\
+Each run counts its activity from the clk edge of traffic_start_ns to that of
+traffic_end_ns, which its case prints. The workload's window runs from its first
+descriptor taken to its last rewrite beat, and half_load and idle keep theirs open for
+as many cycles. A run fails the report where it printed no window, where the power check
+did not count that window, where the window does not hold the traffic that it names
+(from its first descriptor taken to its last beat 1), or where the loads of one
+configuration differ in length by more than a cycle."""
 
 GATES = """\
 Every pin's activity is set from the simulation of the case (activity/activity.tcl of
@@ -96,6 +110,14 @@ def read_netlist(path):
     return cells, pins, loads
 
 
+def read_figures(path):
+    """The FIGURE lines that the case printed in the power check's simulation."""
+    figures = {}
+    for name, value in re.findall(r"^FIGURE (\w+) (\S+)\s*$", path.read_text(), re.M):
+        figures[name] = float(value)
+    return figures
+
+
 class Run:
     def __init__(self, config, load, folder, settings, failures):
         self.config, self.load, self.folder = config, load, folder
@@ -110,6 +132,8 @@ class Run:
                 return
             self.power_mw = self.report["figures"]["power_mw"]
             self.length_ns = self.report["figures"]["workload_ns"]
+            self.notes = check.get("notes", [])
+            self.ir = self.report["checks"].get("ir")
             # The run's plusargs come before its name's, so their first +test= is the case.
             total = next(item["text"] for item in check["items"] if item["name"] == "total")
             words = re.search(r" on the run (.*), mode ", total)[1].split()
@@ -136,6 +160,7 @@ class Run:
                                 for pin in (folder / "power" / "unannotated.txt").read_text().split()}
             self.activity = read_activity(folder / "activity" / "activity.tcl")
             self.cells, self.pins, self.loads = read_netlist(folder / "layout" / "final.v")
+            self.figures = read_figures(folder / "activity" / "run.log")
         except (OSError, KeyError, ValueError, TypeError, StopIteration) as error:
             failures.append(f"{self.name}: can't read the run in {folder}: {error}")
             return
@@ -185,6 +210,51 @@ class Run:
         if abs(self.total + outside - self.power_mw) > TOLERANCE_MW:
             failures.append(f"{self.name}: the groups add up to {self.total + outside:.4f} mW, "
                             f"the run's power_mw is {self.power_mw:.4f} mW")
+
+    def window(self, failures):
+        """The window's figures, or None where the run fails the window checks."""
+        figures = self.figures
+        if "traffic_start_ns" not in figures or "traffic_end_ns" not in figures:
+            failures.append(f"{self.name}: the run printed no window (FIGURE traffic_start_ns and traffic_end_ns)")
+            return None
+        start, end = figures["traffic_start_ns"], figures["traffic_end_ns"]
+        counted = next((re.match(r"activity is counted from (\S+) to (\S+) ns", note) for note in self.notes
+                        if note.startswith("activity is counted from")), None)
+        if counted is None or abs(float(counted[1]) - start) > START_TOLERANCE_NS \
+                or abs(self.length_ns - (end - start)) > 1e-6:
+            failures.append(f"{self.name}: the power check did not count the window {start:.3f} to {end:.3f} ns "
+                            f"that the run printed ({counted[0] if counted else 'it counted the whole run'})")
+            return None
+        if "traffic_window_cycles" not in figures or "traffic_descriptors" not in figures:
+            failures.append(f"{self.name}: the run printed no window length or descriptor count")
+            return None
+        descriptors = int(figures["traffic_descriptors"])
+        first, last = figures.get("traffic_first_take_ns"), figures.get("traffic_last_beat_ns")
+        if descriptors and (first is None or last is None):
+            failures.append(f"{self.name}: {descriptors} descriptors in the window, but no traffic span printed")
+            return None
+        if descriptors and (first < start or last > end):
+            failures.append(f"{self.name}: the window, {start:.3f} to {end:.3f} ns, is shorter than the traffic "
+                            f"it names, {first:.3f} to {last:.3f} ns")
+            return None
+        return {"start": start, "end": end, "cycles": int(figures["traffic_window_cycles"]),
+                "descriptors": descriptors, "first": first, "last": last}
+
+    def drops(self, failures):
+        """{net: (percent, mV)} of the run's IR check, or None where it has none."""
+        if self.ir is None:
+            return None
+        if self.ir.get("status") != "pass":
+            failures.append(f"{self.name}: the IR check did not pass ({self.ir.get('status')})")
+            return None
+        drops = {}
+        for item in self.ir["items"]:
+            match = re.match(r"([\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV", item["text"])
+            if not item["name"].startswith("drop/") or not match:
+                failures.append(f"{self.name}: unread IR item {item['name']}: {item['text']}")
+                return None
+            drops[item["name"].removeprefix("drop/")] = (float(match[1]), float(match[2]), float(match[3]))
+        return drops
 
     # The kit's integrated clock gates are its ICG cells, with the output GCLK.
     def gates(self):
@@ -254,10 +324,25 @@ def main():
     parser.add_argument("--loads", nargs="+", default=list(LOADS))
     parser.add_argument("--out", help="file for the report, which is printed too")
     parser.add_argument("--pending", default=str(ROOT / "signoff" / "pending"),
-                        help="list of open items, where a missed idle target may stand (signoff/pending)")
+                        help="list of open items, where a missed target may stand (signoff/pending)")
     args = parser.parse_args()
     folders = args.runs or [str(ROOT / "build" / "signoff")]
     failures = []
+
+    pending = set()
+    pending_file = Path(args.pending)
+    if pending_file.exists():
+        for line in pending_file.read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                pending.add(line.split()[0])
+
+    def judge(key, missed, text):
+        """A missed target fails unless signoff/pending lists it, and a met one fails if it does."""
+        if missed and key not in pending:
+            failures.append(f"{text}, and {key} is not in {args.pending}")
+        elif not missed and key in pending:
+            failures.append(f"{key} stands in {args.pending}, but the target is met: remove the row")
+        return ("missed, pending" if key in pending else "missed") if missed else "met"
 
     # runs
     runs = {}
@@ -275,7 +360,32 @@ def main():
 
     lines = ["Guayas-HES power report", "=======================", "", DEFINITIONS, ""]
 
+    # windows
+    rows = []
+    for config in args.configs:
+        lengths = {}
+        for load in args.loads:
+            run = runs.get((config, load))
+            window = run.window(failures) if run else None
+            if window is None:
+                rows.append([config, load, *["-"] * 7])
+                continue
+            lengths[load] = window["cycles"]
+            rate = 1000 * window["descriptors"] / window["cycles"] if window["cycles"] else 0.0
+            rows.append([config, load, f"{window['start']:.3f}", f"{window['end']:.3f}", str(window["cycles"]),
+                         str(window["descriptors"]), f"{rate:.0f}",
+                         "-" if window["first"] is None else f"{window['first']:.3f}",
+                         "-" if window["last"] is None else f"{window['last']:.3f}"])
+        if lengths and max(lengths.values()) - min(lengths.values()) > 1:
+            failures.append(f"{config}: the loads' windows differ by more than a cycle: "
+                            + ", ".join(f"{load} {cycles}" for load, cycles in lengths.items()))
+    lines += ["Traffic windows", "---------------", "", WINDOWS, ""]
+    lines += table(["configuration", "load", "start ns", "end ns", "cycles", "descriptors", "per 1,000 cycles",
+                    "first taken ns", "last beat ns"], rows)
+    lines.append("")
+
     # figures by grade
+    blocks = []
     for grade, title in GRADES.items():
         configs = [level + grade for level in LEVELS if level + grade in args.configs]
         if not configs:
@@ -301,19 +411,26 @@ def main():
             block = {group: run.groups[group] + sum(run.counts[cell] * part.groups[group] for cell, part in parts.items())
                      for group in GROUPS}
             rows.append(["block", load, *(f"{block[group]:.3f}" for group in GROUPS), f"{sum(block.values()):.3f}", ""])
+            if load == "workload":
+                blocks.append([title, f"{sum(block.values()):.3f}", f"{BLOCK_TARGET_MW[grade]:.0f}",
+                               judge(f"{top}_power_block", sum(block.values()) > BLOCK_TARGET_MW[grade],
+                                     f"{top}: block power {sum(block.values()):.3f} mW over {BLOCK_TARGET_MW[grade]} mW")])
         header = ["level", "load", *(HEADINGS[group] for group in GROUPS), "total", "power_mw"]
         lines += [f"Power at {title}", "-" * len(f"Power at {title}"), ""]
         lines += table(header, rows)
         lines += ["", "power_mw is the run's own figure. The block is the sum of four lanes, the",
                   "policy and the top's own cells, each at the same load.", ""]
 
-    # idle target: a miss fails the report unless signoff/pending lists it
-    pending = set()
-    pending_file = Path(args.pending)
-    if pending_file.exists():
-        for line in pending_file.read_text().splitlines():
-            if line.strip() and not line.startswith("#"):
-                pending.add(line.split()[0])
+    # block target
+    if blocks:
+        lines += ["Block target", "------------", "",
+                  "The block's power on the workload, the sum of four lanes, the policy and the top's",
+                  "own cells, must be at most the plan's target at each grade. A miss fails the report",
+                  "unless signoff/pending lists guayas_hes_power_block (guayas_hes_g1100_power_block).", ""]
+        lines += table(["grade", "block", "target", "verdict"], blocks)
+        lines.append("")
+
+    # idle target
     if "idle" in args.loads and "workload" in args.loads:
         rows = []
         for config in args.configs:
@@ -323,13 +440,8 @@ def main():
             spare = idle.total - idle.groups["locked"]
             full = busy.total - busy.groups["locked"]
             share = spare / full if full > 0 else float("inf")
-            verdict = "met"
-            if share > IDLE_SHARE:
-                key = f"{config}_power_idle_share"
-                verdict = "missed, pending" if key in pending else "missed"
-                if key not in pending:
-                    failures.append(f"{config}: idle share {share:.2f} over {IDLE_SHARE}, "
-                                    f"and {key} is not in {args.pending}")
+            verdict = judge(f"{config}_power_idle_share", share > IDLE_SHARE,
+                            f"{config}: idle share {share:.2f} over {IDLE_SHARE}")
             rows.append([config, f"{idle.groups['locked']:.3f}", f"{spare:.3f}", f"{full:.3f}",
                          f"{share:.2f}", verdict])
         lines += ["Idle target", "-----------", "",
@@ -337,6 +449,22 @@ def main():
                   "its workload figure less the same. A miss fails the report unless",
                   "signoff/pending lists CONFIGURATION_power_idle_share.", ""]
         lines += table(["configuration", "locked", "idle less locked", "workload less locked", "share", "target"], rows)
+        lines.append("")
+
+    # static drop at the window's power
+    rows = []
+    for config in args.configs:
+        for load in args.loads:
+            run = runs.get((config, load))
+            drops = run.drops(failures) if run else None
+            if drops:
+                rows.append([config, load, *(f"{drops[net][0]:.3f} ({drops[net][2]:.2f} mV)" if net in drops else "-"
+                                             for net in ("VDD", "VSS")), f"{max(drop[1] for drop in drops.values()):g}"])
+    if rows:
+        lines += ["Static drop", "-----------", "",
+                  "The IR check of the runs that have one, in % of the supply, at the power of the window.",
+                  "The top's runs count each partition at the power of its own sign-off run.", ""]
+        lines += table(["configuration", "load", "VDD %", "VSS %", "limit %"], rows)
         lines.append("")
 
     # gated clock nets
@@ -379,7 +507,7 @@ def main():
     # runs
     lines += ["Runs", "----", ""]
     for (config, load), run in runs.items():
-        lines.append(f"{run.folder}: {run.case}, {run.length_ns:.0f} ns, "
+        lines.append(f"{run.folder}: {run.case}, {run.length_ns:.1f} ns counted, "
                      f"{len(run.unannotated)} pins without simulated activity")
     lines.append("")
 

@@ -5,7 +5,15 @@ import json
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
-LENGTH_NS = {"workload": 11486.0, "idle": 11488.0}
+RUN_NS = {"workload": 11486.0, "idle": 11488.0}
+
+# the window that each case prints, as the bench prints it at 1.0 GHz
+WINDOWS = {
+    "workload": {"traffic_start_ns": 8741.5, "traffic_end_ns": 11156.5, "traffic_window_cycles": 2415,
+                 "traffic_descriptors": 4800, "traffic_first_take_ns": 8741.5, "traffic_last_beat_ns": 11156.5},
+    "idle": {"traffic_start_ns": 8741.5, "traffic_end_ns": 11156.5, "traffic_window_cycles": 2415,
+             "traffic_descriptors": 0},
+}
 LOCKED_MW = {"hes_lane": 2.0, "hes_policy": 3.2}
 
 LANE_NETLIST = """module hes_lane (clk,
@@ -227,19 +235,34 @@ def instances(rows, load):
     return text, total * 1e3
 
 
-def report(power_mw, load, inputs=None, notes=()):
+def report(power_mw, load, inputs=None, notes=(), window=None):
+    """A run's report.json; with a window, the power check counted it, as the sign-off notes."""
     run = "test=workload" if load is None else f"test=workload +test={load}"
+    notes = list(notes)
+    length = RUN_NS[load or "workload"]
+    if window:
+        start, end = window["traffic_start_ns"], window["traffic_end_ns"]
+        notes.append(f"activity is counted from {start:g} to {end:g} ns of the run's {length:g}")
+        length = end - start
     check = {"status": "pass",
              "items": [{"name": "annotated", "status": "pass", "text": "100 % (at least 95), of 40 pins"},
                        {"name": "total", "status": "pass",
                         "text": f"{power_mw:.4g} mW on the run {run}, mode func, corner TT"}],
-             "notes": list(notes)}
+             "notes": notes}
     data = {"name": "fixture", "verdict": "partial",
-            "figures": {"power_mw": power_mw, "workload_ns": LENGTH_NS[load or "workload"]},
+            "figures": {"power_mw": power_mw, "workload_ns": length},
             "checks": {"power": check}}
     if inputs:
         data["inputs"] = inputs
     return json.dumps(data, indent=1) + "\n"
+
+
+def bench_log(load, window):
+    """The bench's output in the power check's simulation, with the window's FIGURE lines."""
+    lines = [f"test {load}, seed 1, clk period 1.000 ns"]
+    lines += [f"FIGURE {name} {value:.3f}" if isinstance(value, float) else f"FIGURE {name} {value}"
+              for name, value in (window or {}).items()]
+    return "\n".join(lines + ["BENCH PASS", "", "SIGNOFF clock clk 1.000000 11487", ""])
 
 
 def activity_script(pins):
@@ -257,13 +280,15 @@ def write(folder, files):
         path.write_text(text)
 
 
-def run_files(level, load, netlist, clocks, rows, extra_mw, inputs=None, notes=()):
+def run_files(level, load, netlist, clocks, rows, extra_mw, inputs=None, notes=(), window=None):
+    window = WINDOWS[load] if window is None else window
     table, total = instances(rows, load)
     power_mw = round(total + extra_mw, 9)
-    return power_mw, {"report.json": report(power_mw, load, inputs, notes),
+    return power_mw, {"report.json": report(power_mw, load, inputs, notes, window),
                       "power/instances.tsv": table, "power/unannotated.txt": "",
                       "power/clocks.log": "\n".join(clocks + ["SCRIPT FINISHED"]) + "\n",
                       "activity/activity.tcl": activity_script(ACTIVITY[level][load]),
+                      "activity/run.log": bench_log(load, window),
                       "layout/final.v": netlist}
 
 
@@ -274,7 +299,7 @@ def main():
     figures = {}
     for level, netlist, clocks, rows in (("hes_lane", LANE_NETLIST, LANE_CLOCKS, LANE_POWER),
                                          ("hes_policy", POLICY_NETLIST, POLICY_CLOCKS, POLICY_POWER)):
-        for load in LENGTH_NS:
+        for load in RUN_NS:
             figures[level, load], files = run_files(level, load, netlist, clocks, rows, LOCKED_MW[level])
             write(good / f"power.{level}.{load}", files)
 
@@ -288,7 +313,7 @@ def main():
     notes = [f"each {level} counts with the {figures[level, 'workload']:.4g} mW of its own run" for level in LOCKED_MW]
 
     # top
-    for load in LENGTH_NS:
+    for load in RUN_NS:
         _, files = run_files("guayas_hes", load, TOP_NETLIST, TOP_CLOCKS, TOP_POWER, partitions_mw, inputs, notes)
         write(good / f"power.guayas_hes.{load}", files)
 
@@ -301,6 +326,19 @@ def main():
         {pin: rate for pin, rate in ACTIVITY["hes_lane"]["idle"].items() if pin not in lost})
     files["power/unannotated.txt"] = "u_template\\.u_gate\\.u_cell/GCLK\nu_template\\.u_macro/clk\n"
     write(HERE / "bad" / "power.hes_lane.idle", files)
+
+    # The policy's workload run closes its window 6 ns before its last rewrite beat, as a
+    # case whose window length is too short for its traffic would.
+    short = WINDOWS["workload"] | {"traffic_end_ns": 11150.5, "traffic_window_cycles": 2409}
+    _, files = run_files("hes_policy", "workload", POLICY_NETLIST, POLICY_CLOCKS, POLICY_POWER,
+                         LOCKED_MW["hes_policy"], window=short)
+    write(HERE / "bad" / "power.hes_policy.workload", files)
+
+    # The top's idle run printed no window, and its power check counted the whole run, as
+    # with a case or a configuration of release 1.3.
+    _, files = run_files("guayas_hes", "idle", TOP_NETLIST, TOP_CLOCKS, TOP_POWER, partitions_mw, inputs, notes,
+                         window={})
+    write(HERE / "bad" / "power.guayas_hes.idle", files)
 
 
 if __name__ == "__main__":
