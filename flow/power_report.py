@@ -331,6 +331,7 @@ def main():
 
     pending = set()
     pending_file = Path(args.pending)
+    pending_name = pending_file.resolve().relative_to(ROOT) if pending_file.resolve().is_relative_to(ROOT) else pending_file
     if pending_file.exists():
         for line in pending_file.read_text().splitlines():
             if line.strip() and not line.startswith("#"):
@@ -339,9 +340,9 @@ def main():
     def judge(key, missed, text):
         """A missed target fails unless signoff/pending lists it, and a met one fails if it does."""
         if missed and key not in pending:
-            failures.append(f"{text}, and {key} is not in {args.pending}")
+            failures.append(f"{text}, and {key} is not in {pending_name}")
         elif not missed and key in pending:
-            failures.append(f"{key} stands in {args.pending}, but the target is met: remove the row")
+            failures.append(f"{key} stands in {pending_name}, but the target is met: remove the row")
         return ("missed, pending" if key in pending else "missed") if missed else "met"
 
     # runs
