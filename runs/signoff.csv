@@ -1,6 +1,12 @@
 name,figure,value
 guayas_hes,bench_headers_per_kcycle,2000
 guayas_hes,bench_latency_max_cycles,17
+guayas_hes,bench_traffic_descriptors,4800
+guayas_hes,bench_traffic_end_ns,11156.5
+guayas_hes,bench_traffic_first_take_ns,8741.5
+guayas_hes,bench_traffic_last_beat_ns,11156.5
+guayas_hes,bench_traffic_start_ns,8741.5
+guayas_hes,bench_traffic_window_cycles,2415
 guayas_hes,cell_area_um2,2398.35
 guayas_hes,core_area_um2,58743.7
 guayas_hes,die_area_um2,58882.8
@@ -9,7 +15,7 @@ guayas_hes,exceptions,8
 guayas_hes,hold_slack_ns,0.014265
 guayas_hes,max_delays_ns,1
 guayas_hes,period_ns,1
-guayas_hes,power_mw,51.9726
+guayas_hes,power_mw,55.6733
 guayas_hes,setup_slack_ns,0.115304
 guayas_hes,synth_cells,7475
 guayas_hes,timed_endpoints,17884
@@ -31,6 +37,12 @@ guayas_hes.eco_trial,timed_endpoints,17884
 guayas_hes.eco_trial,wire_length_um,290440
 guayas_hes_g1100,bench_headers_per_kcycle,2000
 guayas_hes_g1100,bench_latency_max_cycles,17
+guayas_hes_g1100,bench_traffic_descriptors,4800
+guayas_hes_g1100,bench_traffic_end_ns,11156.5
+guayas_hes_g1100,bench_traffic_first_take_ns,8741.5
+guayas_hes_g1100,bench_traffic_last_beat_ns,11156.5
+guayas_hes_g1100,bench_traffic_start_ns,8741.5
+guayas_hes_g1100,bench_traffic_window_cycles,2415
 guayas_hes_g1100,cell_area_um2,2398.35
 guayas_hes_g1100,core_area_um2,58743.7
 guayas_hes_g1100,die_area_um2,58882.8
@@ -39,7 +51,7 @@ guayas_hes_g1100,exceptions,8
 guayas_hes_g1100,hold_slack_ns,0.014265
 guayas_hes_g1100,max_delays_ns,0.909
 guayas_hes_g1100,period_ns,0.909
-guayas_hes_g1100,power_mw,56.1933
+guayas_hes_g1100,power_mw,60.3413
 guayas_hes_g1100,setup_slack_ns,0.040898
 guayas_hes_g1100,synth_cells,7475
 guayas_hes_g1100,timed_endpoints,17884
@@ -61,6 +73,12 @@ guayas_hes_g1100.eco_trial,timed_endpoints,17884
 guayas_hes_g1100.eco_trial,wire_length_um,290440
 hes_lane,bench_headers_per_kcycle,2000
 hes_lane,bench_latency_max_cycles,17
+hes_lane,bench_traffic_descriptors,4800
+hes_lane,bench_traffic_end_ns,11156.5
+hes_lane,bench_traffic_first_take_ns,8741.5
+hes_lane,bench_traffic_last_beat_ns,11156.5
+hes_lane,bench_traffic_start_ns,8741.5
+hes_lane,bench_traffic_window_cycles,2415
 hes_lane,cell_area_um2,1684.08
 hes_lane,core_area_um2,4453.78
 hes_lane,die_area_um2,4505.57
@@ -68,13 +86,19 @@ hes_lane,excepted_endpoints,0
 hes_lane,exceptions,2
 hes_lane,hold_slack_ns,0.01369
 hes_lane,period_ns,1
-hes_lane,power_mw,4.30242
+hes_lane,power_mw,8.08369
 hes_lane,setup_slack_ns,0.128582
 hes_lane,synth_cells,7205
 hes_lane,timed_endpoints,11860
 hes_lane,wire_length_um,63644
 hes_lane_g1100,bench_headers_per_kcycle,2000
 hes_lane_g1100,bench_latency_max_cycles,17
+hes_lane_g1100,bench_traffic_descriptors,4800
+hes_lane_g1100,bench_traffic_end_ns,11156.5
+hes_lane_g1100,bench_traffic_first_take_ns,8741.5
+hes_lane_g1100,bench_traffic_last_beat_ns,11156.5
+hes_lane_g1100,bench_traffic_start_ns,8741.5
+hes_lane_g1100,bench_traffic_window_cycles,2415
 hes_lane_g1100,cell_area_um2,1684.08
 hes_lane_g1100,core_area_um2,4453.78
 hes_lane_g1100,die_area_um2,4505.57
@@ -82,13 +106,19 @@ hes_lane_g1100,excepted_endpoints,0
 hes_lane_g1100,exceptions,2
 hes_lane_g1100,hold_slack_ns,0.01369
 hes_lane_g1100,period_ns,0.909
-hes_lane_g1100,power_mw,4.64579
+hes_lane_g1100,power_mw,8.8715
 hes_lane_g1100,setup_slack_ns,0.081852
 hes_lane_g1100,synth_cells,7205
 hes_lane_g1100,timed_endpoints,11860
 hes_lane_g1100,wire_length_um,63644
 hes_policy,bench_headers_per_kcycle,2000
 hes_policy,bench_latency_max_cycles,17
+hes_policy,bench_traffic_descriptors,4800
+hes_policy,bench_traffic_end_ns,11156.5
+hes_policy,bench_traffic_first_take_ns,8741.5
+hes_policy,bench_traffic_last_beat_ns,11156.5
+hes_policy,bench_traffic_start_ns,8741.5
+hes_policy,bench_traffic_window_cycles,2415
 hes_policy,cell_area_um2,3524.63
 hes_policy,core_area_um2,20944.3
 hes_policy,die_area_um2,21117.4
@@ -96,13 +126,19 @@ hes_policy,excepted_endpoints,0
 hes_policy,exceptions,2
 hes_policy,hold_slack_ns,0.015856
 hes_policy,period_ns,1
-hes_policy,power_mw,30.4099
+hes_policy,power_mw,49.829
 hes_policy,setup_slack_ns,0.073579
 hes_policy,synth_cells,17733
 hes_policy,timed_endpoints,23006
 hes_policy,wire_length_um,422672
 hes_policy_g1100,bench_headers_per_kcycle,2000
 hes_policy_g1100,bench_latency_max_cycles,17
+hes_policy_g1100,bench_traffic_descriptors,4800
+hes_policy_g1100,bench_traffic_end_ns,11156.5
+hes_policy_g1100,bench_traffic_first_take_ns,8741.5
+hes_policy_g1100,bench_traffic_last_beat_ns,11156.5
+hes_policy_g1100,bench_traffic_start_ns,8741.5
+hes_policy_g1100,bench_traffic_window_cycles,2415
 hes_policy_g1100,cell_area_um2,3524.63
 hes_policy_g1100,core_area_um2,20944.3
 hes_policy_g1100,die_area_um2,21117.4
@@ -110,7 +146,7 @@ hes_policy_g1100,excepted_endpoints,0
 hes_policy_g1100,exceptions,2
 hes_policy_g1100,hold_slack_ns,0.015856
 hes_policy_g1100,period_ns,0.909
-hes_policy_g1100,power_mw,32.9225
+hes_policy_g1100,power_mw,54.6241
 hes_policy_g1100,setup_slack_ns,0.021262
 hes_policy_g1100,synth_cells,17733
 hes_policy_g1100,timed_endpoints,23006
