@@ -478,3 +478,17 @@ reached; area is standard-cell area in um2 as the run reports it.
      - not read
      - 0
      - lane 1,684, policy 3,525, top 2,398
+   * - power over the traffic window on the release 1.3 layouts, eighteen
+       power runs and the record of every level ("Power at the sustained
+       rate")
+     - de4a2aa
+     - all six configurations
+     - power and IR checks of the routed layouts, no layout rebuilt; block
+       90.22 and 98.95 mW against 75 and 82 mW, in ``signoff/pending``;
+       worst drop 0.99% in the policy at 1.1 GHz
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - not read
