@@ -484,16 +484,24 @@ every 40 um.
 
 The block keeps its static IR drop within 3% per rail from the bumps to its
 cells: 2.0% in the top's grid and 1.0% inside each partition. The drop up to
-the bumps is the chip's. The power below is what the sign-off runs read on the
-testbench's workload (``test=workload``, 2,000 descriptors per 1,000 cycles),
-at the typical corner (TT, 0.7 V, 25 C), with the activity of every pin from
-that simulation, the outputs of the clock gates included. Each SRAM counts with
-the fixed power given in Speed grades on top of its Liberty power, in the power
-and in the drop alike. The drop analysis feeds that power from the bump rows
-above, and takes each partition's power at the supply pins of its LEF view,
-spread along its straps (see Hand-off views).
+the bumps is the chip's.
 
-.. list-table:: Power and static IR drop on the workload
+The power below is the block's at the sustained rate, at the typical corner
+(TT, 0.7 V, 25 C). The sign-off runs count the activity of every pin, the
+outputs of the clock gates included, over the traffic window of the
+testbench's workload (``test=workload``). The window runs from the first
+descriptor taken to the last rewrite beat, 2,415 cycles with 4,800
+descriptors, which is the full rate of 2,000 per 1,000 cycles on all four
+lanes. The table set-up over the AHB port before it is left out. Release 1.3
+gave 51.97 mW at 1.0 GHz and 56.19 mW at 1.1 GHz, but those were averages over
+the whole run from power-up, of which about four fifths is table set-up, and
+not the power while traffic runs. Each SRAM counts with the fixed power given
+in Speed grades on top of its Liberty power, in the power and in the drop
+alike. The drop analysis feeds that power from the bump rows above, and takes
+each partition's power at the supply pins of its LEF view, spread along its
+straps (see Hand-off views).
+
+.. list-table:: Power and static IR drop at the sustained rate
    :header-rows: 1
 
    * - level
@@ -503,36 +511,39 @@ spread along its straps (see Hand-off views).
      - drop at 1.1 GHz
      - drop limit
    * - ``hes_lane``, each of four copies
-     - 4.30
-     - 4.65
-     - 0.19%
-     - 0.21%
+     - 8.08
+     - 8.87
+     - 0.24%
+     - 0.26%
      - 1.0%
    * - ``hes_policy``
-     - 30.41
-     - 32.92
-     - 0.33%
-     - 0.36%
+     - 49.83
+     - 54.62
+     - 0.90%
+     - 0.99%
      - 1.0%
    * - ``guayas_hes``, whole block
-     - 51.97, of which 4.35 in the top's own cells
-     - 56.19, of which 4.69 in the top's own cells
-     - 0.40% VDD, 0.27% VSS
-     - 0.43% VDD, 0.29% VSS
+     - 90.22, of which 8.05 in the top's own cells
+     - 98.95, of which 8.84 in the top's own cells
+     - 0.52% VDD, 0.41% VSS
+     - 0.57% VDD, 0.45% VSS
      - 2.0% in the top's grid
 
-Sign-off runs of the release 1.3 record run of commit 5a3dbd8 (``make signoff
-SIGNOFF_FLAGS=--record``), ``hes_lane``, ``hes_policy`` and ``guayas_hes`` at
-1.0 GHz and their ``_g1100`` configurations at 1.1 GHz. The top's own cells are
-from the power report of the same run.
+Power-only and IR runs of the sign-off on the release 1.3 layouts, with the
+configurations of commit de4a2aa (``make power-report``, run record "Power at
+the sustained rate"). The block is the sum of four lanes, the policy and the
+top's own cells. The top's drop counts each partition at its release 1.3
+sign-off figure, which is the whole-run average (4.30 and 30.41 mW at
+1.0 GHz), so at the sustained rate it is somewhat higher than given here.
 
 The power falls with the load, as the SRAMs' clocks stop with their accesses
-and the logic stops switching. At half load the descriptor rate is half the
-workload's, with the same tables, and at idle the clocks run with no descriptor
-and no table command. Each figure is the sum of four lanes, the policy and the
+and the logic stops switching. Each load is a window of the same 2,415
+cycles. At half load the descriptor rate is half the workload's, with the same
+tables, and at idle the tables are loaded as for the workload and no
+descriptor comes. Each figure is the sum of four lanes, the policy and the
 top's own cells, each run at that load.
 
-.. list-table:: Power of the block by group and load (mW)
+.. list-table:: Power of the block by group and load at the sustained rate (mW)
    :header-rows: 1
 
    * - group
@@ -550,56 +561,57 @@ top's own cells, each run at that load.
      - 31.68
      - 31.68
    * - SRAMs, Liberty power
-     - 4.91
-     - 2.48
+     - 23.12
+     - 11.56
      - 0.00
-     - 5.06
-     - 2.56
+     - 25.41
+     - 12.70
      - 0.00
    * - clock network and gates
-     - 4.96
-     - 4.65
-     - 4.33
-     - 5.40
-     - 5.08
-     - 4.75
+     - 7.21
+     - 5.76
+     - 4.29
+     - 7.92
+     - 6.32
+     - 4.71
    * - registers
-     - 8.33
-     - 7.19
-     - 6.11
-     - 9.00
-     - 7.82
-     - 6.72
+     - 16.48
+     - 11.24
+     - 6.05
+     - 18.11
+     - 12.34
+     - 6.65
    * - other logic
-     - 2.77
-     - 1.49
+     - 12.42
+     - 6.31
      - 0.00
-     - 2.86
-     - 1.53
+     - 13.65
+     - 6.94
      - 0.00
    * - leakage
-     - 2.20
-     - 2.20
+     - 2.19
+     - 2.19
      - 2.21
-     - 2.20
-     - 2.20
+     - 2.19
+     - 2.19
      - 2.21
    * - total
-     - 51.97
-     - 46.81
-     - 41.45
-     - 56.19
-     - 50.87
-     - 45.35
+     - 90.22
+     - 65.86
+     - 41.36
+     - 98.95
+     - 72.17
+     - 45.25
 
-Power report of the release 1.3 record run of commit 5a3dbd8 (``make
-power-report``, ``build/power/power_report.txt``).
+Power report of the same runs (``make power-report``,
+``build/power/power_report.txt``).
 
-At 51.97 mW and 0.7 V the block draws about 74 mA at 1.0 GHz, and at 56.19 mW
-about 80 mA at 1.1 GHz. More than half of it is the SRAMs' fixed power, and
-their Liberty is a typical view only, so every power and drop figure is an
-estimate. The figures hold with ``scan_en`` low, since ``scan_en`` opens every
-clock gate.
+At 90.22 mW and 0.7 V the block draws about 129 mA at 1.0 GHz while traffic
+runs at the full rate, and at 98.95 mW about 141 mA at 1.1 GHz. Both are over
+the block's targets of 75 and 82 mW, which stand open in this release. A third
+of it is the SRAMs' fixed power, and their Liberty is a typical view only, so
+every power and drop figure is an estimate. The figures hold with ``scan_en``
+low, since ``scan_en`` opens every clock gate.
 
 Two copies on the chip
 ----------------------

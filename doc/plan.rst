@@ -1053,8 +1053,74 @@ For IR analysis each 256x128 macro counts 2.0 mW and each 256x64 macro 1.2 mW.
 That is 2.0 mW in each lane, 20.8 mW in the policy and 28.8 mW in all. The
 1.1 GHz sign-off counts 2.2 and 1.32 mW, since the macros' power follows the
 clock, or 31.7 mW in all. Cell power comes from the activity of the
-testbench's workload run. The SRAM Liberty is typical-corner only, so every
-power and IR figure that includes the macros is an estimate.
+testbench's workload run over its traffic window (see Power). The SRAM Liberty
+is typical-corner only, so every power and IR figure that includes the macros
+is an estimate.
+
+Power
+-----
+
+The block's power targets are meant at the sustained rate of 2,000
+descriptors per 1,000 cycles, so power is measured over the traffic window of
+the workload run and not over the whole run. The window runs from the clk edge
+that takes the first descriptor on any lane to the edge at which the last
+beat 1 comes out. The bench prints the two edges as
+``FIGURE traffic_start_ns`` and ``FIGURE traffic_end_ns``, and every sign-off
+configuration names them in ``[power] from_ns`` and ``to_ns``. The power
+figure, the per-instance powers and the IR analysis of every level at both
+grades therefore count that window alone. The table set-up over the AHB port
+before it, about 9,100 of the run's 11,490 cycles, and the counter reads after
+it are left out. Release 1.3 counted the whole run from power-up, so its
+figures (51.97 mW at 1.0 GHz and 56.19 mW at 1.1 GHz) were whole-run averages
+and not the power at the sustained rate.
+
+Each level is measured at three loads. Each load is a case of the bench with a
+window of the same length, 2,415 cycles, which is the workload's 1,200
+descriptors a lane at one every two cycles and the 17 cycles to the last beat
+(``WINDOW_CYCLES`` in ``model/make_cases.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - case
+     - what the window holds
+   * - full
+     - ``workload``
+     - 4,800 descriptors over all lanes, one every two cycles on each lane
+   * - half
+     - ``half_load``
+     - the workload's tables and descriptors with three idle cycles before
+       each descriptor, 2,400 in all. The window opens at the first
+       descriptor taken, and the last beat comes two cycles before it closes.
+   * - idle
+     - ``idle``
+     - the workload's tables, loaded by the same commands, and no
+       descriptor. The window opens at the edge where the workload takes its
+       first descriptor.
+
+The bench fails a run whose traffic falls outside a window of set length, and
+the power report (``make power-report``) fails a run that printed no window,
+whose power check did not count that window, or whose window does not hold
+its traffic, and a level whose three windows differ by more than a cycle.
+Each load runs on each level's own configuration, and the block's figure for a
+load is four lanes, the policy and the top's own cells, each at that load.
+
+The targets stay as the power recovery set them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - value
+   * - block power on the workload
+     - at most 75 mW at 1.0 GHz and 82 mW at 1.1 GHz
+   * - idle power of each level
+     - its idle figure less its locked macro power at most half of its
+       workload figure less the same
+
+A miss fails the power report unless ``signoff/pending`` lists it with its
+figure and the groups that make it up.
 
 Spare cells
 -----------
@@ -1337,6 +1403,12 @@ differences listed in Speed grades.
    * - static IR drop
      - at most 3% per rail, 2.0% top and 1.0% in each partition
      - sign-off IR
+   * - block power on the workload, over its traffic window
+     - at most 75 mW at 1.0 GHz and 82 mW at 1.1 GHz
+     - power report
+   * - idle power of each level, less its locked macro power
+     - at most half of its workload figure less the same
+     - power report
    * - cells
      - at most twice the estimate at each level
      - sign-off
