@@ -241,7 +241,7 @@ class Run:
                 "descriptors": descriptors, "first": first, "last": last}
 
     def drops(self, failures):
-        """{net: (percent, mV)} of the run's IR check, or None where it has none."""
+        """{net: (percent, limit in percent, mV)} of the run's IR check, or None where it has none."""
         if self.ir is None:
             return None
         if self.ir.get("status") != "pass":
