@@ -9,6 +9,7 @@ include tools/pnr.mk
 -include tools/top.mk
 -include tools/equiv_release.mk
 -include tools/mutant_proofs.mk
+-include tools/vt_share.mk
 -include flow/ir_study.mk
 
 SIGNOFF ?= signoff
@@ -32,6 +33,9 @@ help:
 	@echo "make grade-check        both grades' configurations against their shared part"
 	@echo "make power-report       power of every level at both grades, at full, half and no load"
 	@echo "make ir-study           the top's drop against the partitions' view model, both grades"
+	@echo "make vt-stages          the Vt mix of every saved layout stage of each level"
+	@echo "make vt-revert-LEVEL    timing with one stage's SLVT cells given back their flavour"
+	@echo "make vt-repair-start-LEVEL  the paths that the repair of that stage starts from"
 	@echo "make synth-LEVEL, place-LEVEL, abstract-LEVEL, picture-LEVEL"
 	@echo "make signoff            every level rebuilt to GDS and signed off, partitions first"
 	@echo "make views-LEVEL        the views of one level in build/handoff, as committed in handoff/"
