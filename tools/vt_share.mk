@@ -49,18 +49,18 @@ vt-stages-$1:
 	done
 	set -o pipefail; python3 flow/vt_share.py stages $1 $(call vt_cells,$1) | tee $(VT_DIR)/$1/stages.txt
 
-# The runs read the routed database of build/pnr, as the layout flow left it. The top is
+# The runs read the routed database of build/pnr, as the layout flow left it, with
+# VT_CORES threads. The top is
 # timed against the partitions' own views (HANDOFF=1), as at sign-off, and its paths
 # through the listed cells against the views that the flow's repair saw. VT_REVERT_FROM_LEVEL
 # (a start pin) and VT_REVERT_ABOVE_LEVEL (a slack in ps) each add a list of the cells whose
 # worst path there starts at that pin, or has that slack.
-vt-revert-$1: private PNR_CORES = $(VT_CORES)
 vt-revert-$1: vt-stages-$1
 	@cmp $(call vt_results,$1)/6_final.odb $(call pnr_results,$1)/6_final.odb || \
 	  { echo "vt-revert-$1: the routed database of $(VT_BUILD) is not the one in build/pnr"; exit 1; }
 	set -o pipefail; python3 flow/vt_share.py revert $1 $(VT_REVERT_STAGE_$1) $(call vt_cells,$1) \
 	  --new $(VT_NEW_FLAVOUR) --out $(VT_DIR)/$1/reverted.txt | tee $(VT_DIR)/$1/reverted_share.txt
-	+$$(call pnr_run,$1,$(PNR_ROOT)/flow/vt_paths.tcl) RUN_LOG_NAME_STEM=6_8_vt_paths CORNERS=slow \
+	+$(call pnr_run,$1,$(PNR_ROOT)/flow/vt_paths.tcl) NUM_CORES=$(VT_CORES) RUN_LOG_NAME_STEM=6_8_vt_paths CORNERS=slow \
 	  VT_SWAPPED=$(abspath $(VT_DIR)/$1/reverted.txt) VT_PATHS=$(abspath $(VT_DIR)/$1/paths.txt) > /dev/null
 	set -o pipefail; python3 flow/vt_share.py paths $1 $(VT_DIR)/$1/paths.txt | tee $(VT_DIR)/$1/paths_summary.txt
 	$(if $(VT_REVERT_FROM_$1),set -o pipefail; python3 flow/vt_share.py revert $1 $(VT_REVERT_STAGE_$1) \
@@ -75,7 +75,7 @@ vt-revert-$1: vt-stages-$1
 	  list=$$$$([ $$$$variant = routed ] || echo $(abspath $(VT_DIR)/$1)/$$$$variant.txt); \
 	  for mode in func shift; do for period in $(VT_PERIODS); do for corner in slow fast; do \
 	    def=$$$$([ $$$$mode.$$$$period.$$$$corner = func.1000.slow ] && echo $(abspath $(VT_DIR)/$1)/$$$$variant.def); \
-	    $$(call pnr_run,$1,$(PNR_ROOT)/flow/vt_revert.tcl) HANDOFF=1 CORNERS=$$$$corner \
+	    $(call pnr_run,$1,$(PNR_ROOT)/flow/vt_revert.tcl) NUM_CORES=$(VT_CORES) HANDOFF=1 CORNERS=$$$$corner \
 	      RUN_LOG_NAME_STEM=6_8_vt_$$$${variant}_$$$${mode}_$$$${period}_$$$$corner CORE_PERIOD=$$$$period \
 	      VT_MODE=$$$$mode VT_VARIANT=$$$$variant VT_REVERT=$$$$list VT_DEF=$$$$def \
 	      VT_REPORT=$(abspath $(VT_DIR)/$1/timing.txt) > /dev/null || exit 1; \
@@ -85,11 +85,10 @@ vt-revert-$1: vt-stages-$1
 
 # The stage runs again on a copy of build/pnr/LEVEL up to its hook's repair, whose starting
 # paths it reports in its log.
-vt-repair-start-$1: private PNR_CORES = $(VT_CORES)
 vt-repair-start-$1:
 	@mkdir -p $(VT_DIR)/$1/work
 	rsync -a --delete --exclude '*.gds' $(call pnr_work,$1)/ $(abspath $(VT_DIR)/$1/work)/
-	+$$(call vt_stage_flow,$1) WORK_HOME=$(abspath $(VT_DIR)/$1/work) do-$(word 1,$(VT_REPAIR_$1)) \
+	+$(call vt_stage_flow,$1) NUM_CORES=$(VT_CORES) WORK_HOME=$(abspath $(VT_DIR)/$1/work) do-$(word 1,$(VT_REPAIR_$1)) \
 	  $(word 2,$(VT_REPAIR_$1))=$(PNR_ROOT)/flow/vt_repair_start.tcl VT_HOOK=$(PNR_ROOT)/$(word 3,$(VT_REPAIR_$1)) \
 	  VT_REPAIR_TO='$(VT_REPAIR_TO)' > $(VT_DIR)/$1/repair_start.log 2>&1 || { tail -5 $(VT_DIR)/$1/repair_start.log; exit 1; }
 	@sed -n '/^worst slack max/,/^wrote /p' $(VT_DIR)/$1/repair_start.log | grep -v '^wrote '
