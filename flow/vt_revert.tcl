@@ -22,7 +22,7 @@ if {[info exists ::env(VT_REVERT)] && $::env(VT_REVERT) ne ""} {
       fail "no instance $name"
     }
     if {[[$inst getMaster] getName] ne $now} {
-      fail "$name is a [[$inst getMaster] getName], not a $now"
+      fail "$name is [[$inst getMaster] getName], not $now"
     }
     if {[get_lib_cells -quiet */$wanted] eq ""} {
       fail "no library cell $wanted for $name"
