@@ -478,3 +478,27 @@ reached; area is standard-cell area in um2 as the run reports it.
      - not read
      - 0
      - lane 1,684, policy 3,525, top 2,398
+   * - lane with the SLVT cells of its clock tree stage given back, the
+       398 on the ``scan_en`` tree or all 440 ("SLVT share of release 1.3")
+     - layout of 5a3dbd8, scripts of 2db9ca5
+     - hes_lane, hes_lane_g1100
+     - sign-off slack and power checks only; SLVT 2.45% or 2.04% (6.39% as
+       routed)
+     - +128.6/+81.9 (398), +89.2/+52.8 (440)
+     - 0
+     - +13.7 (FF)
+     - not rerun
+     - not rerun
+     - not read
+   * - top with the SLVT cells of its global route stage given back, the
+       1,626 with 60 ps or more or all 1,698
+     - layout of 5a3dbd8, scripts of 2db9ca5
+     - guayas_hes, guayas_hes_g1100
+     - sign-off slack and power checks only; SLVT 5.83% or 5.45% (14.57% as
+       routed); all 1,698 fail the slack check at 1.1 GHz
+     - +115.3/+40.9 (1,626), +85.5/-5.5 (1,698)
+     - 0 (1,626), -5.5 at 1.1 GHz (1,698)
+     - +14.3 (FF)
+     - not rerun
+     - not rerun
+     - not read
