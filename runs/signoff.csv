@@ -15,7 +15,7 @@ guayas_hes,exceptions,8
 guayas_hes,hold_slack_ns,0.014265
 guayas_hes,max_delays_ns,1
 guayas_hes,period_ns,1
-guayas_hes,power_mw,55.6733
+guayas_hes,power_mw,90.2175
 guayas_hes,setup_slack_ns,0.115304
 guayas_hes,synth_cells,7475
 guayas_hes,timed_endpoints,17884
@@ -51,7 +51,7 @@ guayas_hes_g1100,exceptions,8
 guayas_hes_g1100,hold_slack_ns,0.014265
 guayas_hes_g1100,max_delays_ns,0.909
 guayas_hes_g1100,period_ns,0.909
-guayas_hes_g1100,power_mw,60.3413
+guayas_hes_g1100,power_mw,98.9457
 guayas_hes_g1100,setup_slack_ns,0.040898
 guayas_hes_g1100,synth_cells,7475
 guayas_hes_g1100,timed_endpoints,17884
