@@ -525,16 +525,15 @@ straps (see Hand-off views).
    * - ``guayas_hes``, whole block
      - 90.22, of which 8.05 in the top's own cells
      - 98.95, of which 8.84 in the top's own cells
-     - 0.52% VDD, 0.41% VSS
-     - 0.57% VDD, 0.45% VSS
+     - 0.56% VDD, 0.43% VSS
+     - 0.61% VDD, 0.48% VSS
      - 2.0% in the top's grid
 
 Power-only and IR runs of the sign-off on the release 1.3 layouts, with the
 configurations of commit de4a2aa (``make power-report``, run record "Power at
 the sustained rate"). The block is the sum of four lanes, the policy and the
-top's own cells. The top's drop counts each partition at its release 1.3
-sign-off figure, which is the whole-run average (4.30 and 30.41 mW at
-1.0 GHz), so at the sustained rate it is somewhat higher than given here.
+top's own cells. The top's drop is from its power and IR run with each
+partition at its own sign-off over the window (record commit 64ee1e6).
 
 The power falls with the load, as the SRAMs' clocks stop with their accesses
 and the logic stops switching. Each load is a window of the same 2,415

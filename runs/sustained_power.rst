@@ -185,17 +185,23 @@ Drop at the window's power
    * - ``guayas_hes``
      - 2.0%
      - 0.40% VDD, 0.27% VSS
-     - 0.518% VDD, 0.414% VSS
+     - 0.560% VDD, 0.434% VSS (0.518% and 0.414% with the partitions
+       at their 1.3 figures)
      - 0.43% VDD, 0.29% VSS
-     - 0.569% VDD, 0.453% VSS
+     - 0.615% VDD, 0.476% VSS (0.569% and 0.453%)
 
 Every drop stays inside its share, but the policy's is close to its 1.0% at
 1.1 GHz (0.990%, 6.93 mV at ``_18580_``, at 138.2, 129.3 um, near the
 policy's north-east corner). Over the whole run its worst cell was the root
-clock buffer at 0.36%. The top's drop counts each partition at the power of
-its own sign-off run, which is still the whole-run figure of release 1.3
-(4.302 and 30.41 mW at 1.0 GHz), so with the partitions at their window power
-the top's drop will be higher than the figure above.
+clock buffer at 0.36%. The top's drop of the eighteen runs counted each partition at the power of
+its own sign-off run, which was still the whole-run figure of release 1.3
+(4.302 and 30.41 mW at 1.0 GHz). Once the four partitions were signed off
+whole over the window (SIGNOFF PASS at both grades, 2026-12-26 14:14 to
+15:31 UTC on commit cd09789), the top's power and drop were run again with
+them (``signoff run signoff/guayas_hes.toml --only bench,power,ir --record``
+and the same at 1.1 GHz, the record commit 64ee1e6). The block then reads
+90.22 and 98.95 mW, the sum above, and the top's drop 0.560% VDD and 0.434%
+VSS at 1.0 GHz, 0.615% VDD and 0.476% VSS at 1.1 GHz, against its 2.0%.
 
 Checks of the window
 --------------------
