@@ -22,6 +22,12 @@ guayas_hes,timed_endpoints,17884
 guayas_hes,wire_length_um,292961
 guayas_hes.eco_trial,bench_headers_per_kcycle,2000
 guayas_hes.eco_trial,bench_latency_max_cycles,17
+guayas_hes.eco_trial,bench_traffic_descriptors,4800
+guayas_hes.eco_trial,bench_traffic_end_ns,11156.5
+guayas_hes.eco_trial,bench_traffic_first_take_ns,8741.5
+guayas_hes.eco_trial,bench_traffic_last_beat_ns,11156.5
+guayas_hes.eco_trial,bench_traffic_start_ns,8741.5
+guayas_hes.eco_trial,bench_traffic_window_cycles,2415
 guayas_hes.eco_trial,cell_area_um2,2364.25
 guayas_hes.eco_trial,core_area_um2,58743.7
 guayas_hes.eco_trial,die_area_um2,58882.8
@@ -30,7 +36,7 @@ guayas_hes.eco_trial,exceptions,8
 guayas_hes.eco_trial,hold_slack_ns,0.010159
 guayas_hes.eco_trial,max_delays_ns,1
 guayas_hes.eco_trial,period_ns,1
-guayas_hes.eco_trial,power_mw,51.9881
+guayas_hes.eco_trial,power_mw,90.1392
 guayas_hes.eco_trial,setup_slack_ns,0.101519
 guayas_hes.eco_trial,synth_cells,7475
 guayas_hes.eco_trial,timed_endpoints,17884
@@ -58,6 +64,12 @@ guayas_hes_g1100,timed_endpoints,17884
 guayas_hes_g1100,wire_length_um,292961
 guayas_hes_g1100.eco_trial,bench_headers_per_kcycle,2000
 guayas_hes_g1100.eco_trial,bench_latency_max_cycles,17
+guayas_hes_g1100.eco_trial,bench_traffic_descriptors,4800
+guayas_hes_g1100.eco_trial,bench_traffic_end_ns,11156.5
+guayas_hes_g1100.eco_trial,bench_traffic_first_take_ns,8741.5
+guayas_hes_g1100.eco_trial,bench_traffic_last_beat_ns,11156.5
+guayas_hes_g1100.eco_trial,bench_traffic_start_ns,8741.5
+guayas_hes_g1100.eco_trial,bench_traffic_window_cycles,2415
 guayas_hes_g1100.eco_trial,cell_area_um2,2364.25
 guayas_hes_g1100.eco_trial,core_area_um2,58743.7
 guayas_hes_g1100.eco_trial,die_area_um2,58882.8
@@ -66,7 +78,7 @@ guayas_hes_g1100.eco_trial,exceptions,8
 guayas_hes_g1100.eco_trial,hold_slack_ns,0.010159
 guayas_hes_g1100.eco_trial,max_delays_ns,0.909
 guayas_hes_g1100.eco_trial,period_ns,0.909
-guayas_hes_g1100.eco_trial,power_mw,56.2138
+guayas_hes_g1100.eco_trial,power_mw,98.8612
 guayas_hes_g1100.eco_trial,setup_slack_ns,0.010519
 guayas_hes_g1100.eco_trial,synth_cells,7475
 guayas_hes_g1100.eco_trial,timed_endpoints,17884
