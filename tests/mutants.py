@@ -25,12 +25,14 @@ def load(path):
             sys.exit(f"{path}: {mutant['name']}: the name must start with the level")
         if not mutant.get("edit"):
             sys.exit(f"{path}: {mutant['name']}: no edit")
+        if not isinstance(mutant.get("top", False), bool):
+            sys.exit(f"{path}: {mutant['name']}: top must be true or false")
     return {mutant["name"]: mutant for mutant in mutants}
 
 
 def names(args):
     for name, mutant in load(args.list).items():
-        if args.level in (None, mutant["level"]):
+        if args.level in (None, mutant["level"]) and (mutant.get("top", False) or not args.top):
             print(name)
 
 
@@ -92,6 +94,13 @@ def pending_keys(path):
 
 def check(args):
     mutants = load(args.list)
+    if args.top:
+        mutants = {name: mutant for name, mutant in mutants.items() if mutant.get("top", False)}
+    if args.names:
+        unknown = sorted(set(args.names) - set(mutants))
+        if unknown:
+            sys.exit(f"{args.list}: no mutant {' '.join(unknown)}")
+        mutants = {name: mutants[name] for name in args.names}
     pending = pending_keys(args.pending)
     # one line a proof: name, answer and seconds
     results = {}
@@ -104,11 +113,17 @@ def check(args):
         results[fields[0]] = (fields[1], fields[2])
 
     # Each level's unmutated design against its own netlist comes first, since no
-    # answer below means anything without it.
+    # answer below means anything without it. At the top, the one level is the top.
     failed = 0
     listed = 0
     rows = []
-    for level in sorted({mutant["level"] for mutant in mutants.values()}):
+    if args.names:
+        levels = []
+    elif args.top:
+        levels = ["guayas_hes"]
+    else:
+        levels = sorted({mutant["level"] for mutant in mutants.values()})
+    for level in levels:
         name = f"{level}_base"
         answer, seconds = results.get(name, ("missing", "-"))
         verdict = "as claimed" if answer == "equivalent" else "FAILED"
@@ -136,6 +151,60 @@ def check(args):
     return 1 if failed else 0
 
 
+EXPECTS = ("pass", "fail", "record")
+
+
+def load_tasks(path):
+    with open(path, "rb") as stream:
+        tasks = tomllib.load(stream)["task"]
+    names = [task["name"] for task in tasks]
+    duplicates = sorted({name for name in names if names.count(name) > 1})
+    if duplicates:
+        sys.exit(f"{path}: names given twice: {' '.join(duplicates)}")
+    for task in tasks:
+        if task["expect"] not in EXPECTS:
+            sys.exit(f"{path}: {task['name']}: expect must be one of {', '.join(EXPECTS)}")
+        if task.get("rename") and not task.get("tree"):
+            sys.exit(f"{path}: {task['name']}: rename needs tree = true")
+    return tasks
+
+
+def tasks(args):
+    for task in load_tasks(args.list):
+        print(task["name"], task["file"], task["task"], task["mutant"] if task.get("tree") else "-",
+              task.get("rename", "-"), task.get("timeout_s", args.timeout))
+
+
+def answers(args):
+    # one line a task: name, the status that SymbiYosys gave (PASS, FAIL, ERROR, ...) and seconds
+    runs = {}
+    for line in pathlib.Path(args.runs).read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 3:
+            runs[fields[0]] = (fields[1], int(fields[2]))
+
+    # A control that does not fail makes its mutant's proof worthless. A part that
+    # fails was proved on a block with free inputs, so it decides nothing at the
+    # block's ports, and the mutant stays undecided.
+    by_mutant = {}
+    for task in load_tasks(args.list):
+        by_mutant.setdefault(task["mutant"], []).append(task)
+    for mutant, parts in by_mutant.items():
+        status = {task["name"]: runs.get(task["name"], ("NONE", 0))[0] for task in parts}
+        seconds = sum(runs.get(task["name"], ("NONE", 0))[1] for task in parts)
+        claims = [task for task in parts if task["expect"] == "pass"]
+        controls = [task for task in parts if task["expect"] == "fail"]
+        if any(status[task["name"]] != "FAIL" for task in controls):
+            answer = "refused"
+        elif not claims:
+            answer = "different"
+        elif all(status[task["name"]] == "PASS" for task in claims):
+            answer = "equivalent"
+        else:
+            answer = "undecided"
+        print(mutant, answer, seconds)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     commands = parser.add_subparsers(dest="command", required=True)
@@ -143,6 +212,7 @@ def main():
     command = commands.add_parser("names")
     command.add_argument("list")
     command.add_argument("--level")
+    command.add_argument("--top", action="store_true", help="only the mutants marked for the top")
     command.set_defaults(run=names)
 
     command = commands.add_parser("copy")
@@ -153,10 +223,22 @@ def main():
     command.add_argument("files", nargs="+")
     command.set_defaults(run=copy)
 
+    command = commands.add_parser("tasks", help="the formal tasks, one a line")
+    command.add_argument("list")
+    command.add_argument("--timeout", type=int, default=3600)
+    command.set_defaults(run=tasks)
+
+    command = commands.add_parser("answers", help="each mutant's answer from its formal tasks")
+    command.add_argument("list")
+    command.add_argument("runs")
+    command.set_defaults(run=answers)
+
     command = commands.add_parser("check")
     command.add_argument("list")
     command.add_argument("results")
     command.add_argument("--pending", default="signoff/pending")
+    command.add_argument("--top", action="store_true", help="the proofs at the top, against guayas_hes_base")
+    command.add_argument("--names", nargs="+", help="only these mutants, with no base proof")
     command.set_defaults(run=check)
 
     args = parser.parse_args()
