@@ -28,6 +28,8 @@ help:
 	@echo "make equiv-release      each level's RTL against release 1.2's, equiv-release-LEVEL for one"
 	@echo "make mutants-LEVEL      sign-off mutants of one level"
 	@echo "make mutant-proofs      the listed mutants against the unmutated RTL, from reset"
+	@echo "make mutant-proofs-top  the mutants marked for the top against the unmutated top, flat"
+	@echo "make mutant-proofs-formal  the same mutants and the undecided ones with SymbiYosys, by parts"
 	@echo "make early-LEVEL        early sign-off of constraints and taps (LEVEL_g1100 at 1.1 GHz)"
 	@echo "make grade-check        both grades' configurations against their shared part"
 	@echo "make power-report       power of every level at both grades, at full, half and no load"
@@ -156,6 +158,39 @@ proof-gates:
 	  echo "proof-gates $$task: $$(grep -o 'DONE (.*)' $(GATE_PROOF_DIR)/$$task.log || echo 'no result')"; \
 	  [ $$result -eq 0 ] || { grep -E 'failed assertion|unreached cover|ERROR' $(GATE_PROOF_DIR)/$$task.log | head -3; status=1; }; \
 	done; exit $$status
+
+# The mutants that the equivalence checker leaves open, decided with SymbiYosys on the
+# blocks that tests/cases/mutants/formal.toml names, each part with a control that must
+# fail. A task with a tree gets the mutant's copy of the sources and the unmutated ones
+# in a folder of its own; the others read the sources in place. The answers are judged
+# against the list's claims and signoff/pending, as make mutant-proofs does.
+FORMAL_MUTANT_DIR ?= build/mutants/formal
+FORMAL_LIST := tests/cases/mutants/formal.toml
+formal_sources := rtl/hes_pkg.sv $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv rtl/policy/*.sv rtl/top/*.sv)) \
+  tb/cells/ICGx1_ASAP7_75t_R.sv
+
+.PHONY: mutant-proofs-formal
+mutant-proofs-formal:
+	@rm -rf $(FORMAL_MUTANT_DIR); mkdir -p $(FORMAL_MUTANT_DIR)
+	@python3 tests/mutants.py tasks $(FORMAL_LIST) > $(FORMAL_MUTANT_DIR)/tasks.txt
+	@while read name file task mutant rename timeout; do \
+	  work=$(abspath $(FORMAL_MUTANT_DIR))/$$name; folder=tests/formal; mkdir -p $$work; \
+	  if [ $$mutant != - ]; then \
+	    folder=$$work/in; mkdir -p $$folder/base; \
+	    cp tests/formal/$$file tests/formal/*_formal.sv $$folder/; \
+	    cp --parents $(formal_sources) $$folder/base/; \
+	    python3 tests/mutants.py copy $(MUTANT_LIST) $$mutant --root . --out $$folder/tree $(formal_sources) > /dev/null || exit 1; \
+	    if [ $$rename != - ]; then \
+	      sed 's/^module \([a-z_]*\)$$/module \1_mutant/' $$folder/tree/$$rename > $$folder/$$(basename $$rename .sv)_mutant.sv; \
+	    fi; \
+	  fi; \
+	  start=$$(date +%s); \
+	  (cd $$folder && timeout $$timeout sby -f -d $$work/run $$file $$task) > $$work/sby.log 2>&1 < /dev/null; \
+	  result=$$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' $$work/sby.log | tail -1); \
+	  echo "$$name $${result:-TIMEOUT} $$(( $$(date +%s) - start ))" | tee -a $(FORMAL_MUTANT_DIR)/runs.txt; \
+	done < $(FORMAL_MUTANT_DIR)/tasks.txt
+	@python3 tests/mutants.py answers $(FORMAL_LIST) $(FORMAL_MUTANT_DIR)/runs.txt > $(FORMAL_MUTANT_DIR)/results.txt
+	python3 tests/mutants.py check $(MUTANT_LIST) $(FORMAL_MUTANT_DIR)/results.txt --names $$(cut -d' ' -f1 $(FORMAL_MUTANT_DIR)/results.txt)
 
 # the top's bump feed points in its sign-off configuration, against their generator
 bump-check:
