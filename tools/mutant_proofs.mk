@@ -5,9 +5,27 @@ MUTANT_LIST ?= tests/cases/mutants/main.toml
 MUTANT_TREE ?= .
 MUTANT_DIR ?= build/mutants
 MUTANT_BUDGET_S ?= 900
+MUTANT_TOP_BUDGET_S ?= 1800
+MUTANT_THREADS ?= 4
 mutant_levels := hes_lane hes_policy
 mutant_rtl_hes_lane = $(MUTANT_TREE)/rtl/hes_pkg.sv $(sort $(wildcard $(MUTANT_TREE)/rtl/common/*.sv $(MUTANT_TREE)/rtl/lane/*.sv))
 mutant_rtl_hes_policy = $(MUTANT_TREE)/rtl/hes_pkg.sv $(sort $(wildcard $(MUTANT_TREE)/rtl/common/*.sv $(MUTANT_TREE)/rtl/policy/*.sv))
+mutant_rtl_guayas_hes = $(MUTANT_TREE)/rtl/hes_pkg.sv \
+  $(sort $(wildcard $(MUTANT_TREE)/rtl/common/*.sv $(MUTANT_TREE)/rtl/lane/*.sv $(MUTANT_TREE)/rtl/policy/*.sv $(MUTANT_TREE)/rtl/top/*.sv))
+
+# reset, clocks and budget of each level's proofs
+mutant_reset_hes_lane := {rst_n: 0}
+mutant_reset_hes_policy := {rst_n: 0}
+mutant_reset_guayas_hes := {rst_n: 0, hresetn: 0}
+mutant_reset_cycles_hes_lane := 2
+mutant_reset_cycles_hes_policy := 2
+mutant_reset_cycles_guayas_hes := 6
+mutant_clocks_hes_lane := 'clk'
+mutant_clocks_hes_policy := 'clk'
+mutant_clocks_guayas_hes := 'clk', 'hclk'
+mutant_budget_hes_lane = $(MUTANT_BUDGET_S)
+mutant_budget_hes_policy = $(MUTANT_BUDGET_S)
+mutant_budget_guayas_hes = $(MUTANT_TOP_BUDGET_S)
 
 # The golden is the mutated RTL and the candidate the netlist of the unmutated RTL, since
 # the candidate has to be a netlist of library cells. Mode reset compares the two from
@@ -15,6 +33,9 @@ mutant_rtl_hes_policy = $(MUTANT_TREE)/rtl/hes_pkg.sv $(sort $(wildcard $(MUTANT
 # with every input free but scan_en, which is held low, and every output and macro pin
 # compared in every cycle. The netlist's own proof against the unmutated RTL, with the
 # same settings, comes first as <level>_base.
+# At the top both resets are held low for six ticks of both clocks, the fewest after
+# which every register with a reset is set, and each clock then ticks freely. The
+# partitions' stages do not guide a flat proof, so the top's job has no hints.
 # $1 level, $2 proof name, $3 work folder, $4 golden sources
 define mutant_proof
 status=; work=$$(realpath -m $3); rm -rf $$work; mkdir -p $$work/in; \
@@ -23,7 +44,7 @@ if ! $(GATESYN) ref --top $1 $(addprefix --lib ,$(synth_cell_libs) $(synth_macro
   answer=refused; seconds=0; tail -5 $$work/ref.log; \
 else \
   cp $(MUTANT_DIR)/$1/netlist/synth.v $$work/in/netlist.v; \
-  cp -r $(MUTANT_DIR)/$1/netlist/stages $$work/in/stages; \
+  $(if $(filter guayas_hes,$1),,cp -r $(MUTANT_DIR)/$1/netlist/stages $$work/in/stages;) \
   { echo "input_paths:"; \
     echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
     echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
@@ -31,15 +52,15 @@ else \
     echo "verilog_design2_top: '$1'"; \
     echo "liberty_files: [$(eq_libs)]"; \
     echo "mode: reset"; \
-    echo "reset: {rst_n: 0}"; \
-    echo "reset_cycles: 2"; \
+    echo "reset: $(mutant_reset_$1)"; \
+    echo "reset_cycles: $(mutant_reset_cycles_$1)"; \
     echo "golden_x: free"; \
     echo "coarse_cells: true"; \
-    echo "clock: ['clk']"; \
-    echo "hints: ['in/stages']"; \
+    echo "clock: [$(mutant_clocks_$1)]"; \
+    $(if $(findstring hclk,$(mutant_clocks_$1)),echo "control_rule: off";,echo "hints: ['in/stages']";) \
     echo "constants: {scan_en: 0}"; \
-    echo "budget_wall_s: $(MUTANT_BUDGET_S)"; \
-    echo "threads: 4"; \
+    echo "budget_wall_s: $(mutant_budget_$1)"; \
+    echo "threads: $(MUTANT_THREADS)"; \
     echo "report_json: 'report.json'"; \
     echo "log_file: 'eqcheck.log'"; \
     echo "trace_vcd: 'difference.vcd'"; } > $$work/job.yaml; \
@@ -56,7 +77,7 @@ echo "$2: $$answer (exit $${status:-none}) in $$seconds s"; \
 echo "$2 $$answer $$seconds" >> $(MUTANT_DIR)/$1/results.txt
 endef
 
-.PHONY: mutant-proofs $(addprefix mutant-proofs-,$(mutant_levels))
+.PHONY: mutant-proofs mutant-proofs-top $(addprefix mutant-proofs-,$(mutant_levels))
 
 mutant-proofs: $(addprefix mutant-proofs-,$(mutant_levels))
 	@cat $(foreach level,$(mutant_levels),$(MUTANT_DIR)/$(level)/results.txt) > $(MUTANT_DIR)/results.txt
@@ -76,3 +97,25 @@ $(addprefix mutant-proofs-,$(mutant_levels)): mutant-proofs-%:
 	    --out $(MUTANT_DIR)/$*/$$name/tree $(mutant_rtl_$*)) || exit 1; \
 	  $(call mutant_proof,$*,$$name,$(MUTANT_DIR)/$*/$$name/proof,$$sources); \
 	done
+
+# The listed mutants marked top = true, each in every instance of its partition's module
+# as the sign-off places it, against the unmutated top flat: the top's own netlist with
+# the netlists of both partitions, all three synthesized here from the unmutated RTL.
+# The answers are judged against guayas_hes_base and signoff/pending as at the partitions.
+mutant_top_dir = $(MUTANT_DIR)/guayas_hes
+
+mutant-proofs-top:
+	@rm -rf $(mutant_top_dir); mkdir -p $(mutant_top_dir)/netlist
+	@$(foreach level,hes_lane hes_policy guayas_hes,\
+	  echo "mutant-proofs-top: $(GATESYN) tools/synth.tcl $(level) $(mutant_top_dir)/netlist/$(level), sources in $(MUTANT_TREE)"; \
+	  $(GATESYN) tools/synth.tcl $(level) $(mutant_top_dir)/netlist/$(level) $(mutant_rtl_$(level)) \
+	    > $(mutant_top_dir)/netlist/$(level).log 2>&1 || { tail -20 $(mutant_top_dir)/netlist/$(level).log; exit 1; };)
+	@cat $(foreach level,guayas_hes hes_lane hes_policy,$(mutant_top_dir)/netlist/$(level)/synth.v) > $(mutant_top_dir)/netlist/synth.v
+	@$(call mutant_proof,guayas_hes,guayas_hes_base,$(mutant_top_dir)/base,$(mutant_rtl_guayas_hes))
+	@names=$$(python3 tests/mutants.py names $(MUTANT_LIST) --top) || exit 1; \
+	for name in $$names; do \
+	  sources=$$(python3 tests/mutants.py copy $(MUTANT_LIST) $$name --root $(MUTANT_TREE) \
+	    --out $(mutant_top_dir)/$$name/tree $(mutant_rtl_guayas_hes)) || exit 1; \
+	  $(call mutant_proof,guayas_hes,$$name,$(mutant_top_dir)/$$name/proof,$$sources); \
+	done
+	python3 tests/mutants.py check $(MUTANT_LIST) $(mutant_top_dir)/results.txt --top
