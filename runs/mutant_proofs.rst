@@ -189,3 +189,265 @@ What stays open
 - Whether release 1.2's five can show at the top's ports was not checked.
   That needs the whole chip flat, with both clocks and the table port's
   refusal of unknown operations, and no such proof was run.
+
+Proofs at the top
+-----------------
+
+Lane 95 and policy 2 differ at the ports of their partition, but by row A7 each
+witness needs an input that the top never produces: lane 95 changes ``tbl_rdata``
+while ``tbl_rvalid`` is low, and policy 2 needs op 7 on the table bus, which the table
+port refuses. We asked whether either can show at the top's ports, first with the
+equivalence checker on the whole top and then, since it gave no answer, in parts with
+SymbiYosys.
+
+The whole top
+~~~~~~~~~~~~~
+
+``make mutant-proofs-top`` proves each mutant that ``main.toml`` marks ``top = true``
+against the unmutated top. The golden is the mutated RTL of the whole top, with the
+mutant in every instance of its partition's module as the sign-off places it (all four
+lanes for lane 95). The candidate is the top's netlist joined with the netlists of both
+partitions, about 54,000 cells and 16 SRAMs. Both resets are held low for six ticks of
+``clk`` and ``hclk`` together, the fewest after which every register with a reset is set
+(17,397 bits). From then on each clock may rise at any time, every input is free but
+``scan_en``, which is held low, and all 1,096 output bits and 1,968 SRAM pins are compared
+in every cycle. With two clocks the control rule is off, so glitches and crossings are
+left to the sign-off's crossing check. Registers without a reset power up alike in both
+designs, the checker's default: 549 bits that no port shows within 32 ticks (the table
+controller's copy of a command and its held read words, and the table port's record of
+a transfer that waits for the end of its reset) and 544 that a port may show (the table
+port's staging words, CMD and RDATA). Each proof has 1,800 s. The recorded run had
+three threads and took 2,449 s in all.
+
+.. list-table:: ``make mutant-proofs-top MUTANT_THREADS=3``, RTL of 490d617 (``tools/logs/mutant_proofs_top.txt``)
+   :header-rows: 1
+
+   * - proof
+     - claim
+     - answer
+     - first difference
+     - s
+   * - guayas_hes_base
+     - equivalent
+     - equivalent
+     -
+     - 9.0
+   * - lane 95
+     - equivalent
+     - undecided
+     -
+     - 1183.9
+   * - policy 2
+     - equivalent
+     - undecided
+     -
+     - 1176.5
+   * - lane 106, control (``rw_valid`` inverted)
+     - different
+     - different
+     - ``rw0_valid``, frame 20
+     - 33.2
+   * - policy 20, control (list queue 0 requests after reset)
+     - different
+     - different
+     - list pair 0 ``ce_in``, frame 22
+     - 33.1
+
+Both survivors used up the share of the budget that the search for a relation gets. As
+the points that differ the checker named the lanes' ``tbl_rdata`` registers (128 bits)
+for lane 95 and bit 2 of the policy table's next state for policy 2. The two controls
+show a difference a few cycles after reset. Controls on the table path need a whole
+command over the AHB port, and in runs of the same job by hand, with three or four
+threads, lane 97 and 109 and policy 95 came out undecided after 1,160 to 1,200 s. Policy 104, whose witness needs two
+lookups that meet on a list pair, came out different at a list pair's ``addr_in`` in
+frame 46 after 1,170 s, and policy 23, marked by hand, undecided after 1,175 s. Policy
+23 joins these proofs when its entry gets ``top = true``.
+
+The top in parts
+~~~~~~~~~~~~~~~~
+
+``make mutant-proofs-formal`` splits each claim into two parts, each proved by
+SymbiYosys (abc pdr) on a block whose inputs are free, and runs a control of each part
+that must fail (``tests/cases/mutants/formal.toml``). The clock gates are the bench's
+model of the gate cell, ``scan_en`` is low, and each clock may rise at any solver step
+unless a part says otherwise. Times are wall time on a machine shared with other runs.
+
+For lane 95 the first part compares the lane's table port (``hes_lane_table``) with and
+without the mutant, from two reset edges: every output agrees in every cycle, and
+``tbl_rdata`` wherever ``tbl_rvalid`` is high. The second part takes the top's readers of
+the lanes' read data, the table controller and both south stations wired as in
+``guayas_hes``, twice, with every input shared but the lanes' read data, which agree only
+where that lane's ``tbl_rvalid`` is high. Every output of the two copies agrees,
+``read_data`` and ``read_uncorrectable`` from the first copied command on, since before it
+they hold power-up words, which at the top are alike in both designs. Nothing else in
+``guayas_hes`` reads a lane's ``tbl_rdata``, so by induction over the cycles the mutated
+and the unmutated top agree at every port and SRAM pin.
+
+For policy 2 the first part runs the top's own logic with both partitions cut out, so
+that their outputs are free, and checks that after both resets the policy never sees
+``tbl_valid`` with op 7. This holds while ``clk`` rises at least twice from one rising
+edge of ``hclk`` to the next, as it does two or three times at 1.0 or 1.1 GHz against
+400 MHz. The second part compares the policy's table port (``hes_policy_table``) with
+and without the mutant, every input free but op 7 with ``tbl_valid``, and every output
+agrees. The policy's ``tbl_valid`` and ``tbl_op`` reach that module unchanged, so policy 2
+cannot show at the top while the clocks keep to their frequencies.
+
+.. list-table:: ``make mutant-proofs-formal`` on the RTL of 490d617, one process, 4,560 s in all (``runs/excerpts/mutant_proofs_formal.txt``)
+   :header-rows: 1
+
+   * - mutant
+     - part
+     - answer
+     - s
+     - control of the part
+     - answer
+     - s
+   * - lane 95
+     - the lane's table port, ``tbl_rdata`` where ``tbl_rvalid`` is high
+     - proved
+     - 17
+     - ``tbl_rdata`` in every cycle
+     - fails at step 9
+     - 6
+   * - lane 95
+     - the top's readers ignore read data while ``tbl_rvalid`` is low
+     - proved
+     - 751
+     - read data differing in every cycle
+     - fails at step 19 (``read_data``)
+     - 227
+   * - policy 2
+     - the top never offers the policy op 7, two ``clk`` edges in each ``hclk``
+       period
+     - proved
+     - 2
+     - the same of CONFIG (op 5)
+     - fails at step 46
+     - 5
+   * - policy 2
+     - the policy's table port without op 7 on ``tbl_valid``
+     - proved
+     - 302
+     - any op
+     - fails at step 7
+     - 27
+   * - policy 2
+     - the first part with free clocks (shown, not judged)
+     - fails at step 36
+     - 3
+     -
+     -
+     -
+
+Without the clock assumption the first part of policy 2 fails after 36 solver steps. A
+short core reset aborts a command: the table port sees the reset, drops its request
+and, since the core shows neither busy nor acknowledge, returns to IDLE. Software's
+next CMD write carries op 7, which the port refuses but still writes into CMD. ``clk``
+has not risen since the controller's synchronizer took the old request, so the
+controller sees that request only now, copies CMD and sends op 7 to the policy. At the
+specified frequencies the controller copies a command within two ``clk`` edges of its
+synchronized request, and CMD changes no sooner than two ``hclk`` edges after the request
+falls, so the copy always takes the legal command. The checker's model lets each clock
+stall, so in that model policy 2 is not excluded at the top, and the handshake after an
+aborted command depends on ``clk`` being the faster clock.
+
+Undecided mutants, second method
+--------------------------------
+
+Policy 105, 97 and 106 were left undecided by the equivalence checker within 900 s on
+the partition. ``make mutant-proofs-formal`` gives each a second attempt with
+SymbiYosys.
+
+Policy 97 and 106 each leave one queue slot without its reset. We compare that queue
+(``hes_policy_queue`` with the data width of a header queue or a list queue) with and
+without the mutant, every input free, from two reset edges. The one assumption is that
+``granted`` is high only with ``head_valid``: in ``hes_policy`` each queue's ``granted`` is
+its arbiter's ``win``, which needs the lane's request, and the request needs
+``head_valid``. The queue's overflow assertion is left out, since the credits that keep
+it are not modelled. abc pdr proved both without a bound, so the slot never shows
+before it is written, and with free inputs that holds at the policy's ports too. The
+control, policy 104 (the age step of list queue 3 made 0), fails at step 7. Policy 97
+took 159 s and policy 106 1,077 s.
+
+Policy 105 changes ``age_waited`` only where list queue 3's head has age 127, so the two
+policies take the same steps until the unmutated one brings that age to 127. We
+therefore checked on the unmutated policy, every port free and the SRAMs' read data free
+in every cycle, that the head never reaches age 127 after a reset. The control claims
+the same of age 20, which the head reaches at step 51 (181 s). No method decided the
+bound:
+
+.. list-table::
+   :header-rows: 1
+
+   * - method
+     - answer
+     - s
+   * - abc pdr on the bound, ``make mutant-proofs-formal``
+     - no answer, stopped by its time limit
+     - 1,800
+   * - abc pdr on the bound, an earlier run by hand
+     - no answer, timing out again and again in its frame 15
+     - 2,000
+   * - smtbmc with yices on the bound, to at most 280 steps, by hand
+     - no failure through step 93 (47 ``clk`` cycles), stopped
+     - 947
+   * - the equivalence checker on the partition as in ``make mutant-proofs``, with
+       library clock gates taken as enables (a relaxation), one thread, by hand
+     - undecided; policy 104 with the same job different in 24 s
+     - 669
+
+A bounded check that stops short of about 260 solver steps decides nothing here, since
+the head needs 127 ``clk`` cycles of waiting to reach age 127, and each cycle takes two
+steps in a model with a free clock. Policy 105 stays
+undecided, and it was proved equivalent on release 1.2.
+
+.. list-table:: answers of ``make mutant-proofs-formal``, judged as ``make mutant-proofs`` judges its own
+   :header-rows: 1
+
+   * - mutant
+     - claim
+     - answer
+     - s
+     - verdict
+   * - policy 97
+     - equivalent
+     - equivalent
+     - 159
+     - as claimed
+   * - policy 106
+     - equivalent
+     - equivalent
+     - 1,077
+     - as claimed
+   * - policy 104, control
+     - different
+     - different
+     - 2
+     - as claimed
+   * - policy 105
+     - equivalent
+     - undecided
+     - 1,981
+     - open, listed in ``signoff/pending``
+   * - lane 95, at the top
+     - equivalent
+     - equivalent
+     - 1,001
+     - as claimed
+   * - policy 2, at the top
+     - equivalent
+     - equivalent while the clocks keep to their frequencies
+     - 339
+     - as claimed
+
+What stays open at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The checker does not decide lane 95 or policy 2 on the whole top within 1,800 s, and
+  the parts decide them only as stated above: lane 95 with no clock assumption, policy
+  2 only while ``clk`` rises at least twice in each ``hclk`` period.
+- Policy 105 is undecided by both methods.
+- Each of the five keeps its row in ``signoff/pending``, with the new answer, because
+  the sign-off's mutants check still counts it as a survivor and ``make mutant-proofs``
+  still gives its first answer.
+- Policy 23 has not been proved at the top in parts.
