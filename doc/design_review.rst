@@ -8,8 +8,8 @@ the plan, rows A1 and A2 from the first synthesis and layout, row A3 from the
 fabric reset's release, rows A4 to A7 from the signed-off layout of commit
 7527174, rows B1 to B5 from the reports on release 1.0, rows C1 to C4 from the
 review of the 1.1 GHz grade, rows H1 to H4 from the review of release 1.1,
-rows P1 to P5 from the review of the power recovery, and rows I1 to I6 from
-the review of release 1.2.
+rows P1 to P5 from the review of the power recovery, rows I1 to I6 from
+the review of release 1.2, and rows J1 to J5 from the review of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -502,5 +502,73 @@ the review of release 1.2.
        locked testbench could take no better test, so the sixteen open ones
        stand in ``signoff/pending``.
      - ``make mutant-proofs``; run record "Mutant proofs"
+
+   * - J1
+     - Release 1.3's power figures averaged the whole workload run, of which
+       about 9,100 of 11,490 cycles are table set-up over the AHB port, while
+       the targets are meant at the sustained rate of 2,000 descriptors per
+       1,000 cycles. "Targets met" did not hold while traffic runs.
+     - serious
+     - The workload prints its traffic window (``traffic_start_ns`` and
+       ``traffic_end_ns``, first descriptor taken to last rewrite beat), the
+       half load and idle cases print windows of the same length, and every
+       configuration counts power, the per-instance table and the drop over
+       it. The power report fails on a run with no window or a window shorter
+       than its traffic. On the 1.3 layouts the block draws 90.22 mW at
+       1.0 GHz and 98.95 mW at 1.1 GHz, which misses 75 and 82 mW, and every
+       level meets the idle target.
+     - ``make power-report``, ``make power-report-check``; run record "Power
+       at the sustained rate"; sign-off of every level at both grades
+   * - J2
+     - Thirteen surviving mutants were proved different at their partition's
+       ports and had no better test, since the testbench was locked.
+     - minor
+     - New tests at the top kill lane 20 (template CLEARs after a WRITE, a
+       READ and a SNAPSHOT, read back; the bench's clears had all come right
+       after power-up, with the staging register still zero) and policy 27
+       in all six slots (arbitration-order probes whose classes differ in
+       bit 1). The other witnesses need inputs that the top never produces:
+       lane 95 is proved equivalent at the top in two parts, policy 2 only
+       while ``clk`` rises twice in each ``hclk`` period, and lane 21, 100,
+       90 and policy 23 are argued out of reach but not proved at the top.
+       Policy 97 and 106 are proved equivalent at the policy's ports by a
+       second method, and 105 stays undecided. The draw gives lane 29 of 30
+       and 17 of 20, policy 28 of 30 and 17 of 20.
+     - ``make mutants-LEVEL``, ``make mutant-proofs``, ``make
+       mutant-proofs-top``, ``make mutant-proofs-formal``; run record "Mutant
+       proofs"
+   * - J3
+     - The SLVT share rose in a power release without a word (lane 0.89% to
+       6.39%, top 6.50% to 14.57%, policy 7.73% to 6.61%), and typical
+       leakage with it.
+     - minor
+     - The stages that swapped the cells were found from the 1.3 layouts'
+       databases and logs. In the lane the repair after the clock tree made
+       440 of its 646 SLVT cells, 398 of them buffers on ``scan_en``, which
+       the flow leaves free and times against the input budget although
+       sign-off holds it constant in every mode. At the top the repair on the
+       global routes made 1,698 of 2,711, for a miss of the policy's response
+       bus into lane 2 that only the budgeted views show. Given back, the
+       share would be 2.45% in the lane and 5.83% at the top at unchanged
+       slack. Recorded for the next power job; the design is frozen here.
+     - run record "SLVT share of release 1.3"
+   * - J4
+     - The flat skew of 93.1 ps, flat hold of +6.7 ps, flat setup of +11.6 ps
+       at 1.1 GHz and the policy's SRAM gates (ICGx1 and a tree buffer, not
+       ICGx8DC beside the pin) were not named as open.
+     - minor
+     - Each stands in the README's open list with its figure, for the next
+       power job. The design is frozen in this release.
+     - the README's open list
+   * - J5
+     - The rebased ECO trial ran neither flat timing nor the scan flush on its
+       changed top.
+     - minor
+     - Both ran at both grades on the trial's top: flat setup +93.7 and
+       +2.7 ps (the rebuilt base had +94.6 and +3.6 ps on the same rewrite
+       output), hold +4.8 ps, every port budget within, and the flush passed
+       on all 26 chains.
+     - ``make eco-flat-timing``, ``make eco-scan-flush``; run record
+       "Metal-only ECO trial"
 
 The test names are those of the runs of the bench in tb/guayas_hes_tb.sv.
