@@ -528,3 +528,16 @@ reached; area is standard-cell area in um2 as the run reports it.
      - not rerun
      - not rerun
      - not read
+   * - sign-off of the four partitions over the traffic window on the 1.3
+       layouts, then the top's power and drop recorded with them ("Power at
+       the sustained rate")
+     - cd09789, record 64ee1e6
+     - hes_lane, hes_policy at both grades; guayas_hes power and ir
+     - SIGNOFF PASS at all four partitions; block 90.22 and 98.95 mW; top
+       drop 0.560% and 0.615% VDD
+     - lane +128.6/+81.9, policy +73.6/+21.3
+     - 0
+     - +13.7 to +15.9 (FF)
+     - not read
+     - 0
+     - as in 1.3
