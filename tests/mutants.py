@@ -11,13 +11,18 @@ import tomllib
 ANSWERS = ("equivalent", "different", "undecided", "refused")
 
 
-def load(path):
+def named_entries(path, key):
     with open(path, "rb") as stream:
-        mutants = tomllib.load(stream)["mutant"]
-    names = [mutant["name"] for mutant in mutants]
+        entries = tomllib.load(stream)[key]
+    names = [entry["name"] for entry in entries]
     duplicates = sorted({name for name in names if names.count(name) > 1})
     if duplicates:
         sys.exit(f"{path}: names given twice: {' '.join(duplicates)}")
+    return entries
+
+
+def load(path):
+    mutants = named_entries(path, "mutant")
     for mutant in mutants:
         if mutant["claim"] not in ("equivalent", "different"):
             sys.exit(f"{path}: {mutant['name']}: claim must be equivalent or different")
@@ -155,12 +160,7 @@ EXPECTS = ("pass", "fail", "record")
 
 
 def load_tasks(path):
-    with open(path, "rb") as stream:
-        tasks = tomllib.load(stream)["task"]
-    names = [task["name"] for task in tasks]
-    duplicates = sorted({name for name in names if names.count(name) > 1})
-    if duplicates:
-        sys.exit(f"{path}: names given twice: {' '.join(duplicates)}")
+    tasks = named_entries(path, "task")
     for task in tasks:
         if task["expect"] not in EXPECTS:
             sys.exit(f"{path}: {task['name']}: expect must be one of {', '.join(EXPECTS)}")
