@@ -541,3 +541,16 @@ reached; area is standard-cell area in um2 as the run reports it.
      - not read
      - 0
      - as in 1.3
+   * - release run of release 1.4 at both grades, clean clone beside the
+       locked limits (excerpts/release_1_4.txt)
+     - 64ee1e6
+     - all six configurations
+     - SIGNOFF PASS with the release bars, every record check equal; power
+       report PASS with the block's misses listed; routed DEFs identical to
+       1.3's
+     - as in 1.3
+     - 0
+     - as in 1.3
+     - not read
+     - 0
+     - as in 1.3
