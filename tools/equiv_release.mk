@@ -1,7 +1,7 @@
-# Equivalence of the current RTL with release 1.2's (gatesyn, eqcheck) and the bench check of
+# Equivalence of the current RTL with release 1.4's (gatesyn, eqcheck) and the bench check of
 # the SRAM clock gates (poppy)
 
-RELEASE_COMMIT ?= ef92a71
+RELEASE_COMMIT ?= 64ee1e6
 RELEASE_DIR ?= build/equiv_release
 RELEASE_TREE ?= .
 RELEASE_MACRO_CLOCK ?= free
@@ -44,12 +44,12 @@ echo "equiv-release-$1: $2 golden, $3 candidate: $$verdict, exit $$result, $$sec
 [ $$result -eq 0 ] || status=1;
 endef
 
-# The wrappers of the current RTL are copied with each macro's clock pin on the free
-# clock instead of its gate's output. With ce_in on the gate's enable net, that models
-# the macro as ignoring an edge while ce_in is low, and it holds only while the gate is
-# open at every edge with ce_in high, which tests/formal/sram_gate.sby proves and
+# The wrappers of both sides are copied with each macro's clock pin on the free clock
+# instead of its gate's output. With ce_in on the gate's enable net, that models the
+# macro as ignoring an edge while ce_in is low, and it holds only while the gate is open
+# at every edge with ce_in high, which tests/formal/sram_gate.sby proves and
 # tests/sram_gate_check.sv checks in the bench. RELEASE_MACRO_CLOCK=gated leaves the
-# copy as written.
+# copies as written.
 .PHONY: equiv-release $(addprefix equiv-release-,$(release_levels))
 
 $(addprefix equiv-release-,$(release_levels)): equiv-release-%:
@@ -58,10 +58,10 @@ $(addprefix equiv-release-,$(release_levels)): equiv-release-%:
 	git archive $(RELEASE_COMMIT) rtl | tar -x -C $$work/release || exit 1; \
 	tar -C $(RELEASE_TREE) -cf - rtl | tar -x -C $$work/current || exit 1; \
 	if [ "$(RELEASE_MACRO_CLOCK)" = free ]; then \
-	  for wrapper in $(release_wrappers); do \
-	    count=$$(grep -c '^ *\.clk *(macro_clk),' $$work/current/$$wrapper); \
+	  for wrapper in $(foreach side,release current,$(addprefix $(side)/,$(release_wrappers))); do \
+	    count=$$(grep -c '^ *\.clk *(macro_clk),' $$work/$$wrapper); \
 	    [ "$$count" = 1 ] || { echo "equiv-release-$*: $$wrapper has $$count macro clock pins on the gate, not 1"; exit 1; }; \
-	    sed -i 's/^\( *\.clk *\)(macro_clk),/\1(clk),/' $$work/current/$$wrapper; \
+	    sed -i 's/^\( *\.clk *\)(macro_clk),/\1(clk),/' $$work/$$wrapper; \
 	  done; \
 	fi; \
 	for side in release current; do \
