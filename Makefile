@@ -181,7 +181,7 @@ mutant-proofs-formal:
 	  work=$(abspath $(FORMAL_MUTANT_DIR))/$$name; folder=tests/formal; mkdir -p $$work; \
 	  if [ $$mutant != - ]; then \
 	    folder=$$work/in; mkdir -p $$folder/base; \
-	    cp tests/formal/$$file tests/formal/*_formal.sv $$folder/; \
+	    cp tests/formal/$$file tests/formal/*_formal.sv tests/formal/reset_window.sv $$folder/; \
 	    cp --parents $(formal_sources) $$folder/base/; \
 	    python3 tests/mutants.py copy $(MUTANT_LIST) $$mutant --root . --out $$folder/tree $(formal_sources) > /dev/null || exit 1; \
 	    if [ $$rename != - ]; then \

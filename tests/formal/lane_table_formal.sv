@@ -84,21 +84,19 @@ module lane_table_formal
     .sram_read_data  (sram_read_data)
   );
 
-  // clk edges since power-up, up to 3
-  logic [1:0] edges = '0;
+  // two edges in reset, then free
+  logic started;
 
-  always_ff @(posedge clk) begin
-    if (edges != 2'd3) begin
-      edges <= edges + 2'd1;
-    end
-  end
+  reset_window #(
+    .EDGES (2)
+  ) u_reset_window (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .done  (started)
+  );
 
   always_comb begin
-    if (edges < 2'd2) begin
-      assume (!rst_n);
-    end
-
-    if (edges >= 2'd2) begin
+    if (started) begin
       assert (mutant_rvalid == base_rvalid);
 `ifdef EVERY_CYCLE
       assert (mutant_rdata == base_rdata);

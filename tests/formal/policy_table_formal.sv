@@ -126,23 +126,22 @@ module policy_table_formal
     .list_word           (mutant.list_word)
   );
 
-  // clk edges since power-up, up to 3
-  logic [1:0] edges = '0;
+  // two edges in reset, then free
+  logic started;
 
-  always_ff @(posedge clk) begin
-    if (edges != 2'd3) begin
-      edges <= edges + 2'd1;
-    end
-  end
+  reset_window #(
+    .EDGES (2)
+  ) u_reset_window (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .done  (started)
+  );
 
   always_comb begin
-    if (edges < 2'd2) begin
-      assume (!rst_n);
-    end
 `ifdef NO_OP_7
     assume (!(tbl_valid && tbl_op == 3'd7));
 `endif
-    if (edges >= 2'd2) begin
+    if (started) begin
       assert (mutant == base);
     end
   end

@@ -73,25 +73,22 @@ module queue_mutant_formal
     .head_data    (mutant_data)
   );
 
-  // clk edges since power-up, up to 3
-  logic [1:0] edges = '0;
+  // two edges in reset, as the partition gives at least
+  logic started;
 
-  always_ff @(posedge clk) begin
-    if (edges != 2'd3) begin
-      edges <= edges + 2'd1;
-    end
-  end
+  reset_window #(
+    .EDGES (2)
+  ) u_reset_window (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .done  (started)
+  );
 
   always_comb begin
-    // two edges in reset, as the partition gives at least
-    if (edges < 2'd2) begin
-      assume (!rst_n);
-    end
-
     assume (!granted || base_valid);
 
     // every output from then on, rst_n free
-    if (edges >= 2'd2) begin
+    if (started) begin
       assert (mutant_valid == base_valid);
       assert (mutant_target == base_target);
       assert (mutant_key == base_key);
