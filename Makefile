@@ -26,7 +26,9 @@ help:
 	@echo "make bench-stations     the reset runs with the white-box check of the intake stations"
 	@echo "make bench-gates        bench runs with the check that each SRAM's clock gate is open when enabled"
 	@echo "make proof-gates        formal proof of the same on each SRAM wrapper"
-	@echo "make equiv-release      each level's RTL against release 1.2's, equiv-release-LEVEL for one"
+	@echo "make equiv-release      each level's RTL against release 1.4's, equiv-release-LEVEL for one"
+	@echo "make proof-policy-release  the policy against release 1.4's at its ports, and its response bus"
+	@echo "make proof-policy-gates    formal proof that the policy's new clock gates open where needed"
 	@echo "make mutants-LEVEL      sign-off mutants of one level"
 	@echo "make mutant-proofs      the listed mutants against the unmutated RTL, from reset"
 	@echo "make mutant-proofs-top  the mutants marked for the top against the unmutated top, flat"
@@ -162,6 +164,76 @@ proof-gates:
 	  echo "proof-gates $$task: $$(grep -o 'DONE (.*)' $(GATE_PROOF_DIR)/$$task.log || echo 'no result')"; \
 	  [ $$result -eq 0 ] || { grep -E 'failed assertion|unreached cover|ERROR' $(GATE_PROOF_DIR)/$$task.log | head -3; status=1; }; \
 	done; exit $$status
+
+# The policy of this tree against release 1.4's at the partition's ports, the
+# properties of its response bus that the lane's proof assumes, and its new clock gates
+# against the edges that need them. Each has a control on a bad copy of the RTL
+# (tests/formal/policy_bad.toml) that must fail. Release 1.4's RTL comes from git with
+# its modules renamed, and POLICY_PROOF_TREE names another checkout whose RTL stands
+# for this tree's. Only the expected answer passes: a time-out or an undecided proof
+# fails the target and is listed as open.
+POLICY_PROOF_DIR ?= build/proof_policy
+POLICY_PROOF_TREE ?= .
+POLICY_PROOF_RELEASE ?= 64ee1e6
+POLICY_PROOF_TIMEOUT ?= 7200
+POLICY_RELEASE_TASKS ?= compare:PASS compare_bad_odd:FAIL hold:PASS hold_bad_length:FAIL
+POLICY_GATE_TASKS ?= gates:PASS gates_bad_odd:FAIL gates_bad_reset:FAIL
+policy_proof_rtl := rtl/hes_pkg.sv rtl/common rtl/policy
+policy_release_trees := reference current bad_odd bad_length
+policy_gate_trees := current bad_odd bad_reset
+
+# $1 target, $2 folder of the proof's inputs, $3 SymbiYosys file, $4 tasks as
+# NAME:ANSWER, run side by side
+define policy_proof_run
+work=$(abspath $(POLICY_PROOF_DIR)); \
+for entry in $4; do \
+  task=$${entry%%:*}; \
+  ( start=$$(date +%s); \
+    (cd $$work/$2 && timeout $(POLICY_PROOF_TIMEOUT) sby -f -d $$work/$$task $3 $$task) \
+      > $$work/$$task.log 2>&1 < /dev/null; \
+    echo $$(( $$(date +%s) - start )) > $$work/$$task.seconds ) & \
+done; wait; \
+status=0; for entry in $4; do \
+  task=$${entry%%:*}; expect=$${entry##*:}; \
+  result=$$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' $$work/$$task.log | tail -1); result=$${result:-TIMEOUT}; \
+  if [ "$$result" = "$$expect" ]; then verdict="as expected"; \
+  elif [ "$$result" = PASS ] || [ "$$result" = FAIL ]; then verdict=WRONG; status=1; \
+  else verdict=OPEN; status=1; fi; \
+  echo "$1 $$task: $$result, expected $$expect, $$verdict, $$(cat $$work/$$task.seconds) s"; \
+  if [ "$$result" = FAIL ]; then grep -m 3 -E 'Assert failed|failed assertion' $$work/$$task.log | sed 's/^/  /'; fi; \
+done; exit $$status
+endef
+
+.PHONY: proof-policy-release proof-policy-gates policy-proof-tree
+
+# The RTL of both releases and the bad copies, as written for the gate proofs and with
+# every clock gate rewritten as an enable for the proofs against release 1.4.
+policy-proof-tree:
+	@work=$(abspath $(POLICY_PROOF_DIR)); rm -rf $$work/tree $$work/in_gates $$work/in_release; \
+	mkdir -p $$work/tree/current $$work/in_gates $$work/in_release; \
+	python3 tests/formal/release_rtl.py $(POLICY_PROOF_RELEASE) $$work/tree/reference --suffix _r14 \
+	  --folders common policy > /dev/null || exit 1; \
+	tar -C $(POLICY_PROOF_TREE) -cf - $(policy_proof_rtl) | tar -x -C $$work/tree/current || exit 1; \
+	for bad in $(patsubst bad_%,%,$(filter bad_%,$(policy_release_trees) $(policy_gate_trees))); do \
+	  python3 tests/formal/bad_copy.py tests/formal/policy_bad.toml $$bad $$work/tree/current \
+	    $$work/tree/bad_$$bad > /dev/null || exit 1; \
+	done; \
+	for tree in $$(ls $$work/tree); do \
+	  (cd $$work/tree/$$tree && ls rtl/hes_pkg.sv rtl/common/*.sv rtl/policy/*.sv) | sed "s|^|$$tree/|" > $$work/tree/$$tree.f; \
+	done; \
+	for tree in $(policy_gate_trees); do cp -r $$work/tree/$$tree $$work/tree/$$tree.f $$work/in_gates/; done; \
+	for tree in $(policy_release_trees); do cp -r $$work/tree/$$tree $$work/tree/$$tree.f $$work/in_release/; done; \
+	(cd $$work/in_release && python3 $(CURDIR)/tests/formal/gates_as_enables.py $$(cat *.f)) || exit 1; \
+	cp tests/formal/fakeram_free.sv tests/formal/reset_window.sv tests/formal/policy_release_formal.sv \
+	  tests/formal/policy_hold_formal.sv tests/formal/policy_release.sby $$work/in_release/; \
+	cp tb/cells/ICGx1_ASAP7_75t_R.sv tests/formal/fakeram_free.sv tests/formal/policy_gates.sby \
+	  tests/policy_gate_check.sv $$work/in_gates/
+
+proof-policy-release: policy-proof-tree
+	@$(call policy_proof_run,$@,in_release,policy_release.sby,$(POLICY_RELEASE_TASKS))
+
+proof-policy-gates: policy-proof-tree
+	@$(call policy_proof_run,$@,in_gates,policy_gates.sby,$(POLICY_GATE_TASKS))
 
 # The mutants that the equivalence checker leaves open, decided with SymbiYosys on the
 # blocks that tests/cases/mutants/formal.toml names, each part with a control that must
