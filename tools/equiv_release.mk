@@ -88,28 +88,30 @@ equiv-release:
 	echo "equiv-release: $$failed of $(words $(release_levels)) levels failed or open"; \
 	[ $$failed -eq 0 ]
 
-# Bench runs (poppy) with tests/sram_gate_check.sv bound into every SRAM wrapper. A run
-# passes with the bench's pass line and a line from each of the sixteen wrappers, each
-# with enabled edges checked and none missed.
+# Bench runs (poppy) with every tests/*_gate_check.sv bound into the RTL: the SRAM
+# wrappers' gates and the new gates of release 1.5. A run passes with the bench's pass
+# line, and tests/gate_logs.py judges the gate lines of all runs against the number of
+# gates that each check binds.
 GATES_DIR ?= build/bench_gates
 GATES_TESTS ?= workload updates reset_core reset_fabric reset_both
-GATES_COUNT := 16
+GATES_CHECKS ?= $(sort $(wildcard tests/*_gate_check.sv))
+GATES_EXPECT ?= SRAM=16 POLICY=81
 
 .PHONY: bench-gates
 
 bench-gates:
 	@mkdir -p $(GATES_DIR)
 	@status=0; for test in $(GATES_TESTS); do \
-	  $(POPPY) sim -f tb/guayas_hes_tb.f tests/sram_gate_check.sv --top guayas_hes_tb --seed 1 \
+	  $(POPPY) sim -f tb/guayas_hes_tb.f $(GATES_CHECKS) --top guayas_hes_tb --seed 1 \
 	    +test=$$test > $(GATES_DIR)/$$test.log 2>&1; result=$$?; \
-	  checked=$$(grep -c '^SRAM GATE .*: [1-9][0-9]* enabled edges checked, 0 missed$$' $(GATES_DIR)/$$test.log); \
-	  edges=$$(sed -n 's/^SRAM GATE .*: \([0-9]*\) enabled edges checked.*/\1/p' $(GATES_DIR)/$$test.log \
-	    | awk '{sum += $$1} END {print sum + 0}'); \
-	  if [ $$result -eq 0 ] && grep -q '^BENCH PASS' $(GATES_DIR)/$$test.log && [ "$$checked" = $(GATES_COUNT) ]; then \
-	    echo "bench-gates $$test: PASS, $$checked gates, $$edges enabled edges"; \
+	  if [ $$result -eq 0 ] && grep -q '^BENCH PASS' $(GATES_DIR)/$$test.log; then \
+	    echo "bench-gates $$test: bench PASS"; \
 	  else \
-	    echo "bench-gates $$test: FAIL, $$checked of $(GATES_COUNT) gates passed, exit $$result"; \
-	    { grep -m 1 '^ERROR' $(GATES_DIR)/$$test.log; grep -E '^(BENCH FAIL|SRAM GATE)' $(GATES_DIR)/$$test.log \
-	      | grep -v ' 0 missed$$'; } | head -6; status=1; \
+	    echo "bench-gates $$test: FAIL, exit $$result"; \
+	    { grep -m 1 '^ERROR' $(GATES_DIR)/$$test.log; grep -m 2 '^BENCH FAIL' $(GATES_DIR)/$$test.log; } | head -3; \
+	    status=1; \
 	  fi; \
-	done; exit $$status
+	done; \
+	python3 tests/gate_logs.py $(foreach test,$(GATES_TESTS),$(GATES_DIR)/$(test).log) --expect $(GATES_EXPECT) \
+	  | sed 's/^/bench-gates /' ; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	exit $$status
