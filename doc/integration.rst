@@ -183,6 +183,12 @@ Clocks
 
 ``clk`` runs at 1.0 GHz or 1.1 GHz, by grade, and ``hclk`` at 400 MHz. The two
 need no phase relation, since every crossing inside the block is synchronized.
+Their ratio does matter: while a table command is outstanding, ``clk`` must
+rise at least twice in every ``hclk`` period, and the chip must not stop ``clk``
+while ``hclk`` runs a command. With ``clk`` stalled, a command aborted by a
+short core reset lets the next CMD write, even a refused op 7, reach the
+policy, because the core copies CMD on a request that it synchronized before
+the abort ("Guayas-HES interface", section Resets, gives the sequence).
 The block allows 30 ps of setup uncertainty and 8 ps of hold uncertainty on
 each, and the chip's jitter must fit inside that. In the ``shift`` mode both
 clocks run at 100 MHz.

@@ -676,6 +676,19 @@ with result 1 (aborted by reset); whether its write took place is free.
 STATUS.flag is set by the core reset and stays set until software writes 1 to
 it.
 
+The table port's handshake between the two domains relies on ``clk`` being the
+faster clock: ``clk`` must rise at least twice between any two rising edges of
+``hclk`` while a table command is outstanding (from the CMD write until busy
+reads 0), as it does at both grades against 400 MHz (2.5 and 2.75 times). With
+``clk`` stalled or slower, this sequence goes wrong: a short core reset aborts a
+command, and the port ends it with result 1 and is idle again; software then
+writes CMD with op 7, which is refused but still written into CMD; ``clk`` rises
+only now, the core side sees the old command's synchronized request for the
+first time, copies CMD and sends op 7 to the policy. At the specified clocks the
+core copies a command within two ``clk`` edges of its synchronized request, and
+CMD cannot change sooner than two ``hclk`` edges after the request falls, so the
+copy always takes the command that was started.
+
 While ``hresetn`` is low, ``ahb_hreadyout`` is high, and a transfer gets
 OKAY, changes nothing and reads 0. As AHB-Lite requires, a master reset by
 ``hresetn`` keeps HTRANS idle while it is low, and so starts no transfer at
