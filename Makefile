@@ -34,6 +34,7 @@ help:
 	@echo "make early-LEVEL        early sign-off of constraints and taps (LEVEL_g1100 at 1.1 GHz)"
 	@echo "make grade-check        both grades' configurations against their shared part"
 	@echo "make power-report       power of every level at both grades, at full, half and no load"
+	@echo "make power-units        the report again from the runs there, units beside release 1.4's"
 	@echo "make ir-study           the top's drop against the partitions' view model, both grades"
 	@echo "make vt-stages          the Vt mix of every saved layout stage of each level"
 	@echo "make vt-revert-LEVEL    timing with one stage's SLVT cells given back their flavour"
@@ -331,7 +332,8 @@ eco-signoff-g1100: eco-partition-check eco-config-check
 # the partitions at the partitions' own sign-off runs, which must be there.
 # power-report-only writes the report again from the runs that are there, and
 # power-report-check runs it on small inputs of tests/cases/power_report, where one
-# gated clock net has no simulated activity and two runs have no window or a short one.
+# gated clock net has no simulated activity and two runs have no window or a short one,
+# and the unit table of the bad runs has a line that can't be read and lacks a run.
 
 # the longest runs first
 POWER_CONFIGS := guayas_hes guayas_hes_g1100 hes_policy hes_policy_g1100 hes_lane hes_lane_g1100
@@ -342,7 +344,7 @@ POWER_CORES ?= 2
 POWER_DIR := build/power
 POWER_CASES := tests/cases/power_report
 
-.PHONY: power-report power-runs power-report-only power-report-check $(addprefix power-run-,$(POWER_RUNS))
+.PHONY: power-report power-runs power-report-only power-report-check power-units power-units-before $(addprefix power-run-,$(POWER_RUNS))
 
 power-report:
 	@$(MAKE) --no-print-directory -k -j $(POWER_JOBS) power-runs; status=$$?; \
@@ -360,27 +362,44 @@ $(addprefix power-run-,$(POWER_RUNS)): power-run-%:
 	echo "power.$*: $$(tail -1 build/signoff/power.$*.log) ($$(( $$(date +%s) - start )) s)"; \
 	exit $$status
 
+# The report sets each unit's power beside release 1.4's, from the committed table that
+# power-units-before wrote from that release's runs (POWER_BEFORE_RUNS, a build/signoff
+# folder of a clean clone of 64ee1e6).
+POWER_BEFORE := runs/power_units_1_4.tsv
+
 power-report-only:
 	@mkdir -p $(POWER_DIR)
-	python3 flow/power_report.py --runs build/signoff --out $(POWER_DIR)/power_report.txt
+	python3 flow/power_report.py --runs build/signoff --before $(POWER_BEFORE) --out $(POWER_DIR)/power_report.txt
+
+power-units: power-report-only
+
+power-units-before:
+	@test -d "$(POWER_BEFORE_RUNS)" || { echo "POWER_BEFORE_RUNS must name the release's build/signoff folder"; exit 1; }
+	python3 flow/power_report.py --runs $(POWER_BEFORE_RUNS) --partitions $(POWER_BEFORE_RUNS) \
+	  --write-units $(POWER_BEFORE) --units-title "Power by unit and group of release 1.4 (release run, commit 64ee1e6), mW over the traffic window" \
+	  --out $(POWER_DIR)/power_report_before.txt
 
 power-report-check:
 	@mkdir -p $(CHECK_DIR)
 	python3 flow/power_report.py --runs $(POWER_CASES)/good --partitions $(POWER_CASES)/good \
 	  --pending $(POWER_CASES)/pending --configs hes_lane hes_policy guayas_hes --loads workload idle \
-	  --out $(CHECK_DIR)/power_report_good.txt
+	  --write-units $(CHECK_DIR)/power_units_good.tsv --out $(CHECK_DIR)/power_report_good.txt
+	python3 flow/power_report.py --runs $(POWER_CASES)/good --partitions $(POWER_CASES)/good \
+	  --pending $(POWER_CASES)/pending --configs hes_lane hes_policy guayas_hes --loads workload idle \
+	  --before $(CHECK_DIR)/power_units_good.tsv --out $(CHECK_DIR)/power_report_good_before.txt > /dev/null
 	@if python3 flow/power_report.py --runs $(POWER_CASES)/bad --runs $(POWER_CASES)/good \
-	  --partitions $(POWER_CASES)/good --pending $(POWER_CASES)/pending \
+	  --partitions $(POWER_CASES)/good --pending $(POWER_CASES)/pending --before $(POWER_CASES)/bad_units.tsv \
 	  --configs hes_lane hes_policy guayas_hes --loads workload idle --out $(CHECK_DIR)/power_report_bad.txt > $(CHECK_DIR)/power_report_bad.log 2>&1; then \
 	  echo "power-report-check: the report passed the bad runs"; exit 1; \
 	fi; \
 	grep '^FAIL' $(CHECK_DIR)/power_report_bad.log; \
 	status=0; \
 	for expected in 'gated net .* u_template.u_gate' 'power.guayas_hes.idle: the run printed no window' \
-	  'power.hes_policy.workload: the window, .* is shorter than the traffic'; do \
+	  'power.hes_policy.workload: the window, .* is shorter than the traffic' \
+	  'unit table .*bad_units.tsv: line 5 can.t be read' 'unit table .*bad_units.tsv: no rows of power.guayas_hes.idle'; do \
 	  grep -q "^FAIL $$expected" $(CHECK_DIR)/power_report_bad.log || \
 	    { echo "power-report-check: the bad runs did not fail on: $$expected"; status=1; }; \
 	done; \
-	[ $$status -eq 0 ] && echo "power-report-check: PASS, the bad runs fail on their gated net, a missing window and a short one"
+	[ $$status -eq 0 ] && echo "power-report-check: PASS, the bad runs fail on their gated net, a missing window and a short one, the unit table on an unread line and missing rows"
 
 TEST_STEPS += power-report-check

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Power of each level at both grades and three loads, by kind of cell, from power-only sign-off runs.
+"""Power of each level at both grades and three loads, by kind of cell and by unit, from power-only sign-off runs.
 
 Each run is build/signoff/power.CONFIGURATION.LOAD, written by
 `signoff run signoff/CONFIGURATION.toml --only power -D load=LOAD` (make power-report).
@@ -12,6 +12,8 @@ import re
 import sys
 import tomllib
 from pathlib import Path
+
+import power_units
 
 ROOT = Path(__file__).resolve().parents[1]
 LEVELS = ("hes_lane", "hes_policy", "guayas_hes")
@@ -54,12 +56,34 @@ did not count that window, where the window does not hold the traffic that it na
 (from its first descriptor taken to its last beat 1), or where the loads of one
 configuration differ in length by more than a cycle."""
 
+UNITS = """\
+Each cell's power is given to a unit of its level. A cell named in the RTL's hierarchy
+(registers, clock gates, macros) takes the unit of its name, and the macros' locked
+power goes with them. The synthesis flattens the rest (_12345_, rebuffer*, hold*,
+remap*, input*, output*), so each such cell takes the unit of the named cells that its
+output reaches first, through other unnamed cells, shared evenly where one cell reaches
+several units at once. Clock buffers take the units of the clock pins behind them, in
+proportion to their count (registers, macros and clock gates count one pin each). In a
+partition, a cell whose output reaches only a port takes the unit of the named cells
+that drive its input cone. At the top, a cell that reaches only a partition's pin or a
+port stands in a row of buses of its own, since the stations and partitions at both ends
+share it. Combinational logic is so given to the unit that registers its result, so an
+arbiter without registers of its own shows only in the units that it grants (the
+policy's arbiters row holds only header_granted). The policy's corrected header
+registers (decoded_*) count with the header banks, whose ECC decoder feeds them. The
+check below gives every named clock gate the unit of its sinks, as an unnamed clock
+buffer would get, and compares it with the unit of its name."""
+
 GATES = """\
 Every pin's activity is set from the simulation of the case (activity/activity.tcl of
 the run). The timer takes its own activity only for the pins listed in
 power/unannotated.txt, so a gate output listed there did not get its activity from the
 simulation and fails the report. Each column gives the gate output's toggle rate in the
 simulation over its clock pin's, the share of clock edges that the gate passes."""
+
+
+def level_of(config):
+    return config.removesuffix("_g1100")
 
 
 def milliwatts(watts):
@@ -103,10 +127,15 @@ def read_netlist(path):
         pins[name] = {}
         for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body):
             net = net.strip()
-            if net and not net.startswith("{"):
-                net = net.lstrip("\\").strip()
-                pins[name][pin] = net
-                loads.setdefault(net, []).append((name, pin))
+            # A bus is joined most significant bit first.
+            bits = [bit.strip() for bit in net.strip("{}").split(",")] if net.startswith("{") else [net]
+            for index, bit in enumerate(bits):
+                bit = bit.lstrip("\\").strip()
+                if not bit or re.match(r"\d+'", bit):
+                    continue
+                pin_name = f"{pin}[{len(bits) - 1 - index}]" if net.startswith("{") else pin
+                pins[name][pin_name] = bit
+                loads.setdefault(bit, []).append((name, pin_name))
     return cells, pins, loads
 
 
@@ -170,13 +199,16 @@ class Run:
         """The level's figures by group, with the partitions left out."""
         groups = dict.fromkeys(GROUPS, 0.0)
         counts = {}
+        self.parts = []
         for instance, cell, internal, switching, leakage, total in self.rows:
             if cell in config["partitions"]:
                 counts[cell] = counts.get(cell, 0) + 1
                 continue
+            locked = 0.0
             if cell in config["macros"]:
                 group = "macro"
-                groups["locked"] += config["macro_mw"].get(cell, 0.0)
+                locked = config["macro_mw"].get(cell, 0.0)
+                groups["locked"] += locked
                 counts[cell] = counts.get(cell, 0) + 1
             elif instance in self.clock_cells:
                 group = "clock"
@@ -186,6 +218,7 @@ class Run:
                 group = "combinational"
             groups[group] += milliwatts(internal + switching)
             groups["leakage"] += milliwatts(leakage)
+            self.parts.append((instance, group, milliwatts(internal + switching), milliwatts(leakage), locked))
         self.groups = groups
         self.total = sum(groups.values())
         self.counts = counts
@@ -323,6 +356,10 @@ def main():
     parser.add_argument("--configs", nargs="+", default=[level + grade for level in LEVELS for grade in GRADES])
     parser.add_argument("--loads", nargs="+", default=list(LOADS))
     parser.add_argument("--out", help="file for the report, which is printed too")
+    parser.add_argument("--before", help="unit table of an earlier release to print beside this run's")
+    parser.add_argument("--write-units", help="file for this run's unit table, as --before reads it")
+    parser.add_argument("--units-title", default="Power by unit and group",
+                        help="first line of the file that --write-units writes")
     parser.add_argument("--pending", default=str(ROOT / "signoff" / "pending"),
                         help="list of open items, where a missed target may stand (signoff/pending)")
     args = parser.parse_args()
@@ -357,7 +394,14 @@ def main():
             run = Run(config, load, folder, settings, failures)
             if run.ok:
                 run.split(settings, failures, args.partitions)
+                run.units, run.attribution = power_units.units_of(run, settings, settings["partitions"])
+                run.accesses = power_units.macro_accesses(run, settings["macros"])
                 runs[config, load] = run
+    before = power_units.read_before(args.before, failures) if args.before else None
+    if before is not None:
+        for key in runs:
+            if key not in before:
+                failures.append(f"unit table {args.before}: no rows of power.{key[0]}.{key[1]}")
 
     lines = ["Guayas-HES power report", "=======================", "", DEFINITIONS, ""]
 
@@ -467,6 +511,132 @@ def main():
                   "The top's runs count each partition at the power of its own sign-off run.", ""]
         lines += table(["configuration", "load", "VDD %", "VSS %", "limit %"], rows)
         lines.append("")
+
+    # units
+    lines += ["Power by unit", "-------------", "", UNITS, ""]
+    for grade, title in GRADES.items():
+        for level in LEVELS:
+            config = level + grade
+            run = runs.get((config, "workload"))
+            if run is None:
+                continue
+            header = ["unit", *(HEADINGS[group] for group in GROUPS), "total", "share %"]
+            if before is not None:
+                header += ["before", "change"]
+            rows = []
+            for unit in power_units.unit_order(level, run.units):
+                row = run.units[unit]
+                total = sum(row.values())
+                if total < 5e-4 and (before is None or before.get((config, "workload"), {}).get(unit, {}).get("total", 0) < 5e-4):
+                    continue
+                rows.append([unit, *(f"{row[group]:.3f}" for group in GROUPS), f"{total:.3f}",
+                             f"{100 * total / run.total:.1f}"])
+                if before is not None:
+                    old = before.get((config, "workload"), {}).get(unit)
+                    rows[-1] += ["-", "-"] if old is None else [f"{old['total']:.3f}", f"{round(total - old['total'], 3) + 0.0:+.3f}"]
+            rows.append(["level", *(f"{run.groups[group]:.3f}" for group in GROUPS), f"{run.total:.3f}", "100.0"])
+            if before is not None:
+                old = sum(row["total"] for row in before.get((config, "workload"), {}).values())
+                rows[-1] += [f"{old:.3f}", f"{round(run.total - old, 3) + 0.0:+.3f}"]
+            heading = f"{level} at {title}, full load"
+            lines += [heading, "~" * len(heading), ""] + table(header, rows) + [""]
+
+    # units at each load
+    for grade, title in GRADES.items():
+        for level in LEVELS:
+            config = level + grade
+            present = [load for load in args.loads if (config, load) in runs]
+            if not present:
+                continue
+            units = list(dict.fromkeys(unit for load in present for unit in runs[config, load].units))
+            header = ["unit"]
+            for load in present:
+                header += [f"{load} before", load] if before is not None else [load]
+            rows = []
+            for unit in power_units.unit_order(level, units):
+                row = [unit]
+                for load in present:
+                    total = sum(runs[config, load].units.get(unit, {}).values())
+                    if before is not None:
+                        old = before.get((config, load), {}).get(unit)
+                        row.append("-" if old is None else f"{old['total']:.3f}")
+                    row.append(f"{total:.3f}")
+                if any(cell not in ("-", "0.000") for cell in row[1:]):
+                    rows.append(row)
+            heading = f"{level} at {title}, by load"
+            lines += [heading, "~" * len(heading), ""] + table(header, rows) + [""]
+
+    # attribution check
+    rows = []
+    for (config, load), run in runs.items():
+        if load != "workload":
+            continue
+        named = sum(dynamic + leakage + locked for instance, _, dynamic, leakage, locked in run.parts
+                    if instance in run.attribution.unit)
+        unassigned = sum(run.units.get(power_units.UNASSIGNED, {}).values())
+        agreed, gates, misses = run.attribution.check_gates()
+        if agreed != gates:
+            failures.append(f"{run.name}: {gates - agreed} clock gates take another unit from their sinks: "
+                            + ", ".join(misses[:3]))
+        rows.append([config, f"{run.total:.3f}", f"{100 * named / run.total:.1f}",
+                     f"{100 * (run.total - named - unassigned) / run.total:.1f}",
+                     f"{100 * unassigned / run.total:.2f}", f"{agreed} of {gates}"])
+    if rows:
+        lines += ["Every level's power at full load by how its unit was found, in % of the level, and the",
+                  "named clock gates whose sinks give them the unit of their name.", ""]
+        lines += table(["configuration", "mW", "by name %", "by connectivity %", "unassigned %",
+                        "gates agreeing"], rows) + [""]
+
+    # macro accesses
+    for level in LEVELS:
+        columns = [(config, load) for config in args.configs if level_of(config) == level
+                   for load in args.loads if (config, load) in runs]
+        if not columns:
+            continue
+        macros = list(dict.fromkeys(macro for key in columns for macro in runs[key].accesses))
+        if not macros:
+            continue
+        rows = []
+        for macro in macros:
+            row = [macro]
+            for key in columns:
+                figures = runs[key].accesses.get(macro)
+                if figures is None:
+                    failures.append(f"{runs[key].name}: no simulated activity of {macro}.ce_in, {macro}.clk or clk")
+                    row.append("-")
+                    continue
+                row.append(f"{figures[0]:.3f} {figures[1]:.3f}")
+            window = runs[columns[0]].window([])
+            rows.append(row + ["-" if window is None or runs[columns[0]].accesses.get(macro) is None
+                               else f"{runs[columns[0]].accesses[macro][0] * window['cycles']:.0f}"])
+        if level == LEVELS[0]:
+            lines += ["Macro accesses", "--------------", "",
+                      "Accesses per clk cycle over the window of each run: the duty of the macro's ce_in,",
+                      "then the rising edges of its gated clock over those of clk. The last column gives",
+                      "the accesses that the first column's duty makes over its window.", ""]
+        header = ["macro", *(f"{GRADES[config.removeprefix(level)].split()[0]} {load}" for config, load in columns),
+                  "accesses"]
+        lines += table(header, rows) + [""]
+
+    # registers clocked in every cycle
+    lines += ["Registers clocked in every cycle", "--------------------------------", "",
+              "The flip-flops whose clock passes no clock gate, by RTL register, at 1.0 GHz and full",
+              "load, with their own power (registers group and leakage). An enable register holds",
+              "through a multiplexer, a load register takes its input in every cycle.", ""]
+    for level in LEVELS:
+        run = runs.get((level, "workload"))
+        if run is None:
+            continue
+        registers = power_units.ungated_registers(run, run.attribution)
+        top = sorted(registers.items(), key=lambda item: -item[1][1])[:12]
+        total = sum(row[1] for row in registers.values())
+        lines += [f"{level}: {sum(row[0] for row in registers.values())} flops in "
+                  f"{len(registers)} registers, {total:.3f} mW", ""]
+        lines += table(["register", "flops", "mW", "kind"],
+                       [[name, str(row[0]), f"{row[1]:.3f}", row[2]] for name, row in top]) + [""]
+
+    if args.write_units and not failures:
+        power_units.write_before(args.write_units, runs, args.units_title)
 
     # gated clock nets
     lines += ["Gated clock nets", "----------------", "", GATES, ""]
