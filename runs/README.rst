@@ -554,3 +554,15 @@ reached; area is standard-cell area in um2 as the run reports it.
      - not read
      - 0
      - as in 1.3
+   * - power by unit of release 1.4's window runs ("Power recovery at the
+       sustained rate"): block 90.22 and 98.95 mW split by unit, macro
+       accesses, the plan's steps sized again
+     - 64ee1e6
+     - all six configurations
+     - power-only sign-off runs of the release run, read again
+     - as in 1.4
+     - as in 1.4
+     - as in 1.4
+     - as in 1.4
+     - as in 1.4
+     - as in 1.4
