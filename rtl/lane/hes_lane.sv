@@ -50,6 +50,7 @@ module hes_lane
 
   logic                     lookup_valid;
   logic [TEMPLATE_BITS-1:0] lookup_template;
+  logic                     template_valid;
   logic                     map_valid;
   logic [LIST_BITS-1:0]     map_list;
   logic [5:0]               carrier1_start;
@@ -149,6 +150,7 @@ module hes_lane
     .carrier1_start        (carrier1_start),
     .carrier2_start        (carrier2_start),
     .carrier1_keep         (carrier1_keep),
+    .template_valid        (template_valid),
     .template_data         (sram_read_data[119:0]),
     .result_valid          (result_valid),
     .result_carriers       (result_carriers),
@@ -209,8 +211,12 @@ module hes_lane
     .tbl_rvalid      (tbl_rvalid),
     .tbl_rdata       (tbl_rdata),
     .tbl_done        (tbl_done),
+    .resp_valid      (resp_valid),
+    .resp_status     (resp_status),
+    .resp_length     (resp_length),
     .lookup_valid    (lookup_valid),
     .lookup_template (lookup_template),
+    .template_valid  (template_valid),
     .rewrites        (rewrites),
     .bad_lengths     (bad_lengths),
     .overflows       (overflows),

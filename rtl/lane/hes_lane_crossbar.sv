@@ -1,7 +1,7 @@
 // uSID crossbar of the lane. At edge 13 each uSID slot of the three carriers
 // takes its uSID (carrier 0 by position up to the start of carrier 1, carriers
-// 1 and 2 through a one-hot mux on their start), and the template word comes
-// out of the memory. At edge 14 the locator blocks are added and the carriers
+// 1 and 2 through a one-hot mux on their start), and the template word read by
+// the lookup is registered. At edge 14 the locator blocks are added and the carriers
 // are put in beat order: carrier 0 is the destination address and beat 1 holds
 // the others in reverse order.
 module hes_lane_crossbar
@@ -21,6 +21,7 @@ module hes_lane_crossbar
   input  logic [CARRIER_USIDS-1:0] carrier1_start,
   input  logic [LAST_START-2:0]    carrier2_start,
   input  logic [CARRIER_USIDS-1:1] carrier1_keep,
+  input  logic                     template_valid,
   input  logic [119:0]             template_data,
 
   input  logic                     result_valid,
@@ -37,6 +38,7 @@ module hes_lane_crossbar
   localparam int SLOT_BITS = CARRIER_USIDS * USID_BITS;
 
   logic                    slot_clk;
+  logic                    template_clk;
   logic                    carrier_clk;
   logic [SLOT_BITS-1:0]    next_slots [3];
   logic [SLOT_BITS-1:0]    slots [3];
@@ -81,7 +83,7 @@ module hes_lane_crossbar
     end
   end
 
-  // edge 13: crossbar stage 1 and template word
+  // edge 13: crossbar stage 1
   hes_clock_gate u_slot_gate (
     .clk         (clk),
     .enable      (map_valid || !rst_n),
@@ -94,15 +96,31 @@ module hes_lane_crossbar
       slots[0] <= '0;
       slots[1] <= '0;
       slots[2] <= '0;
+    end else begin
+      slots[0] <= next_slots[0];
+      slots[1] <= next_slots[1];
+      slots[2] <= next_slots[2];
+    end
+  end
+
+  // edge 13: template word
+  // The word is taken only after a lookup read it. A lookup that left the memory
+  // unread has an outcome without carriers, which never shows the template.
+  hes_clock_gate u_template_gate (
+    .clk         (clk),
+    .enable      (template_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (template_clk)
+  );
+
+  always_ff @(posedge template_clk) begin
+    if (!rst_n) begin
       blocks[0] <= '0;
       blocks[1] <= '0;
       blocks[2] <= '0;
       srh_flags <= '0;
       srh_tag <= '0;
     end else begin
-      slots[0] <= next_slots[0];
-      slots[1] <= next_slots[1];
-      slots[2] <= next_slots[2];
       blocks[0] <= template_data[31:0];
       blocks[1] <= template_data[63:32];
       blocks[2] <= template_data[95:64];

@@ -1,7 +1,8 @@
-// Table bus of the lane. Two STAGE pieces fill a 128-bit staging register, and
-// WRITE, READ and CLEAR then use the template memory in cycles where no lookup
-// reads it. READ data and the SNAPSHOT counters are loaded into the staging
-// register and sent from there one word a cycle, followed by tbl_done.
+// Template memory port and table bus of the lane. A lookup holds the memory in
+// its cycle, but the memory is read only where the outcome uses the template. Two
+// STAGE pieces fill a 128-bit staging register, and WRITE, READ and CLEAR then
+// use the memory in cycles without a lookup. READ data and the SNAPSHOT counters
+// are loaded into the staging register and sent one word a cycle, then tbl_done.
 module hes_lane_table
   import hes_pkg::*;
 (
@@ -18,8 +19,13 @@ module hes_lane_table
   output logic [31:0]              tbl_rdata,
   output logic                     tbl_done,
 
+  input  logic                     resp_valid,
+  input  logic [1:0]               resp_status,
+  input  logic [LENGTH_BITS-1:0]   resp_length,
+
   input  logic                     lookup_valid,
   input  logic [TEMPLATE_BITS-1:0] lookup_template,
+  output logic                     template_valid,
   input  logic [15:0]              rewrites,
   input  logic [15:0]              bad_lengths,
   input  logic [15:0]              overflows,
@@ -57,6 +63,7 @@ module hes_lane_table
   logic         start;
   logic         granted;
   logic         last_word;
+  logic         lookup_read;
 
   // bus capture
   always_ff @(posedge clk) begin
@@ -77,9 +84,23 @@ module hes_lane_table
 
   assign start = command_valid && state == IDLE;
 
+  // Template reads of lookups. The policy status and a bad length are known as
+  // the response arrives, and neither outcome uses the template, so the lookup
+  // keeps the memory but leaves it unread. Overflow is found later and still
+  // reads. Deciding at the response edge keeps the memory's enable one gate deep.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_read <= 1'b0;
+      template_valid <= 1'b0;
+    end else begin
+      lookup_read <= resp_valid && resp_status == 2'd0 && resp_length != '0 && int'(resp_length) <= LIST_DEPTH;
+      template_valid <= lookup_read;
+    end
+  end
+
   // template memory port, lookups first
   assign granted = state == ACCESS && !lookup_valid;
-  assign sram_enable = lookup_valid || state == ACCESS;
+  assign sram_enable = lookup_read || granted;
   assign sram_write = granted && access_write;
   assign sram_address = lookup_valid ? lookup_template : address;
   assign sram_write_data = staging;
