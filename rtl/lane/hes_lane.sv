@@ -46,6 +46,8 @@ module hes_lane
   logic                     reset_n;
   logic                     descriptor_valid;
   logic [DESC_BITS-1:0]     descriptor;
+  logic                     descriptor_clk;
+  logic                     request_clk;
   logic [FIELD_BITS-1:0]    fields;
 
   logic                     lookup_valid;
@@ -91,18 +93,46 @@ module hes_lane
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       descriptor_valid <= 1'b0;
-      descriptor <= '0;
       req_valid <= 1'b0;
-      req_policy <= '0;
-      req_class <= '0;
       desc_credit <= 1'b0;
     end else begin
       descriptor_valid <= desc_valid;
-      descriptor <= desc_data;
       req_valid <= descriptor_valid;
+      desc_credit <= req_credit;
+    end
+  end
+
+  // The descriptor and the request load only with their valid and hold in
+  // between, so req_policy and req_class keep the last request's values.
+  hes_clock_gate u_descriptor_gate (
+    .clk         (clk),
+    .enable      (desc_valid || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
+    if (!reset_n) begin
+      descriptor <= '0;
+    end else begin
+      descriptor <= desc_data;
+    end
+  end
+
+  hes_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (descriptor_valid || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    if (!reset_n) begin
+      req_policy <= '0;
+      req_class <= '0;
+    end else begin
       req_policy <= descriptor[9:0];
       req_class <= descriptor[11:10];
-      desc_credit <= req_credit;
     end
   end
 
@@ -191,6 +221,7 @@ module hes_lane
   hes_lane_counters u_counters (
     .clk           (clk),
     .rst_n         (reset_n),
+    .scan_en       (scan_en),
     .result_valid  (result_valid),
     .result_status (result_status),
     .rewrites      (rewrites),

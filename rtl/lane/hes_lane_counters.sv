@@ -4,6 +4,7 @@ module hes_lane_counters
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        result_valid,
   input  logic [2:0]  result_status,
@@ -13,7 +14,16 @@ module hes_lane_counters
   output logic [15:0] overflows
 );
 
-  always_ff @(posedge clk) begin
+  logic counter_clk;
+
+  hes_clock_gate u_counter_gate (
+    .clk         (clk),
+    .enable      (result_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (counter_clk)
+  );
+
+  always_ff @(posedge counter_clk) begin
     if (!rst_n) begin
       rewrites <= '0;
       bad_lengths <= '0;

@@ -18,19 +18,37 @@ module hes_lane_field_store
   logic [FIELD_BITS-1:0]  entries [STORE_DEPTH];
   logic [FIELD_BITS-1:0]  head;
   logic                   head_clk;
+  logic                   write_clk;
+  logic                   read_clk;
 
   // one-hot pointers
-  always_ff @(posedge clk) begin
+  hes_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (!rst_n) begin
       write_select <= STORE_DEPTH'(1);
+    end else if (write) begin
+      write_select <= {write_select[STORE_DEPTH-2:0], write_select[STORE_DEPTH-1]};
+    end
+  end
+
+  hes_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (pop || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (!rst_n) begin
       read_select <= STORE_DEPTH'(1);
-    end else begin
-      if (write) begin
-        write_select <= {write_select[STORE_DEPTH-2:0], write_select[STORE_DEPTH-1]};
-      end
-      if (pop) begin
-        read_select <= {read_select[STORE_DEPTH-2:0], read_select[STORE_DEPTH-1]};
-      end
+    end else if (pop) begin
+      read_select <= {read_select[STORE_DEPTH-2:0], read_select[STORE_DEPTH-1]};
     end
   end
 

@@ -41,6 +41,7 @@ module hes_lane_slot_map
   // drop to 12 while carrier 2 still starts as late as uSID 12.
   localparam int SPAN = LIST_DEPTH > LAST_START ? LIST_DEPTH : LAST_START + 1;
 
+  logic                     response_clk;
   logic [1:0]               response_status;
   logic [LENGTH_BITS-1:0]   response_length;
   logic [CHANGE_BITS-1:0]   response_change;
@@ -70,18 +71,34 @@ module hes_lane_slot_map
   logic                     overflow;
   logic                     carrier2_on_change;
   logic [2:0]               next_status;
+  logic                     result_clk;
 
   // edge 11: response capture
+  // The fields load only with a response and hold in between, since the slot
+  // map reads them only in the cycle after one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lookup_valid <= 1'b0;
+    end else begin
+      lookup_valid <= resp_valid;
+    end
+  end
+
+  hes_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (resp_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    if (!rst_n) begin
       lookup_template <= '0;
       response_status <= '0;
       response_length <= '0;
       response_change <= '0;
       response_list <= '0;
     end else begin
-      lookup_valid <= resp_valid;
       lookup_template <= resp_template;
       response_status <= resp_status;
       response_length <= resp_length;
@@ -204,18 +221,29 @@ module hes_lane_slot_map
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
+    end else begin
+      result_valid <= map_valid;
+    end
+  end
+
+  hes_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (map_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (!rst_n) begin
       result_status <= STATUS_OK;
       result_carriers <= '0;
       result_carrier1_block <= 1'b0;
       result_carrier2_block <= '0;
-    end else begin
-      result_valid <= map_valid;
-      if (map_valid) begin
-        result_status <= next_status;
-        result_carriers <= next_status != STATUS_OK ? 2'd0 : map_has_carrier2 ? 2'd3 : map_has_carrier1 ? 2'd2 : 2'd1;
-        result_carrier1_block <= map_carrier1_block;
-        result_carrier2_block <= {1'b0, map_carrier1_block} + {1'b0, carrier2_on_change};
-      end
+    end else if (map_valid) begin
+      result_status <= next_status;
+      result_carriers <= next_status != STATUS_OK ? 2'd0 : map_has_carrier2 ? 2'd3 : map_has_carrier1 ? 2'd2 : 2'd1;
+      result_carrier1_block <= map_carrier1_block;
+      result_carrier2_block <= {1'b0, map_carrier1_block} + {1'b0, carrier2_on_change};
     end
   end
 

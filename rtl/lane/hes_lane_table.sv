@@ -46,6 +46,7 @@ module hes_lane_table
   } state_t;
 
   logic         command_valid;
+  logic         command_clk;
   logic [2:0]   command_op;
   logic [7:0]   command_index;
   logic         command_piece;
@@ -60,6 +61,7 @@ module hes_lane_table
   logic [127:0] staging;
   logic         staging_enable;
   logic         staging_clk;
+  logic         sequence_clk;
   logic         start;
   logic         granted;
   logic         last_word;
@@ -69,12 +71,25 @@ module hes_lane_table
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       command_valid <= 1'b0;
+    end else begin
+      command_valid <= tbl_valid;
+    end
+  end
+
+  hes_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (tbl_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    if (!rst_n) begin
       command_op <= '0;
       command_index <= '0;
       command_piece <= 1'b0;
       command_data <= '0;
     end else begin
-      command_valid <= tbl_valid;
       command_op <= tbl_op;
       command_index <= tbl_index;
       command_piece <= tbl_piece;
@@ -140,13 +155,7 @@ module hes_lane_table
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
-      access_write <= 1'b0;
-      clearing <= 1'b0;
-      snapshot <= 1'b0;
-      address <= '0;
-      word <= '0;
       tbl_rvalid <= 1'b0;
-      tbl_rdata <= '0;
       tbl_done <= 1'b0;
     end else begin
       tbl_rvalid <= state == SEND;
@@ -154,11 +163,6 @@ module hes_lane_table
       case (state)
         IDLE: begin
           if (command_valid) begin
-            access_write <= command_op != TBL_READ;
-            clearing <= command_op == TBL_CLEAR;
-            snapshot <= command_op == TBL_SNAPSHOT;
-            address <= command_op == TBL_CLEAR ? 8'd0 : command_index;
-            word <= '0;
             case (command_op)
               TBL_WRITE,
               TBL_READ,
@@ -170,7 +174,6 @@ module hes_lane_table
         end
         ACCESS: begin
           if (granted) begin
-            address <= address + 1'b1;
             if (!access_write) begin
               state <= CAPTURE;
             end else if (!clearing || address == 8'hff) begin
@@ -183,8 +186,6 @@ module hes_lane_table
           state <= SEND;
         end
         SEND: begin
-          tbl_rdata <= staging[word * 32 +: 32];
-          word <= word + 1'b1;
           if (last_word) begin
             state <= FINISH;
           end
@@ -195,6 +196,36 @@ module hes_lane_table
           tbl_done <= 1'b1;
         end
       endcase
+    end
+  end
+
+  // command fields and read words, clocked only while a command runs
+  hes_clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (command_valid || state != IDLE || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk) begin
+    if (!rst_n) begin
+      access_write <= 1'b0;
+      clearing <= 1'b0;
+      snapshot <= 1'b0;
+      address <= '0;
+      word <= '0;
+      tbl_rdata <= '0;
+    end else if (start) begin
+      access_write <= command_op != TBL_READ;
+      clearing <= command_op == TBL_CLEAR;
+      snapshot <= command_op == TBL_SNAPSHOT;
+      address <= command_op == TBL_CLEAR ? 8'd0 : command_index;
+      word <= '0;
+    end else if (granted) begin
+      address <= address + 1'b1;
+    end else if (state == SEND) begin
+      tbl_rdata <= staging[word * 32 +: 32];
+      word <= word + 1'b1;
     end
   end
 
