@@ -245,6 +245,7 @@ module hes_lane
     .resp_valid      (resp_valid),
     .resp_status     (resp_status),
     .resp_length     (resp_length),
+    .resp_template   (resp_template),
     .lookup_valid    (lookup_valid),
     .lookup_template (lookup_template),
     .template_valid  (template_valid),

@@ -1,8 +1,9 @@
 // Template memory port and table bus of the lane. A lookup holds the memory in
-// its cycle, but the memory is read only where the outcome uses the template. Two
-// STAGE pieces fill a 128-bit staging register, and WRITE, READ and CLEAR then
-// use the memory in cycles without a lookup. READ data and the SNAPSHOT counters
-// are loaded into the staging register and sent one word a cycle, then tbl_done.
+// its cycle, but reads it only where the outcome uses the template and the
+// crossbar does not already hold that template from the last read. Two STAGE
+// pieces fill a 128-bit staging register, and WRITE, READ and CLEAR then use the
+// memory in cycles without a lookup. READ data and the SNAPSHOT counters are
+// loaded into the staging register and sent one word a cycle, then tbl_done.
 module hes_lane_table
   import hes_pkg::*;
 (
@@ -22,6 +23,7 @@ module hes_lane_table
   input  logic                     resp_valid,
   input  logic [1:0]               resp_status,
   input  logic [LENGTH_BITS-1:0]   resp_length,
+  input  logic [TEMPLATE_BITS-1:0] resp_template,
 
   input  logic                     lookup_valid,
   input  logic [TEMPLATE_BITS-1:0] lookup_template,
@@ -66,6 +68,11 @@ module hes_lane_table
   logic         granted;
   logic         last_word;
   logic         lookup_read;
+  logic         template_needed;
+  logic         held_valid;
+  logic         held_match;
+  logic         held_clk;
+  logic [TEMPLATE_BITS-1:0] held_template;
 
   // bus capture
   always_ff @(posedge clk) begin
@@ -103,13 +110,52 @@ module hes_lane_table
   // the response arrives, and neither outcome uses the template, so the lookup
   // keeps the memory but leaves it unread. Overflow is found later and still
   // reads. Deciding at the response edge keeps the memory's enable one gate deep.
+  assign template_needed = resp_valid && resp_status == 2'd0 && resp_length != '0 && int'(resp_length) <= LIST_DEPTH;
+
+  // A write that commits at this edge is not yet seen in held_valid, so it
+  // blocks the match itself. Responses are at least two cycles apart, so no
+  // lookup changes the copy at this edge.
+  assign held_match = held_valid && !sram_write && resp_template == held_template;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lookup_read <= 1'b0;
       template_valid <= 1'b0;
     end else begin
-      lookup_read <= resp_valid && resp_status == 2'd0 && resp_length != '0 && int'(resp_length) <= LIST_DEPTH;
+      lookup_read <= template_needed && !held_match;
       template_valid <= lookup_read;
+    end
+  end
+
+  // Held copy of the last template read. The crossbar's template registers load
+  // only after a read, so they keep the word of held_template until the next
+  // one, with no new flops. We don't use the macro's own held output instead,
+  // because it changes with every table READ and WRITE of any entry, and the
+  // model makes it unknown after an edge without an enable (scan shift). Every
+  // committed write drops the copy, which costs one read after a write of
+  // another entry but needs no address compare.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else if (sram_write) begin
+      held_valid <= 1'b0;
+    end else if (lookup_read) begin
+      held_valid <= 1'b1;
+    end
+  end
+
+  hes_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (lookup_read || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    if (!rst_n) begin
+      held_template <= '0;
+    end else begin
+      held_template <= lookup_template;
     end
   end
 
