@@ -147,11 +147,11 @@ Lane ports
    * - ``req_policy``
      - out
      - 10
-     - policy number
+     - policy number; holds the last request's between valids
    * - ``req_class``
      - out
      - 2
-     - class
+     - class; holds the last request's between valids
    * - ``req_credit``
      - in
      - 1
@@ -290,8 +290,8 @@ Partition to controller:
 The controller sends one operation at a time and waits for ``tbl_done`` after
 every operation but STAGE. WRITE, READ and CLEAR in the policy go through the
 bank arbiters as requester 4. In a lane, template writes and reads use a cycle
-in which no lookup reads the template memory; one comes at least every other
-cycle.
+without a lookup, and one comes at least every other cycle. A lookup keeps its
+cycle even where it leaves the template memory unread.
 
 A header WRITE or CLEAR ends only after every lookup that had read its header
 before the write has read its list.

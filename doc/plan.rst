@@ -82,6 +82,17 @@ Each lane has its own template table of 256 entries, each with three 32-bit
 locator blocks, the SRH flags and the SRH tag. The template is private to the
 lane, and the third read of a lookup does not wait for a shared bank.
 
+A lookup holds the lane's template SRAM in its cycle, but reads it only where
+the rewrite can use the template. An invalid or uncorrectable header or a bad
+length gives a rewrite without carriers, and the response shows it as it
+arrives, so such a lookup leaves the macro disabled. Overflow is found a cycle
+later in the slot map, so it still reads. The crossbar's template registers
+load only after a read and so hold the last template read. A lookup of the
+same template index as that read takes the word from them and reads nothing.
+Every template write that the lane commits drops this held copy. In the
+workload run on commit ac3a8ab the lanes read 736 to 831 templates for their
+1,200 lookups each, where release 1.4 read 1,200.
+
 Carrier packing
 ~~~~~~~~~~~~~~~
 
@@ -251,8 +262,9 @@ register in the partition that owns the table (64 bits with the check-bit mask
 for a header, 256 for a list, 128 in a lane for a template) and then one WRITE.
 The policy commits a header or list after winning the bank as requester 4, and
 a list writes both banks of its pair on the same edge. A lane writes its
-template in a cycle in which no lookup reads the template memory, which comes
-at least every other cycle. Nothing reads, merges and writes back. A lookup
+template in a cycle without a lookup, which comes at least every other cycle.
+A lookup keeps its cycle even where it leaves the macro unread, so a template
+command waits exactly as long as in release 1.4. Nothing reads, merges and writes back. A lookup
 that meets a write to the same entry therefore sees the whole old entry or the
 whole new one, and the pieces on the narrow table bus are seen by the staging
 register alone.
@@ -892,12 +904,71 @@ load condition with the reset, and the registers keep that condition, so each
 one holds exactly what it held before in every cycle, with ``scan_en`` high
 too.
 
-Registers that load every cycle from a bus stay ungated: the lane's response
-capture and descriptor registers, its table bus capture and the top's
-stations. Gated with the bus's valid, they would hold an old word where they
-now follow the bus. No cycle reads that word, but the equivalence check with
-release 1.2 cannot show it, and at the top the rewrite ports would show it.
-The power figures of each step are in the run record "Power recovery".
+Registers that load every cycle from a bus stayed ungated in release 1.3:
+the lane's response capture and descriptor registers, its table bus capture
+and the top's stations. Gated with the bus's valid, they would hold an old word
+where they now follow the bus. No cycle reads that word, but the equivalence
+check with release 1.2 cannot show it, and at the top the rewrite ports would
+show it. The power figures of each step are in the run record "Power
+recovery".
+
+Release 1.5 gates the lane's bus registers and the other groups of eight or
+more flops that had a load condition. Each enable is the group's own load
+condition with the reset, and each gate has ``scan_en`` as its test enable:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - enable
+   * - ``u_descriptor_gate``
+     - ``descriptor`` (64)
+     - ``desc_valid || !reset_n``
+   * - ``u_request_gate``
+     - ``req_policy``, ``req_class`` (12)
+     - ``descriptor_valid || !reset_n``
+   * - ``u_slot_map.u_response_gate``
+     - response capture: ``lookup_template``, status, length, change map
+       and list (286)
+     - ``resp_valid || !rst_n``
+   * - ``u_slot_map.u_result_gate``
+     - ``result_status``, ``result_carriers`` and the carriers' blocks (8)
+     - ``map_valid || !rst_n``
+   * - ``u_crossbar.u_template_gate``
+     - template word: ``blocks``, ``srh_flags``, ``srh_tag`` (120)
+     - ``template_valid || !rst_n``
+   * - ``u_table.u_command_gate``
+     - table bus capture: ``command_op``, ``command_index``,
+       ``command_piece``, ``command_data`` (76)
+     - ``tbl_valid || !rst_n``
+   * - ``u_table.u_sequence_gate``
+     - ``access_write``, ``clearing``, ``snapshot``, ``address``, ``word``,
+       ``tbl_rdata`` (45)
+     - ``command_valid || state != IDLE || !rst_n``
+   * - ``u_table.u_held_gate``
+     - ``held_template`` (8)
+     - ``lookup_read || !rst_n``
+   * - ``u_counters.u_counter_gate``
+     - the lane's three counters (48)
+     - ``result_valid || !rst_n``
+   * - ``u_field_store.u_write_gate``, ``u_read_gate``
+     - ``write_select``, ``read_select`` (10 each)
+     - ``write || !rst_n``, ``pop || !rst_n``
+
+The template SRAM's own gate keeps its enable, which is now
+``lookup_read || granted``. ``lookup_read`` is registered at the response edge
+from ``resp_valid``, a status of 0, a length of 1 to ``LIST_DEPTH`` and no
+match with the held copy, and ``granted`` is a table command's cycle without a
+lookup, as before.
+
+These registers and ports now hold an old value where release 1.4 followed a
+bus or the macro: ``descriptor``, the ports ``req_policy`` and ``req_class``
+(the last request's, between valids), the response capture (the last
+response's), the table bus capture (the last operation's), ``held_template``
+and the crossbar's template word (the last template read, also through
+lookups that read none). No cycle that uses them sees a difference, which the
+lane's proof against release 1.4 must show, since register pairing cannot.
 
 Timing at the corners
 ~~~~~~~~~~~~~~~~~~~~~
