@@ -436,6 +436,7 @@ module guayas_hes
   hes_south_station u_south_station2 (
     .clk             (clk),
     .sync_rst_n      (core_sync_rst_n),
+    .scan_en         (scan_en),
     .tbl_valid       (lane_tbl_valid[2]),
     .tbl_op          (tbl_op),
     .tbl_index       (tbl_index[7:0]),
@@ -458,6 +459,7 @@ module guayas_hes
   hes_south_station u_south_station3 (
     .clk             (clk),
     .sync_rst_n      (core_sync_rst_n),
+    .scan_en         (scan_en),
     .tbl_valid       (lane_tbl_valid[3]),
     .tbl_op          (tbl_op),
     .tbl_index       (tbl_index[7:0]),

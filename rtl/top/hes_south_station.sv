@@ -9,10 +9,12 @@
 // sequence one cycle later and the controller sees the lane's one cycle later,
 // and the controller waits for done in any case. The reset copy is registered
 // from the synchronizer output like the partition reset of the other partitions,
-// so the lane leaves reset in the same cycle as before.
+// so the lane leaves reset in the same cycle as before. The fields and the read word
+// are clocked only with their valid, and hold between valids.
 module hes_south_station (
   input  logic        clk,
   input  logic        sync_rst_n,
+  input  logic        scan_en,
 
   // controller side
   input  logic        tbl_valid,
@@ -37,6 +39,8 @@ module hes_south_station (
 );
 
   logic rst_n;
+  logic write_clk;
+  logic read_clk;
 
   // local copy of the synchronized reset, which is also the lane's
   always_ff @(posedge clk) begin
@@ -62,12 +66,31 @@ module hes_south_station (
     end
   end
 
-  // Fields and data have no reset, like the controller's own registers.
-  always_ff @(posedge clk) begin
+  // The fields and data have no reset, like the controller's own registers. They load
+  // with the lane's valid, and in reset so that they take the controller's cleared bus as
+  // before. Both enables come straight from a register of the stage before.
+  hes_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (tbl_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     lane_tbl_op <= tbl_op;
     lane_tbl_index <= tbl_index;
     lane_tbl_piece <= tbl_piece;
     lane_tbl_data <= tbl_data;
+  end
+
+  hes_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (lane_tbl_rvalid),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     tbl_rdata <= lane_tbl_rdata;
   end
 
