@@ -65,6 +65,7 @@ module hes_table_controller
   logic             copy;
   logic             copy_clk;
   logic             bus_clk;
+  logic             policy_read_clk;
   logic             sending;
 
   logic [2:0]       op;
@@ -258,10 +259,36 @@ module hes_table_controller
   end
 
   // The read words arrive over the longest wires of the block and are only
-  // looked at with their valid, so they are captured without a reset.
-  always_ff @(posedge clk) begin
+  // looked at with their valid, so they are captured without a reset and only
+  // with that valid. Each gate's enable is the valid port itself, driven by a
+  // register at the far end, so no logic of ours joins the wire.
+  hes_clock_gate u_policy_read_gate (
+    .clk         (clk),
+    .enable      (policy_tbl_rvalid),
+    .test_enable (scan_en),
+    .gated_clk   (policy_read_clk)
+  );
+
+  always_ff @(posedge policy_read_clk) begin
     policy_rdata <= policy_tbl_rdata;
-    lane_rdata <= lane_tbl_rdata;
+  end
+
+  for (genvar source = 0; source < 4; source++) begin : g_lane_read
+    logic        read_clk;
+    logic [31:0] rdata;
+
+    hes_clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (lane_tbl_rvalid[source]),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      rdata <= lane_tbl_rdata[source];
+    end
+
+    assign lane_rdata[source] = rdata;
   end
 
   assign word_valid = state == WAIT && (to_policy ? policy_rvalid : lane_rvalid[lane]);
