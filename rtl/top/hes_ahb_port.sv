@@ -109,6 +109,8 @@ module hes_ahb_port
 
   logic              command_clk;
   logic              read_clk;
+  logic              waiting_clk;
+  logic              rdata_clk;
 
   // core levels
   hes_sync u_acknowledge_sync (
@@ -241,12 +243,17 @@ module hes_ahb_port
     end
   end
 
-  always_ff @(posedge hclk) begin
-    if (!rst_n && !waiting) begin
-      waiting_address <= ahb_haddr;
-      waiting_write <= ahb_hwrite;
-      waiting_size <= ahb_hsize;
-    end
+  hes_clock_gate u_waiting_gate (
+    .clk         (hclk),
+    .enable      (!rst_n && !waiting),
+    .test_enable (scan_en),
+    .gated_clk   (waiting_clk)
+  );
+
+  always_ff @(posedge waiting_clk) begin
+    waiting_address <= ahb_haddr;
+    waiting_write <= ahb_hwrite;
+    waiting_size <= ahb_hsize;
   end
 
   // address phase, of the bus or of the waiting transfer
@@ -305,9 +312,18 @@ module hes_ahb_port
 
   assign ahb_hreadyout = ready && !waiting;
 
-  // Read data loads in every cycle, because the bus looks at it only in the
-  // data phase of an OKAY read. That keeps the transfer checks off this path.
-  always_ff @(posedge hclk) begin
+  // Read data loads at the start of every read and in reset, and holds
+  // otherwise, because the bus looks at it only in the data phase of an OKAY
+  // read. An ERROR read may load too, which keeps the transfer checks off the
+  // gate's enable.
+  hes_clock_gate u_rdata_gate (
+    .clk         (hclk),
+    .enable      (!rst_n || (selected && !writing)),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
     if (!rst_n) begin
       ahb_hrdata <= '0;
     end else begin
