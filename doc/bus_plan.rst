@@ -189,7 +189,10 @@ Each partition to the table controller: ``tbl_rvalid``, ``tbl_rdata[31:0]``,
 every partition. The copies from lanes 0 and 1 and from the policy take the
 route of the write bus. The copies from lanes 2 and 3 end at their south
 station, which passes ``tbl_rvalid``, ``tbl_rdata`` and ``tbl_done`` on to the
-controller one cycle later, all together (design review C1). On the layout of
+controller one cycle later, all together (design review C1). The station and
+the controller take a read word through a clock gate whose enable is the
+``tbl_rvalid`` that arrives with it, so each stage also ends at that gate's
+enable pin. On the layout of
 release 1.1, without the station, lane 2's copy ran around the policy band to
 the controller and the top's part of its stage was 438.9 ps, against a share
 of 515.4 ps at 1.1 GHz. From lane 2 to its station it is now 141.5 ps. As on

@@ -219,7 +219,12 @@ ended, after any read words. The buses to and from lanes 2 and 3 pass a south
 station of the top (``u_south_station2``, ``u_south_station3``), which
 registers all the fields of one direction together. Such a lane sees the
 controller's sequence one cycle later, and the controller sees its answer one
-cycle later.
+cycle later. The station loads the fields only with the lane's ``tbl_valid``
+(and in reset), so ``tbl_op``, ``tbl_index``, ``tbl_piece`` and ``tbl_data`` of
+lanes 2 and 3 hold the last fields sent to that lane until its next
+``tbl_valid``, where lanes 0 and 1 and the policy see every field the
+controller sends. Likewise the station and the controller take a read word only
+with its ``tbl_rvalid``.
 
 Controller to partition:
 

@@ -899,6 +899,61 @@ now follow the bus. No cycle reads that word, but the equivalence check with
 release 1.2 cannot show it, and at the top the rewrite ports would show it.
 The power figures of each step are in the run record "Power recovery".
 
+Release 1.5 gates the top's own registers of this kind. Each gate's enable is
+the valid of the bus as it arrives from a register of the stage before, or a
+load condition made of registered signals, so no logic is added on a long wire.
+A gated register now holds its last word between valids, where it followed the
+bus before, and no cycle reads it there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - flops
+     - enable
+     - clock
+   * - south station, lanes 2 and 3
+     - ``lane_tbl_op``, ``lane_tbl_index``, ``lane_tbl_piece``, ``lane_tbl_data``
+     - 76 each
+     - ``tbl_valid`` or the station's reset
+     - ``clk``
+   * - south station, lanes 2 and 3
+     - ``tbl_rdata``
+     - 32 each
+     - ``lane_tbl_rvalid``
+     - ``clk``
+   * - table controller
+     - ``policy_rdata``
+     - 32
+     - ``policy_tbl_rvalid``
+     - ``clk``
+   * - table controller
+     - read word of each lane (``g_lane_read[i].rdata``)
+     - 32 each
+     - ``lane_tbl_rvalid[i]``
+     - ``clk``
+   * - AHB port
+     - ``waiting_address``, ``waiting_write``, ``waiting_size``
+     - 12
+     - fabric reset with no transfer waiting, the old load condition
+     - ``hclk``
+   * - AHB port
+     - ``ahb_hrdata``
+     - 32
+     - fabric reset, or a read taken or waiting
+     - ``hclk``
+
+The south stations' write fields also load in reset, so after a core reset
+they hold the controller's cleared bus as before. ``ahb_hrdata`` loads at
+every read, ERROR reads included, so in the data phase of every OKAY read it
+shows what release 1.4 showed, and between reads it holds. The intake
+stations' descriptor registers have had a gate since the first RTL. The output
+stations' rewrite data stays ungated. At full load a beat arrives in every
+cycle, so the gate would never close, and its enable would be the lane's
+``rw_valid`` at the end of the rewrite bus, whose copy from lane 0 is the
+tightest functional stage across a partition boundary.
+
 Timing at the corners
 ~~~~~~~~~~~~~~~~~~~~~
 
