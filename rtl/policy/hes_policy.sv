@@ -369,6 +369,8 @@ module hes_policy
   logic [3:0]                        list_head_valid;
   logic [3:0][LIST_DATA_BITS-1:0]    list_data;
   logic [3:0][4:0]                   list_grant;
+  logic [3:0]                        list_read_even;
+  logic [3:0]                        list_read_odd;
 
   logic [3:0]                        lane_resp_valid;
   logic [3:0][1:0]                   lane_resp_status;
@@ -417,6 +419,8 @@ module hes_policy
       .change         (head_change),
       .template_index (head_template),
       .pair_list      (pair_list),
+      .read_even      (list_read_even[lane]),
+      .read_odd       (list_read_odd[lane]),
       .credit         (lane_credit[lane]),
       .resp_valid     (lane_resp_valid[lane]),
       .resp_status    (lane_resp_status[lane]),
@@ -447,6 +451,8 @@ module hes_policy
       .scan_en     (scan_en),
       .grant       (list_grant[p]),
       .row         (list_row),
+      .read_even   (list_read_even),
+      .read_odd    (list_read_odd),
       .table_write (table_write),
       .write_list  (list_word),
       .read_list   (pair_list[p])

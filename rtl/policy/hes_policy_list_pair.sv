@@ -7,12 +7,15 @@ module hes_policy_list_pair
   input  logic                 scan_en,
   input  logic [4:0]           grant,
   input  logic [4:0][7:0]      row,
+  input  logic [3:0]           read_even,
+  input  logic [3:0]           read_odd,
   input  logic                 table_write,
   input  logic [LIST_BITS-1:0] write_list,
   output logic [LIST_BITS-1:0] read_list
 );
 
-  logic         enable;
+  logic         even_enable;
+  logic         odd_enable;
   logic         write;
   logic [7:0]   address;
   logic [7:0]   address_next;
@@ -26,13 +29,18 @@ module hes_policy_list_pair
     end
   end
 
+  // A lane's grant enables only the banks that its list reaches, so an error
+  // header or a list of eight uSIDs or fewer leaves banks shut. Table commands
+  // read and write both.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      enable <= 1'b0;
+      even_enable <= 1'b0;
+      odd_enable <= 1'b0;
       write <= 1'b0;
       address <= '0;
     end else begin
-      enable <= |grant;
+      even_enable <= grant[4] || |(grant[3:0] & read_even);
+      odd_enable <= grant[4] || |(grant[3:0] & read_odd);
       write <= grant[4] && table_write;
       address <= address_next;
     end
@@ -41,7 +49,7 @@ module hes_policy_list_pair
   // both banks take a table write on the same edge
   hes_sram_256x128 u_even (
     .clk         (clk),
-    .enable      (enable),
+    .enable      (even_enable),
     .test_enable (scan_en),
     .write       (write),
     .address     (address),
@@ -51,7 +59,7 @@ module hes_policy_list_pair
 
   hes_sram_256x128 u_odd (
     .clk         (clk),
-    .enable      (enable),
+    .enable      (odd_enable),
     .test_enable (scan_en),
     .write       (write),
     .address     (address),

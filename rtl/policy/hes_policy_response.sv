@@ -12,6 +12,8 @@ module hes_policy_response
   input  logic [CHANGE_BITS-1:0]        change,
   input  logic [TEMPLATE_BITS-1:0]      template_index,
   input  logic [3:0][LIST_BITS-1:0]     pair_list,
+  output logic                          read_even,
+  output logic                          read_odd,
   output logic                          credit,
   output logic                          resp_valid,
   output logic [1:0]                    resp_status,
@@ -30,6 +32,18 @@ module hes_policy_response
   logic [LIST_BITS-1:0]     selected_list;
   logic                     response_enable;
   logic                     response_clk;
+
+  localparam int BANK_USIDS = 128 / USID_BITS;
+
+  // Only an ok header with a length of 1 to LIST_DEPTH reads its list. Overflow
+  // is found later, in the lane, so it reads like any other list.
+  function automatic logic carries_list(logic [1:0] list_status, logic [LENGTH_BITS-1:0] list_length);
+    return list_status == 2'b00 && list_length != '0 && list_length <= LENGTH_BITS'(LIST_DEPTH);
+  endfunction
+
+  // banks that the head's list needs, from the list queue's head
+  assign read_even = carries_list(status, length);
+  assign read_odd = read_even && length > LENGTH_BITS'(BANK_USIDS);
 
   // List grant, edge 8. The fields stay put until the response register takes
   // them at edge 10, because the lane is masked for the cycle after a grant.
