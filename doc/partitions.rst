@@ -111,7 +111,13 @@ the intake stations' ready.
 
 Error headers (invalid or uncorrectable) take their place in the list queue,
 win a list grant like any other, return their credit at that grant and count
-for the mask. The list data that they read is ignored.
+for the mask. A lane's grant reads only the banks that the list needs: the
+even bank for an ok header with a length of 1 to ``LIST_DEPTH``, and the odd
+bank as well for a length above 8. An error header or a bad length reads
+neither, while table commands read and write both. Overflow is found later, in
+the lane, so such a list is read like any other. The response register loads
+only the uSIDs whose bank was read, so the uSIDs at or past the length, and
+every uSID of an error response, keep the values of an earlier response.
 
 Lane ports
 ----------

@@ -101,14 +101,39 @@ module hes_policy_response
       resp_length <= '0;
       resp_change <= '0;
       resp_template <= '0;
-      resp_list <= '0;
     end else begin
       resp_status <= granted_status;
       resp_length <= granted_length;
       resp_change <= granted_change;
       resp_template <= granted_template;
-      resp_list <= selected_list;
     end
+  end
+
+  // A uSID is loaded only if its bank was read for this response, so the
+  // groups past the length, and every group of an error response, hold.
+  for (genvar i = 0; i < LIST_DEPTH; i++) begin : g_usid
+    logic                 usid_enable;
+    logic                 usid_clk;
+    logic [USID_BITS-1:0] usid;
+
+    assign usid_enable = read_valid && carries_list(granted_status, granted_length) && granted_length > LENGTH_BITS'(i) || !rst_n;
+
+    hes_clock_gate u_usid_gate (
+      .clk         (clk),
+      .enable      (usid_enable),
+      .test_enable (scan_en),
+      .gated_clk   (usid_clk)
+    );
+
+    always_ff @(posedge usid_clk) begin
+      if (!rst_n) begin
+        usid <= '0;
+      end else begin
+        usid <= selected_list[USID_BITS * i +: USID_BITS];
+      end
+    end
+
+    assign resp_list[USID_BITS * i +: USID_BITS] = usid;
   end
 
 endmodule
