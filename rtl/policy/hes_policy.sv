@@ -412,6 +412,7 @@ module hes_policy
       .clk            (clk),
       .rst_n          (reset_n),
       .scan_en        (scan_en),
+      .request        (list_request[lane]),
       .granted        (list_win[lane]),
       .pair           (list_target[lane]),
       .status         (head_status),

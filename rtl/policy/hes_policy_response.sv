@@ -5,6 +5,7 @@ module hes_policy_response
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          scan_en,
+  input  logic                          request,
   input  logic                          granted,
   input  logic [1:0]                    pair,
   input  logic [1:0]                    status,
@@ -30,6 +31,8 @@ module hes_policy_response
   logic [3:0]               granted_pair;
   logic                     read_valid;
   logic [LIST_BITS-1:0]     selected_list;
+  logic                     grant_enable;
+  logic                     grant_clk;
   logic                     response_enable;
   logic                     response_clk;
 
@@ -51,21 +54,36 @@ module hes_policy_response
     if (!rst_n) begin
       credit <= 1'b0;
       read_valid <= 1'b0;
+    end else begin
+      credit <= granted;
+      read_valid <= credit;
+    end
+  end
+
+  // The gate opens whenever the lane competes for its pair, which covers every
+  // grant and comes from flops, so the arbiter stays off the enable path.
+  assign grant_enable = request || !rst_n;
+
+  hes_clock_gate u_grant_gate (
+    .clk         (clk),
+    .enable      (grant_enable),
+    .test_enable (scan_en),
+    .gated_clk   (grant_clk)
+  );
+
+  always_ff @(posedge grant_clk) begin
+    if (!rst_n) begin
       granted_status <= '0;
       granted_length <= '0;
       granted_change <= '0;
       granted_template <= '0;
       granted_pair <= '0;
-    end else begin
-      credit <= granted;
-      read_valid <= credit;
-      if (granted) begin
-        granted_status <= status;
-        granted_length <= length;
-        granted_change <= change;
-        granted_template <= template_index;
-        granted_pair <= 4'b0001 << pair;
-      end
+    end else if (granted) begin
+      granted_status <= status;
+      granted_length <= length;
+      granted_change <= change;
+      granted_template <= template_index;
+      granted_pair <= 4'b0001 << pair;
     end
   end
 
