@@ -161,6 +161,8 @@ module hes_policy_table
 
   // settings
   logic                   config_load;
+  logic                   config_enable;
+  logic                   config_clk;
   logic [WEIGHT_BITS-1:0] table_weight;
 
   assign config_load = command && bus_op == TBL_CONFIG;
@@ -177,7 +179,16 @@ module hes_policy_table
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign config_enable = config_load || !rst_n;
+
+  hes_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (config_enable),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       class_weight[0] <= WEIGHT_BITS'(0);
       class_weight[1] <= WEIGHT_BITS'(2);
@@ -211,6 +222,8 @@ module hes_policy_table
   logic [2:0]             word_last;
   logic                   drained;
   logic                   finish;
+  logic                   operation_enable;
+  logic                   operation_clk;
 
   assign win = op_list ? list_win : header_win;
   assign last_entry = !op_clear || entry == '1;
@@ -273,13 +286,31 @@ module hes_policy_table
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
+      list_read <= '0;
+    end else begin
+      state <= state_next;
+      list_read <= {list_read[0], state == REQUEST && op_list && !op_write && list_win};
+    end
+  end
+
+  // The entry moves on only in REQUEST, so the command and that state cover
+  // every change of the operation registers.
+  assign operation_enable = command || state == REQUEST || !rst_n;
+
+  hes_clock_gate u_operation_gate (
+    .clk         (clk),
+    .enable      (operation_enable),
+    .test_enable (scan_en),
+    .gated_clk   (operation_clk)
+  );
+
+  always_ff @(posedge operation_clk) begin
+    if (!rst_n) begin
       op_list <= 1'b0;
       op_write <= 1'b0;
       op_clear <= 1'b0;
       entry <= '0;
-      list_read <= '0;
     end else begin
-      state <= state_next;
       if (command) begin
         op_list <= bus_table;
         op_write <= bus_op != TBL_READ;
@@ -288,7 +319,6 @@ module hes_policy_table
       end else begin
         entry <= entry_next;
       end
-      list_read <= {list_read[0], state == REQUEST && op_list && !op_write && list_win};
     end
   end
 
