@@ -341,24 +341,27 @@ module hes_policy
   end
 
   hes_policy_counter u_corrected_counter (
-    .clk   (clk),
-    .rst_n (reset_n),
-    .hits  (corrected_hits),
-    .count (corrected_count)
+    .clk     (clk),
+    .rst_n   (reset_n),
+    .scan_en (scan_en),
+    .hits    (corrected_hits),
+    .count   (corrected_count)
   );
 
   hes_policy_counter u_uncorrectable_counter (
-    .clk   (clk),
-    .rst_n (reset_n),
-    .hits  (uncorrectable_hits),
-    .count (uncorrectable_count)
+    .clk     (clk),
+    .rst_n   (reset_n),
+    .scan_en (scan_en),
+    .hits    (uncorrectable_hits),
+    .count   (uncorrectable_count)
   );
 
   hes_policy_counter u_invalid_counter (
-    .clk   (clk),
-    .rst_n (reset_n),
-    .hits  (invalid_hits),
-    .count (invalid_count)
+    .clk     (clk),
+    .rst_n   (reset_n),
+    .scan_en (scan_en),
+    .hits    (invalid_hits),
+    .count   (invalid_count)
   );
 
   // list stage

@@ -2,6 +2,7 @@
 module hes_policy_counter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [3:0]  hits,
   output logic [15:0] count
 );
@@ -10,6 +11,8 @@ module hes_policy_counter (
   logic [3:0]  low_sum;
   logic [12:0] high_next;
   logic        full;
+  logic        count_enable;
+  logic        count_clk;
 
   // The hits only reach the three low bits and their carry. The upper bits and
   // their increment come from the count alone, in parallel.
@@ -18,7 +21,17 @@ module hes_policy_counter (
   assign high_next = count[15:3] + 1'b1;
   assign full = &count[15:3];
 
-  always_ff @(posedge clk) begin
+  // a cycle without hits leaves the count as it is
+  assign count_enable = |hits || !rst_n;
+
+  hes_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_enable),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       count <= '0;
     end else if (low_sum[3] && full) begin
