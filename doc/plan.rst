@@ -892,6 +892,17 @@ load condition with the reset, and the registers keep that condition, so each
 one holds exactly what it held before in every cycle, with ``scan_en`` high
 too.
 
+Release 1.5 reads and loads only what a response uses. A lane's list grant
+enables the even bank of its pair only for an ok header with a length of 1 to
+``LIST_DEPTH``, and the odd bank only for a length above 8, from the status and
+length held at the list queue's head. The response register loads its list in
+sixteen groups of one uSID, each behind a gate that opens only where that
+uSID's bank was read, so the uSIDs at or past the length and those of an error
+response keep old values. The list grant fields, the table port's settings and
+operation registers and the three lookup counters have a gate each as well. The
+grant fields' gate opens whenever the lane competes for its pair, which covers
+every grant and keeps the arbiter off the enable path.
+
 Registers that load every cycle from a bus stay ungated: the lane's response
 capture and descriptor registers, its table bus capture and the top's
 stations. Gated with the bus's valid, they would hold an old word where they
