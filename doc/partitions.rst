@@ -111,7 +111,13 @@ the intake stations' ready.
 
 Error headers (invalid or uncorrectable) take their place in the list queue,
 win a list grant like any other, return their credit at that grant and count
-for the mask. The list data that they read is ignored.
+for the mask. A lane's grant reads only the banks that the list needs: the
+even bank for an ok header with a length of 1 to ``LIST_DEPTH``, and the odd
+bank as well for a length above 8. An error header or a bad length reads
+neither, while table commands read and write both. Overflow is found later, in
+the lane, so such a list is read like any other. The response register loads
+only the uSIDs whose bank was read, so the uSIDs at or past the length, and
+every uSID of an error response, keep the values of an earlier response.
 
 Lane ports
 ----------
@@ -147,11 +153,11 @@ Lane ports
    * - ``req_policy``
      - out
      - 10
-     - policy number
+     - policy number; holds the last request's between valids
    * - ``req_class``
      - out
      - 2
-     - class
+     - class; holds the last request's between valids
    * - ``req_credit``
      - in
      - 1
@@ -219,7 +225,12 @@ ended, after any read words. The buses to and from lanes 2 and 3 pass a south
 station of the top (``u_south_station2``, ``u_south_station3``), which
 registers all the fields of one direction together. Such a lane sees the
 controller's sequence one cycle later, and the controller sees its answer one
-cycle later.
+cycle later. The station loads the fields only with the lane's ``tbl_valid``
+(and in reset), so ``tbl_op``, ``tbl_index``, ``tbl_piece`` and ``tbl_data`` of
+lanes 2 and 3 hold the last fields sent to that lane until its next
+``tbl_valid``, where lanes 0 and 1 and the policy see every field the
+controller sends. Likewise the station and the controller take a read word only
+with its ``tbl_rvalid``.
 
 Controller to partition:
 
@@ -290,8 +301,8 @@ Partition to controller:
 The controller sends one operation at a time and waits for ``tbl_done`` after
 every operation but STAGE. WRITE, READ and CLEAR in the policy go through the
 bank arbiters as requester 4. In a lane, template writes and reads use a cycle
-in which no lookup reads the template memory; one comes at least every other
-cycle.
+without a lookup, and one comes at least every other cycle. A lookup keeps its
+cycle even where it leaves the template memory unread.
 
 A header WRITE or CLEAR ends only after every lookup that had read its header
 before the write has read its list.
