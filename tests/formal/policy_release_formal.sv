@@ -350,6 +350,193 @@ module policy_release_formal
     return status == 2'd0 && length != '0 && length <= LENGTH_BITS'(LIST_DEPTH);
   endfunction
 
+  // Registers that the two copies share after reset, asserted as well so that the
+  // proof can lean on them. A register that loads a bus in every cycle is equal only
+  // where its valid is, and a queue's head fields only while the head waits.
+  always_comb begin
+    if (started) begin
+      assert (u_current.reset_n == u_reference.reset_n);
+      assert (u_current.request_valid == u_reference.request_valid);
+      assert (u_current.header_granted == u_reference.header_granted);
+      assert (u_current.decoded_valid == u_reference.decoded_valid);
+      assert (u_current.decoded_class == u_reference.decoded_class);
+      assert (u_current.decoded_weight == u_reference.decoded_weight);
+      assert (u_current.decoded_status == u_reference.decoded_status);
+      assert (u_current.decoded_single == u_reference.decoded_single);
+      assert (u_current.decoded_address == u_reference.decoded_address);
+      assert (u_current.decoded_length == u_reference.decoded_length);
+      assert (u_current.decoded_change == u_reference.decoded_change);
+      assert (u_current.decoded_template == u_reference.decoded_template);
+      assert (u_current.u_corrected_counter.count == u_reference.u_corrected_counter.count);
+      assert (u_current.u_uncorrectable_counter.count == u_reference.u_uncorrectable_counter.count);
+      assert (u_current.u_invalid_counter.count == u_reference.u_invalid_counter.count);
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_same_lane
+    always_comb begin
+      if (started) begin
+        if (u_current.request_valid[lane]) begin
+          assert (u_current.request_policy[lane] == u_reference.request_policy[lane]);
+          assert (u_current.request_class[lane] == u_reference.request_class[lane]);
+          assert (u_current.request_weight[lane] == u_reference.request_weight[lane]);
+        end
+      end
+    end
+
+    policy_queue_pair #(
+      .DATA_BITS (CLASS_BITS + 8)
+    ) u_header_queue (
+      .started         (started),
+      .current_slot    (u_current.g_header_queue[lane].u_queue.slot),
+      .current_write   (u_current.g_header_queue[lane].u_queue.write_select),
+      .current_read    (u_current.g_header_queue[lane].u_queue.read_select),
+      .current_filled  (u_current.g_header_queue[lane].u_queue.filled),
+      .current_waiting (u_current.g_header_queue[lane].u_queue.waiting),
+      .current_age     (u_current.g_header_queue[lane].u_queue.age),
+      .current_class   (u_current.g_header_queue[lane].u_queue.front_class),
+      .current_target  (u_current.g_header_queue[lane].u_queue.front_target),
+      .current_key     (u_current.g_header_queue[lane].u_queue.key),
+      .reference_slot    (u_reference.g_header_queue[lane].u_queue.slot),
+      .reference_write   (u_reference.g_header_queue[lane].u_queue.write_select),
+      .reference_read    (u_reference.g_header_queue[lane].u_queue.read_select),
+      .reference_filled  (u_reference.g_header_queue[lane].u_queue.filled),
+      .reference_waiting (u_reference.g_header_queue[lane].u_queue.waiting),
+      .reference_age     (u_reference.g_header_queue[lane].u_queue.age),
+      .reference_class   (u_reference.g_header_queue[lane].u_queue.front_class),
+      .reference_target  (u_reference.g_header_queue[lane].u_queue.front_target),
+      .reference_key     (u_reference.g_header_queue[lane].u_queue.key)
+    );
+
+    policy_queue_pair #(
+      .DATA_BITS (8 + 2 + LENGTH_BITS + CHANGE_BITS + TEMPLATE_BITS)
+    ) u_list_queue (
+      .started         (started),
+      .current_slot    (u_current.g_list_queue[lane].u_queue.slot),
+      .current_write   (u_current.g_list_queue[lane].u_queue.write_select),
+      .current_read    (u_current.g_list_queue[lane].u_queue.read_select),
+      .current_filled  (u_current.g_list_queue[lane].u_queue.filled),
+      .current_waiting (u_current.g_list_queue[lane].u_queue.waiting),
+      .current_age     (u_current.g_list_queue[lane].u_queue.age),
+      .current_class   (u_current.g_list_queue[lane].u_queue.front_class),
+      .current_target  (u_current.g_list_queue[lane].u_queue.front_target),
+      .current_key     (u_current.g_list_queue[lane].u_queue.key),
+      .reference_slot    (u_reference.g_list_queue[lane].u_queue.slot),
+      .reference_write   (u_reference.g_list_queue[lane].u_queue.write_select),
+      .reference_read    (u_reference.g_list_queue[lane].u_queue.read_select),
+      .reference_filled  (u_reference.g_list_queue[lane].u_queue.filled),
+      .reference_waiting (u_reference.g_list_queue[lane].u_queue.waiting),
+      .reference_age     (u_reference.g_list_queue[lane].u_queue.age),
+      .reference_class   (u_reference.g_list_queue[lane].u_queue.front_class),
+      .reference_target  (u_reference.g_list_queue[lane].u_queue.front_target),
+      .reference_key     (u_reference.g_list_queue[lane].u_queue.key)
+    );
+
+    // the response's grant fields and every field but the list
+    always_comb begin
+      if (started) begin
+        assert (u_current.g_list_queue[lane].u_response.credit == u_reference.g_list_queue[lane].u_response.credit);
+        assert (u_current.g_list_queue[lane].u_response.read_valid == u_reference.g_list_queue[lane].u_response.read_valid);
+        assert (u_current.g_list_queue[lane].u_response.granted_status == u_reference.g_list_queue[lane].u_response.granted_status);
+        assert (u_current.g_list_queue[lane].u_response.granted_length == u_reference.g_list_queue[lane].u_response.granted_length);
+        assert (u_current.g_list_queue[lane].u_response.granted_change == u_reference.g_list_queue[lane].u_response.granted_change);
+        assert (u_current.g_list_queue[lane].u_response.granted_template == u_reference.g_list_queue[lane].u_response.granted_template);
+        assert (u_current.g_list_queue[lane].u_response.granted_pair == u_reference.g_list_queue[lane].u_response.granted_pair);
+        assert (current.status[lane] == reference.status[lane]);
+        assert (current.length[lane] == reference.length[lane]);
+        assert (current.change[lane] == reference.change[lane]);
+        assert (current.template_index[lane] == reference.template_index[lane]);
+      end
+    end
+
+    // the list of the last response that carried one, between responses too
+    for (genvar i = 0; i < LIST_DEPTH; i++) begin : g_usid
+      always_comb begin
+        if (started && carries_list(reference.status[lane], reference.length[lane]) && i < reference.length[lane]) begin
+          assert (current.list[lane][USID_BITS * i +: USID_BITS] == reference.list[lane][USID_BITS * i +: USID_BITS]);
+        end
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_same_bank
+    always_comb begin
+      if (started) begin
+        assert (u_current.g_header_bank[b].u_bank.enable == u_reference.g_header_bank[b].u_bank.enable);
+        assert (u_current.g_header_bank[b].u_bank.write == u_reference.g_header_bank[b].u_bank.write);
+        assert (u_current.g_header_bank[b].u_bank.address == u_reference.g_header_bank[b].u_bank.address);
+        assert (u_current.g_header_bank[b].u_bank.grant_owner == u_reference.g_header_bank[b].u_bank.grant_owner);
+        assert (u_current.g_header_bank[b].u_bank.grant_class == u_reference.g_header_bank[b].u_bank.grant_class);
+        assert (u_current.g_header_bank[b].u_bank.read_owner == u_reference.g_header_bank[b].u_bank.read_owner);
+        assert (u_current.g_header_bank[b].u_bank.read_class == u_reference.g_header_bank[b].u_bank.read_class);
+        assert (u_current.g_header_bank[b].u_bank.owner == u_reference.g_header_bank[b].u_bank.owner);
+        assert (u_current.g_header_bank[b].u_bank.owner_class == u_reference.g_header_bank[b].u_bank.owner_class);
+        assert (u_current.g_header_bank[b].u_bank.raw_word == u_reference.g_header_bank[b].u_bank.raw_word);
+        assert (u_current.g_header_bank[b].u_bank.raw_syndrome == u_reference.g_header_bank[b].u_bank.raw_syndrome);
+        assert (u_current.g_header_bank[b].u_bank.raw_parity == u_reference.g_header_bank[b].u_bank.raw_parity);
+        assert (u_current.g_list_pair[b].u_pair.write == u_reference.g_list_pair[b].u_pair.write);
+        assert (u_current.g_list_pair[b].u_pair.address == u_reference.g_list_pair[b].u_pair.address);
+        assert (!u_current.g_list_pair[b].u_pair.u_even.enable || u_reference.g_list_pair[b].u_pair.u_even.enable);
+        assert (!u_current.g_list_pair[b].u_pair.u_odd.enable || u_reference.g_list_pair[b].u_pair.u_odd.enable);
+      end
+    end
+  end
+
+  // the table port
+  always_comb begin
+    if (started) begin
+      assert (u_current.u_table.bus_valid == u_reference.u_table.bus_valid);
+      if (u_current.u_table.bus_valid) begin
+        assert (u_current.u_table.bus_op == u_reference.u_table.bus_op);
+        case (u_current.u_table.bus_op)
+          TBL_STAGE: begin
+            assert (u_current.u_table.bus_piece == u_reference.u_table.bus_piece);
+            assert (u_current.u_table.bus_data == u_reference.u_table.bus_data);
+          end
+          TBL_WRITE,
+          TBL_READ: begin
+            assert (u_current.u_table.bus_table == u_reference.u_table.bus_table);
+            assert (u_current.u_table.bus_index == u_reference.u_table.bus_index);
+          end
+          TBL_CLEAR: begin
+            assert (u_current.u_table.bus_table == u_reference.u_table.bus_table);
+          end
+          TBL_CONFIG: begin
+            assert (u_current.u_table.bus_data[17:0] == u_reference.u_table.bus_data[17:0]);
+          end
+          default: begin
+          end
+        endcase
+      end
+      assert (u_current.u_table.staging == u_reference.u_table.staging);
+      assert (u_current.u_table.stored_check == u_reference.u_table.stored_check);
+      assert (u_current.u_table.class_weight == u_reference.u_table.class_weight);
+      assert (u_current.u_table.table_weight == u_reference.u_table.table_weight);
+      assert (u_current.u_table.age_shift == u_reference.u_table.age_shift);
+      assert (u_current.u_table.state == u_reference.u_table.state);
+      assert (u_current.u_table.op_write == u_reference.u_table.op_write);
+      assert (u_current.u_table.op_clear == u_reference.u_table.op_clear);
+      assert (!u_reference.u_table.op_clear || u_reference.u_table.op_write);
+      // a command other than WRITE, READ or CLEAR loads an undefined table and index
+      if (u_current.u_table.state inside {3'd1, 3'd2, 3'd4}) begin
+        assert (u_current.u_table.op_list == u_reference.u_table.op_list);
+        assert (u_current.u_table.entry == u_reference.u_table.entry);
+      end
+      assert (u_current.u_table.list_read == u_reference.u_table.list_read);
+      assert (u_current.u_table.age == u_reference.u_table.age);
+      assert (u_current.u_table.key == u_reference.u_table.key);
+      assert (u_current.u_table.inflight == u_reference.u_table.inflight);
+      assert (u_current.u_table.waiting == u_reference.u_table.waiting);
+      assert (u_current.u_table.buffer_low == u_reference.u_table.buffer_low);
+      assert (u_current.u_table.buffer_high == u_reference.u_table.buffer_high);
+      assert (u_current.u_table.word_index == u_reference.u_table.word_index);
+      assert (u_current.u_table.word_last == u_reference.u_table.word_last);
+      assert (u_current.u_table.double_seen == u_reference.u_table.double_seen);
+      assert (current.tbl_rdata == reference.tbl_rdata);
+    end
+  end
+
+  // ports
   always_comb begin
     if (started) begin
       assert (current.credit == reference.credit);
@@ -415,6 +602,52 @@ module policy_macro_pair #(
       if (current_enable && current_write) begin
         assert (current_address == reference_address);
         assert (current_write_data == reference_write_data);
+      end
+    end
+  end
+
+endmodule
+
+// One queue in both copies: every register equal after reset, and the head's class,
+// target and rank while the head waits in a slot
+module policy_queue_pair
+  import hes_pkg::*;
+#(
+  parameter int DATA_BITS = 8
+) (
+  input logic                                                  started,
+  input logic [QUEUE_DEPTH-1:0][CLASS_BITS+2+DATA_BITS-1:0]    current_slot,
+  input logic [QUEUE_DEPTH-1:0]                                current_write,
+  input logic [QUEUE_DEPTH-1:0]                                current_read,
+  input logic [QUEUE_DEPTH-1:0]                                current_filled,
+  input logic                                                  current_waiting,
+  input logic [AGE_BITS-1:0]                                   current_age,
+  input logic [CLASS_BITS-1:0]                                 current_class,
+  input logic [1:0]                                            current_target,
+  input logic [AGE_BITS+1:0]                                   current_key,
+  input logic [QUEUE_DEPTH-1:0][CLASS_BITS+2+DATA_BITS-1:0]    reference_slot,
+  input logic [QUEUE_DEPTH-1:0]                                reference_write,
+  input logic [QUEUE_DEPTH-1:0]                                reference_read,
+  input logic [QUEUE_DEPTH-1:0]                                reference_filled,
+  input logic                                                  reference_waiting,
+  input logic [AGE_BITS-1:0]                                   reference_age,
+  input logic [CLASS_BITS-1:0]                                 reference_class,
+  input logic [1:0]                                            reference_target,
+  input logic [AGE_BITS+1:0]                                   reference_key
+);
+
+  always_comb begin
+    if (started) begin
+      assert (current_slot == reference_slot);
+      assert (current_write == reference_write);
+      assert (current_read == reference_read);
+      assert (current_filled == reference_filled);
+      assert (current_waiting == reference_waiting);
+      assert (current_age == reference_age);
+      if (current_waiting) begin
+        assert (current_class == reference_class);
+        assert (current_target == reference_target);
+        assert (current_key == reference_key);
       end
     end
   end
