@@ -14,7 +14,10 @@ release_lib_args := $(addprefix --lib ,$(synth_cell_libs) $(synth_macro_libs))
 
 # One direction of the check, in the level's work folder. $1 level, $2 golden side,
 # $3 candidate side. The golden is the reference of its side's RTL, the candidate the
-# other side's RTL in generic gates from the first bit-level stage of synthesis.
+# other side's RTL in generic gates from the first bit-level stage of synthesis. A
+# difference passes only where equiv_release_judge.py finds exactly the points that
+# differ by design (equiv_release_by_design.txt), each covered by a proof at its
+# partition's ports.
 define release_job
 if grep -qE '^(x|undriven|full_case|parallel_case)\b' in/$2.found; then x_rule=dont_care; else x_rule=free; fi; \
 { echo "input_paths:"; \
@@ -31,6 +34,7 @@ if grep -qE '^(x|undriven|full_case|parallel_case)\b' in/$2.found; then x_rule=d
   $(if $(findstring hclk,$(clocks_$1)),echo "control_rule: off";) \
   echo "clock_gates: as_enables"; \
   echo "budget_wall_s: 1800"; \
+  echo "max_reported_differences: 4000"; \
   echo "threads: 4"; \
   echo "report_json: '$2_golden.json'"; \
   echo "log_file: '$2_golden.log'"; } > $2_golden.yaml; \
@@ -38,10 +42,14 @@ start=$$(date +%s.%N); \
 $(EQCHECK) --config $2_golden.yaml > $2_golden.run.log 2>&1; result=$$?; \
 seconds=$$(echo "$$(date +%s.%N) $$start" | awk '{printf "%.1f", $$1 - $$2}'); \
 case $$result in 0) verdict=PASS;; 1) verdict=FAIL;; *) verdict=OPEN;; esac; \
+judged=0; if [ $$result -eq 1 ]; then \
+  judgement=$$(python3 $(CURDIR)/tools/equiv_release_judge.py $2_golden.json $1 $2) && { verdict="PASS, $$judgement"; judged=1; } \
+    || verdict="FAIL, $$judgement"; \
+fi; \
 echo "equiv-release-$1: $2 golden, $3 candidate: $$verdict, exit $$result, $$seconds s"; \
 { grep -h 'Verdict' $2_golden.run.log || tail -3 $2_golden.run.log; grep -h 'diagnosis' $2_golden.run.log | head -4; } \
-  | sed 's/^\[[^]]*\] \[[a-z]*\] \[eqcheck\] /  /'; \
-[ $$result -eq 0 ] || status=1;
+  | sed 's/^\[[^]]*\] \[[a-z]*\] \[eqcheck\] /  /' | cut -c1-400; \
+[ $$result -eq 0 ] || [ $$judged -eq 1 ] || status=1;
 endef
 
 # The wrappers of both sides are copied with each macro's clock pin on the free clock
