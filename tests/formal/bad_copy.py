@@ -22,7 +22,7 @@ def main():
     bad = changes[args.name]
 
     shutil.rmtree(args.out, ignore_errors=True)
-    shutil.copytree(args.source, args.out)
+    shutil.copytree(args.source, args.out, symlinks=True)
     path = args.out / bad["file"]
     text = path.read_text()
     count = text.count(bad["find"])

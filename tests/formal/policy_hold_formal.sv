@@ -1,5 +1,5 @@
-// The policy's response bus changes only where a response loads it, and a uSID only
-// where its bank was read for that response
+// The policy's response bus changes only where a response loads it, a uSID only where
+// its bank was read for that response, and a lane's responses are two cycles apart
 //
 // Every input is free and so is the macros' read data. A field may also change at an
 // edge where the policy's own copy of rst_n, one edge behind the port, is low.
@@ -101,11 +101,13 @@ module policy_hold_formal
 
   // the response before the last edge, and whether that edge reset the policy
   response_t [3:0] previous;
+  logic [3:0]      previous_valid;
   logic            port_reset_n;
   logic            policy_reset_n;
 
   always_ff @(posedge clk) begin
     previous <= response;
+    previous_valid <= valid;
     port_reset_n <= rst_n;
     policy_reset_n <= port_reset_n;
   end
@@ -115,6 +117,9 @@ module policy_hold_formal
   endfunction
 
   always_comb begin
+    if (started) begin
+      assert (!(valid & previous_valid));
+    end
     if (started && policy_reset_n) begin
       for (int lane = 0; lane < 4; lane++) begin
         if (!valid[lane]) begin

@@ -3,10 +3,12 @@
 // hes_policy_r14 is release 1.4's partition, renamed. The request buses and the table
 // bus come from registers, as they do in the block. The two copies get the same valid
 // bits, and the same fields wherever the interface defines them at a valid. Between
-// valids the current copy's fields hold, as its drivers now hold them (they may change
-// while the drivers are in reset), and release 1.4's are free. The macros' read data is
-// free, except that the two copies of a macro return the same word when both read it at
-// one address on the same edge.
+// valids the current copy's request fields hold, as the lanes now hold them (they may
+// change while the lanes are in reset), and release 1.4's are free. The table bus is
+// free between valids in both copies, each with values of its own, since the top's
+// table controller drives one bus to all partitions and moves it for a lane's command
+// too. The macros' read data is free, except that the two copies of a macro return the
+// same word when both read it at one address on the same edge.
 module policy_release_formal
   import hes_pkg::*;
 (
@@ -27,6 +29,7 @@ module policy_release_formal
   input logic [POLICY_BITS-1:0]                tbl_index,
   input logic [1:0]                            tbl_piece,
   input logic [63:0]                           tbl_data,
+  input logic [2:0]                            current_free_op,
   input logic                                  current_free_table,
   input logic [POLICY_BITS-1:0]                current_free_index,
   input logic [1:0]                            current_free_piece,
@@ -89,8 +92,9 @@ module policy_release_formal
   logic [1:0]                  reference_piece;
   logic [63:0]                 reference_data;
 
-  // The drivers reset one edge after the policy's rst_n falls and leave reset one edge
-  // after it rises, as the policy does, so their fields may change over that span.
+  // The lanes reset one edge after the policy's rst_n falls and leave reset one edge
+  // after it rises, as the policy does, so their request fields may change over that
+  // span.
   logic driver_in_reset;
 
   assign driver_in_reset = !rst_n || !driver_reset_n;
@@ -128,13 +132,11 @@ module policy_release_formal
       reference_piece <= defines_piece ? tbl_piece : reference_free_piece;
       reference_data <= defined_data & tbl_data | ~defined_data & reference_free_data;
     end else begin
-      if (driver_in_reset) begin
-        current_op <= reference_free_op;
-        current_table <= current_free_table;
-        current_index <= current_free_index;
-        current_piece <= current_free_piece;
-        current_data <= current_free_data;
-      end
+      current_op <= current_free_op;
+      current_table <= current_free_table;
+      current_index <= current_free_index;
+      current_piece <= current_free_piece;
+      current_data <= current_free_data;
       reference_op <= reference_free_op;
       reference_table <= reference_free_table;
       reference_index <= reference_free_index;
