@@ -633,6 +633,47 @@ CLEAR (busy falling) comes only after every lookup that read the old header
 has also read its list, so the old list address may then be reused. Clear
 headers before lists.
 
+Partition ports
+---------------
+
+The ports between the top, the lanes and the policy are listed in "Guayas-HES
+partition interfaces". A partition reads each of them only where the table
+below defines it, and a bit outside that is free: its driver may hold an old
+value there or carry anything. Release 1.5's drivers hold their last word
+between valids, and the policy holds the uSIDs that it did not read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - defined
+     - free
+   * - ``desc_data`` (top to lane)
+     - at an edge with ``desc_valid`` high
+     - every other edge
+   * - ``req_policy``, ``req_class`` (lane to policy)
+     - at an edge with ``req_valid`` high
+     - every other edge
+   * - ``resp_status``, ``resp_length``, ``resp_change``,
+       ``resp_template`` (policy to lane)
+     - at an edge with ``resp_valid`` high
+     - every other edge
+   * - ``resp_list`` uSID i, bits [16i+15:16i] (policy to lane)
+     - at an edge with ``resp_valid`` high, a status of 0 and i below
+       ``resp_length``
+     - every uSID of a response with a status other than 0, the uSIDs at or
+       past the length, and every other edge
+   * - ``tbl_op``, ``tbl_index``, ``tbl_piece``, ``tbl_data`` (top to
+       partition)
+     - at an edge with ``tbl_valid`` high
+     - every other edge
+   * - ``tbl_rdata`` (partition to top)
+     - at an edge with ``tbl_rvalid`` high
+     - every other edge
+
+The block change map's bits at or past the length are ignored, as for the
+table entry. Every other partition port is defined at every edge.
+
 Resets
 ------
 
