@@ -86,31 +86,46 @@ module hes_policy
   logic [3:0][WEIGHT_BITS-1:0]  request_weight;
   logic [3:0][WEIGHT_BITS-1:0]  class_weight_next;
 
-  // The weight of each request's class is looked up on the way in, so that a
-  // request that goes straight to the arbiter competes with a rank from a flop.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       request_valid <= '0;
-      request_policy <= '0;
-      request_class <= '0;
-      request_weight <= '0;
     end else begin
-      request_valid[0] <= req0_valid;
-      request_policy[0] <= req0_policy;
-      request_class[0] <= req0_class;
-      request_weight[0] <= class_weight_next[req0_class];
-      request_valid[1] <= req1_valid;
-      request_policy[1] <= req1_policy;
-      request_class[1] <= req1_class;
-      request_weight[1] <= class_weight_next[req1_class];
-      request_valid[2] <= req2_valid;
-      request_policy[2] <= req2_policy;
-      request_class[2] <= req2_class;
-      request_weight[2] <= class_weight_next[req2_class];
-      request_valid[3] <= req3_valid;
-      request_policy[3] <= req3_policy;
-      request_class[3] <= req3_class;
-      request_weight[3] <= class_weight_next[req3_class];
+      request_valid <= {req3_valid, req2_valid, req1_valid, req0_valid};
+    end
+  end
+
+  logic [3:0]                   request_in_valid;
+  logic [3:0][POLICY_BITS-1:0]  request_in_policy;
+  logic [3:0][CLASS_BITS-1:0]   request_in_class;
+
+  assign request_in_valid = {req3_valid, req2_valid, req1_valid, req0_valid};
+  assign request_in_policy = {req3_policy, req2_policy, req1_policy, req0_policy};
+  assign request_in_class = {req3_class, req2_class, req1_class, req0_class};
+
+  // The fields load only with a valid and hold in between, and the queue
+  // reads them only behind request_valid. The weight of each request's class
+  // is looked up on the way in, so that a request that goes straight to the
+  // arbiter competes with a rank from a flop.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_request
+    logic request_clk;
+
+    hes_clock_gate u_request_gate (
+      .clk         (clk),
+      .enable      (request_in_valid[lane] || !reset_n),
+      .test_enable (scan_en),
+      .gated_clk   (request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+      if (!reset_n) begin
+        request_policy[lane] <= '0;
+        request_class[lane] <= '0;
+        request_weight[lane] <= '0;
+      end else begin
+        request_policy[lane] <= request_in_policy[lane];
+        request_class[lane] <= request_in_class[lane];
+        request_weight[lane] <= class_weight_next[request_in_class[lane]];
+      end
     end
   end
 
@@ -302,23 +317,42 @@ module hes_policy
       end
     end
 
+    // Status and the single-error flag return to zero without a header, since
+    // the counters count them as they are.
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         decoded_valid[lane] <= 1'b0;
-        decoded_class[lane] <= '0;
-        decoded_weight[lane] <= '0;
         decoded_status[lane] <= '0;
         decoded_single[lane] <= 1'b0;
+      end else begin
+        decoded_valid[lane] <= arrived;
+        decoded_status[lane] <= status_next;
+        decoded_single[lane] <= single_next;
+      end
+    end
+
+    // The header fields load only with a header and hold in between. The owner
+    // flags that open the gate come straight from the banks' owner registers.
+    logic decoded_clk;
+
+    hes_clock_gate u_decoded_gate (
+      .clk         (clk),
+      .enable      (arrived || !reset_n),
+      .test_enable (scan_en),
+      .gated_clk   (decoded_clk)
+    );
+
+    always_ff @(posedge decoded_clk) begin
+      if (!reset_n) begin
+        decoded_class[lane] <= '0;
+        decoded_weight[lane] <= '0;
         decoded_address[lane] <= '0;
         decoded_length[lane] <= '0;
         decoded_change[lane] <= '0;
         decoded_template[lane] <= '0;
       end else begin
-        decoded_valid[lane] <= arrived;
         decoded_class[lane] <= class_next;
         decoded_weight[lane] <= class_weight_next[class_next];
-        decoded_status[lane] <= status_next;
-        decoded_single[lane] <= single_next;
         decoded_address[lane] <= fields_next[10:1];
         decoded_length[lane] <= fields_next[15:11];
         decoded_change[lane] <= fields_next[16 +: CHANGE_BITS];
