@@ -243,6 +243,18 @@ module hes_policy
   assign header_key[4] = table_key;
   assign header_row[4] = table_row;
 
+  // Each bank grants one of the requesters that want it, so a bank is wanted
+  // exactly in the cycles in which it is granted. Its address register loads
+  // only then, and the arbiter stays off the gate's enable.
+  logic [3:0] header_wanted;
+
+  always_comb begin
+    header_wanted = '0;
+    for (int i = 0; i < 5; i++) begin
+      header_wanted |= header_request[i] ? 4'b0001 << header_target[i] : 4'b0000;
+    end
+  end
+
   hes_policy_arbiter u_header_arbiter (
     .request (header_request),
     .target  (header_target),
@@ -264,6 +276,7 @@ module hes_policy
       .clk         (clk),
       .rst_n       (reset_n),
       .scan_en     (scan_en),
+      .wanted      (header_wanted[b]),
       .grant       (header_grant[b]),
       .row         (header_row),
       .lane_class  (header_class),
@@ -474,6 +487,16 @@ module hes_policy
   assign list_key[4] = table_key;
   assign list_row[4] = table_row;
 
+  // list pairs wanted, as for the header banks
+  logic [3:0] list_wanted;
+
+  always_comb begin
+    list_wanted = '0;
+    for (int i = 0; i < 5; i++) begin
+      list_wanted |= list_request[i] ? 4'b0001 << list_target[i] : 4'b0000;
+    end
+  end
+
   hes_policy_arbiter u_list_arbiter (
     .request (list_request),
     .target  (list_target),
@@ -487,6 +510,7 @@ module hes_policy
       .clk         (clk),
       .rst_n       (reset_n),
       .scan_en     (scan_en),
+      .wanted      (list_wanted[p]),
       .grant       (list_grant[p]),
       .row         (list_row),
       .read_even   (list_read_even),

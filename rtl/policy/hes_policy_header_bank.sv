@@ -5,6 +5,7 @@ module hes_policy_header_bank
   input  logic                             clk,
   input  logic                             rst_n,
   input  logic                             scan_en,
+  input  logic                             wanted,
   input  logic [4:0]                       grant,
   input  logic [4:0][7:0]                  row,
   input  logic [3:0][CLASS_BITS-1:0]       lane_class,
@@ -53,7 +54,6 @@ module hes_policy_header_bank
     if (!rst_n) begin
       enable <= 1'b0;
       write <= 1'b0;
-      address <= '0;
       grant_owner <= '0;
       grant_class <= '0;
       read_owner <= '0;
@@ -63,13 +63,31 @@ module hes_policy_header_bank
     end else begin
       enable <= |grant;
       write <= grant[4] && table_write;
-      address <= address_next;
       grant_owner <= {grant[4] && !table_write, grant[3:0]};
       grant_class <= class_next;
       read_owner <= grant_owner;
       read_class <= grant_class;
       owner <= read_owner;
       owner_class <= read_class;
+    end
+  end
+
+  // The address holds between grants, so the macro's address pins stay still
+  // while no requester wants this bank.
+  logic address_clk;
+
+  hes_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (wanted || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    if (!rst_n) begin
+      address <= '0;
+    end else begin
+      address <= address_next;
     end
   end
 

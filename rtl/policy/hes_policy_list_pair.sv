@@ -5,6 +5,7 @@ module hes_policy_list_pair
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 scan_en,
+  input  logic                 wanted,
   input  logic [4:0]           grant,
   input  logic [4:0][7:0]      row,
   input  logic [3:0]           read_even,
@@ -37,11 +38,28 @@ module hes_policy_list_pair
       even_enable <= 1'b0;
       odd_enable <= 1'b0;
       write <= 1'b0;
-      address <= '0;
     end else begin
       even_enable <= grant[4] || |(grant[3:0] & read_even);
       odd_enable <= grant[4] || |(grant[3:0] & read_odd);
       write <= grant[4] && table_write;
+    end
+  end
+
+  // The address holds between grants, so the macro's address pins stay still
+  // while no requester wants this pair.
+  logic address_clk;
+
+  hes_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (wanted || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    if (!rst_n) begin
+      address <= '0;
+    end else begin
       address <= address_next;
     end
   end
