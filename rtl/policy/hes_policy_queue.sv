@@ -102,7 +102,23 @@ module hes_policy_queue
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Pointers, fill level and head change only with a request in the input
+  // register or one waiting, since a grant needs one of the two. In the other
+  // cycles the head's class, target, age and rank hold instead of following
+  // the input register, and the next request to arrive loads them afresh.
+  logic head_enable;
+  logic head_clk;
+
+  assign head_enable = in_valid || waiting || !rst_n;
+
+  hes_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_enable),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     if (!rst_n) begin
       write_select <= QUEUE_DEPTH'(1);
       read_select <= QUEUE_DEPTH'(1);
@@ -158,15 +174,21 @@ module hes_policy_queue
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      filled <= '0;
       waiting <= 1'b0;
+    end else begin
+      waiting <= filled_next[0];
+    end
+  end
+
+  always_ff @(posedge head_clk) begin
+    if (!rst_n) begin
+      filled <= '0;
       front_class <= '0;
       front_target <= '0;
       age <= '0;
       key <= '0;
     end else begin
       filled <= filled_next;
-      waiting <= filled_next[0];
       if (empty) begin
         front_class <= in_class;
         front_target <= in_target;
