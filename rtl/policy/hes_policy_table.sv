@@ -71,16 +71,33 @@ module hes_policy_table
   logic [1:0]             bus_piece;
   logic [63:0]            bus_data;
 
+  logic                   bus_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bus_valid <= 1'b0;
+    end else begin
+      bus_valid <= tbl_valid;
+    end
+  end
+
+  // Every use of the command fields waits for bus_valid, so they load only
+  // with tbl_valid and hold in between.
+  hes_clock_gate u_bus_gate (
+    .clk         (clk),
+    .enable      (tbl_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
+    if (!rst_n) begin
       bus_op <= '0;
       bus_table <= 1'b0;
       bus_index <= '0;
       bus_piece <= '0;
       bus_data <= '0;
     end else begin
-      bus_valid <= tbl_valid;
       bus_op <= tbl_op;
       bus_table <= tbl_table;
       bus_index <= tbl_index;
@@ -294,7 +311,9 @@ module hes_policy_table
   end
 
   // The entry moves on only in REQUEST, so the command and that state cover
-  // every change of the operation registers.
+  // every change of the operation registers. The requester's age and rank
+  // take the same clock. They are read only in REQUEST, and the command that
+  // leads there loads them first.
   assign operation_enable = command || state == REQUEST || !rst_n;
 
   hes_clock_gate u_operation_gate (
@@ -334,7 +353,7 @@ module hes_policy_table
   assign age_waited = (&age) ? age : age + 1'b1;
 
   // The rank is ready a cycle ahead, and every new request starts at age 0.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operation_clk) begin
     if (!rst_n) begin
       age <= '0;
       key <= '0;
@@ -454,7 +473,6 @@ module hes_policy_table
       word_last <= '0;
       double_seen <= 1'b0;
       tbl_rvalid <= 1'b0;
-      tbl_rdata <= '0;
       tbl_done <= 1'b0;
       tbl_uncorrectable <= 1'b0;
     end else begin
@@ -470,9 +488,27 @@ module hes_policy_table
         double_seen <= header_double;
       end
       tbl_rvalid <= state == UNLOAD;
-      tbl_rdata <= padded[32 * word_index +: 32];
       tbl_done <= finish;
       tbl_uncorrectable <= finish && double_seen;
+    end
+  end
+
+  // The read word loads only in UNLOAD, with its tbl_rvalid, and holds in
+  // between.
+  logic rdata_clk;
+
+  hes_clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (state == UNLOAD || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    if (!rst_n) begin
+      tbl_rdata <= '0;
+    end else begin
+      tbl_rdata <= padded[32 * word_index +: 32];
     end
   end
 
