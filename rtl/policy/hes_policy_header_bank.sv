@@ -55,7 +55,6 @@ module hes_policy_header_bank
       enable <= 1'b0;
       write <= 1'b0;
       grant_owner <= '0;
-      grant_class <= '0;
       read_owner <= '0;
       read_class <= '0;
       owner <= '0;
@@ -64,7 +63,6 @@ module hes_policy_header_bank
       enable <= |grant;
       write <= grant[4] && table_write;
       grant_owner <= {grant[4] && !table_write, grant[3:0]};
-      grant_class <= class_next;
       read_owner <= grant_owner;
       read_class <= grant_class;
       owner <= read_owner;
@@ -72,8 +70,9 @@ module hes_policy_header_bank
     end
   end
 
-  // The address holds between grants, so the macro's address pins stay still
-  // while no requester wants this bank.
+  // The address and the granted lane's class hold between grants, so the
+  // macro's address pins stay still while no requester wants this bank. The
+  // class is read only behind an owner flag.
   logic address_clk;
 
   hes_clock_gate u_address_gate (
@@ -86,8 +85,10 @@ module hes_policy_header_bank
   always_ff @(posedge address_clk) begin
     if (!rst_n) begin
       address <= '0;
+      grant_class <= '0;
     end else begin
       address <= address_next;
+      grant_class <= class_next;
     end
   end
 
