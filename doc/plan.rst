@@ -915,6 +915,67 @@ operation registers and the three lookup counters have a gate each as well. The
 grant fields' gate opens whenever the lane competes for its pair, which covers
 every grant and keeps the arbiter off the enable path.
 
+The rest of the policy's registers that loaded in every cycle are gated the
+same way. Every enable is made of flops, or of a port that a register drives,
+so no arbiter output reaches an enable:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - enable
+   * - ``g_request[*].u_request_gate``
+     - ``request_policy``, ``request_class``, ``request_weight`` (15 a lane)
+     - the lane's ``req0_valid`` to ``req3_valid``, ``|| !reset_n``
+   * - ``g_corrected[*].u_decoded_gate``
+     - the corrected header's class, weight, address, length, change map and
+       template (43 a lane)
+     - ``arrived || !reset_n``, the lane's owner flag from any bank
+   * - ``u_bank.u_address_gate``
+     - ``address``, ``grant_class`` (10 a bank)
+     - ``wanted || !rst_n``
+   * - ``u_pair.u_address_gate``
+     - ``address`` (8 a pair)
+     - ``wanted || !rst_n``
+   * - ``u_queue.u_head_gate``
+     - ``write_select``, ``read_select``, ``filled``, ``front_class``,
+       ``front_target``, ``age``, ``key`` (38 a queue, eight queues)
+     - ``in_valid || waiting || !rst_n``
+   * - ``u_table.u_bus_gate``
+     - table bus capture: ``bus_op``, ``bus_table``, ``bus_index``,
+       ``bus_piece``, ``bus_data`` (80)
+     - ``tbl_valid || !rst_n``
+   * - ``u_table.u_rdata_gate``
+     - ``tbl_rdata`` (32)
+     - ``state == UNLOAD || !rst_n``
+   * - ``u_table.u_operation_gate``
+     - now also the table requester's ``age`` and ``key`` (16)
+     - ``command || state == REQUEST || !rst_n``, as before
+
+A bank or pair is wanted when one of its five requesters asks for it, taken
+from the same request and target bits that go into the arbiter. Each bank
+grants exactly one of the requesters that want it, so the address register
+loads at every grant and holds in between, where release 1.4 let it fall to 0.
+The macro's address pins then switch only with a new row. The SRAM enables and
+the arbitration are those of release 1.4.
+
+These registers now hold an old value where release 1.4 followed their input:
+the request fields, the corrected header's fields, the bank and pair addresses,
+``grant_class`` with the read and owner class behind it, the queue heads'
+``front_class``, ``front_target``, ``age`` and ``key``, the table bus capture,
+``tbl_rdata`` and the table requester's ``age`` and ``key``. Each is read only
+behind a valid, an owner flag, ``waiting``, a grant or REQUEST, which register
+pairing cannot show, so the policy's proof against release 1.4 at its ports
+covers them. The queues' pointers and fill level change only when the gate is
+open, so they match release 1.4 in every cycle.
+
+The corrected header's valid, status and single-error flags stay on the free
+clock, because the lookup counters count them as they are and they must return
+to 0 between headers. So do the queues' ``waiting`` flags, the banks' owner
+flags and the table's in-flight counts. The owner flags and in-flight counts
+change in most cycles at full load, so a gate would stay open.
+
 Registers that load every cycle from a bus stayed ungated in release 1.3:
 the lane's response capture and descriptor registers, its table bus capture
 and the top's stations. Gated with the bus's valid, they would hold an old word
