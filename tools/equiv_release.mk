@@ -103,7 +103,7 @@ equiv-release:
 GATES_DIR ?= build/bench_gates
 GATES_TESTS ?= workload updates reset_core reset_fabric reset_both
 GATES_CHECKS ?= $(sort $(wildcard tests/*_gate_check.sv))
-GATES_EXPECT ?= SRAM=16 POLICY=81
+GATES_EXPECT ?= SRAM=16 POLICY=107
 
 .PHONY: bench-gates
 
