@@ -281,7 +281,7 @@ TEST_STEPS := model-check bump-check grade-check pin-map-check check-lef-committ
   early-hes_lane_g1100 early-hes_policy_g1100 early-guayas_hes_g1100 \
   ci-floorplan-hes_lane mutants-guayas_hes mutants-hes_lane mutants-hes_policy \
   coverage-guayas_hes coverage-hes_lane coverage-hes_policy \
-  equiv-release proof-gates bench-gates proof-policy-gates
+  equiv-release proof-gates bench-gates proof-policy-gates proof-policy-release
 
 test:
 	@passed=0; failed=0; \

@@ -108,8 +108,9 @@ module policy_counter_gates (
 
 endmodule
 
-// The settings load at CONFIG, and the operation registers at a command or when the
-// entry moves on
+// The settings load at CONFIG, the operation registers at a command or when the entry
+// moves on, the requester's age and rank in REQUEST, where they are read, the bus
+// capture with tbl_valid and the read word in UNLOAD, ahead of its tbl_rvalid
 module policy_table_gates
   import hes_pkg::*;
 (
@@ -120,8 +121,13 @@ module policy_table_gates
   input logic                   command,
   input logic [POLICY_BITS-1:0] entry,
   input logic [POLICY_BITS-1:0] entry_next,
+  input logic                   tbl_valid,
+  input logic                   unload,
+  input logic                   request,
   input logic                   config_clk,
-  input logic                   operation_clk
+  input logic                   operation_clk,
+  input logic                   bus_clk,
+  input logic                   rdata_clk
 );
 
   policy_gate_open u_config (
@@ -133,7 +139,19 @@ module policy_table_gates
   policy_gate_open u_operation (
     .clk       (clk),
     .gated_clk (operation_clk),
-    .needed    (command || entry_next != entry || !rst_n || scan_en)
+    .needed    (command || entry_next != entry || request || !rst_n || scan_en)
+  );
+
+  policy_gate_open u_bus (
+    .clk       (clk),
+    .gated_clk (bus_clk),
+    .needed    (tbl_valid || !rst_n || scan_en)
+  );
+
+  policy_gate_open u_rdata (
+    .clk       (clk),
+    .gated_clk (rdata_clk),
+    .needed    (unload || !rst_n || scan_en)
   );
 
 endmodule
@@ -198,6 +216,23 @@ module policy_list_bank_gates
 
 endmodule
 
+// A register group that loads under one condition of release 1.4's logic
+module policy_group_gate (
+  input logic clk,
+  input logic rst_n,
+  input logic scan_en,
+  input logic loads,
+  input logic group_clk
+);
+
+  policy_gate_open u_group (
+    .clk       (clk),
+    .gated_clk (group_clk),
+    .needed    (loads || !rst_n || scan_en)
+  );
+
+endmodule
+
 bind hes_policy_response policy_response_gates u_response_gates (
   .clk            (clk),
   .rst_n          (rst_n),
@@ -229,8 +264,13 @@ bind hes_policy_table policy_table_gates u_table_gates (
   .command       (command),
   .entry         (entry),
   .entry_next    (entry_next),
+  .tbl_valid     (tbl_valid),
+  .unload        (state == UNLOAD),
+  .request       (state == REQUEST),
   .config_clk    (config_clk),
-  .operation_clk (operation_clk)
+  .operation_clk (operation_clk),
+  .bus_clk       (bus_clk),
+  .rdata_clk     (rdata_clk)
 );
 
 bind hes_policy policy_list_bank_gates u_list_bank_gates0 (
@@ -283,4 +323,96 @@ bind hes_policy policy_list_bank_gates u_list_bank_gates3 (
   .odd_enable  (g_list_pair[3].u_pair.u_odd.enable),
   .even_clk    (g_list_pair[3].u_pair.u_even.macro_clk),
   .odd_clk     (g_list_pair[3].u_pair.u_odd.macro_clk)
+);
+
+// A queue's pointers, fill level and head load with a request in the input register or
+// one waiting, since a grant needs one of the two
+bind hes_policy_queue policy_group_gate u_head_gate_check (
+  .clk       (clk),
+  .rst_n     (rst_n),
+  .scan_en   (scan_en),
+  .loads     (in_valid || waiting || granted),
+  .group_clk (head_clk)
+);
+
+// a bank's or pair's address and class load at its grant
+bind hes_policy_header_bank policy_group_gate u_address_gate_check (
+  .clk       (clk),
+  .rst_n     (rst_n),
+  .scan_en   (scan_en),
+  .loads     (|grant),
+  .group_clk (address_clk)
+);
+
+bind hes_policy_list_pair policy_group_gate u_address_gate_check (
+  .clk       (clk),
+  .rst_n     (rst_n),
+  .scan_en   (scan_en),
+  .loads     (|grant),
+  .group_clk (address_clk)
+);
+
+// a lane's request fields load with its valid, and its corrected header with a header
+bind hes_policy policy_group_gate u_request_gate_check0 (
+  .clk       (clk),
+  .rst_n     (reset_n),
+  .scan_en   (scan_en),
+  .loads     (req0_valid),
+  .group_clk (g_request[0].request_clk)
+);
+
+bind hes_policy policy_group_gate u_request_gate_check1 (
+  .clk       (clk),
+  .rst_n     (reset_n),
+  .scan_en   (scan_en),
+  .loads     (req1_valid),
+  .group_clk (g_request[1].request_clk)
+);
+
+bind hes_policy policy_group_gate u_request_gate_check2 (
+  .clk       (clk),
+  .rst_n     (reset_n),
+  .scan_en   (scan_en),
+  .loads     (req2_valid),
+  .group_clk (g_request[2].request_clk)
+);
+
+bind hes_policy policy_group_gate u_request_gate_check3 (
+  .clk       (clk),
+  .rst_n     (reset_n),
+  .scan_en   (scan_en),
+  .loads     (req3_valid),
+  .group_clk (g_request[3].request_clk)
+);
+
+bind hes_policy policy_group_gate u_decoded_gate_check0 (
+  .clk       (clk),
+  .rst_n     (reset_n),
+  .scan_en   (scan_en),
+  .loads     (bank_owner[0][0] || bank_owner[1][0] || bank_owner[2][0] || bank_owner[3][0]),
+  .group_clk (g_corrected[0].decoded_clk)
+);
+
+bind hes_policy policy_group_gate u_decoded_gate_check1 (
+  .clk       (clk),
+  .rst_n     (reset_n),
+  .scan_en   (scan_en),
+  .loads     (bank_owner[0][1] || bank_owner[1][1] || bank_owner[2][1] || bank_owner[3][1]),
+  .group_clk (g_corrected[1].decoded_clk)
+);
+
+bind hes_policy policy_group_gate u_decoded_gate_check2 (
+  .clk       (clk),
+  .rst_n     (reset_n),
+  .scan_en   (scan_en),
+  .loads     (bank_owner[0][2] || bank_owner[1][2] || bank_owner[2][2] || bank_owner[3][2]),
+  .group_clk (g_corrected[2].decoded_clk)
+);
+
+bind hes_policy policy_group_gate u_decoded_gate_check3 (
+  .clk       (clk),
+  .rst_n     (reset_n),
+  .scan_en   (scan_en),
+  .loads     (bank_owner[0][3] || bank_owner[1][3] || bank_owner[2][3] || bank_owner[3][3]),
+  .group_clk (g_corrected[3].decoded_clk)
 );

@@ -353,22 +353,17 @@ module policy_release_formal
   endfunction
 
   // Registers that the two copies share after reset, asserted as well so that the
-  // proof can lean on them. A register that loads a bus in every cycle is equal only
-  // where its valid is, and a queue's head fields only while the head waits.
+  // proof can lean on them. A register that the current copy holds between loads is
+  // equal only where it is read: behind its valid, owner flag or grant, and a queue's
+  // head fields while the head waits.
   always_comb begin
     if (started) begin
       assert (u_current.reset_n == u_reference.reset_n);
       assert (u_current.request_valid == u_reference.request_valid);
       assert (u_current.header_granted == u_reference.header_granted);
       assert (u_current.decoded_valid == u_reference.decoded_valid);
-      assert (u_current.decoded_class == u_reference.decoded_class);
-      assert (u_current.decoded_weight == u_reference.decoded_weight);
       assert (u_current.decoded_status == u_reference.decoded_status);
       assert (u_current.decoded_single == u_reference.decoded_single);
-      assert (u_current.decoded_address == u_reference.decoded_address);
-      assert (u_current.decoded_length == u_reference.decoded_length);
-      assert (u_current.decoded_change == u_reference.decoded_change);
-      assert (u_current.decoded_template == u_reference.decoded_template);
       assert (u_current.u_corrected_counter.count == u_reference.u_corrected_counter.count);
       assert (u_current.u_uncorrectable_counter.count == u_reference.u_uncorrectable_counter.count);
       assert (u_current.u_invalid_counter.count == u_reference.u_invalid_counter.count);
@@ -382,6 +377,14 @@ module policy_release_formal
           assert (u_current.request_policy[lane] == u_reference.request_policy[lane]);
           assert (u_current.request_class[lane] == u_reference.request_class[lane]);
           assert (u_current.request_weight[lane] == u_reference.request_weight[lane]);
+        end
+        if (u_current.decoded_valid[lane]) begin
+          assert (u_current.decoded_class[lane] == u_reference.decoded_class[lane]);
+          assert (u_current.decoded_weight[lane] == u_reference.decoded_weight[lane]);
+          assert (u_current.decoded_address[lane] == u_reference.decoded_address[lane]);
+          assert (u_current.decoded_length[lane] == u_reference.decoded_length[lane]);
+          assert (u_current.decoded_change[lane] == u_reference.decoded_change[lane]);
+          assert (u_current.decoded_template[lane] == u_reference.decoded_template[lane]);
         end
       end
     end
@@ -466,18 +469,29 @@ module policy_release_formal
       if (started) begin
         assert (u_current.g_header_bank[b].u_bank.enable == u_reference.g_header_bank[b].u_bank.enable);
         assert (u_current.g_header_bank[b].u_bank.write == u_reference.g_header_bank[b].u_bank.write);
-        assert (u_current.g_header_bank[b].u_bank.address == u_reference.g_header_bank[b].u_bank.address);
         assert (u_current.g_header_bank[b].u_bank.grant_owner == u_reference.g_header_bank[b].u_bank.grant_owner);
-        assert (u_current.g_header_bank[b].u_bank.grant_class == u_reference.g_header_bank[b].u_bank.grant_class);
         assert (u_current.g_header_bank[b].u_bank.read_owner == u_reference.g_header_bank[b].u_bank.read_owner);
-        assert (u_current.g_header_bank[b].u_bank.read_class == u_reference.g_header_bank[b].u_bank.read_class);
         assert (u_current.g_header_bank[b].u_bank.owner == u_reference.g_header_bank[b].u_bank.owner);
-        assert (u_current.g_header_bank[b].u_bank.owner_class == u_reference.g_header_bank[b].u_bank.owner_class);
+        // the address and the class hold between grants in the current copy
+        if (u_reference.g_header_bank[b].u_bank.enable) begin
+          assert (u_current.g_header_bank[b].u_bank.address == u_reference.g_header_bank[b].u_bank.address);
+        end
+        if (|u_reference.g_header_bank[b].u_bank.grant_owner[3:0]) begin
+          assert (u_current.g_header_bank[b].u_bank.grant_class == u_reference.g_header_bank[b].u_bank.grant_class);
+        end
+        if (|u_reference.g_header_bank[b].u_bank.read_owner[3:0]) begin
+          assert (u_current.g_header_bank[b].u_bank.read_class == u_reference.g_header_bank[b].u_bank.read_class);
+        end
+        if (|u_reference.g_header_bank[b].u_bank.owner[3:0]) begin
+          assert (u_current.g_header_bank[b].u_bank.owner_class == u_reference.g_header_bank[b].u_bank.owner_class);
+        end
         assert (u_current.g_header_bank[b].u_bank.raw_word == u_reference.g_header_bank[b].u_bank.raw_word);
         assert (u_current.g_header_bank[b].u_bank.raw_syndrome == u_reference.g_header_bank[b].u_bank.raw_syndrome);
         assert (u_current.g_header_bank[b].u_bank.raw_parity == u_reference.g_header_bank[b].u_bank.raw_parity);
         assert (u_current.g_list_pair[b].u_pair.write == u_reference.g_list_pair[b].u_pair.write);
-        assert (u_current.g_list_pair[b].u_pair.address == u_reference.g_list_pair[b].u_pair.address);
+        if (u_reference.g_list_pair[b].u_pair.enable) begin
+          assert (u_current.g_list_pair[b].u_pair.address == u_reference.g_list_pair[b].u_pair.address);
+        end
         assert (!u_current.g_list_pair[b].u_pair.u_even.enable || u_reference.g_list_pair[b].u_pair.u_even.enable);
         assert (!u_current.g_list_pair[b].u_pair.u_odd.enable || u_reference.g_list_pair[b].u_pair.u_odd.enable);
       end
@@ -525,8 +539,11 @@ module policy_release_formal
         assert (u_current.u_table.entry == u_reference.u_table.entry);
       end
       assert (u_current.u_table.list_read == u_reference.u_table.list_read);
-      assert (u_current.u_table.age == u_reference.u_table.age);
-      assert (u_current.u_table.key == u_reference.u_table.key);
+      // the requester's age and rank hold outside REQUEST in the current copy
+      if (u_current.u_table.state == 3'd1) begin
+        assert (u_current.u_table.age == u_reference.u_table.age);
+        assert (u_current.u_table.key == u_reference.u_table.key);
+      end
       assert (u_current.u_table.inflight == u_reference.u_table.inflight);
       assert (u_current.u_table.waiting == u_reference.u_table.waiting);
       assert (u_current.u_table.buffer_low == u_reference.u_table.buffer_low);
@@ -534,7 +551,6 @@ module policy_release_formal
       assert (u_current.u_table.word_index == u_reference.u_table.word_index);
       assert (u_current.u_table.word_last == u_reference.u_table.word_last);
       assert (u_current.u_table.double_seen == u_reference.u_table.double_seen);
-      assert (current.tbl_rdata == reference.tbl_rdata);
     end
   end
 
@@ -610,8 +626,8 @@ module policy_macro_pair #(
 
 endmodule
 
-// One queue in both copies: every register equal after reset, and the head's class,
-// target and rank while the head waits in a slot
+// One queue in both copies: the slots, pointers and fill level equal after reset, and
+// the head's class, target, age and rank while the head waits in a slot
 module policy_queue_pair
   import hes_pkg::*;
 #(
@@ -645,8 +661,8 @@ module policy_queue_pair
       assert (current_read == reference_read);
       assert (current_filled == reference_filled);
       assert (current_waiting == reference_waiting);
-      assert (current_age == reference_age);
       if (current_waiting) begin
+        assert (current_age == reference_age);
         assert (current_class == reference_class);
         assert (current_target == reference_target);
         assert (current_key == reference_key);
