@@ -639,8 +639,9 @@ Partition ports
 The ports between the top, the lanes and the policy are listed in "Guayas-HES
 partition interfaces". A partition reads each of them only where the table
 below defines it, and a bit outside that is free: its driver may hold an old
-value there or carry anything. Release 1.5's drivers hold their last word
-between valids, and the policy holds the uSIDs that it did not read.
+value there or carry anything. In release 1.5 the lanes' request fields hold
+between valids, the policy holds the uSIDs that it did not read, and the table
+bus moves whenever the controller addresses another partition.
 
 .. list-table::
    :header-rows: 1
@@ -659,10 +660,10 @@ between valids, and the policy holds the uSIDs that it did not read.
      - at an edge with ``resp_valid`` high
      - every other edge
    * - ``resp_list`` uSID i, bits [16i+15:16i] (policy to lane)
-     - at an edge with ``resp_valid`` high, a status of 0 and i below
-       ``resp_length``
-     - every uSID of a response with a status other than 0, the uSIDs at or
-       past the length, and every other edge
+     - at an edge with ``resp_valid`` high, a status of 0, a length of 1 to
+       ``LIST_DEPTH`` and i below ``resp_length``
+     - every uSID of a response with a status other than 0 or a bad length,
+       the uSIDs at or past the length, and every other edge
    * - ``tbl_op``, ``tbl_index``, ``tbl_piece``, ``tbl_data`` (top to
        partition)
      - at an edge with ``tbl_valid`` high
