@@ -50,9 +50,8 @@ export SPARE_SHARE = 2
 export SPARE_PITCH ?= 42
 export SPARE_REACH = 28.5
 
-# SRAM clock gates are resized after the tree, strong enough for the SRAM's clock pin
+# clock gate of each SRAM, sized before the tree for the SRAM's clock pin at SS
 export SRAM_CLOCK_GATE = ICGx8DC_ASAP7_75t_L
-export SRAM_CLOCK_TAP_LEVEL ?= 1
 
 # folder of these settings, for the hooks
 export HES_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))

@@ -73,7 +73,8 @@ export CLOCK_SLEW_AIM = 55
 # tree runs further than this between two of its cells.
 export CLOCK_BUFFER_DISTANCE = 100
 
-# clock gates sized up before the tree
+# Clock gates sized up and moved to their registers before the tree, and the sinks of clk
+# split into a branch north and a branch south of the policy band
 export PRE_CTS_TCL = $(HES_FLOW_DIR)/guayas_hes/pre_cts.tcl
 
 # Timing repair waits for POST_CTS_TCL, which reads the constraints again so that the

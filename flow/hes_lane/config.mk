@@ -56,11 +56,6 @@ export CTS_CLUSTER_DIAMETER = 20
 export CLOCK_SKEW_AIM = 25
 export CLOCK_SLEW_AIM = 50
 
-# The template SRAM's gate, fed like a leaf buffer, put the SRAM pin 15 ps after the
-# lane's latest register (261 ps at SS, against a mean of 246 ps) and stretched the
-# lane's view, so it is fed one buffer higher.
-export SRAM_CLOCK_TAP_LEVEL = 2
-
 # Timing repair waits for POST_CTS_TCL, which reads the constraints again so that the
 # port budgets count from the tree's mean arrival.
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -45,6 +45,7 @@ export PLACE_DENSITY = 0.70
 # Clock tree, LVT like the top's trunk. The SRAM clock pins stay on the clock net, and the
 # tree builder balances them with the registers. Clusters of 16 without BUFx4 leaves gave
 # the shortest routed tree (259.5 ps against 291.7 ps with clusters of 24).
+export PRE_CTS_TCL = $(HES_FLOW_DIR)/common/pre_cts.tcl
 export CTS_BUF_LIST = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 16
