@@ -35,7 +35,8 @@ $(eval $(call pnr_stage,guayas_hes,3_4_place_resized,$(top_results)/3_3_place_gp
 $(eval $(call pnr_stage,guayas_hes,3_5_place_dp,$(top_results)/3_4_place_resized.odb $(top_hooks),$(top_flow) \
   do-3_5_place_dp do-3_place do-3_place.sdc))
 $(eval $(call pnr_stage,guayas_hes,4_1_cts,$(top_results)/3_5_place_dp.odb $(top_hooks) \
-  $(PNR_ROOT)/flow/guayas_hes/pre_cts.tcl $(PNR_ROOT)/flow/guayas_hes/post_cts.tcl $(PNR_ROOT)/flow/common/constraints.sdc \
+  $(PNR_ROOT)/flow/guayas_hes/pre_cts.tcl $(PNR_ROOT)/flow/common/pre_cts.tcl $(PNR_ROOT)/flow/guayas_hes/post_cts.tcl \
+  $(PNR_ROOT)/flow/common/constraints.sdc \
   $(PNR_ROOT)/constraints/guayas_hes.flow.sdc $(PNR_ROOT)/constraints/guayas_hes.func.sdc \
   $(pnr_constraints),$(top_flow) do-4_1_cts do-4_cts))
 $(eval $(call pnr_stage,guayas_hes,5_1_grt,$(top_results)/4_1_cts.odb $(top_hooks) \
