@@ -7,3 +7,10 @@
 source [file join [file dirname [info script]] guayas_hes.func.sdc]
 
 unset_case_analysis [get_ports scan_en]
+
+# Sign-off holds scan_en at 0 in func and at 1 in shift, so it times no path that starts
+# at scan_en. The flow leaves the port free only to see both inputs of every scan flop,
+# and cuts its own paths so that repair spends no cells on them. Timed at 909 ps as a
+# functional input, scan_en to the clock gates' test enables once took the lane's repair
+# after the tree 398 SLVT buffers.
+set_false_path -from [get_ports scan_en]
