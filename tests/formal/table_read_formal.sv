@@ -215,6 +215,7 @@ module table_read_side
     hes_south_station u_station (
       .clk             (clk),
       .sync_rst_n      (sync_rst_n),
+      .scan_en         (1'b0),
       .tbl_valid       (lane_tbl_valid[lane]),
       .tbl_op          (tbl_op),
       .tbl_index       (tbl_index[7:0]),
