@@ -119,3 +119,39 @@ mutant-proofs-top:
 	  $(call mutant_proof,guayas_hes,$$name,$(mutant_top_dir)/$$name/proof,$$sources); \
 	done
 	python3 tests/mutants.py check $(MUTANT_LIST) $(mutant_top_dir)/results.txt --top
+
+# The listed mutants that a bench run kills in the simulator, each with the run that
+# its entry names, which may be a case outside the sign-off's eleven. A mutant counts
+# as different when its run ends without the pass line, and as equivalent when it
+# passes. Each run must first pass on the unmutated RTL, or its kill means nothing.
+POPPY ?= poppy
+MUTANT_CASE_DIR ?= $(MUTANT_DIR)/cases
+mutant_bench_files = -y $1/rtl/common -y $1/rtl/lane -y $1/rtl/policy -y $1/rtl/top \
+  -y tb/sram -y tb/cells +libext+.sv +incdir+tb $1/rtl/hes_pkg.sv tb/guayas_hes_tb.sv
+
+.PHONY: mutant-cases
+
+mutant-cases:
+	@rm -rf $(MUTANT_CASE_DIR); mkdir -p $(MUTANT_CASE_DIR)
+	@python3 tests/mutants.py cases $(MUTANT_LIST) > $(MUTANT_CASE_DIR)/cases.txt
+	@status=0; for test in $$(cut -d' ' -f2 $(MUTANT_CASE_DIR)/cases.txt | sort -u); do \
+	  $(POPPY) sim $(call mutant_bench_files,$(MUTANT_TREE)) --top guayas_hes_tb --seed 1 +test=$$test \
+	    > $(MUTANT_CASE_DIR)/base_$$test.log 2>&1 < /dev/null; result=$$?; \
+	  if [ $$result -eq 0 ] && tail -1 $(MUTANT_CASE_DIR)/base_$$test.log | grep -q '^BENCH PASS'; then \
+	    echo "mutant-cases: $$test passes on the unmutated RTL"; \
+	  else \
+	    echo "mutant-cases: $$test FAILS on the unmutated RTL"; grep -m 3 -E 'FAIL|ERROR' $(MUTANT_CASE_DIR)/base_$$test.log; status=1; \
+	  fi; \
+	done; [ $$status -eq 0 ]
+	@while read name test; do \
+	  work=$(MUTANT_CASE_DIR)/$$name; \
+	  python3 tests/mutants.py copy $(MUTANT_LIST) $$name --root $(MUTANT_TREE) --out $$work/tree \
+	    $(mutant_rtl_guayas_hes) > /dev/null || exit 1; \
+	  start=$$(date +%s); \
+	  $(POPPY) sim $(call mutant_bench_files,$$work/tree) --top guayas_hes_tb --seed 1 +test=$$test \
+	    > $$work/sim.log 2>&1 < /dev/null; result=$$?; \
+	  if [ $$result -eq 0 ] && tail -1 $$work/sim.log | grep -q '^BENCH PASS'; then answer=equivalent; else answer=different; fi; \
+	  echo "$$name: $$answer in test=$$test, $$(grep -m 1 -E '^(BENCH FAIL|ERROR)' $$work/sim.log | cut -c1-200)"; \
+	  echo "$$name $$answer $$(( $$(date +%s) - start ))" >> $(MUTANT_CASE_DIR)/results.txt; \
+	done < $(MUTANT_CASE_DIR)/cases.txt
+	python3 tests/mutants.py check $(MUTANT_LIST) $(MUTANT_CASE_DIR)/results.txt --names $$(cut -d' ' -f1 $(MUTANT_CASE_DIR)/cases.txt)
