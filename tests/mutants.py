@@ -32,6 +32,9 @@ def load(path):
             sys.exit(f"{path}: {mutant['name']}: no edit")
         if not isinstance(mutant.get("top", False), bool):
             sys.exit(f"{path}: {mutant['name']}: top must be true or false")
+        if "case" in mutant and (mutant["claim"] != "different" or not isinstance(mutant["case"], str)):
+            sys.exit(f"{path}: {mutant['name']}: a case is the name of a run, and only a mutant "
+                     "that claims different has one")
     return {mutant["name"]: mutant for mutant in mutants}
 
 
@@ -39,6 +42,14 @@ def names(args):
     for name, mutant in load(args.list).items():
         if args.level in (None, mutant["level"]) and (mutant.get("top", False) or not args.top):
             print(name)
+
+
+def cases(args):
+    for name, mutant in load(args.list).items():
+        if "case" in mutant:
+            if not (pathlib.Path(args.cases) / mutant["case"]).is_dir():
+                sys.exit(f"{args.list}: {name}: no case folder {args.cases}/{mutant['case']}")
+            print(name, mutant["case"])
 
 
 def apply_edit(lines, edit, where):
@@ -214,6 +225,11 @@ def main():
     command.add_argument("--level")
     command.add_argument("--top", action="store_true", help="only the mutants marked for the top")
     command.set_defaults(run=names)
+
+    command = commands.add_parser("cases", help="the mutants that a bench run kills, with the run")
+    command.add_argument("list")
+    command.add_argument("--cases", default="tests/cases")
+    command.set_defaults(run=cases)
 
     command = commands.add_parser("copy")
     command.add_argument("list")
