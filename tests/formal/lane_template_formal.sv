@@ -1,17 +1,19 @@
 // The lane's table port with a mutant that adds template reads, against the same
 // module without it, from reset
 //
-// Both copies share one template memory, of which we follow a single entry, the
-// watched one, chosen freely at power-up. A read of it returns the followed word, a
-// read of any other entry returns a free word that is the same for both copies at
-// one edge, and the output of an idle macro is free in each copy. The crossbar's
-// template word is modelled as a register that loads the read data with
-// template_valid, as hes_lane_crossbar does. After the reset window the table bus
-// and the memory's write pins must agree in every cycle, and for every response
-// whose outcome uses the template (status 0, length 1 to LIST_DEPTH) the crossbar
-// words must agree once the response's word has been taken, two edges after the
-// response. With EVERY_READ the copies must also read the memory at the same edges,
-// which the mutant breaks, so that task must fail.
+// Both copies share one template memory, of which we follow one bit of one entry,
+// both chosen freely at power-up. Every data path from the memory to the crossbar
+// treats its bits alike, so one bit stands for all of them. A read of the watched
+// entry returns the followed bit in its place and a free word elsewhere, a read of
+// any other entry returns a free word that is the same for both copies at one edge,
+// and the output of an idle macro is free in each copy. The crossbar's template word
+// is modelled as a register that loads the read data with template_valid, as
+// hes_lane_crossbar does. After the reset window the table bus and the memory's
+// write pins must agree in every cycle, and for every response whose outcome uses the
+// template (status 0, length 1 to LIST_DEPTH) the crossbar words must agree once the
+// response's word has been taken, two edges after the response. With EVERY_READ the
+// copies must also read the memory at the same edges, which the mutant breaks, so
+// that task must fail.
 module lane_template_formal
   import hes_pkg::*;
 (
@@ -34,16 +36,19 @@ module lane_template_formal
   input logic [127:0]             mutant_idle_word
 );
 
-  // a register that never loads, so its free power-up value stays
+  // registers that never load, so their free power-up values stay
   logic [7:0] watched;
+  logic [6:0] watched_bit;
 
   always_ff @(posedge clk) begin
     watched <= watched;
+    watched_bit <= watched_bit;
   end
 
   logic                     reset_done;
   logic                     lookup_valid;
   logic [TEMPLATE_BITS-1:0] lookup_template;
+  logic                     watched_value;
   logic [127:0]             watched_word;
 
   logic                     base_rvalid;
@@ -161,12 +166,17 @@ module lane_template_formal
     .sram_read_data  (mutant_read_data)
   );
 
-  // shared memory, followed at the watched entry; the base copy's writes stand for
-  // both, since the write pins are asserted equal below
+  // shared memory, followed at the watched bit of the watched entry; the base copy's
+  // writes stand for both, since the write pins are asserted equal below
   always_ff @(posedge clk) begin
     if (base_enable && base_write && base_address == watched) begin
-      watched_word <= base_write_data;
+      watched_value <= base_write_data[watched_bit];
     end
+  end
+
+  always_comb begin
+    watched_word = other_word;
+    watched_word[watched_bit] = watched_value;
   end
 
   always_ff @(posedge clk) begin
@@ -209,7 +219,7 @@ module lane_template_formal
   // responses whose outcome uses the template, two edges on
   logic                     needed;
   logic [2:0]               needed_delay;
-  logic [TEMPLATE_BITS-1:0] template_delay [3];
+  logic [2:0][TEMPLATE_BITS-1:0] template_delay;
 
   assign needed = resp_valid && resp_status == 2'd0 && resp_length != '0 && int'(resp_length) <= LIST_DEPTH;
 
@@ -224,38 +234,42 @@ module lane_template_formal
     template_delay[2] <= template_delay[1];
   end
 
+  // One claim, the conjunction of every check, so that the prover strengthens them
+  // together rather than one at a time.
+  logic agree;
+
   always_comb begin
-    if (reset_done) begin
-      assert (mutant_rvalid == base_rvalid);
-      assert (mutant_rdata == base_rdata);
-      assert (mutant_done == base_done);
-      assert (mutant_write == base_write);
-      if (base_write) begin
-        assert (mutant_address == base_address);
-        assert (mutant_write_data == base_write_data);
-      end
-      if (rst_n && needed_delay[2] && template_delay[2] == watched) begin
-        assert (mutant_crossbar_word == base_crossbar_word);
-      end
+    agree = mutant_rvalid == base_rvalid && mutant_rdata == base_rdata && mutant_done == base_done
+            && mutant_write == base_write;
+    if (base_write) begin
+      agree &= mutant_address == base_address && mutant_write_data == base_write_data;
+    end
+    if (rst_n && needed_delay[2] && template_delay[2] == watched && watched_bit < 7'd120) begin
+      agree &= mutant_crossbar_word[watched_bit] == base_crossbar_word[watched_bit];
+    end
 `ifdef EVERY_READ
-      assert (mutant_enable == base_enable);
+    agree &= mutant_enable == base_enable;
 `endif
 
-      // Lemmas of each copy, which make the claim inductive: the word read for the
-      // held template, and then the crossbar's word while the copy is valid, is the
-      // memory's word of that template.
+    // Lemmas of each copy, which make the claim inductive: the bit read for the held
+    // template, and then the crossbar's bit while the copy is valid, is the memory's.
+    if (watched_bit < 7'd120) begin
       if (u_base.template_valid && u_base.held_template == watched) begin
-        assert (base_read_data[119:0] == watched_word[119:0]);
+        agree &= base_read_data[watched_bit] == watched_value;
       end
       if (u_base.held_valid && !u_base.template_valid && u_base.held_template == watched) begin
-        assert (base_crossbar_word == watched_word[119:0]);
+        agree &= base_crossbar_word[watched_bit] == watched_value;
       end
       if (u_mutant.template_valid && u_mutant.held_template == watched) begin
-        assert (mutant_read_data[119:0] == watched_word[119:0]);
+        agree &= mutant_read_data[watched_bit] == watched_value;
       end
       if (u_mutant.held_valid && !u_mutant.template_valid && u_mutant.held_template == watched) begin
-        assert (mutant_crossbar_word == watched_word[119:0]);
+        agree &= mutant_crossbar_word[watched_bit] == watched_value;
       end
+    end
+
+    if (reset_done) begin
+      assert (agree);
     end
   end
 
