@@ -758,3 +758,239 @@ with its answer:
    * - policy 105
      - undecided by both methods
      - not run
+
+Release 1.5
+-----------
+
+Release 1.5 adds a clock gate to most registers that load on a condition, lets the
+lane skip template reads that the outcome does not use, keeps a copy of the last
+template read, and loads the policy's response list one uSID at a time. The new
+enables and reads bring new expressions into the draw, so we ran the sign-off's
+mutants check again at each level on a6935b1, which holds all of the release's RTL
+so far (``make mutants-LEVEL MUTANT_CORES=6``, one level at a time).
+
+.. list-table:: The sign-off's draw, caught of 30 and of 20 in control logic
+   :header-rows: 1
+
+   * - level
+     - release 1.4
+     - a6935b1
+     - survivors on a6935b1
+   * - lane
+     - 29 of 30, 17 of 20
+     - 28 of 30, 16 of 20
+     - 24, 25; control 90, 101, 102, 107
+   * - policy
+     - 28 of 30, 17 of 20
+     - 27 of 30, 18 of 20
+     - 10, 14, 24; control 97, 102
+   * - top
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+     - none
+
+Every level still meets the bars (26 and 14). The check set aside, by its own
+rule and without proof, lane 1, 6 and 7, policy 12 and top 1, 5, 15, 30, 31 and
+control 99, each of which only touches a RAM's idle pins, unused reads or scan.
+
+Five of the survivors are old ones under new numbers: lane 25 and 101 are release
+1.4's lane 21 and 100 (a field store entry that loads without a write), lane 90 is
+the same SNAPSHOT load as before, and policy 14, 24 and 97 are release 1.4's policy
+2, 23 and 97. Release 1.4's lane 95 is gone from the draw, because ``tbl_rdata`` now
+sits in the command sequence's gated register and loads only in SEND. Policy 105 and
+106 are not drawn either, but both edits still apply to the RTL, so they stay in the
+list with their answers.
+
+The new survivors and how we decided them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - mutant
+     - change
+     - answer
+   * - lane 24
+     - the status term of ``template_needed`` stuck at 1, so a lookup of an error
+       response reads its template
+     - extra reads only: different at the template SRAM's ``ce_in``; the claim
+       that the lane's table bus, memory writes and the crossbar's word for every
+       lookup that uses its template stay equal is not yet decided
+   * - lane 102
+     - ``held_valid`` stuck at 0, so the held copy never serves a lookup
+     - the same
+   * - lane 107
+     - the held copy stays valid through a committed write
+     - killed by ``template_reuse`` in the simulator, outside the sign-off's runs
+   * - policy 10
+     - the gate of uSID 11 of lane 2's response stuck open
+     - loads only bits that the interface leaves free: every field and every
+       defined uSID proved equal at each response valid
+   * - policy 102
+     - the status term of ``carries_list`` stuck at 1 in the enable of uSID 11 of
+       lane 0's response, so an error response of length 12 or more loads it
+     - the same
+
+Lane 107 in the template_reuse case
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The case writes and clears a lane's shared template while that lane keeps looking
+it up, so a held copy that survives the write serves the old word. Cases are locked,
+and the bench keeps its eleven sign-off runs, so the case can't kill the mutant in
+the sign-off. ``make mutant-cases`` now runs it instead: each mutant with a ``case``
+in ``main.toml`` is copied with its edit and simulated in that case, which must
+first pass on the unmutated RTL. On lane 107 the run fails at the first lookup after
+a write of the held template::
+
+    BENCH FAIL lane 1: rewrite of descriptor 94 differs from the model (test template_reuse, cycle 6503, 6503.000 ns)
+
+A list that claims the same case kills lane 24 fails the check, since lane 24 passes
+the case.
+
+Extra template reads, lane 24 and 102
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both mutants only make ``lookup_read`` high more often. That signal drives the
+macro's enable, ``template_valid`` (the crossbar's template gate) and the held copy,
+and nothing else. The equivalence checker finds them different at ``ce_in``, as it
+must, since it compares every macro pin. We therefore compared the lane's table port
+with and without each mutant in SymbiYosys (``tests/formal/lane_template.sby``), with
+one template memory shared by both copies. The memory is followed at one entry
+chosen freely at power-up: a read of it returns the followed word, a read of another
+entry returns a free word that is the same for both copies at one edge, and an idle
+macro's output is free in each copy. The harness now follows one bit of that entry,
+since every path from the memory to the crossbar treats its bits alike. The crossbar's template registers are modelled
+as a word that loads the read data with ``template_valid``. From two reset edges, and
+with at most one response every two cycles, which is what the policy sends a lane,
+the two copies must agree in ``tbl_rvalid``, ``tbl_rdata``, ``tbl_done`` and the
+memory's writes in every cycle, and in the crossbar's word two edges after every
+response whose outcome uses the template (ok status, length 1 to 16). Four lemmas,
+one per copy and stage, tie the held template's read data and then the crossbar's
+word to the memory's word while the copy is valid, and all checks form one claim.
+The control task also asks for the same macro enables, and must fail.
+
+The template registers load at edge 13 and are read once, at edge 14, by the
+crossbar's second stage and the header, both behind the result valid. The next
+response comes two edges later at the soonest, so it can reload them at edge 15 at
+the earliest. Equal words at edge 13 of every descriptor that uses its template are
+therefore all that the rewrite sees, and the lane's outputs agree.
+
+Response lists, policy 10 and 102
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both mutants load uSID 11 of one lane's response where release 1.5 holds it: past
+the length, or in an error response. The interface defines neither, and the lane
+reads the response only with its valid. ``tests/formal/policy_response.sby`` compares
+``hes_policy_response`` with and without each mutant, every input free, from two
+reset edges. The grant flags, credit and response valid agree in every cycle, and
+at each valid so do the status, length, change map, template and every uSID below
+the length of an ok response of length 1 to 16. The control compares all sixteen
+uSIDs at each valid and fails.
+
+Coverage
+~~~~~~~~
+
+The sign-off's coverage check (``make coverage-LEVEL SIGNOFF_CORES=4``) passes at every
+level on a6935b1, against bars of 90%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - release 1.4, lines and branches
+     - a6935b1, lines
+     - a6935b1, branches
+   * - lane
+     - 100%, 99.3%
+     - 100% (372 of 372)
+     - 96.93% (158 of 163)
+   * - policy
+     - 99.8%, 97.1%
+     - 99.77% (443 of 444)
+     - 96.77% (150 of 155)
+   * - top
+     - 99.5%, 98.3%
+     - 99.55% (1102 of 1107)
+     - 97.30% (432 of 444)
+
+The branches lost are the hold arms of registers whose new clock gate opens only
+under the register's own load condition, so the arm can't be taken in a clocked
+cycle: the lane's counters (``result_valid``), the field store's pointers (``write``,
+``pop``), the slot map (``map_valid``), the table's staging register after CAPTURE,
+and the policy's queue slots and table settings (``config_load``). The age hold at
+127 in the queues and the table unit stays unreached, as before. The top leaves five
+lines uncovered, as release 1.4 did (1028 of 1033), among them the default arms of
+the policy table's, the AHB port's and the table controller's state machines.
+
+Proofs rerun on a6935b1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make mutant-proofs-hes_lane`` and ``make mutant-proofs-hes_policy`` ran with
+``MUTANT_THREADS=1``, then ``tests/mutants.py check`` on both results: 16 as
+claimed, 12 open, none failed. Both base proofs were equivalent (2.2 s and 5.7 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - answer
+     - first difference
+     - s
+   * - lane 25, 101
+     - different
+     - ``rw_data[120]``, frame 35; ``rw_data[13]``, frame 36
+     - 17.3, 16.5
+   * - lane 90
+     - different
+     - template SRAM ``wd_in[127]``, frame 14
+     - 9.2
+   * - lane 24, 102
+     - different
+     - template SRAM ``ce_in``, frames 8 and 12
+     - 9.8, 8.9
+   * - lane 107 (claims different)
+     - different
+     - template SRAM ``ce_in``, frame 27
+     - 20.6
+   * - policy 14, 24
+     - different
+     - ``tbl_done``, header bank 0 ``wd_in[62]``
+     - 20.4, 21.8
+   * - policy 10, 102
+     - different
+     - response list bits (free at the interface)
+     - 18.2, 18.8
+   * - policy 97, 105, 106
+     - undecided
+     -
+     - 662.8, 744.4, 672.6
+
+The controls (lane 20, 6, 97, 106 and policy 27 in six slots, 96, 104, 20) came out
+different in 9 s to 20 s. ``make mutant-proofs-top MUTANT_THREADS=2`` gave the base
+proof equivalent in 5.8 s, the controls lane 106 and policy 20 different in 25.6 s
+each, and policy 14 undecided after 1,167 s, as release 1.4's policy 2 was.
+
+Of ``make mutant-proofs-formal`` we ran parts, each in its own folder: policy 10 and
+102 proved in 30 s and 33 s with both controls failing at the EVERY_USID check, and
+queue 97 proved again in 225 s. The lane 24 and 102 controls fail at the enable
+check (lane 24 in 7 s), but neither claim was decided: abc pdr gave no answer after
+about 20 minutes on the first version of the harness, and a k-induction run of depth
+14 on the bit-sliced one fails induction from an unreachable state, so the harness
+needs further lemmas that tie the response pipeline to the held copy. Queue 106 and
+104, the policy table parts of policy 14, the age bound of policy 105 and the top
+parts of policy 14 were started but not finished within the time of this run.
+
+The table read harness connects the south stations' new ``scan_en`` (low). With
+release 1.4's lane 95 gone from the draw, no task runs it now.
+
+What stays open at release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Lane 24 and 102: the claim that only power changes is not yet proved. They stay in
+  ``signoff/pending``.
+- Lane 25, 101 and 90 and policy 24 have no proof at the top (review K3), and policy
+  14 is decided at the top only by parts under the clock assumption.
+- Policy 97, 105 and 106 are undecided by the equivalence checker, 97 and 106 proved by
+  the second method on release 1.4, and 105 undecided by both.
+- Lane 107 is killed only by a case outside the sign-off's runs, so the sign-off still
+  counts it.
