@@ -972,8 +972,9 @@ each, and policy 14 undecided after 1,167 s, as release 1.4's policy 2 was.
 
 Of ``make mutant-proofs-formal`` we ran parts, each in its own folder: policy 10 and
 102 proved in 30 s and 33 s with both controls failing at the EVERY_USID check, and
-queue 97 proved again in 225 s. The lane 24 and 102 controls fail at the enable
-check (lane 24 in 7 s), but neither claim was decided: abc pdr gave no answer after
+queue 97 proved again in 225 s. The lane 24 control fails at the enable check in
+7 s, while the lane 102 control gave no answer within about 30 minutes, so that
+part is refused as it stands. Neither claim was decided: abc pdr gave no answer after
 about 20 minutes on the first version of the harness, and a k-induction run of depth
 14 on the bit-sliced one fails induction from an unreachable state, so the harness
 needs further lemmas that tie the response pipeline to the held copy. Queue 106 and
