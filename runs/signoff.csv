@@ -91,18 +91,18 @@ hes_lane,bench_traffic_first_take_ns,8741.5
 hes_lane,bench_traffic_last_beat_ns,11156.5
 hes_lane,bench_traffic_start_ns,8741.5
 hes_lane,bench_traffic_window_cycles,2415
-hes_lane,cell_area_um2,1684.08
+hes_lane,cell_area_um2,1647.98
 hes_lane,core_area_um2,4453.78
 hes_lane,die_area_um2,4505.57
 hes_lane,excepted_endpoints,0
 hes_lane,exceptions,2
-hes_lane,hold_slack_ns,0.01369
+hes_lane,hold_slack_ns,0.01507
 hes_lane,period_ns,1
-hes_lane,power_mw,8.08369
-hes_lane,setup_slack_ns,0.128582
-hes_lane,synth_cells,7205
-hes_lane,timed_endpoints,11860
-hes_lane,wire_length_um,63644
+hes_lane,power_mw,7.01239
+hes_lane,setup_slack_ns,0.106719
+hes_lane,synth_cells,7303
+hes_lane,timed_endpoints,11926
+hes_lane,wire_length_um,66611.3
 hes_lane_g1100,bench_headers_per_kcycle,2000
 hes_lane_g1100,bench_latency_max_cycles,17
 hes_lane_g1100,bench_traffic_descriptors,4800
@@ -111,18 +111,18 @@ hes_lane_g1100,bench_traffic_first_take_ns,8741.5
 hes_lane_g1100,bench_traffic_last_beat_ns,11156.5
 hes_lane_g1100,bench_traffic_start_ns,8741.5
 hes_lane_g1100,bench_traffic_window_cycles,2415
-hes_lane_g1100,cell_area_um2,1684.08
+hes_lane_g1100,cell_area_um2,1647.98
 hes_lane_g1100,core_area_um2,4453.78
 hes_lane_g1100,die_area_um2,4505.57
 hes_lane_g1100,excepted_endpoints,0
 hes_lane_g1100,exceptions,2
-hes_lane_g1100,hold_slack_ns,0.01369
+hes_lane_g1100,hold_slack_ns,0.01507
 hes_lane_g1100,period_ns,0.909
-hes_lane_g1100,power_mw,8.8715
-hes_lane_g1100,setup_slack_ns,0.081852
-hes_lane_g1100,synth_cells,7205
-hes_lane_g1100,timed_endpoints,11860
-hes_lane_g1100,wire_length_um,63644
+hes_lane_g1100,power_mw,7.69517
+hes_lane_g1100,setup_slack_ns,0.070318
+hes_lane_g1100,synth_cells,7303
+hes_lane_g1100,timed_endpoints,11926
+hes_lane_g1100,wire_length_um,66611.3
 hes_policy,bench_headers_per_kcycle,2000
 hes_policy,bench_latency_max_cycles,17
 hes_policy,bench_traffic_descriptors,4800
@@ -131,18 +131,18 @@ hes_policy,bench_traffic_first_take_ns,8741.5
 hes_policy,bench_traffic_last_beat_ns,11156.5
 hes_policy,bench_traffic_start_ns,8741.5
 hes_policy,bench_traffic_window_cycles,2415
-hes_policy,cell_area_um2,3524.63
+hes_policy,cell_area_um2,3551.24
 hes_policy,core_area_um2,20944.3
 hes_policy,die_area_um2,21117.4
 hes_policy,excepted_endpoints,0
 hes_policy,exceptions,2
-hes_policy,hold_slack_ns,0.015856
+hes_policy,hold_slack_ns,0.015409
 hes_policy,period_ns,1
-hes_policy,power_mw,49.829
-hes_policy,setup_slack_ns,0.073579
-hes_policy,synth_cells,17733
-hes_policy,timed_endpoints,23006
-hes_policy,wire_length_um,422672
+hes_policy,power_mw,43.2462
+hes_policy,setup_slack_ns,0.099555
+hes_policy,synth_cells,18079
+hes_policy,timed_endpoints,23220
+hes_policy,wire_length_um,412323
 hes_policy_g1100,bench_headers_per_kcycle,2000
 hes_policy_g1100,bench_latency_max_cycles,17
 hes_policy_g1100,bench_traffic_descriptors,4800
@@ -151,15 +151,15 @@ hes_policy_g1100,bench_traffic_first_take_ns,8741.5
 hes_policy_g1100,bench_traffic_last_beat_ns,11156.5
 hes_policy_g1100,bench_traffic_start_ns,8741.5
 hes_policy_g1100,bench_traffic_window_cycles,2415
-hes_policy_g1100,cell_area_um2,3524.63
+hes_policy_g1100,cell_area_um2,3551.24
 hes_policy_g1100,core_area_um2,20944.3
 hes_policy_g1100,die_area_um2,21117.4
 hes_policy_g1100,excepted_endpoints,0
 hes_policy_g1100,exceptions,2
-hes_policy_g1100,hold_slack_ns,0.015856
+hes_policy_g1100,hold_slack_ns,0.015409
 hes_policy_g1100,period_ns,0.909
-hes_policy_g1100,power_mw,54.6241
-hes_policy_g1100,setup_slack_ns,0.021262
-hes_policy_g1100,synth_cells,17733
-hes_policy_g1100,timed_endpoints,23006
-hes_policy_g1100,wire_length_um,422672
+hes_policy_g1100,power_mw,47.3918
+hes_policy_g1100,setup_slack_ns,0.055543
+hes_policy_g1100,synth_cells,18079
+hes_policy_g1100,timed_endpoints,23220
+hes_policy_g1100,wire_length_um,412323
