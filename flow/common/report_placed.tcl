@@ -18,11 +18,18 @@ set setup_report $::env(REPORTS_DIR)/3_placed_check_setup.rpt
 check_setup -verbose > $setup_report
 
 # The spare flops' clock pins are tied low, so they are the only unclocked pins allowed.
+# The flow's constraints cut every path from scan_en, which sign-off holds constant in
+# each mode, so the endpoints that only scan_en reaches are left untimed on purpose.
+set scan_endpoints {}
+foreach pin [get_fanout -from [get_ports scan_en] -endpoints_only -flat] {
+  dict set scan_endpoints [get_full_name $pin] 1
+}
 set report [open $setup_report]
 set gaps {}
 foreach line [split [read $report] "\n"] {
   if {$line eq "" || [regexp {^\s+spare_g\d+_\w+/CLK$} $line]
-      || [regexp {^Warning: There are \d+ unclocked register/latch pins\.$} $line]} {
+      || [dict exists $scan_endpoints [string trim $line]]
+      || [regexp {^Warning: There are \d+ (unclocked register/latch pins|unconstrained endpoints)\.$} $line]} {
     continue
   }
   lappend gaps $line
