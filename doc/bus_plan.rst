@@ -24,9 +24,8 @@ channels).
 How the figures were made
 -------------------------
 
-All figures below come from the release 1.3 layout, in which every level is
-closed at the 909 ps core period of the 1.1 GHz grade, as the record run of
-commit 5a3dbd8 (``make signoff SIGNOFF_FLAGS=--record``) built it. Its step
+All figures below come from the release 1.5 record layouts (528a881), in
+which every level is closed at the 909 ps core period of the 1.1 GHz grade.
 ``make bus-report`` reads the flat design (each level's routed netlist and
 extracted parasitics) in ``func``, once at each grade's period, and writes
 ``build/pnr/bus_report.txt`` (1,000 ps) and ``build/pnr/bus_report_g1100.txt``
@@ -70,24 +69,26 @@ Descriptor
 
 Intake station to lane: ``desc_valid``, ``desc_data[63:0]``, and the credit
 ``desc_credit`` back. Lanes 0 and 2 take theirs straight from the west column.
-Lane 1's bus crosses lane 0 on M6, as planned, with about 2,250 um of M6, and
-is the slowest copy. Lane 3's intake station stands in the south middle column
-at lane 3's west edge, so the stage from the station to lane 3 passes over no
-partition. Lane 3's descriptors cross lane 2 on M6 before the station, between
-the ``desc3_*`` pins and the station's registers, and that part is timed
-against the top's input delay rather than as a bus stage. The tightest stage of
-every copy is the credit back to the intake station.
+Lane 1's bus crosses lane 0 on M6, as planned, with about 2,900 um of M6, and
+is the slowest copy. Its credit has the lowest setup slack of any functional
+stage across a partition boundary. Lane 3's intake station stands in the south
+middle column at lane 3's west edge, so the stage from the station to lane 3
+passes over no partition. Lane 3's descriptors cross lane 2 on M6 before the
+station, between the ``desc3_*`` pins and the station's registers, and that
+part is timed against the top's input delay rather than as a bus stage. The
+tightest stage of every copy is the credit back to the intake station.
 
-=======  =====  =========  =================================================  =======  =========  =========  =====  ==========  ==========
-copy     width  station    top wire (um)                                      over     setup 1.0  setup 1.1  hold   margin 1.0  margin 1.1
-=======  =====  =========  =================================================  =======  =========  =========  =====  ==========  ==========
-u_lane0  66     u_intake0  M2 165, M3 422, M4 352, M5 147, M6 78, M7 12       u_lane0  545.0      454.0      44.2   304.4       249.8
-u_lane1  66     u_intake1  M2 1386, M3 467, M4 1763, M5 307, M6 2253, M7 165  u_lane0  401.3      310.3      100.2  169.5       114.9
-u_lane2  66     u_intake2  M2 258, M3 320, M4 412, M5 132, M6 20, M7 39       none     570.2      479.2      42.4   341.4       286.8
-u_lane3  66     u_intake3  M2 327, M3 213, M4 441, M5 30, M6 40, M7 32        none     546.9      455.9      59.3   307.2       252.6
-=======  =====  =========  =================================================  =======  =========  =========  =====  ==========  ==========
+=======  =====  =========  ================================================  =======  =========  =========  =====  ==========  ==========
+copy     width  station    top wire (um)                                     over     setup 1.0  setup 1.1  hold   margin 1.0  margin 1.1
+=======  =====  =========  ================================================  =======  =========  =========  =====  ==========  ==========
+u_lane0  66     u_intake0  M2 179, M3 372, M4 305, M5 181, M6 55, M7 10      none     520.5      429.5      56.6   308.5       253.9
+u_lane1  66     u_intake1  M2 739, M3 299, M4 1763, M5 313, M6 2896, M7 346  u_lane0  412.4      321.4      110.6  200.2       145.6
+u_lane2  66     u_intake2  M2 217, M3 300, M4 433, M5 118, M6 17, M7 20      none     522.8      431.8      61.7   311.3       256.7
+u_lane3  66     u_intake3  M2 330, M3 185, M4 489, M5 14, M6 43, M7 7        none     535.4      444.4      51.9   323.6       269.0
+=======  =====  =========  ================================================  =======  =========  =========  =====  ==========  ==========
 
-Bus reports of the release 1.3 record run, commit 5a3dbd8, at both grades.
+Bus reports of the release 1.5 record layouts (528a881), ``make bus-report``,
+at both grades.
 
 Request
 -------
@@ -99,13 +100,14 @@ M5 and M3.
 =======  =====  =======  =====================================  ====  =========  =========  ====  ==========  ==========
 copy     width  station  top wire (um)                          over  setup 1.0  setup 1.1  hold  margin 1.0  margin 1.1
 =======  =====  =======  =====================================  ====  =========  =========  ====  ==========  ==========
-u_lane0  14     none     M2 6, M3 69, M4 11, M5 89              none  443.6      352.6      82.2  162.0       143.8
-u_lane1  14     none     M2 1, M3 35, M4 17, M5 122             none  494.8      403.8      85.3  132.2       114.0
-u_lane2  14     none     M2 7, M3 88, M4 8, M5 70               none  494.0      403.0      77.3  156.9       138.7
-u_lane3  14     none     M2 6, M3 71, M4 8, M5 76, M6 0, M7 11  none  479.7      388.7      90.1  147.4       129.2
+u_lane0  14     none     M2 4, M3 49, M4 15, M5 99, M6 0, M7 9  none  495.4      404.4      77.1  132.3       114.1
+u_lane1  14     none     M2 4, M3 63, M4 21, M5 95              none  494.5      403.5      83.6  135.1       116.9
+u_lane2  14     none     M2 2, M3 46, M4 15, M5 113, M6 1       none  480.2      389.2      88.7  140.4       122.2
+u_lane3  14     none     M2 3, M3 86, M4 15, M5 72              none  501.9      410.9      73.5  146.1       127.9
 =======  =====  =======  =====================================  ====  =========  =========  ====  ==========  ==========
 
-Bus reports of the release 1.3 record run, commit 5a3dbd8, at both grades.
+Bus reports of the release 1.5 record layouts (528a881), ``make bus-report``,
+at both grades.
 
 List response
 -------------
@@ -113,44 +115,46 @@ List response
 Policy to lane: ``resp_valid``, ``resp_status[1:0]``, ``resp_length[4:0]``,
 ``resp_change[14:0]``, ``resp_template[7:0]`` and ``resp_list[255:0]``, 287
 bits for ``LIST_DEPTH`` = 16. About 9 to 11 um of M5 a bit, straight across
-the channel. The copy to lane 1 uses only M5 and M7. The copies to lanes 2 and
-3 also pass over their own lane and carry 1,620 and 1,807 um of wire on M2 to
-M4, and the copy to lane 2 has the tightest stage of any bus at both grades
-(see Share of the top).
+the channel. The copy to lane 1 uses only M5 and M7. The copy to lane 3 also
+carries 1,737 um of wire on M2 to M4, against 135 um in the copy to lane 2,
+and has the tightest stage of any bus at both grades (see Share of the top).
+In the release 1.3 layout both south copies passed over their own lane, and
+now neither does.
 
-=======  =====  =======  ===============================================  =======  =========  =========  =====  ==========  ==========
-copy     width  station  top wire (um)                                    over     setup 1.0  setup 1.1  hold   margin 1.0  margin 1.1
-=======  =====  =======  ===============================================  =======  =========  =========  =====  ==========  ==========
-u_lane0  287    none     M2 27, M3 2, M4 0, M5 3203, M6 27, M7 60         none     458.0      367.0      112.6  138.3       120.1
-u_lane1  287    none     M5 3169, M6 0, M7 96                             none     473.5      382.5      107.2  198.8       180.6
-u_lane2  287    none     M2 473, M3 411, M4 736, M5 2725, M6 488, M7 370  u_lane2  445.9      354.9      101.9  130.9       112.7
-u_lane3  287    none     M2 539, M3 572, M4 696, M5 2670, M6 224, M7 115  u_lane3  474.8      383.8      88.9   139.0       120.8
-=======  =====  =======  ===============================================  =======  =========  =========  =====  ==========  ==========
+=======  =====  =======  ===============================================  ====  =========  =========  ====  ==========  ==========
+copy     width  station  top wire (um)                                    over  setup 1.0  setup 1.1  hold  margin 1.0  margin 1.1
+=======  =====  =======  ===============================================  ====  =========  =========  ====  ==========  ==========
+u_lane0  287    none     M2 0, M3 1, M4 26, M5 3253, M6 0, M7 11          none  493.0      402.0      92.8  166.8       148.6
+u_lane1  287    none     M5 3200, M6 0, M7 65                             none  486.7      395.7      90.9  200.0       181.8
+u_lane2  287    none     M2 6, M3 28, M4 101, M5 3216, M6 1, M7 20        none  475.0      384.0      73.0  140.6       122.4
+u_lane3  287    none     M2 516, M3 429, M4 792, M5 2643, M6 585, M7 217  none  489.9      398.9      69.7  130.4       112.2
+=======  =====  =======  ===============================================  ====  =========  =========  ====  ==========  ==========
 
-Bus reports of the release 1.3 record run, commit 5a3dbd8, at both grades.
+Bus reports of the release 1.5 record layouts (528a881), ``make bus-report``,
+at both grades.
 
 Rewrite
 -------
 
 Lane to output station: ``rw_valid``, ``rw_last`` and ``rw_data[255:0]``.
 Lane 0 sends its rewrites over lane 1 on M6 to the east column, as planned,
-with about 13,350 um of M6. Lane 2's output station stands in the south middle
+with about 15,400 um of M6. Lane 2's output station stands in the south middle
 column at lane 2's east edge, so this stage passes over no partition. Its
 rewrites cross lane 3 on M6 after the station, on their way to the ``rw2_*``
 pins, under the top's output delay. Lanes 1 and 3 reach the east column
-straight. Lane 0's copy has the lowest setup slack of any functional stage
-across a partition boundary.
+straight. Lane 0's copy has the lowest setup slack of the four.
 
 =======  =====  =========  =====================================================  =======  =========  =========  ====  ==========  ==========
 copy     width  station    top wire (um)                                          over     setup 1.0  setup 1.1  hold  margin 1.0  margin 1.1
 =======  =====  =========  =====================================================  =======  =========  =========  ====  ==========  ==========
-u_lane0  258    u_output0  M2 4220, M3 4031, M4 6421, M5 5117, M6 13348, M7 5006  u_lane1  401.0      310.0      62.8  228.6       174.0
-u_lane1  258    u_output1  M2 2005, M3 1408, M4 3294, M5 536, M6 107, M7 33       none     612.3      521.3      38.1  375.4       320.8
-u_lane2  258    u_output2  M2 1591, M3 2685, M4 2439, M5 2194, M6 177, M7 464     none     570.7      479.7      43.7  338.8       284.2
-u_lane3  258    u_output3  M2 2216, M3 893, M4 2948, M5 190, M6 109, M7 1         none     625.0      534.0      39.6  388.5       333.9
+u_lane0  258    u_output0  M2 2561, M3 3959, M4 5959, M5 4281, M6 15375, M7 1193  u_lane1  429.5      338.5      76.1  251.2       196.6
+u_lane1  258    u_output1  M2 1970, M3 1628, M4 3318, M5 796, M6 127, M7 51       none     602.5      511.5      45.9  400.6       346.0
+u_lane2  258    u_output2  M2 1410, M3 2529, M4 2368, M5 2038, M6 167, M7 511     none     551.1      460.1      47.9  364.5       309.9
+u_lane3  258    u_output3  M2 2379, M3 898, M4 2800, M5 196, M6 52                none     612.7      521.7      47.7  413.0       358.4
 =======  =====  =========  =====================================================  =======  =========  =========  ====  ==========  ==========
 
-Bus reports of the release 1.3 record run, commit 5a3dbd8, at both grades.
+Bus reports of the release 1.5 record layouts (528a881), ``make bus-report``,
+at both grades.
 
 Table write
 -----------
@@ -169,17 +173,18 @@ controller to a south station has no partition port, so the bus report does not
 read it, and flat timing and the top's sign-off hold it with the rest of the
 top's own paths. The bus takes no part in the 21-cycle latency.
 
-========  =====  ==================  =================================================  =======  =========  =========  =====  ==========  ==========
-copy      width  station             top wire (um)                                      over     setup 1.0  setup 1.1  hold   margin 1.0  margin 1.1
-========  =====  ==================  =================================================  =======  =========  =========  =====  ==========  ==========
-u_lane0   77     u_table_controller  M2 1249, M3 839, M4 1915, M5 742, M6 1550, M7 235  none     505.0      414.0      104.4  344.5       289.9
-u_lane1   77     u_table_controller  M2 550, M3 691, M4 1502, M5 763, M6 1124, M7 198   none     526.3      435.3      85.6   367.1       312.5
-u_lane2   77     u_south_station2    M2 491, M3 473, M4 683, M5 333, M6 507, M7 182     u_lane2  524.7      433.7      99.8   351.7       297.1
-u_lane3   77     u_south_station3    M2 517, M3 409, M4 1106, M5 334, M6 479, M7 114    none     531.8      440.8      87.1   371.6       317.0
-u_policy  81     u_table_controller  M2 680, M3 950, M4 1599, M5 952, M6 1331, M7 248   none     532.8      441.8      88.3   345.4       290.8
-========  =====  ==================  =================================================  =======  =========  =========  =====  ==========  ==========
+========  =====  ==================  =================================================  =======  =========  =========  ====  ==========  ==========
+copy      width  station             top wire (um)                                      over     setup 1.0  setup 1.1  hold  margin 1.0  margin 1.1
+========  =====  ==================  =================================================  =======  =========  =========  ====  ==========  ==========
+u_lane0   77     u_table_controller  M2 1273, M3 670, M4 1835, M5 493, M6 1943, M7 290  u_lane0  502.0      411.0      94.6  308.0       253.4
+u_lane1   77     u_table_controller  M2 595, M3 577, M4 1311, M5 439, M6 1453, M7 253   none     488.7      397.7      90.8  305.5       250.9
+u_lane2   77     u_south_station2    M2 407, M3 417, M4 548, M5 214, M6 703, M7 224     u_lane2  549.8      458.8      76.8  357.0       302.4
+u_lane3   77     u_south_station3    M2 691, M3 285, M4 739, M5 119, M6 444, M7 73      u_lane3  558.7      467.7      75.2  375.2       320.6
+u_policy  81     u_table_controller  M2 601, M3 665, M4 1276, M5 648, M6 1449, M7 346   none     468.9      377.9      90.4  313.6       259.0
+========  =====  ==================  =================================================  =======  =========  =========  ====  ==========  ==========
 
-Bus reports of the release 1.3 record run, commit 5a3dbd8, at both grades.
+Bus reports of the release 1.5 record layouts (528a881), ``make bus-report``,
+at both grades.
 
 Table read
 ----------
@@ -195,21 +200,23 @@ the controller take a read word through a clock gate whose enable is the
 enable pin. On the layout of
 release 1.1, without the station, lane 2's copy ran around the policy band to
 the controller and the top's part of its stage was 438.9 ps, against a share
-of 515.4 ps at 1.1 GHz. From lane 2 to its station it is now 141.5 ps. As on
+of 515.4 ps at 1.1 GHz. From lane 2 to its station it is now 220.6 ps, of
+which 74.8 ps is the setup of the station's clock gate enable. As on
 the write bus, the stage from a south station to the controller is left to
 flat timing and sign-off.
 
-========  =====  ==================  ============================================  =======  =========  =========  ====  ==========  ==========
-copy      width  station             top wire (um)                                 over     setup 1.0  setup 1.1  hold  margin 1.0  margin 1.1
-========  =====  ==================  ============================================  =======  =========  =========  ====  ==========  ==========
-u_lane0   34     u_table_controller  M2 240, M3 65, M4 451, M5 68, M6 929, M7 167  u_lane0  561.4      470.4      50.1  371.7       317.1
-u_lane1   34     u_table_controller  M2 36, M3 50, M4 276, M5 114, M6 225, M7 88   none     664.5      573.5      42.5  432.9       378.3
-u_lane2   34     u_south_station2    M2 29, M3 82, M4 158, M5 131, M6 365, M7 407  none     628.5      537.5      36.7  428.5       373.9
-u_lane3   34     u_south_station3    M2 51, M3 79, M4 302, M5 123, M6 430, M7 213  none     596.7      505.7      45.3  410.4       355.8
-u_policy  35     u_table_controller  M2 10, M3 60, M4 87, M5 213, M6 110, M7 248   none     618.8      527.8      46.9  444.4       389.8
-========  =====  ==================  ============================================  =======  =========  =========  ====  ==========  ==========
+========  =====  ==================  ==============================================  =======  =========  =========  ====  ==========  ==========
+copy      width  station             top wire (um)                                   over     setup 1.0  setup 1.1  hold  margin 1.0  margin 1.1
+========  =====  ==================  ==============================================  =======  =========  =========  ====  ==========  ==========
+u_lane0   34     u_table_controller  M2 653, M3 122, M4 309, M5 146, M6 830, M7 271  u_lane0  500.1      409.1      51.5  287.1       232.5
+u_lane1   34     u_table_controller  M2 103, M3 35, M4 81, M5 40, M6 266, M7 170     none     628.6      537.6      46.2  424.1       369.5
+u_lane2   34     u_south_station2    M2 109, M3 65, M4 143, M5 152, M6 345, M7 316   none     555.4      464.4      50.6  349.4       294.8
+u_lane3   34     u_south_station3    M2 249, M3 111, M4 282, M5 156, M6 319, M7 80   none     567.6      476.6      49.7  361.9       307.3
+u_policy  35     u_table_controller  M2 19, M3 129, M4 69, M5 289, M6 60, M7 309     none     583.0      492.0      56.0  393.6       339.0
+========  =====  ==================  ==============================================  =======  =========  =========  ====  ==========  ==========
 
-Bus reports of the release 1.3 record run, commit 5a3dbd8, at both grades.
+Bus reports of the release 1.5 record layouts (528a881), ``make bus-report``,
+at both grades.
 
 Scan
 ----
@@ -219,26 +226,27 @@ the north-edge pins (4 chains a lane, 6 in the policy), so the stage runs from
 a port to a partition register or from a partition register to a port. Such a
 stage has no share of the top, since the top's port constraints bound it. In
 ``func`` the chains are idle, but these paths are still timed. The worst runs
-from ``scan_in[13]`` to a register of ``u_lane3``, with 124.5 ps at 1.0 GHz
-and 51.7 ps at 1.1 GHz. The worst setup path of the flat design lies inside
-the policy at both grades ("Guayas-HES port budgets", Evidence in every placed
-context).
+from a register of header queue 2 in ``u_policy`` to ``scan_out[18]``, with
+116.1 ps at 1.0 GHz and 43.3 ps at 1.1 GHz. At 1.0 GHz it is also the worst
+setup path of the flat design ("Guayas-HES port budgets", Evidence in every
+placed context).
 The scan inputs have no budget in ``func``, since ``scan_en`` is held low
 there, and they are held to the partitions' budget in ``shift`` ("Guayas-HES
 port budgets", Evidence in every placed context). In ``shift`` the period is
-10 ns at both grades, and the same path keeps 7,324.5 ps at the slow corner.
+10 ns at both grades, and the same path keeps 7,316.1 ps at the slow corner.
 
-========  =====  ==============================================  =================  =========  =========  =====
-copy      width  top wire (um)                                   over               setup 1.0  setup 1.1  hold
-========  =====  ==============================================  =================  =========  =========  =====
-u_lane0   9      M2 24, M3 197, M4 136, M5 201, M6 400, M7 389   u_lane0            230.8      158.0      79.9
-u_lane1   9      M2 20, M3 208, M4 31, M5 204, M6 418, M7 368    u_lane1            261.8      189.0      82.7
-u_lane2   9      M2 79, M3 531, M4 291, M5 747, M6 575, M7 731   u_lane0, u_policy  172.8      100.0      164.9
-u_lane3   9      M2 63, M3 550, M4 188, M5 473, M6 721, M7 1042  u_lane1, u_policy  124.5      51.7       150.6
-u_policy  13     M2 122, M3 468, M4 98, M5 509, M6 118, M7 1910  u_policy           127.3      54.5       137.7
-========  =====  ==============================================  =================  =========  =========  =====
+========  =====  ==============================================  ==========================  =========  =========  =====
+copy      width  top wire (um)                                   over                        setup 1.0  setup 1.1  hold
+========  =====  ==============================================  ==========================  =========  =========  =====
+u_lane0   9      M2 335, M3 173, M4 96, M5 273, M6 85, M7 360    none                        301.7      228.9      90.0
+u_lane1   9      M2 40, M3 241, M4 66, M5 174, M6 208, M7 352    u_lane1                     328.7      255.9      59.1
+u_lane2   9      M2 198, M3 503, M4 222, M5 598, M6 507, M7 947  u_lane0                     131.7      58.9       168.6
+u_lane3   9      M2 98, M3 266, M4 168, M5 543, M6 365, M7 1199  u_lane1, u_policy           189.6      116.8      137.9
+u_policy  13     M2 40, M3 388, M4 215, M5 663, M6 562, M7 1939  u_lane0, u_lane2, u_policy  116.1      43.3       136.3
+========  =====  ==============================================  ==========================  =========  =========  =====
 
-Bus reports of the release 1.3 record run, commit 5a3dbd8, at both grades.
+Bus reports of the release 1.5 record layouts (528a881), ``make bus-report``,
+at both grades.
 
 Reset
 -----
@@ -250,17 +258,18 @@ synchronizer output, so they leave reset in the same cycle as the others. The
 first top routed at 909 ps fed lane 3 from ``partition_rst_n`` too and missed
 its input budget by 5.6 ps on that net. No reset wire passes over a partition.
 
-========  =====  ====================  ======================================  ====  =========  =========  =====  ==========  ==========
-copy      width  from                  top wire (um)                           over  setup 1.0  setup 1.1  hold   margin 1.0  margin 1.1
-========  =====  ====================  ======================================  ====  =========  =========  =====  ==========  ==========
-u_lane0   1      ``partition_rst_n``   M2 55, M3 19, M4 25, M5 1               none  576.3      485.3      119.5  390.4       335.8
-u_lane1   1      ``partition_rst_n``   M2 20, M3 18, M4 9, M5 0                none  625.1      534.1      90.6   427.3       372.7
-u_lane2   1      ``u_south_station2``  M2 16, M3 19, M4 4, M5 11, M6 11, M7 6  none  546.0      455.0      126.3  356.7       302.1
-u_lane3   1      ``u_south_station3``  M2 13, M3 21, M4 20, M5 9, M6 6         none  582.9      491.9      106.0  390.1       335.5
-u_policy  1      ``partition_rst_n``   M2 20, M3 20, M4 9, M5 0                none  627.7      536.7      94.4   392.2       337.6
-========  =====  ====================  ======================================  ====  =========  =========  =====  ==========  ==========
+========  =====  ====================  =======================================  ====  =========  =========  =====  ==========  ==========
+copy      width  from                  top wire (um)                            over  setup 1.0  setup 1.1  hold   margin 1.0  margin 1.1
+========  =====  ====================  =======================================  ====  =========  =========  =====  ==========  ==========
+u_lane0   1      ``partition_rst_n``   M2 31, M3 16, M4 26, M5 12, M6 28, M7 1  none  536.6      445.6      124.6  364.1       309.5
+u_lane1   1      ``partition_rst_n``   M2 31, M3 16, M4 16, M5 10, M6 8, M7 1   none  588.9      497.9      107.7  409.1       354.5
+u_lane2   1      ``u_south_station2``  M2 4, M3 38, M4 6, M5 0, M6 18, M7 1     none  564.9      473.9      112.8  385.0       330.4
+u_lane3   1      ``u_south_station3``  M2 19, M3 23, M4 0, M5 0, M6 30, M7 1    none  537.4      446.4      121.6  356.4       301.8
+u_policy  1      ``partition_rst_n``   M2 31, M3 16, M4 16, M5 11, M6 8, M7 1   none  543.9      452.9      114.6  358.3       303.7
+========  =====  ====================  =======================================  ====  =========  =========  =====  ==========  ==========
 
-Bus reports of the release 1.3 record run, commit 5a3dbd8, at both grades.
+Bus reports of the release 1.5 record layouts (528a881), ``make bus-report``,
+at both grades.
 
 Share of the top
 ----------------
@@ -298,39 +307,45 @@ which have a top register at both ends.
 
 For example, lane 1 returns its credit over lane 0 to its intake station
 ``u_intake1`` in the west column. From the driver of ``desc_credit`` the top's
-repeaters and wire take 374.4 ps to ``u_intake1.credits[2]``, whose setup time
-is 25.2 ps and whose clock arrives 0.9 ps after lane 1's mean. The top's part
-is therefore 400.5 ps. It leaves 169.5 ps of the 570 ps share at 1.0 GHz and
-114.9 ps of the 515.4 ps share at 1.1 GHz, which the stage keeps even if lane 1
-uses its whole output budget. The parts do not depend on the period, only the
-shares do.
+repeaters and wire take 338.6 ps to ``u_intake1.credits[2]``, whose setup time
+is 24.6 ps and whose clock arrives 6.5 ps after lane 1's mean. The top's part
+is therefore 369.8 ps (the report sums unrounded figures). It leaves 200.2 ps
+of the 570 ps share at 1.0 GHz and 145.6 ps of the 515.4 ps share at 1.1 GHz,
+which the stage keeps even if lane 1 uses its whole output budget. The parts
+do not depend on the period, only the shares do.
 
 The target fails after both grades if a stage is over its share or a port or
-path can't be read. In the release 1.3 record run every stage is within its
-share at both grades. The worst stage of each bus, in ps:
+path can't be read. On the release 1.5 record layouts every stage is within
+its share at both grades. The worst stage of each bus, in ps:
 
 ===========  =====================================  =====  ==============  ==============
 bus          stage                                  part   margin 1.0 GHz  margin 1.1 GHz
 ===========  =====================================  =====  ==============  ==============
-descriptor   ``u_lane1`` to ``u_intake1`` (credit)  400.5  169.5           114.9
-request      ``u_lane1`` to ``u_policy``            67.8   132.2           114.0
-response     ``u_policy`` to ``u_lane2``            69.1   130.9           112.7
-rewrite      ``u_lane0`` to ``u_output0``           341.4  228.6           174.0
-table write  table controller to ``u_lane0``        255.5  344.5           289.9
-table read   ``u_lane0`` to table controller        198.3  371.7           317.1
-reset        ``u_south_station2`` to ``u_lane2``    243.3  356.7           302.1
+descriptor   ``u_lane1`` to ``u_intake1`` (credit)  369.8  200.2           145.6
+request      ``u_lane0`` to ``u_policy``            67.7   132.3           114.1
+response     ``u_policy`` to ``u_lane3``            69.6   130.4           112.2
+rewrite      ``u_lane0`` to ``u_output0``           318.8  251.2           196.6
+table write  table controller to ``u_lane1``        294.5  305.5           250.9
+table read   ``u_lane0`` to table controller        282.9  287.1           232.5
+reset        ``u_south_station3`` to ``u_lane3``    243.6  356.4           301.8
 ===========  =====================================  =====  ==============  ==============
 
-Bus reports of the release 1.3 record run, commit 5a3dbd8, at both grades.
+Bus reports of the release 1.5 record layouts (528a881), ``make bus-report``,
+at both grades.
 
-The tightest stage at both grades is the policy's list response to lane 2,
-with 130.9 ps at 1.0 GHz and 112.7 ps at 1.1 GHz. It only crosses the policy
+The tightest stage at both grades is the policy's list response to lane 3,
+with 130.4 ps at 1.0 GHz and 112.2 ps at 1.1 GHz. It only crosses the policy
 channel, but its share is the 20% of a stage between two partitions. That
 share falls by only 18.2 ps at 1.1 GHz, while the share of a stage into a top
-register falls by 54.6 ps, so at 1.1 GHz lane 1's request (114.0 ps) and its
-credit back to ``u_intake1`` (114.9 ps) come close behind. On the layout of
-release 1.2 (commit 9c59f8e) the tightest were lane 1's request at 1.0 GHz
-(144.4 ps) and lane 0's rewrites at 1.1 GHz (105.2 ps). On the layout of
+register falls by 54.6 ps. Lane 0's request comes close behind at both grades
+(132.3 and 114.1 ps), and lane 1's credit back to ``u_intake1`` is next at
+1.1 GHz (145.6 ps). Every table read stage is now worst at the enable of the
+clock gate that takes the read word, whose setup (74 to 86 ps) is larger than
+a flop's, so the parts of these stages grew by up to 85 ps over the release
+1.3 layout. On that layout (commit 5a3dbd8) the tightest stage was the
+response to lane 2, with 130.9 and 112.7 ps. On the layout of release 1.2
+(commit 9c59f8e) the tightest were lane 1's request at 1.0 GHz (144.4 ps) and
+lane 0's rewrites at 1.1 GHz (105.2 ps). On the layout of
 release 1.1 the tightest was lane 3's table read, with 48.7 ps at 1.1 GHz, and
 the south stations took the table copies of lanes 2 and 3 off the list. The
 report was seen to fail on that layout: timed at 800 ps, where the share of an
@@ -341,14 +356,14 @@ Open points
 -----------
 
 The figures rest on the platform's typical-only SRAM views with a 10% derate,
-so they are estimates. The clock skew over both levels, which every stage
-above sees, reads 93.1 ps against 100 ps in the same run, with 479.6 ps of
-insertion against 590 ps at the latest sink, a register of intake station 2
-(flat clock report, slow corner, ``func``, derated). The earliest sink is now
-the clock pin of lane 0's template SRAM, behind its clock gate, at 371.5 ps,
-and it sets the skew. On the layout of release 1.2 the skew read 76.5 ps. The
-worst clock-tree slew over both levels reads 72.2 ps against 80 ps, at a
-buffer of the policy's own tree, and the top's tree reads at most 63.4 ps (the
-top's clock report). The stages between the table controller and the south
-stations have no figure of their own here, and flat timing holds them only as
-part of the top's paths.
+so they are estimates. The clock skew over both levels, which every stage above
+sees, reads 86.0 ps against 100 ps on the same layouts, with 454.1 ps of
+insertion against 590 ps at the latest sink, a register of intake station 1
+(``make clock-report-flat``, slow corner, ``func``, derated). The earliest sink
+is a register of the policy's response to lane 2, at 357.4 ps. The SRAM clock
+pins no longer set the skew, as lane 0's template SRAM did on the release 1.3
+layout (93.1 ps). The worst clock-tree slew over both levels reads 65.1 ps
+against 80 ps, at a buffer of the policy's own tree, and the top's tree reads
+at most 57.8 ps (``make clock-report-guayas_hes``). The stages between the
+table controller and the south stations have no figure of their own here, and
+flat timing holds them only as part of the top's paths.
