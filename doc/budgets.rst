@@ -34,12 +34,12 @@ the 30 ps of setup uncertainty and the flop's setup time. The top's 20% is
 end, gets the whole 60% on its side, less the setup uncertainty where it
 captures ("Guayas-HES bus plan", Share of the top).
 
-Stages between two partitions only cross the 11.34 um policy channel, and in
-the release 1.3 record run the top's part of such a stage is at most 69.1 ps
-("Guayas-HES bus plan", Share of the top).
+Stages between two partitions only cross the 11.34 um policy channel, and on
+the release 1.5 record layouts the top's part of such a stage is at most
+69.6 ps ("Guayas-HES bus plan", Share of the top).
 The long routes all end at a register of the top, a station or the table
 controller. They are the descriptor and rewrite buses carried over the
-neighbouring lane on M6, with about 150 um of wire a bit on lane 0's rewrites,
+neighbouring lane on M6, with about 130 um of wire a bit on lane 0's rewrites,
 and the table bus. The lane's own paths do not change with its place or
 orientation, so one budget serves all four copies.
 
@@ -101,8 +101,8 @@ The copies cover every placed context: ``u_lane0`` (north-west, R0),
 ``u_lane1`` (north-east, R0), ``u_lane2`` (south-west, mirrored about the x
 axis), ``u_lane3`` (south-east, mirrored) and ``u_policy``.
 
-The figures are from the release 1.3 record run of commit 5a3dbd8 (``make
-signoff SIGNOFF_FLAGS=--record``, its step ``make flat-timing``), in ``func``,
+The figures are from the release 1.5 record layouts (528a881), as ``make
+flat-timing`` reports them, in ``func``,
 with the latest arrivals at the slow corner and the earliest at the fast one.
 An arrival does not depend on the period, so the reports of the two grades
 (``build/pnr/flat_timing.txt`` and ``flat_timing_g1100.txt``) give the same
@@ -114,41 +114,45 @@ Latest arrivals, slow corner:
 ========  =======  ==============================  ==============================
 copy      mean     latest input (<= 600, 545.4)    latest output (<= 400, 363.6)
 ========  =======  ==============================  ==============================
-u_lane0   417.2    ``req_credit`` 319.5            ``tbl_rdata[10]`` 257.1
-u_lane1   427.5    ``resp_change[5]`` 287.0        ``tbl_rdata[26]`` 259.4
-u_lane2   424.3    ``resp_list[124]`` 330.3        ``tbl_rdata[26]`` 261.5
-u_lane3   429.9    ``resp_list[83]`` 289.5         ``tbl_rdata[26]`` 261.8
-u_policy  428.7    ``tbl_op[2]`` 254.6             ``req0_credit`` 308.0
+u_lane0   404.6    ``tbl_data[23]`` 292.0          ``tbl_rdata[7]`` 261.4
+u_lane1   399.2    ``tbl_data[21]`` 294.5          ``tbl_rdata[7]`` 255.6
+u_lane2   400.7    ``resp_list[137]`` 258.7        ``tbl_rdata[7]`` 254.1
+u_lane3   394.4    ``resp_list[148]`` 280.5        ``tbl_rdata[7]`` 257.2
+u_policy  399.2    ``tbl_data[46]`` 286.4          ``req2_credit`` 257.7
 ========  =======  ==============================  ==============================
 
-Flat timing reports of the release 1.3 record run, commit 5a3dbd8.
+Flat timing reports of the release 1.5 record layouts (528a881), ``make
+flat-timing``.
 
 Earliest arrivals, fast corner:
 
 ========  =======  ========================  ========================
 copy      mean     earliest input (>= 5)     earliest output (>= 30)
 ========  =======  ========================  ========================
-u_lane0   246.2    ``desc_data[58]`` 43.1    ``rw_data[18]`` 34.6
-u_lane1   251.9    ``tbl_data[58]`` 48.7     ``rw_data[59]`` 33.1
-u_lane2   248.9    ``desc_valid`` 50.5       ``rw_data[38]`` 34.1
-u_lane3   256.9    ``desc_data[35]`` 44.3    ``rw_data[17]`` 32.8
-u_policy  256.3    ``req0_valid`` 34.9       ``resp0_list[230]`` 39.8
+u_lane0   235.6    ``desc_valid`` 39.0       ``scan_out[3]`` 37.1
+u_lane1   233.1    ``resp_list[9]`` 48.6     ``scan_out[3]`` 37.3
+u_lane2   239.3    ``desc_valid`` 35.1       ``scan_out[3]`` 37.0
+u_lane3   233.4    ``tbl_data[6]`` 41.9      ``scan_out[3]`` 37.4
+u_policy  241.0    ``req3_valid`` 42.2       ``resp3_list[167]`` 37.5
 ========  =======  ========================  ========================
 
-Flat timing reports of the release 1.3 record run, commit 5a3dbd8.
+Flat timing reports of the release 1.5 record layouts (528a881), ``make
+flat-timing``.
 
 Every port of all five copies is within its budget at both grades. The latest
-input, ``resp_list[124]`` of ``u_lane2`` at 330.3 ps, leaves 269.7 ps of the
-600 and 215.1 ps of the 545.4. The latest output, ``req0_credit`` of
-``u_policy`` at 308.0 ps, leaves 92.0 ps of the 400 and 55.6 ps of the 363.6.
-Lanes 2 and 3 now take their table bus and reset from a station in their own
-lane row, so those inputs no longer lead (on the layout of commit b36e26d,
-``tbl_index[3]`` of ``u_lane3`` arrived at 373.1 ps). At the fast corner the
-outputs hold for 32.8 to 39.8 ps, just past the 30 ps that they owe, and the
-inputs change from 34.9 ps on, well after the 5 ps that a partition must allow
-for. The means of the five copies lie within 12.7 ps of each other at the slow
-corner and 10.7 ps at the fast one, against the 50 and 25 ps of skew between
-partitions that the hold budget allows for.
+input, ``tbl_data[21]`` of ``u_lane1`` at 294.5 ps, leaves 305.5 ps of the 600
+and 250.9 ps of the 545.4. The latest output, ``tbl_rdata[7]`` of ``u_lane0``
+at 261.4 ps, leaves 138.6 ps of the 400 and 102.2 ps of the 363.6. On the
+release 1.3 layout the latest were ``resp_list[124]`` of ``u_lane2`` at
+330.3 ps and ``req0_credit`` of ``u_policy`` at 308.0 ps. Lanes 2 and 3 take
+their table bus and reset from a station in their own lane row, so those
+inputs do not lead (on the layout of commit b36e26d, ``tbl_index[3]`` of
+``u_lane3`` arrived at 373.1 ps). At the fast corner the outputs hold for 37.0
+to 37.5 ps, just past the 30 ps that they owe, and the lanes' earliest output
+is now a scan output. The inputs change from 35.1 ps on, well after the 5 ps
+that a partition must allow for. The means of the five copies lie within
+10.2 ps of each other at the slow corner and 7.9 ps at the fast one, against
+the 50 and 25 ps of skew between partitions that the hold budget allows for.
 
 The scan inputs are read apart in ``func``. There ``scan_en`` is held low by
 case analysis, so every scan flop takes its functional data and a scan input
@@ -161,26 +165,27 @@ top's share outside the block shrinks with the period.
 ========  ========================  =======  ========================
 copy      latest, slow corner       1.1 GHz  earliest, fast corner
 ========  ========================  =======  ========================
-u_lane0   ``scan_in[0]`` 525.1      506.9    ``scan_in[3]`` 61.7
-u_lane1   ``scan_in[3]`` 432.7      414.5    ``scan_in[1]`` 54.1
-u_lane2   ``scan_in[1]`` 561.1      542.9    ``scan_in[0]`` 137.9
-u_lane3   ``scan_in[1]`` 647.6      629.4    ``scan_in[0]`` 117.9
-u_policy  ``scan_in[5]`` 622.4      604.2    ``scan_in[0]`` 108.3
+u_lane0   ``scan_in[1]`` 450.0      431.8    ``scan_in[2]`` 56.6
+u_lane1   ``scan_in[0]`` 396.1      377.9    ``scan_in[1]`` 38.1
+u_lane2   ``scan_in[2]`` 649.7      631.5    ``scan_in[1]`` 135.9
+u_lane3   ``scan_in[1]`` 543.3      525.1    ``scan_in[0]`` 113.4
+u_policy  ``scan_in[5]`` 619.6      601.4    ``scan_in[2]`` 107.3
 ========  ========================  =======  ========================
 
-Flat timing reports of the release 1.3 record run, commit 5a3dbd8.
+Flat timing reports of the release 1.5 record layouts (528a881), ``make
+flat-timing``.
 
 The scan inputs come from the north edge, and some arrive later than a
-functional input could. At 1.0 GHz ``scan_in[1]`` of ``u_lane3`` does by
-47.6 ps and ``scan_in[5]`` of ``u_policy`` by 22.4 ps, and at 1.1 GHz they do
-by 84.0 and 58.8 ps. Their budget is read in ``shift``, where the chains run.
+functional input could. At 1.0 GHz ``scan_in[2]`` of ``u_lane2`` does by
+49.7 ps and ``scan_in[5]`` of ``u_policy`` by 19.6 ps, and at 1.1 GHz they do
+by 86.1 and 56.0 ps. Their budget is read in ``shift``, where the chains run.
 There every port, the scan inputs included, is held to 60% and 40% of the 10 ns
 period and to the same hold limits, at both grades. The top's scan ports take
 2,000 ps of that period outside the block, so the scan inputs are the latest
-input of every copy, at most 2,447.6 ps after the mean (``scan_in[1]`` of
-``u_lane3``, slow corner). The earliest input in ``shift`` is ``req0_valid`` of
-``u_policy`` at 34.9 ps, and the earliest scan input ``scan_in[1]`` of
-``u_lane1`` at 54.1 ps (fast corner). Every port is within its budget in
+input of every copy, at most 2,449.7 ps after the mean (``scan_in[2]`` of
+``u_lane2``, slow corner). The earliest input in ``shift`` is ``desc_valid`` of
+``u_lane2`` at 35.1 ps, and the earliest scan input ``scan_in[1]`` of
+``u_lane1`` at 38.1 ps (fast corner). Every port is within its budget in
 ``shift`` as well.
 
 Flat timing over both levels, in the same runs, meets setup and hold in both
@@ -189,30 +194,35 @@ modes at both corners and both grades:
 ======  ======  ==================  ==================  =========
 mode    corner  setup 1.0 GHz (ps)  setup 1.1 GHz (ps)  hold (ps)
 ======  ======  ==================  ==================  =========
-func    slow    102.6               11.6                40.4
-func    fast    326.9               235.9               6.7
-shift   slow    191.2               100.2               40.4
-shift   fast    513.1               422.1               6.7
+func    slow    116.1               36.4                39.8
+func    fast    319.3               228.3               10.8
+shift   slow    180.8               89.8                39.8
+shift   fast    544.0               453.0               10.8
 ======  ======  ==================  ==================  =========
 
-Flat timing reports of the release 1.3 record run, commit 5a3dbd8.
+Flat timing reports of the release 1.5 record layouts (528a881), ``make
+flat-timing``.
 
-At both grades the worst setup path in ``func`` at the slow corner lies inside
-the policy, from the waiting flag of list queue 0 to the address register of
-list pair 0, with 102.6 ps at 1.0 GHz and 11.6 ps at 1.1 GHz. It passes no
-partition port. Across a partition boundary the worst path is a scan path, from
-``scan_in[13]`` to a register of ``u_lane3``, with 124.5 ps at 1.0 GHz and
-51.7 ps at 1.1 GHz. The chains are idle in ``func``, but their ports are timed
-there like the scan inputs above, and such a path loses only 72.8 ps at
-1.1 GHz, because the top's share outside the block shrinks by 18.2 ps with the
-period. The worst functional path across a partition boundary is lane 0's
-rewrite bus to its output station, with 401.0 and 310.0 ps (bus report). In
-``shift`` the two grades differ as well, because the reset inputs are bounded
-by one core period in both modes. The worst ``shift`` path runs from ``rst_n``
-to the ready reset synchronizer of intake station 2. The worst hold path,
-6.7 ps at the fast corner, runs from the ``desc2_data[63]`` input to intake
-station 2. Across a partition boundary the worst hold is 36.7 ps at the fast
-corner, from the table read bus of ``u_lane2`` to its south station.
+At 1.0 GHz the worst setup path in ``func`` at the slow corner is a scan path
+across a partition boundary, from a register of header queue 2 in
+``u_policy`` to ``scan_out[18]``, with 116.1 ps (43.3 ps at 1.1 GHz). The
+chains are idle in ``func``, but their ports are timed there like the scan
+inputs above, and such a path loses only 72.8 ps at 1.1 GHz, because the top's
+share outside the block shrinks by 18.2 ps with the period. At 1.1 GHz the
+worst path runs from output station 2 to the ``rw2_data[243]`` port, with
+36.4 ps (127.4 ps at 1.0 GHz). It passes no partition port, but it crosses
+lane 3 on M6 under the fixed 450 ps output delay, so it loses the whole 91 ps
+of the shorter period. The path inside the policy that led on the release 1.3
+layout, from the waiting flag of list queue 0 to the address register of list
+pair 0 (102.6 and 11.6 ps), is no longer among the worst. The worst functional
+path across a partition boundary is lane 1's credit to its intake station,
+with 412.4 and 321.4 ps (bus report). In ``shift`` the two grades differ as
+well, because the reset inputs are bounded by one core period in both modes.
+The worst ``shift`` path runs from ``rst_n`` to the ready reset synchronizer
+of intake station 2. The worst hold path, 10.8 ps at the fast corner, runs
+from the ``desc1_valid`` input to the ready register of intake station 1.
+Across a partition boundary the worst hold is 45.9 ps at the fast corner, from
+the rewrite bus of ``u_lane1`` to its output station.
 
 These figures are estimates, because the SRAMs have a typical-corner view
 only, with the 10% derate that the partitions' constraints give them.
