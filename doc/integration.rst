@@ -172,10 +172,10 @@ the edge at which the block takes it, and hold is checked at FF. Inputs are
 taken as driven by a BUFx4_ASAP7_75t_R and outputs as loaded with 10 fF. The
 budgets are the same at both grades and stand in the SDC views of each grade
 (see Speed grades), with each port delay referred to a register near the mean
-clock arrival. ``make flat-timing`` in the release 1.3 record run of commit
-5a3dbd8 meets them on every port at both grades. Over both levels the block
-keeps +102.6 ps of setup at SS at 1.0 GHz, +11.6 ps at 1.1 GHz, and +6.7 ps of
-hold at FF, the last at the ``desc2_data[63]`` input ("Guayas-HES port
+clock arrival. ``make flat-timing`` on the release 1.5 record layouts
+(528a881) meets them on every port at both grades. Over both levels the block
+keeps +116.1 ps of setup at SS at 1.0 GHz, +36.4 ps at 1.1 GHz, and +10.8 ps
+of hold at FF, the last at the ``desc1_valid`` input ("Guayas-HES port
 budgets").
 
 Clocks
@@ -194,13 +194,14 @@ each, and the chip's jitter must fit inside that. In the ``shift`` mode both
 clocks run at 100 MHz.
 
 Inside the block every SRAM takes ``clk`` through a clock gate of its own.
-The gate is enabled by the same signal as the
-macro's enable, so a macro sees an edge only in the cycles in which it is read
-or written, and ``scan_en`` opens every gate. In the lane the gate (ICGx8DC)
-drives the macro's clock pin. In the policy each gate (ICGx1) drives it through
-a BUFx12f clock buffer of its own. The queue slots of the policy
-and the table staging register of each lane are gated in the same way. The
-chip needs nothing for these gates, and the figures below include them.
+The gate is enabled by the same signal as the macro's enable, so a macro sees
+an edge only in the cycles in which it is read or written, and ``scan_en``
+opens every gate. In both partitions the gate is an ICGx8DC beside the macro,
+driving its clock pin directly. Most register groups that load only on a
+valid are gated in the same way, for example the lanes' response capture and
+descriptor registers, the policy's queues and response registers, and the
+top's intake, south and table stations. The chip needs nothing for these
+gates, and the figures below include them.
 
 Insertion delay from the block's clock pin to every flop and SRAM clock pin
 inside is at most 590 ps, derated at SS. The parser's registers that drive our
@@ -221,54 +222,56 @@ its 450 ps. The AHB master is balanced to the ``hclk`` figures in the same way.
      - skew
    * - ``clk``
      - slow (SS)
-     - 371.5
-     - 466.7
-     - 479.6
-     - 93.1
+     - 357.4
+     - 435.0
+     - 454.1
+     - 86.0
    * - ``clk``
      - typical (TT)
-     - 275.5
-     - 348.3
-     - 357.8
-     - 71.1
+     - 264.9
+     - 323.6
+     - 338.1
+     - 65.3
    * - ``clk``
      - fast (FF)
-     - 221.6
-     - 281.8
-     - 289.1
-     - 58.8
+     - 211.9
+     - 261.1
+     - 273.1
+     - 55.2
    * - ``hclk``
      - slow (SS)
-     - 159.7
-     - 191.8
-     - 196.8
-     - 30.4
+     - 142.4
+     - 173.8
+     - 179.0
+     - 29.4
    * - ``hclk``
      - typical (TT)
-     - 114.8
-     - 138.1
-     - 142.7
-     - 23.4
+     - 100.9
+     - 124.5
+     - 129.4
+     - 23.3
    * - ``hclk``
      - fast (FF)
-     - 89.8
-     - 108.8
-     - 113.2
-     - 19.9
+     - 78.3
+     - 97.6
+     - 102.3
+     - 20.2
 
-Flat clock report (``make clock-report-flat``) of the release 1.3 record run,
-commit 5a3dbd8.
+Flat clock report (``make clock-report-flat``) of the release 1.5 record
+layouts (528a881).
 
 The report times both levels as one design, and its figures do not depend on
-the grade. ``clk`` reaches 17,724 flop and SRAM clock pins and ``hclk`` 612.
+the grade. ``clk`` reaches 17,772 flop and SRAM clock pins and ``hclk`` 612.
 The 160 spare flops inside the partitions and the top's 78 have their clock
 pins tied low and are not counted. The descriptor and rewrite ports are served
 by registers in the top's stations and the table port by the top's fabric
 registers, so the mean is that of the top's own registers, taken over late
-arrivals. The means of the partition copies lie from 18.2 ps to 4.7 ps earlier
-at SS. Skew is the latest late arrival less the earliest early one, with the
-shared path's pessimism removed. At every corner the earliest ``clk`` pin is
-the clock pin of lane 0's template SRAM, behind its clock gate. The Liberty
+arrivals. The means of the partition copies lie from 10.5 ps earlier to
+0.6 ps later at SS. Skew is the latest late arrival less the earliest early
+one, with the shared path's pessimism removed. The earliest ``clk`` pin is a
+register's, in the policy's response to lane 2 at SS and in a lane's field
+store at TT and FF. The SRAM clock pins, behind their gates, now arrive among
+the registers and no longer set the skew. The Liberty
 views carry the same tree inside every arc, so a chip timed with them needs no
 latency of its own for the block.
 
@@ -468,12 +471,12 @@ logic and 25 in the fabric logic. Chain 25 is clocked by ``hclk`` and all
 others by ``clk``. To shift, hold ``rst_n`` and ``hresetn`` high, set
 ``scan_en`` high and run both clocks at 100 MHz. ``scan_en`` must be low in
 functional use. The scan flops have an inverted output, so a chain with an odd
-number of flops returns its data inverted. In the routed netlists the lanes'
-chains hold 683 flops each, the policy's 736 or 737 (chains 16, 17, 19 and 20
-hold 736, chains 18 and 21 hold 737), the top's core chains 784 each, and the
-fabric chain 610, as the chain reports of the release 1.3 record run give
+number of flops returns its data inverted. In the routed netlists of the
+release 1.5 record layouts (528a881) each lane's first chain holds 685 flops
+and its other three 686, the policy's six chains 737 each, the top's core
+chains 784 each, and the fabric chain 610, as ``make route-LEVEL`` stitched
 them. ``make scan-flush-routed-guayas_hes`` shifts a pattern through all 26
-chains of the routed netlists in 848 cycles. Only the shift is timed, and
+chains of these netlists in 848 cycles. Only the shift is timed, and
 there is no capture mode at speed.
 
 Power
@@ -653,7 +656,8 @@ Spare cells
 
 Every level holds groups of spare cells for changes after tape-out: 150 in each
 lane copy, 368 in the policy and 468 in the top's own area, 1,436 over the
-block, as placed in the release 1.3 layouts. Every standard cell of a level
+block, as placed in the release 1.3 and 1.5 layouts alike (``make
+check-routed-LEVEL`` on the 1.5 record layouts). Every standard cell of a level
 has a group within 30 um. A group holds two-input gates, AOI and OAI cells, XOR
 and XNOR, buffers, inverters, two flops with set and reset, one or two plain
 flops and a clock gate, with its own tie cells
@@ -745,10 +749,12 @@ different from the manifest.
        extraction, as at sign-off. A partition's file serves every copy
        (``read_spef -path``)
 
-The views under ``handoff/`` are those of the release 1.3 layouts, committed at
-5a3dbd8, with the constraints of both grades, and ``make handoff-update``
-renews them after a change to the layout. In the record run of that commit
-``make handoff`` found all 16 files of the manifest built and equal. The
+The views under ``handoff/`` are those of the release 1.5 record layouts
+(528a881), committed at 0d322f6 for the partitions and at 7c8fad9 for the top
+and the manifest, with the constraints of both grades. ``make handoff-update``
+renews them after a change to the layout. ``make handoff`` was last seen to
+find all 16 files of the manifest built and equal in the release 1.3 record
+run (5a3dbd8), and has not yet been run against the 1.5 manifest. The
 partitions' LEF views have their straps as their only supply pins, 9 a rail on
 M5 in the lane and 12 a rail on M6 in the policy. Each strap pin also has a
 short box every 10 um along it, 9 on a lane strap and 16 on a policy strap. The
