@@ -520,29 +520,41 @@ straps (see Hand-off views).
      - drop at 1.1 GHz
      - drop limit
    * - ``hes_lane``, each of four copies
-     - 8.08
-     - 8.87
-     - 0.24%
-     - 0.26%
+     - 7.01
+     - 7.70
+     - 0.25%
+     - 0.28%
      - 1.0%
    * - ``hes_policy``
-     - 49.83
-     - 54.62
-     - 0.90%
-     - 0.99%
+     - 43.25
+     - 47.39
+     - 0.52%
+     - 0.57%
      - 1.0%
-   * - ``guayas_hes``, whole block
-     - 90.22, of which 8.05 in the top's own cells
-     - 98.95, of which 8.84 in the top's own cells
+   * - the top's own cells
+     - 8.05
+     - 8.84
      - 0.56% VDD, 0.43% VSS
      - 0.61% VDD, 0.48% VSS
      - 2.0% in the top's grid
+   * - ``guayas_hes``, whole block
+     - 90.22
+     - 98.95
+     -
+     -
+     -
 
-Power-only and IR runs of the sign-off on the release 1.3 layouts, with the
-configurations of commit de4a2aa (``make power-report``, run record "Power at
-the sustained rate"). The block is the sum of four lanes, the policy and the
-top's own cells. The top's drop is from its power and IR run with each
-partition at its own sign-off over the window (record commit 64ee1e6).
+The partitions' rows are from their whole sign-offs of the release 1.5 record
+layouts (528a881), ``make signoff-run-hes_lane``, ``signoff-run-hes_policy``
+and their ``_g1100`` runs with ``SIGNOFF_FLAGS=--record``, each SIGNOFF PASS.
+The rows of the top's own cells and of the block are still those of release
+1.4 on the release 1.3 layouts (``make power-report``, record commit 64ee1e6),
+since the top's record run of the 1.5 layouts has not finished. The block is
+the sum of four lanes, the policy and the top's own cells. The top's drop is
+from its power and IR run with each partition at its own sign-off over the
+window. Release 1.4 drew 8.08 and 8.87 mW in each lane and 49.83 and
+54.62 mW in the policy, with drops of 0.24% and 0.26% in the lane and 0.90%
+and 0.99% in the policy.
 
 The power falls with the load, as the SRAMs' clocks stop with their accesses
 and the logic stops switching. Each load is a window of the same 2,415
@@ -611,8 +623,10 @@ top's own cells, each run at that load.
      - 72.17
      - 45.25
 
-Power report of the same runs (``make power-report``,
-``build/power/power_report.txt``).
+Power report of release 1.4 on the release 1.3 layouts (``make
+power-report``, ``build/power/power_report.txt``, record commit 64ee1e6). The
+release 1.5 layouts have not yet been measured at half load and idle, so this
+table shows the groups before the changes of release 1.5.
 
 At 90.22 mW and 0.7 V the block draws about 129 mA at 1.0 GHz while traffic
 runs at the full rate, and at 98.95 mW about 141 mA at 1.1 GHz. Both are over
