@@ -78,10 +78,12 @@ shapes the pins, fixed, before the pin placer runs. Two checks hold the map.
 from what the generator writes. ``make check-pin-map`` compares a built LEF
 view of the top with the release 1.1 view, its SIZE and the shapes of every
 signal pin, and lists each pin that moved, is new or is missing. CI runs the
-same comparison on the committed view (``make check-pin-map-committed``). Both
-checks pass on the release 1.3 layout. In its record run (commit 5a3dbd8) the
-built view has none of the 1,435 signal pins moved, new or missing, and the
-committed view is the file of release 1.1.
+same comparison on the committed view (``make check-pin-map-committed``). On
+the release 1.5 record layouts (528a881) the view that ``make
+views-guayas_hes`` writes has none of the 1,435 signal pins moved, new or
+missing, and the committed view is still the file of release 1.1. The
+partitions' own pins are placed by the flow from their netlists and moved in
+release 1.5, but each lane pin still faces its policy pin across the channel.
 
 ``VDD`` and ``VSS`` are pins on the nine M9 straps of each rail, and on no
 other layer, as ``make check-lef`` requires. The straps are 1.6 um wide and
