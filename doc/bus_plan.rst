@@ -345,12 +345,12 @@ a flop's, so the parts of these stages grew by up to 85 ps over the release
 1.3 layout. On that layout (commit 5a3dbd8) the tightest stage was the
 response to lane 2, with 130.9 and 112.7 ps. On the layout of release 1.2
 (commit 9c59f8e) the tightest were lane 1's request at 1.0 GHz (144.4 ps) and
-lane 0's rewrites at 1.1 GHz (105.2 ps). On the layout of
-release 1.1 the tightest was lane 3's table read, with 48.7 ps at 1.1 GHz, and
-the south stations took the table copies of lanes 2 and 3 off the list. The
-report was seen to fail on that layout: timed at 800 ps, where the share of an
-output stage falls to 450 ps, it failed on lane 3's table read by 16.7 ps while
-that path still had 52.8 ps of flat slack.
+lane 0's rewrites at 1.1 GHz (105.2 ps). On the layout of release 1.1 the
+tightest was lane 3's table read, with 48.7 ps at 1.1 GHz, and the south
+stations took the table copies of lanes 2 and 3 off the list. The report was
+seen to fail on that layout: timed at 800 ps, where the share of an output
+stage falls to 450 ps, it failed on lane 3's table read by 16.7 ps while that
+path still had 52.8 ps of flat slack.
 
 Open points
 -----------
