@@ -534,29 +534,63 @@ straps (see Hand-off views).
      - 0.57%
      - 1.0%
    * - the top's own cells
-     - 8.05
-     - 8.84
-     - 0.56% VDD, 0.43% VSS
-     - 0.61% VDD, 0.48% VSS
+     - 6.92
+     - 7.60
+     - 0.56% VDD, 0.35% VSS
+     - 0.61% VDD, 0.38% VSS
      - 2.0% in the top's grid
    * - ``guayas_hes``, whole block
-     - 90.22
-     - 98.95
+     - 78.22
+     - 85.77
      -
      -
      -
 
-The partitions' rows are from their whole sign-offs of the release 1.5 record
-layouts (528a881), ``make signoff-run-hes_lane``, ``signoff-run-hes_policy``
-and their ``_g1100`` runs with ``SIGNOFF_FLAGS=--record``, each SIGNOFF PASS.
-The rows of the top's own cells and of the block are still those of release
-1.4 on the release 1.3 layouts (``make power-report``, record commit 64ee1e6),
-since the top's record run of the 1.5 layouts has not finished. The block is
+All rows are from the release 1.5 record layouts (528a881) at full load. The
+partitions' rows come from their whole sign-offs, ``make
+signoff-run-hes_lane``, ``signoff-run-hes_policy`` and their ``_g1100`` runs
+with ``SIGNOFF_FLAGS=--record``, each SIGNOFF PASS. The top's rows come from
+its record runs at both grades, which counted each partition at its own run's
+figure (7.012 and 43.25 mW at 1.0 GHz) and passed the power and IR checks.
+Those two runs left out coverage, mutants, gate-level simulation, the RTL and
+crossing checks and DRC, so they are not a sign-off of the top. The block is
 the sum of four lanes, the policy and the top's own cells. The top's drop is
 from its power and IR run with each partition at its own sign-off over the
-window. Release 1.4 drew 8.08 and 8.87 mW in each lane and 49.83 and
-54.62 mW in the policy, with drops of 0.24% and 0.26% in the lane and 0.90%
-and 0.99% in the policy.
+window.
+
+.. list-table:: Power at full load, release 1.4 against release 1.5 (mW)
+   :header-rows: 1
+
+   * - level
+     - 1.4, 1.0 GHz
+     - 1.5, 1.0 GHz
+     - 1.4, 1.1 GHz
+     - 1.5, 1.1 GHz
+   * - ``hes_lane``, each
+     - 8.08
+     - 7.01
+     - 8.87
+     - 7.70
+   * - ``hes_policy``
+     - 49.83
+     - 43.25
+     - 54.62
+     - 47.39
+   * - the top's own cells
+     - 8.05
+     - 6.92
+     - 8.84
+     - 7.60
+   * - block
+     - 90.22
+     - 78.22
+     - 98.95
+     - 85.77
+
+Release 1.4's figures are from its power report on the release 1.3 layouts
+(``make power-report``, record commit 64ee1e6). Release 1.5 lowers the block
+by 12.0 mW at 1.0 GHz and 13.2 mW at 1.1 GHz, more than half of it in the
+policy.
 
 The power falls with the load, as the SRAMs' clocks stop with their accesses
 and the logic stops switching. Each load is a window of the same 2,415
@@ -630,9 +664,9 @@ power-report``, ``build/power/power_report.txt``, record commit 64ee1e6). The
 release 1.5 layouts have not yet been measured at half load and idle, so this
 table shows the groups before the changes of release 1.5.
 
-At 90.22 mW and 0.7 V the block draws about 129 mA at 1.0 GHz while traffic
-runs at the full rate, and at 98.95 mW about 141 mA at 1.1 GHz. Both are over
-the block's targets of 75 and 82 mW, which stand open in this release. A third
+At 78.22 mW and 0.7 V the block draws about 112 mA at 1.0 GHz while traffic
+runs at the full rate, and at 85.77 mW about 123 mA at 1.1 GHz. Both are still
+over the block's targets of 75 and 82 mW, by 3.2 and 3.8 mW. More than a third
 of it is the SRAMs' fixed power, and their Liberty is a typical view only, so
 every power and drop figure is an estimate. The figures hold with ``scan_en``
 low, since ``scan_en`` opens every clock gate.
