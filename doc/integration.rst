@@ -78,10 +78,12 @@ shapes the pins, fixed, before the pin placer runs. Two checks hold the map.
 from what the generator writes. ``make check-pin-map`` compares a built LEF
 view of the top with the release 1.1 view, its SIZE and the shapes of every
 signal pin, and lists each pin that moved, is new or is missing. CI runs the
-same comparison on the committed view (``make check-pin-map-committed``). Both
-checks pass on the release 1.3 layout. In its record run (commit 5a3dbd8) the
-built view has none of the 1,435 signal pins moved, new or missing, and the
-committed view is the file of release 1.1.
+same comparison on the committed view (``make check-pin-map-committed``). On
+the release 1.5 record layouts (528a881) the view that ``make
+views-guayas_hes`` writes has none of the 1,435 signal pins moved, new or
+missing, and the committed view is still the file of release 1.1. The
+partitions' own pins are placed by the flow from their netlists and moved in
+release 1.5, but each lane pin still faces its policy pin across the channel.
 
 ``VDD`` and ``VSS`` are pins on the nine M9 straps of each rail, and on no
 other layer, as ``make check-lef`` requires. The straps are 1.6 um wide and
@@ -172,10 +174,10 @@ the edge at which the block takes it, and hold is checked at FF. Inputs are
 taken as driven by a BUFx4_ASAP7_75t_R and outputs as loaded with 10 fF. The
 budgets are the same at both grades and stand in the SDC views of each grade
 (see Speed grades), with each port delay referred to a register near the mean
-clock arrival. ``make flat-timing`` in the release 1.3 record run of commit
-5a3dbd8 meets them on every port at both grades. Over both levels the block
-keeps +102.6 ps of setup at SS at 1.0 GHz, +11.6 ps at 1.1 GHz, and +6.7 ps of
-hold at FF, the last at the ``desc2_data[63]`` input ("Guayas-HES port
+clock arrival. ``make flat-timing`` on the release 1.5 record layouts
+(528a881) meets them on every port at both grades. Over both levels the block
+keeps +116.1 ps of setup at SS at 1.0 GHz, +36.4 ps at 1.1 GHz, and +10.8 ps
+of hold at FF, the last at the ``desc1_valid`` input ("Guayas-HES port
 budgets").
 
 Clocks
@@ -194,13 +196,14 @@ each, and the chip's jitter must fit inside that. In the ``shift`` mode both
 clocks run at 100 MHz.
 
 Inside the block every SRAM takes ``clk`` through a clock gate of its own.
-The gate is enabled by the same signal as the
-macro's enable, so a macro sees an edge only in the cycles in which it is read
-or written, and ``scan_en`` opens every gate. In the lane the gate (ICGx8DC)
-drives the macro's clock pin. In the policy each gate (ICGx1) drives it through
-a BUFx12f clock buffer of its own. The queue slots of the policy
-and the table staging register of each lane are gated in the same way. The
-chip needs nothing for these gates, and the figures below include them.
+The gate is enabled by the same signal as the macro's enable, so a macro sees
+an edge only in the cycles in which it is read or written, and ``scan_en``
+opens every gate. In both partitions the gate is an ICGx8DC beside the macro,
+driving its clock pin directly. Most register groups that load only on a
+valid are gated in the same way, for example the lanes' response capture and
+descriptor registers, the policy's queues and response registers, and the
+top's intake, south and table stations. The chip needs nothing for these
+gates, and the figures below include them.
 
 Insertion delay from the block's clock pin to every flop and SRAM clock pin
 inside is at most 590 ps, derated at SS. The parser's registers that drive our
@@ -221,54 +224,56 @@ its 450 ps. The AHB master is balanced to the ``hclk`` figures in the same way.
      - skew
    * - ``clk``
      - slow (SS)
-     - 371.5
-     - 466.7
-     - 479.6
-     - 93.1
+     - 357.4
+     - 435.0
+     - 454.1
+     - 86.0
    * - ``clk``
      - typical (TT)
-     - 275.5
-     - 348.3
-     - 357.8
-     - 71.1
+     - 264.9
+     - 323.6
+     - 338.1
+     - 65.3
    * - ``clk``
      - fast (FF)
-     - 221.6
-     - 281.8
-     - 289.1
-     - 58.8
+     - 211.9
+     - 261.1
+     - 273.1
+     - 55.2
    * - ``hclk``
      - slow (SS)
-     - 159.7
-     - 191.8
-     - 196.8
-     - 30.4
+     - 142.4
+     - 173.8
+     - 179.0
+     - 29.4
    * - ``hclk``
      - typical (TT)
-     - 114.8
-     - 138.1
-     - 142.7
-     - 23.4
+     - 100.9
+     - 124.5
+     - 129.4
+     - 23.3
    * - ``hclk``
      - fast (FF)
-     - 89.8
-     - 108.8
-     - 113.2
-     - 19.9
+     - 78.3
+     - 97.6
+     - 102.3
+     - 20.2
 
-Flat clock report (``make clock-report-flat``) of the release 1.3 record run,
-commit 5a3dbd8.
+Flat clock report (``make clock-report-flat``) of the release 1.5 record
+layouts (528a881).
 
 The report times both levels as one design, and its figures do not depend on
-the grade. ``clk`` reaches 17,724 flop and SRAM clock pins and ``hclk`` 612.
+the grade. ``clk`` reaches 17,772 flop and SRAM clock pins and ``hclk`` 612.
 The 160 spare flops inside the partitions and the top's 78 have their clock
 pins tied low and are not counted. The descriptor and rewrite ports are served
 by registers in the top's stations and the table port by the top's fabric
 registers, so the mean is that of the top's own registers, taken over late
-arrivals. The means of the partition copies lie from 18.2 ps to 4.7 ps earlier
-at SS. Skew is the latest late arrival less the earliest early one, with the
-shared path's pessimism removed. At every corner the earliest ``clk`` pin is
-the clock pin of lane 0's template SRAM, behind its clock gate. The Liberty
+arrivals. The means of the partition copies lie from 10.5 ps earlier to
+0.6 ps later at SS. Skew is the latest late arrival less the earliest early
+one, with the shared path's pessimism removed. The earliest ``clk`` pin is a
+register's, in the policy's response to lane 2 at SS and in a lane's field
+store at TT and FF. The SRAM clock pins, behind their gates, now arrive among
+the registers and no longer set the skew. The Liberty
 views carry the same tree inside every arc, so a chip timed with them needs no
 latency of its own for the block.
 
@@ -468,12 +473,12 @@ logic and 25 in the fabric logic. Chain 25 is clocked by ``hclk`` and all
 others by ``clk``. To shift, hold ``rst_n`` and ``hresetn`` high, set
 ``scan_en`` high and run both clocks at 100 MHz. ``scan_en`` must be low in
 functional use. The scan flops have an inverted output, so a chain with an odd
-number of flops returns its data inverted. In the routed netlists the lanes'
-chains hold 683 flops each, the policy's 736 or 737 (chains 16, 17, 19 and 20
-hold 736, chains 18 and 21 hold 737), the top's core chains 784 each, and the
-fabric chain 610, as the chain reports of the release 1.3 record run give
+number of flops returns its data inverted. In the routed netlists of the
+release 1.5 record layouts (528a881) each lane's first chain holds 685 flops
+and its other three 686, the policy's six chains 737 each, the top's core
+chains 784 each, and the fabric chain 610, as ``make route-LEVEL`` stitched
 them. ``make scan-flush-routed-guayas_hes`` shifts a pattern through all 26
-chains of the routed netlists in 848 cycles. Only the shift is timed, and
+chains of these netlists in 848 cycles. Only the shift is timed, and
 there is no capture mode at speed.
 
 Power
@@ -517,29 +522,75 @@ straps (see Hand-off views).
      - drop at 1.1 GHz
      - drop limit
    * - ``hes_lane``, each of four copies
-     - 8.08
-     - 8.87
-     - 0.24%
-     - 0.26%
+     - 7.01
+     - 7.70
+     - 0.25%
+     - 0.28%
      - 1.0%
    * - ``hes_policy``
-     - 49.83
-     - 54.62
-     - 0.90%
-     - 0.99%
+     - 43.25
+     - 47.39
+     - 0.52%
+     - 0.57%
      - 1.0%
-   * - ``guayas_hes``, whole block
-     - 90.22, of which 8.05 in the top's own cells
-     - 98.95, of which 8.84 in the top's own cells
-     - 0.56% VDD, 0.43% VSS
-     - 0.61% VDD, 0.48% VSS
+   * - the top's own cells
+     - 6.92
+     - 7.60
+     - 0.56% VDD, 0.35% VSS
+     - 0.61% VDD, 0.38% VSS
      - 2.0% in the top's grid
+   * - ``guayas_hes``, whole block
+     - 78.22
+     - 85.77
+     -
+     -
+     -
 
-Power-only and IR runs of the sign-off on the release 1.3 layouts, with the
-configurations of commit de4a2aa (``make power-report``, run record "Power at
-the sustained rate"). The block is the sum of four lanes, the policy and the
-top's own cells. The top's drop is from its power and IR run with each
-partition at its own sign-off over the window (record commit 64ee1e6).
+All rows are from the release 1.5 record layouts (528a881) at full load. The
+partitions' rows come from their whole sign-offs, ``make
+signoff-run-hes_lane``, ``signoff-run-hes_policy`` and their ``_g1100`` runs
+with ``SIGNOFF_FLAGS=--record``, each SIGNOFF PASS. The top's rows come from
+its record runs at both grades, which counted each partition at its own run's
+figure (7.012 and 43.25 mW at 1.0 GHz) and passed the power and IR checks.
+Those two runs left out coverage, mutants, gate-level simulation, the RTL and
+crossing checks and DRC, so they are not a sign-off of the top. The block is
+the sum of four lanes, the policy and the top's own cells. The top's drop is
+from its power and IR run with each partition at its own sign-off over the
+window.
+
+.. list-table:: Power at full load, release 1.4 against release 1.5 (mW)
+   :header-rows: 1
+
+   * - level
+     - 1.4, 1.0 GHz
+     - 1.5, 1.0 GHz
+     - 1.4, 1.1 GHz
+     - 1.5, 1.1 GHz
+   * - ``hes_lane``, each
+     - 8.08
+     - 7.01
+     - 8.87
+     - 7.70
+   * - ``hes_policy``
+     - 49.83
+     - 43.25
+     - 54.62
+     - 47.39
+   * - the top's own cells
+     - 8.05
+     - 6.92
+     - 8.84
+     - 7.60
+   * - block
+     - 90.22
+     - 78.22
+     - 98.95
+     - 85.77
+
+Release 1.4's figures are from its power report on the release 1.3 layouts
+(``make power-report``, record commit 64ee1e6). Release 1.5 lowers the block
+by 12.0 mW at 1.0 GHz and 13.2 mW at 1.1 GHz, more than half of it in the
+policy.
 
 The power falls with the load, as the SRAMs' clocks stop with their accesses
 and the logic stops switching. Each load is a window of the same 2,415
@@ -608,12 +659,14 @@ top's own cells, each run at that load.
      - 72.17
      - 45.25
 
-Power report of the same runs (``make power-report``,
-``build/power/power_report.txt``).
+Power report of release 1.4 on the release 1.3 layouts (``make
+power-report``, ``build/power/power_report.txt``, record commit 64ee1e6). The
+release 1.5 layouts have not yet been measured at half load and idle, so this
+table shows the groups before the changes of release 1.5.
 
-At 90.22 mW and 0.7 V the block draws about 129 mA at 1.0 GHz while traffic
-runs at the full rate, and at 98.95 mW about 141 mA at 1.1 GHz. Both are over
-the block's targets of 75 and 82 mW, which stand open in this release. A third
+At 78.22 mW and 0.7 V the block draws about 112 mA at 1.0 GHz while traffic
+runs at the full rate, and at 85.77 mW about 123 mA at 1.1 GHz. Both are still
+over the block's targets of 75 and 82 mW, by 3.2 and 3.8 mW. More than a third
 of it is the SRAMs' fixed power, and their Liberty is a typical view only, so
 every power and drop figure is an estimate. The figures hold with ``scan_en``
 low, since ``scan_en`` opens every clock gate.
@@ -653,7 +706,8 @@ Spare cells
 
 Every level holds groups of spare cells for changes after tape-out: 150 in each
 lane copy, 368 in the policy and 468 in the top's own area, 1,436 over the
-block, as placed in the release 1.3 layouts. Every standard cell of a level
+block, as placed in the release 1.3 and 1.5 layouts alike (``make
+check-routed-LEVEL`` on the 1.5 record layouts). Every standard cell of a level
 has a group within 30 um. A group holds two-input gates, AOI and OAI cells, XOR
 and XNOR, buffers, inverters, two flops with set and reset, one or two plain
 flops and a clock gate, with its own tie cells
@@ -745,10 +799,12 @@ different from the manifest.
        extraction, as at sign-off. A partition's file serves every copy
        (``read_spef -path``)
 
-The views under ``handoff/`` are those of the release 1.3 layouts, committed at
-5a3dbd8, with the constraints of both grades, and ``make handoff-update``
-renews them after a change to the layout. In the record run of that commit
-``make handoff`` found all 16 files of the manifest built and equal. The
+The views under ``handoff/`` are those of the release 1.5 record layouts
+(528a881), committed at 0d322f6 for the partitions and at 7c8fad9 for the top
+and the manifest, with the constraints of both grades. ``make handoff-update``
+renews them after a change to the layout. ``make handoff`` was last seen to
+find all 16 files of the manifest built and equal in the release 1.3 record
+run (5a3dbd8), and has not yet been run against the 1.5 manifest. The
 partitions' LEF views have their straps as their only supply pins, 9 a rail on
 M5 in the lane and 12 a rail on M6 in the policy. Each strap pin also has a
 short box every 10 um along it, 9 on a lane strap and 16 on a policy strap. The
