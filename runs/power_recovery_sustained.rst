@@ -369,6 +369,184 @@ templates after steps 1 and 5, about 3.8 mW), the clock pins of flops that are g
 already, and the top's port buffers (2.23 mW), which drive the sign-off's port
 load and follow the output data.
 
+Changes and measured savings
+----------------------------
+
+Release 1.5 took the steps in three attempts, each measured on rebuilt
+layouts by the power-only sign-off runs of the workload over its traffic
+window at both grades (``make power-run-CONFIGURATION.workload``, then the
+power report on those runs). Each attempt's figure is the block's: four
+lanes, the policy and the top's own cells.
+
+.. list-table:: Block power at full load over the traffic window, mW
+   :header-rows: 1
+
+   * - layouts
+     - what changed
+     - 1.0 GHz
+     - 1.1 GHz
+   * - release 1.4 (64ee1e6, release run)
+     -
+     - 90.22
+     - 98.95
+   * - first attempt (25c0073), layout scripts of 1.4
+     - lane: template read only where the outcome uses it, held copy of the
+       last template, response capture, descriptor and request registers,
+       table bus capture, result, counters and field store pointers gated;
+       policy: list banks read by length and status, response list in
+       sixteen one-uSID groups, grant fields, settings, operation registers
+       and counters gated; top: south and table stations and the AHB port's
+       held words gated
+     - 79.79
+     - 87.49
+   * - second attempt (a6935b1), layout scripts of 1.4
+     - policy: request capture, corrected header registers, queue heads,
+       table bus capture and read word gated; bank and pair addresses held
+       between grants
+     - 78.98
+     - 86.61
+   * - third attempt (528a881)
+     - layout: every clock gate placed at its registers before the tree,
+       each SRAM gate an ICGx8DC beside its macro in both partitions, the
+       top's tree split north and south of the policy band, ``scan_en``
+       timed in the flow as sign-off times it
+     - 78.22
+     - see below
+
+By level and unit, at 1.0 GHz:
+
+.. list-table:: Savings by level and unit, mW at 1.0 GHz (1.1 GHz in parentheses)
+   :header-rows: 1
+
+   * - level, unit
+     - group lowered
+     - first attempt
+     - second attempt
+     - third attempt
+   * - lane, template SRAM
+     - macros (fewer reads: 736 to 831 of 1,200 a lane)
+     - -0.423 (-0.466)
+     -
+     -
+   * - lane, slot map
+     - registers and clock (response capture gated)
+     - -0.389
+     -
+     -
+   * - lane, table, counters, crossbar, descriptor and request
+     - registers and clock
+     - -0.272
+     -
+     -
+   * - lane, whole level (each of four)
+     -
+     - -1.064 (-1.168)
+     - 0
+     - -0.008
+   * - policy, list pairs
+     - macros (6,547 of 9,600 bank reads)
+     - -3.947
+     - +0.116
+     -
+   * - policy, response registers
+     - registers, clock and logic
+     - -1.387
+     - -0.065
+     -
+   * - policy, table unit and counters
+     - registers and clock
+     - -0.203
+     - -0.305
+     -
+   * - policy, queues and header banks
+     - registers and clock
+     - -0.003
+     - -0.554
+     -
+   * - policy, whole level
+     -
+     - -5.562 (-6.112)
+     - -0.800 (-0.880)
+     - -0.221
+   * - top, south stations and table controller
+     - registers and clock
+     - -0.735
+     -
+     -
+   * - top, buses and output stations
+     - logic (layout)
+     - +0.064
+     -
+     -
+   * - top, whole level
+     -
+     - -0.618 (-0.675)
+     - 0
+     - -0.514
+
+The list pairs' macros drew 0.23 mW more in the second attempt, with the same
+reads. Their address pins now hold between grants instead of falling to zero;
+the Liberty power of the macro's inputs was not traced further. At the top
+the output stations drew 0.33 mW more in the first attempt, with the same
+registers, on a new layout; their rewrite data loads in every cycle at full
+load, so a gate on the beat would stay open and was not added.
+
+Layout of the third attempt
+---------------------------
+
+The third attempt changed only the layout scripts (commit 528a881), and its
+layouts are the release's. Each clock gate is moved to the middle of its
+registers before the tree, every SRAM gate of both partitions is an ICGx8DC
+beside its macro and left on the clock net for the tree builder to balance,
+and the top's ``clk`` reaches its sinks through a fixed trunk split north and
+south of the policy band. ``scan_en`` is cut in each level's flow
+constraints, since sign-off holds it constant in each mode, so no repair
+spends SLVT cells on it any more.
+
+.. list-table:: Clock, hold and Vt of the layouts (1.4: release run of 64ee1e6; 1.5: record layouts of 528a881)
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 1.5
+     - from
+   * - insertion and skew over both levels, SS, derated
+     - 479.6 ps, 93.1 ps
+     - 454.1 ps, 86.0 ps
+     - ``make clock-report-flat``
+   * - flat setup at 1.0 and 1.1 GHz, flat hold at FF
+     - +102.6 and +11.6 ps, +6.7 ps
+     - +116.1 and +36.4 ps, +10.8 ps
+     - ``make flat-timing``
+   * - hold buffers, lane, policy and top (on SRAM inputs)
+     - 992 (132), 1,612 (757), 1,309
+     - 661 (162), 1,165 (638), 751
+     - ``make hold-report-LEVEL``
+   * - SLVT share, lane, policy and top
+     - 6.39%, 6.61%, 14.57%
+     - 0.06%, 2.70%, 2.95%
+     - ``make vt-stages``
+
+Moving the lanes' SRAM pins later took 30 more hold buffers on the lane's
+macro inputs (162 against 132), which count against the clock step (review
+L8); the policy needs 119 fewer there. The clock network's power hardly moved:
+the lane's tree came out one level deeper, and the ICGx8DC gates draw more
+than the ICGx1 gates and their buffers did. The third attempt's saving comes
+from the top's smaller tree and repairs (0.51 mW) and the policy (0.22 mW).
+By ``make vt-stages``, the SLVT cells that remain were made by the placer and
+by the repair after the tree: 422 of the top's 481 after the tree, 209 and
+177 of the policy's 631 after the tree and in placement.
+
+Not taken into the release: a script that gives back SLVT cells and sizes
+down repeaters after global routing where every path keeps 60 ps of slack,
+and a repair on the top's global routes that keeps to the failing paths. On
+release 1.4's RTL they saved about 0.64 mW of the top's logic, but left flat
+setup at 1.1 GHz between +0.2 and +26.2 ps and a flat skew of 94.8 ps, and
+they came after the partitions' record runs of this release. A trial of the
+failing-paths repair and the trunk change on the release's RTL gave +23.8 ps
+of flat setup at 1.1 GHz and 88.0 ps of skew, against +36.4 ps and 86.0 ps
+without them. The step's repeater sizing and SLVT give-back stay open.
+
 Registers clocked in every cycle
 --------------------------------
 
