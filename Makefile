@@ -10,6 +10,7 @@ include tools/pnr.mk
 -include tools/equiv_release.mk
 -include tools/mutant_proofs.mk
 -include tools/vt_share.mk
+include tests/formal/lane_top.mk
 -include flow/ir_study.mk
 
 SIGNOFF ?= signoff
@@ -28,6 +29,7 @@ help:
 	@echo "make proof-gates        formal proof of the same on each SRAM wrapper"
 	@echo "make equiv-release      each level's RTL against release 1.2's, equiv-release-LEVEL for one"
 	@echo "make mutants-LEVEL      sign-off mutants of one level"
+	@echo "make proofs-lane-top    the lane against release 1.4, the held buses and the new clock gates"
 	@echo "make mutant-proofs      the listed mutants against the unmutated RTL, from reset"
 	@echo "make mutant-proofs-top  the mutants marked for the top against the unmutated top, flat"
 	@echo "make mutant-proofs-formal  the same mutants and the undecided ones with SymbiYosys, by parts"
