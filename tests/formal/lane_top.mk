@@ -6,7 +6,7 @@ PROOF_RELEASE ?= 64ee1e6
 PROOF_DIR ?= build/proofs_lane_top
 proof_runner = python3 tests/formal/lane_top_proofs.py --reference $(PROOF_RELEASE)
 
-.PHONY: proof-lane-release proof-lane-release-bounded proof-holds-lane-top proofs-lane-top
+.PHONY: proof-lane-release proof-lane-release-bounded proof-holds-lane-top proof-gates-lane-top proofs-lane-top
 
 proof-lane-release:
 	$(proof_runner) --group lane-release --out $(PROOF_DIR)/lane_release
@@ -18,11 +18,14 @@ proof-lane-release-bounded:
 proof-holds-lane-top:
 	$(proof_runner) --group holds --out $(PROOF_DIR)/holds
 
+proof-gates-lane-top:
+	$(proof_runner) --group gates --out $(PROOF_DIR)/gates
+
 # every group, even after a failure
 proofs-lane-top:
 	@failed=0; \
-	for target in proof-holds-lane-top proof-lane-release; do \
+	for target in proof-holds-lane-top proof-gates-lane-top proof-lane-release; do \
 	  $(MAKE) --no-print-directory $$target || failed=$$((failed + 1)); \
 	done; \
-	echo "proofs-lane-top: $$failed of 2 groups failed or open"; \
+	echo "proofs-lane-top: $$failed of 3 groups failed or open"; \
 	[ $$failed -eq 0 ]

@@ -1,0 +1,86 @@
+// The lane from reset with every input free, scan_en included, for the gate checks bound into it
+module lane_gates_formal
+  import hes_pkg::*;
+(
+  input logic                     clk,
+  input logic                     rst_n,
+  input logic                     desc_valid,
+  input logic [DESC_BITS-1:0]     desc_data,
+  input logic                     req_credit,
+  input logic                     resp_valid,
+  input logic [1:0]               resp_status,
+  input logic [LENGTH_BITS-1:0]   resp_length,
+  input logic [CHANGE_BITS-1:0]   resp_change,
+  input logic [TEMPLATE_BITS-1:0] resp_template,
+  input logic [LIST_BITS-1:0]     resp_list,
+  input logic                     tbl_valid,
+  input logic [2:0]               tbl_op,
+  input logic [7:0]               tbl_index,
+  input logic                     tbl_piece,
+  input logic [63:0]              tbl_data,
+  input logic                     scan_en,
+  input logic [LANE_CHAINS-1:0]   scan_in
+);
+
+  logic                   desc_credit;
+  logic                   req_valid;
+  logic [POLICY_BITS-1:0] req_policy;
+  logic [CLASS_BITS-1:0]  req_class;
+  logic                   rw_valid;
+  logic                   rw_last;
+  logic [BEAT_BITS-1:0]   rw_data;
+  logic                   tbl_rvalid;
+  logic [31:0]            tbl_rdata;
+  logic                   tbl_done;
+  logic [LANE_CHAINS-1:0] scan_out;
+
+  hes_lane u_lane (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .desc_valid    (desc_valid),
+    .desc_data     (desc_data),
+    .desc_credit   (desc_credit),
+    .req_valid     (req_valid),
+    .req_policy    (req_policy),
+    .req_class     (req_class),
+    .req_credit    (req_credit),
+    .resp_valid    (resp_valid),
+    .resp_status   (resp_status),
+    .resp_length   (resp_length),
+    .resp_change   (resp_change),
+    .resp_template (resp_template),
+    .resp_list     (resp_list),
+    .rw_valid      (rw_valid),
+    .rw_last       (rw_last),
+    .rw_data       (rw_data),
+    .tbl_valid     (tbl_valid),
+    .tbl_op        (tbl_op),
+    .tbl_index     (tbl_index),
+    .tbl_piece     (tbl_piece),
+    .tbl_data      (tbl_data),
+    .tbl_rvalid    (tbl_rvalid),
+    .tbl_rdata     (tbl_rdata),
+    .tbl_done      (tbl_done),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  logic in_reset;
+  logic checking;
+
+  lane_reset_window #(
+    .EDGES (3)
+  ) u_window (
+    .clk      (clk),
+    .in_reset (in_reset),
+    .checking (checking)
+  );
+
+  always_comb begin
+    if (in_reset) begin
+      assume (!rst_n);
+    end
+  end
+
+endmodule
