@@ -11,6 +11,7 @@ include tools/pnr.mk
 -include tools/mutant_proofs.mk
 -include tools/vt_share.mk
 include tests/formal/lane_top.mk
+-include tools/gate_checks.mk
 -include flow/ir_study.mk
 
 SIGNOFF ?= signoff
@@ -30,6 +31,7 @@ help:
 	@echo "make equiv-release      each level's RTL against release 1.2's, equiv-release-LEVEL for one"
 	@echo "make mutants-LEVEL      sign-off mutants of one level"
 	@echo "make proofs-lane-top    the lane against release 1.4, the held buses and the new clock gates"
+	@echo "make bench-gate-checks  bench runs with the new clock gates checked against release 1.4's loads"
 	@echo "make mutant-proofs      the listed mutants against the unmutated RTL, from reset"
 	@echo "make mutant-proofs-top  the mutants marked for the top against the unmutated top, flat"
 	@echo "make mutant-proofs-formal  the same mutants and the undecided ones with SymbiYosys, by parts"
