@@ -280,6 +280,62 @@ module lane_release_formal
 `endif
   end
 
+  // Reachable cases of the held template: a lookup of the watched template in the
+  // cycle after a write of it commits, from a WRITE or a CLEAR, with a lookup of the
+  // same template before the write; and in the cycle after the WRITE's tbl_done.
+  logic       lookup_watched;
+  logic       looked_up;
+  logic [2:0] last_op;
+  logic [7:0] last_index;
+  logic       written_after_lookup;
+  logic       written_before;
+  logic       done_before;
+
+  assign lookup_watched = resp_valid && resp_status[REFERENCE] == 2'd0 && resp_length[REFERENCE] != '0
+                          && int'(resp_length[REFERENCE]) <= LIST_DEPTH && resp_template[REFERENCE] == watched_address;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      looked_up <= 1'b0;
+      written_after_lookup <= 1'b0;
+    end else begin
+      looked_up <= looked_up || lookup_watched;
+      written_after_lookup <= written_after_lookup || (looked_up && `REFERENCE_TEMPLATE.u_macro.we_in
+                                                       && `REFERENCE_TEMPLATE.u_macro.ce_in
+                                                       && `REFERENCE_TEMPLATE.u_macro.addr_in == watched_address);
+    end
+    if (!rst_n) begin
+      last_op <= TBL_STAGE;
+    end else if (tbl_valid && tbl_op[REFERENCE] != TBL_STAGE) begin
+      last_op <= tbl_op[REFERENCE];
+      last_index <= tbl_index[REFERENCE];
+    end
+    written_before <= `REFERENCE_TEMPLATE.u_macro.we_in && `REFERENCE_TEMPLATE.u_macro.ce_in
+                      && `REFERENCE_TEMPLATE.u_macro.addr_in == watched_address;
+    done_before <= tbl_done[REFERENCE];
+  end
+
+  // Each case counts once its lookup's first beat has been compared.
+  logic [2:0] hazard;
+  logic [2:0] hazard_delay [5] = '{default: '0};
+
+  assign hazard[0] = checking && lookup_watched && written_before && written_after_lookup && last_op == TBL_WRITE;
+  assign hazard[1] = checking && lookup_watched && written_before && written_after_lookup && last_op == TBL_CLEAR;
+  assign hazard[2] = checking && lookup_watched && done_before && written_after_lookup && last_op == TBL_WRITE
+                     && last_index == watched_address;
+
+  always_ff @(posedge clk) begin
+    for (int stage = 0; stage < 5; stage++) begin
+      hazard_delay[stage] <= !rst_n ? '0 : stage == 0 ? hazard : hazard_delay[stage - 1];
+    end
+  end
+
+  always_comb begin
+    for (int case_index = 0; case_index < 3; case_index++) begin
+      cover (checking && hazard_delay[4][case_index] && rw_valid[REFERENCE] && !rw_last[REFERENCE]);
+    end
+  end
+
   // outputs
   always_comb begin
     if (checking) begin
