@@ -4,9 +4,9 @@
 // of a bus agree at its valid on the bits that the interface defines. Elsewhere the
 // reference's data are free, while the candidate's hold as their drivers hold them
 // now: the response uSIDs load only where their bank was read, and the descriptor
-// loads only at its valid. Responses are at least two cycles apart. Outputs are compared wherever the
-// interface defines them. Each copy's template macro is the model in
-// lane_fakeram_watched.sv, both starting from the same contents.
+// loads only at its valid. Responses are at least two cycles apart. Outputs are
+// compared wherever the interface defines them. Each copy's template macro is the
+// model in lane_fakeram_watched.sv, both starting from the same contents.
 `ifndef REFERENCE_TEMPLATE
 `define REFERENCE_TEMPLATE u_reference.u_template
 `endif
@@ -347,9 +347,7 @@ module lane_release_formal
       end
       assert (rw_valid[CANDIDATE] == rw_valid[REFERENCE]);
       assert (rw_last[CANDIDATE] == rw_last[REFERENCE]);
-      if (rw_valid[REFERENCE]) begin
-        assert (rw_data[CANDIDATE] == rw_data[REFERENCE]);
-      end
+      assert (rw_data[CANDIDATE] == rw_data[REFERENCE]);
       assert (tbl_rvalid[CANDIDATE] == tbl_rvalid[REFERENCE]);
       if (tbl_rvalid[REFERENCE]) begin
         assert (tbl_rdata[CANDIDATE] == tbl_rdata[REFERENCE]);

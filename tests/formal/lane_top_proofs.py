@@ -47,7 +47,7 @@ def prepare(run, work, reference, bad_list, tree):
         shutil.rmtree(work)
     folder.mkdir(parents=True)
     for file in HERE.iterdir():
-        if file.suffix in (".sv", ".sby"):
+        if file.suffix in (".sv", ".svh", ".sby"):
             shutil.copy(file, folder)
     for check in (ROOT / "tests").glob("*_check.sv"):
         shutil.copy(check, folder)
