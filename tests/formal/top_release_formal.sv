@@ -4,9 +4,8 @@
 // own logic is compared: the stations, the table controller and the resets. The AHB
 // port is compared on its own (top_ahb_formal.sv), so both copies take one port's
 // outputs. The partitions' outputs that a port defines at every edge are shared, and
-// each copy's read words are its own, equal where tbl_rvalid is high. The two clocks
-// are taken as one, which the AHB port's proof and the table proofs of release 1.3
-// leave to the synchronizers.
+// each copy's read words are its own, equal where tbl_rvalid is high. Without the
+// AHB port everything here runs on clk, and hclk is tied to it.
 module top_release_formal
   import hes_pkg::*;
 (
