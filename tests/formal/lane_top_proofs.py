@@ -49,7 +49,7 @@ def prepare(run, work, reference, bad_list, tree):
     for file in HERE.iterdir():
         if file.suffix in (".sv", ".svh", ".sby"):
             shutil.copy(file, folder)
-    for check in (ROOT / "tests").glob("*_check.sv"):
+    for check in (ROOT / "tests").glob("*.sv"):
         shutil.copy(check, folder)
     for model in CELL_MODELS:
         shutil.copy(ROOT / model, folder)
