@@ -1,5 +1,5 @@
-# Bench runs (poppy) with the release 1.5 gate checks of tests/lane_gate_check.sv and
-# tests/top_gate_check.sv bound into the RTL, outside the locked bench. A run passes with
+# Bench runs (poppy) with the release 1.5 gate checks of tests/lane_gate_binds.sv and
+# tests/top_gate_binds.sv bound into the RTL, outside the locked bench. A run passes with
 # the bench's pass line and a line from every bound check with none missed, and the
 # target fails unless every check met at least one required edge over the runs.
 # bench-gate-checks-bad runs one case on a copy of the RTL with a gate of
@@ -9,7 +9,7 @@ POPPY ?= poppy
 GATE_CHECKS_DIR ?= build/bench_gate_checks
 GATE_CHECKS_TESTS ?= workload updates reset_core reset_fabric reset_both template_reuse
 GATE_CHECKS_COUNT ?= 51
-GATE_CHECKS_FILES := tests/gate_open_check.sv tests/lane_gate_check.sv tests/top_gate_check.sv
+GATE_CHECKS_FILES := tests/gate_open_check.sv tests/lane_gate_binds.sv tests/top_gate_binds.sv
 GATE_CHECKS_BAD ?= guayas_hes_south_no_stage
 GATE_CHECKS_BAD_TEST ?= updates
 
