@@ -28,7 +28,9 @@ help:
 	@echo "make bench-stations     the reset runs with the white-box check of the intake stations"
 	@echo "make bench-gates        bench runs with the check that each SRAM's clock gate is open when enabled"
 	@echo "make proof-gates        formal proof of the same on each SRAM wrapper"
-	@echo "make equiv-release      each level's RTL against release 1.2's, equiv-release-LEVEL for one"
+	@echo "make equiv-release      each level's RTL against release 1.4's, equiv-release-LEVEL for one"
+	@echo "make proof-policy-release  the policy against release 1.4's at its ports, and its response bus"
+	@echo "make proof-policy-gates    formal proof that the policy's new clock gates open where needed"
 	@echo "make mutants-LEVEL      sign-off mutants of one level"
 	@echo "make proofs-lane-top    the lane against release 1.4, the held buses and the new clock gates"
 	@echo "make bench-gate-checks  bench runs with the new clock gates checked against release 1.4's loads"
@@ -38,6 +40,7 @@ help:
 	@echo "make early-LEVEL        early sign-off of constraints and taps (LEVEL_g1100 at 1.1 GHz)"
 	@echo "make grade-check        both grades' configurations against their shared part"
 	@echo "make power-report       power of every level at both grades, at full, half and no load"
+	@echo "make power-units        the report again from the runs there, units beside release 1.4's"
 	@echo "make ir-study           the top's drop against the partitions' view model, both grades"
 	@echo "make vt-stages          the Vt mix of every saved layout stage of each level"
 	@echo "make vt-revert-LEVEL    timing with one stage's SLVT cells given back their flavour"
@@ -167,6 +170,76 @@ proof-gates:
 	  [ $$result -eq 0 ] || { grep -E 'failed assertion|unreached cover|ERROR' $(GATE_PROOF_DIR)/$$task.log | head -3; status=1; }; \
 	done; exit $$status
 
+# The policy of this tree against release 1.4's at the partition's ports, the
+# properties of its response bus that the lane's proof assumes, and its new clock gates
+# against the edges that need them. Each has a control on a bad copy of the RTL
+# (tests/formal/policy_bad.toml) that must fail. Release 1.4's RTL comes from git with
+# its modules renamed, and POLICY_PROOF_TREE names another checkout whose RTL stands
+# for this tree's. Only the expected answer passes: a time-out or an undecided proof
+# fails the target and is listed as open.
+POLICY_PROOF_DIR ?= build/proof_policy
+POLICY_PROOF_TREE ?= .
+POLICY_PROOF_RELEASE ?= 64ee1e6
+POLICY_PROOF_TIMEOUT ?= 7200
+POLICY_RELEASE_TASKS ?= compare:PASS compare_bad_odd:FAIL hold:PASS hold_bad_length:FAIL
+POLICY_GATE_TASKS ?= gates:PASS gates_bad_odd:FAIL gates_bad_reset:FAIL
+policy_proof_rtl := rtl/hes_pkg.sv rtl/common rtl/policy
+policy_release_trees := reference current bad_odd bad_length
+policy_gate_trees := current bad_odd bad_reset
+
+# $1 target, $2 folder of the proof's inputs, $3 SymbiYosys file, $4 tasks as
+# NAME:ANSWER, run side by side
+define policy_proof_run
+work=$(abspath $(POLICY_PROOF_DIR)); \
+for entry in $4; do \
+  task=$${entry%%:*}; \
+  ( start=$$(date +%s); \
+    (cd $$work/$2 && timeout $(POLICY_PROOF_TIMEOUT) sby -f -d $$work/$$task $3 $$task) \
+      > $$work/$$task.log 2>&1 < /dev/null; \
+    echo $$(( $$(date +%s) - start )) > $$work/$$task.seconds ) & \
+done; wait; \
+status=0; for entry in $4; do \
+  task=$${entry%%:*}; expect=$${entry##*:}; \
+  result=$$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' $$work/$$task.log | tail -1); result=$${result:-TIMEOUT}; \
+  if [ "$$result" = "$$expect" ]; then verdict="as expected"; \
+  elif [ "$$result" = PASS ] || [ "$$result" = FAIL ]; then verdict=WRONG; status=1; \
+  else verdict=OPEN; status=1; fi; \
+  echo "$1 $$task: $$result, expected $$expect, $$verdict, $$(cat $$work/$$task.seconds) s"; \
+  if [ "$$result" = FAIL ]; then grep -m 3 -E 'Assert failed|failed assertion' $$work/$$task.log | sed 's/^/  /'; fi; \
+done; exit $$status
+endef
+
+.PHONY: proof-policy-release proof-policy-gates policy-proof-tree
+
+# The RTL of both releases and the bad copies, as written for the gate proofs and with
+# every clock gate rewritten as an enable for the proofs against release 1.4.
+policy-proof-tree:
+	@work=$(abspath $(POLICY_PROOF_DIR)); rm -rf $$work/tree $$work/in_gates $$work/in_release; \
+	mkdir -p $$work/tree/current $$work/in_gates $$work/in_release; \
+	python3 tests/formal/release_rtl.py $(POLICY_PROOF_RELEASE) $$work/tree/reference --suffix _r14 \
+	  --folders common policy > /dev/null || exit 1; \
+	tar -C $(POLICY_PROOF_TREE) -cf - $(policy_proof_rtl) | tar -x -C $$work/tree/current || exit 1; \
+	for bad in $(patsubst bad_%,%,$(filter bad_%,$(policy_release_trees) $(policy_gate_trees))); do \
+	  python3 tests/formal/bad_copy.py tests/formal/policy_bad.toml $$bad $$work/tree/current \
+	    $$work/tree/bad_$$bad > /dev/null || exit 1; \
+	done; \
+	for tree in $$(ls $$work/tree); do \
+	  (cd $$work/tree/$$tree && ls rtl/hes_pkg.sv rtl/common/*.sv rtl/policy/*.sv) | sed "s|^|$$tree/|" > $$work/tree/$$tree.f; \
+	done; \
+	for tree in $(policy_gate_trees); do cp -r $$work/tree/$$tree $$work/tree/$$tree.f $$work/in_gates/; done; \
+	for tree in $(policy_release_trees); do cp -r $$work/tree/$$tree $$work/tree/$$tree.f $$work/in_release/; done; \
+	(cd $$work/in_release && python3 $(CURDIR)/tests/formal/gates_as_enables.py $$(cat *.f)) || exit 1; \
+	cp tests/formal/fakeram_free.sv tests/formal/reset_window.sv tests/formal/policy_release_formal.sv \
+	  tests/formal/policy_hold_formal.sv tests/formal/policy_release.sby $$work/in_release/; \
+	cp tb/cells/ICGx1_ASAP7_75t_R.sv tests/formal/fakeram_free.sv tests/formal/policy_gates.sby \
+	  tests/policy_gate_check.sv $$work/in_gates/
+
+proof-policy-release: policy-proof-tree
+	@$(call policy_proof_run,$@,in_release,policy_release.sby,$(POLICY_RELEASE_TASKS))
+
+proof-policy-gates: policy-proof-tree
+	@$(call policy_proof_run,$@,in_gates,policy_gates.sby,$(POLICY_GATE_TASKS))
+
 # The mutants that the equivalence checker leaves open, decided with SymbiYosys on the
 # blocks that tests/cases/mutants/formal.toml names, each part with a control that must
 # fail. A task with a tree gets the mutant's copy of the sources and the unmutated ones
@@ -185,7 +258,7 @@ mutant-proofs-formal:
 	  work=$(abspath $(FORMAL_MUTANT_DIR))/$$name; folder=tests/formal; mkdir -p $$work; \
 	  if [ $$mutant != - ]; then \
 	    folder=$$work/in; mkdir -p $$folder/base; \
-	    cp tests/formal/$$file tests/formal/*_formal.sv $$folder/; \
+	    cp tests/formal/$$file tests/formal/*_formal.sv tests/formal/reset_window.sv $$folder/; \
 	    cp --parents $(formal_sources) $$folder/base/; \
 	    python3 tests/mutants.py copy $(MUTANT_LIST) $$mutant --root . --out $$folder/tree $(formal_sources) > /dev/null || exit 1; \
 	    if [ $$rename != - ]; then \
@@ -212,7 +285,7 @@ TEST_STEPS := model-check bump-check grade-check pin-map-check check-lef-committ
   early-hes_lane_g1100 early-hes_policy_g1100 early-guayas_hes_g1100 \
   ci-floorplan-hes_lane mutants-guayas_hes mutants-hes_lane mutants-hes_policy \
   coverage-guayas_hes coverage-hes_lane coverage-hes_policy \
-  equiv-release proof-gates bench-gates
+  equiv-release proof-gates bench-gates proof-policy-gates proof-policy-release
 
 test:
 	@passed=0; failed=0; \
@@ -335,7 +408,8 @@ eco-signoff-g1100: eco-partition-check eco-config-check
 # the partitions at the partitions' own sign-off runs, which must be there.
 # power-report-only writes the report again from the runs that are there, and
 # power-report-check runs it on small inputs of tests/cases/power_report, where one
-# gated clock net has no simulated activity and two runs have no window or a short one.
+# gated clock net has no simulated activity and two runs have no window or a short one,
+# and the unit table of the bad runs has a line that can't be read and lacks a run.
 
 # the longest runs first
 POWER_CONFIGS := guayas_hes guayas_hes_g1100 hes_policy hes_policy_g1100 hes_lane hes_lane_g1100
@@ -346,7 +420,7 @@ POWER_CORES ?= 2
 POWER_DIR := build/power
 POWER_CASES := tests/cases/power_report
 
-.PHONY: power-report power-runs power-report-only power-report-check $(addprefix power-run-,$(POWER_RUNS))
+.PHONY: power-report power-runs power-report-only power-report-check power-units power-units-before $(addprefix power-run-,$(POWER_RUNS))
 
 power-report:
 	@$(MAKE) --no-print-directory -k -j $(POWER_JOBS) power-runs; status=$$?; \
@@ -364,27 +438,44 @@ $(addprefix power-run-,$(POWER_RUNS)): power-run-%:
 	echo "power.$*: $$(tail -1 build/signoff/power.$*.log) ($$(( $$(date +%s) - start )) s)"; \
 	exit $$status
 
+# The report sets each unit's power beside release 1.4's, from the committed table that
+# power-units-before wrote from that release's runs (POWER_BEFORE_RUNS, a build/signoff
+# folder of a clean clone of 64ee1e6).
+POWER_BEFORE := runs/power_units_1_4.tsv
+
 power-report-only:
 	@mkdir -p $(POWER_DIR)
-	python3 flow/power_report.py --runs build/signoff --out $(POWER_DIR)/power_report.txt
+	python3 flow/power_report.py --runs build/signoff --before $(POWER_BEFORE) --out $(POWER_DIR)/power_report.txt
+
+power-units: power-report-only
+
+power-units-before:
+	@test -d "$(POWER_BEFORE_RUNS)" || { echo "POWER_BEFORE_RUNS must name the release's build/signoff folder"; exit 1; }
+	python3 flow/power_report.py --runs $(POWER_BEFORE_RUNS) --partitions $(POWER_BEFORE_RUNS) \
+	  --write-units $(POWER_BEFORE) --units-title "Power by unit and group of release 1.4 (release run, commit 64ee1e6), mW over the traffic window" \
+	  --out $(POWER_DIR)/power_report_before.txt
 
 power-report-check:
 	@mkdir -p $(CHECK_DIR)
 	python3 flow/power_report.py --runs $(POWER_CASES)/good --partitions $(POWER_CASES)/good \
 	  --pending $(POWER_CASES)/pending --configs hes_lane hes_policy guayas_hes --loads workload idle \
-	  --out $(CHECK_DIR)/power_report_good.txt
+	  --write-units $(CHECK_DIR)/power_units_good.tsv --out $(CHECK_DIR)/power_report_good.txt
+	python3 flow/power_report.py --runs $(POWER_CASES)/good --partitions $(POWER_CASES)/good \
+	  --pending $(POWER_CASES)/pending --configs hes_lane hes_policy guayas_hes --loads workload idle \
+	  --before $(CHECK_DIR)/power_units_good.tsv --out $(CHECK_DIR)/power_report_good_before.txt > /dev/null
 	@if python3 flow/power_report.py --runs $(POWER_CASES)/bad --runs $(POWER_CASES)/good \
-	  --partitions $(POWER_CASES)/good --pending $(POWER_CASES)/pending \
+	  --partitions $(POWER_CASES)/good --pending $(POWER_CASES)/pending --before $(POWER_CASES)/bad_units.tsv \
 	  --configs hes_lane hes_policy guayas_hes --loads workload idle --out $(CHECK_DIR)/power_report_bad.txt > $(CHECK_DIR)/power_report_bad.log 2>&1; then \
 	  echo "power-report-check: the report passed the bad runs"; exit 1; \
 	fi; \
 	grep '^FAIL' $(CHECK_DIR)/power_report_bad.log; \
 	status=0; \
 	for expected in 'gated net .* u_template.u_gate' 'power.guayas_hes.idle: the run printed no window' \
-	  'power.hes_policy.workload: the window, .* is shorter than the traffic'; do \
+	  'power.hes_policy.workload: the window, .* is shorter than the traffic' \
+	  'unit table .*bad_units.tsv: line 5 can.t be read' 'unit table .*bad_units.tsv: no rows of power.guayas_hes.idle'; do \
 	  grep -q "^FAIL $$expected" $(CHECK_DIR)/power_report_bad.log || \
 	    { echo "power-report-check: the bad runs did not fail on: $$expected"; status=1; }; \
 	done; \
-	[ $$status -eq 0 ] && echo "power-report-check: PASS, the bad runs fail on their gated net, a missing window and a short one"
+	[ $$status -eq 0 ] && echo "power-report-check: PASS, the bad runs fail on their gated net, a missing window and a short one, the unit table on an unread line and missing rows"
 
 TEST_STEPS += power-report-check

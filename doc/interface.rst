@@ -633,6 +633,48 @@ CLEAR (busy falling) comes only after every lookup that read the old header
 has also read its list, so the old list address may then be reused. Clear
 headers before lists.
 
+Partition ports
+---------------
+
+The ports between the top, the lanes and the policy are listed in "Guayas-HES
+partition interfaces". A partition reads each of them only where the table
+below defines it, and a bit outside that is free: its driver may hold an old
+value there or carry anything. In release 1.5 the lanes' request fields hold
+between valids, the policy holds the uSIDs that it did not read, and the table
+bus moves whenever the controller addresses another partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - defined
+     - free
+   * - ``desc_data`` (top to lane)
+     - at an edge with ``desc_valid`` high
+     - every other edge
+   * - ``req_policy``, ``req_class`` (lane to policy)
+     - at an edge with ``req_valid`` high
+     - every other edge
+   * - ``resp_status``, ``resp_length``, ``resp_change``,
+       ``resp_template`` (policy to lane)
+     - at an edge with ``resp_valid`` high
+     - every other edge
+   * - ``resp_list`` uSID i, bits [16i+15:16i] (policy to lane)
+     - at an edge with ``resp_valid`` high, a status of 0, a length of 1 to
+       ``LIST_DEPTH`` and i below ``resp_length``
+     - every uSID of a response with a status other than 0 or a bad length,
+       the uSIDs at or past the length, and every other edge
+   * - ``tbl_op``, ``tbl_index``, ``tbl_piece``, ``tbl_data`` (top to
+       partition)
+     - at an edge with ``tbl_valid`` high
+     - every other edge
+   * - ``tbl_rdata`` (partition to top)
+     - at an edge with ``tbl_rvalid`` high
+     - every other edge
+
+The block change map's bits at or past the length are ignored, as for the
+table entry. Every other partition port is defined at every edge.
+
 Resets
 ------
 
@@ -675,6 +717,19 @@ writes get ERROR. If a command is running when the core reset is seen, it ends
 with result 1 (aborted by reset); whether its write took place is free.
 STATUS.flag is set by the core reset and stays set until software writes 1 to
 it.
+
+The table port's handshake between the two domains relies on ``clk`` being the
+faster clock: ``clk`` must rise at least twice between any two rising edges of
+``hclk`` while a table command is outstanding (from the CMD write until busy
+reads 0), as it does at both grades against 400 MHz (2.5 and 2.75 times). With
+``clk`` stalled or slower, this sequence goes wrong: a short core reset aborts a
+command, and the port ends it with result 1 and is idle again; software then
+writes CMD with op 7, which is refused but still written into CMD; ``clk`` rises
+only now, the core side sees the old command's synchronized request for the
+first time, copies CMD and sends op 7 to the policy. At the specified clocks the
+core copies a command within two ``clk`` edges of its synchronized request, and
+CMD cannot change sooner than two ``hclk`` edges after the request falls, so the
+copy always takes the command that was started.
 
 While ``hresetn`` is low, ``ahb_hreadyout`` is high, and a transfer gets
 OKAY, changes nothing and reads 0. As AHB-Lite requires, a master reset by

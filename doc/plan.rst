@@ -82,6 +82,17 @@ Each lane has its own template table of 256 entries, each with three 32-bit
 locator blocks, the SRH flags and the SRH tag. The template is private to the
 lane, and the third read of a lookup does not wait for a shared bank.
 
+A lookup holds the lane's template SRAM in its cycle, but reads it only where
+the rewrite can use the template. An invalid or uncorrectable header or a bad
+length gives a rewrite without carriers, and the response shows it as it
+arrives, so such a lookup leaves the macro disabled. Overflow is found a cycle
+later in the slot map, so it still reads. The crossbar's template registers
+load only after a read and so hold the last template read. A lookup of the
+same template index as that read takes the word from them and reads nothing.
+Every template write that the lane commits drops this held copy. In the
+workload run on commit ac3a8ab the lanes read 736 to 831 templates for their
+1,200 lookups each, where release 1.4 read 1,200.
+
 Carrier packing
 ~~~~~~~~~~~~~~~
 
@@ -251,8 +262,9 @@ register in the partition that owns the table (64 bits with the check-bit mask
 for a header, 256 for a list, 128 in a lane for a template) and then one WRITE.
 The policy commits a header or list after winning the bank as requester 4, and
 a list writes both banks of its pair on the same edge. A lane writes its
-template in a cycle in which no lookup reads the template memory, which comes
-at least every other cycle. Nothing reads, merges and writes back. A lookup
+template in a cycle without a lookup, which comes at least every other cycle.
+A lookup keeps its cycle even where it leaves the macro unread, so a template
+command waits exactly as long as in release 1.4. Nothing reads, merges and writes back. A lookup
 that meets a write to the same entry therefore sees the whole old entry or the
 whole new one, and the pieces on the narrow table bus are seen by the staging
 register alone.
@@ -892,12 +904,198 @@ load condition with the reset, and the registers keep that condition, so each
 one holds exactly what it held before in every cycle, with ``scan_en`` high
 too.
 
-Registers that load every cycle from a bus stay ungated: the lane's response
-capture and descriptor registers, its table bus capture and the top's
-stations. Gated with the bus's valid, they would hold an old word where they
-now follow the bus. No cycle reads that word, but the equivalence check with
-release 1.2 cannot show it, and at the top the rewrite ports would show it.
-The power figures of each step are in the run record "Power recovery".
+Release 1.5 reads and loads only what a response uses. A lane's list grant
+enables the even bank of its pair only for an ok header with a length of 1 to
+``LIST_DEPTH``, and the odd bank only for a length above 8, from the status and
+length held at the list queue's head. The response register loads its list in
+sixteen groups of one uSID, each behind a gate that opens only where that
+uSID's bank was read, so the uSIDs at or past the length and those of an error
+response keep old values. The list grant fields, the table port's settings and
+operation registers and the three lookup counters have a gate each as well. The
+grant fields' gate opens whenever the lane competes for its pair, which covers
+every grant and keeps the arbiter off the enable path.
+
+The rest of the policy's registers that loaded in every cycle are gated the
+same way. Every enable is made of flops, or of a port that a register drives,
+so no arbiter output reaches an enable:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - enable
+   * - ``g_request[*].u_request_gate``
+     - ``request_policy``, ``request_class``, ``request_weight`` (15 a lane)
+     - the lane's ``req0_valid`` to ``req3_valid``, ``|| !reset_n``
+   * - ``g_corrected[*].u_decoded_gate``
+     - the corrected header's class, weight, address, length, change map and
+       template (43 a lane)
+     - ``arrived || !reset_n``, the lane's owner flag from any bank
+   * - ``u_bank.u_address_gate``
+     - ``address``, ``grant_class`` (10 a bank)
+     - ``wanted || !rst_n``
+   * - ``u_pair.u_address_gate``
+     - ``address`` (8 a pair)
+     - ``wanted || !rst_n``
+   * - ``u_queue.u_head_gate``
+     - ``write_select``, ``read_select``, ``filled``, ``front_class``,
+       ``front_target``, ``age``, ``key`` (38 a queue, eight queues)
+     - ``in_valid || waiting || !rst_n``
+   * - ``u_table.u_bus_gate``
+     - table bus capture: ``bus_op``, ``bus_table``, ``bus_index``,
+       ``bus_piece``, ``bus_data`` (80)
+     - ``tbl_valid || !rst_n``
+   * - ``u_table.u_rdata_gate``
+     - ``tbl_rdata`` (32)
+     - ``state == UNLOAD || !rst_n``
+   * - ``u_table.u_operation_gate``
+     - now also the table requester's ``age`` and ``key`` (16)
+     - ``command || state == REQUEST || !rst_n``, as before
+
+A bank or pair is wanted when one of its five requesters asks for it, taken
+from the same request and target bits that go into the arbiter. Each bank
+grants exactly one of the requesters that want it, so the address register
+loads at every grant and holds in between, where release 1.4 let it fall to 0.
+The macro's address pins then switch only with a new row. The SRAM enables and
+the arbitration are those of release 1.4.
+
+These registers now hold an old value where release 1.4 followed their input:
+the request fields, the corrected header's fields, the bank and pair addresses,
+``grant_class`` with the read and owner class behind it, the queue heads'
+``front_class``, ``front_target``, ``age`` and ``key``, the table bus capture,
+``tbl_rdata`` and the table requester's ``age`` and ``key``. Each is read only
+behind a valid, an owner flag, ``waiting``, a grant or REQUEST, which register
+pairing cannot show, so the policy's proof against release 1.4 at its ports
+covers them. The queues' pointers and fill level change only when the gate is
+open, so they match release 1.4 in every cycle.
+
+The corrected header's valid, status and single-error flags stay on the free
+clock, because the lookup counters count them as they are and they must return
+to 0 between headers. So do the queues' ``waiting`` flags, the banks' owner
+flags and the table's in-flight counts. The owner flags and in-flight counts
+change in most cycles at full load, so a gate would stay open.
+
+Registers that load every cycle from a bus stayed ungated in release 1.3:
+the lane's response capture and descriptor registers, its table bus capture
+and the top's stations. Gated with the bus's valid, they would hold an old word
+where they now follow the bus. No cycle reads that word, but the equivalence
+check with release 1.2 cannot show it, and at the top the rewrite ports would
+show it. The power figures of each step are in the run record "Power
+recovery".
+
+Release 1.5 gates the lane's bus registers and the other groups of eight or
+more flops that had a load condition. Each enable is the group's own load
+condition with the reset, and each gate has ``scan_en`` as its test enable:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - enable
+   * - ``u_descriptor_gate``
+     - ``descriptor`` (64)
+     - ``desc_valid || !reset_n``
+   * - ``u_request_gate``
+     - ``req_policy``, ``req_class`` (12)
+     - ``descriptor_valid || !reset_n``
+   * - ``u_slot_map.u_response_gate``
+     - response capture: ``lookup_template``, status, length, change map
+       and list (286)
+     - ``resp_valid || !rst_n``
+   * - ``u_slot_map.u_result_gate``
+     - ``result_status``, ``result_carriers`` and the carriers' blocks (8)
+     - ``map_valid || !rst_n``
+   * - ``u_crossbar.u_template_gate``
+     - template word: ``blocks``, ``srh_flags``, ``srh_tag`` (120)
+     - ``template_valid || !rst_n``
+   * - ``u_table.u_command_gate``
+     - table bus capture: ``command_op``, ``command_index``,
+       ``command_piece``, ``command_data`` (76)
+     - ``tbl_valid || !rst_n``
+   * - ``u_table.u_sequence_gate``
+     - ``access_write``, ``clearing``, ``snapshot``, ``address``, ``word``,
+       ``tbl_rdata`` (45)
+     - ``command_valid || state != IDLE || !rst_n``
+   * - ``u_table.u_held_gate``
+     - ``held_template`` (8)
+     - ``lookup_read || !rst_n``
+   * - ``u_counters.u_counter_gate``
+     - the lane's three counters (48)
+     - ``result_valid || !rst_n``
+   * - ``u_field_store.u_write_gate``, ``u_read_gate``
+     - ``write_select``, ``read_select`` (10 each)
+     - ``write || !rst_n``, ``pop || !rst_n``
+
+The template SRAM's own gate keeps its enable, which is now
+``lookup_read || granted``. ``lookup_read`` is registered at the response edge
+from ``resp_valid``, a status of 0, a length of 1 to ``LIST_DEPTH`` and no
+match with the held copy, and ``granted`` is a table command's cycle without a
+lookup, as before.
+
+These registers and ports now hold an old value where release 1.4 followed a
+bus or the macro: ``descriptor``, the ports ``req_policy`` and ``req_class``
+(the last request's, between valids), the response capture (the last
+response's), the table bus capture (the last operation's), ``held_template``
+and the crossbar's template word (the last template read, also through
+lookups that read none). No cycle that uses them sees a difference, which the
+lane's proof against release 1.4 must show, since register pairing cannot.
+
+Release 1.5 gates the top's own registers of this kind. Each gate's enable is
+the valid of the bus as it arrives from a register of the stage before, or a
+load condition made of registered signals, so no logic is added on a long wire.
+A gated register now holds its last word between valids, where it followed the
+bus before, and no cycle reads it there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - flops
+     - enable
+     - clock
+   * - south station, lanes 2 and 3
+     - ``lane_tbl_op``, ``lane_tbl_index``, ``lane_tbl_piece``, ``lane_tbl_data``
+     - 76 each
+     - ``tbl_valid`` or the station's reset
+     - ``clk``
+   * - south station, lanes 2 and 3
+     - ``tbl_rdata``
+     - 32 each
+     - ``lane_tbl_rvalid``
+     - ``clk``
+   * - table controller
+     - ``policy_rdata``
+     - 32
+     - ``policy_tbl_rvalid``
+     - ``clk``
+   * - table controller
+     - read word of each lane (``g_lane_read[i].rdata``)
+     - 32 each
+     - ``lane_tbl_rvalid[i]``
+     - ``clk``
+   * - AHB port
+     - ``waiting_address``, ``waiting_write``, ``waiting_size``
+     - 12
+     - fabric reset with no transfer waiting, the old load condition
+     - ``hclk``
+   * - AHB port
+     - ``ahb_hrdata``
+     - 32
+     - fabric reset, or a read taken or waiting
+     - ``hclk``
+
+The south stations' write fields also load in reset, so after a core reset
+they hold the controller's cleared bus as before. ``ahb_hrdata`` loads at
+every read, ERROR reads included, so in the data phase of every OKAY read it
+shows what release 1.4 showed, and between reads it holds. The intake
+stations' descriptor registers have had a gate since the first RTL. The output
+stations' rewrite data stays ungated. At full load a beat arrives in every
+cycle, so the gate would never close, and its enable would be the lane's
+``rw_valid`` at the end of the rewrite bus, whose copy from lane 0 is the
+tightest functional stage across a partition boundary.
 
 Timing at the corners
 ~~~~~~~~~~~~~~~~~~~~~

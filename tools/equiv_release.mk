@@ -1,7 +1,7 @@
-# Equivalence of the current RTL with release 1.2's (gatesyn, eqcheck) and the bench check of
+# Equivalence of the current RTL with release 1.4's (gatesyn, eqcheck) and the bench check of
 # the SRAM clock gates (poppy)
 
-RELEASE_COMMIT ?= ef92a71
+RELEASE_COMMIT ?= 64ee1e6
 RELEASE_DIR ?= build/equiv_release
 RELEASE_TREE ?= .
 RELEASE_MACRO_CLOCK ?= free
@@ -14,7 +14,10 @@ release_lib_args := $(addprefix --lib ,$(synth_cell_libs) $(synth_macro_libs))
 
 # One direction of the check, in the level's work folder. $1 level, $2 golden side,
 # $3 candidate side. The golden is the reference of its side's RTL, the candidate the
-# other side's RTL in generic gates from the first bit-level stage of synthesis.
+# other side's RTL in generic gates from the first bit-level stage of synthesis. A
+# difference passes only where equiv_release_judge.py finds exactly the points that
+# differ by design (equiv_release_by_design.txt), each covered by a proof at its
+# partition's ports.
 define release_job
 if grep -qE '^(x|undriven|full_case|parallel_case)\b' in/$2.found; then x_rule=dont_care; else x_rule=free; fi; \
 { echo "input_paths:"; \
@@ -31,6 +34,7 @@ if grep -qE '^(x|undriven|full_case|parallel_case)\b' in/$2.found; then x_rule=d
   $(if $(findstring hclk,$(clocks_$1)),echo "control_rule: off";) \
   echo "clock_gates: as_enables"; \
   echo "budget_wall_s: 1800"; \
+  echo "max_reported_differences: 4000"; \
   echo "threads: 4"; \
   echo "report_json: '$2_golden.json'"; \
   echo "log_file: '$2_golden.log'"; } > $2_golden.yaml; \
@@ -38,18 +42,22 @@ start=$$(date +%s.%N); \
 $(EQCHECK) --config $2_golden.yaml > $2_golden.run.log 2>&1; result=$$?; \
 seconds=$$(echo "$$(date +%s.%N) $$start" | awk '{printf "%.1f", $$1 - $$2}'); \
 case $$result in 0) verdict=PASS;; 1) verdict=FAIL;; *) verdict=OPEN;; esac; \
+judged=0; if [ $$result -eq 1 ]; then \
+  judgement=$$(python3 $(CURDIR)/tools/equiv_release_judge.py $2_golden.json $1 $2) && { verdict="PASS, $$judgement"; judged=1; } \
+    || verdict="FAIL, $$judgement"; \
+fi; \
 echo "equiv-release-$1: $2 golden, $3 candidate: $$verdict, exit $$result, $$seconds s"; \
 { grep -h 'Verdict' $2_golden.run.log || tail -3 $2_golden.run.log; grep -h 'diagnosis' $2_golden.run.log | head -4; } \
-  | sed 's/^\[[^]]*\] \[[a-z]*\] \[eqcheck\] /  /'; \
-[ $$result -eq 0 ] || status=1;
+  | sed 's/^\[[^]]*\] \[[a-z]*\] \[eqcheck\] /  /' | cut -c1-400; \
+[ $$result -eq 0 ] || [ $$judged -eq 1 ] || status=1;
 endef
 
-# The wrappers of the current RTL are copied with each macro's clock pin on the free
-# clock instead of its gate's output. With ce_in on the gate's enable net, that models
-# the macro as ignoring an edge while ce_in is low, and it holds only while the gate is
-# open at every edge with ce_in high, which tests/formal/sram_gate.sby proves and
+# The wrappers of both sides are copied with each macro's clock pin on the free clock
+# instead of its gate's output. With ce_in on the gate's enable net, that models the
+# macro as ignoring an edge while ce_in is low, and it holds only while the gate is open
+# at every edge with ce_in high, which tests/formal/sram_gate.sby proves and
 # tests/sram_gate_check.sv checks in the bench. RELEASE_MACRO_CLOCK=gated leaves the
-# copy as written.
+# copies as written.
 .PHONY: equiv-release $(addprefix equiv-release-,$(release_levels))
 
 $(addprefix equiv-release-,$(release_levels)): equiv-release-%:
@@ -58,10 +66,10 @@ $(addprefix equiv-release-,$(release_levels)): equiv-release-%:
 	git archive $(RELEASE_COMMIT) rtl | tar -x -C $$work/release || exit 1; \
 	tar -C $(RELEASE_TREE) -cf - rtl | tar -x -C $$work/current || exit 1; \
 	if [ "$(RELEASE_MACRO_CLOCK)" = free ]; then \
-	  for wrapper in $(release_wrappers); do \
-	    count=$$(grep -c '^ *\.clk *(macro_clk),' $$work/current/$$wrapper); \
+	  for wrapper in $(foreach side,release current,$(addprefix $(side)/,$(release_wrappers))); do \
+	    count=$$(grep -c '^ *\.clk *(macro_clk),' $$work/$$wrapper); \
 	    [ "$$count" = 1 ] || { echo "equiv-release-$*: $$wrapper has $$count macro clock pins on the gate, not 1"; exit 1; }; \
-	    sed -i 's/^\( *\.clk *\)(macro_clk),/\1(clk),/' $$work/current/$$wrapper; \
+	    sed -i 's/^\( *\.clk *\)(macro_clk),/\1(clk),/' $$work/$$wrapper; \
 	  done; \
 	fi; \
 	for side in release current; do \
@@ -88,28 +96,30 @@ equiv-release:
 	echo "equiv-release: $$failed of $(words $(release_levels)) levels failed or open"; \
 	[ $$failed -eq 0 ]
 
-# Bench runs (poppy) with tests/sram_gate_check.sv bound into every SRAM wrapper. A run
-# passes with the bench's pass line and a line from each of the sixteen wrappers, each
-# with enabled edges checked and none missed.
+# Bench runs (poppy) with every tests/*_gate_check.sv bound into the RTL: the SRAM
+# wrappers' gates and the new gates of release 1.5. A run passes with the bench's pass
+# line, and tests/gate_logs.py judges the gate lines of all runs against the number of
+# gates that each check binds.
 GATES_DIR ?= build/bench_gates
 GATES_TESTS ?= workload updates reset_core reset_fabric reset_both
-GATES_COUNT := 16
+GATES_CHECKS ?= $(sort $(wildcard tests/*_gate_check.sv))
+GATES_EXPECT ?= SRAM=16 POLICY=107
 
 .PHONY: bench-gates
 
 bench-gates:
 	@mkdir -p $(GATES_DIR)
 	@status=0; for test in $(GATES_TESTS); do \
-	  $(POPPY) sim -f tb/guayas_hes_tb.f tests/sram_gate_check.sv --top guayas_hes_tb --seed 1 \
+	  $(POPPY) sim -f tb/guayas_hes_tb.f $(GATES_CHECKS) --top guayas_hes_tb --seed 1 \
 	    +test=$$test > $(GATES_DIR)/$$test.log 2>&1; result=$$?; \
-	  checked=$$(grep -c '^SRAM GATE .*: [1-9][0-9]* enabled edges checked, 0 missed$$' $(GATES_DIR)/$$test.log); \
-	  edges=$$(sed -n 's/^SRAM GATE .*: \([0-9]*\) enabled edges checked.*/\1/p' $(GATES_DIR)/$$test.log \
-	    | awk '{sum += $$1} END {print sum + 0}'); \
-	  if [ $$result -eq 0 ] && grep -q '^BENCH PASS' $(GATES_DIR)/$$test.log && [ "$$checked" = $(GATES_COUNT) ]; then \
-	    echo "bench-gates $$test: PASS, $$checked gates, $$edges enabled edges"; \
+	  if [ $$result -eq 0 ] && grep -q '^BENCH PASS' $(GATES_DIR)/$$test.log; then \
+	    echo "bench-gates $$test: bench PASS"; \
 	  else \
-	    echo "bench-gates $$test: FAIL, $$checked of $(GATES_COUNT) gates passed, exit $$result"; \
-	    { grep -m 1 '^ERROR' $(GATES_DIR)/$$test.log; grep -E '^(BENCH FAIL|SRAM GATE)' $(GATES_DIR)/$$test.log \
-	      | grep -v ' 0 missed$$'; } | head -6; status=1; \
+	    echo "bench-gates $$test: FAIL, exit $$result"; \
+	    { grep -m 1 '^ERROR' $(GATES_DIR)/$$test.log; grep -m 2 '^BENCH FAIL' $(GATES_DIR)/$$test.log; } | head -3; \
+	    status=1; \
 	  fi; \
-	done; exit $$status
+	done; \
+	python3 tests/gate_logs.py $(foreach test,$(GATES_TESTS),$(GATES_DIR)/$(test).log) --expect $(GATES_EXPECT) \
+	  | sed 's/^/bench-gates /' ; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	exit $$status

@@ -71,16 +71,33 @@ module hes_policy_table
   logic [1:0]             bus_piece;
   logic [63:0]            bus_data;
 
+  logic                   bus_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bus_valid <= 1'b0;
+    end else begin
+      bus_valid <= tbl_valid;
+    end
+  end
+
+  // Every use of the command fields waits for bus_valid, so they load only
+  // with tbl_valid and hold in between.
+  hes_clock_gate u_bus_gate (
+    .clk         (clk),
+    .enable      (tbl_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
+    if (!rst_n) begin
       bus_op <= '0;
       bus_table <= 1'b0;
       bus_index <= '0;
       bus_piece <= '0;
       bus_data <= '0;
     end else begin
-      bus_valid <= tbl_valid;
       bus_op <= tbl_op;
       bus_table <= tbl_table;
       bus_index <= tbl_index;
@@ -161,6 +178,8 @@ module hes_policy_table
 
   // settings
   logic                   config_load;
+  logic                   config_enable;
+  logic                   config_clk;
   logic [WEIGHT_BITS-1:0] table_weight;
 
   assign config_load = command && bus_op == TBL_CONFIG;
@@ -177,7 +196,16 @@ module hes_policy_table
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign config_enable = config_load || !rst_n;
+
+  hes_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (config_enable),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       class_weight[0] <= WEIGHT_BITS'(0);
       class_weight[1] <= WEIGHT_BITS'(2);
@@ -211,6 +239,8 @@ module hes_policy_table
   logic [2:0]             word_last;
   logic                   drained;
   logic                   finish;
+  logic                   operation_enable;
+  logic                   operation_clk;
 
   assign win = op_list ? list_win : header_win;
   assign last_entry = !op_clear || entry == '1;
@@ -273,13 +303,33 @@ module hes_policy_table
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
+      list_read <= '0;
+    end else begin
+      state <= state_next;
+      list_read <= {list_read[0], state == REQUEST && op_list && !op_write && list_win};
+    end
+  end
+
+  // The entry moves on only in REQUEST, so the command and that state cover
+  // every change of the operation registers. The requester's age and rank
+  // take the same clock. They are read only in REQUEST, and the command that
+  // leads there loads them first.
+  assign operation_enable = command || state == REQUEST || !rst_n;
+
+  hes_clock_gate u_operation_gate (
+    .clk         (clk),
+    .enable      (operation_enable),
+    .test_enable (scan_en),
+    .gated_clk   (operation_clk)
+  );
+
+  always_ff @(posedge operation_clk) begin
+    if (!rst_n) begin
       op_list <= 1'b0;
       op_write <= 1'b0;
       op_clear <= 1'b0;
       entry <= '0;
-      list_read <= '0;
     end else begin
-      state <= state_next;
       if (command) begin
         op_list <= bus_table;
         op_write <= bus_op != TBL_READ;
@@ -288,7 +338,6 @@ module hes_policy_table
       end else begin
         entry <= entry_next;
       end
-      list_read <= {list_read[0], state == REQUEST && op_list && !op_write && list_win};
     end
   end
 
@@ -304,7 +353,7 @@ module hes_policy_table
   assign age_waited = (&age) ? age : age + 1'b1;
 
   // The rank is ready a cycle ahead, and every new request starts at age 0.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operation_clk) begin
     if (!rst_n) begin
       age <= '0;
       key <= '0;
@@ -424,7 +473,6 @@ module hes_policy_table
       word_last <= '0;
       double_seen <= 1'b0;
       tbl_rvalid <= 1'b0;
-      tbl_rdata <= '0;
       tbl_done <= 1'b0;
       tbl_uncorrectable <= 1'b0;
     end else begin
@@ -440,9 +488,27 @@ module hes_policy_table
         double_seen <= header_double;
       end
       tbl_rvalid <= state == UNLOAD;
-      tbl_rdata <= padded[32 * word_index +: 32];
       tbl_done <= finish;
       tbl_uncorrectable <= finish && double_seen;
+    end
+  end
+
+  // The read word loads only in UNLOAD, with its tbl_rvalid, and holds in
+  // between.
+  logic rdata_clk;
+
+  hes_clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (state == UNLOAD || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    if (!rst_n) begin
+      tbl_rdata <= '0;
+    end else begin
+      tbl_rdata <= padded[32 * word_index +: 32];
     end
   end
 
