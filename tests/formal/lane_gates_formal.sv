@@ -66,21 +66,14 @@ module lane_gates_formal
     .scan_out      (scan_out)
   );
 
-  logic in_reset;
-  logic checking;
+  logic done;
 
-  lane_reset_window #(
-    .EDGES (3)
-  ) u_window (
-    .clk      (clk),
-    .in_reset (in_reset),
-    .checking (checking)
+  reset_window #(
+    .EDGES (4)
+  ) u_reset_window (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .done  (done)
   );
-
-  always_comb begin
-    if (in_reset) begin
-      assume (!rst_n);
-    end
-  end
 
 endmodule

@@ -69,16 +69,18 @@ module lane_holds_formal
     .scan_out      (scan_out)
   );
 
-  logic in_reset;
+  logic done;
   logic checking;
 
-  lane_reset_window #(
-    .EDGES (3)
-  ) u_window (
-    .clk      (clk),
-    .in_reset (in_reset),
-    .checking (checking)
+  reset_window #(
+    .EDGES (4)
+  ) u_reset_window (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .done  (done)
   );
+
+  assign checking = done;
 
   logic [1:0]             reset_seen;
   logic [POLICY_BITS-1:0] policy_before;
@@ -91,9 +93,6 @@ module lane_holds_formal
   end
 
   always_comb begin
-    if (in_reset) begin
-      assume (!rst_n);
-    end
     if (checking && rst_n && !reset_seen && !req_valid) begin
       assert (req_policy == policy_before);
       assert (req_class == class_before);

@@ -123,16 +123,18 @@ module lane_policy_formal
     .scan_out          (scan_out)
   );
 
-  logic in_reset;
+  logic done;
   logic checking;
 
-  lane_reset_window #(
-    .EDGES (3)
-  ) u_window (
-    .clk      (clk),
-    .in_reset (in_reset),
-    .checking (checking)
+  reset_window #(
+    .EDGES (4)
+  ) u_reset_window (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .done  (done)
   );
+
+  assign checking = done;
 
   logic near_reset;
 
@@ -161,10 +163,6 @@ module lane_policy_formal
   end
 
   always_comb begin
-    if (in_reset) begin
-      assume (!rst_n);
-    end
-
     if (checking) begin
       for (int lane = 0; lane < 4; lane++) begin
         assert (!(valid[lane] && valid_before[lane]));

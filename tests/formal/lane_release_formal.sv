@@ -183,15 +183,19 @@ module lane_release_formal
 
   // reset: held from power-up, free after the window
   logic in_reset;
+  logic done;
   logic checking;
 
-  lane_reset_window #(
-    .EDGES (3)
-  ) u_window (
-    .clk      (clk),
-    .in_reset (in_reset),
-    .checking (checking)
+  reset_window #(
+    .EDGES (4)
+  ) u_reset_window (
+    .clk   (clk),
+    .rst_n (next_rst_n),
+    .done  (done)
   );
+
+  assign in_reset = !done;
+  assign checking = done;
 
   // The drivers' own reset reaches them up to two edges apart from the lane's, so a
   // held bus may change anywhere near a reset.
@@ -208,7 +212,6 @@ module lane_release_formal
   // macros hold the same word from the end of the window.
   always_comb begin
     if (in_reset) begin
-      assume (!next_rst_n);
       assume (`CANDIDATE_TEMPLATE.u_macro.word == `REFERENCE_TEMPLATE.u_macro.word);
     end
   end

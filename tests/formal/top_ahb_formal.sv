@@ -83,18 +83,28 @@ module top_ahb_formal (
     .core_read_uncorrectable (core_read_uncorrectable)
   );
 
-
-
   logic in_reset;
+  logic done;
   logic checking;
 
-  lane_reset_window #(
-    .EDGES (3)
-  ) u_window (
-    .clk      (hclk),
-    .in_reset (in_reset),
-    .checking (checking)
+  reset_window #(
+    .EDGES (4)
+  ) u_reset_window (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .done  (done)
   );
+
+  reset_window #(
+    .EDGES (4)
+  ) u_fabric_reset_window (
+    .clk   (hclk),
+    .rst_n (rst_n),
+    .done  ()
+  );
+
+  assign in_reset = !done;
+  assign checking = done;
   // Registers without a reset hold the same unknown value in both copies until the
   // reset window ends, so that a read of a staging word that no write has reached
   // agrees. Before the reset has acted, either copy may load them from its own
@@ -133,10 +143,6 @@ module top_ahb_formal (
   end
 
   always_comb begin
-    if (in_reset) begin
-      assume (!hresetn);
-      assume (!rst_n);
-    end
     if (data_phase) begin
       assume (ahb_hready == hreadyout[REFERENCE]);
     end

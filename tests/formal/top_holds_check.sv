@@ -29,16 +29,19 @@ module top_holds_check
   input logic [63:0]               tbl_data
 );
 
-  logic in_reset;
+  logic done;
   logic checking;
 
-  lane_reset_window #(
-    .EDGES (4)
-  ) u_window (
-    .clk      (clk),
-    .in_reset (in_reset),
-    .checking (checking)
+  // only the count is used here, since the harness holds the reset
+  reset_window #(
+    .EDGES (5)
+  ) u_reset_window (
+    .clk   (clk),
+    .rst_n (1'b0),
+    .done  (done)
   );
+
+  assign checking = done;
 
   // each lane's reset port and the policy's
   logic [3:0] lane_rst_n;

@@ -74,22 +74,22 @@ module top_holds_formal
     .scan_out      (scan_out)
   );
 
-  logic in_reset;
-  logic checking;
+  logic done;
 
-  lane_reset_window #(
-    .EDGES (4)
-  ) u_window (
-    .clk      (clk),
-    .in_reset (in_reset),
-    .checking (checking)
+  reset_window #(
+    .EDGES (5)
+  ) u_reset_window (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .done  (done)
   );
 
-  always_comb begin
-    if (in_reset) begin
-      assume (!rst_n);
-      assume (!hresetn);
-    end
-  end
+  reset_window #(
+    .EDGES (5)
+  ) u_fabric_reset_window (
+    .clk   (clk),
+    .rst_n (hresetn),
+    .done  ()
+  );
 
 endmodule

@@ -152,22 +152,30 @@ module top_release_formal
   defparam u_candidate.u_lane3.INDEX = 3;
 
   logic in_reset;
+  logic done;
   logic checking;
 
-  lane_reset_window #(
-    .EDGES (4)
-  ) u_window (
-    .clk      (clk),
-    .in_reset (in_reset),
-    .checking (checking)
+  reset_window #(
+    .EDGES (5)
+  ) u_reset_window (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .done  (done)
   );
+
+  reset_window #(
+    .EDGES (5)
+  ) u_fabric_reset_window (
+    .clk   (clk),
+    .rst_n (hresetn),
+    .done  ()
+  );
+
+  assign in_reset = !done;
+  assign checking = done;
 
   // inputs: read words agree where their valid is high
   always_comb begin
-    if (in_reset) begin
-      assume (!rst_n);
-      assume (!hresetn);
-    end
     if (policy_tbl_rvalid) begin
       assume (policy_tbl_rdata[CANDIDATE] == policy_tbl_rdata[REFERENCE]);
     end
