@@ -339,6 +339,61 @@ module lane_release_formal
     end
   end
 
+`ifdef LANE_LEMMAS
+  // Lemmas that the solver proves with the outputs: registers that the two lanes
+  // load at the same edges from equal values, and the held template copy of
+  // release 1.5, which holds the macro's word of its index until a write.
+  `define BOTH(path) (u_candidate.path == u_reference.path)
+
+  always_comb begin
+    if (checking) begin
+      assert (`CANDIDATE_TEMPLATE.u_macro.word == `REFERENCE_TEMPLATE.u_macro.word);
+      assert (`BOTH(descriptor_valid));
+      assert (`BOTH(u_slot_map.lookup_valid));
+      assert (`BOTH(u_slot_map.map_valid));
+      assert (`BOTH(u_slot_map.result_valid));
+      assert (`BOTH(u_table.state));
+      assert (`BOTH(u_table.command_valid));
+      assert (`BOTH(u_table.access_write));
+      assert (`BOTH(u_table.clearing));
+      assert (`BOTH(u_table.snapshot));
+      if (u_reference.u_table.state == 3'd1) begin
+        assert (`BOTH(u_table.address));
+      end
+      assert (`BOTH(u_table.word));
+      assert (`BOTH(u_table.staging));
+      assert (`BOTH(u_field_store.write_select));
+      assert (`BOTH(u_field_store.read_select));
+      assert (`BOTH(u_field_store.head_fields));
+      assert (`BOTH(u_counters.rewrites));
+      assert (`BOTH(u_counters.bad_lengths));
+      assert (`BOTH(u_counters.overflows));
+    end
+  end
+
+  for (genvar entry = 0; entry < STORE_DEPTH; entry++) begin : g_same_entry
+    always_comb begin
+      if (checking) begin
+        assert (`BOTH(u_field_store.g_entry[entry].stored));
+      end
+    end
+  end
+`endif
+
+`ifdef HELD_LEMMAS
+  logic [127:0] held_word;
+
+  assign held_word = u_candidate.u_table.held_template == watched_address ? `CANDIDATE_TEMPLATE.u_macro.word
+                     : unwatched_key ^ {16{u_candidate.u_table.held_template}};
+
+  always_comb begin
+    if (checking && u_candidate.u_table.held_valid && !u_candidate.template_valid) begin
+      assert ({u_candidate.u_crossbar.srh_tag, u_candidate.u_crossbar.srh_flags, u_candidate.u_crossbar.blocks[2],
+               u_candidate.u_crossbar.blocks[1], u_candidate.u_crossbar.blocks[0]} == held_word[119:0]);
+    end
+  end
+`endif
+
   // outputs
   always_comb begin
     if (checking) begin
