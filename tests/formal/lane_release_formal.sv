@@ -371,6 +371,51 @@ module lane_release_formal
     end
   end
 
+  // The packing pipeline: the response where its valid made it defined, the slot map
+  // and result in full, and the uSID slots and template words where the outcome
+  // carries a list.
+  always_comb begin
+    if (checking) begin
+      if (u_reference.u_slot_map.lookup_valid) begin
+        assert (`BOTH(u_slot_map.response_status));
+        assert (`BOTH(u_slot_map.response_length));
+        assert (`BOTH(u_slot_map.response_change));
+        assert (`BOTH(u_slot_map.lookup_template));
+      end
+      assert (`BOTH(u_slot_map.carrier1_start));
+      assert (`BOTH(u_slot_map.carrier2_start));
+      assert (`BOTH(u_slot_map.carrier1_keep));
+      assert (`BOTH(u_slot_map.map_policy_status));
+      assert (`BOTH(u_slot_map.map_bad_length));
+      assert (`BOTH(u_slot_map.map_has_carrier1));
+      assert (`BOTH(u_slot_map.map_has_carrier2));
+      assert (`BOTH(u_slot_map.map_carrier1_block));
+      assert (`BOTH(u_slot_map.map_opens_after));
+      assert (`BOTH(u_slot_map.map_change));
+      if (u_reference.u_slot_map.map_policy_status == 2'd0 && !u_reference.u_slot_map.map_bad_length) begin
+        assert (`BOTH(u_slot_map.map_list));
+      end
+      assert (`BOTH(u_slot_map.result_status));
+      assert (`BOTH(u_slot_map.result_carriers));
+      assert (`BOTH(u_slot_map.result_carrier1_block));
+      assert (`BOTH(u_slot_map.result_carrier2_block));
+      if (u_reference.u_slot_map.result_status == STATUS_OK) begin
+        assert (`BOTH(u_crossbar.slots[0]));
+        assert (`BOTH(u_crossbar.slots[1]));
+        assert (`BOTH(u_crossbar.slots[2]));
+        assert (`BOTH(u_crossbar.blocks[0]));
+        assert (`BOTH(u_crossbar.blocks[1]));
+        assert (`BOTH(u_crossbar.blocks[2]));
+        assert (`BOTH(u_crossbar.srh_flags));
+        assert (`BOTH(u_crossbar.srh_tag));
+      end
+      assert (`BOTH(u_crossbar.destination));
+      assert (`BOTH(u_crossbar.segments));
+      assert (`BOTH(u_header.header));
+      assert (`BOTH(u_output.rewrite_valid));
+    end
+  end
+
   for (genvar entry = 0; entry < STORE_DEPTH; entry++) begin : g_same_entry
     always_comb begin
       if (checking) begin
