@@ -412,6 +412,7 @@ module lane_release_formal
       assert (`BOTH(u_crossbar.destination));
       assert (`BOTH(u_crossbar.segments));
       assert (`BOTH(u_header.header));
+      assert (`BOTH(u_header.sequence_number));
       assert (`BOTH(u_output.rewrite_valid));
     end
   end
