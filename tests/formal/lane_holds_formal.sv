@@ -1,8 +1,8 @@
 // The lane's request bus holds between valids, from reset, with every input free
 //
 // The policy's proof against release 1.4 takes this of its request inputs. A change
-// is allowed near a reset: in a cycle whose rst_n is low or follows one of the two
-// cycles before with rst_n low.
+// is allowed only in a cycle that follows one of the two cycles before with rst_n
+// low, as that proof allows it.
 module lane_holds_formal
   import hes_pkg::*;
 (
@@ -93,7 +93,7 @@ module lane_holds_formal
   end
 
   always_comb begin
-    if (checking && rst_n && !reset_seen && !req_valid) begin
+    if (checking && !reset_seen && !req_valid) begin
       assert (req_policy == policy_before);
       assert (req_class == class_before);
     end
