@@ -76,7 +76,7 @@ driver. The descriptor's hold comes from ``top_holds``, and the responses'
 spacing and the uSIDs' hold from ``lane_policy``. It takes nothing of the
 table bus between valids, because lanes 0 and 1 see the controller's fields
 change when it addresses another target. The policy's proof against release
-1.4 (make proof-policy-release) takes the request's hold from ``lane_holds``
+1.4 (``make proof-policy-release``) takes the request's hold from ``lane_holds``
 and the table bus as free between valids.
 
 Each copy of the lane has its own template macro, exact at one watched
@@ -190,6 +190,15 @@ Each proof fails on a bad RTL (``tests/formal/lane_bad.toml``):
      - response capture only for status OK; table sequence only at a command;
        south station without STAGE; AHB read data only for a read on the bus
      - the gate's check
+
+Register pairing (``make equiv-release``) on the same RTL finds the lane
+different from release 1.4 at 559 points in each direction and the top at 551
+and 420, all of them points that differ by design, which the pairing's list
+of such points names. The lane's are its held captures, the template enable
+and the held template, which ``lane_release`` covers. The top's are the AHB
+port's waiting transfer and read data, the south stations' table fields and
+read words (and so lane 2's table inputs) and the table controller's read
+words, which ``top_release`` and ``top_ahb`` cover.
 
 The same binds run in the bench with ``make bench-gate-checks``: on the
 release 1.5 branches all six cases pass with 51 checks and none missed, and
