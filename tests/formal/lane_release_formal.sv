@@ -218,16 +218,13 @@ module lane_release_formal
 
   // inputs
   always_comb begin
-
     // descriptor: the whole word at a valid
     if (next_desc_valid) begin
       assume (next_desc_data[CANDIDATE] == next_desc_data[REFERENCE]);
     end
-`ifndef FREE_DESCRIPTOR
     if (!next_desc_valid && !near_reset) begin
       assume (next_desc_data[CANDIDATE] == desc_data[CANDIDATE]);
     end
-`endif
 
     // Responses to one lane are at least two cycles apart (policy mask).
     if (resp_valid) begin
@@ -253,14 +250,6 @@ module lane_release_formal
         assume (next_resp_list[CANDIDATE][group] == resp_list[CANDIDATE][group]);
       end
     end
-`ifdef HOLD_RESPONSE_FIELDS
-    if (!next_resp_valid && !near_reset) begin
-      assume (next_resp_status[CANDIDATE] == resp_status[CANDIDATE]);
-      assume (next_resp_length[CANDIDATE] == resp_length[CANDIDATE]);
-      assume (next_resp_change[CANDIDATE] == resp_change[CANDIDATE]);
-      assume (next_resp_template[CANDIDATE] == resp_template[CANDIDATE]);
-    end
-`endif
 
     // table bus: the operation, its entry where it has one, and the piece of a STAGE
     if (next_tbl_valid) begin
@@ -273,14 +262,6 @@ module lane_release_formal
         assume (next_tbl_data[CANDIDATE] == next_tbl_data[REFERENCE]);
       end
     end
-`ifdef HOLD_TABLE
-    if (!next_tbl_valid && !near_reset) begin
-      assume (next_tbl_op[CANDIDATE] == tbl_op[CANDIDATE]);
-      assume (next_tbl_index[CANDIDATE] == tbl_index[CANDIDATE]);
-      assume (next_tbl_piece[CANDIDATE] == tbl_piece[CANDIDATE]);
-      assume (next_tbl_data[CANDIDATE] == tbl_data[CANDIDATE]);
-    end
-`endif
   end
 
   // Reachable cases of the held template: a lookup of the watched template in the
