@@ -93,10 +93,10 @@ of the macro at its own clock pin.
 Answers
 -------
 
-Until the lane's and the top's release 1.5 RTL reaches main, the runs took it
-from the heads of their branches (lane15 c3a49fb, top15 9d4d50a), with the
-policy of policy15 as merged (a6935b1). Release 1.4 against itself ran on
-this branch.
+The runs took main's RTL (last changed at fbfd00e, with the lane's and the
+top's release 1.5 changes merged), through ``make proofs-lane-top`` on this
+branch's merge of main (c6abae5): every group gave its expected answers, 23
+of 23 runs. Release 1.4 against itself and the plain PDR ran before the merge.
 
 .. list-table::
    :header-rows: 1
@@ -106,39 +106,39 @@ this branch.
      - answer
      - time (s)
    * - ``lane_release``, k-induction with lemmas
-     - release 1.5 branches
+     - main
      - proved
-     - 184
+     - 192
    * - ``lane_release``, PDR without lemmas (``prove_plain``)
      - 64ee1e6 against itself
      - proved
      - 1,193
    * - ``lane_release``, PDR without lemmas (``prove_plain``)
-     - release 1.5 branches
+     - lane15 branch head, the same lane
      - no answer after 90 minutes, stopped
      -
    * - ``lane_release_cover``
-     - release 1.5 branches
+     - main
      - all three covers reached, steps 13 and 14
-     - 9
+     - 8
    * - ``top_release``
-     - release 1.5 branches
+     - main
      - proved
-     - 527
+     - 618
    * - ``top_ahb``
-     - release 1.5 branches
+     - main
      - proved
      - 14
    * - ``lane_holds``, ``top_holds``
-     - release 1.5 branches
+     - main
      - proved
      - 1 and 4
    * - ``lane_policy``
-     - release 1.5 branches
+     - main
      - proved
-     - 71
+     - 74
    * - ``lane_gates``, ``top_gates``
-     - release 1.5 branches
+     - main
      - proved
      - 1 and 1
 
@@ -160,16 +160,16 @@ Each proof fails on a bad RTL (``tests/formal/lane_bad.toml``):
      - fails at
    * - ``lane_release``
      - uSIDs past the length not masked
-     - ``rw_data``, in 12 s
+     - ``rw_data``, in 11 s
    * - ``lane_release``
      - an added held template copy that no write clears
-     - ``rw_data`` after a WRITE of the template between two lookups, in 88 s
+     - ``rw_data`` after a WRITE of the template between two lookups, in 90 s
    * - ``lane_release``
      - release 1.5's copy kept across a committed write
-     - ``rw_data``, in 250 s
+     - ``rw_data``, in 251 s
    * - ``lane_release``
      - release 1.5's copy matched at the edge where a write commits
-     - ``rw_data``, in 75 s
+     - ``rw_data``, in 69 s
    * - ``top_release``
      - a south station that drops STAGE pieces
      - lane 2's ``tbl_data``, step 13
@@ -192,7 +192,7 @@ Each proof fails on a bad RTL (``tests/formal/lane_bad.toml``):
      - the gate's check
 
 Register pairing (``make equiv-release``) on the same RTL finds the lane
-different from release 1.4 at 559 points in each direction and the top at 551
+different from release 1.4 at 559 points in each direction and the top at 552
 and 420, all of them points that differ by design, which the pairing's list
 of such points names. The lane's are its held captures, the template enable
 and the held template, which ``lane_release`` covers. The top's are the AHB
@@ -200,10 +200,9 @@ port's waiting transfer and read data, the south stations' table fields and
 read words (and so lane 2's table inputs) and the table controller's read
 words, which ``top_release`` and ``top_ahb`` cover.
 
-The same binds run in the bench with ``make bench-gate-checks``: on the
-release 1.5 branches all six cases pass with 51 checks and none missed, and
-``make bench-gate-checks-bad`` sees the south station without STAGE in 2
-checks.
+The same binds run in the bench with ``make bench-gate-checks``: on main's
+RTL all six cases pass with 51 checks and none missed, and ``make
+bench-gate-checks-bad`` sees the south station without STAGE in 2 checks.
 
 What is open or unchecked
 -------------------------
@@ -217,5 +216,6 @@ The AHB port's proof takes the registers without a reset as equal in both
 copies until its reset window ends. None of the proofs covers a 64-bit sum,
 so the k-induction runs on Yices.
 
-None of the answers above is yet on main's RTL, since the lane's and the top's
-release 1.5 changes had not been merged when they ran.
+The controller's table fields are proved to hold between the valids of any
+target, but no proof takes that now, since the lane's and the policy's proofs
+take the table bus as free between valids.
