@@ -287,6 +287,9 @@ TEST_STEPS := model-check bump-check grade-check pin-map-check check-lef-committ
   coverage-guayas_hes coverage-hes_lane coverage-hes_policy \
   equiv-release proof-gates bench-gates proof-policy-gates proof-policy-release
 
+# the lane's and the top's gate checks and held buses, proved in about three minutes
+TEST_STEPS += proof-gates-lane-top proof-holds-lane-top bench-gate-checks bench-gate-checks-bad
+
 test:
 	@passed=0; failed=0; \
 	for step in $(TEST_STEPS); do \
