@@ -10,6 +10,8 @@ include tools/pnr.mk
 -include tools/equiv_release.mk
 -include tools/mutant_proofs.mk
 -include tools/vt_share.mk
+include tests/formal/lane_top.mk
+-include tools/gate_checks.mk
 -include flow/ir_study.mk
 
 SIGNOFF ?= signoff
@@ -30,6 +32,8 @@ help:
 	@echo "make proof-policy-release  the policy against release 1.4's at its ports, and its response bus"
 	@echo "make proof-policy-gates    formal proof that the policy's new clock gates open where needed"
 	@echo "make mutants-LEVEL      sign-off mutants of one level"
+	@echo "make proofs-lane-top    the lane against release 1.4, the held buses and the new clock gates"
+	@echo "make bench-gate-checks  bench runs with the new clock gates checked against release 1.4's loads"
 	@echo "make mutant-proofs      the listed mutants against the unmutated RTL, from reset"
 	@echo "make mutant-proofs-top  the mutants marked for the top against the unmutated top, flat"
 	@echo "make mutant-proofs-formal  the same mutants and the undecided ones with SymbiYosys, by parts"
@@ -282,6 +286,9 @@ TEST_STEPS := model-check bump-check grade-check pin-map-check check-lef-committ
   ci-floorplan-hes_lane mutants-guayas_hes mutants-hes_lane mutants-hes_policy \
   coverage-guayas_hes coverage-hes_lane coverage-hes_policy \
   equiv-release proof-gates bench-gates proof-policy-gates proof-policy-release
+
+# the lane's and the top's gate checks and held buses, proved in about three minutes
+TEST_STEPS += proof-gates-lane-top proof-holds-lane-top bench-gate-checks bench-gate-checks-bad
 
 test:
 	@passed=0; failed=0; \
