@@ -9,7 +9,9 @@ fabric reset's release, rows A4 to A7 from the signed-off layout of commit
 7527174, rows B1 to B5 from the reports on release 1.0, rows C1 to C4 from the
 review of the 1.1 GHz grade, rows H1 to H4 from the review of release 1.1,
 rows P1 to P5 from the review of the power recovery, rows I1 to I6 from
-the review of release 1.2, and rows J1 to J5 from the review of release 1.3.
+the review of release 1.2, rows J1 to J5 from the review of release 1.3, rows
+K1 to K3 from the review of release 1.4, and rows L1 to L8 from the review of
+the plan for power recovery at the sustained rate.
 
 .. list-table::
    :header-rows: 1
@@ -570,5 +572,115 @@ the review of release 1.2, and rows J1 to J5 from the review of release 1.3.
        on all 26 chains.
      - ``make eco-flat-timing``, ``make eco-scan-flush``; run record
        "Metal-only ECO trial"
+   * - K1
+     - The proof of policy mutant 2 showed that, with ``clk`` stalled, a
+       command aborted by a short core reset lets a following refused op 7
+       reach the policy. Nothing told the integrator that the design relies
+       on the clock ratio.
+     - minor
+     - The interface (section Resets) and the integration notes (section
+       Clocks) require ``clk`` to rise at least twice in every ``hclk``
+       period while a table command is outstanding, and give the failing
+       sequence.
+     - "Guayas-HES interface"; "Guayas-HES integration notes"; ``make
+       mutant-proofs-formal`` (policy 2 with and without the clock
+       assumption)
+   * - K2
+     - Four formal harnesses repeated one reset-window counter, and the table
+       read harness repeated the top's wiring of the table controller and
+       the south stations, so an RTL change had to be made twice.
+     - minor
+     - One reset-window module serves the lane table, policy table and queue
+       harnesses, whose mutant tasks answer as before. The table read
+       harness still copies the top's wiring; it now ties the south
+       stations' new ``scan_en`` low as the top does.
+     - ``make mutant-proofs-formal``
+   * - K3
+     - The mutant draw changes with the RTL of release 1.5, and lane 21, 100
+       and 90 and policy 23 had no proof at the top, policy 105 none at all.
+     - minor
+     - The sign-off's mutant check and the mutant proofs are run again on the
+       release 1.5 RTL; each survivor is killed by a new case where the top
+       can reach it, or listed in ``signoff/pending`` with its answer.
+     - ``make mutants-LEVEL``, ``make mutant-cases``, ``make
+       mutant-proofs``; run record "Mutant proofs"
+   * - L1
+     - An ECC test header with two check bits flipped is uncorrectable, so no
+       list bank is read, yet response groups clocked by the length alone
+       would load the pair's stale outputs below the length. A bad length and
+       an invalid header with a nonzero length do the same.
+     - serious
+     - A response group is clocked only where its own bank was read: the
+       response is valid, its status is 0 with a length of 1 to
+       ``LIST_DEPTH``, and the group's index is below the length. The
+       interface makes every uSID of an error response free.
+     - ``make proof-policy-release`` (its control with groups clocked by the
+       length alone fails); the locked ``ecc`` case
+   * - L2
+     - Partition proofs that gave both releases one input did not compose to
+       the top's ports, since release 1.4's lanes see release 1.4's policy
+       and the new gates make release 1.5's buses hold.
+     - serious
+     - Each proof gives the two releases separate inputs, equal at every
+       valid on the bits that the interface defines, release 1.5's holding
+       between valids and release 1.4's free otherwise. The property taken
+       of each input is proved where it is driven: the policy's response
+       hold, the lanes' request hold and the top's stations.
+     - ``make proof-policy-release``, ``make proof-lane-release``, ``make
+       proof-top-release``, ``make proof-holds-lane-top``; run records "Power
+       recovery at the sustained rate" and "Proofs of the lane and the top
+       against release 1.4"
+   * - L3
+     - The plan's estimates were summed wrongly, and the named means cannot
+       reach the target.
+     - serious
+     - The release 1.4 power is split by unit before any RTL change, each
+       step is sized again from that table (8.1 to 8.6 mW against 15.4 mW
+       at 1.0 GHz) and the further means that it shows are named. The
+       measured result and the shortfall stand in the run record and the
+       README.
+     - ``make power-report`` (units beside release 1.4's); run record "Power
+       recovery at the sustained rate"
+   * - L4
+     - The cut was sized at 1.0 GHz, where it is a smaller share than at
+       1.1 GHz.
+     - minor
+     - The cut is sized at 1.1 GHz (16.95 of 65.08 mW), and every figure is
+       given at both grades.
+     - ``make power-report`` at both grades
+   * - L5
+     - Overflow is found in the lane's slot map, not at the list queue's head.
+     - minor
+     - An overflow header reads the banks that its length needs; only an
+       invalid, uncorrectable or bad-length header reads none.
+     - ``make proof-policy-release``
+   * - L6
+     - The gate checks were tied to the edge of use, which a correct design
+       fails (the lane's response capture loads at edge 11 and is used at
+       edge 12), and were to go into the locked bench.
+     - minor
+     - Each new gate is checked open at every edge where its register loads
+       a value that release 1.4 later uses, and where its macro is read or
+       written, through table commands, reset and scan, by proofs and by
+       assertions bound to the RTL outside the locked bench. Each check is
+       seen to fail on a bad copy.
+     - ``make proof-policy-gates``, ``make proof-gates-lane-top``, ``make
+       bench-gates``, ``make bench-gate-checks``
+   * - L7
+     - Dropping a template read could let a waiting table write win the
+       template SRAM a cycle early.
+     - minor
+     - The lane keeps its claim on the template SRAM in every cycle where
+       release 1.4 took it, and drops only the macro's enable.
+     - ``make proof-lane-release`` (with its hazard covers); the locked
+       ``updates`` case and the case ``template_reuse``
+   * - L8
+     - Moving the lanes' SRAM pins later spends hold margin on the macros'
+       inputs, and hold was missing from the closure list.
+     - minor
+     - Hold at FF at both grades is in the closure list, and hold buffers on
+       the macros' inputs are counted against the clock tree step.
+     - ``make hold-report-LEVEL``, ``make flat-timing``; sign-off of every
+       level at both grades
 
 The test names are those of the runs of the bench in tb/guayas_hes_tb.sv.

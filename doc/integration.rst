@@ -472,7 +472,9 @@ lane 0 first), 16 to 21 in the policy partition, 22 to 24 in the top's core
 logic and 25 in the fabric logic. Chain 25 is clocked by ``hclk`` and all
 others by ``clk``. To shift, hold ``rst_n`` and ``hresetn`` high, set
 ``scan_en`` high and run both clocks at 100 MHz. ``scan_en`` must be low in
-functional use. The scan flops have an inverted output, so a chain with an odd
+functional use. No level times ``scan_en``, since sign-off holds it constant
+in each mode, so the tester must change it only while both clocks are
+stopped. The scan flops have an inverted output, so a chain with an odd
 number of flops returns its data inverted. In the routed netlists of the
 release 1.5 record layouts (528a881) each lane's first chain holds 685 flops
 and its other three 686, the policy's six chains 737 each, the top's core
