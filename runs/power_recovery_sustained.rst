@@ -547,6 +547,74 @@ failing-paths repair and the trunk change on the release's RTL gave +23.8 ps
 of flat setup at 1.1 GHz and 88.0 ps of skew, against +36.4 ps and 86.0 ps
 without them. The step's repeater sizing and SLVT give-back stay open.
 
+Proofs of the change
+--------------------
+
+Register pairing against release 1.4 (``make equiv-release``, clock gates
+taken as enables, as in release 1.3) fails by design wherever a register or a
+partition port now holds an old value, or a macro is left unread. It passes
+only where every point that the checker reports is listed as different by
+design in ``tools/equiv_release_by_design.txt``, so a point outside the list
+fails it. Each such change is proved instead from reset at the partition's
+ports, with separate inputs for the two releases: equal at every valid on the
+bits that the interface defines, release 1.5's holding between valids and
+release 1.4's free otherwise. Release 1.4's RTL is taken from git at run time.
+Each proof was seen to fail on a bad copy of the RTL.
+
+.. list-table:: Proofs on the release 1.5 RTL (a6935b1 and later; no RTL change since)
+   :header-rows: 1
+
+   * - target
+     - claim
+     - answer
+     - bad copy that must fail
+   * - ``make proof-policy-release``
+     - the response's fields equal release 1.4's at every response valid,
+       and its uSIDs below the length for an outcome that carries a list;
+       both copies see the same read word where both read the same macro
+       at the same address
+     - proved, 287 s
+     - odd bank read only past nine uSIDs
+   * - the same, hold part
+     - the response bus holds between valids, a uSID changes only where its
+       bank was read, a lane's responses come two cycles apart
+     - proved, 110 s
+     - response groups clocked by the length alone (review L1)
+   * - ``make proof-lane-release``
+     - the lane's outputs equal release 1.4's lane's, with the held template
+       copy; each template macro exact at an address of the solver's choice
+     - proved by k-induction over six cycles with lemmas, 192 s; the three
+       held-template hazards reached
+     - a copy not cleared by a WRITE, two bad forms of the held copy
+   * - ``make proof-top-release``
+     - the top's own logic equals release 1.4's at its ports and at the
+       partition ports it drives; the AHB port on its own
+     - proved, 618 s and 14 s
+     - a south station that drops STAGE pieces; read data not loaded for a
+       read that waited out the fabric reset
+   * - ``make proof-holds-lane-top``
+     - the lane's request bus and the top's intake and south station buses
+       hold between valids, as the other proofs assume
+     - proved
+     - release 1.4 fails them
+   * - ``make proof-policy-gates``, ``make proof-gates-lane-top``
+     - every new gate is open at each edge where its register loads a value
+       that release 1.4 uses later, and where its macro is read or written,
+       through table commands, reset and scan
+     - proved (107 policy gates, the lane's and the top's)
+     - an odd bank enable and a grant gate shut in reset
+   * - ``make bench-gates``, ``make bench-gate-checks``
+     - the same checks bound into the RTL in the bench runs, outside the
+       locked bench
+     - every check met a required edge, none missed
+     - a bad odd-bank enable; a south station that drops STAGE pieces
+
+The lane's gate checks cannot cover the crossbar's template gate and the held
+template index, since release 1.4 has no load condition for them; the lane's
+proof covers them. Register pairing at the policy names nothing after its
+first difference by design, so a bad ``tbl_done`` passed its judge; the
+policy's ports rest on its proof.
+
 Registers clocked in every cycle
 --------------------------------
 
@@ -615,12 +683,18 @@ u_south_station3.lane_tbl_index      8  0.010  load
 What was not checked
 --------------------
 
-* The lengths of the workload's 14 valid policies were taken as spread evenly
-  over 1 to 16, and the overflow header as needing both banks. The generated
-  tables were not read for them.
-* The template reuse of step 5 is the expected quarter for four templates,
-  not counted from the descriptors.
-* The rule that gives flat logic a unit was checked only through the clock
-  gates, as above.
-* No savings were measured. Each figure above is an estimate from the table,
-  to be replaced by the measured change of each step at both grades.
+* The attribution's rule for flat logic was checked only through the clock
+  gates. The workload's list lengths were taken as spread evenly over 1 to
+  16 for the estimates; the measured list bank reads (6,547 of 9,600) stand
+  in their place.
+* The third attempt's saving at 1.1 GHz is the difference of the release
+  run and the second attempt's runs, not a run of its own.
+* The list pairs' macros drew 0.23 mW more in the second attempt with the
+  same reads; the cause was not traced.
+* Step 6 is done only for ``scan_en``. Sizing repeaters down, giving back
+  SLVT cells by slack and keeping the top's repair to the failing paths were
+  tried on release 1.4's RTL but not taken.
+* The flow's cut of ``scan_en`` has a written reason but no proof or bench
+  assertion.
+* Power and drop are estimates: the SRAMs have a typical-corner Liberty only,
+  and the activity comes from a simulation without cell delays.
