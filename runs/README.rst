@@ -566,3 +566,53 @@ reached; area is standard-cell area in um2 as the run reports it.
      - as in 1.4
      - as in 1.4
      - as in 1.4
+   * - attempts of release 1.5, power-only runs of the workload at both
+       grades ("Power recovery at the sustained rate"): block 79.79, 78.98
+       and 78.22 mW at 1.0 GHz
+     - 25c0073, a6935b1, 528a881
+     - all three levels
+     - routed
+     - met in the flow (the policy's second attempt missed only on the
+       flow's own ``scan_en`` paths, since cut)
+     - 0
+     - met
+     - 0
+     - not read
+     - as in the record runs
+   * - record runs of release 1.5: whole sign-off of each partition at both
+       grades with ``--record`` (SIGNOFF PASS each), the top's figures by a
+       run of every check but coverage, mutants, gate-level simulation, RTL
+       simulation, crossings and DRC
+     - 0d322f6 (partitions), e368dd3 (top)
+     - all six configurations
+     - signed off (partitions); figures recorded (top)
+     - lane +106.7/+70.3 ps, policy +99.6/+55.5 ps, top +112.7/+39.9 ps
+     - 0
+     - +15.1, +15.4 and +14.9 ps
+     - 0
+     - 0
+     - as in 1.4
+   * - proofs against release 1.4 ("Proofs of the lane and the top against
+       release 1.4", "Power recovery at the sustained rate")
+     - a6935b1 and later
+     - lane, policy, top's own logic
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release run of release 1.5 at both grades, clean clone beside the
+       locked limits (excerpts/release_1_5.txt)
+     - d64b927
+     - all six configurations
+     - SIGNOFF PASS with the release bars, every record check equal; power
+       report PASS with the block's misses listed; routed DEFs identical to
+       the record layouts
+     - as in the record runs
+     - 0
+     - as in the record runs
+     - 0
+     - 0
+     - as in the record runs
