@@ -14,6 +14,7 @@ import tomllib
 from pathlib import Path
 
 import power_units
+from power_units import level_of
 
 ROOT = Path(__file__).resolve().parents[1]
 LEVELS = ("hes_lane", "hes_policy", "guayas_hes")
@@ -80,10 +81,6 @@ the run). The timer takes its own activity only for the pins listed in
 power/unannotated.txt, so a gate output listed there did not get its activity from the
 simulation and fails the report. Each column gives the gate output's toggle rate in the
 simulation over its clock pin's, the share of clock edges that the gate passes."""
-
-
-def level_of(config):
-    return config.removesuffix("_g1100")
 
 
 def milliwatts(watts):
