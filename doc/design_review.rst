@@ -110,7 +110,7 @@ the plan for power recovery at the sustained rate.
        rewrites the word with fresh check bits, after which lookups use list
        address XOR 0x24 without an error.
      - serious
-     - Only whole-entry writes, which do not read first. A read that finds a
+     - Only whole-entry writes, which do not read first. A lookup that finds a
        double error reports and counts it.
      - test=ecc
    * - R10

@@ -342,8 +342,8 @@ station has its own reset synchronizer for its ready, next to its port, so the
 ready ports' timing does not rest on a reset net across the block. After
 ``rst_n`` rises the core leaves reset within four ``clk`` cycles, and
 ``descI_ready`` rises in the cycle after that. Descriptors in flight when the
-reset came are lost, and the next rewrite of each lane carries sequence number
-0. A core reset also sets STATUS.flag in the fabric domain, and software must
+reset came are lost, except a rewrite whose beat 0 has left, and the next
+rewrite after the reset carries sequence number 0. A core reset also sets STATUS.flag in the fabric domain, and software must
 clear it before the next command.
 
 The fabric domain leaves reset two ``hclk`` edges after ``hresetn`` rises. A
@@ -438,7 +438,8 @@ again if it had changed it.
 
 A policy is changed by writing its new list at an unused list address and then
 its header. Every lookup then sees the old policy or the new one whole. The old
-list address may be reused once that header write has ended (busy low). A
+list address and template index may be reused once that header write has ended
+(busy low). A
 policy is removed by writing its header as 0, an empty entry, before its list
 is reused. When tables are cleared, the header table goes first.
 

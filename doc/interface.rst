@@ -326,11 +326,12 @@ Status codes
 Where several apply, the first that applies in the order 2, 1, 3, 4 is given
 (uncorrectable first). A corrected single error gives status 0 and counts in
 the policy's corrected counter. Every rewrite counts in the lane's rewrites
-counter. Counters are 16 bits, saturate, and are cleared by a core reset. A
-rewrite counts in all of its counters at one edge, and a SNAPSHOT copies all
-the counters that it returns at one edge, so they always belong together (for
-example, rewrites less bad length less overflow stays constant while a lane
-sends only overflows).
+counter. Table-port READs count in no counter. Counters are 16 bits, saturate,
+and are cleared by a core reset. A rewrite counts in all of its lane's counters
+at one edge, and its lookup in all of the policy's at one edge. A SNAPSHOT
+copies all the counters that it returns at one edge, so they always belong
+together (for example, rewrites less bad length less overflow stays constant
+while a lane sends only overflows).
 
 Tables
 ------
@@ -477,7 +478,9 @@ compete at any bank of that stage in the next cycle.
 
 This bounds every wait: no request waits more than 127 cycles plus four grants
 at one bank, whatever the weights. Class weights and the age shift are set by
-the CONFIG command.
+the CONFIG command. While a CONFIG runs, each lane moves to the new settings
+once at each bank and pair, at an edge of its own between the CMD write and the
+end of the command.
 
 Registers
 ---------
@@ -554,11 +557,13 @@ STATUS:
    * - [2:1]
      - result
      - of the last command: 0 done, 1 aborted by reset, 2 uncorrectable,
-       3 refused
+       3 refused; 0 after ``hresetn``, and a command that runs on across
+       ``hresetn`` does not change it
    * - [3]
      - flag
      - sticky: the core domain has been in reset; cleared by writing 1 or by
-       ``hresetn``
+       ``hresetn``; reads 1 while bit 4 is 1, and a write of 1 then does not
+       clear it
    * - [4]
      - core reset
      - the core domain is in reset now
@@ -616,7 +621,7 @@ Commands:
        class 3, [14:12] table port weight, [17:16] age shift
    * -
      -
-     - a READ or SNAPSHOT sets the RDATA words that it does not fill to 0;
+     - a READ or SNAPSHOT sets the RDATA bits that it does not fill to 0;
        other commands leave RDATA as it was
 
 After a core reset, the CONFIG settings are: class weights 0, 2, 4, 6, table
@@ -630,8 +635,8 @@ meets a write to the same entry sees the whole old entry or the whole new one.
 Which one it sees is free. A policy is changed safely by writing its new list
 at an unused address and then its header word. The end of a header WRITE or
 CLEAR (busy falling) comes only after every lookup that read the old header
-has also read its list, so the old list address may then be reused. Clear
-headers before lists.
+has also read its list, so the old list address and template index may then
+be reused. Clear headers before lists.
 
 Partition ports
 ---------------
@@ -710,7 +715,8 @@ in that first cycle is taken.
 A rewrite is never cut. When the core reset takes effect between its two
 beats, beat 1 is still sent in the next cycle. The output stations see the
 reset one edge after ``rst_n`` falls, so a beat 0 may still start at that edge
-(and its beat 1 follows); no beat 0 starts after it.
+(and its beat 1 follows; it is an ordinary rewrite with its own sequence
+number); no beat 0 starts after it.
 
 While the core domain is in reset, and until software clears the flag, CMD
 writes get ERROR. If a command is running when the core reset is seen, it ends
@@ -742,10 +748,12 @@ transfer taken at that edge would, with the same response and effect (so a
 DATA write is either written with OKAY or refused with ERROR, by the rules
 below; busy reads 1 then, so it gets ERROR). No transfer in that window is
 answered OKAY without its effect. ``hresetn`` alone leaves the core working: lookups and rewrites go on. A command
-that the core has already taken runs to its end. After ``hresetn``, busy reads
-1 and CMD and DATA writes get ERROR until the core has finished any such
-command and the handshake is idle. DATA, CMD and RDATA have no reset and keep
-their contents.
+whose CMD write has completed runs to its end. A DATA or CMD write whose data
+phase ``hresetn`` cuts may be stored, and starts no command. After ``hresetn``,
+busy reads 1 and CMD and DATA writes get ERROR until the core has finished any
+such command and the handshake is idle. DATA, CMD and RDATA have no reset and
+keep their contents. After ``hresetn`` meets a READ or SNAPSHOT, RDATA holds the
+old or the new words.
 
 Both resets together reset both domains as each does alone. Tables keep their
 contents; they are unknown only after power-up, until written or cleared.
