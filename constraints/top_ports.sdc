@@ -47,9 +47,9 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[25]}]
 # only with an offered transfer. The bound of one core period below replaces the
 # recovery check, and removal has nothing to check. It bounds when a register that
 # takes a synchronizer's output sees the fall, at the first or second edge after it,
-# but not which of two such registers sees it first; the RTL allows for either (an
-# output station takes it in one register, and the partitions' copies fall one edge
-# after theirs). The input delays only give each port its domain's clock.
+# but not which of two such registers sees it first. The RTL allows for either: each
+# output station takes it in one register, and a lane clears its output two edges
+# after its partition copy. The input delays only give each port its domain's clock.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$fabric 0 [get_ports hresetn]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n hresetn}]

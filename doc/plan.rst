@@ -359,7 +359,13 @@ leave reset. The two synchronizers of a station release at most one edge apart,
 so the station's own one is always out of reset by then, and a descriptor is
 taken only in a cycle in which the lane also sees it. The
 output station finishes a beat pair that has started and starts none after
-that, so the deparser does not get half a rewrite (R8). On the fabric side the
+that, so the deparser does not get half a rewrite (R8). The synchronizer output
+falls at any time in a cycle, and registers in different places can take it one
+edge apart. Each output station therefore takes it in one register, which all
+its other registers follow. Its lane acts on the reset two edges after the
+partition copy does, so the lane still sends beat 1 of a pair that the station
+started, whichever of the two registers took the reset first. On the fabric
+side the
 synchronized core reset sets the sticky STATUS.flag, ends a running command
 with result 1 (aborted by reset) and drops the request. CMD writes and RDATA
 reads then get ERROR until software clears the flag, and a short core reset

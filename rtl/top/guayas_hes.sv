@@ -128,32 +128,16 @@ module guayas_hes
   // it once more. Each intake station gates its ready with a reset
   // synchronizer of its own, so the ports drop ready as soon as the reset
   // arrives without a reset net across the die.
-  // The synchronizer's output falls at any time in a cycle, and registers in
-  // different places may take that fall one edge apart. An output station
-  // must see the reset at least one edge before its lane, so that the lane
-  // still sends beat 1 of a rewrite whose beat 0 the station has passed.
-  // Each copy for the partitions therefore falls one edge after the register
-  // that takes the synchronizer's output, and rises with it, so that the
-  // partitions still leave reset at the same edge.
   // core_in_reset is the level that the fabric synchronizes for STATUS.
-  logic partition_taken_n;
-  logic partition_held_n;
-
   always_ff @(posedge clk) begin
     if (!core_sync_rst_n) begin
-      partition_taken_n <= 1'b0;
+      partition_rst_n <= 1'b0;
       core_in_reset <= 1'b1;
     end else begin
-      partition_taken_n <= 1'b1;
+      partition_rst_n <= 1'b1;
       core_in_reset <= 1'b0;
     end
   end
-
-  always_ff @(posedge clk) begin
-    partition_held_n <= partition_taken_n;
-  end
-
-  assign partition_rst_n = partition_taken_n || partition_held_n;
 
   // lane 0
   hes_intake u_intake0 (

@@ -20,10 +20,9 @@ module hes_output_station
 
   // We keep our own copy of the synchronized reset, one edge behind the
   // synchronizer, so that the reset net of the station stays in its channel.
-  // The synchronizer's output falls at any time in a cycle, so this register
-  // is the only one of the station that takes it; every other register of
-  // the station follows this copy, and so all of them act on the reset from
-  // the same edge.
+  // The synchronizer's output falls at any time in a cycle, so only this
+  // register takes it. The other registers follow the copy and all act on
+  // the reset from the same edge.
   always_ff @(posedge clk) begin
     if (!sync_rst_n) begin
       rst_n <= 1'b0;
@@ -32,10 +31,11 @@ module hes_output_station
     end
   end
 
-  // The lanes' reset falls at least one edge after this copy (see the top),
-  // so when beat 0 is on the port as the reset arrives, the lane still offers
-  // beat 1 and we pass it to finish the rewrite. Any other beat is dropped
-  // during reset.
+  // The lane registers its reset copy once more, so its output register
+  // clears one edge after this station's registers see the reset, even where
+  // that copy took the reset an edge before ours. When beat 0 is on the port
+  // as the reset arrives, the lane therefore still offers beat 1 and we pass
+  // it to finish the rewrite. Any other beat is dropped during reset.
   assign completing = rw_valid && !rw_last && lane_valid && lane_last;
 
   always_ff @(posedge clk) begin
@@ -48,11 +48,9 @@ module hes_output_station
     end
   end
 
-  // The data register takes the lane's beat out of reset, and in reset only
-  // the beat 1 that finishes a rewrite, which follows beat 0 in the next
-  // cycle; otherwise it loads zero. Whether the data passes is thus known
-  // from this station's registers alone, which keeps the late lane valid and
-  // last off the select of the wide data register.
+  // In reset the data register takes only the beat 1 that finishes a
+  // rewrite. Our own registers tell when that is, which keeps the late lane
+  // valid and last off the select of the wide data register.
   assign pass = rst_n || (rw_valid && !rw_last);
 
   // The lane's beat pair, checked only between resets because the state is

@@ -9,10 +9,8 @@
 // sequence one cycle later and the controller sees the lane's one cycle later,
 // and the controller waits for done in any case. The reset copy is registered
 // from the synchronizer output like the partition reset of the other partitions,
-// and the lane's copy falls one edge after it and rises with it, as theirs do, so
-// the lane leaves reset in the same cycle as before and enters it at least one edge
-// after its output station. The fields and the read word are clocked only with
-// their valid, and hold between valids.
+// so the lane leaves reset in the same cycle as before. The fields and the read word
+// are clocked only with their valid, and hold between valids.
 module hes_south_station (
   input  logic        clk,
   input  logic        sync_rst_n,
@@ -41,12 +39,10 @@ module hes_south_station (
 );
 
   logic rst_n;
-  logic held_rst_n;
   logic write_clk;
   logic read_clk;
 
-  // Local copy of the synchronized reset, the only register of the station that
-  // takes the synchronizer's output. The lane's copy falls one edge after it.
+  // local copy of the synchronized reset, which is also the lane's
   always_ff @(posedge clk) begin
     if (!sync_rst_n) begin
       rst_n <= 1'b0;
@@ -55,11 +51,7 @@ module hes_south_station (
     end
   end
 
-  always_ff @(posedge clk) begin
-    held_rst_n <= rst_n;
-  end
-
-  assign lane_rst_n = rst_n || held_rst_n;
+  assign lane_rst_n = rst_n;
 
   // handshake bits
   always_ff @(posedge clk) begin
