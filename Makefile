@@ -26,6 +26,7 @@ help:
 	@echo "make cases              regenerate tests/cases from the model"
 	@echo "make bench-LEVEL        sign-off lock, design and bench of one level"
 	@echo "make bench-stations     the reset runs with the white-box check of the intake stations"
+	@echo "make bench-reset-skew   the rewrite ports with one core reset register taking the fall an edge late"
 	@echo "make bench-gates        bench runs with the check that each SRAM's clock gate is open when enabled"
 	@echo "make proof-gates        formal proof of the same on each SRAM wrapper"
 	@echo "make equiv-release      each level's RTL against release 1.4's, equiv-release-LEVEL for one"
@@ -289,6 +290,9 @@ TEST_STEPS := model-check bump-check grade-check pin-map-check check-lef-committ
 
 # the lane's and the top's gate checks and held buses, proved in about three minutes
 TEST_STEPS += proof-gates-lane-top proof-holds-lane-top bench-gate-checks bench-gate-checks-bad
+
+# the rewrite ports under core reset skew, and the bad copies that the bench must fail
+TEST_STEPS += bench-reset-skew bench-reset-skew-bad
 
 test:
 	@passed=0; failed=0; \

@@ -103,7 +103,7 @@ the plan for power recovery at the sustained rate.
      - serious
      - The output station finishes a beat pair that has started and starts
        none once the reset is seen.
-     - test=reset_core
+     - test=reset_core, make bench-reset-skew
    * - R9
      - Header 37 has two list-address bits flipped and its lookups report
        uncorrectable. A partial write of its template index reads, merges and
