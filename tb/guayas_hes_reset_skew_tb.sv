@@ -13,11 +13,7 @@ module guayas_hes_reset_skew_tb;
   // the edge at which a register of its output station took the reset.
   //
   // A station that also takes the synchronizer's output into pass is built
-  // with GUAYAS_HES_TB_STATION_PASS, and a top whose partition register has
-  // another name than partition_taken_n with GUAYAS_HES_TB_PARTITION_REGISTER.
-`ifndef GUAYAS_HES_TB_PARTITION_REGISTER
-  `define GUAYAS_HES_TB_PARTITION_REGISTER partition_taken_n
-`endif
+  // with GUAYAS_HES_TB_STATION_PASS.
 
   localparam int LANES = 4;
   localparam int ENTRIES = 8;
@@ -284,7 +280,7 @@ module guayas_hes_reset_skew_tb;
       `GUAYAS_HES_TB_HOLD("u_output2.pass", dut.u_output2.pass, 1'b1)
       `GUAYAS_HES_TB_HOLD("u_output3.pass", dut.u_output3.pass, 1'b1)
 `endif
-      `GUAYAS_HES_TB_HOLD("partition", dut.`GUAYAS_HES_TB_PARTITION_REGISTER, 1'b1)
+      `GUAYAS_HES_TB_HOLD("partition", dut.partition_rst_n, 1'b1)
       `GUAYAS_HES_TB_HOLD("u_south_station2.rst_n", dut.u_south_station2.rst_n, 1'b1)
       `GUAYAS_HES_TB_HOLD("u_south_station3.rst_n", dut.u_south_station3.rst_n, 1'b1)
       `GUAYAS_HES_TB_HOLD("u_intake0.rst_n", dut.u_intake0.rst_n, 1'b1)
