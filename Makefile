@@ -29,7 +29,7 @@ help:
 	@echo "make bench-reset-skew   the rewrite ports with one core reset register taking the fall an edge late"
 	@echo "make bench-gates        bench runs with the check that each SRAM's clock gate is open when enabled"
 	@echo "make proof-gates        formal proof of the same on each SRAM wrapper"
-	@echo "make equiv-release      each level's RTL against release 1.4's, equiv-release-LEVEL for one"
+	@echo "make equiv-release      the partitions' RTL against release 1.4's and the top's against 1.5's"
 	@echo "make proof-policy-release  the policy against release 1.4's at its ports, and its response bus"
 	@echo "make proof-policy-gates    formal proof that the policy's new clock gates open where needed"
 	@echo "make mutants-LEVEL      sign-off mutants of one level"
