@@ -102,7 +102,8 @@ the plan for power recovery at the sustained rate.
        taken as the rest of the cut rewrite.
      - serious
      - The output station finishes a beat pair that has started and starts
-       none once the reset is seen.
+       none once the reset is seen. One register of the station takes the
+       synchronized reset, and its other registers follow that register.
      - test=reset_core, make bench-reset-skew
    * - R9
      - Header 37 has two list-address bits flipped and its lookups report
