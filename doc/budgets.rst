@@ -35,8 +35,8 @@ end, gets the whole 60% on its side, less the setup uncertainty where it
 captures ("Guayas-HES bus plan", Share of the top).
 
 Stages between two partitions only cross the 11.34 um policy channel, and on
-the release 1.5 record layouts the top's part of such a stage is at most
-69.6 ps ("Guayas-HES bus plan", Share of the top).
+the release 1.6 record layouts (0661e68) the top's part of such a stage is at
+most 75.5 ps ("Guayas-HES bus plan", Share of the top).
 The long routes all end at a register of the top, a station or the table
 controller. They are the descriptor and rewrite buses carried over the
 neighbouring lane on M6, with about 130 um of wire a bit on lane 0's rewrites,
@@ -101,9 +101,10 @@ The copies cover every placed context: ``u_lane0`` (north-west, R0),
 ``u_lane1`` (north-east, R0), ``u_lane2`` (south-west, mirrored about the x
 axis), ``u_lane3`` (south-east, mirrored) and ``u_policy``.
 
-The figures are from the release 1.5 record layouts (528a881), as ``make
-flat-timing`` reports them, in ``func``,
-with the latest arrivals at the slow corner and the earliest at the fast one.
+The figures are from the release 1.6 record layouts (0661e68), as ``make
+flat-timing`` reports them, in ``func``, with the latest arrivals at the slow
+corner and the earliest at the fast one. The lane and the policy in these
+layouts are those of release 1.5, byte for byte, and only the top is new.
 An arrival does not depend on the period, so the reports of the two grades
 (``build/pnr/flat_timing.txt`` and ``flat_timing_g1100.txt``) give the same
 arrivals against different limits. A value is the port with the worst arrival
@@ -114,14 +115,14 @@ Latest arrivals, slow corner:
 ========  =======  ==============================  ==============================
 copy      mean     latest input (<= 600, 545.4)    latest output (<= 400, 363.6)
 ========  =======  ==============================  ==============================
-u_lane0   404.6    ``tbl_data[23]`` 292.0          ``tbl_rdata[7]`` 261.4
-u_lane1   399.2    ``tbl_data[21]`` 294.5          ``tbl_rdata[7]`` 255.6
-u_lane2   400.7    ``resp_list[137]`` 258.7        ``tbl_rdata[7]`` 254.1
-u_lane3   394.4    ``resp_list[148]`` 280.5        ``tbl_rdata[7]`` 257.2
-u_policy  399.2    ``tbl_data[46]`` 286.4          ``req2_credit`` 257.7
+u_lane0   402.4    ``tbl_index[3]`` 283.7          ``tbl_rdata[7]`` 260.6
+u_lane1   395.5    ``desc_data[6]`` 294.2          ``tbl_rdata[7]`` 254.0
+u_lane2   391.0    ``resp_valid`` 268.5            ``tbl_rdata[7]`` 254.8
+u_lane3   385.2    ``resp_list[111]`` 288.8        ``tbl_rdata[7]`` 252.7
+u_policy  393.7    ``tbl_data[38]`` 281.6          ``req2_credit`` 256.7
 ========  =======  ==============================  ==============================
 
-Flat timing reports of the release 1.5 record layouts (528a881), ``make
+Flat timing reports of the release 1.6 record layouts (0661e68), ``make
 flat-timing``.
 
 Earliest arrivals, fast corner:
@@ -129,30 +130,30 @@ Earliest arrivals, fast corner:
 ========  =======  ========================  ========================
 copy      mean     earliest input (>= 5)     earliest output (>= 30)
 ========  =======  ========================  ========================
-u_lane0   235.6    ``desc_valid`` 39.0       ``scan_out[3]`` 37.1
-u_lane1   233.1    ``resp_list[9]`` 48.6     ``scan_out[3]`` 37.3
-u_lane2   239.3    ``desc_valid`` 35.1       ``scan_out[3]`` 37.0
-u_lane3   233.4    ``tbl_data[6]`` 41.9      ``scan_out[3]`` 37.4
-u_policy  241.0    ``req3_valid`` 42.2       ``resp3_list[167]`` 37.5
+u_lane0   232.6    ``resp_list[92]`` 41.7    ``scan_out[3]`` 37.4
+u_lane1   228.8    ``resp_list[9]`` 48.5     ``scan_out[3]`` 37.5
+u_lane2   234.0    ``desc_data[18]`` 41.4    ``scan_out[3]`` 37.3
+u_lane3   228.6    ``resp_list[167]`` 45.4   ``scan_out[3]`` 37.6
+u_policy  236.2    ``tbl_data[37]`` 46.4     ``resp3_length[0]`` 36.9
 ========  =======  ========================  ========================
 
-Flat timing reports of the release 1.5 record layouts (528a881), ``make
+Flat timing reports of the release 1.6 record layouts (0661e68), ``make
 flat-timing``.
 
 Every port of all five copies is within its budget at both grades. The latest
-input, ``tbl_data[21]`` of ``u_lane1`` at 294.5 ps, leaves 305.5 ps of the 600
-and 250.9 ps of the 545.4. The latest output, ``tbl_rdata[7]`` of ``u_lane0``
-at 261.4 ps, leaves 138.6 ps of the 400 and 102.2 ps of the 363.6. On the
-release 1.3 layout the latest were ``resp_list[124]`` of ``u_lane2`` at
-330.3 ps and ``req0_credit`` of ``u_policy`` at 308.0 ps. Lanes 2 and 3 take
-their table bus and reset from a station in their own lane row, so those
-inputs do not lead (on the layout of commit b36e26d, ``tbl_index[3]`` of
-``u_lane3`` arrived at 373.1 ps). At the fast corner the outputs hold for 37.0
-to 37.5 ps, just past the 30 ps that they owe, and the lanes' earliest output
-is now a scan output. The inputs change from 35.1 ps on, well after the 5 ps
-that a partition must allow for. The means of the five copies lie within
-10.2 ps of each other at the slow corner and 7.9 ps at the fast one, against
-the 50 and 25 ps of skew between partitions that the hold budget allows for.
+input, ``desc_data[6]`` of ``u_lane1`` at 294.2 ps, leaves 305.8 ps of the 600
+and 251.2 ps of the 545.4 (bus report). The latest output is ``tbl_rdata[7]``
+of ``u_lane0`` at 260.6 ps, against 400 and 363.6 ps. On the release 1.3
+layout the latest were ``resp_list[124]`` of ``u_lane2`` at 330.3 ps and
+``req0_credit`` of ``u_policy`` at 308.0 ps. Lanes 2 and 3 take their table
+bus and reset from a station in their own lane row, so those inputs do not
+lead (on the layout of commit b36e26d, ``tbl_index[3]`` of ``u_lane3`` arrived
+at 373.1 ps). At the fast corner the outputs hold for 36.9 to 37.6 ps, just
+past the 30 ps that they owe, and the lanes' earliest output is a scan output.
+The inputs change from 41.4 ps on, well after the 5 ps that a partition must
+allow for. The means of the five copies lie between 385.2 and 402.4 ps at the
+slow corner and between 228.6 and 236.2 ps at the fast one, against the 50 and
+25 ps of skew between partitions that the hold budget allows for.
 
 The scan inputs are read apart in ``func``. There ``scan_en`` is held low by
 case analysis, so every scan flop takes its functional data and a scan input
@@ -165,28 +166,29 @@ top's share outside the block shrinks with the period.
 ========  ========================  =======  ========================
 copy      latest, slow corner       1.1 GHz  earliest, fast corner
 ========  ========================  =======  ========================
-u_lane0   ``scan_in[1]`` 450.0      431.8    ``scan_in[2]`` 56.6
-u_lane1   ``scan_in[0]`` 396.1      377.9    ``scan_in[1]`` 38.1
-u_lane2   ``scan_in[2]`` 649.7      631.5    ``scan_in[1]`` 135.9
-u_lane3   ``scan_in[1]`` 543.3      525.1    ``scan_in[0]`` 113.4
-u_policy  ``scan_in[5]`` 619.6      601.4    ``scan_in[2]`` 107.3
+u_lane0   ``scan_in[2]`` 459.9      441.7    ``scan_in[3]`` 56.0
+u_lane1   ``scan_in[3]`` 399.7      381.5    ``scan_in[0]`` 34.6
+u_lane2   ``scan_in[3]`` 608.5      590.3    ``scan_in[0]`` 125.1
+u_lane3   ``scan_in[3]`` 555.6      537.4    ``scan_in[2]`` 101.2
+u_policy  ``scan_in[0]`` 619.6      601.4    ``scan_in[2]`` 106.2
 ========  ========================  =======  ========================
 
-Flat timing reports of the release 1.5 record layouts (528a881), ``make
+Flat timing reports of the release 1.6 record layouts (0661e68), ``make
 flat-timing``.
 
 The scan inputs come from the north edge, and some arrive later than a
-functional input could. At 1.0 GHz ``scan_in[2]`` of ``u_lane2`` does by
-49.7 ps and ``scan_in[5]`` of ``u_policy`` by 19.6 ps, and at 1.1 GHz they do
-by 86.1 and 56.0 ps. Their budget is read in ``shift``, where the chains run.
-There every port, the scan inputs included, is held to 60% and 40% of the 10 ns
-period and to the same hold limits, at both grades. The top's scan ports take
-2,000 ps of that period outside the block, so the scan inputs are the latest
-input of every copy, at most 2,449.7 ps after the mean (``scan_in[2]`` of
-``u_lane2``, slow corner). The earliest input in ``shift`` is ``desc_valid`` of
-``u_lane2`` at 35.1 ps, and the earliest scan input ``scan_in[1]`` of
-``u_lane1`` at 38.1 ps (fast corner). Every port is within its budget in
-``shift`` as well.
+functional input could. ``scan_in[3]`` of ``u_lane2`` arrives at 608.5 ps and
+``scan_in[0]`` of ``u_policy`` at 619.6 ps, past the 600 ps of an input at
+1.0 GHz, and at 1.1 GHz they arrive at 590.3 and 601.4 ps, past the 545.4 ps.
+Their budget is read in ``shift``, where the chains run. There every port, the
+scan inputs included, is held to 60% and 40% of the 10 ns period and to the
+same hold limits, at both grades. The top's scan ports take 2,000 ps of that
+period outside the block, so the scan inputs are the latest input of every
+copy, at most 2,419.6 ps after the mean (``scan_in[0]`` of ``u_policy``, slow
+corner). The earliest input in ``shift`` is a scan input too, ``scan_in[0]``
+of ``u_lane1`` at 34.6 ps, and the earliest functional input is
+``desc_data[18]`` of ``u_lane2`` at 41.4 ps (fast corner). Every port is
+within its budget in ``shift`` as well.
 
 Flat timing over both levels, in the same runs, meets setup and hold in both
 modes at both corners and both grades:
@@ -194,35 +196,38 @@ modes at both corners and both grades:
 ======  ======  ==================  ==================  =========
 mode    corner  setup 1.0 GHz (ps)  setup 1.1 GHz (ps)  hold (ps)
 ======  ======  ==================  ==================  =========
-func    slow    116.1               36.4                39.8
-func    fast    319.3               228.3               10.8
-shift   slow    180.8               89.8                39.8
-shift   fast    544.0               453.0               10.8
+func    slow    127.0               36.0                40.7
+func    fast    313.5               222.5               7.0
+shift   slow    225.6               134.6               40.7
+shift   fast    541.8               450.8               7.0
 ======  ======  ==================  ==================  =========
 
-Flat timing reports of the release 1.5 record layouts (528a881), ``make
+Flat timing reports of the release 1.6 record layouts (0661e68), ``make
 flat-timing``.
 
-At 1.0 GHz the worst setup path in ``func`` at the slow corner is a scan path
-across a partition boundary, from a register of header queue 2 in
-``u_policy`` to ``scan_out[18]``, with 116.1 ps (43.3 ps at 1.1 GHz). The
-chains are idle in ``func``, but their ports are timed there like the scan
-inputs above, and such a path loses only 72.8 ps at 1.1 GHz, because the top's
-share outside the block shrinks by 18.2 ps with the period. At 1.1 GHz the
-worst path runs from output station 2 to the ``rw2_data[243]`` port, with
-36.4 ps (127.4 ps at 1.0 GHz). It passes no partition port, but it crosses
-lane 3 on M6 under the fixed 450 ps output delay, so it loses the whole 91 ps
-of the shorter period. The path inside the policy that led on the release 1.3
-layout, from the waiting flag of list queue 0 to the address register of list
-pair 0 (102.6 and 11.6 ps), is no longer among the worst. The worst functional
-path across a partition boundary is lane 1's credit to its intake station,
-with 412.4 and 321.4 ps (bus report). In ``shift`` the two grades differ as
-well, because the reset inputs are bounded by one core period in both modes.
-The worst ``shift`` path runs from ``rst_n`` to the ready reset synchronizer
-of intake station 2. The worst hold path, 10.8 ps at the fast corner, runs
-from the ``desc1_valid`` input to the ready register of intake station 1.
-Across a partition boundary the worst hold is 45.9 ps at the fast corner, from
-the rewrite bus of ``u_lane1`` to its output station.
+At both grades the worst setup path in ``func`` at the slow corner runs from
+the ``desc1_valid`` input to the credit counter of intake station 1, with
+127.0 ps at 1.0 GHz and 36.0 ps at 1.1 GHz. It passes no partition port and
+starts under the fixed 400 ps input delay, so it loses the whole 91 ps of the
+shorter period. The path from output station 2 to the ``rw2_data[245]`` port
+follows within a fraction of a picosecond, with 127.3 and 36.3 ps. It crosses
+lane 3 on M6 under the fixed 450 ps output delay. At 1.1 GHz the next paths are
+the same credit path of intake station 2 (43.2 ps) and a path inside the
+policy, from the waiting flag of header queue 3 to the key register of header
+queue 1 (47.4 ps). Across a partition boundary the worst setup path is a scan
+path, from a register of lane 3's crossbar to ``scan_out[13]``, with 131.1 ps
+at 1.0 GHz and 58.3 ps at 1.1 GHz. The chains are idle in ``func``, but their
+ports are timed there like the scan inputs above, and such a path loses only
+72.8 ps at 1.1 GHz, because the top's share outside the block shrinks by
+18.2 ps with the period. The worst functional path across a partition boundary
+is lane 1's credit to its intake station, with 400.2 and 309.2 ps (bus
+report). In ``shift`` the two grades differ as well, because the reset inputs
+are bounded by one core period in both modes. The worst ``shift`` path runs
+from ``rst_n`` to the ready reset synchronizer of intake station 2. The worst
+hold path, 7.0 ps at the fast corner, runs from the ``desc3_data[57]`` input
+to the descriptor register of intake station 3. Across a partition boundary
+the worst hold is 38.6 ps at the fast corner, from the credit of ``u_lane0``
+to its intake station.
 
 These figures are estimates, because the SRAMs have a typical-corner view
 only, with the 10% derate that the partitions' constraints give them.
