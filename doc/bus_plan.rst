@@ -24,8 +24,10 @@ channels).
 How the figures were made
 -------------------------
 
-All figures below come from the release 1.5 record layouts (528a881), in
+All figures below come from the release 1.6 record layouts (0661e68), in
 which every level is closed at the 909 ps core period of the 1.1 GHz grade.
+Their lane and policy are the release 1.5 layouts, byte for byte, and the top
+is laid out anew with the same floorplan, outline and pin map.
 ``make bus-report`` reads the flat design (each level's routed netlist and
 extracted parasitics) in ``func``, once at each grade's period, and writes
 ``build/pnr/bus_report.txt`` (1,000 ps) and ``build/pnr/bus_report_g1100.txt``
@@ -69,8 +71,8 @@ Descriptor
 
 Intake station to lane: ``desc_valid``, ``desc_data[63:0]``, and the credit
 ``desc_credit`` back. Lanes 0 and 2 take theirs straight from the west column.
-Lane 1's bus crosses lane 0 on M6, as planned, with about 2,900 um of M6, and
-is the slowest copy. Its credit has the lowest setup slack of any functional
+Lane 1's bus crosses lane 0 on M6, as planned, with 2,960 um of M6, and is
+the slowest copy. Its credit has the lowest setup slack of any functional
 stage across a partition boundary. Lane 3's intake station stands in the south
 middle column at lane 3's west edge, so the stage from the station to lane 3
 passes over no partition. Lane 3's descriptors cross lane 2 on M6 before the
@@ -78,16 +80,16 @@ station, between the ``desc3_*`` pins and the station's registers, and that
 part is timed against the top's input delay rather than as a bus stage. The
 tightest stage of every copy is the credit back to the intake station.
 
-=======  =====  =========  ================================================  =======  =========  =========  =====  ==========  ==========
-copy     width  station    top wire (um)                                     over     setup 1.0  setup 1.1  hold   margin 1.0  margin 1.1
-=======  =====  =========  ================================================  =======  =========  =========  =====  ==========  ==========
-u_lane0  66     u_intake0  M2 179, M3 372, M4 305, M5 181, M6 55, M7 10      none     520.5      429.5      56.6   308.5       253.9
-u_lane1  66     u_intake1  M2 739, M3 299, M4 1763, M5 313, M6 2896, M7 346  u_lane0  412.4      321.4      110.6  200.2       145.6
-u_lane2  66     u_intake2  M2 217, M3 300, M4 433, M5 118, M6 17, M7 20      none     522.8      431.8      61.7   311.3       256.7
-u_lane3  66     u_intake3  M2 330, M3 185, M4 489, M5 14, M6 43, M7 7        none     535.4      444.4      51.9   323.6       269.0
-=======  =====  =========  ================================================  =======  =========  =========  =====  ==========  ==========
+=======  =====  =========  ================================================  =======  =========  =========  ====  ==========  ==========
+copy     width  station    top wire (um)                                     over     setup 1.0  setup 1.1  hold  margin 1.0  margin 1.1
+=======  =====  =========  ================================================  =======  =========  =========  ====  ==========  ==========
+u_lane0  66     u_intake0  M2 137, M3 395, M4 385, M5 159, M6 38, M7 5       none     544.8      453.8      38.6  363.7       309.1
+u_lane1  66     u_intake1  M2 834, M3 315, M4 1622, M5 236, M6 2960, M7 301  u_lane0  400.2      309.2      86.8  190.2       135.6
+u_lane2  66     u_intake2  M2 245, M3 258, M4 400, M5 67, M6 35, M7 31       none     534.7      443.7      47.8  324.0       269.4
+u_lane3  66     u_intake3  M2 318, M3 192, M4 504, M5 20, M6 118, M7 10      none     526.2      435.2      60.9  342.4       287.8
+=======  =====  =========  ================================================  =======  =========  =========  ====  ==========  ==========
 
-Bus reports of the release 1.5 record layouts (528a881), ``make bus-report``,
+Bus reports of the release 1.6 record layouts (0661e68), ``make bus-report``,
 at both grades.
 
 Request
@@ -97,16 +99,16 @@ Lane to policy: ``req_valid``, ``req_policy[9:0]``, ``req_class[1:0]``, and
 ``req_credit`` back from the policy. Straight across the policy channel, on
 M5 and M3.
 
-=======  =====  =======  =====================================  ====  =========  =========  ====  ==========  ==========
-copy     width  station  top wire (um)                          over  setup 1.0  setup 1.1  hold  margin 1.0  margin 1.1
-=======  =====  =======  =====================================  ====  =========  =========  ====  ==========  ==========
-u_lane0  14     none     M2 4, M3 49, M4 15, M5 99, M6 0, M7 9  none  495.4      404.4      77.1  132.3       114.1
-u_lane1  14     none     M2 4, M3 63, M4 21, M5 95              none  494.5      403.5      83.6  135.1       116.9
-u_lane2  14     none     M2 2, M3 46, M4 15, M5 113, M6 1       none  480.2      389.2      88.7  140.4       122.2
-u_lane3  14     none     M2 3, M3 86, M4 15, M5 72              none  501.9      410.9      73.5  146.1       127.9
-=======  =====  =======  =====================================  ====  =========  =========  ====  ==========  ==========
+=======  =====  =======  ======================================  ====  =========  =========  ====  ==========  ==========
+copy     width  station  top wire (um)                           over  setup 1.0  setup 1.1  hold  margin 1.0  margin 1.1
+=======  =====  =======  ======================================  ====  =========  =========  ====  ==========  ==========
+u_lane0  14     none     M2 3, M3 47, M4 13, M5 102, M6 1, M7 8  none  495.0      404.0      79.8  128.5       110.3
+u_lane1  14     none     M2 2, M3 77, M4 24, M5 71, M6 0, M7 10  none  504.6      413.6      85.7  134.7       116.5
+u_lane2  14     none     M2 5, M3 66, M4 14, M5 91               none  483.8      392.8      88.8  139.1       120.9
+u_lane3  14     none     M2 5, M3 77, M4 10, M5 80               none  483.0      392.0      72.1  144.7       126.5
+=======  =====  =======  ======================================  ====  =========  =========  ====  ==========  ==========
 
-Bus reports of the release 1.5 record layouts (528a881), ``make bus-report``,
+Bus reports of the release 1.6 record layouts (0661e68), ``make bus-report``,
 at both grades.
 
 List response
@@ -114,23 +116,24 @@ List response
 
 Policy to lane: ``resp_valid``, ``resp_status[1:0]``, ``resp_length[4:0]``,
 ``resp_change[14:0]``, ``resp_template[7:0]`` and ``resp_list[255:0]``, 287
-bits for ``LIST_DEPTH`` = 16. About 9 to 11 um of M5 a bit, straight across
-the channel. The copy to lane 1 uses only M5 and M7. The copy to lane 3 also
-carries 1,737 um of wire on M2 to M4, against 135 um in the copy to lane 2,
-and has the tightest stage of any bus at both grades (see Share of the top).
-In the release 1.3 layout both south copies passed over their own lane, and
-now neither does.
+bits for ``LIST_DEPTH`` = 16. The bus runs straight across the channel on M5,
+with 2,299 to 3,196 um of M5 in each copy. The copy to lane 3 also carries 772,
+635 and 1,225 um of wire on M2, M3 and M4 and 919 um on M6, where the other
+copies carry at most 129 um on any of these layers. The copy to lane 1 has the
+tightest stage of any bus at both grades, and the copy to lane 3 comes next
+(see Share of the top). In the release 1.3 layout both south copies passed over
+their own lane, and now neither does.
 
-=======  =====  =======  ===============================================  ====  =========  =========  ====  ==========  ==========
-copy     width  station  top wire (um)                                    over  setup 1.0  setup 1.1  hold  margin 1.0  margin 1.1
-=======  =====  =======  ===============================================  ====  =========  =========  ====  ==========  ==========
-u_lane0  287    none     M2 0, M3 1, M4 26, M5 3253, M6 0, M7 11          none  493.0      402.0      92.8  166.8       148.6
-u_lane1  287    none     M5 3200, M6 0, M7 65                             none  486.7      395.7      90.9  200.0       181.8
-u_lane2  287    none     M2 6, M3 28, M4 101, M5 3216, M6 1, M7 20        none  475.0      384.0      73.0  140.6       122.4
-u_lane3  287    none     M2 516, M3 429, M4 792, M5 2643, M6 585, M7 217  none  489.9      398.9      69.7  130.4       112.2
-=======  =====  =======  ===============================================  ====  =========  =========  ====  ==========  ==========
+=======  =====  =======  ================================================  ====  =========  =========  ====  ==========  ==========
+copy     width  station  top wire (um)                                     over  setup 1.0  setup 1.1  hold  margin 1.0  margin 1.1
+=======  =====  =======  ================================================  ====  =========  =========  ====  ==========  ==========
+u_lane0  287    none     M2 22, M3 65, M4 80, M5 3131, M6 7, M7 68         none  452.2      361.2      91.2  143.0       124.8
+u_lane1  287    none     M2 22, M3 113, M4 129, M5 3083, M6 37, M7 67      none  488.7      397.7      90.8  124.5       106.3
+u_lane2  287    none     M2 1, M3 41, M4 108, M5 3196, M6 13, M7 27        none  453.8      362.8      74.0  132.5       114.3
+u_lane3  287    none     M2 772, M3 635, M4 1225, M5 2299, M6 919, M7 376  none  463.3      372.3      72.7  125.3       107.1
+=======  =====  =======  ================================================  ====  =========  =========  ====  ==========  ==========
 
-Bus reports of the release 1.5 record layouts (528a881), ``make bus-report``,
+Bus reports of the release 1.6 record layouts (0661e68), ``make bus-report``,
 at both grades.
 
 Rewrite
@@ -138,7 +141,7 @@ Rewrite
 
 Lane to output station: ``rw_valid``, ``rw_last`` and ``rw_data[255:0]``.
 Lane 0 sends its rewrites over lane 1 on M6 to the east column, as planned,
-with about 15,400 um of M6. Lane 2's output station stands in the south middle
+with 15,195 um of M6. Lane 2's output station stands in the south middle
 column at lane 2's east edge, so this stage passes over no partition. Its
 rewrites cross lane 3 on M6 after the station, on their way to the ``rw2_*``
 pins, under the top's output delay. Lanes 1 and 3 reach the east column
@@ -147,13 +150,13 @@ straight. Lane 0's copy has the lowest setup slack of the four.
 =======  =====  =========  =====================================================  =======  =========  =========  ====  ==========  ==========
 copy     width  station    top wire (um)                                          over     setup 1.0  setup 1.1  hold  margin 1.0  margin 1.1
 =======  =====  =========  =====================================================  =======  =========  =========  ====  ==========  ==========
-u_lane0  258    u_output0  M2 2561, M3 3959, M4 5959, M5 4281, M6 15375, M7 1193  u_lane1  429.5      338.5      76.1  251.2       196.6
-u_lane1  258    u_output1  M2 1970, M3 1628, M4 3318, M5 796, M6 127, M7 51       none     602.5      511.5      45.9  400.6       346.0
-u_lane2  258    u_output2  M2 1410, M3 2529, M4 2368, M5 2038, M6 167, M7 511     none     551.1      460.1      47.9  364.5       309.9
-u_lane3  258    u_output3  M2 2379, M3 898, M4 2800, M5 196, M6 52                none     612.7      521.7      47.7  413.0       358.4
+u_lane0  258    u_output0  M2 2804, M3 3541, M4 5931, M5 3862, M6 15195, M7 1318  u_lane1  427.6      336.6      65.6  247.0       192.4
+u_lane1  258    u_output1  M2 2304, M3 1692, M4 3051, M5 726, M6 120, M7 81       none     572.7      481.7      48.5  381.0       326.4
+u_lane2  258    u_output2  M2 1447, M3 2882, M4 2303, M5 2416, M6 160, M7 512     none     564.6      473.6      48.8  379.9       325.3
+u_lane3  258    u_output3  M2 2743, M3 973, M4 2545, M5 146, M6 22                none     572.8      481.8      49.9  382.8       328.2
 =======  =====  =========  =====================================================  =======  =========  =========  ====  ==========  ==========
 
-Bus reports of the release 1.5 record layouts (528a881), ``make bus-report``,
+Bus reports of the release 1.6 record layouts (0661e68), ``make bus-report``,
 at both grades.
 
 Table write
@@ -176,14 +179,14 @@ top's own paths. The bus takes no part in the 21-cycle latency.
 ========  =====  ==================  =================================================  =======  =========  =========  ====  ==========  ==========
 copy      width  station             top wire (um)                                      over     setup 1.0  setup 1.1  hold  margin 1.0  margin 1.1
 ========  =====  ==================  =================================================  =======  =========  =========  ====  ==========  ==========
-u_lane0   77     u_table_controller  M2 1273, M3 670, M4 1835, M5 493, M6 1943, M7 290  u_lane0  502.0      411.0      94.6  308.0       253.4
-u_lane1   77     u_table_controller  M2 595, M3 577, M4 1311, M5 439, M6 1453, M7 253   none     488.7      397.7      90.8  305.5       250.9
-u_lane2   77     u_south_station2    M2 407, M3 417, M4 548, M5 214, M6 703, M7 224     u_lane2  549.8      458.8      76.8  357.0       302.4
-u_lane3   77     u_south_station3    M2 691, M3 285, M4 739, M5 119, M6 444, M7 73      u_lane3  558.7      467.7      75.2  375.2       320.6
-u_policy  81     u_table_controller  M2 601, M3 665, M4 1276, M5 648, M6 1449, M7 346   none     468.9      377.9      90.4  313.6       259.0
+u_lane0   77     u_table_controller  M2 1310, M3 752, M4 1467, M5 653, M6 2098, M7 426  none     501.8      410.8      90.4  316.3       261.7
+u_lane1   77     u_table_controller  M2 653, M3 572, M4 1103, M5 524, M6 1347, M7 318   u_lane1  515.4      424.4      88.6  311.5       256.9
+u_lane2   77     u_south_station2    M2 471, M3 495, M4 555, M5 300, M6 636, M7 193     u_lane2  552.6      461.6      79.1  363.5       308.9
+u_lane3   77     u_south_station3    M2 632, M3 365, M4 560, M5 152, M6 631, M7 75      u_lane3  549.0      458.0      88.2  342.8       288.2
+u_policy  81     u_table_controller  M2 576, M3 703, M4 854, M5 635, M6 1280, M7 560    none     485.4      394.4      87.4  318.4       263.8
 ========  =====  ==================  =================================================  =======  =========  =========  ====  ==========  ==========
 
-Bus reports of the release 1.5 record layouts (528a881), ``make bus-report``,
+Bus reports of the release 1.6 record layouts (0661e68), ``make bus-report``,
 at both grades.
 
 Table read
@@ -200,22 +203,22 @@ the controller take a read word through a clock gate whose enable is the
 enable pin. On the layout of
 release 1.1, without the station, lane 2's copy ran around the policy band to
 the controller and the top's part of its stage was 438.9 ps, against a share
-of 515.4 ps at 1.1 GHz. From lane 2 to its station it is now 220.6 ps, of
-which 74.8 ps is the setup of the station's clock gate enable. As on
+of 515.4 ps at 1.1 GHz. From lane 2 to its station it is now 214.6 ps, of
+which 76.8 ps is the setup of the station's clock gate enable. As on
 the write bus, the stage from a south station to the controller is left to
 flat timing and sign-off.
 
 ========  =====  ==================  ==============================================  =======  =========  =========  ====  ==========  ==========
 copy      width  station             top wire (um)                                   over     setup 1.0  setup 1.1  hold  margin 1.0  margin 1.1
 ========  =====  ==================  ==============================================  =======  =========  =========  ====  ==========  ==========
-u_lane0   34     u_table_controller  M2 653, M3 122, M4 309, M5 146, M6 830, M7 271  u_lane0  500.1      409.1      51.5  287.1       232.5
-u_lane1   34     u_table_controller  M2 103, M3 35, M4 81, M5 40, M6 266, M7 170     none     628.6      537.6      46.2  424.1       369.5
-u_lane2   34     u_south_station2    M2 109, M3 65, M4 143, M5 152, M6 345, M7 316   none     555.4      464.4      50.6  349.4       294.8
-u_lane3   34     u_south_station3    M2 249, M3 111, M4 282, M5 156, M6 319, M7 80   none     567.6      476.6      49.7  361.9       307.3
-u_policy  35     u_table_controller  M2 19, M3 129, M4 69, M5 289, M6 60, M7 309     none     583.0      492.0      56.0  393.6       339.0
+u_lane0   34     u_table_controller  M2 624, M3 128, M4 342, M5 133, M6 776, M7 191  u_lane0  517.4      426.4      54.4  304.8       250.2
+u_lane1   34     u_table_controller  M2 149, M3 62, M4 118, M5 62, M6 213, M7 140    u_lane1  601.1      510.1      50.1  386.2       331.6
+u_lane2   34     u_south_station2    M2 158, M3 210, M4 249, M5 258, M6 178, M7 211  u_lane2  564.8      473.8      47.3  355.4       300.8
+u_lane3   34     u_south_station3    M2 352, M3 125, M4 332, M5 99, M6 78, M7 6      none     585.2      494.2      48.0  374.7       320.1
+u_policy  35     u_table_controller  M2 30, M3 172, M4 111, M5 371, M6 19, M7 68     none     565.0      474.0      48.6  371.0       316.4
 ========  =====  ==================  ==============================================  =======  =========  =========  ====  ==========  ==========
 
-Bus reports of the release 1.5 record layouts (528a881), ``make bus-report``,
+Bus reports of the release 1.6 record layouts (0661e68), ``make bus-report``,
 at both grades.
 
 Scan
@@ -226,26 +229,25 @@ the north-edge pins (4 chains a lane, 6 in the policy), so the stage runs from
 a port to a partition register or from a partition register to a port. Such a
 stage has no share of the top, since the top's port constraints bound it. In
 ``func`` the chains are idle, but these paths are still timed. The worst runs
-from a register of header queue 2 in ``u_policy`` to ``scan_out[18]``, with
-116.1 ps at 1.0 GHz and 43.3 ps at 1.1 GHz. At 1.0 GHz it is also the worst
-setup path of the flat design ("Guayas-HES port budgets", Evidence in every
-placed context).
-The scan inputs have no budget in ``func``, since ``scan_en`` is held low
-there, and they are held to the partitions' budget in ``shift`` ("Guayas-HES
-port budgets", Evidence in every placed context). In ``shift`` the period is
-10 ns at both grades, and the same path keeps 7,316.1 ps at the slow corner.
+from a register of lane 3's crossbar to ``scan_out[13]``, with 131.1 ps at
+1.0 GHz and 58.3 ps at 1.1 GHz, and it is the worst setup path of the flat
+design across a partition boundary ("Guayas-HES port budgets", Evidence in
+every placed context). The scan inputs have no budget in ``func``, since
+``scan_en`` is held low there, and they are held to the partitions' budget in
+``shift`` (same section). In ``shift`` the period is 10 ns at both grades, and
+the same path keeps 7,331.1 ps at the slow corner.
 
 ========  =====  ==============================================  ==========================  =========  =========  =====
 copy      width  top wire (um)                                   over                        setup 1.0  setup 1.1  hold
 ========  =====  ==============================================  ==========================  =========  =========  =====
-u_lane0   9      M2 335, M3 173, M4 96, M5 273, M6 85, M7 360    none                        301.7      228.9      90.0
-u_lane1   9      M2 40, M3 241, M4 66, M5 174, M6 208, M7 352    u_lane1                     328.7      255.9      59.1
-u_lane2   9      M2 198, M3 503, M4 222, M5 598, M6 507, M7 947  u_lane0                     131.7      58.9       168.6
-u_lane3   9      M2 98, M3 266, M4 168, M5 543, M6 365, M7 1199  u_lane1, u_policy           189.6      116.8      137.9
-u_policy  13     M2 40, M3 388, M4 215, M5 663, M6 562, M7 1939  u_lane0, u_lane2, u_policy  116.1      43.3       136.3
+u_lane0   9      M2 302, M3 246, M4 131, M5 317, M6 63, M7 232   u_lane0                     216.6      143.8      101.9
+u_lane1   9      M2 24, M3 158, M4 80, M5 87, M6 202, M7 527     u_lane1                     283.5      210.7      54.7
+u_lane2   9      M2 152, M3 708, M4 295, M5 654, M6 475, M7 674  u_lane0                     145.9      73.1       156.4
+u_lane3   9      M2 78, M3 261, M4 171, M5 528, M6 469, M7 1218  u_lane1, u_policy           131.1      58.3       128.3
+u_policy  13     M2 33, M3 388, M4 188, M5 680, M6 593, M7 1979  u_lane0, u_lane2, u_policy  142.2      69.4       136.3
 ========  =====  ==============================================  ==========================  =========  =========  =====
 
-Bus reports of the release 1.5 record layouts (528a881), ``make bus-report``,
+Bus reports of the release 1.6 record layouts (0661e68), ``make bus-report``,
 at both grades.
 
 Reset
@@ -258,17 +260,17 @@ synchronizer output, so they leave reset in the same cycle as the others. The
 first top routed at 909 ps fed lane 3 from ``partition_rst_n`` too and missed
 its input budget by 5.6 ps on that net. No reset wire passes over a partition.
 
-========  =====  ====================  =======================================  ====  =========  =========  =====  ==========  ==========
-copy      width  from                  top wire (um)                            over  setup 1.0  setup 1.1  hold   margin 1.0  margin 1.1
-========  =====  ====================  =======================================  ====  =========  =========  =====  ==========  ==========
-u_lane0   1      ``partition_rst_n``   M2 31, M3 16, M4 26, M5 12, M6 28, M7 1  none  536.6      445.6      124.6  364.1       309.5
-u_lane1   1      ``partition_rst_n``   M2 31, M3 16, M4 16, M5 10, M6 8, M7 1   none  588.9      497.9      107.7  409.1       354.5
-u_lane2   1      ``u_south_station2``  M2 4, M3 38, M4 6, M5 0, M6 18, M7 1     none  564.9      473.9      112.8  385.0       330.4
-u_lane3   1      ``u_south_station3``  M2 19, M3 23, M4 0, M5 0, M6 30, M7 1    none  537.4      446.4      121.6  356.4       301.8
-u_policy  1      ``partition_rst_n``   M2 31, M3 16, M4 16, M5 11, M6 8, M7 1   none  543.9      452.9      114.6  358.3       303.7
-========  =====  ====================  =======================================  ====  =========  =========  =====  ==========  ==========
+========  =====  ====================  =====================================  ====  =========  =========  =====  ==========  ==========
+copy      width  from                  top wire (um)                          over  setup 1.0  setup 1.1  hold   margin 1.0  margin 1.1
+========  =====  ====================  =====================================  ====  =========  =========  =====  ==========  ==========
+u_lane0   1      ``partition_rst_n``   M2 34, M3 18, M4 8, M5 1, M6 8         none  565.5      474.5      116.4  394.7       340.1
+u_lane1   1      ``partition_rst_n``   M2 6, M3 16, M4 15, M5 7, M6 28, M7 6  none  554.9      463.9      126.8  376.6       322.0
+u_lane2   1      ``u_south_station2``  M2 3, M3 16, M4 6, M5 7, M6 20, M7 6   none  572.9      481.9      114.9  393.7       339.1
+u_lane3   1      ``u_south_station3``  M2 10, M3 8, M4 1, M5 3, M6 35, M7 4   none  568.9      477.9      117.6  387.8       333.2
+u_policy  1      ``partition_rst_n``   M2 6, M3 16, M4 15, M5 7, M6 28, M7 6  none  561.4      470.4      114.8  360.6       306.0
+========  =====  ====================  =====================================  ====  =========  =========  =====  ==========  ==========
 
-Bus reports of the release 1.5 record layouts (528a881), ``make bus-report``,
+Bus reports of the release 1.6 record layouts (0661e68), ``make bus-report``,
 at both grades.
 
 Share of the top
@@ -307,63 +309,64 @@ which have a top register at both ends.
 
 For example, lane 1 returns its credit over lane 0 to its intake station
 ``u_intake1`` in the west column. From the driver of ``desc_credit`` the top's
-repeaters and wire take 338.6 ps to ``u_intake1.credits[2]``, whose setup time
-is 24.6 ps and whose clock arrives 6.5 ps after lane 1's mean. The top's part
-is therefore 369.8 ps (the report sums unrounded figures). It leaves 200.2 ps
-of the 570 ps share at 1.0 GHz and 145.6 ps of the 515.4 ps share at 1.1 GHz,
-which the stage keeps even if lane 1 uses its whole output budget. The parts
-do not depend on the period, only the shares do.
+repeaters and wire take 370.8 ps to ``u_intake1.credits[2]``, whose setup time
+is 25.0 ps and whose clock arrives 16.1 ps after lane 1's mean, which gives
+that time back. The top's part is therefore 379.8 ps (the report sums unrounded
+figures). It leaves 190.2 ps of the 570 ps share at 1.0 GHz and 135.6 ps of the
+515.4 ps share at 1.1 GHz, which the stage keeps even if lane 1 uses its whole
+output budget. The parts do not depend on the period, only the shares do.
 
 The target fails after both grades if a stage is over its share or a port or
-path can't be read. On the release 1.5 record layouts every stage is within
+path can't be read. On the release 1.6 record layouts every stage is within
 its share at both grades. The worst stage of each bus, in ps:
 
 ===========  =====================================  =====  ==============  ==============
 bus          stage                                  part   margin 1.0 GHz  margin 1.1 GHz
 ===========  =====================================  =====  ==============  ==============
-descriptor   ``u_lane1`` to ``u_intake1`` (credit)  369.8  200.2           145.6
-request      ``u_lane0`` to ``u_policy``            67.7   132.3           114.1
-response     ``u_policy`` to ``u_lane3``            69.6   130.4           112.2
-rewrite      ``u_lane0`` to ``u_output0``           318.8  251.2           196.6
-table write  table controller to ``u_lane1``        294.5  305.5           250.9
-table read   ``u_lane0`` to table controller        282.9  287.1           232.5
-reset        ``u_south_station3`` to ``u_lane3``    243.6  356.4           301.8
+descriptor   ``u_lane1`` to ``u_intake1`` (credit)  379.8  190.2           135.6
+request      ``u_lane0`` to ``u_policy``            71.5   128.5           110.3
+response     ``u_policy`` to ``u_lane1``            75.5   124.5           106.3
+rewrite      ``u_lane0`` to ``u_output0``           323.0  247.0           192.4
+table write  table controller to ``u_lane1``        288.5  311.5           256.9
+table read   ``u_lane0`` to table controller        265.2  304.8           250.2
+reset        ``partition_rst_n`` to ``u_policy``    239.4  360.6           306.0
 ===========  =====================================  =====  ==============  ==============
 
-Bus reports of the release 1.5 record layouts (528a881), ``make bus-report``,
+Bus reports of the release 1.6 record layouts (0661e68), ``make bus-report``,
 at both grades.
 
-The tightest stage at both grades is the policy's list response to lane 3,
-with 130.4 ps at 1.0 GHz and 112.2 ps at 1.1 GHz. It only crosses the policy
-channel, but its share is the 20% of a stage between two partitions. That
-share falls by only 18.2 ps at 1.1 GHz, while the share of a stage into a top
-register falls by 54.6 ps. Lane 0's request comes close behind at both grades
-(132.3 and 114.1 ps), and lane 1's credit back to ``u_intake1`` is next at
-1.1 GHz (145.6 ps). Every table read stage is now worst at the enable of the
-clock gate that takes the read word, whose setup (74 to 86 ps) is larger than
-a flop's, so the parts of these stages grew by up to 85 ps over the release
-1.3 layout. On that layout (commit 5a3dbd8) the tightest stage was the
-response to lane 2, with 130.9 and 112.7 ps. On the layout of release 1.2
-(commit 9c59f8e) the tightest were lane 1's request at 1.0 GHz (144.4 ps) and
-lane 0's rewrites at 1.1 GHz (105.2 ps). On the layout of release 1.1 the
-tightest was lane 3's table read, with 48.7 ps at 1.1 GHz, and the south
-stations took the table copies of lanes 2 and 3 off the list. The report was
-seen to fail on that layout: timed at 800 ps, where the share of an output
-stage falls to 450 ps, it failed on lane 3's table read by 16.7 ps while that
-path still had 52.8 ps of flat slack.
+The tightest stage at both grades is the policy's list response to lane 1, with
+124.5 ps at 1.0 GHz and 106.3 ps at 1.1 GHz. It only crosses the policy
+channel, but its share is the 20% of a stage between two partitions. That share
+falls by only 18.2 ps at 1.1 GHz, while the share of a stage into a top
+register falls by 54.6 ps. The response to lane 3 comes close behind at both
+grades (125.3 and 107.1 ps), then lane 0's request (128.5 and 110.3 ps).
+Lane 1's credit back to ``u_intake1`` is the tightest stage into a top register
+(190.2 and 135.6 ps). Every table read stage is worst at the enable of the
+clock gate that takes the read word, whose setup (66.8 to 76.8 ps) is larger
+than a flop's. On the release 1.5 record layouts (528a881) the tightest stage
+was the response to lane 3, with 130.4 and 112.2 ps, and on the release 1.3
+layout (commit 5a3dbd8) the response to lane 2, with 130.9 and 112.7 ps. On the
+layout of release 1.2 (commit 9c59f8e) the tightest were lane 1's request at
+1.0 GHz (144.4 ps) and lane 0's rewrites at 1.1 GHz (105.2 ps). On the layout
+of release 1.1 the tightest was lane 3's table read, with 48.7 ps at 1.1 GHz,
+and the south stations took the table copies of lanes 2 and 3 off the list. The
+report was seen to fail on that layout: timed at 800 ps, where the share of an
+output stage falls to 450 ps, it failed on lane 3's table read by 16.7 ps while
+that path still had 52.8 ps of flat slack.
 
 Open points
 -----------
 
 The figures rest on the platform's typical-only SRAM views with a 10% derate,
 so they are estimates. The clock skew over both levels, which every stage above
-sees, reads 86.0 ps against 100 ps on the same layouts, with 454.1 ps of
-insertion against 590 ps at the latest sink, a register of intake station 1
-(``make clock-report-flat``, slow corner, ``func``, derated). The earliest sink
-is a register of the policy's response to lane 2, at 357.4 ps. The SRAM clock
-pins no longer set the skew, as lane 0's template SRAM did on the release 1.3
-layout (93.1 ps). The worst clock-tree slew over both levels reads 65.1 ps
-against 80 ps, at a buffer of the policy's own tree, and the top's tree reads
-at most 57.8 ps (``make clock-report-guayas_hes``). The stages between the
-table controller and the south stations have no figure of their own here, and
-flat timing holds them only as part of the top's paths.
+sees, reads 89.0 ps against 100 ps on the same layouts, with 448.9 ps of
+insertion against 590 ps at the latest sink, a register of the table controller
+that takes lane 0's read word (``make clock-report-flat``, slow corner,
+``func``, derated). The earliest sink is a register of lane 3's field store, at
+349.8 ps. The SRAM clock pins no longer set the skew, as lane 0's template SRAM
+did on the release 1.3 layout (93.1 ps). The worst clock-tree slew over both
+levels reads 65.1 ps against 80 ps, at a buffer of the policy's own tree, and
+the top's tree reads at most 54.3 ps (``make clock-report-guayas_hes``). The
+stages between the table controller and the south stations have no figure of
+their own here, and flat timing holds them only as part of the top's paths.
