@@ -174,11 +174,11 @@ the edge at which the block takes it, and hold is checked at FF. Inputs are
 taken as driven by a BUFx4_ASAP7_75t_R and outputs as loaded with 10 fF. The
 budgets are the same at both grades and stand in the SDC views of each grade
 (see Speed grades), with each port delay referred to a register near the mean
-clock arrival. ``make flat-timing`` on the release 1.5 record layouts
-(528a881) meets them on every port at both grades. Over both levels the block
-keeps +116.1 ps of setup at SS at 1.0 GHz, +36.4 ps at 1.1 GHz, and +10.8 ps
-of hold at FF, the last at the ``desc1_valid`` input ("Guayas-HES port
-budgets").
+clock arrival. ``make flat-timing`` on the release 1.6 record layouts
+(0661e68) meets them on every port at both grades. Over both levels the block
+keeps +127.0 ps of setup at SS at 1.0 GHz and +36.0 ps at 1.1 GHz, both at the
+``desc1_valid`` input, and +7.0 ps of hold at FF, at the ``desc3_data[57]``
+input ("Guayas-HES port budgets").
 
 Clocks
 ------
@@ -224,58 +224,58 @@ its 450 ps. The AHB master is balanced to the ``hclk`` figures in the same way.
      - skew
    * - ``clk``
      - slow (SS)
-     - 357.4
-     - 435.0
-     - 454.1
-     - 86.0
+     - 349.8
+     - 437.7
+     - 448.9
+     - 89.0
    * - ``clk``
      - typical (TT)
-     - 264.9
-     - 323.6
-     - 338.1
-     - 65.3
+     - 259.0
+     - 325.9
+     - 333.6
+     - 67.4
    * - ``clk``
      - fast (FF)
-     - 211.9
-     - 261.1
-     - 273.1
-     - 55.2
+     - 207.8
+     - 263.4
+     - 269.9
+     - 56.3
    * - ``hclk``
      - slow (SS)
-     - 142.4
-     - 173.8
-     - 179.0
-     - 29.4
+     - 150.3
+     - 181.2
+     - 186.9
+     - 29.1
    * - ``hclk``
      - typical (TT)
-     - 100.9
-     - 124.5
-     - 129.4
-     - 23.3
+     - 108.3
+     - 130.6
+     - 135.3
+     - 22.0
    * - ``hclk``
      - fast (FF)
-     - 78.3
-     - 97.6
-     - 102.3
-     - 20.2
+     - 85.7
+     - 103.1
+     - 107.1
+     - 17.7
 
-Flat clock report (``make clock-report-flat``) of the release 1.5 record
-layouts (528a881).
+Flat clock report (``make clock-report-flat``) of the release 1.6 record
+layouts (0661e68).
 
 The report times both levels as one design, and its figures do not depend on
-the grade. ``clk`` reaches 17,772 flop and SRAM clock pins and ``hclk`` 612.
+the grade. ``clk`` reaches 17,768 flop and SRAM clock pins and ``hclk`` 612.
 The 160 spare flops inside the partitions and the top's 78 have their clock
 pins tied low and are not counted. The descriptor and rewrite ports are served
 by registers in the top's stations and the table port by the top's fabric
 registers, so the mean is that of the top's own registers, taken over late
-arrivals. The means of the partition copies lie from 10.5 ps earlier to
-0.6 ps later at SS. Skew is the latest late arrival less the earliest early
-one, with the shared path's pessimism removed. The earliest ``clk`` pin is a
-register's, in the policy's response to lane 2 at SS and in a lane's field
-store at TT and FF. The SRAM clock pins, behind their gates, now arrive among
-the registers and no longer set the skew. The Liberty
-views carry the same tree inside every arc, so a chip timed with them needs no
-latency of its own for the block.
+arrivals. At SS the means of the partition copies lie between 414.7 ps
+(``u_lane3``) and 433.1 ps (``u_lane0``), all earlier than the top's 437.7 ps.
+Skew is the latest late arrival less the earliest early one, with the shared
+path's pessimism removed. The earliest ``clk`` pin at every corner is a
+register's in lane 3's field store, and the latest at SS a register of the
+table controller. The SRAM clock pins, behind their gates, arrive among the
+registers and do not set the skew. The Liberty views carry the same tree inside
+every arc, so a chip timed with them needs no latency of its own for the block.
 
 Both clocks must run whenever either reset is low, because the flops reset on
 clock edges and the minimum lengths below count edges of both clocks.
@@ -477,12 +477,13 @@ functional use. No level times ``scan_en``, since sign-off holds it constant
 in each mode, so the tester must change it only while both clocks are
 stopped. The scan flops have an inverted output, so a chain with an odd
 number of flops returns its data inverted. In the routed netlists of the
-release 1.5 record layouts (528a881) each lane's first chain holds 685 flops
-and its other three 686, the policy's six chains 737 each, the top's core
-chains 784 each, and the fabric chain 610, as ``make route-LEVEL`` stitched
-them. ``make scan-flush-routed-guayas_hes`` shifts a pattern through all 26
-chains of these netlists in 848 cycles. Only the shift is timed, and
-there is no capture mode at speed.
+release 1.6 record layouts (0661e68) the top's core chains hold 782, 783 and
+783 flops and the fabric chain 610, as ``make route-guayas_hes`` stitched
+them. The partitions are those of release 1.5, in which each lane's first
+chain holds 685 flops and its other three 686, and the policy's six chains 737
+each. On the release 1.5 netlists ``make scan-flush-routed-guayas_hes``
+shifted a pattern through all 26 chains in 848 cycles. Only the shift is
+timed, and there is no capture mode at speed.
 
 Power
 -----
@@ -802,20 +803,21 @@ different from the manifest.
        extraction, as at sign-off. A partition's file serves every copy
        (``read_spef -path``)
 
-The views under ``handoff/`` are those of the release 1.5 record layouts
-(528a881), committed at 0d322f6 for the partitions and at 7c8fad9 for the top
-and the manifest, with the constraints of both grades. ``make handoff-update``
-renews them after a change to the layout. ``make handoff`` was last seen to
-find all 16 files of the manifest built and equal in the release 1.3 record
-run (5a3dbd8), and has not yet been run against the 1.5 manifest. The
-partitions' LEF views have their straps as their only supply pins, 9 a rail on
-M5 in the lane and 12 a rail on M6 in the policy. Each strap pin also has a
-short box every 10 um along it, 9 on a lane strap and 16 on a policy strap. The
-boxes add no metal. An analysis of the top that reads these views then takes
-each partition's current along its straps, as its cells draw it, and not at the
-middle of each strap. The top's LEF view is that of release 1.1, as Outline and
-pins says, with no such boxes. The three committed views pass the LEF check
-(``make check-lef-committed``).
+The views under ``handoff/`` are those of the release 1.6 record layouts
+(0661e68), with the constraints of both grades. The partitions' views are
+unchanged since release 1.5 (committed at 0d322f6), and the top's are renewed
+(its Liberty and SDC files and the manifest, committed at ac55975). ``make
+handoff-update`` renews them after a change to the layout. ``make handoff`` was
+last seen to find all 16 files of the manifest built and equal in the
+release 1.3 record run (5a3dbd8), and has not been seen to pass against a later
+manifest. The partitions' LEF views have their straps as their only supply
+pins, 9 a rail on M5 in the lane and 12 a rail on M6 in the policy. Each strap
+pin also has a short box every 10 um along it, 9 on a lane strap and 16 on a
+policy strap. The boxes add no metal. An analysis of the top that reads these
+views then takes each partition's current along its straps, as its cells draw
+it, and not at the middle of each strap. The top's LEF view is that of
+release 1.1, as Outline and pins says, with no such boxes. The three committed
+views pass the LEF check (``make check-lef-committed``).
 
 The SRAMs' views are the kit's and are not repeated here. A flat timing run of
 the block, as in ``make flat-timing``, reads the netlists of all three levels
