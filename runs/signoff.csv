@@ -7,19 +7,19 @@ guayas_hes,bench_traffic_first_take_ns,8741.5
 guayas_hes,bench_traffic_last_beat_ns,11156.5
 guayas_hes,bench_traffic_start_ns,8741.5
 guayas_hes,bench_traffic_window_cycles,2415
-guayas_hes,cell_area_um2,2240.36
+guayas_hes,cell_area_um2,2263.68
 guayas_hes,core_area_um2,58743.7
 guayas_hes,die_area_um2,58882.8
 guayas_hes,excepted_endpoints,2216
 guayas_hes,exceptions,8
-guayas_hes,hold_slack_ns,0.014919
+guayas_hes,hold_slack_ns,0.014968
 guayas_hes,max_delays_ns,1
 guayas_hes,period_ns,1
-guayas_hes,power_mw,78.2179
-guayas_hes,setup_slack_ns,0.112675
-guayas_hes,synth_cells,7497
-guayas_hes,timed_endpoints,17906
-guayas_hes,wire_length_um,284525
+guayas_hes,power_mw,78.0761
+guayas_hes,setup_slack_ns,0.120758
+guayas_hes,synth_cells,7490
+guayas_hes,timed_endpoints,17890
+guayas_hes,wire_length_um,282035
 guayas_hes.eco_trial,bench_headers_per_kcycle,2000
 guayas_hes.eco_trial,bench_latency_max_cycles,17
 guayas_hes.eco_trial,bench_traffic_descriptors,4800
@@ -49,19 +49,19 @@ guayas_hes_g1100,bench_traffic_first_take_ns,8741.5
 guayas_hes_g1100,bench_traffic_last_beat_ns,11156.5
 guayas_hes_g1100,bench_traffic_start_ns,8741.5
 guayas_hes_g1100,bench_traffic_window_cycles,2415
-guayas_hes_g1100,cell_area_um2,2240.36
+guayas_hes_g1100,cell_area_um2,2263.68
 guayas_hes_g1100,core_area_um2,58743.7
 guayas_hes_g1100,die_area_um2,58882.8
 guayas_hes_g1100,excepted_endpoints,2216
 guayas_hes_g1100,exceptions,8
-guayas_hes_g1100,hold_slack_ns,0.014919
+guayas_hes_g1100,hold_slack_ns,0.014968
 guayas_hes_g1100,max_delays_ns,0.909
 guayas_hes_g1100,period_ns,0.909
-guayas_hes_g1100,power_mw,85.7733
-guayas_hes_g1100,setup_slack_ns,0.039875
-guayas_hes_g1100,synth_cells,7497
-guayas_hes_g1100,timed_endpoints,17906
-guayas_hes_g1100,wire_length_um,284525
+guayas_hes_g1100,power_mw,85.6158
+guayas_hes_g1100,setup_slack_ns,0.029757
+guayas_hes_g1100,synth_cells,7490
+guayas_hes_g1100,timed_endpoints,17890
+guayas_hes_g1100,wire_length_um,282035
 guayas_hes_g1100.eco_trial,bench_headers_per_kcycle,2000
 guayas_hes_g1100.eco_trial,bench_latency_max_cycles,17
 guayas_hes_g1100.eco_trial,bench_traffic_descriptors,4800
