@@ -45,8 +45,10 @@ their own sampling register, so that each lane would enter reset at least an
 edge after its station. That was taken back: the lane registers its copy once
 more and its output register clears one edge later again, so a lane still
 offers beat 1 when its station needs it even where its partition copy took
-the fall an edge before the station's copy. The bench shows the cut beat 1
-only with two edges of skew, which the reset bound does not allow.
+the fall an edge before the station's copy. A scratch copy of the bench that
+held the station's copy for two edges, run once and not committed, cut beat 1
+on this RTL at every lane and not on the first version. The reset bound allows
+one edge of skew, and the committed bench holds one edge only.
 
 Every register that takes a synchronizer output
 -----------------------------------------------
