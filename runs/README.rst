@@ -616,3 +616,39 @@ reached; area is standard-cell area in um2 as the run reports it.
      - 0
      - 0
      - as in the record runs
+   * - reset skew bench, one core reset register held an edge late at a time
+       ("Core reset sampling at the output stations")
+     - 7a2ed02 (fails), 68affcb and later (passes)
+     - top
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+   * - record runs of release 1.6: the new top at both grades, every check but
+       coverage, mutants, gate-level simulation, RTL simulation, crossings and
+       DRC, beside whole sign-offs of the partitions at both grades
+     - a63d743
+     - top at both grades
+     - figures recorded; partitions signed off, byte-identical to 1.5's
+     - top +120.8/+29.8 ps
+     - 0
+     - +15.0 ps
+     - 0
+     - 0
+     - 2,263.7 (+1.0%)
+   * - release run of release 1.6 at both grades, clean clone beside the
+       locked limits (excerpts/release_1_6.txt)
+     - a63d743
+     - all six configurations
+     - SIGNOFF PASS with the release bars, every record check equal; power
+       report PASS with the block's misses listed; routed DEFs identical to
+       the record layouts
+     - as in the record runs
+     - 0
+     - as in the record runs
+     - 0
+     - 0
+     - as in the record runs
