@@ -807,10 +807,9 @@ The views under ``handoff/`` are those of the release 1.6 record layouts
 (0661e68), with the constraints of both grades. The partitions' views are
 unchanged since release 1.5 (committed at 0d322f6), and the top's are renewed
 (its Liberty and SDC files and the manifest, committed at ac55975). ``make
-handoff-update`` renews them after a change to the layout. ``make handoff`` was
-last seen to find all 16 files of the manifest built and equal in the
-release 1.3 record run (5a3dbd8), and has not been seen to pass against a later
-manifest. The partitions' LEF views have their straps as their only supply
+handoff-update`` renews them after a change to the layout. ``make handoff``
+found all 16 files of the manifest built and equal in the release run of
+release 1.6 (a63d743, a clean clone). The partitions' LEF views have their straps as their only supply
 pins, 9 a rail on M5 in the lane and 12 a rail on M6 in the policy. Each strap
 pin also has a short box every 10 um along it, 9 on a lane strap and 16 on a
 policy strap. The boxes add no metal. An analysis of the top that reads these
