@@ -538,63 +538,64 @@ straps (see Hand-off views).
      - 0.57%
      - 1.0%
    * - the top's own cells
-     - 6.92
-     - 7.60
-     - 0.56% VDD, 0.35% VSS
-     - 0.61% VDD, 0.38% VSS
+     - 6.78
+     - 7.44
+     - 0.54% VDD, 0.38% VSS
+     - 0.60% VDD, 0.42% VSS
      - 2.0% in the top's grid
    * - ``guayas_hes``, whole block
-     - 78.22
-     - 85.77
+     - 78.08
+     - 85.62
      -
      -
      -
 
-All rows are from the release 1.5 record layouts (528a881) at full load. The
-partitions' rows come from their whole sign-offs, ``make
-signoff-run-hes_lane``, ``signoff-run-hes_policy`` and their ``_g1100`` runs
-with ``SIGNOFF_FLAGS=--record``, each SIGNOFF PASS. The top's rows come from
-its record runs at both grades, which counted each partition at its own run's
-figure (7.012 and 43.25 mW at 1.0 GHz) and passed the power and IR checks.
-Those two runs left out coverage, mutants, gate-level simulation, the RTL and
-crossing checks and DRC, so they are not a sign-off of the top. The block is
-the sum of four lanes, the policy and the top's own cells. The top's drop is
-from its power and IR run with each partition at its own sign-off over the
-window.
+All rows are at full load and come from the power report of the release run
+of release 1.6 (``make power-report`` on a clean clone of a63d743). The
+partitions' layouts are those of release 1.5, so their rows are unchanged. The
+top's runs counted each partition at its own sign-off figure (7.012 and
+43.246 mW at 1.0 GHz), in the power and in the drop alike. The block is the
+sum of four lanes, the policy and the top's own cells.
 
-.. list-table:: Power at full load, release 1.4 against release 1.5 (mW)
+.. list-table:: Power at full load, release 1.5 against release 1.6 (mW)
    :header-rows: 1
 
    * - level
-     - 1.4, 1.0 GHz
      - 1.5, 1.0 GHz
-     - 1.4, 1.1 GHz
+     - 1.6, 1.0 GHz
      - 1.5, 1.1 GHz
+     - 1.6, 1.1 GHz
    * - ``hes_lane``, each
-     - 8.08
      - 7.01
-     - 8.87
+     - 7.01
+     - 7.70
      - 7.70
    * - ``hes_policy``
-     - 49.83
      - 43.25
-     - 54.62
+     - 43.25
+     - 47.39
      - 47.39
    * - the top's own cells
-     - 8.05
      - 6.92
-     - 8.84
+     - 6.78
      - 7.60
+     - 7.44
    * - block
-     - 90.22
      - 78.22
-     - 98.95
+     - 78.08
      - 85.77
+     - 85.62
 
-Release 1.4's figures are from its power report on the release 1.3 layouts
-(``make power-report``, record commit 64ee1e6). Release 1.5 lowers the block
-by 12.0 mW at 1.0 GHz and 13.2 mW at 1.1 GHz, more than half of it in the
-policy.
+The release 1.6 figures are from the power report of its release run (clean
+clone of a63d743, ``make power-report``). The release 1.5 figures are from
+the release 1.5 record layouts (528a881): the partitions' whole sign-offs
+(``make signoff-run-hes_lane``, ``signoff-run-hes_policy`` and their
+``_g1100`` runs with ``SIGNOFF_FLAGS=--record``, each SIGNOFF PASS) and the
+top's record runs at both grades. Those two top runs left out coverage,
+mutants, gate-level simulation, the RTL and crossing checks and DRC. Release
+1.6 changed only the top's output stations and laid the top out again, so the
+partitions are unchanged and the top's own cells fall by 0.14 mW at 1.0 GHz
+and 0.16 mW at 1.1 GHz (the differences of the table's figures).
 
 The power falls with the load, as the SRAMs' clocks stop with their accesses
 and the logic stops switching. Each load is a window of the same 2,415
@@ -621,56 +622,57 @@ top's own cells, each run at that load.
      - 31.68
      - 31.68
    * - SRAMs, Liberty power
-     - 23.12
-     - 11.56
+     - 17.50
+     - 8.75
      - 0.00
-     - 25.41
-     - 12.70
+     - 19.23
+     - 9.62
      - 0.00
    * - clock network and gates
-     - 7.21
-     - 5.76
-     - 4.29
-     - 7.92
-     - 6.32
-     - 4.71
+     - 6.36
+     - 4.52
+     - 2.65
+     - 6.98
+     - 4.96
+     - 2.90
    * - registers
-     - 16.48
-     - 11.24
-     - 6.05
-     - 18.11
-     - 12.34
-     - 6.65
+     - 12.67
+     - 7.26
+     - 1.72
+     - 13.92
+     - 7.98
+     - 1.89
    * - other logic
-     - 12.42
-     - 6.31
+     - 10.65
+     - 5.43
      - 0.00
-     - 13.65
-     - 6.94
+     - 11.71
+     - 5.96
      - 0.00
    * - leakage
-     - 2.19
-     - 2.19
-     - 2.21
-     - 2.19
-     - 2.19
-     - 2.21
+     - 2.10
+     - 2.10
+     - 2.11
+     - 2.10
+     - 2.10
+     - 2.11
    * - total
-     - 90.22
-     - 65.86
-     - 41.36
-     - 98.95
-     - 72.17
-     - 45.25
+     - 78.08
+     - 56.85
+     - 35.27
+     - 85.62
+     - 62.29
+     - 38.58
 
-Power report of release 1.4 on the release 1.3 layouts (``make
-power-report``, ``build/power/power_report.txt``, record commit 64ee1e6). The
-release 1.5 layouts have not yet been measured at half load and idle, so this
-table shows the groups before the changes of release 1.5.
+The table gives the block rows of the power report of the release run of
+release 1.6 (clean clone of a63d743, ``make power-report``), rounded to
+0.01 mW. The report gives each figure to 0.001 mW, and its groups add up to
+its totals within 0.001 mW. After rounding, a column can differ from its total
+by 0.01 mW.
 
-At 78.22 mW and 0.7 V the block draws about 112 mA at 1.0 GHz while traffic
-runs at the full rate, and at 85.77 mW about 123 mA at 1.1 GHz. Both are still
-over the block's targets of 75 and 82 mW, by 3.2 and 3.8 mW. More than a third
+At 78.08 mW and 0.7 V the block draws about 112 mA at 1.0 GHz while traffic
+runs at the full rate, and at 85.62 mW about 122 mA at 1.1 GHz. Both are still
+over the block's targets of 75 and 82 mW, by 3.1 and 3.6 mW. More than a third
 of it is the SRAMs' fixed power, and their Liberty is a typical view only, so
 every power and drop figure is an estimate. The figures hold with ``scan_en``
 low, since ``scan_en`` opens every clock gate.
