@@ -586,9 +586,7 @@ sum of four lanes, the policy and the top's own cells.
      - 85.77
      - 85.62
 
-The release 1.6 figures are from the power report of its release run (clean
-clone of a63d743, ``make power-report``). The release 1.5 figures are from
-the release 1.5 record layouts (528a881): the partitions' whole sign-offs
+The release 1.5 figures are from the release 1.5 record layouts (528a881): the partitions' whole sign-offs
 (``make signoff-run-hes_lane``, ``signoff-run-hes_policy`` and their
 ``_g1100`` runs with ``SIGNOFF_FLAGS=--record``, each SIGNOFF PASS) and the
 top's record runs at both grades. Those two top runs left out coverage,
@@ -664,9 +662,7 @@ top's own cells, each run at that load.
      - 62.29
      - 38.58
 
-The table gives the block rows of the power report of the release run of
-release 1.6 (clean clone of a63d743, ``make power-report``), rounded to
-0.01 mW. The report gives each figure to 0.001 mW, and its groups add up to
+The table gives the block rows of the same power report, rounded to 0.01 mW. The report gives each figure to 0.001 mW, and its groups add up to
 its totals within 0.001 mW. After rounding, a column can differ from its total
 by 0.01 mW.
 
@@ -811,8 +807,8 @@ unchanged since release 1.5 (committed at 0d322f6), and the top's are renewed
 (its Liberty and SDC files and the manifest, committed at ac55975). ``make
 handoff-update`` renews them after a change to the layout. ``make handoff``
 found all 16 files of the manifest built and equal in the release run of
-release 1.6 (a63d743, a clean clone). The partitions' LEF views have their straps as their only supply
-pins, 9 a rail on M5 in the lane and 12 a rail on M6 in the policy. Each strap
+release 1.6 (a63d743, a clean clone). The partitions' LEF views have their
+straps as their only supply pins, 9 a rail on M5 in the lane and 12 a rail on M6 in the policy. Each strap
 pin also has a short box every 10 um along it, 9 on a lane strap and 16 on a
 policy strap. The boxes add no metal. An analysis of the top that reads these
 views then takes each partition's current along its straps, as its cells draw

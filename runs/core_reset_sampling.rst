@@ -92,9 +92,10 @@ every outcome with it taken at one edge depend on sampling together.
 Checks
 ------
 
-``make bench-reset-skew`` (in CI) runs the reset skew bench once for each
-register that takes the core synchronizer's output, holding it at its value
-over the first edge after every fall of ``rst_n``: 14 runs of 24 falls each,
+``make bench-reset-skew`` (in CI) runs the reset skew bench once for each of
+the 13 registers that take the core synchronizer's output, holding it at its
+value over the first edge after every fall of ``rst_n``, and once with none
+held: 14 runs of 24 falls each,
 placed just before an edge where a chosen lane offers beat 1 and before one
 where it offers beat 0, on every lane. Every pair on a port must be its lane's,
 with its data, and no beat 0 may start after the edge at which a register of
