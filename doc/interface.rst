@@ -714,9 +714,9 @@ in that first cycle is taken.
 
 A rewrite is never cut. When the core reset takes effect between its two
 beats, beat 1 is still sent in the next cycle. The output stations see the
-reset one edge after ``rst_n`` falls, so a beat 0 may still start at that edge
-(and its beat 1 follows; it is an ordinary rewrite with its own sequence
-number); no beat 0 starts after it.
+reset at the first or second ``clk`` edge after ``rst_n`` falls, so a beat 0
+may still start at that edge (and its beat 1 follows; it is an ordinary
+rewrite with its own sequence number); no beat 0 starts after it.
 
 While the core domain is in reset, and until software clears the flag, CMD
 writes get ERROR. If a command is running when the core reset is seen, it ends
@@ -737,8 +737,10 @@ core copies a command within two ``clk`` edges of its synchronized request, and
 CMD cannot change sooner than two ``hclk`` edges after the request falls, so the
 copy always takes the command that was started.
 
-While ``hresetn`` is low, ``ahb_hreadyout`` is high, and a transfer gets
-OKAY, changes nothing and reads 0. As AHB-Lite requires, a master reset by
+From the second ``hclk`` edge after ``hresetn`` falls until it rises,
+``ahb_hreadyout`` is high, and a transfer gets OKAY, changes nothing and reads
+0. A transfer taken at the first edge may be answered and take effect as
+before the reset. As AHB-Lite requires, a master reset by
 ``hresetn`` keeps HTRANS idle while it is low, and so starts no transfer at
 the edge at which it rises. The slave's own reset ends two ``hclk`` edges
 after ``hresetn`` rises. A transfer whose address phase falls at the first or
@@ -749,7 +751,7 @@ DATA write is either written with OKAY or refused with ERROR, by the rules
 below; busy reads 1 then, so it gets ERROR). No transfer in that window is
 answered OKAY without its effect. ``hresetn`` alone leaves the core working: lookups and rewrites go on. A command
 whose CMD write has completed runs to its end. A DATA or CMD write whose data
-phase ``hresetn`` cuts may be stored, and starts no command. After ``hresetn``,
+phase ``hresetn`` cuts may be stored, and may start its command. After ``hresetn``,
 busy reads 1 and CMD and DATA writes get ERROR until the core has finished any
 such command and the handshake is idle. DATA, CMD and RDATA have no reset and
 keep their contents. After ``hresetn`` meets a READ or SNAPSHOT, RDATA holds the
